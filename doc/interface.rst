@@ -1,0 +1,526 @@
+Fagersta-HPT interface
+======================
+
+Fagersta-HPT counts snooped writes per 4 KB page on the four channels of the
+expander and writes the counts as 64-bit records into a ring in host memory.
+This note gives what is seen at the ports of ``hpt_top`` and ``hpt_slice`` and
+on the register ring, fully enough to verify the design from. The
+architecture, the derivations of sizes and margins and the floorplan are in
+the specification (Fagersta-HPT plan).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - core clock, 1.0 GHz; every port below is timed to it except the
+       register ring
+   * - ``rst_n``
+     - in
+     - core reset, active low, asserted asynchronously; also ARESETn of the
+       AXI port
+   * - ``ring_clk``
+     - in
+     - register ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - register ring reset, active low, asserted asynchronously
+
+Each reset is released inside the design through a two-flop synchronizer.
+After ``rst_n`` rises the clk side needs three ``clk`` cycles before its
+registers leave reset. No port accepts a transfer while the logic behind it is
+in reset: ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, snoops
+are ignored, and the ring stop neither answers nor forwards requests.
+
+Snoop ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``snoop<n>_valid``
+     - in
+     - one snooped write on channel n in this cycle (n = 0 to 3)
+   * - ``snoop<n>_addr[31:0]``
+     - in
+     - line address of the write, in units of 64 bytes
+
+A snoop port accepts one write in every cycle and has no back-pressure. The
+address splits into the page ``addr[31:6]`` (26 bits), the dirty segment
+``addr[5:2]`` (one of 16 segments of four lines) and the line within the
+segment ``addr[1:0]``, which is not recorded.
+
+A write is tracked when it arrives while ``HPT_STATUS.ready`` is 1. Writes
+that arrive while the design is in reset, initializing, disabled or in BIST
+mode are ignored and are not counted anywhere. A tracked write ends in exactly
+one of these:
+
+* the count of exactly one record written to host memory;
+* ``LOST_COUNT<n>`` (the write found the victim queue full);
+* the count of an entry that failed its parity check (``PARITY_COUNT<n>``
+  counts the event, not the writes);
+* the records or lines that a reset, an AXI error or BIST start discards, each
+  of which is reported as given below.
+
+Records
+-------
+
+Every record is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:38
+     - page
+     - ``addr[31:6]`` of the writes
+   * - 37:20
+     - count
+     - number of writes, 1 to 262,143
+   * - 19:4
+     - dirty
+     - bit s set when a write hit segment s
+   * - 3:0
+     - epoch
+     - epoch in which the writes were counted
+
+A record with count zero carries no writes. A pad is all zeros. A marker has
+page ``{24'h0, n}`` for slice n, count 0, dirty ``16'hFFFF`` and the epoch of
+the harvest that it completes.
+
+A page's writes can be split over several records, because an entry is
+evicted, saturates, or is flushed by a harvest. The host adds them up. Two
+records of one page from one slice reach host memory in the order in which the
+slice made them. The order of records from different slices is free.
+
+Host memory ring
+----------------
+
+Records are packed eight to a 64-byte line. Record k of a line (k = 0 to 7)
+is at byte offset 8k, little-endian. Line i of the ring is written at
+``REC_BASE + 64 * i`` with one AXI4 burst of two 32-byte beats (beat 0 holds
+records 0 to 3).
+
+The ring holds ``REC_SIZE`` lines, and indices run from 0 to ``REC_SIZE - 1``.
+``REC_HEAD`` is the next line to be made visible and ``REC_TAIL`` the next line
+that the host will read. Lines ``REC_TAIL`` up to ``REC_HEAD - 1`` (modulo the
+size) hold records that the host has not read. The writer issues line i only
+while ``(i + 1) mod REC_SIZE`` differs from ``REC_TAIL``, so one line always
+stays empty and a full ring holds ``REC_SIZE - 1`` lines. ``REC_HEAD`` advances
+by one for each OKAY response, in line order. A ``REC_SIZE`` of zero stops the
+writer. Any size from 2 to 2^24 works; a power of two is expected.
+
+The host writes ``REC_TAIL`` after it has read lines, with a value between its
+old value and ``REC_HEAD``. Any other value corrupts the free-space count. A
+new tail is seen by the writer about 40 ns after the ring write, so the writer
+may wait on an old tail for that long, never longer.
+
+The host may change ``REC_BASE_*`` and ``REC_SIZE`` only while
+``HPT_CTRL.enable`` is 0 and ``REC_HEAD`` has stopped moving; otherwise lines
+may go to the old or the new place.
+
+Lines become visible only through ``REC_HEAD``. Between harvests a line is
+written when its eight records are complete, so the last few records can wait
+in the design. A harvest closes the open line with pads after the last marker
+and ends only when that line's response has returned.
+
+AXI4 write port
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Value or use
+   * - ``axi_awid[3:0]``
+     - out
+     - always 0
+   * - ``axi_awaddr[63:0]``
+     - out
+     - ``REC_BASE + 64 * index``
+   * - ``axi_awlen[7:0]``
+     - out
+     - always 1 (two beats)
+   * - ``axi_awsize[2:0]``
+     - out
+     - always 5 (32 bytes)
+   * - ``axi_awburst[1:0]``
+     - out
+     - always 1 (INCR)
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - address handshake
+   * - ``axi_wdata[255:0]``
+     - out
+     - beat data
+   * - ``axi_wstrb[31:0]``
+     - out
+     - always all ones
+   * - ``axi_wlast``
+     - out
+     - second beat of each burst
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - data handshake
+   * - ``axi_bid[3:0]``
+     - in
+     - a response with an ID other than 0 is taken as an error
+   * - ``axi_bresp[1:0]``
+     - in
+     - OKAY (0) advances ``REC_HEAD``; any other value is an error
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - response handshake; ``axi_bready`` is 1 whenever the core is out of
+       reset
+
+The write data of a burst may be sent before, with or after its address. The
+writer has no limit on outstanding bursts other than the free lines of the
+host ring, so any B latency is covered while the ring has room. At the full
+rate of four records a cycle a line leaves every two cycles, and a response
+latency of L cycles then needs L/2 free lines.
+
+At the first error response the writer stops issuing, keeps accepting
+responses, and leaves ``REC_HEAD`` at the failed line. ``HPT_STATUS.axi_error``
+is set. The failed line and every line issued after it are counted in
+``REC_LOST_LINES`` as their responses return, whatever those responses are. A
+running harvest ends with ``harvest_error``. After ``HPT_CTRL.error_clear``
+the writer waits until every issued burst has its response, and then issues
+again from ``REC_HEAD``. Responses that return during that wait never move
+``REC_HEAD``. Records that wait in the design are kept, so only the lines
+counted in ``REC_LOST_LINES`` are lost.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ring_in_valid``
+     - in
+     - a request in this ``ring_clk`` cycle
+   * - ``ring_in_write``
+     - in
+     - 1 for a write, 0 for a read
+   * - ``ring_in_addr[15:0]``
+     - in
+     - register address
+   * - ``ring_in_data[31:0]``
+     - in
+     - write data; for a read, passed on unchanged unless this stop answers
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_addr[15:0]``,
+       ``ring_out_data[31:0]``
+     - out
+     - the same request, two ``ring_clk`` cycles later
+
+Every request that enters on ``ring_in`` leaves on ``ring_out`` exactly two
+cycles later, with its valid, write and address bits unchanged. The stop owns
+addresses ``0x0100`` to ``0x013F``. A write to one of its registers takes
+effect, and a read to one replaces the data with the register's value. Reads of
+unused addresses in that range return 0, and writes to them do nothing.
+Requests to other addresses pass unchanged. Back-to-back requests are allowed
+in every cycle. While the ring side is in reset, ``ring_out_valid`` is 0 and
+requests are dropped.
+
+Registers
+---------
+
+Addresses are register addresses on the ring. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x100
+     - ``HPT_CTRL``
+     - RW
+     - 0
+     - [0] enable; [1] harvest, [2] parity_inject, [3] error_clear: write 1 to
+       act, read 0
+   * - 0x101
+     - ``HPT_STATUS``
+     - RO
+     - 0
+     - [0] ready, [1] harvest_busy, [2] harvest_done, [3] harvest_refused,
+       [4] harvest_error, [5] axi_error, [6] core_reset_seen, [7] bist_active
+   * - 0x102
+     - ``HPT_EPOCH``
+     - RO
+     - 0
+     - [3:0] current epoch
+   * - 0x103
+     - ``REC_BASE_LO``
+     - RW
+     - 0
+     - [31:6] base address bits 31 to 6
+   * - 0x104
+     - ``REC_BASE_HI``
+     - RW
+     - 0
+     - [31:0] base address bits 63 to 32
+   * - 0x105
+     - ``REC_SIZE``
+     - RW
+     - 0
+     - [24:0] ring size in lines; values over 2^24 read and act as 2^24
+   * - 0x106
+     - ``REC_HEAD``
+     - RO
+     - 0
+     - [23:0] next line to be made visible
+   * - 0x107
+     - ``REC_TAIL``
+     - RW
+     - 0
+     - [23:0] next line that the host will read
+   * - 0x108 to 0x10B
+     - ``LOST_COUNT0`` to ``LOST_COUNT3``
+     - RO
+     - 0
+     - [15:0] writes dropped by slice n, saturating
+   * - 0x10C to 0x10F
+     - ``PARITY_COUNT0`` to ``PARITY_COUNT3``
+     - RO
+     - 0
+     - [15:0] lookups in slice n that found an entry with bad parity,
+       saturating
+   * - 0x110
+     - ``REC_LOST_LINES``
+     - RO
+     - 0
+     - [23:0] lines discarded after an AXI error or at BIST start, saturating
+   * - 0x111
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - [0] done, [16:1] fail of way RAM w of slice n at bit 1 + 4n + w,
+       [17] and [18] fail of staging RAM 0 and 1, [19] running
+
+Status bits:
+
+* ready: tracking runs. It needs enable, both resets released, the copies of
+  the bank reloaded on the clk side, every slice past its invalidation sweep,
+  and BIST mode off.
+* harvest_busy: a harvest runs. harvest_done, harvest_refused and
+  harvest_error are sticky and clear when a harvest is accepted.
+* axi_error: set at the first error response, cleared by error_clear.
+* core_reset_seen: set when ``rst_n`` is asserted while the ring side is out of
+  reset, cleared by error_clear. It tells the host that counts were lost.
+* bist_active: BIST mode is on.
+
+The counters, the epoch and ``REC_LOST_LINES`` are kept on the clk side and
+clear with a core reset. The bank shows copies that are renewed about every
+50 ns. ``REC_HEAD`` is kept in the bank and survives a core reset.
+
+Harvest
+-------
+
+A write of 1 to ``HPT_CTRL.harvest`` while ready is 1 and no harvest runs
+starts a harvest. Otherwise it is refused and harvest_refused is set. A harvest
+increments the epoch (modulo 16) and makes every slice flush each entry of an
+older epoch as a record. Writes from then on count in the new epoch. Each slice
+sends its marker when its sweep has covered every set. When all four markers
+of this harvest have been packed, the open line is filled with pads, and
+harvest_done is set once that line's response has returned. Markers of an
+earlier harvest are written to host memory like other records but never
+complete a harvest.
+
+A harvest started during full-rate traffic finishes under page streams and
+random misses. Traffic that neither merges nor misses leaves the sweep no slot
+and it then waits for idle cycles. The specification gives the sweep time
+against snoop duty and refresh gaps.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Writes to one page in consecutive cycles
+     - Merged into one operation of count two when the second arrives while
+       the first is one stage ahead; otherwise the second sees the first's
+       result. Both are counted once.
+   * - Writes to one set in consecutive cycles, different pages
+     - Each sees every earlier write of its set, through forwarding.
+   * - A snoop and the sweep on one set
+     - Each old-epoch entry is flushed once, by whichever reaches it first.
+   * - A harvest requested while one runs
+     - Refused, harvest_refused set, nothing else changes.
+   * - ``REC_TAIL`` written while the writer waits on a full ring
+     - The writer issues the next line within about 40 ns.
+   * - ``HPT_CTRL`` written with harvest and error_clear together
+     - error_clear acts first.
+   * - A read of ``REC_HEAD`` while it moves
+     - Returns a value that the head held in the last 100 ns; never a torn
+       value, never one ahead of the writer.
+   * - Two writes to one register in successive ring cycles
+     - Both take effect in order; the second is the value kept.
+
+Resets
+------
+
+* ``rst_n`` alone: the slices, the record path and the writer are cleared, and
+  the records in them are lost. The way RAMs are invalidated in 128 cycles.
+  The bank keeps its registers, including ``REC_HEAD``, and sets
+  core_reset_seen. When the reset ends, the clk side reloads every copy from
+  the bank and the writer resumes at ``REC_HEAD``, so no line is exposed
+  twice. A crossing in flight at the reset delivers either the old or the new
+  value of ``REC_HEAD``, never a mix.
+* ``ring_rst_n`` alone: the bank clears, so enable, base, size and tail are 0
+  and tracking stops. The writer finishes its current burst, issues no more,
+  and accepts the outstanding responses without moving ``REC_HEAD``. It takes
+  the bank's ``REC_HEAD`` (0) only when no burst is outstanding. The epoch and
+  the counters are kept on the clk side and reappear in the bank. Entries in
+  the way RAMs are kept; the next harvest moves to a new epoch and flushes
+  them.
+* The first ring access after ``ring_rst_n`` rises is served normally. The
+  first snoop after ``rst_n`` rises is ignored, as is every snoop until ready
+  is 1.
+
+BIST
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``bist_mode``
+     - in
+     - BIST mode; static while BIST runs
+   * - ``bist_start``
+     - in
+     - a rising edge in BIST mode starts a run
+   * - ``bist_done``
+     - out
+     - the run has finished; cleared at start
+   * - ``bist_fail``
+     - out
+     - some macro failed in the last run; valid with ``bist_done``
+
+In BIST mode tracking stops, and the writer finishes the bursts that it has
+issued. A run starts at the first rising edge of ``bist_start`` after that. The
+lines waiting in the staging RAMs, and an open line whose first half is
+stored, are discarded at the start and counted in ``REC_LOST_LINES``. Records
+in the victim queues and link buffers are kept. A run tests the 16 way RAMs in
+parallel and then the two staging RAMs with March C- and four data
+backgrounds, in under 8,000 cycles. When ``bist_mode`` falls, the way RAMs are
+invalidated before tracking resumes.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - shift enable
+   * - ``scan_mode``
+     - in
+     - test mode: bypasses the reset synchronizers
+   * - ``scan_in[19:0]``
+     - in
+     - chain inputs; chains 4n to 4n+3 are in slice n, 16 to 19 in the spine
+   * - ``scan_out[19:0]``
+     - out
+     - chain outputs
+
+Both are held at 0 in functional use.
+
+Slice ports
+-----------
+
+``hpt_slice`` is hardened once and placed four times. Every input is
+registered where it enters and every output is driven by a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and synchronized core reset (used as a synchronous reset)
+   * - ``snoop_valid``, ``snoop_addr[31:0]``
+     - in
+     - snoop from the spine's input register
+   * - ``link_valid``, ``link_data[63:0]``
+     - out
+     - one record per cycle
+   * - ``link_credit``
+     - in
+     - one pulse per free entry in the spine's receive buffer; six credits
+       after reset
+   * - ``ctl_enable``
+     - in
+     - tracking allowed
+   * - ``ctl_epoch[3:0]``
+     - in
+     - current epoch
+   * - ``ctl_harvest``
+     - in
+     - one-cycle pulse: start a sweep for ``ctl_epoch``
+   * - ``ctl_parity_inject``
+     - in
+     - one-cycle pulse: invert the parity of the next entry written
+   * - ``sts_ready``
+     - out
+     - invalidation done and ``ctl_enable`` set
+   * - ``sts_lost[1:0]``
+     - out
+     - writes dropped in this cycle
+   * - ``sts_parity``
+     - out
+     - a lookup found an entry with bad parity in this cycle
+   * - ``bist_mode``
+     - in
+     - BIST mode
+   * - ``bist_clear``
+     - in
+     - clear the fail flags
+   * - ``bist_write``, ``bist_read``
+     - in
+     - March operation on every way RAM
+   * - ``bist_addr[6:0]``
+     - in
+     - word address
+   * - ``bist_pattern[1:0]``, ``bist_invert``
+     - in
+     - data background and polarity
+   * - ``bist_fail[3:0]``
+     - out
+     - sticky fail flag of each way RAM
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - scan
+
+The data background for word address a is, before inversion: 0, all zeros;
+1, ``0xAAAA...`` at even addresses and ``0x5555...`` at odd ones; 2, all ones
+at odd addresses and all zeros at even ones; 3, ``0xAAAA...``. The staging
+RAMs use the same backgrounds on 256 bits.
