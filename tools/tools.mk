@@ -1,0 +1,89 @@
+SYNTH_TOOL := gatesyn
+SIM_TOOL := poppy
+EQ_TOOL := eqcheck
+PNR_TOOL := laypnr
+PNR := $(PNR_TOOL) -no_splash -exit
+
+FLOW_HOME ?= /opt/orfs/flow
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_THREADS ?= 4
+EQ_THREADS ?= 4
+SIM_THREADS ?= 4
+
+RTL_SOURCES = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' rtl/files.f 2>/dev/null)
+MODEL_SOURCES = $(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' rtl/models.f 2>/dev/null)
+
+# Slow-corner cells of all three flavours, then the macros.
+SLOW_LIBS := $(foreach vt,L R SL,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# SYNTHESIS
+# Words after the file list: param:NAME=VALUE, blackbox:MODULE, lib:FILE.
+SLICE_WORDS = $(if $(VICTIM_DEPTH),param:VICTIM_DEPTH=$(VICTIM_DEPTH))
+TOP_WORDS = blackbox:hpt_slice $(if $(SLICE_VIEW_LIB),lib:$(SLICE_VIEW_LIB))
+
+define synthesize
+	rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(@D) constraints/$(1).func.sdc rtl/files.f $(2) \
+	  > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-04[0-2]|PROOF-001)\]' $(@D)/synth.log | cut -c1-200
+	awk -f tools/cell_summary.awk $(@D)/cells.txt | tee $(@D)/summary.txt
+endef
+
+build/synth/hpt_slice/hpt_slice.v: tools/synth.tcl tools/cell_summary.awk rtl/files.f $(RTL_SOURCES) \
+  $(wildcard constraints/hpt_slice*.sdc)
+	$(call synthesize,hpt_slice,$(SLICE_WORDS))
+
+build/synth/hpt_top/hpt_top.v: tools/synth.tcl tools/cell_summary.awk rtl/files.f $(RTL_SOURCES) \
+  $(wildcard constraints/hpt_top*.sdc) $(SLICE_VIEW_LIB)
+	$(call synthesize,hpt_top,$(TOP_WORDS))
+
+# Trial builds of the slice over the allowed victim queue depths.
+build/synth/depth/%/hpt_slice.v: tools/synth.tcl tools/cell_summary.awk rtl/files.f $(RTL_SOURCES)
+	$(call synthesize,hpt_slice,param:VICTIM_DEPTH=$*)
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so each job runs in the real folder of
+# build/eq/LEVEL with its inputs in in/. The reference and the netlist lose the scan outputs, which the
+# netlist drives from the chains and the RTL ties low.
+EQ_NETLIST_hpt_slice ?= build/synth/hpt_slice/hpt_slice.v
+EQ_NETLIST_hpt_top ?= build/synth/hpt_top/hpt_top.v
+EQ_CLOCKS_hpt_slice := 'clk'
+EQ_CLOCKS_hpt_top := 'clk', 'ring_clk'
+EQ_EXTRA_hpt_slice :=
+EQ_EXTRA_hpt_top := control_rule: off
+EQ_BOXES_hpt_slice :=
+EQ_BOXES_hpt_top := --blackbox hpt_slice
+
+build/eq/%/pass: tools/eq/job.yaml.in scripts/ci/drop_ports.py build/synth/%/%.v $(RTL_SOURCES)
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(SYNTH_TOOL) ref --top $* $(addprefix --lib ,$(SLOW_LIBS)) $(EQ_BOXES_$*) --remove-port scan_out \
+	  --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(RTL_SOURCES) > $(@D)/ref.log 2>&1 \
+	  || { tail -n 20 $(@D)/ref.log; exit 1; }
+	python3 scripts/ci/drop_ports.py $* scan_out < $(EQ_NETLIST_$*) > $(@D)/in/net.v
+	cp -r build/synth/$*/stages $(@D)/in/stages
+	sed -e "s|@TOP@|$*|g" -e "s|@CLOCKS@|$(EQ_CLOCKS_$*)|" -e "s|@EXTRA@|$(EQ_EXTRA_$*)|" \
+	  -e "s|@THREADS@|$(EQ_THREADS)|" \
+	  -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e "s|,\]|]|" tools/eq/job.yaml.in > $(@D)/job.yaml
+	cd $(realpath $(@D)) && $(EQ_TOOL) --config job.yaml > eq.log 2>&1; status=$$?; \
+	  grep -E 'Verdict' eq.log | cut -c1-300; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of $*: exit $$status"; exit 1; fi
+	touch $@
+
+# SIMULATION
+# One run of the top-level testbench for each entry of the bench's plusargs in designs/hpt_top.json.
+BENCH_DIR := build/bench
+$(BENCH_DIR)/pass: designs/hpt_top.json $(RTL_SOURCES) $(MODEL_SOURCES) $(wildcard tb/*)
+	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	python3 scripts/ci/bench_runs.py designs/hpt_top.json $(BENCH_DIR) | while read -r name args; do \
+	  echo "bench $$name"; \
+	  $(SIM_TOOL) sim --threads $(SIM_THREADS) -f $(BENCH_DIR)/files.f --top $$(cat $(BENCH_DIR)/top) $$args \
+	    > $(BENCH_DIR)/$$name.log 2>&1 || { tail -n 20 $(BENCH_DIR)/$$name.log; exit 1; }; \
+	  tail -n 1 $(BENCH_DIR)/$$name.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BENCH_DIR)/$$name.log; exit 1; }; \
+	done
+	touch $@
