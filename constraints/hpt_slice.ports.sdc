@@ -1,0 +1,28 @@
+source /opt/signoff/sdc.tcl
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The way RAMs have a typical view only, so their delays and checks take 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+
+# SPINE PORTS
+# Every slice port is registered at both ends, and the spine's register sits up to 180 um away. An input
+# arrives after that register's clock-to-output (57 ps at SS) and two BUFx4 stages over the wire (140 ps),
+# which is 207 ps with 5% derate and is rounded up to 220. An output leaves room for the same wire and the
+# spine register's setup (23 ps), 171 ps with derate, rounded up to 180. The least input is the fast
+# corner's clock-to-output and one buffer (56 ps) less the derate. The least output takes no wire, as the
+# spine register's hold (3 ps at FF) is below any buffer's delay.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# An output drives 90 um of wire (17 fF) and the first repeater.
+set_load 20 [all_outputs]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 220 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 50 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 180 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,18 @@
+# CLOCK CROSSINGS
+# Every crossing between clk and ring_clk is a request and acknowledge handshake, and its bundle is held
+# until the acknowledge returns. One clk period bounds data and request alike, well inside the two-flop
+# synchronizer's latency.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# As above, in the other direction.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The synchronizers take an arrival at any time, so hold is not checked across the boundary.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# As above, in the other direction.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# RESETS
+# Each reset is asserted asynchronously and released through its two-flop synchronizer, so its pin has a
+# bound of one clk period and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# As above.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,0 +1,22 @@
+# CLOCKS
+# The tester drives both clocks in phase while shifting, so they are timed together, across the lockup
+# latch of chain 19 too.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift holds the shift enable high.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] hpt_top.ports.sdc]
+
+# RESETS
+# The bypass in test mode takes each reset straight to its registers, so it is timed as an input of its clock.
+set_input_delay {*}[at_mean_arrival clk] -max 500 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -max 500 [get_ports ring_rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]

@@ -1,0 +1,38 @@
+include = "signoff/hpt_slice.limits.toml"
+design = "designs/hpt_slice.json"
+
+[files]
+synth = "build/synth/hpt_slice/hpt_slice.v"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hpt_slice.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hpt_slice.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpt_slice.shift.sdc"]
+
+# SPINE PORT BUDGETS
+# Derived in the slice constraints from a 180 um wire between the spine's registers and the slice's.
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.05, 0.22]
+output_ns = [0.0, 0.18]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the four chains after global placement"
