@@ -1,0 +1,330 @@
+import json
+import math
+import os
+import re
+import sys
+
+SITE_W = 0.054
+ROW_H = 0.270
+M4_PITCH = 0.048
+M6_PITCH = 0.064
+M6_OFFSET = 0.016
+GRID = 0.001
+
+
+def setting(name, kind=float):
+    return kind(os.environ[name])
+
+
+def snap(value, step, mode="nearest"):
+    units = value / step
+    if mode == "up":
+        units = math.ceil(units - 1e-9)
+    elif mode == "down":
+        units = math.floor(units + 1e-9)
+    else:
+        units = round(units)
+    return round(units * step, 4)
+
+
+def tcl_list(values):
+    return "{" + " ".join(f"{v:.4f}" if isinstance(v, float) else str(v) for v in values) + "}"
+
+
+# M6 BANDS AND STRAPS
+
+def m6_plan(die_h, reach):
+    """Interior bands between strap groups, symmetric about the middle.
+
+    Strap groups sit at (k + 1/2) * period, so no point is further than
+    period / 2 from one. The n - 1 bands between them take one third of the
+    M6 tracks over the whole height.
+    """
+    band_max = setting("M6_BAND_MAX")
+    share = setting("M6_RESERVED_SHARE")
+    groups = max(2, math.ceil(die_h / (2 * reach)))
+    while True:
+        period = die_h / groups
+        tracks = math.floor((die_h - M6_OFFSET) / M6_PITCH) + 1
+        reserved = math.ceil(tracks * share)
+        per_band = math.ceil(reserved / (groups - 1))
+        if per_band * M6_PITCH <= band_max:
+            break
+        groups += 1
+    bands = []
+    first_track = 0
+    for k in range(1, groups):
+        middle = k * period
+        centre_track = round((middle - M6_OFFSET) / M6_PITCH)
+        low_track = centre_track - per_band // 2
+        # a band covers its tracks plus half a pitch on each side
+        low = M6_OFFSET + low_track * M6_PITCH - M6_PITCH / 2
+        high = low + per_band * M6_PITCH
+        bands.append((round(low, 4), round(high, 4), low_track, per_band))
+    straps = [round((k + 0.5) * period, 4) for k in range(groups)]
+    return {
+        "period": round(period, 4),
+        "tracks": tracks,
+        "reserved_tracks": per_band * (groups - 1),
+        "bands": bands,
+        "strap_centres": straps,
+        "first_track": first_track,
+    }
+
+
+# PINS
+
+def order_pins(ports, patterns):
+    groups = []
+    taken = set()
+    for pattern in patterns:
+        regex = re.compile(pattern)
+        group = [p for p in ports if p not in taken and regex.fullmatch(p)]
+        group.sort(key=bit_key)
+        taken.update(group)
+        if group:
+            groups.append(group)
+    left = [p for p in ports if p not in taken]
+    if left:
+        sys.exit(f"floorplan: ports match no pin group: {' '.join(left)}")
+    return groups
+
+
+def bit_key(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    if match:
+        return (match.group(1), int(match.group(2)))
+    return (name, -1)
+
+
+def spread_pins(groups, low, high, gap_tracks):
+    """Pins top down from high to low, groups apart by gap_tracks."""
+    count = sum(len(g) for g in groups)
+    gaps = len(groups) - 1
+    available = (high - low) / M4_PITCH
+    step = math.floor((available - gaps * gap_tracks) / max(count - 1, 1))
+    if step < 2:
+        sys.exit(f"floorplan: {count} pins do not fit between {low} and {high}")
+    step = min(step, setting("PIN_MAX_STEP_TRACKS", int))
+    used = ((count - 1) * step + gaps * gap_tracks) * M4_PITCH
+    y = snap((low + high + used) / 2, M4_PITCH, "down") + 0.024
+    places = []
+    for index, group in enumerate(groups):
+        if index:
+            y -= (gap_tracks - step) * M4_PITCH
+        for pin in group:
+            places.append((pin, round(y, 4)))
+            y -= step * M4_PITCH
+    return places, step
+
+
+# SLICE
+
+def slice_plan(design):
+    util = setting("CORE_UTILIZATION") / 100
+    aspect = setting("CORE_ASPECT_RATIO")
+    margin = setting("CORE_MARGIN")
+    halo = setting("MACRO_HALO")
+    reach = setting("STRAP_REACH")
+
+    macros = [m for m in design["macros"] if m["master"] == os.environ["WAY_RAM_MASTER"]]
+    if len(macros) != len(design["macros"]):
+        sys.exit("floorplan: the slice holds macros other than its way RAMs")
+    macro_area = sum(m["width"] * m["height"] for m in macros)
+    need = (design["cell_area"] + macro_area) / util
+
+    # die of aspect 1:aspect whose core, inset by margin, holds the need
+    a = aspect
+    b = -2 * margin * (1 + aspect)
+    c = 4 * margin * margin - need
+    die_w = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    core_w = snap(die_w - 2 * margin, SITE_W)
+    core_h = snap(aspect * (core_w + 2 * margin) - 2 * margin, ROW_H)
+    die_w = round(core_w + 2 * margin, 4)
+    die_h = round(core_h + 2 * margin, 4)
+    core = (margin, margin, round(margin + core_w, 4), round(margin + core_h, 4))
+
+    # two columns of way RAMs flush with the north edge of the core
+    ways = sorted(macros, key=lambda m: m["name"])
+    if len(ways) % 2:
+        sys.exit("floorplan: the way RAMs do not split into two columns")
+    per_column = len(ways) // 2
+    places = []
+    for index, macro in enumerate(ways):
+        column = index // per_column
+        row = index % per_column
+        y = snap(core[3] - (row + 1) * macro["height"], GRID)
+        if column == 0:
+            x, orient = core[0], "MY"
+        else:
+            x, orient = snap(core[2] - macro["width"], GRID), "R0"
+        places.append({"name": macro["name"], "x": x, "y": y, "orient": orient,
+                       "width": macro["width"], "height": macro["height"]})
+    column_bottom = min(p["y"] for p in places)
+    channel = places[per_column]["x"] - (places[0]["x"] + places[0]["width"])
+
+    # pins on the east edge of the band below the columns
+    pin_low = core[1] + setting("PIN_EDGE_CLEARANCE")
+    pin_high = column_bottom - halo - setting("PIN_EDGE_CLEARANCE")
+    groups = order_pins([p["name"] for p in design["ports"]], os.environ["PIN_ORDER"].split())
+    pins, step = spread_pins(groups, pin_low, pin_high, setting("PIN_GROUP_GAP_TRACKS", int))
+
+    pin_length = float(os.environ["PIN_SIZE"].split()[0])
+    m6 = m6_plan(die_h, reach)
+    cell_util = (design["cell_area"] + macro_area) / (core_w * core_h)
+    return {
+        "level": "hpt_slice",
+        "die": (0.0, 0.0, die_w, die_h),
+        "core": core,
+        "need_um2": round(need, 2),
+        "cell_area_um2": round(design["cell_area"], 2),
+        "macro_area_um2": round(macro_area, 2),
+        "utilization": round(cell_util, 4),
+        "aspect": round(die_h / die_w, 4),
+        "macros": places,
+        "channel_um": round(channel, 3),
+        "band_below_columns_um": round(column_bottom - core[1], 3),
+        "pins": [{"name": n, "edge": "east", "layer": "M4", "x": round(die_w - pin_length / 2, 4), "y": y}
+                 for n, y in pins],
+        "pin_step_tracks": step,
+        "m6": m6,
+        "m6_keepouts": [(0.0, low, die_w, high) for low, high, _, _ in m6["bands"]],
+    }
+
+
+# TOP
+
+def top_plan(design):
+    halo = setting("MACRO_HALO")
+    channel = setting("SLICE_CHANNEL")
+    gap = setting("SLICE_SPINE_GAP")
+    margin = setting("CORE_MARGIN")
+    slice_master = os.environ["SLICE_MASTER"]
+    ram_master = os.environ["STAGING_MASTER"]
+    slices = sorted([m for m in design["macros"] if m["master"] == slice_master], key=lambda m: m["name"])
+    rams = sorted([m for m in design["macros"] if m["master"] == ram_master], key=lambda m: m["name"])
+    if len(slices) != 4 or len(rams) != 2:
+        sys.exit(f"floorplan: expected 4 {slice_master} and 2 {ram_master}, found {len(slices)} and {len(rams)}")
+    slice_w = slices[0]["width"]
+    slice_h = slices[0]["height"]
+    ram_w = rams[0]["width"]
+    ram_h = rams[0]["height"]
+
+    # Slices sit on multiples of 8.64 um in y, the least common multiple of
+    # the row height and the M4 and M6 pitches, so the slice pins and the
+    # reserved bands fall on the top's own tracks.
+    step_y = 8.64
+    south_y = snap(margin, step_y, "up")
+    north_y = snap(south_y + slice_h + channel, step_y, "down")
+    if north_y < south_y + slice_h:
+        sys.exit("floorplan: the slice channel is narrower than one placement step")
+    die_h = snap(north_y + slice_h + margin, ROW_H, "up")
+
+    # spine: the staging RAMs in a stack beside a strip of logic that faces
+    # their pins, and wide enough for the spine's cells at its utilization
+    spine_h = die_h - 2 * margin
+    ram_area = sum(r["width"] * r["height"] for r in rams)
+    by_area = (design["cell_area"] + ram_area) / (setting("SPINE_UTILIZATION") / 100) / spine_h
+    by_macros = ram_w + 2 * halo + setting("SPINE_LOGIC_STRIP")
+    spine_w = snap(max(by_area, by_macros), SITE_W * 8, "up")
+    west_x = margin
+    spine_x0 = snap(west_x + slice_w + gap, SITE_W * 8, "up")
+    spine_x1 = round(spine_x0 + spine_w, 4)
+    east_x = snap(spine_x1 + gap, SITE_W * 8, "up")
+    die_w = snap(east_x + slice_w + margin, SITE_W, "up")
+    core = (margin, margin, round(die_w - margin, 4), round(margin + snap(die_h - 2 * margin, ROW_H, "down"), 4))
+
+    names = {s["name"]: s for s in slices}
+    places = []
+    for entry in os.environ["SLICE_PLACES"].split():
+        name, corner, orient = entry.split(":")
+        if name not in names:
+            sys.exit(f"floorplan: slice {name} not found")
+        x = west_x if corner.endswith("west") else east_x
+        y = north_y if corner.startswith("north") else south_y
+        places.append({"name": name, "x": round(x, 4), "y": round(y, 4), "orient": orient,
+                       "width": slice_w, "height": slice_h, "master": slice_master})
+
+    # staging RAMs stacked about the middle, against the east slices, pins west
+    ram_x = snap(spine_x1 - halo - ram_w, SITE_W, "down")
+    ram_y0 = snap((die_h - len(rams) * ram_h) / 2, ROW_H)
+    for index, ram in enumerate(rams):
+        places.append({"name": ram["name"], "x": ram_x, "y": round(ram_y0 + index * ram_h, 4),
+                       "orient": "R0", "width": ram_w, "height": ram_h, "master": ram_master})
+
+    # the slices' reserved bands, mirrored with the slice where it is flipped
+    keepouts = []
+    with open(os.environ["SLICE_PLAN"]) as handle:
+        slice_plan = json.load(handle)
+    for place in places[:4]:
+        for x1, y1, x2, y2 in slice_plan["m6_keepouts"]:
+            if place["orient"] == "MY":
+                x1, x2 = slice_w - x2, slice_w - x1
+            keepouts.append((round(place["x"] + x1, 4), round(place["y"] + y1, 4),
+                             round(place["x"] + x2, 4), round(place["y"] + y2, 4)))
+
+    north = [p["name"] for p in design["ports"] if re.fullmatch(os.environ["NORTH_PINS"], p["name"])]
+    south = [p["name"] for p in design["ports"] if p["name"] not in north]
+    return {
+        "level": "hpt_top",
+        "die": (0.0, 0.0, die_w, die_h),
+        "core": core,
+        "macros": places,
+        "spine": (spine_x0, spine_x1),
+        "spine_width_by_area_um": round(by_area, 2),
+        "spine_width_by_macros_um": round(by_macros, 2),
+        "channels_um": {
+            "west_to_spine": round(spine_x0 - (west_x + slice_w), 4),
+            "spine_to_east": round(east_x - spine_x1, 4),
+            "south_to_north": round(north_y - (south_y + slice_h), 4),
+        },
+        "m6_keepouts": keepouts,
+        "north_pins": north,
+        "south_pins": south,
+        "cell_area_um2": round(design["cell_area"], 2),
+    }
+
+
+def write_tcl(plan, path):
+    lines = []
+    lines.append(f"set plan_die {tcl_list(plan['die'])}")
+    lines.append(f"set plan_core {tcl_list(plan['core'])}")
+    lines.append("set plan_macros {")
+    for m in plan["macros"]:
+        lines.append(f"  {{{m['name']} {m['x']:.4f} {m['y']:.4f} {m['orient']}}}")
+    lines.append("}")
+    lines.append("set plan_keepouts {")
+    for box in plan["m6_keepouts"]:
+        lines.append(f"  {tcl_list(box)}")
+    lines.append("}")
+    if "m6" in plan:
+        lines.append(f"set plan_strap_period {plan['m6']['period']:.4f}")
+        lines.append(f"set plan_strap_centres {tcl_list(plan['m6']['strap_centres'])}")
+    if "pins" in plan:
+        lines.append("set plan_pins {")
+        for p in plan["pins"]:
+            lines.append(f"  {{{p['name']} {p['layer']} {p['x']:.4f} {p['y']:.4f}}}")
+        lines.append("}")
+    if "north_pins" in plan:
+        lines.append(f"set plan_north_pins {{{' '.join(plan['north_pins'])}}}")
+        lines.append(f"set plan_south_pins {{{' '.join(plan['south_pins'])}}}")
+        lines.append(f"set plan_spine {tcl_list(plan['spine'])}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    design_path, tcl_path, json_path = sys.argv[1:4]
+    with open(design_path) as handle:
+        design = json.load(handle)
+    if design["level"] == "hpt_slice":
+        plan = slice_plan(design)
+    else:
+        plan = top_plan(design)
+    write_tcl(plan, tcl_path)
+    with open(json_path, "w") as handle:
+        json.dump(plan, handle, indent=1)
+
+
+if __name__ == "__main__":
+    main()

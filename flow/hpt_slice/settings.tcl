@@ -1,0 +1,61 @@
+# FLOORPLAN
+set ::env(CORE_UTILIZATION) 53
+set ::env(CORE_ASPECT_RATIO) 1.4
+set ::env(CORE_MARGIN) 0.54
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(WAY_RAM_MASTER) fakeregfile_128x64
+set ::env(MACRO_HALO) 2.0
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER) M6
+
+# RESERVED M6 BANDS
+set ::env(M6_RESERVED_SHARE) [expr {1.0 / 3}]
+set ::env(M6_BAND_MAX) 10.0
+set ::env(STRAP_REACH) 10.0
+
+# PINS
+set ::env(PIN_SIZE) {0.240 0.024}
+set ::env(PIN_EDGE_CLEARANCE) 1.0
+set ::env(PIN_GROUP_GAP_TRACKS) 8
+set ::env(PIN_MAX_STEP_TRACKS) 4
+set ::env(PIN_ORDER) {
+  snoop_valid snoop_addr.*
+  ctl_.* sts_.*
+  clk rst_n
+  link_credit link_valid link_data.*
+  bist_.*
+  scan_en scan_in.* scan_out.*
+}
+
+# TAPS AND GRID
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+set ::env(M5_STRAP_WIDTH) 0.12
+set ::env(M5_STRAP_SPACING) 0.072
+set ::env(M5_STRAP_PITCH) 2.7
+set ::env(M5_STRAP_OFFSET) 0.3
+set ::env(M6_STRAP_WIDTH) 0.576
+set ::env(M6_STRAP_SPACING) 0.384
+
+# SCAN
+set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(SCAN_MAIN_CLOCK) clk
+set ::env(SCAN_CHAINS) {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+  {scan_in[2] scan_out[2] clk}
+  {scan_in[3] scan_out[3] clk}
+}
+set ::env(SCAN_MAX_LENGTH) 1100
+set ::env(SCAN_EXCLUDE) {}
+set ::env(SCAN_STRIP) 4.32
+set ::env(SCAN_LOCKUP_CELL) DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+set ::env(PLACE_DENSITY) 0.62
+set ::env(DONT_BUFFER_PORTS) 0
+set ::env(PLACE_REPAIR_TIMING) 1
+set ::env(TNS_END_PERCENT) 100
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set ::env(TYPICAL_ONLY_MACROS) fakeregfile_128x64

@@ -1,0 +1,32 @@
+source $::env(SCRIPTS_DIR)/common.tcl
+load_stage 3_2_scan_stitch
+load_timing
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ELECTRICAL REPAIR
+# This also builds the scan enable's buffer tree, which has a load on every
+# scan flop.
+estimate_parasitics -placement
+if {!$::env(DONT_BUFFER_PORTS)} {
+  buffer_ports
+}
+repair_design
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+}
+
+# LEGAL PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $::env(RESULTS_DIR)/3_3_detail_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/3_3_detail_place_drv.rpt
+report_design_area
+
+save_stage 3_3_detail_place

@@ -1,0 +1,4 @@
+set ::env(CORE_UTILIZATION) 70
+set ::env(CORE_ASPECT_RATIO) 1.0
+set ::env(MACRO_HALO) 2.0
+set ::env(MAX_ROUTING_LAYER) M7
