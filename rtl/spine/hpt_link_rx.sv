@@ -1,0 +1,75 @@
+// Six-entry receive buffer of one slice link with its credit return.
+module hpt_link_rx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        link_valid,
+  input  logic [63:0] link_data,
+  output logic        link_credit,
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  input  logic        pop
+);
+
+  localparam int DEPTH = hpt_pkg::LINK_CREDITS;
+
+  logic [DEPTH-1:0][63:0] entry;
+  logic [DEPTH-1:0]       write_slot;     // one-hot
+  logic [DEPTH-1:0]       read_slot;      // one-hot
+  logic [DEPTH-1:0]       filled;
+
+  // The link data lands straight in the entry that the write pointer names,
+  // so the entry is the spine's input register and an empty buffer adds no
+  // cycle to the credit loop.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (link_valid && write_slot[i]) begin
+        entry[i] <= link_data;
+      end
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= DEPTH'(1);
+      read_slot  <= DEPTH'(1);
+      filled     <= '0;
+    end else begin
+      if (link_valid) begin
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      end
+      if (pop) begin
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      end
+      filled <= (filled | (write_slot & {DEPTH{link_valid}})) & ~(read_slot & {DEPTH{pop}});
+    end
+  end
+
+  // HEAD
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (entry[i] & {64{read_slot[i]}});
+    end
+  end
+
+  assign head_valid = |(filled & read_slot);
+
+  // CREDIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_credit <= 1'b0;
+    end else begin
+      link_credit <= pop;
+    end
+  end
+
+  // The slice holds at most six credits, so a record never meets a full
+  // buffer.
+  always_ff @(posedge clk) begin
+    if (rst_n && link_valid) begin
+      assert ((filled & write_slot) == '0);
+    end
+  end
+
+endmodule
