@@ -7,6 +7,7 @@ import sys
 SITE_W = 0.054
 ROW_H = 0.270
 M4_PITCH = 0.048
+M4_OFFSET = 0.012
 M6_PITCH = 0.064
 M6_OFFSET = 0.016
 GRID = 0.001
@@ -107,7 +108,7 @@ def spread_pins(groups, low, high, gap_tracks):
         sys.exit(f"floorplan: {count} pins do not fit between {low} and {high}")
     step = min(step, setting("PIN_MAX_STEP_TRACKS", int))
     used = ((count - 1) * step + gaps * gap_tracks) * M4_PITCH
-    y = snap((low + high + used) / 2, M4_PITCH, "down") + 0.024
+    y = snap((low + high + used) / 2, M4_PITCH, "down") + M4_OFFSET
     places = []
     for index, group in enumerate(groups):
         if index:
@@ -210,10 +211,10 @@ def top_plan(design):
     ram_w = rams[0]["width"]
     ram_h = rams[0]["height"]
 
-    # Slices sit on multiples of 8.64 um in y, the least common multiple of
-    # the row height and the M4 and M6 pitches, so the slice pins and the
-    # reserved bands fall on the top's own tracks.
-    step_y = 8.64
+    # Slices sit on multiples of 0.192 um in y, the least common multiple of
+    # the M4 and M6 pitches, so the slice pins and the reserved bands fall on
+    # the top's own tracks.
+    step_y = 0.192
     south_y = snap(margin, step_y, "up")
     north_y = snap(south_y + slice_h + channel, step_y, "down")
     if north_y < south_y + slice_h:

@@ -47,7 +47,8 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   SC_LEF="$(SC_LEFS)" LIB_FILES="$(SS_LIBS)" \
   ADDITIONAL_LEFS="$(lefs_$(1))" ADDITIONAL_LIBS="$(libs_$(1))" \
-  MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON)
+  MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
+  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json
 
 # $(call flow_level,LEVEL,FIRST_INPUTS)
 define flow_level
@@ -74,6 +75,12 @@ $(foreach level,hpt_slice hpt_top,$(foreach pair,$(flow_pairs),\
 $(foreach level,hpt_slice hpt_top,\
   $(eval $(FLOW_BUILD)/$(level)/2_1_floorplan.odb: $(FLOW_DIR)/$(call script_2_1_floorplan,$(level))))
 
+# SLICE VIEWS FOR THE TOP
+$(FLOW_BUILD)/hpt_slice/hpt_slice.lef $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib &: \
+  $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract.py
+	$(call flow_env,hpt_slice) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_DIR)/scripts/abstract.tcl \
+	  > $(FLOW_BUILD)/hpt_slice/logs/abstract.log 2>&1 || (tail -30 $(FLOW_BUILD)/hpt_slice/logs/abstract.log; exit 1)
+
 .PHONY: slice_global_place slice_place top_place
 slice_global_place: $(FLOW_BUILD)/hpt_slice/3_1_global_place.odb
 slice_place: $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb
@@ -82,10 +89,15 @@ top_place: $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
 
-.PHONY: check_floorplan check_floorplan_bad
+.PHONY: check_floorplan check_floorplan_top check_floorplan_bad
 check_floorplan: $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb
 	$(CHECK_FLOORPLAN) --level hpt_slice --settings $(FLOW_DIR)/hpt_slice/settings.tcl \
 	  --floorplan $(FLOW_BUILD)/hpt_slice/2_1_floorplan.def --placed $(FLOW_BUILD)/hpt_slice/3_3_detail_place.def
+
+check_floorplan_top: $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb
+	$(CHECK_FLOORPLAN) --level hpt_top --settings $(FLOW_DIR)/hpt_top/settings.tcl \
+	  --floorplan $(FLOW_BUILD)/hpt_top/2_1_floorplan.def --placed $(FLOW_BUILD)/hpt_top/3_3_detail_place.def \
+	  --slice $(FLOW_BUILD)/hpt_slice/3_3_detail_place.def --lef $(FLOW_BUILD)/hpt_slice/hpt_slice.lef
 
 # The bad case must fail: this target passes only when the check rejects it.
 check_floorplan_bad:

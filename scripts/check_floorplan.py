@@ -402,6 +402,11 @@ def check_top(floorplan, placed, settings, sizes, slice_plan_def, report):
                               and t[3] >= want[3] - 1e-3 for t in top_m6)
                 missing += 0 if covered else 1
         report.check(bands and missing == 0, f"M6 blocked over {len(bands) * 4 - missing} of {len(bands) * 4} slice bands")
+        intruding = [(net, box) for net, wires in placed.special.items() for layer, _, box in wires
+                     if layer == "M6" and any(overlap(box, t) for t in top_m6)]
+        report.check(not intruding, f"{len(intruding)} supply shapes of the top on M6 in the reserved bands")
+    mesh = {layer for wires in placed.special.values() for layer, _, _ in wires}
+    report.check({"M8", "M9"} <= mesh, "supply mesh on M8 and M9")
     north = re.compile(r"snoop\d_.*")
     wrong = []
     for name, pin in placed.pins.items():

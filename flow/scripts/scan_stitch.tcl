@@ -80,19 +80,8 @@ proc output_net {block inst pin} {
 
 # SCAN FLOPS BY CLOCK
 set flops [dict create]
-set excluded 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
-    continue
-  }
-  set excluded_here 0
-  foreach pattern $::env(SCAN_EXCLUDE) {
-    if {[string match $pattern [$inst getName]]} {
-      set excluded_here 1
-    }
-  }
-  if {$excluded_here} {
-    incr excluded
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -143,10 +132,28 @@ foreach chain $chains {
   set from_main [lrange $main_order $cursor [expr {$cursor + $take - 1}]]
   incr cursor $take
 
+  # A chain must not end on a synchronizer's first stage, where the crossing
+  # check would see the scan output as a second reader of an unsafe bit.
+  set sequence [concat $members $from_main]
+  for {set last [expr {[llength $sequence] - 1}]} {$last > 0} {incr last -1} {
+    set inst_name [[lindex $sequence $last] getName]
+    set avoid 0
+    foreach pattern $::env(SCAN_NOT_LAST) {
+      if {[string match $pattern $inst_name]} {
+        set avoid 1
+      }
+    }
+    if {!$avoid} {
+      break
+    }
+  }
+  set sequence [concat [lrange $sequence 0 [expr {$last - 1}]] [lrange $sequence [expr {$last + 1}] end] \
+    [list [lindex $sequence $last]]]
+
   # STITCH
   set net [port_net $block $scan_in]
   set previous ""
-  foreach inst [concat $members $from_main] {
+  foreach inst $sequence {
     if {$previous ne "" && [clock_root [$previous findITerm CLK]] ne [clock_root [$inst findITerm CLK]]} {
       # Lockup latch, transparent while the launching clock is low, so the
       # next domain captures a stable bit whatever the skew between them.
@@ -193,7 +200,7 @@ foreach chain $chains {
   puts "scan stitch: chain $scan_in to $scan_out, $length flops"
   incr index
 }
-puts "scan stitch: $total flops in [llength $chains] chains, $lockups lockup latches, $excluded excluded"
+puts "scan stitch: $total flops in [llength $chains] chains, $lockups lockup latches"
 
 global_connect
 

@@ -19,7 +19,7 @@ if {$scan_en eq "NULL"} {
 # The kit's scan flops have only QN. DFFHQN keeps its polarity; the Q flop
 # gets an inverter on D, so the register still holds the same value. Flops
 # with an asynchronous reset (the reset synchronizers) have no scan twin and
-# stay out of the chains.
+# stay out of the chains, as do flops that the settings exclude.
 set swapped 0
 set inverted 0
 set left [dict create]
@@ -32,11 +32,21 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  set name [$inst getName]
+  set excluded 0
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    dict incr left "$master_name (excluded)"
+    continue
+  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
     error "no scan flop for $master_name"
   }
-  set name [$inst getName]
   set clock [[$inst findITerm CLK] getNet]
   set data [[$inst findITerm D] getNet]
   if {$kind eq "DFFHQN"} {

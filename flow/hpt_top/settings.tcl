@@ -1,0 +1,56 @@
+# FLOORPLAN
+set ::env(CORE_MARGIN) 0.54
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(SLICE_MASTER) hpt_slice
+set ::env(STAGING_MASTER) fakeram7_64x256
+set ::env(SLICE_PLACES) {u_slice0:north-west:R0 u_slice1:south-west:R0 u_slice2:north-east:MY u_slice3:south-east:MY}
+set ::env(SLICE_CHANNEL) 5.0
+set ::env(SLICE_SPINE_GAP) 1.0
+set ::env(SPINE_UTILIZATION) 50
+set ::env(SPINE_LOGIC_STRIP) 25.0
+set ::env(MACRO_HALO) 2.0
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER) M7
+
+# PINS
+set ::env(NORTH_PINS) {snoop\d_.*}
+set ::env(PIN_HOR_LAYERS) M4
+set ::env(PIN_VER_LAYERS) {M5 M7}
+
+# TAPS AND GRID
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+set ::env(M5_STRAP_WIDTH) 0.12
+set ::env(M5_STRAP_SPACING) 0.072
+set ::env(M5_STRAP_PITCH) 2.7
+set ::env(M5_STRAP_OFFSET) 0.3
+set ::env(M7_STRAP_WIDTH) 0.544
+set ::env(M7_STRAP_SPACING) 0.544
+set ::env(M7_STRAP_PITCH) 5.4
+set ::env(MESH_WIDTH) 1.6
+set ::env(MESH_SPACING) 1.6
+set ::env(MESH_PITCH) 10.8
+
+# SCAN
+set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(SCAN_MAIN_CLOCK) clk
+set ::env(SCAN_CHAINS) {
+  {scan_in[16] scan_out[16] clk}
+  {scan_in[17] scan_out[17] clk}
+  {scan_in[18] scan_out[18] clk}
+  {scan_in[19] scan_out[19] {ring_clk clk}}
+}
+set ::env(SCAN_MAX_LENGTH) 1100
+set ::env(SCAN_EXCLUDE) {}
+set ::env(SCAN_NOT_LAST) {}
+set ::env(SCAN_STRIP) 4.32
+set ::env(SCAN_LOCKUP_CELL) DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+set ::env(PLACE_DENSITY) 0.55
+set ::env(DONT_BUFFER_PORTS) 0
+set ::env(PLACE_REPAIR_TIMING) 1
+set ::env(TNS_END_PERCENT) 100
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set ::env(TYPICAL_ONLY_MACROS) fakeram7_64x256
