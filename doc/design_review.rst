@@ -1,0 +1,219 @@
+Fagersta-HPT design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets and reported only faults
+that they could show with a failing case. The plan was then fixed, and the
+Fagersta-HPT plan carries every fix below.
+
+A second review of the same kind followed before the RTL, on resets, the
+writer's restart and BIST entry. Its six cases (A to F) are settled as given.
+
+Bench runs are named by their test. Layout runs are named by level and stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With a new page on every snoop a slice makes one record a cycle, but four
+       credits over a registered loop of four to six cycles carry at most 0.8 a
+       cycle. The queue fills in about 120 cycles and one write in five is
+       dropped while the host takes every beat.
+     - serious
+     - Six credits and a six-entry receive FIFO, the loop plus two, with the
+       loop counted as built.
+     - workload: a new page on every snoop of all four channels for at least
+       5,000 cycles with AXI always ready, every ``LOST_COUNT`` at zero and
+       four lines tracked a cycle.
+   * - 2
+     - With a snoop in every cycle the sweep never gets a slot, so no marker is
+       sent and harvest_done never comes.
+     - serious
+     - Pair merge of same-page snoops, a swept-set map that any operation can
+       mark, and misses that prefer an old-epoch victim. The sweep time is
+       stated against snoop duty and refresh gaps.
+     - harvest: page streams and random misses at full rate finish within the
+       plan's times with each old count delivered once, and the alternating
+       two-page case waits for refresh gaps and then finishes.
+   * - 3
+     - At a line every two cycles and 64 cycles of B latency, 16 outstanding
+       bursts carry a quarter line a cycle. Staging fills in 256 cycles and
+       writes are dropped although the host refuses no beat.
+     - serious
+     - Staging lines are freed at their last beat, and outstanding bursts are
+       bounded only by the host ring's free lines (case B).
+     - axi_latency: 64 cycles of B latency under the traffic of case 1, with
+       no lost write.
+   * - 4
+     - Four records a cycle are exactly one W beat a cycle, so a backlog from a
+       host stall never drains while that rate lasts and a second stall adds
+       to it.
+     - serious
+     - None inside the fixed AXI width. The plan derives the stall that each
+       ``VICTIM_DEPTH`` absorbs and the drain time, and every dropped write is
+       counted.
+     - stalls: two host stalls at the worst-case rate, logging staging
+       occupancy and ``LOST_COUNT``, with writes reconciled against records
+       plus counted losses.
+   * - 5
+     - A core reset between a burst's first beat and WLAST, with bursts
+       outstanding, left the slave waiting for a beat. Old responses were then
+       taken for new lines, and the head passed lines whose data never
+       arrived.
+     - serious
+     - ``rst_n`` is also ARESETn of the AXI port, the writer resumes at the
+       ``REC_HEAD`` kept in the register bank, and core_reset_seen reports the
+       loss.
+     - resets: that reset in mid-burst under a protocol-checking slave, with
+       every AW inside the ring, no line exposed twice and an access in the
+       first cycle after the reset.
+   * - 6
+     - With toggle crossings a core reset reloaded only the registers written
+       an odd number of times, so lines went to a stale base or tracking stayed
+       off, and a held harvest bit started a harvest. A ring reset after an
+       even number of writes gave no edge at all.
+     - serious
+     - Each reset also clears the other side's crossing state, the clk side
+       reloads every copy by request and acknowledge, and commands cross as
+       one pulse per ring write.
+     - resets: each reset alone in mid-traffic, after odd and after even
+       numbers of writes to each register.
+   * - 7
+     - SLVERR on line 10 with lines 11 to 25 OKAY either exposed line 10's
+       stale records or hid 120 good ones, and a running harvest waited for
+       ever.
+     - serious
+     - The writer stops at the first error with ``REC_HEAD`` at the failed
+       line, that line and every later one are counted in
+       ``REC_LOST_LINES``, the harvest ends with harvest_error, and
+       error_clear restarts the writer (case C).
+     - axi_error: SLVERR on the first of 16 outstanding bursts during a
+       harvest.
+   * - 8
+     - After March C- every word holds the last background, so tracking starts
+       with phantom valid entries or 2,048 false parity events.
+     - serious
+     - An invalidation sweep when ``bist_mode`` falls.
+     - bist: every way RAM reads all zero after the exit sweep.
+       bist_traffic: reset, BIST, exit, 100 pages and a harvest give exactly
+       100 page records and no parity event.
+   * - 9
+     - The head moves every 2 ns at full rate while a held copy takes 8 to
+       12 ns to be captured, so a read as the head went from 0x1F to 0x20
+       could return 0x3F.
+     - serious
+     - Request and acknowledge, with the data held until the acknowledge
+       returns.
+     - An assertion in every bench run that held data is stable from request
+       to capture. workload: ring reads of ``REC_HEAD`` never go backwards or
+       ahead of the writer. The sign-off crossing check.
+   * - 10
+     - The RAMs alone draw about 3 W/mm2. Held to 2.0%, the top needed 2.6 to
+       5.4% at a 50 um bump pitch, and one 31 um reserved M6 band over a RAM
+       column left that RAM 2.0% of drop inside the slice.
+     - serious
+     - Shares of 0.75% in the slice and 2.25% at the top, reserved bands of at
+       most 10 um between M6 straps, and a bump pitch derived in the plan
+       (36 um on each rail).
+     - Slice sign-off layout with the bands blocked, and top sign-off layout
+       with its bump sources.
+   * - 11
+     - The spine's clk-domain flops, about 3,370, put 1,125 on each of three
+       chains, over the limit of 1,100.
+     - serious
+     - Chain 19 continues from the ring_clk flops into clk flops through a
+       lockup latch, and each level holds at most 4,200 flops.
+     - Chain lengths from the netlist stitched after global placement, and the
+       shift simulation of every chain.
+   * - 12
+     - In RVT the S4 loop is about 720 ps, and an early RAM clock or a row of
+       hold buffers at the RAM inputs costs up to 150 ps more.
+     - minor
+     - Parity checked before the S3 collar register, the four increments in
+       parallel with the compare, RAM clocks on the register tree, and LVT and
+       SLVT on the loop.
+     - Slice layout after the clock tree (setup at SS to the RAM write pins,
+       hold at FF), and the slice's sign-off timing.
+   * - 13
+     - In a 50 um spine only 12.75 um remain beside the staging RAMs after
+       their halos, too little for two receivers and the line register.
+     - minor
+     - A 60 um spine with the north receivers above the stack.
+     - Top floorplan and its global placement density map.
+   * - 14
+     - A sweep that cleared only the valid bit left the parity stale, so the
+       entry failed its check, or came back with good parity after one more
+       flipped bit and was counted twice.
+     - minor
+     - Every RAM write writes the whole entry with its parity.
+     - harvest: a full cache harvested with no injected error leaves
+       ``PARITY_COUNT`` at zero. parity: injected errors are counted once per
+       lookup and their ways are taken first as victims.
+   * - A
+     - A reset of one side in mid-transfer cleared the held bundle while the
+       other side captured it, so base and size arrived as a mix of old bits
+       and zeros. A foreign reset that cleared handshake flops asynchronously
+       could release them out of step with their clock.
+     - serious
+     - Held crossing data has no reset, and each side's handshake state is
+       cleared by the other domain's reset synchronized on assertion and
+       release.
+     - resets: each reset alone in mid-transfer, under the stable-data
+       assertion. The sign-off crossing check.
+   * - B
+     - A fixed limit of 32 bursts covers 64 cycles of B latency only. At 100
+       cycles the writer carries 0.32 lines a cycle against 0.5 made, and
+       staging fills in about 360 cycles while the host ring has room.
+     - serious
+     - No limit on outstanding bursts other than ring space, so the latency
+       covered at full rate is twice the free lines.
+     - axi_latency: 64 and 200 cycles of B latency with enough free lines and
+       no lost write.
+   * - C
+     - error_clear with 15 bursts still outstanding restarted the writer at the
+       failed line, and their late OKAY responses then moved ``REC_HEAD`` over
+       new lines whose data had not arrived. A ring reset did the same.
+     - serious
+     - After error_clear or a ring reset the writer issues again only when no
+       burst is outstanding, and late responses never move ``REC_HEAD``.
+     - axi_error: error_clear written while bursts are outstanding under a long
+       B latency. resets: a ring reset with bursts outstanding.
+   * - D
+     - With the epoch in the bank, a ring reset during the harvest of epoch 6
+       set it to 0. The slices took the entries counted since the harvest for
+       old ones, their markers carried epoch 0, and the harvest never
+       completed.
+     - serious
+     - The epoch is kept on the clk side through a ring reset and cleared only
+       by a core reset. The bank shows a copy.
+     - resets: a ring reset during a harvest, which then completes with
+       markers of its own epoch while ``HPT_EPOCH`` keeps its value.
+   * - E
+     - A harvest ended with harvest_error while one slice was still sweeping.
+       After error_clear the next harvest started, and that slice's marker for
+       the earlier harvest completed the new one before its new sweep had run.
+     - serious
+     - Markers carry the harvest's epoch and only matching markers count. A new
+       ``ctl_harvest`` restarts a running sweep.
+     - axi_error: an error during a harvest, then error_clear and a new harvest
+       at once, with harvest_done only after every old-epoch record of the new
+       sweep.
+   * - F
+     - BIST started while a burst's second beat was still to be read from
+       staging RAM 1. March C- overwrote it, the host received a beat of test
+       pattern as records, and after BIST the staging pointers still offered
+       lines of pattern data.
+     - serious
+     - In BIST mode the writer finishes its issued bursts before the run
+       starts, and the staging content is discarded at the start and counted
+       in ``REC_LOST_LINES``.
+     - bist_traffic: BIST mode entered in mid-traffic with bursts in flight,
+       every issued burst completing with its own data, ``REC_LOST_LINES``
+       equal to the lines that waited, and no pattern in host memory.
