@@ -81,7 +81,13 @@ $(FLOW_BUILD)/hpt_slice/hpt_slice.lef $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib &
 	$(call flow_env,hpt_slice) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_DIR)/scripts/abstract.tcl \
 	  > $(FLOW_BUILD)/hpt_slice/logs/abstract.log 2>&1 || (tail -30 $(FLOW_BUILD)/hpt_slice/logs/abstract.log; exit 1)
 
-.PHONY: slice_global_place slice_place top_place
+PLACED_DEF_hpt_slice = $(FLOW_BUILD)/hpt_slice/3_3_detail_place.def
+PLACED_DEF_hpt_top   = $(FLOW_BUILD)/hpt_top/3_3_detail_place.def
+$(PLACED_DEF_hpt_slice): $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb
+$(PLACED_DEF_hpt_top): $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb
+
+.PHONY: place slice_global_place slice_place top_place
+place: slice_place check_floorplan check_floorplan_bad
 slice_global_place: $(FLOW_BUILD)/hpt_slice/3_1_global_place.odb
 slice_place: $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb
 top_place: $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb

@@ -29,4 +29,25 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/3_3_detail_place_drv.rpt
 report_design_area
 
+# LEGALITY OF MACROS AND SUPPLIES
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro [$inst getName] is unplaced or outside the die"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 save_stage 3_3_detail_place
+write_verilog $::env(RESULTS_DIR)/3_3_detail_place.v
