@@ -194,19 +194,21 @@ Invalidation
 The valid bits live in the RAMs, so after a core reset and at the fall of
 ``bist_mode`` the slice writes the all-zero entry to every set, all four ways at
 once, in 128 cycles. Snoops are ignored while the slice is in reset,
-invalidating, disabled or in BIST mode, and ``sts_ready`` rises when the sweep is
-done and ``ctl_enable`` is set.
+invalidating, disabled or in BIST mode, and ``sts_ready`` rises when the
+invalidation is done and ``ctl_enable`` is set.
 
 Harvest sweep
 ~~~~~~~~~~~~~
 
 ``ctl_harvest`` with a new ``ctl_epoch`` starts a sweep. From that edge every
 operation counts into the new epoch, and a 128-bit swept-set map is cleared.
-The sweep walks the lowest set not yet marked. It takes an empty S1 slot (no
-snoop, or a slot that merge emptied), reads the set and clears one old way per
-pass with the all-zero entry, sending its record. A snoop that meets an old
-entry flushes it in the same way, because a hit on an old entry writes it out
-and a miss prefers an old victim. Both go through S4 with forwarding, so every
+The sweep's pointer walks the sets in turn and passes over the sets already
+marked. At each other set it waits for an empty S1 slot (no snoop, or a slot
+that merge emptied), reads the set and clears one old way with the all-zero
+entry, sending its record, and then moves on. A set with several old ways is
+met again on the next round. A snoop that meets an old entry flushes it in the
+same way, because a hit on an old entry writes it out and a miss prefers an old
+victim. Both go through S4 with forwarding, so every
 old entry is flushed exactly once, by whichever operation reaches it first. Any
 operation whose set holds no old way after its S4 marks the set. When the map is
 full the slice queues its marker with the sweep's epoch.
@@ -220,8 +222,9 @@ sweep's marker is then never sent, and entries of both older epochs are flushed
 by the new one.
 
 A set with k old ways needs k passes, or one pass to be marked when k is zero,
-so a slice needs at most 512 passes. The sweep time then depends on how many
-slots the traffic leaves. For refresh we take DDR5 all-bank refresh of a 16 Gb
+so a slice needs at most four rounds and 512 passes. Passing over a marked set
+takes a cycle but no slot. The sweep time then depends on how many slots the
+traffic leaves. For refresh we take DDR5 all-bank refresh of a 16 Gb
 device at tREFI 3.9 us and tRFC 295 ns. At 1:4 gear a controller cycle is 1 ns,
 so each refresh leaves 295 cycles without a snoop in every 3,900. Same-bank
 refresh, or ranks refreshed apart, leaves no such gap, and the sweep then relies
@@ -326,7 +329,7 @@ cycle moving for a response latency of up to F / r cycles. At the full rate of
 half a line a cycle that is 2F cycles, so 32 free lines cover 64 cycles, and a
 ring of 4,096 lines kept half empty covers about 4,000 cycles. A longer latency
 stops the writer on ring space, and the staging buffer then fills as under any
-host stall (section Host stalls).
+host stall (section Host stalls and record capacity).
 
 The staging reads go through the collar registers into a three-beat queue in
 front of the W port, because a read takes two cycles to reach the port and must
@@ -378,9 +381,9 @@ runs continuously and sends again as soon as the previous transfer completes.
      - Bits
      - Content
    * - ring to clk
-     - 135
-     - enable, base[63:6], size[24:0], tail, head, and the harvest,
-       parity_inject and error_clear commands
+     - 144
+     - enable, base[63:6], size[24:0], tail, head, and a four-bit count of
+       each command (harvest, parity_inject, error_clear)
    * - clk to ring
      - 208
      - seven status bits, epoch, head, head_valid, four lost counts, four parity
@@ -397,11 +400,14 @@ to the bank reaches the clk side within about 37 ns. A clk-side value reaches
 the bank within about 16 ns of the start of a transfer, so a copy in the bank is
 at most about 46 ns old.
 
-Each command is counted in the bank, and one of each kind is delivered per
-transfer as a one-cycle clk pulse, so every ring write of 1 gives exactly one
-pulse even when two writes fall inside one transfer. When error_clear and
-harvest arrive in one transfer, control acts on error_clear first. The bank
-takes ``REC_HEAD`` from the clk bundle only when head_valid is 1.
+Each ring write of 1 to a command bit adds one to that command's count in the
+bank, a transfer carries the counts, and its acknowledge takes them off. The
+clk side turns each count into as many one-cycle pulses, at least a cycle
+apart, so every ring write gives exactly one pulse even when several fall
+inside one transfer. Commands written while the clk side is in reset are
+dropped. When error_clear and harvest pulse together, control acts on
+error_clear first. The bank takes ``REC_HEAD`` from the clk bundle only when
+head_valid is 1.
 
 Each side's handshake state is cleared by its own reset and by the other
 domain's reset, synchronized into it on both assertion and release. A foreign
@@ -478,8 +484,8 @@ also keeps its own queue backlog until its rate falls, since its link carries
 one record a cycle. Depth therefore sets how long a stall a slice absorbs at
 one cycle per record, and never the throughput. Between 16 and 28 the depth
 moves the four-slice figure by 8%, while it moves slice size most (64 flops a
-record). The bench's stalls run checks two host stalls at the worst-case rate against
-this table and reconciles writes with records plus counted losses.
+record). The bench's stalls run checks two host stalls at the worst-case rate
+against this table and reconciles writes with records plus counted losses.
 
 
 Clocks, resets and modes
@@ -517,12 +523,12 @@ Resets
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer, which ``scan_mode`` bypasses. Every other flop has a synchronous
 reset or none, because the kit's scan flops have no asynchronous reset. Spine
-registers leave reset three clk cycles after ``rst_n`` rises, and the slices
-one cycle later, because each slice registers ``rst_n`` on entry. Each reset
-must stay low, with both clocks running, for at least three cycles of the other
-domain's clock (12 ns for ``rst_n``), so that the other side sees it and, for a core reset, sets
-core_reset_seen. A datapath register without reset is always qualified by a
-valid bit that has one.
+registers leave reset within three clk cycles of ``rst_n`` rising, and the
+slices one cycle after the spine, because each slice registers ``rst_n`` on
+entry. Each reset must stay low, with both clocks running, for at least three
+cycles of the other domain's clock (12 ns for ``rst_n``), so that the other side
+sees it and, for a core reset, sets core_reset_seen. A datapath register without
+reset is always qualified by a valid bit that has one.
 
 .. list-table::
    :header-rows: 1
@@ -565,8 +571,9 @@ BIST mode
 ~~~~~~~~~
 
 When ``bist_mode`` rises, ready falls, snoops are ignored and the writer
-finishes the bursts that it has issued and issues no more. The controller then
-starts at the first rising edge of ``bist_start`` and pulses a flush, at which
+finishes the bursts that it has issued and issues no more. The controller
+starts at the first rising edge of ``bist_start`` after that and pulses a flush,
+at which
 the packer discards the complete lines waiting in staging and an open line whose
 first beat is stored, and counts them in ``REC_LOST_LINES``. Staging is then
 empty, and a partial line still in the line register is kept, as are the records
@@ -751,14 +758,15 @@ growth) and its RAMs 3,112 um2, but the logic beside the RAMs needs width, so
 the spine is 60 um wide. That leaves 26.75 um beside a 33.25 um RAM. The die is
 then about 202.8 x 205.0 um (an estimate), and the spine is about 44% used.
 
-* The two staging RAMs are stacked in R0 against the spine's east side, RAM 1
-  from the top of the south pin bands (about 32 um up) and RAM 0 above it, up
-  to about 126 um. The packer and the writer's read side sit beside their pins in
-  the west column.
-* The south slices' receivers sit below the stack, level with their pin bands.
-  The stack (93.6 um) is taller than the 73 um between the two pin bands, so the
-  north slices' receivers sit just above it, from about 126 to 146 um, up to
-  20 um above their slice's pins (about 109 to 131 um).
+* The two staging RAMs are stacked in R0 against the spine's east side, with
+  their pins facing west, about the middle of the die. The packer and the
+  writer's read side sit beside their pins in the west column.
+* The south slices' receivers sit below the stack, level with their pin bands
+  (pins at about 11 to 32 um). The stack (93.6 um) is taller than the 73 um
+  between the south and north pin bands, so it overlaps the north pin band
+  (pins at about 109 to 131 um), and the north slices' receivers sit just above
+  the stack. Their link wires are then 20 to 40 um longer than the south
+  slices', well inside the port budget.
 * P0 and the snoop pins are in the north strip. The south slices' snoop buses
   run down the spine on M7, about 200 um from P0 to the farthest slice pin.
 * The AXI writer, the ring stop and bank, the BIST controller and the test pins
@@ -832,11 +840,12 @@ In the slice the worst point is a way RAM between two M6 strap pairs. The RAM
 draws its current along its height (0.255 mA per um), and only the M5 straps
 over it carry that current up to M6. With strap pairs s apart, a current i per
 um of RAM height and M5 of total width w per rail over the RAM, the drop at the
-midpoint is i s^2 R / (8 w), with R the M5 sheet resistance of 0.46 ohm a square (19.3 ohm per um at 24 nm). At
-s = 20 um we allow 3.0 mV for this path, which needs w of at least 2.0 um per
-rail over each 8.36 um RAM, for example four 0.5 um straps. An even M5 pattern
-of 0.12 um straps at a 2.7 um pitch gives 0.36 um per rail and about 16 mV (2.3%),
-so the RAMs need their own M5 straps. Rails, vias and the logic's M5 straps add
+midpoint is i s^2 R / (8 w), with R the M5 sheet resistance of 0.46 ohm a
+square (19.3 ohm per um at 24 nm). At s = 20 um we allow 3.0 mV for this path,
+which needs w of at least 2.0 um per rail over each 8.36 um RAM, for example
+four 0.5 um straps. An even M5 pattern of 0.12 um straps at a 2.7 um pitch
+gives 0.36 um per rail and about 16 mV (2.3%), so the RAMs need their own M5
+straps. Rails, vias and the logic's M5 straps add
 about 1 mV, so the slice's worst drop is about 4 mV (0.57%).
 
 The top's drop is from the bumps through the M9 and M8 mesh and M7 to the
@@ -882,8 +891,8 @@ All are estimates until the slice is placed.
    :header-rows: 1
 
    * - Path
-     - Plan's estimate
-     - Check
+     - First estimate
+     - Rechecked
    * - S4 loop
      - about 720 ps in RVT, so the loop is built in LVT and SLVT
      - 715 ps in RVT, about 590 in LVT (below)
@@ -948,7 +957,7 @@ Slice port budgets
 Every slice port is registered at both ends. At the top the launching and
 capturing registers are P0, the receivers, control, the BIST controller and the
 reset synchronizer. The longest wire is P0 to the south slices' snoop pins,
-about 180 um in the plan and 200 um with the estimated outline. That path is
+first estimated at 180 um and about 200 um with the outline above. That path is
 the top register's clock to output (57 to 85 ps), two buffers and the wire,
 about 230 ps at SS with the 5% derate. The longest output wire, ``bist_fail`` of
 a north slice to the BIST controller, is about 150 um, about 180 ps with the
