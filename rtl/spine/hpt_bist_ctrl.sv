@@ -170,21 +170,23 @@ module hpt_bist_ctrl (
     if (!rst_n) begin
       bist_running <= 1'b0;
       bist_done    <= 1'b0;
+      bist_fail    <= 1'b0;
       fail_flags   <= '0;
     end else if (begin_run) begin
       bist_running <= 1'b1;
       bist_done    <= 1'b0;
+      bist_fail    <= 1'b0;
       fail_flags   <= '0;
     end else if (phase == DRAIN && drain_count == 5'(DRAIN_CYCLES - 1)) begin
       bist_running <= 1'b0;
       bist_done    <= 1'b1;
+      bist_fail    <= {staging_fail, way_fail} != '0;
       fail_flags   <= {staging_fail, way_fail};
     end else if (!bist_mode) begin
       bist_running <= 1'b0;
     end
   end
 
-  assign bist_fail   = bist_done && fail_flags != '0;
   assign bist_status = {bist_running, fail_flags, bist_done};
 
 endmodule

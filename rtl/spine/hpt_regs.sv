@@ -202,10 +202,14 @@ module hpt_regs
   logic [CMD_W-1:0]    carried_harvest;
   logic [CMD_W-1:0]    carried_parity;
   logic [CMD_W-1:0]    carried_error_clear;
+  logic [23:0]         held_head;
+  logic [23:0]         held_tail;
+  logic [24:0]         held_size;
+  logic [63:6]         held_base;
+  logic                held_enable;
 
-  assign carried_error_clear = config_held[CONFIG_W-1 -: CMD_W];
-  assign carried_parity      = config_held[CONFIG_W-1-CMD_W -: CMD_W];
-  assign carried_harvest     = config_held[CONFIG_W-1-2*CMD_W -: CMD_W];
+  assign {carried_error_clear, carried_parity, carried_harvest,
+          held_head, held_tail, held_size, held_base, held_enable} = config_held;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n || core_down_ring) begin
@@ -250,11 +254,11 @@ module hpt_regs
       cfg_tail   <= '0;
       cfg_head   <= '0;
     end else if (config_update) begin
-      cfg_enable <= config_held[0];
-      cfg_base   <= config_held[58:1];
-      cfg_size   <= config_held[83:59];
-      cfg_tail   <= config_held[107:84];
-      cfg_head   <= config_held[131:108];
+      cfg_enable <= held_enable;
+      cfg_base   <= held_base;
+      cfg_size   <= held_size;
+      cfg_tail   <= held_tail;
+      cfg_head   <= held_head;
     end
   end
 
@@ -290,11 +294,11 @@ module hpt_regs
       cmd_error_clear   <= 1'b0;
     end else begin
       count_harvest     <= count_harvest - CMD_W'(fire_harvest)
-                           + (config_update ? config_held[CONFIG_W-1-2*CMD_W -: CMD_W] : '0);
+                           + (config_update ? carried_harvest : '0);
       count_parity      <= count_parity - CMD_W'(fire_parity)
-                           + (config_update ? config_held[CONFIG_W-1-CMD_W -: CMD_W] : '0);
+                           + (config_update ? carried_parity : '0);
       count_error_clear <= count_error_clear - CMD_W'(fire_error_clear)
-                           + (config_update ? config_held[CONFIG_W-1 -: CMD_W] : '0);
+                           + (config_update ? carried_error_clear : '0);
       cmd_harvest       <= fire_harvest;
       cmd_parity_inject <= fire_parity;
       cmd_error_clear   <= fire_error_clear;
@@ -307,6 +311,15 @@ module hpt_regs
   logic [STATUS_W-1:0] status_data;
   logic [STATUS_W-1:0] status_held;
   logic                status_update;
+  logic [19:0]         held_bist_status;
+  logic [23:0]         held_lost_lines;
+  logic [3:0][15:0]    held_parity;
+  logic [3:0][15:0]    held_lost;
+  logic                held_head_valid;
+  logic [23:0]         held_status_head;
+  logic [3:0]          held_epoch;
+  logic [5:0]          held_flags;
+  logic                held_ready;
 
   assign status_data = {st_bist_status, st_lost_lines, st_parity_count, st_lost_count,
                         st_head_valid && cfg_valid, st_head, st_epoch,
@@ -326,6 +339,9 @@ module hpt_regs
     .dst_update (status_update)
   );
 
+  assign {held_bist_status, held_lost_lines, held_parity, held_lost, held_head_valid,
+          held_status_head, held_epoch, held_flags, held_ready} = status_held;
+
   // RING COPIES
   logic             copy_ready;
   logic [5:0]       copy_flags;
@@ -339,7 +355,7 @@ module hpt_regs
     if (ring_closed) begin
       copy_ready <= 1'b0;
     end else if (status_update) begin
-      copy_ready <= status_held[0];
+      copy_ready <= held_ready;
     end
   end
 
@@ -352,20 +368,20 @@ module hpt_regs
       copy_lost_lines  <= '0;
       copy_bist_status <= '0;
     end else if (status_update) begin
-      copy_flags       <= status_held[6:1];
-      copy_epoch       <= status_held[10:7];
-      copy_lost        <= status_held[99:36];
-      copy_parity      <= status_held[163:100];
-      copy_lost_lines  <= status_held[187:164];
-      copy_bist_status <= status_held[207:188];
+      copy_flags       <= held_flags;
+      copy_epoch       <= held_epoch;
+      copy_lost        <= held_lost;
+      copy_parity      <= held_parity;
+      copy_lost_lines  <= held_lost_lines;
+      copy_bist_status <= held_bist_status;
     end
   end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       head <= '0;
-    end else if (status_update && status_held[35]) begin
-      head <= status_held[34:11];
+    end else if (status_update && held_head_valid) begin
+      head <= held_status_head;
     end
   end
 
