@@ -34,7 +34,7 @@ def tcl_list(values):
 
 # M6 BANDS AND STRAPS
 
-def m6_plan(die_h, reach):
+def m6_plan(die_h, margin, reach):
     """Interior bands between strap groups, symmetric about the middle.
 
     Strap groups sit at (k + 1/2) * period, so no point is further than
@@ -43,7 +43,11 @@ def m6_plan(die_h, reach):
     """
     band_max = setting("M6_BAND_MAX")
     share = setting("M6_RESERVED_SHARE")
+    # each rail's strap sits half a pair off the pair's centre
+    offset = (setting("M6_STRAP_WIDTH") + setting("M6_STRAP_SPACING")) / 2
     groups = max(2, math.ceil(die_h / (2 * reach)))
+    while die_h / groups / 2 + offset - margin > reach:
+        groups += 1
     while True:
         period = die_h / groups
         tracks = math.floor((die_h - M6_OFFSET) / M6_PITCH) + 1
@@ -132,7 +136,10 @@ def slice_plan(design):
     if len(macros) != len(design["macros"]):
         sys.exit("floorplan: the slice holds macros other than its way RAMs")
     macro_area = sum(m["width"] * m["height"] for m in macros)
-    need = (design["cell_area"] + macro_area) / util
+    # the layout's cells: flops as scan flops, plus growth from the clock
+    # tree, repair and taps
+    layout_cells = design["scan_cell_area"] * (1 + setting("LAYOUT_GROWTH") / 100)
+    need = (layout_cells + macro_area) / util
 
     # die of aspect 1:aspect whose core, inset by margin, holds the need
     a = aspect
@@ -171,14 +178,16 @@ def slice_plan(design):
     pins, step = spread_pins(groups, pin_low, pin_high, setting("PIN_GROUP_GAP_TRACKS", int))
 
     pin_length = float(os.environ["PIN_SIZE"].split()[0])
-    m6 = m6_plan(die_h, reach)
-    cell_util = (design["cell_area"] + macro_area) / (core_w * core_h)
+    m6 = m6_plan(die_h, margin, reach)
+    cell_util = (layout_cells + macro_area) / (core_w * core_h)
     return {
         "level": "hpt_slice",
         "die": (0.0, 0.0, die_w, die_h),
         "core": core,
         "need_um2": round(need, 2),
         "cell_area_um2": round(design["cell_area"], 2),
+        "scan_cell_area_um2": round(design["scan_cell_area"], 2),
+        "layout_cell_area_um2": round(layout_cells, 2),
         "macro_area_um2": round(macro_area, 2),
         "utilization": round(cell_util, 4),
         "aspect": round(die_h / die_w, 4),
@@ -221,12 +230,13 @@ def top_plan(design):
         sys.exit("floorplan: the slice channel is narrower than one placement step")
     die_h = snap(north_y + slice_h + margin, ROW_H, "up")
 
-    # spine: the staging RAMs in a stack beside a strip of logic that faces
-    # their pins, and wide enough for the spine's cells at its utilization
+    # spine: the set width, which leaves a strip of logic beside the RAM
+    # stack, unless the spine's cells need more at its utilization
     spine_h = die_h - 2 * margin
     ram_area = sum(r["width"] * r["height"] for r in rams)
-    by_area = (design["cell_area"] + ram_area) / (setting("SPINE_UTILIZATION") / 100) / spine_h
-    by_macros = ram_w + 2 * halo + setting("SPINE_LOGIC_STRIP")
+    layout_cells = design["scan_cell_area"] * (1 + setting("LAYOUT_GROWTH") / 100)
+    by_area = (layout_cells + ram_area) / (setting("SPINE_UTILIZATION") / 100) / spine_h
+    by_macros = setting("SPINE_WIDTH")
     spine_w = snap(max(by_area, by_macros), SITE_W * 8, "up")
     west_x = margin
     spine_x0 = snap(west_x + slice_w + gap, SITE_W * 8, "up")
@@ -273,7 +283,7 @@ def top_plan(design):
         "macros": places,
         "spine": (spine_x0, spine_x1),
         "spine_width_by_area_um": round(by_area, 2),
-        "spine_width_by_macros_um": round(by_macros, 2),
+        "spine_width_set_um": round(by_macros, 2),
         "channels_um": {
             "west_to_spine": round(spine_x0 - (west_x + slice_w), 4),
             "spine_to_east": round(east_x - spine_x1, 4),

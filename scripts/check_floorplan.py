@@ -8,6 +8,7 @@ import sys
 # TARGETS OF THE SPECIFICATION
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
+LAYOUT_GROWTH = 0.10
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 RESERVED_SHARE = 1 / 3
@@ -259,13 +260,19 @@ def check_slice(floorplan, placed, settings, sizes, report):
     cells = macros = 0.0
     for master, *_ in floorplan.components.values():
         w, h, block = sizes[master]
+        twin = re.fullmatch(r"DFFHQN?x(\d)_ASAP7_75t_(R|L|SL)", master)
+        if twin:
+            w = sizes[f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}"][0]
         if block:
             macros += w * h
         else:
             cells += w * h
-    utilization = (cells + macros) / core_area
+    report.check(settings.get("LAYOUT_GROWTH") == f"{100 * LAYOUT_GROWTH:.0f}",
+                 f"layout growth {settings.get('LAYOUT_GROWTH')}%, {100 * LAYOUT_GROWTH:.0f}% planned")
+    utilization = (cells * (1 + LAYOUT_GROWTH) + macros) / core_area
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization {100 * utilization:.2f}% of the core from the synthesized netlist, target {100 * UTILIZATION:.0f}%")
+                 f"utilization {100 * utilization:.2f}% of the core, from the synthesized netlist with scan flops "
+                 f"and {100 * LAYOUT_GROWTH:.0f}% growth, target {100 * UTILIZATION:.0f}%")
     placed_cells = sum(sizes[m][0] * sizes[m][1] for m, *_ in placed.components.values() if not sizes[m][2])
     report.note(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
                 f"placed utilization {100 * (placed_cells + macros) / core_area:.2f}% with scan, taps and repair")
@@ -333,7 +340,8 @@ def check_bands(design, report):
         if not centres:
             report.check(False, f"{net} has no M6 straps")
             continue
-        points = [die[1], die[3]] + [(a + b) / 2 for a, b in zip(centres, centres[1:])]
+        core = design.core()
+        points = [core[1], core[3]] + [(a + b) / 2 for a, b in zip(centres, centres[1:])]
         reach = max(min(abs(p - c) for c in centres) for p in points)
         report.check(reach <= STRAP_REACH_UM, f"{net}: every row within {reach:.2f} um of an M6 strap")
 

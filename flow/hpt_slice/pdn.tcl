@@ -10,11 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M6 straps stand in pairs between the reserved bands. Their pitch is the
-# band period, and the pair is centred on the gap between two bands.
+# band period, and the pair is centred on the gap between two bands (the
+# offset places the first strap's centre line).
 set core_y [lindex $plan_core 1]
 set m6_width $::env(M6_STRAP_WIDTH)
 set m6_spacing $::env(M6_STRAP_SPACING)
-set m6_offset [expr {[lindex $plan_strap_centres 0] - $core_y - $m6_spacing / 2.0 - $m6_width}]
+set m6_offset [expr {[lindex $plan_strap_centres 0] - $core_y - ($m6_spacing + $m6_width) / 2.0}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

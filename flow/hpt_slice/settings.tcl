@@ -1,6 +1,7 @@
 # FLOORPLAN
 set ::env(CORE_UTILIZATION) 53
 set ::env(CORE_ASPECT_RATIO) 1.4
+set ::env(LAYOUT_GROWTH) 10
 set ::env(CORE_MARGIN) 0.54
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(WAY_RAM_MASTER) fakeregfile_128x64
@@ -18,7 +19,7 @@ set ::env(STRAP_REACH) 10.0
 set ::env(PIN_SIZE) {0.240 0.024}
 set ::env(PIN_EDGE_CLEARANCE) 1.0
 set ::env(PIN_GROUP_GAP_TRACKS) 8
-set ::env(PIN_MAX_STEP_TRACKS) 4
+set ::env(PIN_MAX_STEP_TRACKS) 3
 set ::env(PIN_ORDER) {
   snoop_valid snoop_addr.*
   ctl_.* sts_.*

@@ -6,8 +6,9 @@ set ::env(STAGING_MASTER) fakeram7_64x256
 set ::env(SLICE_PLACES) {u_slice0:north-west:R0 u_slice1:south-west:R0 u_slice2:north-east:MY u_slice3:south-east:MY}
 set ::env(SLICE_CHANNEL) 5.0
 set ::env(SLICE_SPINE_GAP) 1.0
+set ::env(SPINE_WIDTH) 60.0
 set ::env(SPINE_UTILIZATION) 50
-set ::env(SPINE_LOGIC_STRIP) 25.0
+set ::env(LAYOUT_GROWTH) 10
 set ::env(MACRO_HALO) 2.0
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MIN_CLK_ROUTING_LAYER) M4

@@ -17,6 +17,7 @@ proc json_text {text} {
 }
 set block [ord::get_db_block]
 set cell_area 0.0
+set scan_cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -27,6 +28,12 @@ foreach inst [$block getInsts] {
       [json_text [$inst getName]] [json_text [$master getName]] $width $height]
   } else {
     set cell_area [expr {$cell_area + $width * $height}]
+    # flops counted as the scan flops they become
+    if {[regexp {^DFFHQN?x(\d)_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+      set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+      set width [ord::dbu_to_microns [$twin getWidth]]
+    }
+    set scan_cell_area [expr {$scan_cell_area + $width * $height}]
   }
 }
 set ports {}
@@ -37,8 +44,8 @@ foreach bterm [$block getBTerms] {
   lappend ports [format {{"name": %s, "direction": %s}} [json_text [$bterm getName]] [json_text [$bterm getIoType]]]
 }
 set summary [open $::env(RESULTS_DIR)/design.json w]
-puts $summary [format {{"level": "%s", "cell_area": %.4f, "macros": [%s], "ports": [%s]}} \
-  $::env(DESIGN_NAME) $cell_area [join $macros ", "] [join $ports ", "]]
+puts $summary [format {{"level": "%s", "cell_area": %.4f, "scan_cell_area": %.4f, "macros": [%s], "ports": [%s]}} \
+  $::env(DESIGN_NAME) $cell_area $scan_cell_area [join $macros ", "] [join $ports ", "]]
 close $summary
 
 exec $::env(PYTHON) $::env(FLOW_DIR)/floorplan.py $::env(RESULTS_DIR)/design.json \
