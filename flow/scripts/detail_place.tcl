@@ -24,7 +24,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
   > $::env(RESULTS_DIR)/3_3_detail_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/3_3_detail_place_drv.rpt
 report_design_area

@@ -96,18 +96,58 @@ dict for {root insts} $flops {
   incr total [llength $insts]
 }
 
+proc avoided_last {inst} {
+  foreach pattern $::env(SCAN_NOT_LAST) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# CHAIN ENDS
+# Each chain ends on the main-clock flop nearest its scan output, so the last
+# flop to the port stays a short path; the hop into it is a shift path only.
+# A chain never ends on a synchronizer's first stage, where the crossing
+# check would see the scan output as a second reader of an unsafe bit.
+set chains $::env(SCAN_CHAINS)
+set main_clock $::env(SCAN_MAIN_CLOCK)
+set main_flops [dict get $flops $main_clock]
+set enders {}
+foreach chain $chains {
+  set port_box [[$block findBTerm [lindex $chain 1]] getBBox]
+  set px [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set py [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach inst $main_flops {
+    if {[lsearch -exact $enders $inst] >= 0 || [avoided_last $inst]} {
+      continue
+    }
+    lassign [location $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lappend enders $best
+}
+set main_order {}
+foreach inst [serpentine $main_flops] {
+  if {[lsearch -exact $enders $inst] < 0} {
+    lappend main_order $inst
+  }
+}
+
 # CHAIN LENGTHS
 # Single-clock chains take an even share; a chain that starts on a second
 # clock takes all of that clock's flops and the rest of its share from the
 # main clock.
-set chains $::env(SCAN_CHAINS)
 set share [expr {int(ceil(double($total) / [llength $chains]))}]
 if {$share > $::env(SCAN_MAX_LENGTH)} {
   error "a chain would hold $share flops, over $::env(SCAN_MAX_LENGTH)"
 }
-set main_clock $::env(SCAN_MAIN_CLOCK)
-set main_order [serpentine [dict get $flops $main_clock]]
-set main_left [llength $main_order]
 set cursor 0
 set last_chain [expr {[llength $chains] - 1}]
 set lockups 0
@@ -127,28 +167,12 @@ foreach chain $chains {
   if {$index == $last_chain} {
     set take [expr {[llength $main_order] - $cursor}]
   } else {
-    set take [expr {$share - $other}]
+    set take [expr {$share - $other - 1}]
   }
   set from_main [lrange $main_order $cursor [expr {$cursor + $take - 1}]]
   incr cursor $take
-
-  # A chain must not end on a synchronizer's first stage, where the crossing
-  # check would see the scan output as a second reader of an unsafe bit.
-  set sequence [concat $members $from_main]
-  for {set last [expr {[llength $sequence] - 1}]} {$last > 0} {incr last -1} {
-    set inst_name [[lindex $sequence $last] getName]
-    set avoid 0
-    foreach pattern $::env(SCAN_NOT_LAST) {
-      if {[string match $pattern $inst_name]} {
-        set avoid 1
-      }
-    }
-    if {!$avoid} {
-      break
-    }
-  }
-  set sequence [concat [lrange $sequence 0 [expr {$last - 1}]] [lrange $sequence [expr {$last + 1}] end] \
-    [list [lindex $sequence $last]]]
+  set sequence [concat $members $from_main [list [lindex $enders $index]]]
+  set take [expr {$take + 1}]
 
   # STITCH
   set net [port_net $block $scan_in]
