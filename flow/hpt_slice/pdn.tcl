@@ -29,11 +29,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # WAY RAMS
-# The core grid's M5 straps run over the RAMs and drop onto their M4 supply
-# rails here.
+# A RAM draws its current along its height and only M5 carries it up to the
+# M6 pairs, so each RAM gets its own wide M5 straps in place of the core's.
 define_pdn_grid -name way_rams -voltage_domains CORE -macro -cells $::env(WAY_RAM_MASTER) \
   -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
+add_pdn_stripe -grid way_rams -layer M5 -width $::env(RAM_M5_STRAP_WIDTH) -spacing $::env(RAM_M5_STRAP_SPACING) \
+  -pitch $::env(RAM_M5_STRAP_PITCH) -offset $::env(RAM_M5_STRAP_OFFSET)
 add_pdn_connect -grid way_rams -layers {M4 M5}
+add_pdn_connect -grid way_rams -layers {M5 M6}
 
 pdngen
 

@@ -36,6 +36,10 @@ set ::env(M5_STRAP_WIDTH) 0.12
 set ::env(M5_STRAP_SPACING) 0.072
 set ::env(M5_STRAP_PITCH) 2.7
 set ::env(M5_STRAP_OFFSET) 0.3
+set ::env(RAM_M5_STRAP_WIDTH) 0.504
+set ::env(RAM_M5_STRAP_SPACING) 0.496
+set ::env(RAM_M5_STRAP_PITCH) 2.0
+set ::env(RAM_M5_STRAP_OFFSET) 0.4
 set ::env(M6_STRAP_WIDTH) 0.576
 set ::env(M6_STRAP_SPACING) 0.384
 
@@ -50,7 +54,7 @@ set ::env(SCAN_CHAINS) {
 }
 set ::env(SCAN_MAX_LENGTH) 1100
 set ::env(SCAN_EXCLUDE) {}
-set ::env(SCAN_NOT_LAST) {}
+set ::env(SCAN_NOT_LAST) {*first_stage*}
 set ::env(SCAN_STRIP) 4.32
 set ::env(SCAN_LOCKUP_CELL) DLLx1_ASAP7_75t_R
 

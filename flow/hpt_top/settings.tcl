@@ -44,7 +44,7 @@ set ::env(SCAN_CHAINS) {
 }
 set ::env(SCAN_MAX_LENGTH) 1100
 set ::env(SCAN_EXCLUDE) {}
-set ::env(SCAN_NOT_LAST) {}
+set ::env(SCAN_NOT_LAST) {*first_stage*}
 set ::env(SCAN_STRIP) 4.32
 set ::env(SCAN_LOCKUP_CELL) DLLx1_ASAP7_75t_R
 
