@@ -50,9 +50,12 @@ build/synth/depth/%/hpt_slice.v: tools/synth.tcl tools/cell_summary.awk rtl/file
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so each job runs in the real folder of
 # build/eq/LEVEL with its inputs in in/. The reference and the netlist lose the scan outputs, which the
-# netlist drives from the chains and the RTL ties low.
-EQ_NETLIST_hpt_slice ?= build/synth/hpt_slice/hpt_slice.v
+# netlist drives from the chains and the RTL ties low. The slice is proved on the last netlist of the CI
+# flow (placed, with scan), the top on its synthesized netlist with the slice as a box.
+EQ_NETLIST_hpt_slice ?= build/flow/hpt_slice/3_3_detail_place.v
+EQ_NEEDS_hpt_slice ?= build/flow/hpt_slice/3_3_detail_place.odb
 EQ_NETLIST_hpt_top ?= build/synth/hpt_top/hpt_top.v
+EQ_NEEDS_hpt_top ?= build/synth/hpt_top/hpt_top.v
 EQ_CLOCKS_hpt_slice := 'clk'
 EQ_CLOCKS_hpt_top := 'clk', 'ring_clk'
 EQ_EXTRA_hpt_slice :=
@@ -60,25 +63,29 @@ EQ_EXTRA_hpt_top := control_rule: off
 EQ_BOXES_hpt_slice :=
 EQ_BOXES_hpt_top := --blackbox hpt_slice
 
-build/eq/%/pass: tools/eq/job.yaml.in scripts/ci/drop_ports.py build/synth/%/%.v $(RTL_SOURCES)
-	rm -rf $(@D) && mkdir -p $(@D)/in
-	$(SYNTH_TOOL) ref --top $* $(addprefix --lib ,$(SLOW_LIBS)) $(EQ_BOXES_$*) --remove-port scan_out \
-	  --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(RTL_SOURCES) > $(@D)/ref.log 2>&1 \
-	  || { tail -n 20 $(@D)/ref.log; exit 1; }
-	python3 scripts/ci/drop_ports.py $* scan_out < $(EQ_NETLIST_$*) > $(@D)/in/net.v
-	cp -r build/synth/$*/stages $(@D)/in/stages
-	sed -e "s|@TOP@|$*|g" -e "s|@CLOCKS@|$(EQ_CLOCKS_$*)|" -e "s|@EXTRA@|$(EQ_EXTRA_$*)|" \
-	  -e "s|@THREADS@|$(EQ_THREADS)|" \
-	  -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e "s|,\]|]|" tools/eq/job.yaml.in > $(@D)/job.yaml
-	cd $(realpath $(@D)) && $(EQ_TOOL) --config job.yaml > eq.log 2>&1; status=$$?; \
-	  grep -E 'Verdict' eq.log | cut -c1-300; \
-	  if [ $$status -ne 0 ]; then echo "equivalence of $*: exit $$status"; exit 1; fi
-	touch $@
+define eq_job
+build/eq/$(1)/pass: tools/eq/job.yaml.in scripts/ci/eq_netlist.py build/synth/$(1)/$(1).v $(EQ_NEEDS_$(1)) $(RTL_SOURCES)
+	rm -rf build/eq/$(1) && mkdir -p build/eq/$(1)/in
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(EQ_BOXES_$(1)) --remove-port scan_out \
+	  --findings build/eq/$(1)/in/findings.txt -o build/eq/$(1)/in/ref.v $(RTL_SOURCES) \
+	  > build/eq/$(1)/ref.log 2>&1 || { tail -n 20 build/eq/$(1)/ref.log; exit 1; }
+	python3 scripts/ci/eq_netlist.py $(1) --drop-port scan_out --drop-cell 'TAPCELL*' --drop-cell 'FILLER*' \
+	  --drop-cell 'DECAP*' < $(EQ_NETLIST_$(1)) > build/eq/$(1)/in/net.v
+	cp -r build/synth/$(1)/stages build/eq/$(1)/in/stages
+	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(EQ_CLOCKS_$(1))|" -e "s|@EXTRA@|$(EQ_EXTRA_$(1))|" \
+	  -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
+	  tools/eq/job.yaml.in > build/eq/$(1)/job.yaml
+	cd "$$$$(realpath build/eq/$(1))" && $(EQ_TOOL) --config job.yaml > eq.log 2>&1; status=$$$$?; \
+	  grep -E 'Verdict' eq.log | cut -c1-400; \
+	  if [ $$$$status -ne 0 ]; then echo "equivalence of $(1): exit $$$$status"; exit 1; fi
+	touch $$@
+endef
+$(foreach level,hpt_slice hpt_top,$(eval $(call eq_job,$(level))))
 
 # SIMULATION
 # One run of the top-level testbench for each entry of the bench's plusargs in designs/hpt_top.json.
 BENCH_DIR := build/bench
-$(BENCH_DIR)/pass: designs/hpt_top.json $(RTL_SOURCES) $(MODEL_SOURCES) $(wildcard tb/*)
+$(BENCH_DIR)/pass: scripts/ci/bench_runs.py designs/hpt_top.json $(RTL_SOURCES) $(MODEL_SOURCES) $(wildcard tb/*)
 	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
 	python3 scripts/ci/bench_runs.py designs/hpt_top.json $(BENCH_DIR) | while read -r name args; do \
 	  echo "bench $$name"; \
