@@ -1,11 +1,10 @@
 .DEFAULT_GOAL := synth
-.PHONY: synth model bench function early early-hpt_slice early-hpt_top eq place signoff views ci clean
+.PHONY: synth model bench function early eq place signoff views ci ci-function ci-layout clean
 
 LEVELS := hpt_slice hpt_top
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
-SLICE_SDC := constraints/hpt_slice.func.sdc
-TOP_SDC := constraints/hpt_top.func.sdc
+SLICE_VIEW_LIB ?= build/flow/hpt_slice/hpt_slice_ss.lib
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -20,19 +19,17 @@ bench: build/bench/pass
 # FUNCTION
 # Sign-off's design and testbench checks on the RTL of each level, with mutants once the testbench passes.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
-function:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
-	    --out build/signoff/$$level.function || exit 1; \
-	done
+function: $(addprefix function-,$(LEVELS))
+function-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/$*.function
 
 # EQUIVALENCE
 eq: build/eq/hpt_slice/pass build/eq/hpt_top/pass
 
 # EARLY SIGN-OFF
 # The slice is judged on its placed layout and the top on its synthesized netlist.
-EARLY_hpt_slice ?= $(PLACED_DEF_hpt_slice)
-EARLY_hpt_top ?= build/synth/hpt_top/hpt_top.v
+EARLY_hpt_slice = $(PLACED_DEF_hpt_slice)
+EARLY_hpt_top = build/synth/hpt_top/hpt_top.v
 early: $(addprefix early-,$(LEVELS))
 .SECONDEXPANSION:
 early-%: $$(EARLY_$$*)
@@ -42,9 +39,25 @@ early-%: $$(EARLY_$$*)
 signoff:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || exit 1; done
 
+# HAND-OFF VIEWS
+# The slice's abstract and timing view come from its placed layout. GDS and SPEF need the routed layouts.
+VIEWS := build/flow/hpt_slice/hpt_slice.lef build/flow/hpt_slice/hpt_slice_ss.lib \
+  build/synth/hpt_slice/hpt_slice.v build/synth/hpt_top/hpt_top.v
+views: $(VIEWS)
+	mkdir -p build/views
+	cp $(VIEWS) constraints/*.sdc build/views/
+	@echo "views: no GDS or SPEF, as the flow does not route yet"; exit 1
+
 # CONTINUOUS INTEGRATION
+# Two lanes run side by side: sign-off's checks of the RTL, and synthesis, placement of the slice, equivalence
+# and early sign-off. Each lane's output is printed when it ends.
 ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
 	$(MAKE) function
+
+ci-layout:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) eq

@@ -10,9 +10,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # As above, in the other direction.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# RESETS
-# Each reset is asserted asynchronously and released through its two-flop synchronizer, so its pin has a
-# bound of one clk period and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# ASYNCHRONOUS PINS
+# Each reset is asserted asynchronously and released through its two-flop synchronizer, and bist_start passes
+# a two-flop synchronizer, so these pins have a bound of one clk period and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n bist_start}]
 # As above.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n bist_start}]

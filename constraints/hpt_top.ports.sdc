@@ -32,7 +32,7 @@ set_output_delay {*}$core -min 0 $axi_out
 
 # TEST AND BIST PINS
 # These share the south edge with the AXI port and take its half-cycle budget.
-set test_in [get_ports {bist_mode bist_start scan_in*}]
+set test_in [get_ports {bist_mode scan_in*}]
 set test_out [get_ports {bist_done bist_fail scan_out*}]
 set_input_delay {*}$core -max 500 $test_in
 set_input_delay {*}$core -min 0 $test_in

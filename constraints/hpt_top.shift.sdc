@@ -14,9 +14,12 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] hpt_top.ports.sdc]
 
-# RESETS
-# The bypass in test mode takes each reset straight to its registers, so it is timed as an input of its clock.
+# RESETS AND BIST START
+# The bypass in test mode takes each reset straight to its registers, so it is timed as an input of its clock,
+# as is bist_start, which the tester holds while shifting.
 set_input_delay {*}[at_mean_arrival clk] -max 500 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -max 500 [get_ports bist_start]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports bist_start]
 set_input_delay {*}[at_mean_arrival ring_clk] -max 500 [get_ports ring_rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
