@@ -1,4 +1,4 @@
-// Harvest sweep: epoch, swept-set map, set pointer and marker request.
+// Harvest sweep over the swept-set map, with the epoch and the marker request.
 module hpt_sweep (
   input  logic       clk,
   input  logic       rst_n,

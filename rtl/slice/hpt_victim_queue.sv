@@ -38,7 +38,13 @@ module hpt_victim_queue #(
     assign entry[i] = data;
   end
 
-  assign head_data = entry[read_pointer];
+  // The read pointer never passes DEPTH - 1, so the head is an AND-OR over the entries.
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (entry[i] & {64{read_pointer == POINTER_W'(i)}});
+    end
+  end
 
   // POINTERS
   always_ff @(posedge clk) begin
