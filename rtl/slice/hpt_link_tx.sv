@@ -1,4 +1,4 @@
-// Link transmitter: one record per cycle against the spine's credits.
+// Link transmitter sending one record per cycle against the spine's credits.
 module hpt_link_tx (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,8 +13,9 @@ module hpt_link_tx (
 
   import hpt_pkg::LINK_CREDITS;
 
-  logic [2:0] credits;
-  logic       data_clk;
+  logic [2:0]  credits;
+  logic        data_clk;
+  logic [18:0] tag;
 
   // CREDITS
   // A credit that arrives in this cycle can be spent at once, which keeps the loop at four cycles.
@@ -47,8 +48,12 @@ module hpt_link_tx (
     .gated_clk   (data_clk)
   );
 
+  // The queue holds tag and set, so the low page bits are rebuilt from them on the way out, away from the
+  // queue's write bus.
+  assign tag = queue_head[63:45];
+
   always_ff @(posedge data_clk) begin
-    link_data <= queue_head;
+    link_data <= {tag, queue_head[44:38] ^ tag[6:0] ^ tag[13:7] ^ {2'b00, tag[18:14]}, queue_head[37:0]};
   end
 
 endmodule

@@ -359,9 +359,8 @@ module hpt_update #(
     record_epoch <= push ? evicted.epoch : epoch;
   end
 
-  assign record_data = {record_tag,
-                        record_set ^ record_tag[6:0] ^ record_tag[13:7] ^ {2'b00, record_tag[18:14]},
-                        record_count, record_dirty, record_epoch};
+  // The set stands in the place of the low page bits until the link rebuilds the page.
+  assign record_data = {record_tag, record_set, record_count, record_dirty, record_epoch};
 
   // STATUS
   always_ff @(posedge clk) begin
