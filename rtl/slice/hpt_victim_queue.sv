@@ -1,4 +1,4 @@
-// Victim queue: records in flops, first in first out.
+// Victim queue of records in flops, first in first out.
 module hpt_victim_queue #(
   parameter int DEPTH = 24
 ) (
