@@ -30,15 +30,22 @@ module hpt_way_ram (
   logic [6:0]  ram_write_address;
   logic [63:0] ram_write_data;
 
-  // BACKGROUND
-  // Every background repeats a two-bit pair (odd bit, even bit) over the word.
-  logic [1:0] write_pair;
-  logic [1:0] check_pair;
+  // BIST operation registered at the collar
+  logic       test_write;
+  logic       test_read;
+  logic [6:0] test_address;
+  logic [1:0] test_pair;
+
+  // read check
   logic       check_valid;
   logic       check_valid_late;
+  logic [1:0] check_pair;
   logic [1:0] check_pair_late;
   logic       check_odd_fail;
   logic       check_even_fail;
+
+  // BACKGROUND
+  // Every background repeats a two-bit pair (odd bit, even bit) over the word.
 
   function automatic logic [1:0] background_pair(input logic [1:0] pattern, input logic odd_address,
                                                  input logic invert);
@@ -52,14 +59,30 @@ module hpt_way_ram (
     return pair ^ {2{invert}};
   endfunction
 
-  assign write_pair = background_pair(bist_pattern, bist_address[0], bist_invert);
+  // BIST OPERATION
+  // The operation is registered once more at the macro, so that in BIST mode every RAM input comes from a
+  // register through the collar mux alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_write <= 1'b0;
+      test_read  <= 1'b0;
+    end else begin
+      test_write <= bist_write;
+      test_read  <= bist_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_address <= bist_address;
+    test_pair    <= background_pair(bist_pattern, bist_address[0], bist_invert);
+  end
 
   // COLLAR MUX
-  assign ram_read_enable   = bist_mode ? bist_read : read_enable;
-  assign ram_read_address  = bist_mode ? bist_address : read_address;
-  assign ram_write_enable  = bist_mode ? bist_write : write_enable;
-  assign ram_write_address = bist_mode ? bist_address : write_address;
-  assign ram_write_data    = bist_mode ? {32{write_pair}} : write_data;
+  assign ram_read_enable   = bist_mode ? test_read : read_enable;
+  assign ram_read_address  = bist_mode ? test_address : read_address;
+  assign ram_write_enable  = bist_mode ? test_write : write_enable;
+  assign ram_write_address = bist_mode ? test_address : write_address;
+  assign ram_write_data    = bist_mode ? {32{test_pair}} : write_data;
 
   fakeregfile_128x64 u_ram (
     .rclk      (clk),
@@ -80,20 +103,20 @@ module hpt_way_ram (
   end
 
   // BIST COMPARE
-  // The word read at edge n leaves the RAM after n and is in read_data from n+1, so the expected pair is
-  // delayed by two cycles.
+  // The word read at edge n leaves the RAM after n and is in read_data from n+1, so the expected pair
+  // follows the read by two cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid      <= 1'b0;
       check_valid_late <= 1'b0;
     end else begin
-      check_valid      <= bist_mode & bist_read;
+      check_valid      <= bist_mode & test_read;
       check_valid_late <= check_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    check_pair      <= background_pair(bist_pattern, bist_address[0], bist_invert);
+    check_pair      <= test_pair;
     check_pair_late <= check_pair;
   end
 
