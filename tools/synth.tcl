@@ -1,5 +1,3 @@
-# gatesyn tools/synth.tcl TOP OUT_DIR SDC FILE_LIST [words]
-# words: param:NAME=VALUE, blackbox:MODULE, lib:FILE (a view that is read after the macros)
 lassign $argv top out sdc file_list
 set words [lrange $argv 4 end]
 
@@ -23,9 +21,9 @@ foreach word $words {
     if {[string match lib:* $word]} { read_liberty [string range $word 4 end] }
 }
 
-# Fractional sizes crowd the pins, scan flops and clock gates are placed by the layout flow, and DFFHQx4
+# Fractional sizes crowd the pins, scan flops come from the layout flow, and DFFHQx4
 # has no scan twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # REGISTERS

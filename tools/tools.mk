@@ -23,7 +23,7 @@ SLOW_LIBS := $(foreach vt,L R SL,\
   $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 
 # SYNTHESIS
-# Words after the file list: param:NAME=VALUE, blackbox:MODULE, lib:FILE.
+# Words after the file list: param:NAME=VALUE, blackbox:MODULE, lib:FILE (read after the macros).
 SLICE_WORDS = $(if $(VICTIM_DEPTH),param:VICTIM_DEPTH=$(VICTIM_DEPTH))
 TOP_WORDS = blackbox:hpt_slice $(if $(SLICE_VIEW_LIB),lib:$(SLICE_VIEW_LIB))
 
