@@ -5,8 +5,8 @@ module hpt_control (
 
   // MODE
   input  logic             bist_mode,
-  output logic             record_stop,          // BIST mode: the record path stops taking work
-  output logic             bist_mode_late,       // BIST mode for the slices and the BIST controller
+  output logic             record_stop,          // BIST mode: the record path stops taking work, BIST may arm
+  output logic             bist_mode_late,       // BIST mode for the slices
 
   // REGISTER COPIES AND COMMANDS
   input  logic             cfg_valid,
@@ -31,6 +31,10 @@ module hpt_control (
   input  logic             harvest_line_done,    // OKAY of the line that closed the harvest
   input  logic             line_lost,            // a response counted in REC_LOST_LINES
   input  logic [6:0]       flush_lines,          // lines discarded at BIST start
+  input  logic             packer_idle,
+  input  logic             staging_idle,
+  input  logic             writer_idle,
+  output logic             record_path_idle,     // BIST may start: slices in BIST mode, staging RAMs unused
 
   // STATUS
   output logic             st_harvest_done,
@@ -59,9 +63,10 @@ module hpt_control (
   end
 
   // BIST MODE
-  // The slices and the BIST controller see the mode two cycles after the
-  // spine stops tracking, so every snoop that passed the input register
-  // while ready was 1 is still counted.
+  // The slices see the mode two cycles after the spine stops tracking, so
+  // every snoop that passed the input register while ready was 1 is still
+  // counted. The BIST controller arms on the first copy, ahead of its
+  // synchronized start pin, so a start that rises with the mode is kept.
   logic bist_late_first;
 
   always_ff @(posedge clk) begin
@@ -73,6 +78,14 @@ module hpt_control (
       record_stop     <= bist_mode;
       bist_late_first <= record_stop;
       bist_mode_late  <= bist_late_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_path_idle <= 1'b0;
+    end else begin
+      record_path_idle <= bist_mode_late && packer_idle && staging_idle && writer_idle;
     end
   end
 

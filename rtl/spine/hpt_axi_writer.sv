@@ -1,0 +1,230 @@
+// AXI4 writer of staged lines into the host ring, with REC_HEAD, error stop and restart.
+module hpt_axi_writer (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // REGISTER COPIES
+  input  logic         cfg_valid,
+  input  logic [63:6]  cfg_base,
+  input  logic [24:0]  cfg_size,
+  input  logic [23:0]  cfg_tail,
+  input  logic [23:0]  cfg_head,
+
+  // CONTROL
+  input  logic         stop,                 // BIST mode: issue nothing new
+  input  logic         error_clear,
+  input  logic         flush,
+  input  logic         open_half,
+  output logic [6:0]   flush_lines,          // lines discarded by a flush, for one cycle
+  output logic         line_lost,            // a response counted in REC_LOST_LINES
+  output logic         idle,
+
+  // STAGING
+  input  logic [6:0]   write_line,           // lines before it are complete
+  output logic [6:0]   issue_line,           // next line to issue
+
+  // HARVEST
+  input  logic         harvest_busy,
+  input  logic         close_valid,
+  input  logic [6:0]   close_line,
+  output logic         harvest_line_done,
+
+  // AXI AW AND B
+  output logic         axi_awvalid,
+  output logic [63:0]  axi_awaddr,
+  input  logic         axi_awready,
+  input  logic         axi_bvalid,
+  input  logic [3:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+  output logic         axi_bready,
+
+  // STATUS
+  output logic         axi_error,
+  output logic [23:0]  head,
+  output logic         head_valid
+);
+
+  // RESPONSE REGISTER
+  logic bready;
+  logic response;
+  logic response_okay;
+
+  assign axi_bready = bready && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bready   <= 1'b0;
+      response <= 1'b0;
+    end else begin
+      bready   <= 1'b1;
+      response <= axi_bvalid && bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_okay <= axi_bresp == 2'b00 && axi_bid == 4'd0;
+  end
+
+  // RING SIZE
+  // A size of 2^24 has zero low bits and wraps through the counter's own
+  // overflow.
+  logic [23:0] size_last;
+  logic [23:0] size_last_next;
+  logic        size_zero;
+  logic        size_moved;
+
+  assign size_last_next = cfg_size[23:0] - 24'd1;
+  assign size_moved     = size_last_next != size_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      size_last <= '1;
+      size_zero <= 1'b1;
+    end else begin
+      size_last <= size_last_next;
+      size_zero <= cfg_size == '0;
+    end
+  end
+
+  // WRITER STATE
+  // Drain holds the writer from a ring reset, a core reset or an error
+  // until every issued burst has its response. Those responses never
+  // move REC_HEAD and are counted as lost lines. The writer then starts
+  // again at REC_HEAD, taken from the bank after a reset.
+  logic        drain;
+  logic        reload;
+  logic        restart;
+  logic        fault;
+  logic [23:0] outstanding;
+  logic [23:0] start_head;
+
+  assign restart    = drain && !axi_error && cfg_valid && outstanding == '0;
+  assign fault      = response && !drain && !response_okay;
+  assign line_lost  = response && (drain || !response_okay);
+  assign start_head = reload ? cfg_head : head;
+  assign head_valid = !reload;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain     <= 1'b1;
+      reload    <= 1'b1;
+      axi_error <= 1'b0;
+    end else begin
+      drain     <= !cfg_valid || fault || (drain && !restart);
+      reload    <= !cfg_valid || (reload && !restart);
+      axi_error <= fault || (axi_error && !error_clear);
+    end
+  end
+
+  // ISSUE
+  logic        awvalid;
+  logic [63:6] awaddr;
+  logic [23:0] index;
+  logic [23:0] next_index;
+  logic [23:0] step_from;
+  logic        primed;
+  logic        can_issue;
+  logic        issue;
+
+  assign can_issue   = primed && !drain && !stop && !size_zero && cfg_valid
+                       && next_index != cfg_tail && issue_line != write_line;
+  assign issue       = can_issue && (!awvalid || axi_awready);
+  assign axi_awvalid = awvalid && rst_n;
+  assign axi_awaddr  = {awaddr, 6'd0};
+  assign idle        = !awvalid;
+  assign step_from   = primed ? next_index : index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awvalid     <= 1'b0;
+      primed      <= 1'b0;
+      outstanding <= '0;
+      issue_line  <= '0;
+    end else begin
+      awvalid     <= issue || (awvalid && !axi_awready);
+      primed      <= !restart && !size_moved;
+      outstanding <= outstanding + 24'(issue) - 24'(response);
+      if (flush) begin
+        issue_line <= write_line;
+      end else begin
+        issue_line <= issue_line + 7'(issue);
+      end
+    end
+  end
+
+  // The next index is kept a step ahead, so the ring-space compare and the
+  // address add start from registers.
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      index <= start_head;
+    end else if (issue) begin
+      index <= next_index;
+    end
+    if (!primed || issue) begin
+      next_index <= step(step_from);
+    end
+    if (issue) begin
+      awaddr <= cfg_base + 58'(index);
+    end
+  end
+
+  // HEAD
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (restart) begin
+      head <= start_head;
+    end else if (response && !drain && response_okay) begin
+      head <= step(head);
+    end
+  end
+
+  // HARVEST END
+  // The line that closes the harvest is found by its ring index, taken
+  // when its address is issued. Responses return in order, so its OKAY is
+  // the one that finds REC_HEAD at that index. A harvest that ends in
+  // error drops the index, so its line never ends a later harvest.
+  logic        target_wait;
+  logic        target_sent;
+  logic [6:0]  target_line;
+  logic [6:0]  wanted_line;
+  logic [23:0] target_index;
+  logic        capture;
+
+  assign wanted_line       = close_valid ? close_line : target_line;
+  assign capture           = issue && (close_valid || target_wait) && issue_line == wanted_line;
+  assign harvest_line_done = response && !drain && response_okay && target_sent && head == target_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_wait <= 1'b0;
+      target_sent <= 1'b0;
+    end else begin
+      target_wait <= harvest_busy && !capture && (close_valid || target_wait);
+      target_sent <= harvest_busy && !harvest_line_done && (capture || target_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      target_line <= close_line;
+    end
+    if (capture) begin
+      target_index <= index;
+    end
+  end
+
+  // BIST FLUSH
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flush) begin
+      flush_lines <= '0;
+    end else begin
+      flush_lines <= write_line - issue_line + 7'(open_half);
+    end
+  end
+
+  function automatic logic [23:0] step(logic [23:0] value);
+    return (value == size_last) ? 24'd0 : value + 24'd1;
+  endfunction
+
+endmodule
