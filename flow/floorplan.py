@@ -79,14 +79,17 @@ def m6_plan(die_h, margin, reach):
 
 # PINS
 
-def order_pins(ports, patterns):
+def order_pins(ports, lines):
+    """One group a line of patterns, pins in pattern order, then bit order."""
     groups = []
     taken = set()
-    for pattern in patterns:
-        regex = re.compile(pattern)
-        group = [p for p in ports if p not in taken and regex.fullmatch(p)]
-        group.sort(key=bit_key)
-        taken.update(group)
+    for line in lines:
+        group = []
+        for pattern in line.split():
+            regex = re.compile(pattern)
+            matched = sorted((p for p in ports if p not in taken and regex.fullmatch(p)), key=bit_key)
+            taken.update(matched)
+            group.extend(matched)
         if group:
             groups.append(group)
     left = [p for p in ports if p not in taken]
@@ -174,7 +177,8 @@ def slice_plan(design):
     # pins on the east edge of the band below the columns
     pin_low = core[1] + setting("PIN_EDGE_CLEARANCE")
     pin_high = column_bottom - halo - setting("PIN_EDGE_CLEARANCE")
-    groups = order_pins([p["name"] for p in design["ports"]], os.environ["PIN_ORDER"].split())
+    lines = [line for line in os.environ["PIN_ORDER"].splitlines() if line.strip()]
+    groups = order_pins([p["name"] for p in design["ports"]], lines)
     pins, step = spread_pins(groups, pin_low, pin_high, setting("PIN_GROUP_GAP_TRACKS", int))
 
     pin_length = float(os.environ["PIN_SIZE"].split()[0])

@@ -18,7 +18,7 @@ set ::env(STRAP_REACH) 10.0
 # PINS
 set ::env(PIN_SIZE) {0.240 0.024}
 set ::env(PIN_EDGE_CLEARANCE) 1.0
-set ::env(PIN_GROUP_GAP_TRACKS) 8
+set ::env(PIN_GROUP_GAP_TRACKS) 4
 set ::env(PIN_MAX_STEP_TRACKS) 3
 set ::env(PIN_ORDER) {
   snoop_valid snoop_addr.*
