@@ -72,7 +72,7 @@ build/eq/$(1)/pass: tools/eq/job.yaml.in scripts/ci/eq_netlist.py build/synth/$(
 	python3 scripts/ci/eq_netlist.py $(1) --drop-port scan_out --drop-cell 'TAPCELL*' --drop-cell 'FILLER*' \
 	  --drop-cell 'DECAP*' < $(EQ_NETLIST_$(1)) > build/eq/$(1)/in/net.v
 	cp -r build/synth/$(1)/stages build/eq/$(1)/in/stages
-	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(EQ_CLOCKS_$(1))|" -e "s|@EXTRA@|$(EQ_EXTRA_$(1))|" \
+	@sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(EQ_CLOCKS_$(1))|" -e "s|@EXTRA@|$(EQ_EXTRA_$(1))|" \
 	  -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
 	  tools/eq/job.yaml.in > build/eq/$(1)/job.yaml
 	cd "$$$$(realpath build/eq/$(1))" && $(EQ_TOOL) --config job.yaml > eq.log 2>&1; status=$$$$?; \
