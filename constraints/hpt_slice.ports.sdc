@@ -5,10 +5,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The way RAMs have a typical view only, so their delays and checks take 10% in place of 5%.
+# The way RAMs have a typical view only, so their delays and setup checks take 10% in place
+# of 5%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # SPINE PORTS
@@ -19,6 +19,10 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 # corner's clock-to-output and one buffer (56 ps) less the derate. The least output takes no wire, as the
 # spine register's hold (3 ps at FF) is below any buffer's delay.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing views of the slice are written without the clock's driver, which would add to every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 # An output drives 90 um of wire (17 fF) and the first repeater.
 set_load 20 [all_outputs]
 set outside [at_mean_arrival clk]

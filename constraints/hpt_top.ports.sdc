@@ -5,15 +5,15 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The staging RAMs have a typical view only, so their delays and checks take 10% in place of 5%.
+# The staging RAMs have a typical view only, so their delays and setup checks take 10% in place
+# of 5%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # DRIVERS AND LOADS
 # Pins drive or see about 100 um of wire at the die edge (19 fF) and one gate.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 20 [all_outputs]
 
 # SNOOP PORTS

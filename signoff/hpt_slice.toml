@@ -21,14 +21,20 @@ sdc = ["constraints/hpt_slice.shift.sdc"]
 # Derived in the slice constraints from a 180 um wire between the spine's registers and the slice's.
 [[timing.port]]
 name = "*"
-modes = ["func", "bist"]
 input_ns = [0.05, 0.22]
 output_ns = [0.0, 0.18]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 20
 
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# The testbench runs the whole design, so the spine's staging RAM needs its model here too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
 
 # SCAN
 [[inserted]]
