@@ -249,15 +249,15 @@ def top_plan(design):
     die_w = snap(east_x + slice_w + margin, SITE_W, "up")
     core = (margin, margin, round(die_w - margin, 4), round(margin + snap(die_h - 2 * margin, ROW_H, "down"), 4))
 
-    names = {s["name"]: s for s in slices}
+    # Slices in name order fill the west column north then south, then the
+    # east column, so slice n stays next to channel n's spine logic.
+    orients = os.environ["SLICE_ORIENTS"].split()
     places = []
-    for entry in os.environ["SLICE_PLACES"].split():
-        name, corner, orient = entry.split(":")
-        if name not in names:
-            sys.exit(f"floorplan: slice {name} not found")
-        x = west_x if corner.endswith("west") else east_x
-        y = north_y if corner.startswith("north") else south_y
-        places.append({"name": name, "x": round(x, 4), "y": round(y, 4), "orient": orient,
+    for index, piece in enumerate(slices):
+        column = index // 2
+        x = west_x if column == 0 else east_x
+        y = north_y if index % 2 == 0 else south_y
+        places.append({"name": piece["name"], "x": round(x, 4), "y": round(y, 4), "orient": orients[column],
                        "width": slice_w, "height": slice_h, "master": slice_master})
 
     # staging RAMs stacked about the middle, against the east slices, pins west

@@ -3,7 +3,7 @@ set ::env(CORE_MARGIN) 0.54
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(SLICE_MASTER) hpt_slice
 set ::env(STAGING_MASTER) fakeram7_64x256
-set ::env(SLICE_PLACES) {u_slice0:north-west:R0 u_slice1:south-west:R0 u_slice2:north-east:MY u_slice3:south-east:MY}
+set ::env(SLICE_ORIENTS) {R0 MY}
 set ::env(SLICE_CHANNEL) 5.0
 set ::env(SLICE_SPINE_GAP) 1.0
 set ::env(SPINE_WIDTH) 60.0
