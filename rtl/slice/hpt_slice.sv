@@ -203,8 +203,6 @@ module hpt_slice #(
     .way_write_data      (way_write_data),
     .mark_valid          (mark_valid),
     .mark_set            (mark_set),
-    .marker_request      (marker_request),
-    .marker_grant        (marker_grant),
     .queue_count         (queue_count),
     .record_valid        (record_valid),
     .record_data         (record_data),
@@ -250,16 +248,22 @@ module hpt_slice #(
   );
 
   // LINK
-  hpt_link_tx u_link (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .scan_en     (scan_en),
-    .credit      (credit),
-    .queue_ready (queue_count != '0),
-    .queue_head  (queue_head),
-    .send        (send),
-    .link_valid  (link_valid),
-    .link_data   (link_data)
+  hpt_link_tx #(
+    .DEPTH (VICTIM_DEPTH)
+  ) u_link (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .credit         (credit),
+    .queue_count    (queue_count),
+    .record_valid   (record_valid),
+    .queue_head     (queue_head),
+    .send           (send),
+    .marker_request (marker_request),
+    .marker_epoch   (epoch),
+    .marker_grant   (marker_grant),
+    .link_valid     (link_valid),
+    .link_data      (link_data)
   );
 
 endmodule

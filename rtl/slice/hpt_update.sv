@@ -32,11 +32,9 @@ module hpt_update #(
   output logic [6:0]                        way_write_address,
   output logic [3:0][63:0]                  way_write_data,
 
-  // sweep marks and marker
+  // sweep marks
   output logic                              mark_valid,
   output logic [6:0]                        mark_set,
-  input  logic                              marker_request,
-  output logic                              marker_grant,
 
   // victim queue
   input  logic [$clog2(VICTIM_DEPTH+1)-1:0] queue_count,
@@ -333,7 +331,6 @@ module hpt_update #(
   end
 
   // RECORD REGISTER
-  // The marker takes the register in a cycle without a record of its own.
   always_comb begin
     evicted = '0;
     for (int w = 0; w < 4; w++) begin
@@ -341,22 +338,20 @@ module hpt_update #(
     end
   end
 
-  assign marker_grant = marker_request & ~push & room;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
     end else begin
-      record_valid <= push | marker_grant;
+      record_valid <= push;
     end
   end
 
   always_ff @(posedge clk) begin
-    record_tag   <= push ? evicted.tag : '0;
-    record_set   <= push ? s3_set : '0;
-    record_count <= push ? evicted.count : '0;
-    record_dirty <= push ? evicted.dirty : '1;
-    record_epoch <= push ? evicted.epoch : epoch;
+    record_tag   <= evicted.tag;
+    record_set   <= s3_set;
+    record_count <= evicted.count;
+    record_dirty <= evicted.dirty;
+    record_epoch <= evicted.epoch;
   end
 
   // The set stands in the place of the low page bits until the link rebuilds the page.
