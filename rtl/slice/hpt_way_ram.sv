@@ -46,7 +46,6 @@ module hpt_way_ram (
 
   // BACKGROUND
   // Every background repeats a two-bit pair (odd bit, even bit) over the word.
-
   function automatic logic [1:0] background_pair(input logic [1:0] pattern, input logic odd_address,
                                                  input logic invert);
     logic [1:0] pair;
