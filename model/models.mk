@@ -1,5 +1,5 @@
 MODEL_BUILD := build/model
-MODEL_NAMES := record_path
+MODEL_NAMES := record_path slice_pipeline
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
