@@ -69,6 +69,7 @@ module hpt_slice #(
   logic        sweep_grant;
   logic        mark_valid;
   logic [6:0]  mark_set;
+  logic        sweep_busy;
   logic        marker_request;
   logic        marker_grant;
 
@@ -170,6 +171,7 @@ module hpt_slice #(
     .grant          (sweep_grant),
     .mark_valid     (mark_valid),
     .mark_set       (mark_set),
+    .sweep_busy     (sweep_busy),
     .marker_request (marker_request),
     .marker_grant   (marker_grant)
   );
@@ -203,6 +205,7 @@ module hpt_slice #(
     .way_write_data      (way_write_data),
     .mark_valid          (mark_valid),
     .mark_set            (mark_set),
+    .sweep_busy          (sweep_busy),
     .queue_count         (queue_count),
     .record_valid        (record_valid),
     .record_data         (record_data),

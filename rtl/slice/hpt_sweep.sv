@@ -17,6 +17,7 @@ module hpt_sweep (
   // marks from S4
   input  logic       mark_valid,
   input  logic [6:0] mark_set,
+  input  logic       sweep_busy,
 
   // marker record
   output logic       marker_request,
@@ -83,6 +84,6 @@ module hpt_sweep (
     end
   end
 
-  assign marker_request = active & all_swept;
+  assign marker_request = active & all_swept & ~sweep_busy;
 
 endmodule

@@ -35,6 +35,7 @@ module hpt_update #(
   // sweep marks
   output logic                              mark_valid,
   output logic [6:0]                        mark_set,
+  output logic                              sweep_busy,       // a sweep operation is in S2 or S3
 
   // victim queue
   input  logic [$clog2(VICTIM_DEPTH+1)-1:0] queue_count,
@@ -163,6 +164,10 @@ module hpt_update #(
 
   assign way_read_enable  = s1_enter | sweep_grant;
   assign way_read_address = entry_set;
+
+  // A sweep operation left in flight when the marker goes could act under the next harvest without the
+  // queue room that it was let in with, so the marker waits for it.
+  assign sweep_busy = (s2_valid & ~s2_snoop & ~s2_clear) | (s3_valid & ~s3_snoop & ~s3_clear);
 
   // S2
   always_ff @(posedge clk) begin
