@@ -85,7 +85,8 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# The slice is hardened once and placed four times.
+# The slice is hardened once and placed four times. Its LEF, GDS and timing views join here once the flow
+# writes them for every corner.
 [[macro]]
 name = "hpt_slice"
 
