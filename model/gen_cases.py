@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the snoop schedule and the expected records of the bench run test=model."""
 
 import argparse
 import os
@@ -59,7 +58,7 @@ def schedule(rng):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="snoop schedule and expected records of the bench run test=model")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()

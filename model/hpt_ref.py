@@ -1,14 +1,6 @@
-"""Reference model of Fagersta-HPT counting and record delivery.
-
-The model works at operation level: one call per snooped write (or merged pair),
-one call per harvest.  It gives the records that each slice must make, in the
-order in which the slice makes them, and checks a whole run's accounting.
-"""
-
 from collections import defaultdict
 
 PAGE_BITS = 26
-TAG_BITS = 19
 SETS = 128
 WAYS = 4
 COUNT_MAX = (1 << 18) - 1
@@ -80,18 +72,16 @@ class Entry:
 
 
 class Slice:
-    def __init__(self, index, queue_depth=None):
+    def __init__(self, index):
         self.index = index
         self.ways = [[Entry() for _ in range(WAYS)] for _ in range(SETS)]
         self.epoch = 0
         self.records = []
-        self.lost = 0
         self.parity_events = 0
         self.parity_lost = defaultdict(int)
         self.inject_next = False
         self.swept = [True] * SETS
         self.sweeping = False
-        self.queue_depth = queue_depth
 
     def invalidate(self):
         for row in self.ways:
