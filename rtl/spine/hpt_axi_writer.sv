@@ -95,10 +95,10 @@ module hpt_axi_writer (
   logic        reload;
   logic        restart;
   logic        fault;
-  logic [23:0] outstanding;
+  logic [23:0] outstanding;                  // bursts issued a cycle ago or earlier, without a response
   logic [23:0] start_head;
 
-  assign restart    = drain && !axi_error && cfg_valid && outstanding == '0;
+  assign restart    = drain && !axi_error && cfg_valid && outstanding == '0 && !awvalid;
   assign fault      = response && !drain && !response_okay;
   assign line_lost  = response && (drain || !response_okay);
   assign start_head = reload ? cfg_head : head;
@@ -121,10 +121,10 @@ module hpt_axi_writer (
   logic [63:6] awaddr;
   logic [23:0] index;
   logic [23:0] next_index;
-  logic [23:0] step_from;
   logic        primed;
   logic        can_issue;
   logic        issue;
+  logic        issued;
 
   assign can_issue   = primed && !drain && !stop && !size_zero && cfg_valid
                        && next_index != cfg_tail && issue_line != write_line;
@@ -132,18 +132,19 @@ module hpt_axi_writer (
   assign axi_awvalid = awvalid && rst_n;
   assign axi_awaddr  = {awaddr, 6'd0};
   assign idle        = !awvalid;
-  assign step_from   = primed ? next_index : index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awvalid     <= 1'b0;
+      issued      <= 1'b0;
       primed      <= 1'b0;
       outstanding <= '0;
       issue_line  <= '0;
     end else begin
       awvalid     <= issue || (awvalid && !axi_awready);
+      issued      <= issue;
       primed      <= !restart && !size_moved;
-      outstanding <= outstanding + 24'(issue) - 24'(response);
+      outstanding <= outstanding + 24'(issued) - 24'(response);
       if (flush) begin
         issue_line <= write_line;
       end else begin
@@ -153,15 +154,20 @@ module hpt_axi_writer (
   end
 
   // The next index is kept a step ahead, so the ring-space compare and the
-  // address add start from registers.
+  // address add start from registers. After a restart or a new size it is
+  // stepped once from the index before the writer issues.
   always_ff @(posedge clk) begin
     if (restart) begin
       index <= start_head;
     end else if (issue) begin
       index <= next_index;
     end
-    if (!primed || issue) begin
-      next_index <= step(step_from);
+    if (restart) begin
+      next_index <= start_head;
+    end else if (size_moved) begin
+      next_index <= index;
+    end else if (!primed || issue) begin
+      next_index <= step(next_index);
     end
     if (issue) begin
       awaddr <= cfg_base + 58'(index);

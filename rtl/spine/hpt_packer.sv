@@ -14,7 +14,7 @@ module hpt_packer (
   output logic             idle,
 
   // STAGING
-  input  logic [6:0]       read_line,         // next line that the staging reads
+  input  logic [6:0]       free_line,         // lines from here on hold data
   output logic [1:0]       beat_done,         // beat k of write_line is complete in this cycle
   output logic [6:0]       write_line,        // open line, counted modulo 128
   output logic [7:0][63:0] line,
@@ -34,7 +34,7 @@ module hpt_packer (
   logic [6:0] stored;
   logic       room;
 
-  assign stored = write_line - read_line;
+  assign stored = write_line - free_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,9 +4,9 @@ module hpt_snoop_reg (
   input  logic             rst_n,
   input  logic             track,                // HPT_STATUS.ready
   input  logic [3:0]       snoop_valid,
-  input  logic [3:0][31:0] snoop_addr,
+  input  logic [3:0][31:2] snoop_addr,     // the line within a segment is not recorded
   output logic [3:0]       p0_valid,
-  output logic [3:0][31:0] p0_addr
+  output logic [3:0][31:2] p0_addr
 );
 
   // A snoop is tracked when it arrives while ready is 1, so the gate sits

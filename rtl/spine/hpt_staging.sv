@@ -1,4 +1,4 @@
-// Staging buffer of 64 lines in two RAMs, beat 0 in RAM 0 and beat 1 in RAM 1, with the W beat queues.
+// Staging buffer of 64 lines in two RAMs, beat 0 in RAM 0 and beat 1 in RAM 1, read out to AXI W.
 module hpt_staging (
   input  logic             clk,
   input  logic             rst_n,
@@ -7,11 +7,11 @@ module hpt_staging (
   input  logic [1:0]       beat_done,
   input  logic [6:0]       write_line,
   input  logic [7:0][63:0] line,
+  output logic [6:0]       free_line,         // lines before it are sent, so their slots are free
 
   // WRITER
   input  logic [6:0]       issue_line,        // lines before it have their address issued
   input  logic             flush,
-  output logic [6:0]       read_line,
   output logic             idle,
 
   // AXI W
@@ -32,32 +32,22 @@ module hpt_staging (
 );
 
   // READ ORDER
-  // Beats are read in line order, alternating between the RAMs. A write
-  // takes its RAM first, since the line register moves on, and the read
-  // waits a cycle. Each RAM has two places for read data, the collar
-  // register and a skid register, and a read starts only while one of
-  // them is sure to be free when the data arrives.
+  // Beats are read in line order, alternating between the RAMs, and are
+  // sent from the collar registers. A write takes its RAM first, since
+  // the line register moves on, and the read waits a cycle. A read starts
+  // when its collar register is due to be free, which holds while W
+  // accepts a beat in every cycle.
   logic            read_beat;
+  logic [6:0]      read_line;
   logic            available;
+  logic            replay;
   logic [1:0]      grant;
   logic [1:0][1:0] queued;                    // beats read and not yet accepted on W
 
   assign available = read_line != issue_line;
 
   for (genvar k = 0; k < 2; k++) begin : g_grant
-    assign grant[k] = available && read_beat == 1'(k) && queued[k] != 2'd2 && !beat_done[k];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_beat <= 1'b0;
-      read_line <= '0;
-    end else if (flush) begin
-      read_line <= write_line;
-    end else if (grant != 2'b00) begin
-      read_beat <= !read_beat;
-      read_line <= read_line + 7'(grant[1]);
-    end
+    assign grant[k] = available && read_beat == 1'(k) && queued[k] != 2'd2 && !beat_done[k] && !replay;
   end
 
   // RAM PORT REGISTERS
@@ -72,7 +62,7 @@ module hpt_staging (
       arrive <= '0;
     end else begin
       ram_ce <= beat_done | grant;
-      arrive <= ram_ce & ~ram_we;
+      arrive <= ram_ce & ~ram_we & {2{!replay}};
     end
   end
 
@@ -84,7 +74,14 @@ module hpt_staging (
   end
 
   // RAMS
+  // A read's data is taken into the collar register when the register is
+  // free or its beat leaves on W at the same edge.
   logic [1:0][255:0] rdata;
+  logic [1:0]        collar_valid;
+  logic [1:0]        load;
+  logic [1:0]        taken;
+
+  assign load = arrive & (~collar_valid | taken);
 
   for (genvar k = 0; k < 2; k++) begin : g_ram
     hpt_staging_ram u_ram (
@@ -94,6 +91,7 @@ module hpt_staging (
       .func_we      (ram_we[k]),
       .func_addr    (ram_addr[k]),
       .func_wdata   (line[4*k +: 4]),
+      .func_load    (load[k]),
       .rdata        (rdata[k]),
       .bist_mode    (bist_mode),
       .bist_clear   (bist_clear),
@@ -106,48 +104,57 @@ module hpt_staging (
     );
   end
 
-  // W BEAT QUEUES
-  // New data always lands in the collar register, and an older beat that
-  // is still waiting there moves to the skid register. The skid is valid
-  // only while the collar is, so the collar valid is the queue's.
-  logic              out_beat;
-  logic              accept;
-  logic [1:0]        taken;
-  logic [1:0]        collar_valid;
-  logic [1:0]        skid_valid;
-  logic [1:0]        skid_load;
-  logic [1:0][255:0] skid;
+  // W BEATS
+  logic       out_beat;
+  logic       accept;
+  logic [1:0] held;
 
   assign axi_wvalid = collar_valid[out_beat] && rst_n;
-  assign axi_wdata  = skid_valid[out_beat] ? skid[out_beat] : rdata[out_beat];
+  assign axi_wdata  = rdata[out_beat];
   assign axi_wlast  = out_beat;
   assign accept     = axi_wvalid && axi_wready;
+  assign taken      = {accept && out_beat, accept && !out_beat};
+  assign held       = load | (collar_valid & ~taken);
 
-  for (genvar k = 0; k < 2; k++) begin : g_queue
-    assign taken[k]     = accept && out_beat == 1'(k);
-    assign skid_load[k] = arrive[k] && collar_valid[k] && (skid_valid[k] || !taken[k]);
-  end
+  // REPLAY
+  // When W stalls, a beat can reach a collar register that still holds
+  // the beat before it. The beat is dropped, reads in flight are
+  // cancelled, and reading starts again two beats after the oldest
+  // unsent one, which is then in the other collar. Lines stay in staging
+  // until their last beat is sent, so the data is still there. This
+  // costs W cycles only while W stalls, and saves a skid register of
+  // 256 bits at each RAM.
+  assign replay = (arrive & collar_valid & ~taken) != 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_beat    <= 1'b0;
+      read_line    <= '0;
+      free_line    <= '0;
       out_beat     <= 1'b0;
       collar_valid <= '0;
-      skid_valid   <= '0;
       queued       <= '0;
     end else begin
-      out_beat <= out_beat ^ accept;
-      for (int k = 0; k < 2; k++) begin
-        collar_valid[k] <= arrive[k] || (collar_valid[k] && !(taken[k] && !skid_valid[k]));
-        skid_valid[k]   <= skid_load[k] || (skid_valid[k] && !taken[k]);
-        queued[k]       <= queued[k] + 2'(grant[k]) - 2'(taken[k]);
+      if (flush) begin
+        read_line <= write_line;
+        free_line <= write_line;
+      end else if (replay) begin
+        read_beat <= out_beat;
+        read_line <= free_line + 7'd1;
+        free_line <= free_line + 7'(taken[1]);
+      end else begin
+        read_beat <= read_beat ^ (grant != 2'b00);
+        read_line <= read_line + 7'(grant[1]);
+        free_line <= free_line + 7'(taken[1]);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (skid_load[k]) begin
-        skid[k] <= rdata[k];
+      out_beat     <= out_beat ^ accept;
+      collar_valid <= held;
+      for (int k = 0; k < 2; k++) begin
+        if (replay) begin
+          queued[k] <= 2'(held[k]);
+        end else begin
+          queued[k] <= queued[k] + 2'(grant[k]) - 2'(taken[k]);
+        end
       end
     end
   end

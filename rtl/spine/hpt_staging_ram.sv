@@ -8,7 +8,8 @@ module hpt_staging_ram (
   input  logic         func_we,
   input  logic [5:0]   func_addr,
   input  logic [255:0] func_wdata,
-  output logic [255:0] rdata,            // collar register, loads one cycle after a read
+  input  logic         func_load,        // take the data of last cycle's read
+  output logic [255:0] rdata,            // collar register
 
   // BIST
   input  logic         bist_mode,
@@ -102,7 +103,7 @@ module hpt_staging_ram (
   end
 
   always_ff @(posedge clk) begin
-    if (read_done) begin
+    if (read_done && (test_mode || func_load)) begin
       rdata <= ram_rdata;
     end
   end

@@ -194,14 +194,14 @@ module hpt_top (
 
   // SNOOP INPUT REGISTER
   logic [3:0]       p0_valid;
-  logic [3:0][31:0] p0_addr;
+  logic [3:0][31:2] p0_addr;
 
   hpt_snoop_reg u_snoop_reg (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .track       (track),
     .snoop_valid ({snoop3_valid, snoop2_valid, snoop1_valid, snoop0_valid}),
-    .snoop_addr  ({snoop3_addr, snoop2_addr, snoop1_addr, snoop0_addr}),
+    .snoop_addr  ({snoop3_addr[31:2], snoop2_addr[31:2], snoop1_addr[31:2], snoop0_addr[31:2]}),
     .p0_valid    (p0_valid),
     .p0_addr     (p0_addr)
   );
@@ -257,7 +257,7 @@ module hpt_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .snoop_valid       (p0_valid[0]),
-    .snoop_addr        (p0_addr[0]),
+    .snoop_addr        ({p0_addr[0], 2'b00}),
     .link_valid        (link_valid[0]),
     .link_data         (link_data[0]),
     .link_credit       (link_credit[0]),
@@ -285,7 +285,7 @@ module hpt_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .snoop_valid       (p0_valid[1]),
-    .snoop_addr        (p0_addr[1]),
+    .snoop_addr        ({p0_addr[1], 2'b00}),
     .link_valid        (link_valid[1]),
     .link_data         (link_data[1]),
     .link_credit       (link_credit[1]),
@@ -313,7 +313,7 @@ module hpt_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .snoop_valid       (p0_valid[2]),
-    .snoop_addr        (p0_addr[2]),
+    .snoop_addr        ({p0_addr[2], 2'b00}),
     .link_valid        (link_valid[2]),
     .link_data         (link_data[2]),
     .link_credit       (link_credit[2]),
@@ -341,7 +341,7 @@ module hpt_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .snoop_valid       (p0_valid[3]),
-    .snoop_addr        (p0_addr[3]),
+    .snoop_addr        ({p0_addr[3], 2'b00}),
     .link_valid        (link_valid[3]),
     .link_data         (link_data[3]),
     .link_credit       (link_credit[3]),
@@ -386,7 +386,7 @@ module hpt_top (
   logic             open_half;
   logic             close_valid;
   logic [6:0]       close_line;
-  logic [6:0]       read_line;
+  logic [6:0]       free_line;
   logic [6:0]       issue_line;
 
   hpt_packer u_packer (
@@ -397,7 +397,7 @@ module hpt_top (
     .pop           (pop),
     .stop          (record_stop),
     .flush         (bist_flush),
-    .read_line     (read_line),
+    .free_line     (free_line),
     .harvest_busy  (harvest_busy),
     .harvest_start (ctl_harvest),
     .epoch         (epoch),
@@ -419,7 +419,7 @@ module hpt_top (
     .line         (line),
     .issue_line   (issue_line),
     .flush        (bist_flush),
-    .read_line    (read_line),
+    .free_line    (free_line),
     .axi_wvalid   (axi_wvalid),
     .axi_wdata    (axi_wdata),
     .axi_wlast    (axi_wlast),
