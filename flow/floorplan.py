@@ -34,13 +34,10 @@ def tcl_list(values):
 
 # M6 BANDS AND STRAPS
 
+# Strap pairs sit at (k + 1/2) * period, so no row is further than half a
+# period from one, and the bands between them take one third of the M6 tracks
+# of the whole height, symmetric about the middle.
 def m6_plan(die_h, margin, reach):
-    """Interior bands between strap groups, symmetric about the middle.
-
-    Strap groups sit at (k + 1/2) * period, so no point is further than
-    period / 2 from one. The n - 1 bands between them take one third of the
-    M6 tracks over the whole height.
-    """
     band_max = setting("M6_BAND_MAX")
     share = setting("M6_RESERVED_SHARE")
     # each rail's strap sits half a pair off the pair's centre
@@ -57,7 +54,6 @@ def m6_plan(die_h, margin, reach):
             break
         groups += 1
     bands = []
-    first_track = 0
     for k in range(1, groups):
         middle = k * period
         centre_track = round((middle - M6_OFFSET) / M6_PITCH)
@@ -73,14 +69,13 @@ def m6_plan(die_h, margin, reach):
         "reserved_tracks": per_band * (groups - 1),
         "bands": bands,
         "strap_centres": straps,
-        "first_track": first_track,
     }
 
 
 # PINS
 
+# one group a line of patterns, pins in pattern order, then bit order
 def order_pins(ports, lines):
-    """One group a line of patterns, pins in pattern order, then bit order."""
     groups = []
     taken = set()
     for line in lines:
@@ -105,8 +100,8 @@ def bit_key(name):
     return (name, -1)
 
 
+# pins from north to south, centred in the band, groups gap_tracks apart
 def spread_pins(groups, low, high, gap_tracks):
-    """Pins top down from high to low, groups apart by gap_tracks."""
     count = sum(len(g) for g in groups)
     gaps = len(groups) - 1
     available = (high - low) / M4_PITCH
