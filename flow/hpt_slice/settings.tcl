@@ -64,4 +64,3 @@ set ::env(DONT_BUFFER_PORTS) 0
 set ::env(PLACE_REPAIR_TIMING) 1
 set ::env(TNS_END_PERCENT) 100
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set ::env(TYPICAL_ONLY_MACROS) fakeregfile_128x64

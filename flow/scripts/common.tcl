@@ -18,10 +18,7 @@ proc load_timing {} {
   load_libraries
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  # Macros with typical views only
-  foreach master $::env(TYPICAL_ONLY_MACROS) {
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$master]
-  }
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc save_stage {name} {

@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/common.tcl
 load_stage 3_2_scan_stitch
 load_timing
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
 
 # ELECTRICAL REPAIR
 # This also builds the scan enable's buffer tree, which has a load on every
