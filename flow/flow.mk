@@ -53,7 +53,7 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
 # $(call flow_level,LEVEL,FIRST_INPUTS)
 define flow_level
 $(FLOW_BUILD)/$(1)/2_1_floorplan.odb: $(netlist_$(1)) $(2) $(FLOW_DIR)/floorplan.py
-$(FLOW_BUILD)/$(1)/3_1_global_place.odb: $(sdc_$(1))
+$(FLOW_BUILD)/$(1)/3_1_global_place.odb: $(sdc_$(1)) $(wildcard $(dir $(sdc_$(1)))$(1).*.sdc)
 $(FLOW_BUILD)/$(1)/%.odb: $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/common.tcl
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
