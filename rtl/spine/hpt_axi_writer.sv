@@ -97,6 +97,7 @@ module hpt_axi_writer (
   logic        fault;
   logic [23:0] outstanding;                  // bursts issued a cycle ago or earlier, without a response
   logic [23:0] start_head;
+  logic        awvalid;
 
   assign restart    = drain && !axi_error && cfg_valid && outstanding == '0 && !awvalid;
   assign fault      = response && !drain && !response_okay;
@@ -117,7 +118,6 @@ module hpt_axi_writer (
   end
 
   // ISSUE
-  logic        awvalid;
   logic [63:6] awaddr;
   logic [23:0] index;
   logic [23:0] next_index;
