@@ -29,19 +29,27 @@ module hpt_link_rx (
   end
 
   // POINTERS
+  // The head valid is a register of its own, so the packer's selects start
+  // one gate after a flop.
+  logic [DEPTH-1:0] read_next;
+  logic [DEPTH-1:0] filled_next;
+
+  assign read_next   = pop ? {read_slot[DEPTH-2:0], read_slot[DEPTH-1]} : read_slot;
+  assign filled_next = (filled | (write_slot & {DEPTH{link_valid}})) & ~(read_slot & {DEPTH{pop}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
       read_slot  <= DEPTH'(1);
       filled     <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (link_valid) begin
         write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
       end
-      if (pop) begin
-        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
-      end
-      filled <= (filled | (write_slot & {DEPTH{link_valid}})) & ~(read_slot & {DEPTH{pop}});
+      read_slot  <= read_next;
+      filled     <= filled_next;
+      head_valid <= (filled_next & read_next) != '0;
     end
   end
 
@@ -52,8 +60,6 @@ module hpt_link_rx (
       head_data = head_data | (entry[i] & {64{read_slot[i]}});
     end
   end
-
-  assign head_valid = |(filled & read_slot);
 
   // CREDIT
   always_ff @(posedge clk) begin
