@@ -26,7 +26,7 @@ module hpt_axi_writer (
   // HARVEST
   input  logic         harvest_busy,
   input  logic         close_valid,
-  input  logic [6:0]   close_line,
+  input  logic [6:0]   close_line,           // held until the next harvest closes
   output logic         harvest_line_done,
 
   // AXI AW AND B
@@ -192,13 +192,10 @@ module hpt_axi_writer (
   // error drops the index, so its line never ends a later harvest.
   logic        target_wait;
   logic        target_sent;
-  logic [6:0]  target_line;
-  logic [6:0]  wanted_line;
   logic [23:0] target_index;
   logic        capture;
 
-  assign wanted_line       = close_valid ? close_line : target_line;
-  assign capture           = issue && (close_valid || target_wait) && issue_line == wanted_line;
+  assign capture           = issue && (close_valid || target_wait) && issue_line == close_line;
   assign harvest_line_done = response && !drain && response_okay && target_sent && head == target_index;
 
   always_ff @(posedge clk) begin
@@ -212,9 +209,6 @@ module hpt_axi_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (close_valid) begin
-      target_line <= close_line;
-    end
     if (capture) begin
       target_index <= index;
     end

@@ -13,16 +13,16 @@ module hpt_link_rx (
   localparam int DEPTH = hpt_pkg::LINK_CREDITS;
 
   logic [DEPTH-1:0][63:0] entry;
-  logic [DEPTH-1:0]       write_slot;     // one-hot
+  logic [2:0]             write_slot;
   logic [DEPTH-1:0]       read_slot;      // one-hot
-  logic [DEPTH-1:0]       filled;
+  logic [2:0]             count;
 
   // The link data lands straight in the entry that the write pointer names,
   // so the entry is the spine's input register and an empty buffer adds no
   // cycle to the credit loop.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (link_valid && write_slot[i]) begin
+      if (link_valid && write_slot == 3'(i)) begin
         entry[i] <= link_data;
       end
     end
@@ -31,25 +31,25 @@ module hpt_link_rx (
   // POINTERS
   // The head valid is a register of its own, so the packer's selects start
   // one gate after a flop.
-  logic [DEPTH-1:0] read_next;
-  logic [DEPTH-1:0] filled_next;
+  logic [2:0] count_next;
 
-  assign read_next   = pop ? {read_slot[DEPTH-2:0], read_slot[DEPTH-1]} : read_slot;
-  assign filled_next = (filled | (write_slot & {DEPTH{link_valid}})) & ~(read_slot & {DEPTH{pop}});
+  assign count_next = count + 3'(link_valid) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= DEPTH'(1);
+      write_slot <= '0;
       read_slot  <= DEPTH'(1);
-      filled     <= '0;
+      count      <= '0;
       head_valid <= 1'b0;
     end else begin
       if (link_valid) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+        write_slot <= (write_slot == 3'(DEPTH - 1)) ? 3'd0 : write_slot + 3'd1;
       end
-      read_slot  <= read_next;
-      filled     <= filled_next;
-      head_valid <= (filled_next & read_next) != '0;
+      if (pop) begin
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      end
+      count      <= count_next;
+      head_valid <= count_next != '0;
     end
   end
 
@@ -74,7 +74,7 @@ module hpt_link_rx (
   // buffer.
   always_ff @(posedge clk) begin
     if (rst_n && link_valid) begin
-      assert ((filled & write_slot) == '0);
+      assert (count != 3'(DEPTH));
     end
   end
 
