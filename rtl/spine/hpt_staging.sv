@@ -40,6 +40,7 @@ module hpt_staging (
   logic            read_beat;
   logic [6:0]      read_line;
   logic            available;
+  logic            conflict;
   logic            replay;
   logic [1:0]      grant;
   logic [1:0][1:0] queued;                    // beats read and not yet accepted on W
@@ -81,7 +82,7 @@ module hpt_staging (
   logic [1:0]        load;
   logic [1:0]        taken;
 
-  assign load = arrive & (~collar_valid | taken);
+  assign load = arrive & (~collar_valid | taken) & {2{!replay}};
 
   for (genvar k = 0; k < 2; k++) begin : g_ram
     hpt_staging_ram u_ram (
@@ -118,13 +119,22 @@ module hpt_staging (
 
   // REPLAY
   // When W stalls, a beat can reach a collar register that still holds
-  // the beat before it. The beat is dropped, reads in flight are
-  // cancelled, and reading starts again two beats after the oldest
-  // unsent one, which is then in the other collar. Lines stay in staging
-  // until their last beat is sent, so the data is still there. This
-  // costs W cycles only while W stalls, and saves a skid register of
-  // 256 bits at each RAM.
-  assign replay = (arrive & collar_valid & ~taken) != 2'b00;
+  // the beat before it. The beat is dropped, and in the next cycle the
+  // reads in flight are cancelled and reading starts again two beats
+  // after the oldest unsent one, which is then in the other collar. Lines
+  // stay in staging until their last beat is sent, so the data is still
+  // there. This costs W cycles only while W stalls, and saves a skid
+  // register of 256 bits at each RAM. The replay is registered to keep
+  // axi_wready off the read pointer.
+  assign conflict = (arrive & collar_valid & ~taken) != 2'b00 && !replay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay <= 1'b0;
+    end else begin
+      replay <= conflict;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
