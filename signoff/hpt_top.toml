@@ -90,6 +90,37 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "hpt_slice"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes = ["func", "bist"]
+reason = "the ring reset is asserted asynchronously and released through its two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["u_bist_ctrl.u_start_sync.first_stage"]
+reason = "an outside pin, whose rising edge the BIST controller takes after two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_config_xfer.request", "u_regs.u_config_xfer.acknowledge", "u_regs.u_status_xfer.request", "u_regs.u_status_xfer.acknowledge", "u_regs.core_down", "u_regs.ring_down", "u_regs.u_core_down_sync.second_stage", "u_regs.u_ring_down_sync.second_stage"]
+reason = "four-phase request and acknowledge of the two register ring bundles, and each side's reset state with its echo, all levels held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config_xfer.held_data", "u_regs.u_status_xfer.held_data"]
+reason = "each bundle is held from its request until the acknowledge returns, and the far side loads it only on its synchronized request"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
