@@ -36,6 +36,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["snoop_addr[0]", "snoop_addr[1]"]
+reason = "the line within a dirty segment (address bits 1 and 0) is not recorded"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

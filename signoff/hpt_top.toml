@@ -128,7 +128,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the twenty chains after global placement"
 
-# CONSTANT OUTPUTS
+# UNREAD INPUTS AND CONSTANT OUTPUTS
+[[allow]]
+what = "unread_input"
+names = ["snoop0_addr[0]", "snoop0_addr[1]", "snoop1_addr[0]", "snoop1_addr[1]", "snoop2_addr[0]", "snoop2_addr[1]", "snoop3_addr[0]", "snoop3_addr[1]"]
+reason = "the line within a dirty segment (address bits 1 and 0) is not recorded"
+
 [[allow]]
 what = "constant_output"
 names = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb"]
