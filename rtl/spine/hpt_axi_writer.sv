@@ -15,7 +15,7 @@ module hpt_axi_writer (
   input  logic         error_clear,
   input  logic         flush,
   input  logic         open_half,
-  output logic [6:0]   flush_lines,          // lines discarded by a flush, for one cycle
+  output logic [6:0]   flush_lines,          // lines discarded by a flush
   output logic         line_lost,            // a response counted in REC_LOST_LINES
   output logic         idle,
 
@@ -45,45 +45,21 @@ module hpt_axi_writer (
 );
 
   // RESPONSE REGISTER
-  logic bready;
   logic response;
   logic response_okay;
 
-  assign axi_bready = bready && rst_n;
+  assign axi_bready = rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bready   <= 1'b0;
       response <= 1'b0;
     end else begin
-      bready   <= 1'b1;
-      response <= axi_bvalid && bready;
+      response <= axi_bvalid;
     end
   end
 
   always_ff @(posedge clk) begin
     response_okay <= axi_bresp == 2'b00 && axi_bid == 4'd0;
-  end
-
-  // RING SIZE
-  // A size of 2^24 has zero low bits and wraps through the counter's own
-  // overflow.
-  logic [23:0] size_last;
-  logic [23:0] size_last_next;
-  logic        size_zero;
-  logic        size_moved;
-
-  assign size_last_next = cfg_size[23:0] - 24'd1;
-  assign size_moved     = size_last_next != size_last;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      size_last <= '1;
-      size_zero <= 1'b1;
-    end else begin
-      size_last <= size_last_next;
-      size_zero <= cfg_size == '0;
-    end
   end
 
   // WRITER STATE
@@ -120,14 +96,14 @@ module hpt_axi_writer (
   // ISSUE
   logic [63:6] awaddr;
   logic [23:0] index;
-  logic [23:0] next_index;
-  logic        primed;
+  logic [23:0] index_next;
   logic        can_issue;
   logic        issue;
   logic        issued;
 
-  assign can_issue   = primed && !drain && !stop && !size_zero && cfg_valid
-                       && next_index != cfg_tail && issue_line != write_line;
+  assign index_next  = step(index, cfg_size[23:0]);
+  assign can_issue   = !drain && !stop && cfg_size != '0 && cfg_valid
+                       && index_next != cfg_tail && issue_line != write_line;
   assign issue       = can_issue && (!awvalid || axi_awready);
   assign axi_awvalid = awvalid && rst_n;
   assign axi_awaddr  = {awaddr, 6'd0};
@@ -137,13 +113,11 @@ module hpt_axi_writer (
     if (!rst_n) begin
       awvalid     <= 1'b0;
       issued      <= 1'b0;
-      primed      <= 1'b0;
       outstanding <= '0;
       issue_line  <= '0;
     end else begin
       awvalid     <= issue || (awvalid && !axi_awready);
       issued      <= issue;
-      primed      <= !restart && !size_moved;
       outstanding <= outstanding + 24'(issued) - 24'(response);
       if (flush) begin
         issue_line <= write_line;
@@ -153,21 +127,11 @@ module hpt_axi_writer (
     end
   end
 
-  // The next index is kept a step ahead, so the ring-space compare and the
-  // address add start from registers. After a restart or a new size it is
-  // stepped once from the index before the writer issues.
   always_ff @(posedge clk) begin
     if (restart) begin
       index <= start_head;
     end else if (issue) begin
-      index <= next_index;
-    end
-    if (restart) begin
-      next_index <= start_head;
-    end else if (size_moved) begin
-      next_index <= index;
-    end else if (!primed || issue) begin
-      next_index <= step(next_index);
+      index <= index_next;
     end
     if (issue) begin
       awaddr <= cfg_base + 58'(index);
@@ -181,7 +145,7 @@ module hpt_axi_writer (
     end else if (restart) begin
       head <= start_head;
     end else if (response && !drain && response_okay) begin
-      head <= step(head);
+      head <= step(head, cfg_size[23:0]);
     end
   end
 
@@ -215,16 +179,14 @@ module hpt_axi_writer (
   end
 
   // BIST FLUSH
-  always_ff @(posedge clk) begin
-    if (!rst_n || !flush) begin
-      flush_lines <= '0;
-    end else begin
-      flush_lines <= write_line - issue_line + 7'(open_half);
-    end
-  end
+  assign flush_lines = flush ? write_line - issue_line + 7'(open_half) : '0;
 
-  function automatic logic [23:0] step(logic [23:0] value);
-    return (value == size_last) ? 24'd0 : value + 24'd1;
+  // A size of 2^24 has zero low bits and wraps through the adder's own
+  // overflow.
+  function automatic logic [23:0] step(logic [23:0] value, logic [23:0] size);
+    logic [23:0] sum;
+    sum = value + 24'd1;
+    return (sum == size) ? 24'd0 : sum;
   endfunction
 
 endmodule

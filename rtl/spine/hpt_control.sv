@@ -13,7 +13,6 @@ module hpt_control (
   input  logic             cfg_enable,
   input  logic             cmd_harvest,
   input  logic             cmd_parity_inject,
-  input  logic             cmd_error_clear,
 
   // SLICES
   input  logic [3:0]       sts_ready,
@@ -27,7 +26,6 @@ module hpt_control (
 
   // RECORD PATH
   output logic             harvest_busy,
-  output logic             error_clear,
   input  logic             harvest_line_done,    // OKAY of the line that closed the harvest
   input  logic             line_lost,            // a response counted in REC_LOST_LINES
   input  logic [6:0]       flush_lines,          // lines discarded at BIST start
@@ -81,13 +79,7 @@ module hpt_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_path_idle <= 1'b0;
-    end else begin
-      record_path_idle <= bist_mode_late && packer_idle && staging_idle && writer_idle;
-    end
-  end
+  assign record_path_idle = bist_mode_late && packer_idle && staging_idle && writer_idle;
 
   // READY
   // ctl_enable rises with the conditions but falls two cycles after ready,
@@ -123,11 +115,9 @@ module hpt_control (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_clear       <= 1'b0;
       ctl_parity_inject <= 1'b0;
       ctl_harvest       <= 1'b0;
     end else begin
-      error_clear       <= cmd_error_clear;
       ctl_parity_inject <= cmd_parity_inject;
       ctl_harvest       <= harvest_start;
     end

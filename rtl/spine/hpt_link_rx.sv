@@ -14,7 +14,7 @@ module hpt_link_rx (
 
   logic [DEPTH-1:0][63:0] entry;
   logic [2:0]             write_slot;
-  logic [DEPTH-1:0]       read_slot;      // one-hot
+  logic [2:0]             read_slot;
   logic [2:0]             count;
 
   // The link data lands straight in the entry that the write pointer names,
@@ -38,7 +38,7 @@ module hpt_link_rx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= '0;
-      read_slot  <= DEPTH'(1);
+      read_slot  <= '0;
       count      <= '0;
       head_valid <= 1'b0;
     end else begin
@@ -46,7 +46,7 @@ module hpt_link_rx (
         write_slot <= (write_slot == 3'(DEPTH - 1)) ? 3'd0 : write_slot + 3'd1;
       end
       if (pop) begin
-        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+        read_slot <= (read_slot == 3'(DEPTH - 1)) ? 3'd0 : read_slot + 3'd1;
       end
       count      <= count_next;
       head_valid <= count_next != '0;
@@ -57,7 +57,7 @@ module hpt_link_rx (
   always_comb begin
     head_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_data = head_data | (entry[i] & {64{read_slot[i]}});
+      head_data = head_data | (entry[i] & {64{read_slot == 3'(i)}});
     end
   end
 

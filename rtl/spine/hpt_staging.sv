@@ -74,6 +74,57 @@ module hpt_staging (
     end
   end
 
+  // BIST REGISTERS
+  // Both RAMs take the same March operation, so one set of registers sits
+  // between them. The background is reduced to the values of the even and
+  // the odd bits before it is registered, and the expected bits follow a
+  // read through the RAM and the collar register, two cycles.
+  logic       test_mode;
+  logic       test_clear;
+  logic       test_write;
+  logic       test_read;
+  logic [5:0] test_addr;
+  logic [1:0] test_bits;
+  logic [1:0] background;
+  logic       check_read;
+  logic       check;
+  logic [1:0] expect_ram;
+  logic [1:0] check_bits;
+
+  always_comb begin
+    case (bist_pattern)
+      2'd0:    background = 2'b00;
+      2'd1:    background = {!bist_addr[0], bist_addr[0]};
+      2'd2:    background = {2{bist_addr[0]}};
+      default: background = 2'b10;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_mode  <= 1'b0;
+      test_clear <= 1'b0;
+      test_write <= 1'b0;
+      test_read  <= 1'b0;
+      check_read <= 1'b0;
+      check      <= 1'b0;
+    end else begin
+      test_mode  <= bist_mode;
+      test_clear <= bist_clear;
+      test_write <= bist_write;
+      test_read  <= bist_read;
+      check_read <= test_mode && test_read;
+      check      <= check_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_addr  <= bist_addr;
+    test_bits  <= background ^ {2{bist_invert}};
+    expect_ram <= test_bits;
+    check_bits <= expect_ram;
+  end
+
   // RAMS
   // A read's data is taken into the collar register when the register is
   // free or its beat leaves on W at the same edge.
@@ -86,22 +137,23 @@ module hpt_staging (
 
   for (genvar k = 0; k < 2; k++) begin : g_ram
     hpt_staging_ram u_ram (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .func_ce      (ram_ce[k]),
-      .func_we      (ram_we[k]),
-      .func_addr    (ram_addr[k]),
-      .func_wdata   (line[4*k +: 4]),
-      .func_load    (load[k]),
-      .rdata        (rdata[k]),
-      .bist_mode    (bist_mode),
-      .bist_clear   (bist_clear),
-      .bist_write   (bist_write),
-      .bist_read    (bist_read),
-      .bist_addr    (bist_addr),
-      .bist_pattern (bist_pattern),
-      .bist_invert  (bist_invert),
-      .bist_fail    (bist_fail[k])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .func_ce    (ram_ce[k]),
+      .func_we    (ram_we[k]),
+      .func_addr  (ram_addr[k]),
+      .func_wdata (line[4*k +: 4]),
+      .func_load  (load[k]),
+      .rdata      (rdata[k]),
+      .test_mode  (test_mode),
+      .test_clear (test_clear),
+      .test_write (test_write),
+      .test_read  (test_read),
+      .test_addr  (test_addr),
+      .test_bits  (test_bits),
+      .check      (check),
+      .check_bits (check_bits),
+      .bist_fail  (bist_fail[k])
     );
   end
 

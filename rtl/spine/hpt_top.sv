@@ -144,7 +144,6 @@ module hpt_top (
   logic             ctl_enable;
   logic             ctl_harvest;
   logic             ctl_parity_inject;
-  logic             error_clear;
   logic             harvest_line_done;
   logic             line_lost;
   logic [6:0]       flush_lines;
@@ -166,7 +165,6 @@ module hpt_top (
     .cfg_enable         (cfg_enable),
     .cmd_harvest        (cmd_harvest),
     .cmd_parity_inject  (cmd_parity_inject),
-    .cmd_error_clear    (cmd_error_clear),
     .sts_ready          (sts_ready),
     .sts_lost           (sts_lost),
     .sts_parity         (sts_parity),
@@ -176,7 +174,6 @@ module hpt_top (
     .ctl_parity_inject  (ctl_parity_inject),
     .track              (track),
     .harvest_busy       (harvest_busy),
-    .error_clear        (error_clear),
     .harvest_line_done  (harvest_line_done),
     .line_lost          (line_lost),
     .flush_lines        (flush_lines),
@@ -445,7 +442,7 @@ module hpt_top (
     .cfg_tail          (cfg_tail),
     .cfg_head          (cfg_head),
     .stop              (record_stop),
-    .error_clear       (error_clear),
+    .error_clear       (cmd_error_clear),
     .flush             (bist_flush),
     .open_half         (open_half),
     .write_line        (write_line),
