@@ -32,11 +32,17 @@ Clocks and resets
      - in
      - register ring reset, active low, asserted asynchronously
 
-Each reset is released inside the design through a two-flop synchronizer.
-After ``rst_n`` rises the clk side needs three ``clk`` cycles before its
-registers leave reset. No port accepts a transfer while the logic behind it is
-in reset: ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, snoops
-are ignored, and the ring stop neither answers nor forwards requests.
+Each reset is asserted asynchronously and released inside the design through
+a two-flop synchronizer. The spine's clk-side registers leave reset at the
+third ``clk`` edge after ``rst_n`` rises, and the slices one cycle later,
+because they register the reset again. The ring side leaves reset at the second
+``ring_clk`` edge after ``ring_rst_n`` rises. Both clocks must run while either
+reset is asserted. A reset of any width is seen by the other domain, because
+each side holds its notice until the other side has answered it.
+
+No port accepts a transfer while the logic behind it is in reset:
+``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, snoops are
+ignored, and the ring stop neither answers nor forwards requests.
 
 Snoop ports
 -----------
@@ -59,17 +65,49 @@ address splits into the page ``addr[31:6]`` (26 bits), the dirty segment
 ``addr[5:2]`` (one of 16 segments of four lines) and the line within the
 segment ``addr[1:0]``, which is not recorded.
 
-A write is tracked when it arrives while ``HPT_STATUS.ready`` is 1. Writes
-that arrive while the design is in reset, initializing, disabled or in BIST
-mode are ignored and are not counted anywhere. A tracked write ends in exactly
-one of these:
+A write is tracked when it arrives while tracking runs (``HPT_STATUS.ready``
+shows this state about 50 ns late). Writes that arrive while the design is in
+reset, initializing, disabled or in BIST mode are ignored and are not counted
+anywhere. Around a change of that state each write is either tracked and
+accounted, or ignored as a whole. A tracked write ends in exactly one of
+these:
 
 * the count of exactly one record written to host memory;
 * ``LOST_COUNT<n>`` (the write found the victim queue full);
 * the count of an entry that failed its parity check (``PARITY_COUNT<n>``
   counts the event, not the writes);
-* the records or lines that a reset, an AXI error or BIST start discards, each
-  of which is reported as given below.
+* the records or lines that a reset, an AXI error, BIST start or the start of
+  BIST mode discards, as given below.
+
+Counting
+--------
+
+The page ``addr[31:6]`` has the tag ``page[25:7]`` and is kept in set
+``page[6:0] ^ tag[6:0] ^ tag[13:7] ^ {2'b00, tag[18:14]}`` of its slice's
+4-way, 128-set cache. An entry holds a page's count and dirty map for one
+epoch.
+
+* A write to a page that has an entry of the current epoch adds one to its
+  count and sets its segment bit. When the count would pass 262,143 the entry
+  is written out as a record at its value, and restarts with this write alone.
+* A write to a page whose entry is of an older epoch writes that entry out as a
+  record with its own epoch and restarts it with this write in the current
+  epoch.
+* A write to a page with no entry takes a way in this order: a way whose entry
+  fails parity, an invalid way, a way of an older epoch, the way with the
+  lowest count. The lowest way index wins every tie. A valid entry that is
+  replaced is written out as a record.
+* Two writes to one page in consecutive cycles may be merged into one
+  operation of count two. The outcome is the same as two single writes, except
+  that a merged pair that passes 262,143 restarts the entry at two.
+* A write that needs a record while the slice's victim queue is full is
+  dropped. The entry stays as it was and ``LOST_COUNT<n>`` counts the write.
+* A lookup that meets one or more entries with bad parity counts one
+  ``PARITY_COUNT<n>`` event and clears those entries. Their counts are lost.
+  ``HPT_CTRL.parity_inject`` makes each slice invert the parity of the next
+  entry that it writes for a write or a harvest.
+* A way of an old epoch is flushed exactly once, by a write that meets it or
+  by the harvest sweep.
 
 Records
 -------
@@ -97,7 +135,8 @@ Every record is 64 bits.
 
 A record with count zero carries no writes. A pad is all zeros. A marker has
 page ``{24'h0, n}`` for slice n, count 0, dirty ``16'hFFFF`` and the epoch of
-the harvest that it completes.
+the harvest that it completes. A slice sends one marker per harvest, and none
+for a harvest that a later one overtook before its sweep ended.
 
 A page's writes can be split over several records, because an entry is
 evicted, saturates, or is flushed by a harvest. The host adds them up. Two
@@ -132,8 +171,10 @@ may go to the old or the new place.
 
 Lines become visible only through ``REC_HEAD``. Between harvests a line is
 written when its eight records are complete, so the last few records can wait
-in the design. A harvest closes the open line with pads after the last marker
-and ends only when that line's response has returned.
+in the design. Each cycle the records of the four slices are packed in slice
+order. A harvest fills the rest of the line that holds its last marker with
+pads, and ends only when that line's response has returned. Records packed in
+the same cycle after the marker share its line.
 
 AXI4 write port
 ---------------
@@ -198,8 +239,10 @@ is set. The failed line and every line issued after it are counted in
 running harvest ends with ``harvest_error``. After ``HPT_CTRL.error_clear``
 the writer waits until every issued burst has its response, and then issues
 again from ``REC_HEAD``. Responses that return during that wait never move
-``REC_HEAD``. Records that wait in the design are kept, so only the lines
-counted in ``REC_LOST_LINES`` are lost.
+``REC_HEAD`` and never end a harvest that started after the error. Records
+that wait in the design are kept, so only the lines counted in
+``REC_LOST_LINES`` are lost. A response while no burst is outstanding breaks
+the AXI protocol, and the host must never send one.
 
 Register ring
 -------------
@@ -306,7 +349,8 @@ Addresses are register addresses on the ring. Unused bits read 0.
      - ``REC_LOST_LINES``
      - RO
      - 0
-     - [23:0] lines discarded after an AXI error or at BIST start, saturating
+     - [23:0] lines lost after an AXI error or a ring reset, or discarded at
+       BIST start, saturating
    * - 0x111
      - ``BIST_STATUS``
      - RO
@@ -320,7 +364,9 @@ Status bits:
   the bank reloaded on the clk side, every slice past its invalidation sweep,
   and BIST mode off.
 * harvest_busy: a harvest runs. harvest_done, harvest_refused and
-  harvest_error are sticky and clear when a harvest is accepted.
+  harvest_error are sticky and clear when a harvest is accepted. A harvest ends
+  with harvest_error at the first error response, when the line that would end
+  it is lost, or when BIST mode starts.
 * axi_error: set at the first error response, cleared by error_clear.
 * core_reset_seen: set when ``rst_n`` is asserted while the ring side is out of
   reset, cleared by error_clear. It tells the host that counts were lost.
@@ -334,7 +380,10 @@ Harvest
 -------
 
 A write of 1 to ``HPT_CTRL.harvest`` while ready is 1 and no harvest runs
-starts a harvest. Otherwise it is refused and harvest_refused is set. A harvest
+starts a harvest. Otherwise it is refused and harvest_refused is set. Commands
+written while the clk side is in reset, or in the first 20 ns after ``rst_n``
+rises, are dropped without effect. Commands of different kinds that arrive
+together act in the order error_clear, harvest, parity_inject. A harvest
 increments the epoch (modulo 16) and makes every slice flush each entry of an
 older epoch as a record. Writes from then on count in the new epoch. Each slice
 sends its marker when its sweep has covered every set. When all four markers
@@ -369,7 +418,8 @@ Requests that meet
    * - ``REC_TAIL`` written while the writer waits on a full ring
      - The writer issues the next line within about 40 ns.
    * - ``HPT_CTRL`` written with harvest and error_clear together
-     - error_clear acts first.
+     - error_clear acts first. The harvest runs while the writer drains, and
+       ends normally once its last line has been written after the restart.
    * - A read of ``REC_HEAD`` while it moves
      - Returns a value that the head held in the last 100 ns; never a torn
        value, never one ahead of the writer.
@@ -389,13 +439,15 @@ Resets
 * ``ring_rst_n`` alone: the bank clears, so enable, base, size and tail are 0
   and tracking stops. The writer finishes its current burst, issues no more,
   and accepts the outstanding responses without moving ``REC_HEAD``. It takes
-  the bank's ``REC_HEAD`` (0) only when no burst is outstanding. The epoch and
-  the counters are kept on the clk side and reappear in the bank. Entries in
+  the bank's ``REC_HEAD`` (0) only when no burst is outstanding. The lines whose
+  responses come back in that time are counted in ``REC_LOST_LINES``. The
+  epoch and the counters are kept on the clk side and reappear in the bank. Entries in
   the way RAMs are kept; the next harvest moves to a new epoch and flushes
   them.
-* The first ring access after ``ring_rst_n`` rises is served normally. The
-  first snoop after ``rst_n`` rises is ignored, as is every snoop until ready
-  is 1.
+* The first ring access after the ring side leaves reset (the second
+  ``ring_clk`` edge after ``ring_rst_n`` rises) is served normally. The first
+  snoop after ``rst_n`` rises is ignored, as is every snoop until tracking
+  runs.
 
 BIST
 ----
@@ -419,8 +471,11 @@ BIST
      - out
      - some macro failed in the last run; valid with ``bist_done``
 
-In BIST mode tracking stops, and the writer finishes the bursts that it has
-issued. A run starts at the first rising edge of ``bist_start`` after that. The
+In BIST mode tracking stops, a running harvest ends with harvest_error, and
+the writer finishes the bursts that it has issued. The counts held in the way
+RAMs are lost, so the host harvests before it enters BIST mode. A rising edge
+of ``bist_start`` in BIST mode is kept, and the run starts once the writer has
+finished. The
 lines waiting in the staging RAMs, and an open line whose first half is
 stored, are discarded at the start and counted in ``REC_LOST_LINES``. Records
 in the victim queues and link buffers are kept. A run tests the 16 way RAMs in
