@@ -12,12 +12,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # SPINE PORTS
-# Every slice port is registered at both ends, and the spine's register sits up to 180 um away. An input
-# arrives after that register's clock-to-output (57 ps at SS) and two BUFx4 stages over the wire (140 ps),
-# which is 207 ps with 5% derate and is rounded up to 220. An output leaves room for the same wire and the
-# spine register's setup (23 ps), 171 ps with derate, rounded up to 180. The least input is the fast
-# corner's clock-to-output and one buffer (56 ps) less the derate. The least output takes no wire, as the
-# spine register's hold (3 ps at FF) is below any buffer's delay.
+# Every slice port is registered at both ends. The longest wire at the top, from P0 to a south slice, is
+# about 200 um, which with the top register's clock-to-output and two buffers takes about 230 ps at SS. The
+# top gets the larger share, 550 ps outside each way, and the slice keeps its port registers at the pins.
+# The least input is the fast corner's clock-to-output and one buffer (56 ps) less the derate. The least
+# output takes no wire, as the top register's hold (3 ps at FF) is below any buffer's delay.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 # The timing views of the slice are written without the clock's driver, which would add to every arc.
 if {![info exists ::timing_view]} {
@@ -26,7 +25,7 @@ if {![info exists ::timing_view]} {
 # An output drives 90 um of wire (17 fF) and the first repeater.
 set_load 20 [all_outputs]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 220 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 550 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 50 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 180 [all_outputs]
+set_output_delay {*}$outside -max 550 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

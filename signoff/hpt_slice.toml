@@ -17,14 +17,20 @@ sdc = ["constraints/hpt_slice.bist.sdc"]
 name = "shift"
 sdc = ["constraints/hpt_slice.shift.sdc"]
 
-# SPINE PORT BUDGETS
-# Derived in the slice constraints from a 180 um wire between the spine's registers and the slice's.
+# PORT BUDGETS
+# The plan's section Slice port budgets, derived in the slice constraints.
 [[timing.port]]
 name = "*"
-input_ns = [0.05, 0.22]
-output_ns = [0.0, 0.18]
+input_ns = [0.05, 0.55]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+output_ns = [0.0, 4.0]
 
 # MACROS
 [[macro]]
