@@ -57,19 +57,31 @@ views: $(VIEWS)
 
 # CONTINUOUS INTEGRATION
 # Two lanes run side by side: sign-off's checks of the RTL, and synthesis, placement of the slice, equivalence
-# and early sign-off. Each lane's output is printed when it ends.
+# and early sign-off. Each lane's output is printed when it ends, and every step's result is summed up last.
+CI_STEPS := build/ci/steps
+ci_step = { $(MAKE) $(1) && echo "PASS $(1)" >> $(CI_STEPS); } || { echo "FAIL $(1)" >> $(CI_STEPS); false; }
+
 ci:
-	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
+	rm -rf build/ci && mkdir -p build/ci
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout; status=$$?; \
+	  cat $(CI_STEPS); \
+	  echo "$$(grep -c '^PASS' $(CI_STEPS)) passed, $$(grep -c '^FAIL' $(CI_STEPS)) failed"; \
+	  exit $$status
 
 ci-function:
-	$(MAKE) function
+	status=0; \
+	for level in $(LEVELS); do $(call ci_step,function-$$level) || status=1; done; \
+	exit $$status
 
 ci-layout:
-	$(MAKE) synth
-	$(MAKE) check_synth check_synth_bad
-	$(MAKE) place
-	$(MAKE) eq
-	$(MAKE) early
+	$(call ci_step,synth)
+	$(call ci_step,check_synth)
+	$(call ci_step,check_synth_bad)
+	$(call ci_step,place)
+	$(call ci_step,eq)
+	status=0; \
+	for level in $(LEVELS); do $(call ci_step,early-$$level) || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/eq build/bench build/signoff

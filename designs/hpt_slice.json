@@ -66,7 +66,7 @@
       "+test=model"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/plan.rst",
   "model": "model/hpt_ref.py",
   "macros": [
     "fakeregfile_128x64"

@@ -77,7 +77,7 @@
       "+test=model"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/plan.rst",
   "model": "model/hpt_ref.py",
   "macros": [
     "fakeram7_64x256",
