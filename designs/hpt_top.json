@@ -81,7 +81,8 @@
   "model": "model/hpt_ref.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "hpt_slice"
   ],
   "platform": "asap7",
   "flow": {
