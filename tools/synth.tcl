@@ -6,8 +6,8 @@ set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 
 set_thread_count $threads
 
 # LIBRARIES
-# The kit's cells come first, since the first file gives the units (ps, fF). LVT leads, as the flops and
-# clock buffers should come from it; RVT and SLVT are mixed in by timing.
+# The kit's cells come first, since the first file gives the units (ps, fF). Synthesis mixes LVT, RVT and
+# SLVT by timing, and the SLVT share is held to the specification's 35% after synthesis.
 foreach vt {L R SL} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
@@ -21,8 +21,7 @@ foreach word $words {
     if {[string match lib:* $word]} { read_liberty [string range $word 4 end] }
 }
 
-# Fractional sizes crowd the pins, scan flops come from the layout flow, and DFFHQx4
-# has no scan twin.
+# Fractional sizes crowd the pins, scan flops come from the layout flow, and DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
