@@ -1,6 +1,6 @@
 // One slice of the page tracker, with its counter cache, harvest sweep, victim queue and record link.
 module hpt_slice #(
-  parameter int VICTIM_DEPTH = 24
+  parameter int VICTIM_DEPTH = 28
 ) (
   input  logic        clk,
   input  logic        rst_n,

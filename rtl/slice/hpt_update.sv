@@ -1,6 +1,6 @@
 // Update pipeline of the counter cache, from the read address to the write at edge 5.
 module hpt_update #(
-  parameter int VICTIM_DEPTH = 24
+  parameter int VICTIM_DEPTH = 28
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
