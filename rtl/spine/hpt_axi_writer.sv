@@ -28,6 +28,7 @@ module hpt_axi_writer (
   input  logic         close_valid,
   input  logic [6:0]   close_line,           // held until the next harvest closes
   output logic         harvest_line_done,
+  output logic         harvest_abort,        // the running harvest ends with harvest_error
 
   // AXI AW AND B
   output logic         axi_awvalid,
@@ -150,31 +151,45 @@ module hpt_axi_writer (
   end
 
   // HARVEST END
-  // The line that closes the harvest is found by its ring index, taken
-  // when its address is issued. Responses return in order, so its OKAY is
-  // the one that finds REC_HEAD at that index. A harvest that ends in
-  // error drops the index, so its line never ends a later harvest.
+  // The closing line is found by the number of responses due ahead of it,
+  // loaded from the outstanding count a cycle after its address is issued.
+  // Its own response ends the harvest, with harvest_error if it comes in a
+  // drain. Other responses in a drain leave the harvest running, and an
+  // error response ends it at once.
   logic        target_wait;
+  logic        target_load;
   logic        target_sent;
-  logic [23:0] target_index;
+  logic [23:0] target_ahead;                 // responses due before the closing line's, counting response_late
+  logic        target_response;
+  logic        response_late;
   logic        capture;
 
   assign capture           = issue && (close_valid || target_wait) && issue_line == close_line;
-  assign harvest_line_done = response && !drain && response_okay && target_sent && head == target_index;
+  assign target_response   = response && target_sent && target_ahead == 24'(response_late);
+  assign harvest_line_done = target_response && !drain && response_okay;
+  assign harvest_abort     = fault || (target_response && drain);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      target_wait <= 1'b0;
-      target_sent <= 1'b0;
+      target_wait   <= 1'b0;
+      target_load   <= 1'b0;
+      target_sent   <= 1'b0;
+      response_late <= 1'b0;
     end else begin
-      target_wait <= harvest_busy && !capture && (close_valid || target_wait);
-      target_sent <= harvest_busy && !harvest_line_done && (capture || target_sent);
+      target_wait   <= harvest_busy && !capture && (close_valid || target_wait);
+      target_load   <= harvest_busy && capture;
+      target_sent   <= harvest_busy && !target_response && (target_load || target_sent);
+      response_late <= response;
     end
   end
 
+  // The count takes each response a cycle late, from a register of its
+  // own, so the response flop and the outstanding adder keep their load.
   always_ff @(posedge clk) begin
-    if (capture) begin
-      target_index <= index;
+    if (target_load) begin
+      target_ahead <= outstanding;
+    end else begin
+      target_ahead <= target_ahead - 24'(response_late);
     end
   end
 

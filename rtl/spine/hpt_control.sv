@@ -27,6 +27,7 @@ module hpt_control (
   // RECORD PATH
   output logic             harvest_busy,
   input  logic             harvest_line_done,    // OKAY of the line that closed the harvest
+  input  logic             harvest_abort,        // error response, or the closing line lost in a drain
   input  logic             line_lost,            // a response counted in REC_LOST_LINES
   input  logic [6:0]       flush_lines,          // lines discarded at BIST start
   input  logic             packer_idle,
@@ -110,7 +111,7 @@ module hpt_control (
   logic harvest_fail;
 
   assign harvest_start = cmd_harvest && track && !harvest_busy;
-  assign harvest_fail  = harvest_busy && (line_lost || (record_stop && !bist_late_first));
+  assign harvest_fail  = harvest_busy && (harvest_abort || (record_stop && !bist_late_first));
   assign harvest_end   = harvest_busy && harvest_line_done;
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
 // Six-entry receive buffer of one slice link with its credit return.
-module hpt_link_rx (
+module hpt_link_rx #(
+  parameter int SLICE = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_valid,
@@ -17,13 +19,27 @@ module hpt_link_rx (
   logic [2:0]             read_slot;
   logic [2:0]             count;
 
-  // The link data lands straight in the entry that the write pointer names,
+  // MARKER PAGE
+  // The slices are copies of one block and send every marker with page 0,
+  // so the slice number goes into the page's low bits here. A record of
+  // count 0 is always a marker.
+  logic        marker;
+  logic [63:0] record;
+
+  assign marker = link_data[hpt_pkg::REC_COUNT_LSB +: hpt_pkg::COUNT_W] == '0;
+
+  always_comb begin
+    record = link_data;
+    record[hpt_pkg::REC_PAGE_LSB +: 2] = link_data[hpt_pkg::REC_PAGE_LSB +: 2] | (2'(SLICE) & {2{marker}});
+  end
+
+  // The record lands straight in the entry that the write pointer names,
   // so the entry is the spine's input register and an empty buffer adds no
   // cycle to the credit loop.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (link_valid && write_slot == 3'(i)) begin
-        entry[i] <= link_data;
+        entry[i] <= record;
       end
     end
   end

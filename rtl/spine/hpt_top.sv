@@ -145,6 +145,7 @@ module hpt_top (
   logic             ctl_harvest;
   logic             ctl_parity_inject;
   logic             harvest_line_done;
+  logic             harvest_abort;
   logic             line_lost;
   logic [6:0]       flush_lines;
   logic [3:0]       sts_ready;
@@ -175,6 +176,7 @@ module hpt_top (
     .track              (track),
     .harvest_busy       (harvest_busy),
     .harvest_line_done  (harvest_line_done),
+    .harvest_abort      (harvest_abort),
     .line_lost          (line_lost),
     .flush_lines        (flush_lines),
     .packer_idle        (packer_idle),
@@ -364,7 +366,9 @@ module hpt_top (
 
   // LINK RECEIVERS
   for (genvar n = 0; n < 4; n++) begin : g_link
-    hpt_link_rx u_link_rx (
+    hpt_link_rx #(
+      .SLICE (n)
+    ) u_link_rx (
       .clk         (clk),
       .rst_n       (core_rst_n),
       .link_valid  (link_valid[n]),
@@ -451,6 +455,7 @@ module hpt_top (
     .close_valid       (close_valid),
     .close_line        (close_line),
     .harvest_line_done (harvest_line_done),
+    .harvest_abort     (harvest_abort),
     .line_lost         (line_lost),
     .flush_lines       (flush_lines),
     .axi_awvalid       (axi_awvalid),
