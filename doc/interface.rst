@@ -34,9 +34,10 @@ Clocks and resets
 
 Each reset is asserted asynchronously and released inside the design through
 a two-flop synchronizer. The spine's clk-side registers leave reset at the
-third ``clk`` edge after ``rst_n`` rises, and the slices one cycle later,
-because they register the reset again. The ring side leaves reset at the second
-``ring_clk`` edge after ``ring_rst_n`` rises. Both clocks must run while either
+third ``clk`` edge after ``rst_n`` rises (``axi_bready`` is 1 at that edge),
+and the slices one cycle later, because they register the reset again. The
+ring side drops requests sampled at the first and second ``ring_clk`` edges
+after ``ring_rst_n`` rises and serves those from the third edge on. Both clocks must run while either
 reset is asserted. A reset of any width is seen by the other domain, because
 each side holds its notice until the other side has answered it.
 
@@ -275,7 +276,7 @@ cycles later, with its valid, write and address bits unchanged. The stop owns
 addresses ``0x0100`` to ``0x013F``. A write to one of its registers takes
 effect, and a read to one replaces the data with the register's value. Reads of
 unused addresses in that range return 0, and writes to them do nothing.
-Requests to other addresses pass unchanged. Back-to-back requests are allowed
+Requests to other addresses pass unchanged, and so does the data of a write. Back-to-back requests are allowed
 in every cycle. While the ring side is in reset, ``ring_out_valid`` is 0 and
 requests are dropped.
 
@@ -368,8 +369,10 @@ Status bits:
   with harvest_error at the first error response, when the line that would end
   it is lost, or when BIST mode starts.
 * axi_error: set at the first error response, cleared by error_clear.
-* core_reset_seen: set when ``rst_n`` is asserted while the ring side is out of
-  reset, cleared by error_clear. It tells the host that counts were lost.
+* core_reset_seen: set when a core reset begins while the ring side is out of
+  reset, cleared by error_clear. It tells the host that counts were lost. A
+  core reset that begins before the ring side leaves reset, as at power-up,
+  does not set it.
 * bist_active: BIST mode is on.
 
 The counters, the epoch and ``REC_LOST_LINES`` are kept on the clk side and
@@ -440,7 +443,8 @@ Resets
   and tracking stops. The writer finishes its current burst, issues no more,
   and accepts the outstanding responses without moving ``REC_HEAD``. It takes
   the bank's ``REC_HEAD`` (0) only when no burst is outstanding. The lines whose
-  responses come back in that time are counted in ``REC_LOST_LINES``. The
+  responses come back after the reset are counted in ``REC_LOST_LINES``, and
+  so are the few lines issued before the reset reaches the clk side. The
   epoch and the counters are kept on the clk side and reappear in the bank. Entries in
   the way RAMs are kept; the next harvest moves to a new epoch and flushes
   them.
@@ -481,7 +485,8 @@ stored, are discarded at the start and counted in ``REC_LOST_LINES``. Records
 in the victim queues and link buffers are kept. A run tests the 16 way RAMs in
 parallel and then the two staging RAMs with March C- and four data
 backgrounds, in under 8,000 cycles. When ``bist_mode`` falls, the way RAMs are
-invalidated before tracking resumes.
+invalidated before tracking resumes. ``BIST_STATUS`` and ``bist_done`` keep
+the result of the last run until the next run starts.
 
 Scan
 ----
