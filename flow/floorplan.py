@@ -8,6 +8,8 @@ SITE_W = 0.054
 ROW_H = 0.270
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
 M6_PITCH = 0.064
 M6_OFFSET = 0.016
 GRID = 0.001
@@ -30,6 +32,19 @@ def snap(value, step, mode="nearest"):
 
 def tcl_list(values):
     return "{" + " ".join(f"{v:.4f}" if isinstance(v, float) else str(v) for v in values) + "}"
+
+
+# A RAM's pins are 0.024 um wide at its west edge, which MY turns to the east.
+# Mirrored, a pin with an M5 track over it is entered by a via whose M4
+# enclosure reaches the RAM's M4 supply bars, so the column moves east until
+# its pins lie midway between two M5 tracks and are entered along M4.
+RAM_PIN_WIDTH = 0.024
+
+
+def mirrored_ram_x(core_x, width):
+    centre = core_x + width - RAM_PIN_WIDTH / 2
+    tracks = math.ceil((centre - M5_OFFSET) / M5_PITCH - 0.5 - 1e-9)
+    return round(M5_OFFSET + (tracks + 0.5) * M5_PITCH - width + RAM_PIN_WIDTH / 2, 4)
 
 
 # M6 BANDS AND STRAPS
@@ -150,7 +165,9 @@ def slice_plan(design):
     die_h = round(core_h + 2 * margin, 4)
     core = (margin, margin, round(margin + core_w, 4), round(margin + core_h, 4))
 
-    # two columns of way RAMs flush with the north edge of the core
+    # two columns of way RAMs flush with the north edge of the core; a RAM's
+    # pins lie on the M4 track grid only with its origin on a multiple of the
+    # M4 pitch, so the origin is rounded down to one
     ways = sorted(macros, key=lambda m: m["name"])
     if len(ways) % 2:
         sys.exit("floorplan: the way RAMs do not split into two columns")
@@ -159,9 +176,9 @@ def slice_plan(design):
     for index, macro in enumerate(ways):
         column = index // per_column
         row = index % per_column
-        y = snap(core[3] - (row + 1) * macro["height"], GRID)
+        y = snap(core[3] - (row + 1) * macro["height"], M4_PITCH, "down")
         if column == 0:
-            x, orient = core[0], "MY"
+            x, orient = mirrored_ram_x(core[0], macro["width"]), "MY"
         else:
             x, orient = snap(core[2] - macro["width"], GRID), "R0"
         places.append({"name": macro["name"], "x": x, "y": y, "orient": orient,

@@ -1,4 +1,5 @@
 FLOW_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+-include tools/layout.mk
 FLOW_BUILD    ?= build/flow
 PYTHON        ?= python3
 NUM_CORES     ?= 8
@@ -17,10 +18,21 @@ SS_LIBS       := $(foreach vt,$(VT_TAGS),\
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# $(call corner_libs,CORNER)
+corner_libs    = $(foreach vt,$(VT_TAGS),\
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+FF_LIBS       := $(call corner_libs,FF)
+TT_LIBS       := $(call corner_libs,TT)
 SC_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 FLOW_STAGES   := 2_1_floorplan 2_2_pins 2_3_macros 2_4_tapcell 2_5_pdn 2_6_scan_swap \
-                 3_1_global_place 3_2_scan_stitch 3_3_detail_place
+                 3_1_global_place 3_2_scan_stitch 3_3_detail_place \
+                 4_1_cts 5_1_global_route 5_2_fill 5_3_detail_route 6_final
 
 script_2_1_floorplan     = scripts/floorplan.tcl
 script_2_2_pins          = $(1)/pins.tcl
@@ -31,22 +43,34 @@ script_2_6_scan_swap     = scripts/scan_swap.tcl
 script_3_1_global_place  = scripts/global_place.tcl
 script_3_2_scan_stitch   = scripts/scan_stitch.tcl
 script_3_3_detail_place  = scripts/detail_place.tcl
+script_4_1_cts           = scripts/cts.tcl
+script_5_1_global_route  = scripts/global_route.tcl
+script_5_2_fill          = scripts/fill.tcl
+script_5_3_detail_route  = scripts/detail_route.tcl
+script_6_final           = scripts/final.tcl
 
 netlist_hpt_slice  = $(SLICE_NETLIST)
 sdc_hpt_slice      = $(SLICE_SDC)
 lefs_hpt_slice     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 libs_hpt_slice     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+fast_libs_hpt_slice = $(libs_hpt_slice)
+gds_hpt_slice      = $(SC_GDS)
 netlist_hpt_top    = $(TOP_NETLIST)
 sdc_hpt_top        = $(TOP_SDC)
-lefs_hpt_top       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(FLOW_BUILD)/hpt_slice/hpt_slice.lef
-libs_hpt_top       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib
+SLICE_VIEWS        = $(FLOW_BUILD)/hpt_slice/views
+SLICE_ROUTED_VIEWS = $(addprefix $(SLICE_VIEWS)/,hpt_slice.lef hpt_slice_ss.lib hpt_slice_tt.lib hpt_slice_ff.lib)
+lefs_hpt_top       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/hpt_slice.lef
+libs_hpt_top       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_VIEWS)/hpt_slice_ss.lib
+fast_libs_hpt_top  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_VIEWS)/hpt_slice_ff.lib
+gds_hpt_top        = $(SC_GDS) $(FLOW_BUILD)/hpt_slice/6_final.gds
 
 # $(call flow_env,LEVEL)
 flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
   RESULTS_DIR=$(FLOW_BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) SCRIPTS_DIR=$(FLOW_DIR)/scripts \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  SC_LEF="$(SC_LEFS)" LIB_FILES="$(SS_LIBS)" \
-  ADDITIONAL_LEFS="$(lefs_$(1))" ADDITIONAL_LIBS="$(libs_$(1))" \
+  SC_LEF="$(SC_LEFS)" LIB_FILES="$(SS_LIBS)" FAST_LIB_FILES="$(FF_LIBS)" \
+  ADDITIONAL_LEFS="$(lefs_$(1))" ADDITIONAL_LIBS="$(libs_$(1))" ADDITIONAL_FAST_LIBS="$(fast_libs_$(1))" \
+  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
   SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json
 
@@ -63,34 +87,90 @@ $(FLOW_BUILD)/$(1)/%.odb: $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/comm
 endef
 
 $(eval $(call flow_level,hpt_slice,))
-$(eval $(call flow_level,hpt_top,$(FLOW_BUILD)/hpt_slice/hpt_slice.lef $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib $(FLOW_BUILD)/hpt_slice/plan.json))
+$(eval $(call flow_level,hpt_top,$(SLICE_ROUTED_VIEWS) $(FLOW_BUILD)/hpt_slice/plan.json))
 
 # stage order and scripts
 define flow_stage_deps
 $(FLOW_BUILD)/$(1)/$(word 2,$(2)).odb: $(FLOW_BUILD)/$(1)/$(word 1,$(2)).odb $(FLOW_DIR)/$(call script_$(word 2,$(2)),$(1))
 endef
-flow_pairs = $(join $(wordlist 1,8,$(FLOW_STAGES)),$(addprefix :,$(wordlist 2,9,$(FLOW_STAGES))))
+flow_pairs = $(join $(wordlist 1,$(words $(wordlist 2,99,$(FLOW_STAGES))),$(FLOW_STAGES)),\
+  $(addprefix :,$(wordlist 2,99,$(FLOW_STAGES))))
 $(foreach level,hpt_slice hpt_top,$(foreach pair,$(flow_pairs),\
   $(eval $(call flow_stage_deps,$(level),$(subst :, ,$(pair))))))
 $(foreach level,hpt_slice hpt_top,\
   $(eval $(FLOW_BUILD)/$(level)/2_1_floorplan.odb: $(FLOW_DIR)/$(call script_2_1_floorplan,$(level))))
 
 # SLICE VIEWS FOR THE TOP
+# The placed views serve the top's synthesis. The routed views, with the
+# built tree and extracted wires, serve the top's layout; each corner's
+# timing view is written in a session of its own, so that no corner's
+# clock-to-output leaks into another's.
+view_env = VIEW_STAGE=$(1) VIEW_DIR=$(2)
+run_view = $(call flow_env,hpt_slice) $(1) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_DIR)/scripts/$(2).tcl \
+  > $(FLOW_BUILD)/hpt_slice/logs/$(3).log 2>&1 || (tail -30 $(FLOW_BUILD)/hpt_slice/logs/$(3).log; exit 1)
+
 $(FLOW_BUILD)/hpt_slice/hpt_slice.lef $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib &: \
-  $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract.py
-	$(call flow_env,hpt_slice) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_DIR)/scripts/abstract.tcl \
-	  > $(FLOW_BUILD)/hpt_slice/logs/abstract.log 2>&1 || (tail -30 $(FLOW_BUILD)/hpt_slice/logs/abstract.log; exit 1)
+  $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/timing_view.tcl \
+  $(FLOW_DIR)/abstract.py
+	$(call run_view,$(call view_env,3_3_detail_place,$(FLOW_BUILD)/hpt_slice),abstract,abstract)
+	$(call run_view,$(call view_env,3_3_detail_place,$(FLOW_BUILD)/hpt_slice) VIEW_CORNER=ss \
+	  VIEW_LIBS="$(SS_LIBS) $(libs_hpt_slice)",timing_view,timing_view)
+
+$(SLICE_VIEWS)/hpt_slice.lef: $(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract.py
+	@mkdir -p $(SLICE_VIEWS)
+	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)),abstract,abstract_routed)
+
+$(SLICE_VIEWS)/hpt_slice_ss.lib: CORNER_LIBS = $(SS_LIBS)
+$(SLICE_VIEWS)/hpt_slice_tt.lib: CORNER_LIBS = $(TT_LIBS)
+$(SLICE_VIEWS)/hpt_slice_ff.lib: CORNER_LIBS = $(FF_LIBS)
+$(SLICE_VIEWS)/hpt_slice_%.lib: $(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/timing_view.tcl
+	@mkdir -p $(SLICE_VIEWS)
+	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)) VIEW_CORNER=$* \
+	  VIEW_LIBS="$(CORNER_LIBS) $(libs_hpt_slice)",timing_view,timing_view_$*)
+
+
+# GDS MERGE
+# KLayout streams the routed DEF with the platform's layer map and merges
+# the cells' GDS. The fake RAMs have no layout, so their cells may stay empty.
+# The reader also takes every LEF beside the DEF, so the DEF is streamed from
+# a folder of its own, away from the slice's views.
+GDS_ALLOW_EMPTY ?= fake.*
+KLAYOUT        ?= klayout
+
+define gds_merge
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $(gds_$(1))
+	rm -rf $(FLOW_BUILD)/$(1)/stream && mkdir -p $(FLOW_BUILD)/$(1)/stream
+	cp $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/stream/
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/$(1)/stream/klayout.lyt --reference-dir $(FLOW_BUILD)/$(1)/stream \
+	  --lef-files $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SC_LEFS) $(lefs_$(1)))
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
+	  -rd in_def=$(FLOW_BUILD)/$(1)/stream/6_final.def -rd in_files="$(gds_$(1))" -rd seal_file="" \
+	  -rd out_file=$$@ -rd tech_file=$(FLOW_BUILD)/$(1)/stream/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	  || (tail -30 $(FLOW_BUILD)/$(1)/logs/6_gds.log; exit 1)
+	@grep -E "ERROR|WARNING" $(FLOW_BUILD)/$(1)/logs/6_gds.log || true
+endef
+$(foreach level,hpt_slice hpt_top,$(eval $(call gds_merge,$(level))))
 
 PLACED_DEF_hpt_slice = $(FLOW_BUILD)/hpt_slice/3_3_detail_place.def
 PLACED_DEF_hpt_top   = $(FLOW_BUILD)/hpt_top/3_3_detail_place.def
 $(PLACED_DEF_hpt_slice): $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb
 $(PLACED_DEF_hpt_top): $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb
 
-.PHONY: place slice_global_place slice_place top_place
+.PHONY: place slice_global_place slice_place slice_cts slice_route slice_gds slice_views
+.PHONY: top_place top_cts top_route top_gds
 place: slice_place check_floorplan check_floorplan_bad
 slice_global_place: $(FLOW_BUILD)/hpt_slice/3_1_global_place.odb
 slice_place: $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb
+slice_cts: $(FLOW_BUILD)/hpt_slice/4_1_cts.odb
+slice_route: $(FLOW_BUILD)/hpt_slice/6_final.odb
+slice_gds: $(FLOW_BUILD)/hpt_slice/6_final.gds
+slice_views: $(SLICE_ROUTED_VIEWS)
 top_place: $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb
+top_cts: $(FLOW_BUILD)/hpt_top/4_1_cts.odb
+top_route: $(FLOW_BUILD)/hpt_top/6_final.odb
+top_gds: $(FLOW_BUILD)/hpt_top/6_final.gds
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
@@ -103,7 +183,7 @@ check_floorplan: $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb
 check_floorplan_top: $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb
 	$(CHECK_FLOORPLAN) --level hpt_top --settings $(FLOW_DIR)/hpt_top/settings.tcl \
 	  --floorplan $(FLOW_BUILD)/hpt_top/2_1_floorplan.def --placed $(FLOW_BUILD)/hpt_top/3_3_detail_place.def \
-	  --slice $(FLOW_BUILD)/hpt_slice/3_3_detail_place.def --lef $(FLOW_BUILD)/hpt_slice/hpt_slice.lef
+	  --slice $(FLOW_BUILD)/hpt_slice/6_final.def --lef $(SLICE_VIEWS)/hpt_slice.lef
 
 # The bad case must fail: this target passes only when the check rejects it.
 check_floorplan_bad:
@@ -112,13 +192,24 @@ check_floorplan_bad:
 
 # PICTURES
 # The router draws none, so the open placer's viewer renders the saved DEF.
+# The committed pictures come from the routed DEF.
 IMAGE_VIEWER ?= openroad -exit -no_init
+
+# $(call draw,LEVEL,DEF,WIDTH)
+draw = QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(SC_LEFS)" \
+  ADDITIONAL_LEFS="$(lefs_$(1))" IMAGE_DEF=$(2) IMAGE_FILE=$@ IMAGE_WIDTH=$(3) \
+  taskset -c $(PNR_CPUS) $(IMAGE_VIEWER) $(FLOW_DIR)/scripts/images.tcl > $(FLOW_BUILD)/$(1)/logs/image.log 2>&1
 
 $(FLOW_BUILD)/images/%_place.png: $(FLOW_BUILD)/%/3_3_detail_place.odb $(FLOW_DIR)/scripts/images.tcl
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(SC_LEFS)" \
-	  ADDITIONAL_LEFS="$(lefs_$*)" IMAGE_DEF=$(FLOW_BUILD)/$*/3_3_detail_place.def IMAGE_FILE=$@ \
-	  taskset -c $(PNR_CPUS) $(IMAGE_VIEWER) $(FLOW_DIR)/scripts/images.tcl > $(FLOW_BUILD)/$*/logs/image.log 2>&1
+	$(call draw,$*,$(FLOW_BUILD)/$*/3_3_detail_place.def,1200)
 
-.PHONY: flow_images
+doc/images/%.png: $(FLOW_BUILD)/%/6_final.odb $(FLOW_DIR)/scripts/images.tcl
+	@mkdir -p $(dir $@)
+	$(call draw,$*,$(FLOW_BUILD)/$*/6_final.def,$(DOC_IMAGE_WIDTH))
+
+DOC_IMAGE_WIDTH ?= 500
+
+.PHONY: flow_images layout_images
 flow_images: $(FLOW_BUILD)/images/hpt_slice_place.png $(FLOW_BUILD)/images/hpt_top_place.png
+layout_images: doc/images/hpt_slice.png doc/images/hpt_top.png

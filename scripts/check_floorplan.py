@@ -285,7 +285,8 @@ def check_slice(floorplan, placed, settings, sizes, report):
         w, h, _ = sizes[master]
         west = x + w / 2 < middle
         wanted = "MY" if west else "R0"
-        flush_x = abs(x - core[0]) < 0.01 if west else abs(x + w - core[2]) < 0.01
+        # the mirrored column may stand up to one M5 pitch in, so its pins fall between M5 tracks
+        flush_x = -0.001 < x - core[0] < 0.048 if west else abs(x + w - core[2]) < 0.01
         report.check(ORIENT.get(orient) == wanted and flush_x,
                      f"{name} at ({x:.3f}, {y:.3f}) {ORIENT.get(orient, orient)}, "
                      f"{'west' if west else 'east'} column wants {wanted} flush with the core edge")
@@ -293,7 +294,8 @@ def check_slice(floorplan, placed, settings, sizes, report):
         column = [v for v in rams.values() if (v[1] + sizes[v[0]][0] / 2 < middle) == side]
         if column:
             top = max(v[2] + sizes[v[0]][1] for v in column)
-            report.check(abs(top - core[3]) < 0.01, f"{'west' if side else 'east'} column flush with the north edge")
+            # within one M4 pitch, the step on which the RAMs' pins meet the tracks
+            report.check(-0.001 < core[3] - top < 0.048, f"{'west' if side else 'east'} column flush with the north edge")
 
     # keep-outs around the RAMs
     halo = float(settings.get("MACRO_HALO", "0"))

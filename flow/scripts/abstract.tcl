@@ -1,11 +1,5 @@
 source $::env(SCRIPTS_DIR)/common.tcl
-load_stage 3_3_detail_place
-load_timing
-
-# TIMING VIEW
-# Ideal clocks until the tree is built; the view serves the top's placement.
-estimate_parasitics -placement
-write_timing_model -library_name $::env(DESIGN_NAME)_ss $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_ss.lib
+load_stage $::env(VIEW_STAGE)
 
 # LAYOUT VIEW
 # Every routing layer is taken whole, then the reserved M6 bands are cut
@@ -13,6 +7,6 @@ write_timing_model -library_name $::env(DESIGN_NAME)_ss $::env(RESULTS_DIR)/$::e
 foreach obstruction [[ord::get_db_block] getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_bloated.lef
-exec $::env(PYTHON) $::env(FLOW_DIR)/abstract.py $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_bloated.lef \
-  $::env(RESULTS_DIR)/plan.json $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef >@ stdout 2>@ stderr
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME)_bloated.lef
+exec $::env(PYTHON) $::env(FLOW_DIR)/abstract.py $::env(VIEW_DIR)/$::env(DESIGN_NAME)_bloated.lef \
+  $::env(RESULTS_DIR)/plan.json $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef >@ stdout 2>@ stderr

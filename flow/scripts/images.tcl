@@ -4,4 +4,4 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1200 $::env(IMAGE_FILE)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
