@@ -3,6 +3,8 @@ design = "designs/hpt_slice.json"
 
 [files]
 synth = "build/synth/hpt_slice/hpt_slice.v"
+def = "build/flow/hpt_slice/6_final.def"
+gds = "build/flow/hpt_slice/6_final.gds"
 
 # MODES
 [[mode]]
