@@ -25,7 +25,7 @@ bench: build/bench/pass
 
 # FUNCTION
 # Sign-off's design and testbench checks on the RTL of each level, with mutants once the testbench passes.
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function: $(addprefix function-,$(LEVELS))
 function-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/$*.function
