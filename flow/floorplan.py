@@ -272,11 +272,16 @@ def top_plan(design):
         places.append({"name": piece["name"], "x": round(x, 4), "y": round(y, 4), "orient": orients[column],
                        "width": slice_w, "height": slice_h, "master": slice_master})
 
-    # staging RAMs stacked about the middle, against the east slices, pins west
+    # staging RAMs stacked about the middle, against the east slices, pins
+    # west; their origins sit on multiples of the M4 pitch, as the way RAMs'
+    # do, so their pins lie on the M4 tracks. The RAMs' M4 obstruction covers
+    # their pins, so abutted RAMs leave a wire into the lowest pins of the
+    # upper one too close to the lower one: the stack keeps both halos apart.
     ram_x = snap(spine_x1 - halo - ram_w, SITE_W, "down")
-    ram_y0 = snap((die_h - len(rams) * ram_h) / 2, ROW_H)
+    ram_gap = snap(2 * halo, M4_PITCH, "up")
+    ram_y0 = snap((die_h - len(rams) * ram_h - (len(rams) - 1) * ram_gap) / 2, M4_PITCH)
     for index, ram in enumerate(rams):
-        places.append({"name": ram["name"], "x": ram_x, "y": round(ram_y0 + index * ram_h, 4),
+        places.append({"name": ram["name"], "x": ram_x, "y": round(ram_y0 + index * (ram_h + ram_gap), 4),
                        "orient": "R0", "width": ram_w, "height": ram_h, "master": ram_master})
 
     # the slices' reserved bands, mirrored with the slice where it is flipped

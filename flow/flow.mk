@@ -190,6 +190,12 @@ check_floorplan_bad:
 	! $(CHECK_FLOORPLAN) --level hpt_slice --settings tests/cases/floorplan_bad/settings.tcl \
 	  --floorplan tests/cases/floorplan_bad/hpt_slice.def --placed tests/cases/floorplan_bad/hpt_slice.def
 
+# TOP POWER SOURCES
+# Bump feed points for sign-off's IR drop, printed for the top's configuration.
+.PHONY: top_power_sources
+top_power_sources: $(FLOW_BUILD)/hpt_top/6_final.odb $(FLOW_DIR)/power_sources.py
+	$(PYTHON) $(FLOW_DIR)/power_sources.py $(FLOW_BUILD)/hpt_top/6_final.def
+
 # PICTURES
 # The router draws none, so the open placer's viewer renders the saved DEF.
 # The committed pictures come from the routed DEF.

@@ -54,3 +54,25 @@ set ::env(DONT_BUFFER_PORTS) 0
 set ::env(PLACE_REPAIR_TIMING) 1
 set ::env(TNS_END_PERCENT) 100
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# CLOCK TREE
+# The slices are sinks whose views give their insertion delay, which the
+# tree balances against; the staging RAMs join register leaves.
+set ::env(CLOCK_PORT) clk
+set ::env(LEAF_CLOCK_PINS) {fakeram7_64x256 {clk}}
+set ::env(CTS_WIRE_LAYER) M5
+set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::env(CTS_ROOT_BUF) BUFx12f_ASAP7_75t_L
+set ::env(CTS_CLUSTER_SIZE) 20
+set ::env(CTS_CLUSTER_DIAMETER) 30
+set ::env(HOLD_MARGIN) 10
+
+# ROUTING
+set ::env(ROUTING_ADJUSTMENT) 0.25
+# Each flavour's rows of implant need their own fillers.
+set ::env(FILL_CELLS) {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend ::env(FILL_CELLS) ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,55 @@
+import re
+import sys
+
+# Each rail's bumps stand on a square grid of PITCH um, VSS offset from VDD by
+# half a pitch in both directions. A bump feeds the M9 straps of its rail that
+# lie under its pad, at the bump's height.
+PITCH = 36.0
+PAD = 16.0
+RAILS = {"VDD": (PITCH / 2, PITCH / 2), "VSS": (PITCH, PITCH)}
+
+
+def straps(def_text, net):
+    section = def_text[def_text.index("\nSPECIALNETS"):]
+    block = re.search(r"^\s*- %s .*?;\s*$" % net, section, re.M | re.S)
+    if not block:
+        sys.exit(f"power_sources: no special net {net}")
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+    found = []
+    for match in re.finditer(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", block.group(0)):
+        _, x1, y1, x2, y2 = match.groups()
+        x2 = x1 if x2 == "*" else x2
+        if x1 != x2:
+            continue
+        found.append((int(x1) / units, int(y1) / units, int(y2) / units))
+    if not found:
+        sys.exit(f"power_sources: {net} has no upright M9 straps")
+    return found
+
+
+def main():
+    def_path = sys.argv[1]
+    with open(def_path) as handle:
+        text = handle.read()
+    die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M).groups()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    width, height = int(die[2]) / units, int(die[3]) / units
+    print(f"# {PITCH:g} um bump pitch a rail, {PAD:g} um pads, from {def_path}")
+    for net, (x0, y0) in RAILS.items():
+        lines = straps(text, net)
+        points = []
+        # every pad lies wholly on the die
+        y = y0
+        while y + PAD / 2 <= height:
+            x = x0
+            while x + PAD / 2 <= width:
+                for strap_x, low, high in lines:
+                    if abs(strap_x - x) <= PAD / 2 and low <= y <= high:
+                        points.append(f'["M9", {strap_x:.3f}, {y:.3f}]')
+                x += PITCH
+            y += PITCH
+        print(f"sources.{net} = [{', '.join(points)}]")
+
+
+if __name__ == "__main__":
+    main()
