@@ -2,19 +2,20 @@
 
 const
   SLICES : 1;
-  QUEUE_DEPTH : 2;       -- victim queue
+  QUEUE_DEPTH : 1;       -- victim queue, drops are covered by the slice model
   LINK_DEPTH : 2;        -- receive FIFO, also the credits after reset
   LINE_RECORDS : 2;      -- records per line, one per beat
   STAGING_LINES : 2;
   RING_SIZE : 3;
   MAX_OUTSTANDING : 2;
-  RECORDS : 3;           -- data records made by each slice
-  EPOCHS : 4;
+  RECORDS : 6;           -- data records that each slice makes in a run
+  EPOCHS : 2;            -- no marker of an earlier harvest is left when one starts
   LINES_AHEAD : STAGING_LINES + MAX_OUTSTANDING;
 
 type
   slice_t : 0..SLICES-1;
-  seq_t : 0..RECORDS-1;
+  seq_t : 0..1;          -- alternates over a slice's queued records and markers
+  pending_t : 0..16;
   epoch_t : 0..EPOCHS-1;
   ring_t : 0..RING_SIZE-1;
   kind_t : enum { PAD, DATA, MARK };
@@ -22,7 +23,7 @@ type
   record_t : record
     kind : kind_t;
     slice : slice_t;
-    seq : seq_t;         -- DATA only
+    seq : seq_t;         -- DATA and MARK
     epoch : epoch_t;     -- MARK only
   end;
 
@@ -38,14 +39,14 @@ type
     index : ring_t;
     beats : 0..LINE_RECORDS;
     data : line_t;
+    late : boolean;      -- issued before a ring reset
   end;
-
-  fate_t : enum { UNMADE, QUEUED, DROPPED, VISIBLE, LOST };
 
 var
   -- slices
   queue : array [slice_t] of array [0..QUEUE_DEPTH-1] of record_t;
   queue_count : array [slice_t] of 0..QUEUE_DEPTH;
+  next_seq : array [slice_t] of seq_t;
   made : array [slice_t] of 0..RECORDS;
   credits : array [slice_t] of 0..LINK_DEPTH;
   credit_return : array [slice_t] of 0..LINK_DEPTH;
@@ -82,20 +83,20 @@ var
   epoch : epoch_t;
   harvest_busy : boolean;
   marker_seen : array [slice_t] of boolean;
+  harvest_failed : boolean;            -- a line was lost while the harvest ran
   end_pending : boolean;               -- the line with the last marker is not back
   end_ahead : 0..LINES_AHEAD;          -- lines to retire before it
 
   -- register bank, crossing and host reader
   bank_valid : boolean;
   copy_valid : boolean;
-  host_tail : ring_t;
-  tail_copy : ring_t;
+  tail_copy : ring_t;    -- the writer's copy of REC_TAIL
 
   -- checker state
-  fate : array [slice_t] of array [seq_t] of fate_t;
-  made_before_marker : array [slice_t] of 0..RECORDS;
+  pending : array [slice_t] of pending_t;   -- data records queued and not yet visible or lost
+  expect_seq : array [slice_t] of seq_t;
   marker_visible : array [slice_t] of boolean;
-  calm : boolean;
+  calm : boolean;        -- the host has stopped injecting errors and resets
 
 -- HELPERS
 
@@ -110,8 +111,7 @@ end;
 
 function unread(index : ring_t) : boolean;
 begin
-  return (index + RING_SIZE - host_tail) % RING_SIZE
-         < (visible_head() + RING_SIZE - host_tail) % RING_SIZE;
+  return index < visible_head();
 end;
 
 function ready() : boolean;
@@ -119,28 +119,31 @@ begin
   return copy_valid;
 end;
 
+-- A record leaves the path once, as visible or as lost, in the order its slice made it.
+procedure settle(r : record_t);
+begin
+  if r.kind != PAD then
+    assert r.seq = expect_seq[r.slice] "records of a slice settled out of order";
+    expect_seq[r.slice] := 1 - expect_seq[r.slice];
+  end;
+  if r.kind = DATA then
+    assert pending[r.slice] > 0 "record made visible or lost twice";
+    pending[r.slice] := pending[r.slice] - 1;
+  end;
+end;
+
 procedure lose_line(data : line_t);
 begin
   for k : 0..LINE_RECORDS-1 do
-    if data[k].kind = DATA then
-      assert fate[data[k].slice][data[k].seq] = QUEUED "lost record not in flight";
-      fate[data[k].slice][data[k].seq] := LOST;
-    end;
+    settle(data[k]);
   end;
 end;
 
 procedure deliver_line(data : line_t);
 begin
   for k : 0..LINE_RECORDS-1 do
-    if data[k].kind = DATA then
-      assert fate[data[k].slice][data[k].seq] = QUEUED "record made visible twice";
-      for j : seq_t do
-        if j < data[k].seq then
-          assert fate[data[k].slice][j] != QUEUED "records of a slice out of order";
-        end;
-      end;
-      fate[data[k].slice][data[k].seq] := VISIBLE;
-    elsif data[k].kind = MARK then
+    settle(data[k]);
+    if data[k].kind = MARK then
       if harvest_busy & data[k].epoch = epoch then
         marker_visible[data[k].slice] := true;
       end;
@@ -148,27 +151,80 @@ begin
   end;
 end;
 
+function count_line(data : line_t; first : 0..LINE_RECORDS; last : 0..LINE_RECORDS; s : slice_t) : pending_t;
+var total : pending_t;
+begin
+  total := 0;
+  for k : 0..LINE_RECORDS-1 do
+    if k >= first & k < last then
+      if data[k].kind = DATA & data[k].slice = s then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+-- Data records of the slice held anywhere on the path, each copy counted once
+function held(s : slice_t) : pending_t;
+var total : pending_t;
+begin
+  total := 0;
+  for q : 0..QUEUE_DEPTH-1 do
+    if q < queue_count[s] then
+      if queue[s][q].kind = DATA then total := total + 1; end;
+    end;
+  end;
+  for t : slice_t do
+    for q : 0..LINK_DEPTH-1 do
+      if q < fifo_count[t] then
+        if fifo[t][q].kind = DATA & fifo[t][q].slice = s then total := total + 1; end;
+      end;
+    end;
+  end;
+  total := total + count_line(open_line, 0, open_count, s);
+  for l : 0..STAGING_LINES-1 do
+    if staging[l].state = FULL then
+      total := total + count_line(staging[l].data, 0, LINE_RECORDS, s);
+    elsif staging[l].state = ISSUED then
+      if l = beat_slot then
+        total := total + count_line(staging[l].data, beat, LINE_RECORDS, s);
+      else
+        total := total + count_line(staging[l].data, 0, LINE_RECORDS, s);
+      end;
+    end;
+  end;
+  for b : 0..MAX_OUTSTANDING-1 do
+    if b < burst_count then
+      total := total + count_line(burst[b].data, 0, burst[b].beats, s);
+    end;
+  end;
+  return total;
+end;
+
 procedure end_harvest_done();
 begin
   for s : slice_t do
     assert marker_visible[s] "harvest done before a marker is visible";
-    for j : seq_t do
-      if j < made_before_marker[s] then
-        assert fate[s][j] != QUEUED "harvest done before a flushed record is visible";
-      end;
-    end;
   end;
   harvest_busy := false;
   end_pending := false;
   undefine end_ahead;
 end;
 
--- The line count to the last marker is dropped, so a stale line never ends a later harvest.
-procedure end_harvest_error();
+-- The line count to the last marker is dropped, so a stale line never ends a later
+-- harvest. The harvest stays busy until its last marker is packed, so no slice gets a
+-- harvest pulse while it still sweeps.
+procedure fail_harvest();
 begin
-  harvest_busy := false;
-  end_pending := false;
-  undefine end_ahead;
+  if harvest_busy then
+    harvest_failed := true;
+    end_pending := false;
+    undefine end_ahead;
+    if forall t : slice_t do marker_seen[t] endforall then
+      harvest_busy := false;
+    end;
+  end;
 end;
 
 procedure close_open_line();
@@ -194,7 +250,10 @@ begin
       undefine queue[s][q];
     end;
     queue_count[s] := 0;
+    next_seq[s] := 0;
     made[s] := 0;
+    expect_seq[s] := 0;
+    pending[s] := 0;
     credits[s] := LINK_DEPTH;
     credit_return[s] := 0;
     marker_due[s] := false;
@@ -203,10 +262,6 @@ begin
       undefine fifo[s][q];
     end;
     fifo_count[s] := 0;
-    for j : seq_t do
-      fate[s][j] := UNMADE;
-    end;
-    made_before_marker[s] := 0;
     marker_visible[s] := false;
     marker_seen[s] := false;
   end;
@@ -237,12 +292,12 @@ begin
 
   epoch := 0;
   harvest_busy := false;
+  harvest_failed := false;
   end_pending := false;
   undefine end_ahead;
 
   bank_valid := true;
   copy_valid := true;
-  host_tail := 0;
   tail_copy := 0;
   calm := false;
 end;
@@ -251,21 +306,19 @@ end;
 
 ruleset s : slice_t do
 
+  -- Drops at a full victim queue are left to the slice model.
   rule "slice makes a record"
-    ready() & made[s] < RECORDS
+    ready() & queue_count[s] < QUEUE_DEPTH & made[s] < RECORDS
   ==>
   begin
-    if queue_count[s] < QUEUE_DEPTH then
-      queue[s][queue_count[s]].kind := DATA;
-      queue[s][queue_count[s]].slice := s;
-      queue[s][queue_count[s]].seq := made[s];
-      undefine queue[s][queue_count[s]].epoch;
-      queue_count[s] := queue_count[s] + 1;
-      fate[s][made[s]] := QUEUED;
-    else
-      fate[s][made[s]] := DROPPED;
-    end;
     made[s] := made[s] + 1;
+    queue[s][queue_count[s]].kind := DATA;
+    queue[s][queue_count[s]].slice := s;
+    queue[s][queue_count[s]].seq := next_seq[s];
+    undefine queue[s][queue_count[s]].epoch;
+    queue_count[s] := queue_count[s] + 1;
+    next_seq[s] := 1 - next_seq[s];
+    pending[s] := pending[s] + 1;
   end;
 
   rule "slice queues its marker"
@@ -274,12 +327,12 @@ ruleset s : slice_t do
   begin
     queue[s][queue_count[s]].kind := MARK;
     queue[s][queue_count[s]].slice := s;
-    undefine queue[s][queue_count[s]].seq;
+    queue[s][queue_count[s]].seq := next_seq[s];
     queue[s][queue_count[s]].epoch := marker_epoch[s];
+    next_seq[s] := 1 - next_seq[s];
     queue_count[s] := queue_count[s] + 1;
     marker_due[s] := false;
     undefine marker_epoch[s];
-    made_before_marker[s] := made[s];
   end;
 
   rule "slice sends a record"
@@ -289,8 +342,10 @@ ruleset s : slice_t do
     assert fifo_count[s] < LINK_DEPTH "record sent to a full receive FIFO";
     fifo[s][fifo_count[s]] := queue[s][0];
     fifo_count[s] := fifo_count[s] + 1;
-    for q : 0..QUEUE_DEPTH-2 do
-      queue[s][q] := queue[s][q+1];
+    for q : 0..QUEUE_DEPTH-1 do
+      if q < QUEUE_DEPTH-1 then
+        queue[s][q] := queue[s][q+1];
+      end;
     end;
     undefine queue[s][QUEUE_DEPTH-1];
     queue_count[s] := queue_count[s] - 1;
@@ -327,9 +382,14 @@ ruleset s : slice_t do
       open_closed := true;
     end;
 
-    if r.kind = MARK & harvest_busy & r.epoch = epoch then
+    if r.kind = MARK then
+      assert harvest_busy & r.epoch = epoch & !marker_seen[s] "marker of no running harvest";
       marker_seen[s] := true;
-      if forall t : slice_t do marker_seen[t] endforall then
+      if harvest_failed then
+        if forall t : slice_t do marker_seen[t] endforall then
+          harvest_busy := false;
+        end;
+      elsif forall t : slice_t do marker_seen[t] endforall then
         close_open_line();
         end_pending := true;
         end_ahead := outstanding;
@@ -377,6 +437,7 @@ begin
   assert burst_count < MAX_OUTSTANDING "AW beyond the outstanding limit";
   burst[burst_count].index := index;
   burst[burst_count].beats := 0;
+  burst[burst_count].late := false;
   undefine burst[burst_count].data;
   burst_count := burst_count + 1;
 end;
@@ -420,7 +481,11 @@ ruleset okay : boolean do
   var last : boolean;
   begin
     done := burst[0];
-    assert !unread(done.index) "line written over one the host has not read";
+    if done.late then
+      assert ring_drain "response from before the ring reset after REC_HEAD was reloaded";
+    else
+      assert !unread(done.index) "line written over one the host has not read";
+    end;
     for b : 0..MAX_OUTSTANDING-2 do
       burst[b] := burst[b+1];
     end;
@@ -443,7 +508,7 @@ ruleset okay : boolean do
         axi_error := true;
       end;
       lose_line(done.data);
-      end_harvest_error();
+      fail_harvest();
     else
       assert done.index = head "OKAY for a line other than the head";
       deliver_line(done.data);
@@ -455,18 +520,25 @@ ruleset okay : boolean do
   end;
 end;
 
+-- Ring indices are kept relative to the host's tail, so a read moves every other index down.
 rule "host reads a line"
-  host_tail != visible_head()
+  visible_head() != 0
 ==>
 begin
-  host_tail := (host_tail + 1) % RING_SIZE;
+  head := (head + RING_SIZE - 1) % RING_SIZE;
+  tail_copy := (tail_copy + RING_SIZE - 1) % RING_SIZE;
+  for b : 0..MAX_OUTSTANDING-1 do
+    if b < burst_count then
+      burst[b].index := (burst[b].index + RING_SIZE - 1) % RING_SIZE;
+    end;
+  end;
 end;
 
 rule "REC_TAIL reaches the writer"
-  copy_valid & tail_copy != host_tail
+  copy_valid & tail_copy != 0
 ==>
 begin
-  tail_copy := host_tail;
+  tail_copy := 0;
 end;
 
 -- REGISTERS AND RESETS
@@ -477,7 +549,9 @@ rule "host starts a harvest"
 begin
   epoch := (epoch + 1) % EPOCHS;
   harvest_busy := true;
+  harvest_failed := false;
   for s : slice_t do
+    assert !marker_due[s] "harvest pulse while a slice still sweeps";
     marker_seen[s] := false;
     marker_visible[s] := false;
     marker_due[s] := true;
@@ -507,8 +581,14 @@ begin
   bank_valid := false;
   copy_valid := false;
   ring_drain := true;
-  host_tail := 0;
   tail_copy := 0;
+  -- Late bursts are never compared with the new ring, so their places are dropped.
+  for b : 0..MAX_OUTSTANDING-1 do
+    if b < burst_count then
+      undefine burst[b].index;
+      burst[b].late := true;
+    end;
+  end;
 end;
 
 rule "host configures the ring"
@@ -523,7 +603,7 @@ rule "bank copies reach the clk side"
 ==>
 begin
   copy_valid := true;
-  tail_copy := host_tail;
+  tail_copy := 0;
 end;
 
 rule "writer reloads REC_HEAD"
@@ -548,6 +628,11 @@ invariant "credits match the receive FIFO"
     credits[s] + fifo_count[s] + credit_return[s] = LINK_DEPTH
   endforall;
 
+invariant "every data record in flight is held exactly once"
+  forall s : slice_t do
+    held(s) = pending[s]
+  endforall;
+
 invariant "one burst at the host per outstanding response"
   burst_count = outstanding;
 
@@ -556,7 +641,5 @@ liveness "harvest ends"
 
 liveness "every queued record reaches the ring or is counted lost"
   forall s : slice_t do
-    forall j : seq_t do
-      fate[s][j] != QUEUED
-    endforall
+    pending[s] = 0
   endforall;

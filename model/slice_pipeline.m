@@ -416,3 +416,12 @@ end;
 
 liveness "sweep ends"
   !sweeping;
+
+invariant "a page sits in at most one way"
+  forall s : set_t do
+    forall w : way_t do
+      forall v : way_t do
+        (w != v & ram[s][w].valid & ram[s][v].valid) -> ram[s][w].page != ram[s][v].page
+      endforall
+    endforall
+  endforall;
