@@ -1,16 +1,18 @@
 Fagersta-HPT design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it step by step, recomputed its budgets and reported only faults
-that they could show with a failing case. The plan was then fixed, and the
-Fagersta-HPT plan carries every fix below.
-
+The plan was reviewed against the requirements before any design work. Each
+finding was shown with a concrete failing case worked through the plan, and
+the budgets were recomputed. The Fagersta-HPT plan carries every fix below.
 A second review of the same kind followed before the RTL, on resets, the
-writer's restart and BIST entry. Its six cases (A to F) are settled as given.
+writer's restart and BIST entry, and gave cases A to F. Rows M1 and M2 are
+counterexamples that the protocol models found while the RTL was written (plan,
+section Protocol models).
 
-Bench runs are named by their test. Layout runs are named by level and stage.
+Bench runs are named by their test (``+test=`` of the testbench). Layout runs
+are named by their make target (slice_place, slice_cts, slice_route,
+top_place, top_route), and sign-off runs by level. A check that no run makes
+yet is listed as open.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +41,10 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - Pair merge of same-page snoops, a swept-set map that any operation can
        mark, and misses that prefer an old-epoch victim. The sweep time is
        stated against snoop duty and refresh gaps.
-     - harvest: page streams and random misses at full rate finish within the
-       plan's times with each old count delivered once, and the alternating
-       two-page case waits for refresh gaps and then finishes.
+     - harvest_streams: page streams and random misses at full rate finish
+       within the plan's times with each old count delivered once.
+       harvest_hot: the alternating two-page case waits, then finishes in the
+       refresh gaps.
    * - 3
      - At a line every two cycles and 64 cycles of B latency, 16 outstanding
        bursts carry a quarter line a cycle. Staging fills in 256 cycles and
@@ -49,8 +52,8 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - serious
      - Staging lines are freed at their last beat, and outstanding bursts are
        bounded only by the host ring's free lines (case B).
-     - axi_latency: 64 cycles of B latency under the traffic of case 1, with
-       no lost write.
+     - blatency: 64 cycles of B latency under new-page traffic on every
+       channel, with no lost write.
    * - 4
      - Four records a cycle are exactly one W beat a cycle, so a backlog from a
        host stall never drains while that rate lasts and a second stall adds
@@ -59,7 +62,7 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - None inside the fixed AXI width. The plan derives the stall that each
        ``VICTIM_DEPTH`` absorbs and the drain time, and every dropped write is
        counted.
-     - stalls: two host stalls at the worst-case rate, logging staging
+     - stall: two host stalls at the worst-case rate, logging staging
        occupancy and ``LOST_COUNT``, with writes reconciled against records
        plus counted losses.
    * - 5
@@ -71,9 +74,10 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - ``rst_n`` is also ARESETn of the AXI port, the writer resumes at the
        ``REC_HEAD`` kept in the register bank, and core_reset_seen reports the
        loss.
-     - resets: that reset in mid-burst under a protocol-checking slave, with
-       every AW inside the ring, no line exposed twice and an access in the
-       first cycle after the reset.
+     - core_reset: that reset between the beats of a burst with 16 bursts
+       outstanding, under the bench's AXI checks, with every AW inside the
+       ring, no line exposed twice, the first snoop after the release ignored
+       and the first ring access served.
    * - 6
      - With toggle crossings a core reset reloaded only the registers written
        an odd number of times, so lines went to a stale base or tracking stayed
@@ -83,8 +87,8 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - Each reset also clears the other side's crossing state, the clk side
        reloads every copy by request and acknowledge, and commands cross as
        one pulse per ring write.
-     - resets: each reset alone in mid-traffic, after odd and after even
-       numbers of writes to each register.
+     - core_reset and ring_reset: each reset alone in mid-traffic, after odd
+       and after even numbers of writes to each register.
    * - 7
      - SLVERR on line 10 with lines 11 to 25 OKAY either exposed line 10's
        stale records or hid 120 good ones, and a running harvest waited for
@@ -101,9 +105,8 @@ Bench runs are named by their test. Layout runs are named by level and stage.
        with phantom valid entries or 2,048 false parity events.
      - serious
      - An invalidation sweep when ``bist_mode`` falls.
-     - bist: every way RAM reads all zero after the exit sweep.
-       bist_traffic: reset, BIST, exit, 100 pages and a harvest give exactly
-       100 page records and no parity event.
+     - bist: two runs, exit, then 100 pages and a harvest give exactly 100
+       page records and no parity event.
    * - 9
      - The head moves every 2 ns at full rate while a held copy takes 8 to
        12 ns to be captured, so a read as the head went from 0x1F to 0x20
@@ -111,9 +114,11 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - serious
      - Request and acknowledge, with the data held until the acknowledge
        returns.
-     - An assertion in every bench run that held data is stable from request
-       to capture. workload: ring reads of ``REC_HEAD`` never go backwards or
-       ahead of the writer. The sign-off crossing check.
+     - Every bench run: the host model fails a ``REC_HEAD`` read that exposes
+       a line without its OKAY, and every register read is held against the
+       value that the last writes predict. The sign-off crossing check. Open:
+       an assertion that held data is stable from request to capture is not
+       written yet.
    * - 10
      - The RAMs alone draw about 3 W/mm2. Held to 2.0%, the top needed 2.6 to
        5.4% at a 50 um bump pitch, and one 31 um reserved M6 band over a RAM
@@ -122,16 +127,16 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - Shares of 0.75% in the slice and 2.25% at the top, reserved bands of at
        most 10 um between M6 straps, and a bump pitch derived in the plan
        (36 um on each rail).
-     - Slice sign-off layout with the bands blocked, and top sign-off layout
-       with its bump sources.
+     - Slice sign-off with the bands blocked, and top sign-off with the bump
+       sources that top_route prints on M9.
    * - 11
      - The spine's clk-domain flops, about 3,370, put 1,125 on each of three
        chains, over the limit of 1,100.
      - serious
      - Chain 19 continues from the ring_clk flops into clk flops through a
        lockup latch, and each level holds at most 4,200 flops.
-     - Chain lengths from the netlist stitched after global placement, and the
-       shift simulation of every chain.
+     - Chain lengths from the stitch in slice_place and top_place (plan,
+       section Scan). Open: no shift simulation of the chains exists yet.
    * - 12
      - In RVT the S4 loop is about 720 ps, and an early RAM clock or a row of
        hold buffers at the RAM inputs costs up to 150 ps more.
@@ -139,23 +144,24 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - Parity checked before the S3 collar register, the four increments in
        parallel with the compare, RAM clocks on the register tree, and LVT and
        SLVT on the loop.
-     - Slice layout after the clock tree (setup at SS to the RAM write pins,
-       hold at FF), and the slice's sign-off timing.
+     - slice_cts (setup at SS to the RAM write pins, hold at FF),
+       slice_route, and the slice's sign-off timing.
    * - 13
      - In a 50 um spine only 12.75 um remain beside the staging RAMs after
        their halos, too little for two receivers and the line register.
      - minor
      - A 60 um spine with the north receivers above the stack.
-     - Top floorplan and its global placement density map.
+     - top_place. The spine came out wider than 60 um, set by its cell area
+       (plan, section Floorplan).
    * - 14
      - A sweep that cleared only the valid bit left the parity stale, so the
        entry failed its check, or came back with good parity after one more
        flipped bit and was counted twice.
      - minor
      - Every RAM write writes the whole entry with its parity.
-     - harvest: a full cache harvested with no injected error leaves
+     - harvest_streams: a full cache harvested with no injected error leaves
        ``PARITY_COUNT`` at zero. parity: injected errors are counted once per
-       lookup and their ways are taken first as victims.
+       lookup, on the next written entry and on a swept entry.
    * - A
      - A reset of one side in mid-transfer cleared the held bundle while the
        other side captured it, so base and size arrived as a mix of old bits
@@ -165,8 +171,8 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - Held crossing data has no reset, and each side's handshake state is
        cleared by the other domain's reset synchronized on assertion and
        release.
-     - resets: each reset alone in mid-transfer, under the stable-data
-       assertion. The sign-off crossing check.
+     - core_reset and ring_reset: each reset alone in mid-traffic, with every
+       register read checked. The sign-off crossing check.
    * - B
      - A fixed limit of 32 bursts covers 64 cycles of B latency only. At 100
        cycles the writer carries 0.32 lines a cycle against 0.5 made, and
@@ -174,7 +180,7 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - serious
      - No limit on outstanding bursts other than ring space, so the latency
        covered at full rate is twice the free lines.
-     - axi_latency: 64 and 200 cycles of B latency with enough free lines and
+     - blatency: 64 and 200 cycles of B latency with enough free lines and
        no lost write.
    * - C
      - error_clear with 15 bursts still outstanding restarted the writer at the
@@ -183,8 +189,8 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - serious
      - After error_clear or a ring reset the writer issues again only when no
        burst is outstanding, and late responses never move ``REC_HEAD``.
-     - axi_error: error_clear written while bursts are outstanding under a long
-       B latency. resets: a ring reset with bursts outstanding.
+     - axi_error: error_clear written while responses are held. ring_reset:
+       a ring reset with every burst in flight answering after it.
    * - D
      - With the epoch in the bank, a ring reset during the harvest of epoch 6
        set it to 0. The slices took the entries counted since the harvest for
@@ -193,8 +199,9 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - serious
      - The epoch is kept on the clk side through a ring reset and cleared only
        by a core reset. The bank shows a copy.
-     - resets: a ring reset during a harvest, which then completes with
-       markers of its own epoch while ``HPT_EPOCH`` keeps its value.
+     - ring_reset: ``HPT_EPOCH`` keeps its value through a ring reset in
+       mid-traffic, and the next harvest completes. Open: no run puts the ring
+       reset inside a harvest.
    * - E
      - A harvest ended with harvest_error while one slice was still sweeping.
        After error_clear the next harvest started, and that slice's marker for
@@ -217,3 +224,19 @@ Bench runs are named by their test. Layout runs are named by level and stage.
      - bist_traffic: BIST mode entered in mid-traffic with bursts in flight,
        every issued burst completing with its own data, ``REC_LOST_LINES``
        equal to the lines that waited, and no pattern in host memory.
+   * - M1
+     - Record path model: a line left by a failed harvest ended a later
+       harvest when the closing line was tagged with a bit. An epoch tag would
+       alias after 16 failed harvests.
+     - serious
+     - The closing line is found by a count of the responses due ahead of it.
+     - model: ``record_path``. axi_error and harvest_streams.
+   * - M2
+     - Slice pipeline model: the marker went out while a sweep operation was in
+       S3, and a harvest pulse in the next cycle let that operation reach S4
+       under the new epoch and find the queue full.
+     - serious
+     - The marker waits while a sweep operation is in S2 to S4, and a sweep
+       operation enters only while the free queue slots exceed the operations
+       in S2 to S4.
+     - model: ``slice_pipeline``. No bench run covers it.

@@ -13,8 +13,10 @@ We build two levels. ``hpt_slice`` is hardened once and placed four times
 north-east and ``u_slice3`` south-east in MY). ``hpt_top`` holds the spine
 logic, the two staging RAMs and the four slices. What is seen at the ports and
 registers is in the Fagersta-HPT interface note, and this plan does not repeat
-it. Figures marked as estimates rest on cell counts from the plan or on the
-typical-only RAM views, and the first synthesis and layout replace them.
+it. Cell and flop counts come from the first synthesis, and outlines and chain
+lengths from the first placement and the routed layouts, each named where it is
+used. Figures that still rest on estimates or on the typical-only RAM views are
+marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ typical-only RAM views, and the first synthesis and layout replace them.
    * - staging RAM
      - ``fakeram7_64x256``, single port, two in the spine
    * - sizing parameter
-     - ``VICTIM_DEPTH``, 24 by default, 16 to 28 allowed
+     - ``VICTIM_DEPTH``, 28 by default, 16 to 28 allowed
 
 Both RAMs have a typical-only view at 0.7 V and 25 C and no GDS. Sign-off
 derates them by 10%, so we take 240 ps from clock to read data and 55 ps of
@@ -48,15 +50,10 @@ Slice
 Address split and entry
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A snoop address gives the page ``addr[31:6]`` and the dirty segment
-``addr[5:2]``. The tag is the upper 19 page bits, and the set folds the tag into
-the low seven page bits::
-
-   tag = page[25:7]
-   set = page[6:0] ^ tag[6:0] ^ tag[13:7] ^ {2'b00, tag[18:14]}
-
-The fold is its own inverse given the tag, so a record rebuilds the page from
-the set and the stored tag. Each way RAM word is one entry.
+The tag and set follow the interface note (section Counting). The set folds the
+whole tag into the low seven page bits, so the fold is its own inverse given
+the tag and a record rebuilds the page from the set and the stored tag. Each
+way RAM word is one entry.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +72,7 @@ the set and the stored tag. Each way RAM word is one entry.
      - epoch in which the count was made
    * - 39:22
      - count
-     - writes, 1 to 262,143
+     - writes
    * - 21:6
      - dirty
      - bit s set when a write hit segment s
@@ -88,12 +85,13 @@ the set and the stored tag. Each way RAM word is one entry.
 
 An all-zero word is a well-formed invalid entry. Every write to a way RAM writes
 the whole entry with its parity, clears included, because a masked write would
-leave the parity stale. A record is made from an entry by rebuilding the page and
-copying count, dirty map and epoch, in the record format of the interface note
-(section Records).
+leave the parity stale.
 
 Pipeline
 ~~~~~~~~
+
+Edges are counted from the first edge after the snoop is presented at the top
+port. S1 samples the slice port at edge 2.
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +116,18 @@ Pipeline
    * - S4
      - 5
      - forward, tag compare, victim choice, increment, write at the way RAM,
-       record into the victim queue
+       ``sts_lost`` and ``sts_parity`` registered, record into the record
+       register
+   * - queue
+     - 6
+     - record enters the victim queue
+   * - link
+     - 7
+     - ``link_valid`` and ``link_data`` registered, with a credit and nothing
+       queued ahead
 
-Edge 1 is the first edge after the snoop is presented at the top port, so the
-write-back lands at edge 5, one inside the limit of six. S4 is the only loop in
+The write-back lands at edge 5, one inside the limit of six. A snoop is tracked
+only if ``sts_ready`` is 1 in the cycle it sits in S1. S4 is the only loop in
 the slice, and it holds for every kind of operation: a snoop, a sweep pass and
 an invalidation.
 
@@ -148,87 +154,98 @@ We keep the S4 path short in three ways:
 Pair merge
 ~~~~~~~~~~
 
-A snoop in S1 to the same page as an unmerged snoop in S2 is merged into it.
-The operation in S2 goes on with an increment of two and both segments, and the
-S1 slot goes on empty. A merged operation never merges again, so a stream of
-writes to one page uses every second slot, and the empty slots serve the sweep.
-The merge decision is a 26-bit compare of two registers, made in parallel with
-the hash, and it selects the sweep's read address at the RAM in place of the
-merged snoop's.
+Two tracked snoops to the same page in consecutive cycles become one operation
+with an increment of two and both segments. The second one never enters S2, so
+its read slot is left free for the sweep. A third snoop to that page starts a
+new operation, so a stream of writes to one page uses every second slot. The
+merge decision is a 26-bit compare of the S1 and S2 page registers, made in
+parallel with the hash.
 
 Update rules
 ~~~~~~~~~~~~
 
 In S4 each way is classed from its forwarded or RAM data as bad (parity fails),
-invalid, old (valid with an epoch other than ``ctl_epoch``) or current. A bad
-way counts as invalid and its count is lost. ``sts_parity`` pulses once for a
-lookup that found any bad way.
+invalid, old (valid with an epoch other than the slice's epoch) or current. A
+hit needs a valid way with good parity and a matching tag.
 
-* A hit on a current entry adds the increment (one, or two after a merge) to the
-  count and ORs in the segments.
-* If that sum would carry past 262,143, the entry is written out as a record at
-  its present count, and the way restarts at the increment with the new
-  segments. No write is lost to saturation.
+* A hit on a current entry adds the increment to the count and ORs in the
+  segments. If the sum would carry past 2^18 - 1, the entry is written out as a
+  record at its present count and the way restarts at the increment with the
+  new segments.
 * A hit on an old entry writes it out as a record with its own epoch, and the
   way restarts at the increment in the current epoch.
-* A miss takes a victim in this order: a bad way, an invalid way, an old way,
-  the way with the lowest count, with the lowest index on every tie. A valid
-  victim with good parity becomes a record. The new entry holds the tag, the
-  current epoch, the increment and the segments.
-* An operation that needs a record while the victim queue is full is dropped.
-  The entry stays as it was, nothing is written, and ``sts_lost`` carries the
-  writes dropped (one or two) to the spine's counter. The queue counts as full
-  when it holds ``VICTIM_DEPTH`` records at the start of the cycle.
-* ``ctl_parity_inject`` inverts the parity of the next entry written by any
-  operation.
+* A miss takes the first bad way, then the first invalid way, then the first
+  old way, then the way with the lowest count, with the lowest index on every
+  tie. A valid victim with good parity becomes a record.
+* Every lookup, snoop or sweep, clears each bad way (valid 0 with good parity)
+  at the same write edge, and a miss puts its new entry into the first bad way
+  instead. ``sts_parity`` pulses once for such a lookup, and the counts of the
+  bad ways are lost.
+* ``ctl_parity_inject`` inverts the parity of the next entry that an operation
+  writes as its target. Bad-way clears, invalidation writes and dropped
+  operations leave it pending.
 
-The epoch is four bits and wraps. Every harvest flushes every entry of an
+An operation that needs a record is dropped when the queue and the record
+register together hold ``VICTIM_DEPTH`` records at the start of its S4 cycle.
+The entry stays as it was, nothing is written, and ``sts_lost`` carries the
+writes dropped (one or two). A slice therefore holds ``VICTIM_DEPTH`` records,
+plus six in flight on credits.
+
+The slice takes ``ctl_epoch`` only with ``ctl_harvest`` and holds 0 after
+reset. Operations whose S4 cycle starts after the harvest edge count in the new
+epoch. The epoch is four bits and wraps. Every harvest flushes every entry of an
 earlier epoch, and a harvest that is cut short by an AXI error or by BIST leaves
 entries of at most a few epochs, so an entry never meets its own epoch number
 again before it is flushed. If it did, its writes would be counted in a later
 epoch, never lost or counted twice.
 
-Invalidation
-~~~~~~~~~~~~
+Invalidation and ready
+~~~~~~~~~~~~~~~~~~~~~~
 
 The valid bits live in the RAMs, so after a core reset and at the fall of
-``bist_mode`` the slice writes the all-zero entry to every set, all four ways at
-once, in 128 cycles. Snoops are ignored while the slice is in reset,
-invalidating, disabled or in BIST mode, and ``sts_ready`` rises when the
-invalidation is done and ``ctl_enable`` is set.
+``bist_mode`` the slice sends 128 clear operations through the pipeline, one a
+set, each writing the all-zero entry to all four ways. ``sts_ready`` is the
+registered AND of ``ctl_enable``, invalidation done and BIST mode off. It rises
+129 edges after the slice first samples ``rst_n`` high or ``bist_mode`` low.
+BIST mode kills the operations in S2 and S3.
 
 Harvest sweep
 ~~~~~~~~~~~~~
 
-``ctl_harvest`` with a new ``ctl_epoch`` starts a sweep. From that edge every
-operation counts into the new epoch, and a 128-bit swept-set map is cleared.
-The sweep's pointer walks the sets in turn and passes over the sets already
-marked. At each other set it waits for an empty S1 slot (no snoop, or a slot
-that merge emptied), reads the set and clears one old way with the all-zero
-entry, sending its record, and then moves on. A set with several old ways is
-met again on the next round. A snoop that meets an old entry flushes it in the
-same way, because a hit on an old entry writes it out and a miss prefers an old
-victim. Both go through S4 with forwarding, so every
-old entry is flushed exactly once, by whichever operation reaches it first. Any
-operation whose set holds no old way after its S4 marks the set. When the map is
-full the slice queues its marker with the sweep's epoch.
+``ctl_harvest`` clears a 128-bit swept-set map and sets the sweep pointer to
+set 0. The pointer skips marked sets at one a cycle without using a slot. At an
+unmarked set a sweep pass enters S2 when all of these hold:
 
-A sweep pass enters only while the victim queue has four free slots, room for
-its own record and for the three operations that can be ahead of it. The sweep
-runs whatever ``ctl_enable`` is, because it only empties the cache. A
-``ctl_harvest`` that arrives while a sweep runs (possible only after a harvest
-ended with harvest_error) restarts the sweep for the new epoch. The earlier
-sweep's marker is then never sent, and entries of both older epochs are flushed
-by the new one.
+* S1 holds no snoop, or a snoop that merges.
+* No invalidation runs and BIST mode is off.
+* The queue, the record register and the valid operations in S2 and S3 add up
+  to less than ``VICTIM_DEPTH``.
 
-A set with k old ways needs k passes, or one pass to be marked when k is zero,
-so a slice needs at most four rounds and 512 passes. Passing over a marked set
-takes a cycle but no slot. The sweep time then depends on how many slots the
-traffic leaves. For refresh we take DDR5 all-bank refresh of a 16 Gb
-device at tREFI 3.9 us and tRFC 295 ns. At 1:4 gear a controller cycle is 1 ns,
-so each refresh leaves 295 cycles without a snoop in every 3,900. Same-bank
-refresh, or ranks refreshed apart, leaves no such gap, and the sweep then relies
-on the snoop duty alone.
+A pass clears the set's bad ways and flushes its lowest-index old way with the
+all-zero entry, sending its record, so harvest records come in pointer order. A
+set with several old ways is met again on the next round. A snoop that meets an
+old entry flushes it in the same way, because a hit on an old entry writes it
+out and a miss prefers an old victim. Both go through S4 with forwarding, so
+every old entry is flushed once, by whichever operation reaches it first.
+
+Any operation that leaves its set with no old way marks the set, and the mark
+lands one edge after its S4 edge. A harvest voids marks in flight. Once every
+set is marked and no sweep operation is in S2 or S3, the link takes the marker
+after every record that was in the queue or record register at that moment. The
+marker uses a link slot and a credit but no queue entry, and with nothing queued
+``link_valid`` rises four edges after the last marking operation's S4 edge. The
+slice sends page 0, count 0, dirty ``16'hFFFF`` and the harvest's epoch, and the
+spine puts in the slice number. The sweep runs whatever ``ctl_enable`` is,
+because it only empties the cache. A new ``ctl_harvest`` restarts the sweep, and
+a marker that the link has not yet taken is then never sent.
+
+A set with k old ways needs k passes, or one pass when k is zero, so a slice
+needs at most four rounds and 512 passes. The sweep time then depends on how
+many slots the traffic leaves. For refresh we take DDR5 all-bank refresh of a
+16 Gb device at tREFI 3.9 us and tRFC 295 ns. At 1:4 gear a controller cycle is
+1 ns, so each refresh leaves 295 cycles without a snoop in every 3,900.
+Same-bank refresh, or ranks refreshed apart, leaves no such gap, and the sweep
+then relies on the snoop duty alone.
 
 .. list-table::
    :header-rows: 1
@@ -255,117 +272,138 @@ on the snoop duty alone.
      - 4,117 to 7,722 cycles (two gaps, by the phase of refresh at the start)
 
 The random-miss row counts the time until every set has been met four times by
-uniformly drawn sets. It was computed from the set draws alone, not by a
-simulation of the design. The other rows follow from the slot counts. The last
-row is the alternating two-page case, and the bench shows its wait and its
-finish after the refresh gaps. To the sweep time the harvest adds the drain of
-the victim queue (``VICTIM_DEPTH`` plus about ten cycles through link and
-packer), the pad and write of the last line, its B latency and about 80 ns for
-the command and status crossings.
+uniformly drawn sets, computed from the set draws alone. The other rows follow
+from the slot counts. To the sweep time the harvest adds the drain of the
+victim queue, the pad and write of the closing line, its B latency and the
+command and status crossings. The bench run harvest_streams measures
+1,120 cycles from the harvest command to harvest_done under page streams and
+1,708 under random misses on a full cache.
 
 Victim queue and link
 ~~~~~~~~~~~~~~~~~~~~~
 
-The victim queue is ``VICTIM_DEPTH`` records of flops, written in S4 and read in
-order into the link's send register. Records of one slice therefore reach host
-memory in the order in which the slice made them. The send register drives
-``link_valid`` and ``link_data`` and sends one record a cycle while it holds a
-credit.
+The victim queue is ``VICTIM_DEPTH`` records of flops behind a record register,
+read in order into the link's send register, so records of one slice reach host
+memory in the order in which the slice made them. The queue entries and
+``link_data`` have clock gates.
 
-Both ends of every slice port are registered, and we count the credit loop as
-built. A record leaves the send register at edge t and reaches the spine's
-input register at t+1. The receive FIFO is bypassed when empty, so the packer
-takes the record in that cycle, and the credit register is set at t+2. The
-slice's credit input register takes it at t+3, and the send register loads the
-next record on that credit at t+4. The loop is four cycles at best, one more
-when the FIFO holds records and one more for each cycle that the packer waits
-on a RAM collision. Four credits would sustain one record a cycle only with the
-FIFO always empty, so the link uses six credits and a six-entry FIFO, the loop
-plus two. Fewer credits than the loop cap a slice below one record a cycle, so
-new-page traffic on every snoop would fill the queue and drop writes while the
-host accepts every beat.
+The link starts with six credits after reset and ignores credit pulses sampled
+during reset. A credit can be spent the cycle after it is sampled. A record sent
+in cycle t can be packed in t+1, and its credit is on ``link_credit`` in t+2, so
+the loop is four cycles at best, one more when the receive FIFO holds records.
+Four credits would sustain one record a cycle only with the FIFO always empty,
+so the link uses six credits and a six-entry FIFO, the loop plus two. Fewer
+credits than the loop cap a slice below one record a cycle, and new-page traffic
+on every snoop would then fill the queue and drop writes while the host accepts
+every beat.
 
 
 Spine
 -----
 
+Ready
+~~~~~
+
+A snoop is tracked when the spine's ready is 1 in its cycle. Ready needs the
+copies valid (a bundle received since the last reset of either side),
+``enable``, BIST mode off and all four ``sts_ready`` (registered at the spine),
+which in turn need ``ctl_enable``. Ready falls one cycle after enable or the
+copies drop and two cycles after the ``bist_mode`` pin rises. ``ctl_enable``
+falls two cycles after ready, and the slices see BIST mode three cycles after
+the pin.
+
 Link receivers and packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice has a receiver with a six-entry FIFO, placed next to that slice's pin
-band. Each popped entry returns a registered ``link_credit`` pulse. The packer
-takes up to four records a cycle, one from each receiver, in slice order 0 to 3,
-and compacts them into a 512-bit line register. Four records complete at most
-one beat, so at most one beat a cycle is written to the staging RAMs. Beat 0 of
-a line (records 0 to 3) goes to RAM 0 as soon as it is complete, and beat 1 to
-RAM 1. The packer reports each marker (slice and epoch) to control and pads the
-open line on request.
+band. Each popped entry returns a registered ``link_credit`` pulse. The
+receiver puts the slice number into the page of a marker (a record of count 0)
+as it enters, and pads never cross the link.
+
+Each cycle the packer takes the four FIFO heads in slice order 0 to 3 and
+compacts them into the line register from its fill position, wrapping into the
+next line. Beat k of a line (records 4k to 4k+3) is written to staging RAM k
+the cycle after it completes. Four records complete at most one beat, so at most
+one beat a cycle is written.
 
 Staging buffer
 ~~~~~~~~~~~~~~
 
-The buffer holds 64 lines, beat 0 in RAM 0 and beat 1 in RAM 1 at the line's
-index. At full rate the packer's writes alternate between the RAMs and so do
-the writer's reads. When a write and a read meet on one RAM the read goes
-first and the beat waits one cycle in a one-beat skid, which writes in the next
-cycle while the reader is on the other RAM. If the skid is still full when a new
-beat needs it, the writer's read yields for that cycle, so no beat is lost and a
-collision costs the W stream at most one cycle. A line is freed when its last
-beat is accepted on W.
+The buffer holds 63 complete lines and the open line, beat 0 in RAM 0 and beat
+1 in RAM 1 at the line's index. At full rate the packer's writes alternate
+between the RAMs and so do the writer's reads. A write beats a read to the same
+RAM, and the read goes a cycle later. A line is freed when its last beat is
+accepted on W.
+
+There is no W register or skid. W data comes from the two collar registers
+through a 2:1 mux. After a W stall, a read whose collar register still holds
+the unaccepted beat is dropped and issued again, which costs nothing at full
+rate, but under an irregular ``axi_wready`` some ready cycles carry no beat
+while a read is repeated. The AXI inputs
+enable output registers only, and B responses are registered on entry.
 
 AXI writer
 ~~~~~~~~~~
 
-The writer sends each complete line as one two-beat INCR burst at
-``REC_BASE + 64 * index``, one ID, with responses in order. It keeps the next
-index as ``REC_HEAD`` plus the number of bursts outstanding, and issues a line
-only while the ring rule of the interface note (section Host memory ring) leaves
-a free line. No other limit applies to the bursts outstanding. W data may go
-with or after its address.
+The writer sends each complete line as one burst at the line's index, one ID,
+with responses in order. It issues an address only while the ring rule of the
+interface note (section Host memory ring) leaves a free line, ``REC_SIZE`` is
+not zero, the copies are valid, no drain runs and BIST mode is off. Addresses go
+back to back, no limit other than ring space applies to the bursts outstanding,
+and a change of ``REC_SIZE`` takes effect at once. The last record of a line
+packed in cycle c gives ``axi_awvalid`` from c+2, beat 0 from c+5 and
+``axi_wlast`` from c+6. An error shows in ``axi_error`` and in the lost-line
+count one cycle after its B handshake, and an OKAY moves the clk side's
+``REC_HEAD`` one cycle after.
 
-The B latency that the writer covers is therefore set by the host's free lines.
-At line rate r (lines a cycle) and F free lines, the writer keeps r lines a
-cycle moving for a response latency of up to F / r cycles. At the full rate of
-half a line a cycle that is 2F cycles, so 32 free lines cover 64 cycles, and a
-ring of 4,096 lines kept half empty covers about 4,000 cycles. A longer latency
-stops the writer on ring space, and the staging buffer then fills as under any
-host stall (section Host stalls and record capacity).
+The B latency covered is therefore set by the host's free lines. At line rate r
+(lines a cycle) and F free lines, the writer keeps r lines a cycle moving for a
+response latency of up to F / r cycles. At the full rate of half a line a cycle
+that is 2F cycles, so 32 free lines cover 64 cycles. A longer latency stops the
+writer on ring space, and the staging buffer then fills as under any host stall
+(section Host stalls and record capacity).
 
-The staging reads go through the collar registers into a three-beat queue in
-front of the W port, because a read takes two cycles to reach the port and must
-not be lost when ``axi_wready`` falls. The AXI inputs enable output registers
-only, and B responses are registered on entry.
-
-At the first error response the writer stops issuing, keeps
-``axi_bready`` high and leaves ``REC_HEAD`` at the failed line. The failed line
-and every line issued after it are counted in ``REC_LOST_LINES`` as their
-responses return, and a running harvest ends with harvest_error. Lines still in
-staging are kept. ``error_clear`` does not restart the writer at once. It first
-waits until every issued burst has its response, and only then issues again
-from ``REC_HEAD``, so the next line goes to the failed line's index. A response
-that returns during that wait never moves ``REC_HEAD``. Without the wait, old
-OKAY responses would be taken for new lines and move the head over lines whose
-data had not arrived.
+The writer drains after an error response, a ring reset or a core reset. It
+stops issuing, finishes the W beats of the addresses already issued and keeps
+accepting responses, none of which moves ``REC_HEAD``. It restarts when no error
+is pending, the copies are valid, nothing is outstanding and the address slot is
+empty. After a reset it takes the bank's ``REC_HEAD``, and after an error its
+own copy, so the next line goes to the failed line's index. Without the wait for
+every response, old OKAY responses would be taken for new lines and move the
+head over lines whose data had not arrived. ``error_clear`` clears
+``axi_error`` at any time but restarts the writer only after an error. A harvest
+started while ``axi_error`` is set runs, and completes only after
+``error_clear``.
 
 Control
 ~~~~~~~
 
-Control keeps the epoch, the harvest sequence, the per-slice lost and parity
-counters, ``REC_LOST_LINES`` and the ready condition, and drives the ``ctl_``
-ports of all four slices. The epoch lives on the clk side and is cleared only by
-a core reset. The bank shows a copy.
+Control keeps the epoch, the harvest state, the per-slice lost and parity
+counters, ``REC_LOST_LINES`` and ready, and drives the ``ctl_`` ports of all
+four slices. The epoch lives on the clk side and is cleared only by a core
+reset. The bank shows a copy.
 
 A harvest command that finds ready set and no harvest running increments the
-epoch, sends ``ctl_epoch`` and one ``ctl_harvest`` pulse to every slice in the
-same cycle and clears the sticky harvest bits. Control then counts the markers
-whose epoch equals the running harvest's, one per slice. A marker of any other
-epoch is packed and written like any record and counts for nothing, so a marker
-from a sweep that an earlier harvest left behind cannot complete this one.
-After the fourth matching marker is packed, the packer pads the open line, and
-harvest_done is set when that line's OKAY moves ``REC_HEAD`` past it. An error
-response before that ends the harvest with harvest_error. Entering BIST mode
-also ends a running harvest with harvest_error, because the sweep stops and the
-cache is overwritten.
+epoch and sends ``ctl_epoch`` with one ``ctl_harvest`` pulse to every slice in
+the same cycle. A harvest command at any other time is refused, while
+parity_inject always reaches the slices. While a harvest runs, control takes a
+record of count 0 and the current epoch as one of its markers. A marker of any
+other epoch is packed and written like any record and counts for nothing, so a
+marker of an overtaken harvest cannot complete this one.
+
+The line that holds the fourth marker closes the harvest. If that line is still
+open, its remaining slots are zeroed in the next cycle with staging room, and
+nothing else is packed in that cycle. No pad is written when the line filled in
+the cycle of the marker, and records packed in that cycle after the marker share
+its line. The closing line is found by a 24-bit count of the responses still
+due ahead of it, loaded one cycle after the line is issued, so a line left
+behind by an earlier harvest never ends this one. The closing line's own
+response ends the harvest, with harvest_done one cycle after an OKAY and with
+harvest_error after an error or when the line is lost in a drain. A harvest also
+ends with harvest_error at the first error response while the writer runs
+normally, and when ``bist_mode`` rises. A ring reset alone does not end a
+harvest. If it comes before the closing line is issued, the harvest stays busy
+until the host sets ``enable`` and ``REC_SIZE`` again.
 
 Register ring stop and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,36 +427,36 @@ runs continuously and sends again as soon as the previous transfer completes.
      - seven status bits, epoch, head, head_valid, four lost counts, four parity
        counts, lost lines, BIST status
 
-The source loads its data register when it raises the request and holds it
+The source loads its data register only when a new request starts and holds it
 until the acknowledge returns, so the destination never captures a value in
 change. The held data register has no reset, because a reset of the source in
 mid-transfer would otherwise change the data while the destination captures it.
-Request and acknowledge each pass a two-flop synchronizer, so a transfer takes
-at most three destination cycles to deliver and a full handshake at most six
-source and six destination cycles, 30 ns in either direction. A value written
-to the bank reaches the clk side within about 37 ns. A clk-side value reaches
-the bank within about 16 ns of the start of a transfer, so a copy in the bank is
-at most about 46 ns old.
+Request and acknowledge each pass a two-flop synchronizer. A transfer takes six
+ring cycles (24 ns), and 34 ns at the worst phase of the two clocks. A
+``REC_TAIL`` write reaches the clk side within 44 ns, and a read of ``REC_HEAD``
+returns a value at most about 62 ns old.
 
-Each ring write of 1 to a command bit adds one to that command's count in the
-bank, a transfer carries the counts, and its acknowledge takes them off. The
-clk side turns each count into as many one-cycle pulses, at least a cycle
-apart, so every ring write gives exactly one pulse even when several fall
-inside one transfer. Commands written while the clk side is in reset are
-dropped. When error_clear and harvest pulse together, control acts on
-error_clear first. The bank takes ``REC_HEAD`` from the clk bundle only when
-head_valid is 1.
+Each ring write of 1 to a command bit adds one to that command's pending count
+in the bank. A transfer carries the counts and its acknowledge subtracts them.
+The count stays below 16 because only about 13 ring writes fit in the time of a
+transfer and its acknowledge. Commands of different kinds in one transfer reach
+control in the same clk cycle, and control applies error_clear first. Repeats of
+one kind come out as single pulses two cycles apart. The clk side sends
+head_valid only while its head has been reloaded and its copies are valid, and
+the bank takes ``REC_HEAD`` from the clk bundle only then.
 
-Each side's handshake state is cleared by its own reset and by the other
-domain's reset, synchronized into it on both assertion and release. A foreign
-reset that cleared the handshake flops asynchronously could release them out of
-step with the local clock, so it acts as a synchronous clear a few cycles late.
-The four-phase protocol recovers from either side being cleared alone, because
-the destination captures only on a request that it has not yet acknowledged,
-and the source sends only on an acknowledge that is low. Every path across the
-boundary, data and handshake alike, is bounded by one clk period with
-``set_max_delay -ignore_clock_latency`` and has no hold check. That is far
-inside the two destination cycles that pass before captured data is used.
+Each side has a reset notice flop (``core_down`` on clk, ``ring_down`` on
+ring_clk), set by its own reset and held until the other side has echoed it
+back. Even a very short reset is therefore seen on the far side, and a side
+reopens only after the far side has seen the release. Each side's handshake is
+cleared while its closed signal is high. After ``rst_n`` rises the link reopens
+in 16 to 18 ns. After ``ring_rst_n`` rises it reopens in 16 ns on the clk side
+and 24 ns on the ring side.
+
+Every path across the boundary, data and handshake alike, is bounded by one clk
+period with ``set_max_delay -ignore_clock_latency`` and has no hold check. That
+is far inside the two destination cycles that pass before captured data is
+used.
 
 
 Host stalls and record capacity
@@ -430,11 +468,11 @@ accepted, or no free line in the host ring) builds a backlog that does not drain
 while that rate lasts, and a second stall adds to it. No fix fits inside the
 fixed AXI width. We size what a stall costs and count every dropped write.
 
-During a stall the staging buffer fills first (512 records), then each slice's
-FIFO (six records, held by its credits) and then its victim queue
+During a stall the staging buffer fills first (63 lines, 504 records), then each
+slice's FIFO (six records, held by its credits) and then its victim queue
 (``VICTIM_DEPTH`` records). Writes are dropped only when the queue is full.
-Counting from an empty staging buffer, ignoring the packer's open line and the
-skid, the stall absorbed without a drop is as follows.
+Counting from an empty staging buffer and ignoring the open line, the stall
+absorbed without a drop is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -447,45 +485,44 @@ skid, the stall absorbed without a drop is as follows.
      - Drain at two records a cycle (cycles)
      - Drain with no new records (cycles)
    * - 16
-     - 150
-     - 534
-     - 600
-     - 600
-     - 300
-     - 150
+     - 148
+     - 526
+     - 592
+     - 592
+     - 296
+     - 148
    * - 20
-     - 154
-     - 538
-     - 616
-     - 616
-     - 308
-     - 154
+     - 152
+     - 530
+     - 608
+     - 608
+     - 304
+     - 152
    * - 24
-     - 158
-     - 542
-     - 632
-     - 632
-     - 316
-     - 158
+     - 156
+     - 534
+     - 624
+     - 624
+     - 312
+     - 156
    * - 28
-     - 162
-     - 546
-     - 648
-     - 648
-     - 324
-     - 162
+     - 160
+     - 538
+     - 640
+     - 640
+     - 320
+     - 160
 
-The four-slice stall is 128 + 6 + ``VICTIM_DEPTH`` cycles, the one-slice stall
-512 + 6 + ``VICTIM_DEPTH``, and the largest backlog 512 + 4 (6 +
+The four-slice stall is 126 + 6 + ``VICTIM_DEPTH`` cycles, the one-slice stall
+504 + 6 + ``VICTIM_DEPTH``, and the largest backlog 504 + 4 (6 +
 ``VICTIM_DEPTH``) records. A backlog B drains at four records a cycle less the
 rate R at which new records are made, in B / (4 - R) cycles, and at the
 worst-case rate of four it never drains. A slice that keeps its own full rate
 also keeps its own queue backlog until its rate falls, since its link carries
-one record a cycle. Depth therefore sets how long a stall a slice absorbs at
-one cycle per record, and never the throughput. Between 16 and 28 the depth
-moves the four-slice figure by 8%, while it moves slice size most (64 flops a
-record). The bench's stalls run checks two host stalls at the worst-case rate
-against this table and reconciles writes with records plus counted losses.
+one record a cycle. Depth therefore sets how long a stall a slice absorbs, and
+never the throughput. The bench run stall checks two host stalls at the
+worst-case rate against this table and reconciles writes with records plus
+counted losses.
 
 
 Clocks, resets and modes
@@ -510,25 +547,21 @@ Clocks, resets and modes
 ``clk`` enters on the south edge at the middle of the spine. The top's tree
 drives the spine's registers and the four slice clock pins, and each slice
 builds its own tree from its pin. The top balances its own registers on slice
-port paths against the slice's insertion delay from its timing model, so that
+port paths against the slice's insertion delay from its timing view, so that
 registers at both ends of a slice port lie within 30 ps of the mean arrival.
 The RAM clock pins of both levels are left off the tree builder's macro tree
-and hung on the register tree afterwards. ``ring_clk`` drives about 630 flops in
-the south strip. Clock gates are ``hpt_clock_gate`` around the kit's ICG, with
-the test enable on ``scan_en``.
+and hung on the register tree afterwards. ``ring_clk`` drives the ring stop and
+bank in the south strip. Clock gates are ``hpt_clock_gate`` around the kit's ICG, with the
+test enable on ``scan_en``.
 
 Resets
 ~~~~~~
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer, which ``scan_mode`` bypasses. Every other flop has a synchronous
-reset or none, because the kit's scan flops have no asynchronous reset. Spine
-registers leave reset within three clk cycles of ``rst_n`` rising, and the
-slices one cycle after the spine, because each slice registers ``rst_n`` on
-entry. Each reset must stay low, with both clocks running, for at least three
-cycles of the other domain's clock (12 ns for ``rst_n``), so that the other side
-sees it and, for a core reset, sets core_reset_seen. A datapath register without
-reset is always qualified by a valid bit that has one.
+reset or none, because the kit's scan flops have no asynchronous reset. A
+datapath register without reset is always qualified by a valid bit that has
+one.
 
 .. list-table::
    :header-rows: 1
@@ -537,49 +570,50 @@ reset is always qualified by a valid bit that has one.
      - ``rst_n`` alone
      - ``ring_rst_n`` alone
    * - slices
-     - cleared, queues and links lost, way RAMs invalidated in 128 cycles
-     - entries and queued records kept, snoops ignored while ``ctl_enable`` is
-       low, a running sweep continues
-   * - record path and writer
-     - cleared with the AXI port, whose ARESETn is ``rst_n``, and staged
-       records lost
-     - the burst in progress completes and no new burst is issued, responses
-       are accepted without moving ``REC_HEAD``, and staged records are kept
+     - cleared, queues and links lost, way RAMs invalidated
+     - entries and queued records kept, snoops ignored once ``ctl_enable``
+       falls, a running sweep continues
+   * - packer and staging
+     - cleared with the open line, records in flight lost uncounted
+     - kept with the open line
+   * - writer
+     - AXI valids and ``axi_bready`` drop at assertion, then drains and
+       restarts at the bank's ``REC_HEAD``
+     - drains, counts the responses of the drain in ``REC_LOST_LINES``, then
+       takes ``REC_HEAD`` 0 from the bank
    * - control
-     - epoch 0, counters and ``REC_LOST_LINES`` 0, no harvest
-     - epoch, counters and harvest state kept, shown again in the bank after
-       the next transfer
-   * - head
-     - loaded from the bank's ``REC_HEAD`` once the first ring bundle arrives
-     - loaded from the bank (now 0) once no burst is outstanding and a ring
-       bundle has arrived
+     - epoch, counters, ``REC_LOST_LINES`` and sticky status bits cleared,
+       head marked invalid to the bank until reloaded
+     - epoch, counters, ``REC_LOST_LINES``, harvest state and ``axi_error``
+       kept
    * - register bank
-     - keeps every register and ``REC_HEAD``, sets core_reset_seen
-     - cleared, so enable, base, size and tail are 0
+     - keeps every register and ``REC_HEAD``, sets core_reset_seen at the
+       rise of the notice if the ring side is out of reset, reads ready 0
+       while the link is closed
+     - clears its registers, ``REC_HEAD``, core_reset_seen, status copies and
+       pending commands, and drops requests at the first two ring_clk edges
+       after release
+   * - commands
+     - those in flight, or written from about two ring cycles after ``rst_n``
+       falls until about 15 ns after it rises, are dropped
+     - those written while the ring side reconnects are kept and delivered
    * - crossings
-     - both sides' handshake state cleared
-     - both sides' handshake state cleared
-
-After either reset the clk side waits for a fresh ring bundle before it counts
-the copies as valid, and head_valid stays 0 until the head has been reloaded,
-so the bank never takes a stale head from the clk side. A harvest that runs
-through a ring reset goes on and finishes once the host has set up the ring
-again and the writer runs. Lines in flight at a ring reset are lost with the old
-ring and are not counted in ``REC_LOST_LINES``.
+     - handshake cleared on both sides while the notice is up
+     - handshake cleared on both sides while the notice is up
 
 BIST mode
 ~~~~~~~~~
 
-When ``bist_mode`` rises, ready falls, snoops are ignored and the writer
-finishes the bursts that it has issued and issues no more. The controller
-starts at the first rising edge of ``bist_start`` after that and pulses a flush,
-at which
-the packer discards the complete lines waiting in staging and an open line whose
-first beat is stored, and counts them in ``REC_LOST_LINES``. Staging is then
-empty, and a partial line still in the line register is kept, as are the records
-in the victim queues and link FIFOs. Entries in the way RAMs are overwritten by
-the test, so a host that wants their counts harvests before BIST mode. When
-``bist_mode`` falls the slices invalidate their RAMs before ready can rise.
+When ``bist_mode`` rises, ready falls, snoops are ignored and the packer and
+the writer stop. A rising edge of ``bist_start`` in BIST mode is remembered,
+and the run starts once the slices are in BIST mode, the packer has stopped,
+every issued line has been read and sent, and the address slot is empty. The
+start pulses a flush, which discards the complete lines not yet issued and the
+open line if its first beat is stored, and counts them in ``REC_LOST_LINES``.
+An open line of fewer than four records is kept, as are the records in the
+victim queues and link FIFOs. Entries in the way RAMs are overwritten by the
+test, and when ``bist_mode`` falls the slices invalidate their RAMs before ready
+can rise.
 
 
 Test
@@ -614,20 +648,26 @@ registers, so the elements follow each other without a gap.
      - 10
      - 4
      - 2,560
-   * - start, flush and final compares
+   * - drain of the last compares
      -
      -
      -
-     - under 50
-   * - run
+     - 16
+   * - run, with ``bist_running``
      -
      -
      -
-     - about 7,700
+     - 7,696
+   * - from the ``bist_start`` pin, with its synchronizer and edge detect
+     -
+     -
+     -
+     - 7,699
 
 The elements of March C- are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0
 and up r0, ten operations a word. BIST is its own timing mode at 1.0 GHz, and the
-collars sit on the same RAM pins as the functional paths.
+collars sit on the same RAM pins as the functional paths. The bench run bist
+measures the count from the pin.
 
 Scan
 ~~~~
@@ -636,34 +676,39 @@ There are 20 chains, none over 1,100 flops. Chains 4n to 4n+3 are in
 ``u_slice<n>`` and chains 16 to 19 in the spine. Chain 19 takes the ring_clk
 flops first and continues into clk flops through a lockup latch (``DLLx1``),
 transparent while ``ring_clk`` is low, so that the four spine chains stay
-balanced.
+balanced. The flow swaps flops for scan flops after the floorplan and stitches
+by location after global placement. No chain ends on a synchronizer's first
+stage, and the four reset synchronizer flops of the spine stay off the chains.
+A shift at 100 MHz loads a chain in about 11 us.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Flops (estimate)
-     - Chains
+   * - Run
+     - Level
+     - Flops on chains
      - Flops a chain
-   * - ``hpt_slice`` at ``VICTIM_DEPTH`` 24
-     - about 3,000 (1,536 in the queue)
-     - 4
-     - about 750
-   * - ``hpt_slice`` at ``VICTIM_DEPTH`` 28
-     - about 3,260
-     - 4
-     - about 815
-   * - spine
-     - about 4,000 (about 630 on ``ring_clk``, 1,536 in the link FIFOs)
-     - 4
-     - about 1,000, with chain 19 holding about 630 on ``ring_clk`` and 370
-       on ``clk``
+   * - first placement
+     - ``hpt_slice`` at ``VICTIM_DEPTH`` 24
+     - 2,823
+     - 706, 706, 706, 705
+   * - first placement
+     - ``hpt_top``
+     - 4,303 (584 on ``ring_clk``)
+     - 1,076, 1,076, 1,076, 1,075
+   * - slice_route
+     - ``hpt_slice`` at ``VICTIM_DEPTH`` 28
+     - 3,079
+     - 770, 770, 770, 769
+   * - top_route
+     - ``hpt_top``
+     - 4,190 (584 on ``ring_clk``)
+     - 1,048, 1,048, 1,048, 1,046
 
 Each level may hold at most 4,200 flops, which keeps every chain at or below
 1,050 when the stitch is balanced and leaves 50 flops a chain for an uneven
-stitch by placement. The flow swaps flops for scan flops after the floorplan
-and stitches by location after global placement. No chain ends on a
-synchronizer's first stage. A shift at 100 MHz loads a chain in about 11 us.
+stitch. The first placement's top netlist predates the spine's last flop
+savings, and its chains exceeded 1,050 while staying under 1,100.
 
 
 Floorplan
@@ -672,64 +717,65 @@ Floorplan
 Slice
 ~~~~~
 
-The area is an estimate from the planned cell count, with flops taken as scan
-flops. The first synthesis replaces it, and the outline is fixed from that
-synthesis.
+The floorplan step derives the outline from the synthesized netlist. It takes
+the cell area with every flop as a scan flop, adds 10% for growth in layout
+(clock tree, repair, taps) and the four way RAMs (8.36 x 33.6 um each), and
+fills the core to 53% at an aspect of 1:1.4 with a 0.54 um margin. The outline
+is fixed at RTL freeze, which has not been declared, so it still follows each
+synthesis. At depth 28 the cells take 1,661.6 um2 as scan flops and 1,827.7 um2
+with growth, and the RAMs 1,123.6 um2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Count
-     - Area each (um2)
-     - Area (um2)
-   * - flops, as scan flops (``SDFHx1``)
-     - 3,000
-     - 0.365
-     - 1,095
-   * - other cells (mean of two-input gates, inverters and AO and XOR cells)
-     - 19,000
-     - 0.065
-     - 1,235
-   * - growth in layout (clock tree, repair, taps), 10%
-     -
-     -
-     - 233
-   * - way RAMs (8.36 x 33.6 um)
-     - 4
-     - 280.9
-     - 1,124
-   * - total
-     -
-     -
-     - 3,687
+   * - Figure
+     - First placement, ``VICTIM_DEPTH`` 24
+     - slice_route, ``VICTIM_DEPTH`` 28
+   * - core (um)
+     - 61.668 x 86.670
+     - 62.91 x 88.56
+   * - die (um)
+     - 62.748 x 87.750
+     - 63.99 x 89.64
+   * - channel between the RAM columns (um)
+     - 44.9
+     - 46.2
+   * - band below the columns (um)
+     - 19.5
+     - 21.3
+   * - reserved M6 bands
+     - four of 7.36 um, 460 of 1,371 tracks (33.6%)
+     - four of 7.49 um, 468 of 1,401 tracks (33.4%)
+   * - M6 strap pair pitch (um)
+     - 17.55
+     - 17.93
+   * - signal pins on the east edge, M4 (y in um)
+     - 2.65 to 16.38
+     - 3.56 to 17.29
 
-At 53% the core is 6,957 um2. At 1:1.4 with a 0.54 um margin on each side, the
-die is about 71.4 x 100.0 um and the core about 70.3 x 98.9 um. Each queue
-record costs about 64 flops and 130 other cells (about 32 um2), so
-``VICTIM_DEPTH`` 16 gives a core about 8% smaller and 28 one about 4% larger.
+Each queue record adds 64 flops and about 24 um2 of cells in the trial
+syntheses, so a step of four records moves the core by about 4%.
 
 * Two way RAMs stand in a column flush with the west and north core edges (MY,
   pins facing east), and two in a column flush with the east and north edges
-  (R0, pins facing west). Each column is 67.2 um tall. S2 to S4, the collars
-  and the forwarding registers fill the 53.6 um channel between the columns.
+  (R0, pins facing west). Each column is 67.2 um tall. The mirrored column
+  stands 28 nm in, so that its pins fall between M5 tracks. S2 to S4, the
+  collars and the forwarding registers fill the channel between the columns.
   Each RAM keeps a 2 um halo, because its inputs need about five hold buffers
   each at the fast corner.
-* The band below the columns, 31.7 um tall, holds the input register, the
-  victim queue and the link. The slice pins sit on the east edge of that band.
+* The band below the columns holds the input register, the victim queue and the
+  link. The slice pins sit on the east edge of that band.
 * Over the slice the top reserves one third of the M6 tracks for the channel
   controllers' buses to the DDR PHYs. We lay them as horizontal bands of at
   most 10 um between M6 strap pairs, so every RAM and every row is within 10 um
-  of a strap. With strap pairs 20 um apart, four bands of about 8.4 um take 524
-  of the 1,563 M6 tracks (33.5%). The floorplan script blocks the bands on M6
-  and the slice LEF leaves them open.
+  of a strap. The floorplan script blocks the bands on M6 and the slice LEF
+  leaves them open.
 * Power runs on M1 and M2 rails, M5 straps over the RAMs' M4 supply pins and M6
   straps between the bands. The supply pins are the M6 straps.
 
-All 139 signal pins are on the east edge (in R0), on M4, three tracks
-(0.144 um) apart in groups, which takes about 22 um of the band. From north to
-south the groups are snoop, control and status, clock and reset, link, BIST and
-scan.
+All 139 signal pins are on the east edge (in R0), on M4, at most three tracks
+apart in six groups. From north to south the groups are snoop, control and
+status, clock and reset, link, BIST and scan.
 
 .. list-table::
    :header-rows: 1
@@ -751,22 +797,39 @@ scan.
 Top
 ~~~
 
-The slices stand in two columns with a 5 um channel between the north and south
-slice, and the spine is the vertical strip between the columns. The spine's
-logic is about 2,320 um2 (4,000 scan flops and 10,000 other cells, with 10%
-growth) and its RAMs 3,112 um2, but the logic beside the RAMs needs width, so
-the spine is 60 um wide. That leaves 26.75 um beside a 33.25 um RAM. The die is
-then about 202.8 x 205.0 um (an estimate), and the spine is about 44% used.
+The slices stand in two columns with a channel of about 5 um between the north
+and south slice, and the spine is the vertical strip between the columns. The
+floorplan step takes the spine width as the larger of 60 um, which leaves room
+for logic beside a 33.25 um RAM, and the width that the spine's cells need at
+50% with 10% growth, RAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First placement
+     - top_route
+   * - die (um)
+     - 197.64 x 181.71
+     - 198.018 x 185.22
+   * - slice origins, north-west and south-west in R0 (um)
+     - (0.54, 93.312), (0.54, 0.576)
+     - (0.54, 95.04), (0.54, 0.576)
+   * - slice origins, north-east and south-east in MY (um)
+     - (134.352, 93.312), (134.352, 0.576)
+     - (133.488, 95.04), (133.488, 0.576)
+   * - spine width (um)
+     - 68.7
+     - 66.5
 
 * The two staging RAMs are stacked in R0 against the spine's east side, with
-  their pins facing west, about the middle of the die. The packer and the
-  writer's read side sit beside their pins in the west column.
-* The south slices' receivers sit below the stack, level with their pin bands
-  (pins at about 11 to 32 um). The stack (93.6 um) is taller than the 73 um
-  between the south and north pin bands, so it overlaps the north pin band
-  (pins at about 109 to 131 um), and the north slices' receivers sit just above
-  the stack. Their link wires are then 20 to 40 um longer than the south
-  slices', well inside the port budget.
+  their pins facing west, about the middle of the die (y 43.8 to 141.4 um in
+  top_route), with both halos between them. The packer and the writer's read
+  side sit beside their pins.
+* The south slices' receivers sit below the stack, level with their pin bands.
+  The stack reaches past the north slices' pin bands, so their receivers sit
+  above it and their link wires are a few tens of um longer, well inside the
+  port budget.
 * P0 and the snoop pins are in the north strip. The south slices' snoop buses
   run down the spine on M7, about 200 um from P0 to the farthest slice pin.
 * The AXI writer, the ring stop and bank, the BIST controller and the test pins
@@ -794,15 +857,13 @@ Top pins are on the spine's north and south edges, on M5 and M7.
      - none
      - 0
 
-The 291 W pins take every fourth M5 track (0.192 um) over 56 um, and the other
-241 south pins every third M7 track (0.192 um) over 46 um. The 132 snoop pins
-take 25 um of M5 at the same pitch.
-
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Static drop is limited to 3% of 0.7 V on each rail. The drops of the two levels
-add, so the slice holds 0.75% (5.25 mV) and the top 2.25% (15.75 mV).
+add, so the slice holds 0.75% (5.25 mV) and the top 2.25% (15.75 mV). The
+figures below use the outlines of slice_route and top_route and still rest on
+the RAMs' typical-only power and on a logic estimate.
 
 .. list-table::
    :header-rows: 1
@@ -821,32 +882,34 @@ add, so the slice holds 0.75% (5.25 mV) and the top 2.25% (15.75 mV).
      -
    * - all 18 RAMs
      - 114 mW
-     - die, 0.0416 mm2
-     - 2.7 W/mm2
+     - die, 0.0367 mm2
+     - 3.1 W/mm2
    * - one slice, RAMs only
      - 24 mW
-     - core, 6,957 um2
-     - 3.4 W/mm2
-   * - one slice with logic (estimate, 9 mW)
-     - 33 mW
-     - core, 6,957 um2
-     - 4.7 W/mm2
+     - core, 5,571 um2
+     - 4.3 W/mm2
+   * - one slice with logic (estimate, 5.1 mW)
+     - 29 mW
+     - core, 5,571 um2
+     - 5.2 W/mm2
 
-The logic estimate takes about 1.5 fJ a cycle for each flop with its share of
-the clock tree and 0.1 fJ a cycle for each other cell at 1 GHz. The workload's
-power run replaces it.
+The logic estimate takes about 1.5 fJ a cycle for each of the 3,079 flops with
+its share of the clock tree and 0.1 fJ a cycle for each of the other cells at
+1 GHz. The workload's power run replaces it.
 
 In the slice the worst point is a way RAM between two M6 strap pairs. The RAM
 draws its current along its height (0.255 mA per um), and only the M5 straps
 over it carry that current up to M6. With strap pairs s apart, a current i per
 um of RAM height and M5 of total width w per rail over the RAM, the drop at the
 midpoint is i s^2 R / (8 w), with R the M5 sheet resistance of 0.46 ohm a
-square (19.3 ohm per um at 24 nm). At s = 20 um we allow 3.0 mV for this path,
-which needs w of at least 2.0 um per rail over each 8.36 um RAM, for example
-four 0.5 um straps. An even M5 pattern of 0.12 um straps at a 2.7 um pitch
-gives 0.36 um per rail and about 16 mV (2.3%), so the RAMs need their own M5
-straps. Rails, vias and the logic's M5 straps add
-about 1 mV, so the slice's worst drop is about 4 mV (0.57%).
+square (19.3 ohm per um at 24 nm). We sized the RAM straps at s = 20 um for
+3.0 mV, which needs w of at least 2.0 um per rail over each 8.36 um RAM. The
+flow lays 0.504 um straps at a 2.0 um pitch over the RAMs, which gives that
+width, and the built strap pair pitch (table above) brings the path to about
+2.4 mV. An even M5 pattern of 0.12 um straps at a 2.7 um pitch would give
+0.36 um per rail and about 16 mV, so the RAMs need their own straps. Rails, vias
+and the logic's M5 straps add about 1 mV, so the slice's worst drop is about
+3.4 mV (0.49%).
 
 The top's drop is from the bumps through the M9 and M8 mesh and M7 to the
 slices' M6 pins. At a fixed grid it grows with the current density J and the
@@ -862,21 +925,21 @@ apart and the source spread under a 16 um pad. Over a slice this gives a drop of
      - Drop at 40 um
      - Largest pitch for 2.25%
      - Drop at 36 um
-   * - 3.4 W/mm2 (RAMs only)
+   * - 4.3 W/mm2 (RAMs only)
+     - 2.2%
+     - 40 um
      - 1.8%
-     - 45 um
-     - 1.5%
-   * - 4.7 W/mm2 (with logic)
-     - 2.5%
-     - 38 um
-     - 2.0%
+   * - 5.2 W/mm2 (with logic)
+     - 2.7%
+     - 36.4 um
+     - 2.2%
 
-A pitch of 40 um meets the top's share for the RAM power alone. With the logic
-estimate it does not, so we place each rail's bumps 36 um apart, VDD and VSS on
-grids offset by half a pitch, about 36 bumps a rail. The top's power sources
-are points on the M9 straps under each bump. The sign-off layout checks of the
-slice, with its bands blocked, and of the top, with these sources, replace this
-estimate.
+We place each rail's bumps 36 um apart, VDD and VSS on grids offset by half a
+pitch, about 36 bumps a rail. With the smaller slice of the first synthesis this
+meets the top's share by a margin of about 0.05%, so the sign-off check matters
+here. The top's power sources are points on the M9 straps under each bump. The
+sign-off layout checks of the slice, with its bands blocked, and of the top,
+with these sources, replace this estimate.
 
 
 Timing budget at SS
@@ -885,32 +948,28 @@ Timing budget at SS
 Figures are for the slow corner with 30 ps of setup uncertainty and 5% OCV, and
 the RAM figures include their 10% derate. Gate delays are from the kit's SS
 Liberty at ordinary loads, about 40 to 70 ps a gate in RVT and 20% less in LVT.
-All are estimates until the slice is placed.
+The table is the estimate that set the design. The routed slice meets 1.0 ns at
+SS with 19.2 ps of worst slack, on a path from an S3 match flag to a forwarding
+register (slice_route, setup report after final extraction).
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - First estimate
-     - Rechecked
+     - Estimate
    * - S4 loop
-     - about 720 ps in RVT, so the loop is built in LVT and SLVT
      - 715 ps in RVT, about 590 in LVT (below)
    * - way RAM read to S3 registers
-     - 240 + 60 ps
      - 240 + 60 for the data, and the parity tree (six XOR levels, about
        270 ps) fits before the collar register, so the flag is a flop at
        about 570 ps
    * - S1 to the read address through hash and collar
-     - about 200 ps
-     - about 200 for the hash and collar mux, and about 460 with the merge select,
-       the wire to four RAMs and RAM setup
-   * - staging RAM read to AXI W register
-     - 240 + 150 ps
-     - 240 + 60 to the collar register, then about 250 through the beat mux
-       and up to 120 um to the W queue
+     - about 200 for the hash and collar mux, and about 460 with the merge
+       select, the wire to four RAMs and RAM setup
+   * - staging RAM read to AXI W data
+     - 240 + 60 to the collar register, then the 2:1 mux and the wire to the
+       W pins
    * - P0 to the farthest slice input
-     - about 250 ps for 180 um
      - about 230 ps for 200 um (M7 at 12.5 ohm and 0.147 fF per um, two
        buffers)
 
@@ -944,11 +1003,11 @@ The S4 loop in RVT, counted gate by gate:
      - 715
 
 The increment path (adder with carry-out and the way's data select) is about
-555 ps and stays off the critical path. In LVT the gates are about 20% faster,
-which gives about 590 ps. An early RAM clock or a row of hold buffers at the RAM
-inputs costs up to another 150 ps, which leaves 135 ps in RVT and about 260 ps
-in LVT. The loop is therefore built in LVT with SLVT where needed, within the
-limit of 35% SLVT cells.
+555 ps and stays off the critical path. In LVT the gates are about 20% faster.
+An early RAM clock or a row of hold buffers at the RAM inputs costs up to
+another 150 ps, which leaves 135 ps in RVT and about 260 ps in LVT. The loop is
+therefore built in LVT with SLVT where needed, within the limit of 35% SLVT
+cells. The first synthesis uses 5.3% SLVT in the slice and 4.5% in the top.
 
 
 Slice port budgets
@@ -957,12 +1016,11 @@ Slice port budgets
 Every slice port is registered at both ends. At the top the launching and
 capturing registers are P0, the receivers, control, the BIST controller and the
 reset synchronizer. The longest wire is P0 to the south slices' snoop pins,
-first estimated at 180 um and about 200 um with the outline above. That path is
-the top register's clock to output (57 to 85 ps), two buffers and the wire,
-about 230 ps at SS with the 5% derate. The longest output wire, ``bist_fail`` of
-a north slice to the BIST controller, is about 150 um, about 180 ps with the
-capturing register's setup. Inside the slice a port needs only the hop between
-pin and register, about 60 to 150 ps.
+which takes the top register's clock to output (57 to 85 ps), two buffers and
+the wire (section Timing budget at SS). The longest output wire,
+``bist_fail`` of a north slice to the BIST controller, is about 150 um, about
+180 ps with the capturing register's setup. Inside the slice a port needs only
+the hop between pin and register, about 60 to 150 ps.
 
 We give the top the larger share, because its side carries the long wires and
 the slice's side does not. Each slice input and output gets 0.55 ns outside and
@@ -990,46 +1048,154 @@ The least input delay is the fast corner's clock to output of the top register
 and one buffer, less the derate. The least output delay is zero, because the
 top register's hold at FF is below any buffer's delay. The delays count from the
 mean clock arrival at the slice's registers, and the registers on port paths
-stay within 30 ps of that mean. We keep 5 ps of hold margin at the slice port
-registers, because flat timing sees a few picoseconds less than the slice
-alone.
+stay within 30 ps of that mean. We keep 10 ps of hold margin at both levels,
+because flat timing sees a few picoseconds less than the slice alone.
 
 
 Sizes
 -----
 
+The plan estimated 22,000 cells for the slice. The first synthesis gives about
+a third of that at every depth, so we set ``VICTIM_DEPTH`` to 28, the depth
+nearest the estimate, which also absorbs the longest host stall that the range
+allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``VICTIM_DEPTH``
+     - Slice cells
+     - Slice flops
+   * - 16
+     - 6,863
+     - 2,309
+   * - 20
+     - 7,255
+     - 2,567
+   * - 24
+     - 7,914
+     - 2,823
+   * - 28
+     - 8,041
+     - 3,079
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Cells (first synthesis)
      - Flops
      - Macros
-   * - ``hpt_slice``
-     - 22,000 at ``VICTIM_DEPTH`` 24 (estimate)
-     - about 3,000
+   * - ``hpt_slice`` at ``VICTIM_DEPTH`` 28
+     - 8,041
+     - 3,079
      - 4 x ``fakeregfile_128x64``
    * - spine, in ``hpt_top``
-     - 14,000 (estimate)
-     - about 4,000
+     - about 17,000 (estimate 14,000)
+     - 4,194
      - 2 x ``fakeram7_64x256``
    * - whole design
-     - about 102,000 placed
-     - about 16,000
+     - about 49,000
+     - 16,510
      - 18
+
+The spine's flops are in the link buffers (1,580), the ring stop and bank
+(951), staging (575), the packer (536), control (185), the writer (170), the
+snoop register (124), BIST (67) and the reset synchronizers (4). They sit just
+under the flop limit of section Scan, so a spine change that adds flops needs a
+saving elsewhere.
 
 
 Protocol models
 ---------------
 
-Exactly-once counting is the block's main rule, so two small Murphi models are
-checked before the S4 and spine RTL is relied on. The first covers the record
-messages from a slice to host memory (link credits, markers, pads, bursts,
-B responses, head and tail), and treats any message that a state does not
-expect as an error. The second follows the slice pipeline cycle by cycle at two
-sets and two ways, with both forwarding registers, pair merge, the sweep and a
-two-record victim queue. Both check that each write is counted once, that a
-slice's records stay in order, and that neither deadlocks. They run with
-``make model``, outside CI. What they find, what each leaves out and the
-decisions that writing them required are recorded in this section, and each
-counterexample becomes a testbench case.
+Exactly-once counting is the block's main rule, so two Murphi models check the
+protocols behind it. Both run with ``make model``, outside CI, in about 3 min
+50 s on four threads. ``make model-faults`` runs 14 copies of the models with a
+planted fault each, and each copy fails with its named error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time
+   * - ``record_path``
+     - 2,727,648
+     - 50 to 57 s
+   * - ``slice_pipeline``
+     - 811,389
+     - 162 s
+
+``record_path`` follows the records of one slice as messages to host memory. It
+covers a two-record link FIFO with its credits and their return, lines of two
+records, two staging lines, a host ring of three lines and two outstanding
+bursts. The packer sends markers with the harvest's epoch (one bit, with
+harvests unbounded in number) and pads at the end of a harvest. AW and W free a
+line at its last beat, and B returns OKAY or SLVERR. The model moves
+``REC_HEAD``, takes ``REC_TAIL`` through a delayed copy, drains before the
+restart after error_clear, and takes a ring reset alone with late responses. Any
+message that a state does not expect is an error (a record to a full FIFO, a
+credit beyond the depth, W with no address, a response with nothing
+outstanding, a late response after the head reload). It checks that a staging
+line is written only when free, that a burst never overwrites an unread host
+line, that each record is held once and leaves once (visible or counted lost),
+that a slice's records stay in order, that only the head line gets its OKAY and
+lines become visible only through ``REC_HEAD``, and that every harvest ends and
+every queued record reaches the ring or is counted lost once the host stops
+injecting errors and resets. It leaves out a second slice (over 28 million
+states after five minutes), victim-queue drops, core reset, the BIST flush,
+wrong B IDs, W ahead of AW and changes of base or size, and a slice makes at
+most six data records a run.
+
+``slice_pipeline`` follows S1 to S4 cycle by cycle at two sets and two ways,
+with the read at S2, data at S3, the write at S4 and old data from a read and
+write at one edge. It has both forwarding registers with their match flags as
+flops, pair merge, hits, victim choice, old-epoch hits and saturation (counts
+saturate at 2). The swept-set map takes the sweep set freely among unmarked
+sets, with the queue reservation, and a two-record queue drops on its count at
+the start of the cycle. A harvest pulse or a pop may come in any cycle. It
+checks exactly-once counting per page in every cycle (offered equals recorded,
+held and dropped), that the marker goes only when every set is marked and no
+old-epoch entry is left, that a sweep record never finds the queue full, that a
+page sits in at most one way, and that the sweep ends given idle cycles. It
+leaves out parity, dirty segments, the hash, full sizes, the invalidation sweep
+and enable, and its three pages all map to set 0.
+
+The models found two faults, which the review record lists as design findings.
+
+* In ``record_path`` a line left by a failed harvest ended a later harvest when
+  the closing line was tagged with a bit, and an epoch tag would alias after 16
+  failed harvests. We settled it by finding the closing line by a count of the
+  responses ahead of it. The bench runs axi_error and harvest_streams cover it.
+* In ``slice_pipeline`` a late sweep operation found the queue full. A sweep
+  operation for set 0 entered, the snoop ahead of it flushed and marked set 0,
+  and the marker went out with the sweep operation still in S3. A harvest pulse
+  in the next cycle let that operation reach S4 under the new epoch, find the
+  snoop's entry old and need a record. We settled it by holding the marker while
+  a sweep operation is in S2 to S4, and by letting a sweep operation in only
+  while the free queue slots exceed the operations in S2 to S4. The RTL checks
+  S2 and S3 and takes the full map a cycle after the last mark, which covers
+  S4. No bench run covers this case, and only the model does.
+
+The models also settled these rules, which the RTL keeps:
+
+* Responses after a ring reset never move ``REC_HEAD`` and count in
+  ``REC_LOST_LINES``, and the head is reloaded only with nothing outstanding.
+* After error_clear the writer restarts only when every response is in.
+* Credits equal the FIFO depth with one back per pop, and staging is written
+  only into a free line, freed at its last beat.
+* Both forwarding registers and both match flags are needed, and a merge
+  carries an increment of two.
+* A harvest pulse takes effect at the end of its cycle.
+
+The RTL differs from the models in two places. The record path model keeps a
+failed harvest busy until its markers are in, so the epoch never aliases. The
+RTL instead lets a new harvest overtake a failed one, counts only the markers
+of the running harvest, never sends the marker of an overtaken harvest, and
+finds the closing line by count. The model does not cover an overtaken harvest,
+and the bench run axi_error does. The slice model sends the marker only in a
+cycle with no S4 record, which never finishes under full-rate random misses
+(4,084 cycles, well past the sweep-time table), so the RTL lets the link
+take the marker after the records queued ahead of it. The bench run
+harvest_streams covers that rule under random misses at full rate.
