@@ -163,7 +163,7 @@ writer. Any size from 2 to 2^24 works; a power of two is expected.
 
 The host writes ``REC_TAIL`` after it has read lines, with a value between its
 old value and ``REC_HEAD``. Any other value corrupts the free-space count. A
-new tail is seen by the writer about 40 ns after the ring write, so the writer
+new tail reaches the writer at most 50 ns after the ring write, so the writer
 may wait on an old tail for that long, never longer.
 
 The host may change ``REC_BASE_*`` and ``REC_SIZE`` only while
@@ -419,7 +419,7 @@ Requests that meet
    * - A harvest requested while one runs
      - Refused, harvest_refused set, nothing else changes.
    * - ``REC_TAIL`` written while the writer waits on a full ring
-     - The writer issues the next line within about 40 ns.
+     - The writer issues the next line within 50 ns.
    * - ``HPT_CTRL`` written with harvest and error_clear together
      - error_clear acts first. The harvest runs while the writer drains, and
        ends normally once its last line has been written after the restart.
