@@ -61,6 +61,7 @@ set ::env(SCAN_LOCKUP_CELL) DLLx1_ASAP7_75t_R
 # PLACEMENT
 set ::env(PLACE_DENSITY) 0.62
 set ::env(DONT_BUFFER_PORTS) 0
+set ::env(PORT_BUFFER) BUFx4_ASAP7_75t_R
 set ::env(PLACE_REPAIR_TIMING) 1
 set ::env(TNS_END_PERCENT) 100
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -71,6 +72,7 @@ set ::env(LEAF_CLOCK_PINS) {fakeregfile_128x64 {rclk wclk}}
 set ::env(CTS_WIRE_LAYER) M5
 set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUF) BUFx12f_ASAP7_75t_L
+set ::env(CTS_RAM_LEAF_BUF) BUFx12f_ASAP7_75t_L
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 30
 set ::env(HOLD_MARGIN) 10

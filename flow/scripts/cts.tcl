@@ -38,7 +38,9 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
 # RAM CLOCK PINS ON REGISTER LEAVES
 # A leaf qualifies when a tree buffer drives it, registers load it, and the
 # way up to the clock port passes buffers only, so no clock gate lies
-# between. Each RAM takes the leaf whose driver stands nearest its pins.
+# between. Each RAM takes a leaf buffer of its own, beside its clock pins and
+# fed from the same net as the nearest register leaf, so it is clocked at the
+# registers' time while its heavy pins and long wire stay off their leaf.
 proc ungated {net port_net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $port_net} {
@@ -76,41 +78,51 @@ foreach net [$block getNets] {
   if {$driver eq "" || $registers == 0 || ![ungated $net $port_net]} {
     continue
   }
-  lappend leaves [list $net {*}[$driver getLocation]]
+  lappend leaves [list [[$driver findITerm A] getNet] {*}[$driver getLocation]]
 }
 if {[llength $parked] && ![llength $leaves]} {
   error "no register leaf found for the RAM clock pins"
 }
-set fed {}
+
+set rams [dict create]
 foreach iterm $parked {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend rams [$iterm getInst] $iterm
+}
+set leaf_master [[ord::get_db] findMaster $::env(CTS_RAM_LEAF_BUF)]
+dict for {inst iterms} $rams {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+  }
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net lx ly
+    lassign $leaf parent lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $parent
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  lappend fed $best
-  puts [format "clock tree: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
-}
-
-# A RAM clock pin loads a leaf several times more than its registers do, so
-# the leaves that took RAM pins get the root's strong buffer.
-foreach net [lsort -unique $fed] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
-    }
+  set name "[$inst getName]_clock_leaf"
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
   }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s on its own leaf from %s, whose nearest leaf buffer stands %.1f um away" \
+    [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS FOLLOW THE TREE
 set ::clock_tree_built 1

@@ -11,6 +11,39 @@ if {!$::env(DONT_BUFFER_PORTS)} {
   buffer_ports
 }
 repair_design
+if {!$::env(DONT_BUFFER_PORTS)} {
+  # buffer_ports passes over inputs under case analysis, so every input other
+  # than a clock that still meets logic after the electrical repair gets a
+  # buffer here.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports
+        || $net eq "NULL"} {
+      continue
+    }
+    set logic 0
+    foreach load [$net getITerms] {
+      if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        incr logic
+      }
+    }
+    if {$logic == 0} {
+      continue
+    }
+    # Repair would take the lone buffer out again, so it is kept.
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name ${name}_port \
+      -net_name ${name}_port]
+    set_dont_touch $buffer
+    puts "port buffer: [get_full_name $buffer] on $name"
+  }
+}
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 }
