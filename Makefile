@@ -34,12 +34,14 @@ function-%:
 eq: build/eq/hpt_slice/pass build/eq/hpt_top/pass
 
 # EARLY SIGN-OFF
-# The slice is judged on its placed layout and the top on its synthesized netlist.
+# The slice is judged on its placed layout and the top on its synthesized netlist, with the views of the
+# routed slice, which its configuration names.
 EARLY_hpt_slice = $(PLACED_DEF_hpt_slice)
 EARLY_hpt_top = build/synth/hpt_top/hpt_top.v
+EARLY_NEEDS_hpt_top = $(SLICE_ROUTED_VIEWS) build/flow/hpt_slice/6_final.gds
 early: $(addprefix early-,$(LEVELS))
 .SECONDEXPANSION:
-early-%: $$(EARLY_$$*)
+early-%: $$(EARLY_$$*) $$(EARLY_NEEDS_$$*)
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_$*)
 
 # SIGN-OFF

@@ -3,6 +3,8 @@ design = "designs/hpt_top.json"
 
 [files]
 synth = "build/synth/hpt_top/hpt_top.v"
+def = "build/flow/hpt_top/6_final.def"
+gds = "build/flow/hpt_top/6_final.gds"
 
 # MODES
 [[mode]]
@@ -85,10 +87,18 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# The slice is hardened once and placed four times. Its LEF, GDS and timing views join here once the flow
-# writes them for every corner.
+# The slice is hardened once and placed four times, with the views of its routed layout.
 [[macro]]
 name = "hpt_slice"
+lef = "build/flow/hpt_slice/views/hpt_slice.lef"
+gds = "build/flow/hpt_slice/6_final.gds"
+lib = { slow = "build/flow/hpt_slice/views/hpt_slice_ss.lib", typical = "build/flow/hpt_slice/views/hpt_slice_tt.lib", fast = "build/flow/hpt_slice/views/hpt_slice_ff.lib" }
+
+# POWER
+# Bump feed points on M9, as the top's layout flow prints them (make top_power_sources).
+[power]
+sources.VDD = [["M9", 19.940, 18.000], ["M9", 52.340, 18.000], ["M9", 95.540, 18.000], ["M9", 84.740, 18.000], ["M9", 127.940, 18.000], ["M9", 160.340, 18.000], ["M9", 19.940, 54.000], ["M9", 52.340, 54.000], ["M9", 95.540, 54.000], ["M9", 84.740, 54.000], ["M9", 127.940, 54.000], ["M9", 160.340, 54.000], ["M9", 19.940, 90.000], ["M9", 52.340, 90.000], ["M9", 95.540, 90.000], ["M9", 84.740, 90.000], ["M9", 127.940, 90.000], ["M9", 160.340, 90.000], ["M9", 19.940, 126.000], ["M9", 52.340, 126.000], ["M9", 95.540, 126.000], ["M9", 84.740, 126.000], ["M9", 127.940, 126.000], ["M9", 160.340, 126.000], ["M9", 19.940, 162.000], ["M9", 52.340, 162.000], ["M9", 95.540, 162.000], ["M9", 84.740, 162.000], ["M9", 127.940, 162.000], ["M9", 160.340, 162.000]]
+sources.VSS = [["M9", 38.340, 36.000], ["M9", 70.740, 36.000], ["M9", 113.940, 36.000], ["M9", 103.140, 36.000], ["M9", 146.340, 36.000], ["M9", 178.740, 36.000], ["M9", 38.340, 72.000], ["M9", 70.740, 72.000], ["M9", 113.940, 72.000], ["M9", 103.140, 72.000], ["M9", 146.340, 72.000], ["M9", 178.740, 72.000], ["M9", 38.340, 108.000], ["M9", 70.740, 108.000], ["M9", 113.940, 108.000], ["M9", 103.140, 108.000], ["M9", 146.340, 108.000], ["M9", 178.740, 108.000], ["M9", 38.340, 144.000], ["M9", 70.740, 144.000], ["M9", 113.940, 144.000], ["M9", 103.140, 144.000], ["M9", 146.340, 144.000], ["M9", 178.740, 144.000]]
 
 # CROSSINGS
 [[crossing]]
