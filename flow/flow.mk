@@ -198,7 +198,8 @@ top_power_sources: $(FLOW_BUILD)/hpt_top/6_final.odb $(FLOW_DIR)/power_sources.p
 
 # PICTURES
 # The router draws none, so the open placer's viewer renders the saved DEF.
-# The committed pictures come from the routed DEF.
+# The committed pictures come from the routed DEF, signal wires hidden and
+# the colours cut to 64, which keeps each under 150 KB.
 IMAGE_VIEWER ?= openroad -exit -no_init
 
 # $(call draw,LEVEL,DEF,WIDTH)
@@ -213,6 +214,7 @@ $(FLOW_BUILD)/images/%_place.png: $(FLOW_BUILD)/%/3_3_detail_place.odb $(FLOW_DI
 doc/images/%.png: $(FLOW_BUILD)/%/6_final.odb $(FLOW_DIR)/scripts/images.tcl
 	@mkdir -p $(dir $@)
 	$(call draw,$*,$(FLOW_BUILD)/$*/6_final.def,$(DOC_IMAGE_WIDTH))
+	convert $@ -colors 64 $@
 
 DOC_IMAGE_WIDTH ?= 500
 

@@ -4,4 +4,6 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+# Signal wires would hide the cells, macros and grid, so only the clock
+# nets are drawn with them.
+save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Signal false} $::env(IMAGE_FILE)
