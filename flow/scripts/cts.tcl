@@ -107,9 +107,8 @@ dict for {inst iterms} $rams {
       set best_distance $distance
     }
   }
-  set name "[$inst getName]_clock_leaf"
-  set buffer [odb::dbInst_create $block $leaf_master $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $leaf_master "[$inst getName]_clock_buffer"]
+  set net [odb::dbNet_create $block "[$inst getName]_clock"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
