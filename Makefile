@@ -49,13 +49,16 @@ signoff:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || exit 1; done
 
 # HAND-OFF VIEWS
-# The slice's abstract and timing view come from its placed layout. GDS and SPEF need the routed layouts.
-VIEWS := build/flow/hpt_slice/hpt_slice.lef build/flow/hpt_slice/hpt_slice_ss.lib \
-  build/synth/hpt_slice/hpt_slice.v build/synth/hpt_top/hpt_top.v
-views: $(VIEWS)
-	mkdir -p build/views
-	cp $(VIEWS) constraints/*.sdc build/views/
-	@echo "views: no GDS or SPEF, as the flow does not route yet"; exit 1
+# GDS, routed netlist and SPEF of both levels, the slice's abstract and its Liberty at each corner, and the
+# constraints of every mode.
+views: $(foreach level,$(LEVELS),build/flow/$(level)/6_final.odb build/flow/$(level)/6_final.gds) \
+  $(SLICE_ROUTED_VIEWS)
+	rm -rf build/views && mkdir -p build/views/hpt_slice build/views/hpt_top
+	for level in $(LEVELS); do \
+	  for kind in gds v spef def; do cp build/flow/$$level/6_final.$$kind build/views/$$level/$$level.$$kind; done; \
+	  cp constraints/$$level.*.sdc build/views/$$level/; \
+	done
+	cp $(SLICE_ROUTED_VIEWS) build/views/hpt_slice/
 
 # CONTINUOUS INTEGRATION
 # Two lanes run side by side: sign-off's checks of the RTL, and synthesis, placement of the slice, equivalence
