@@ -1,0 +1,22 @@
+name,figure,value
+hpt_slice,bench_bist_cycles,7699
+hpt_slice,bench_cycles,6360
+hpt_slice,bench_harvest_random_cycles,1708
+hpt_slice,bench_harvest_refresh_cycles,324
+hpt_slice,bench_harvest_stream_cycles,1120
+hpt_slice,bench_outstanding_at_latency_200,103
+hpt_slice,bench_outstanding_at_latency_64,35
+hpt_slice,bench_tail_to_aw_ns,32.1
+hpt_slice,bench_tracked_lines_per_cycle,4
+hpt_slice,cell_area_um2,1821.3
+hpt_slice,core_area_um2,5571.31
+hpt_slice,die_area_um2,5736.06
+hpt_slice,excepted_endpoints,0
+hpt_slice,exceptions,5
+hpt_slice,hold_slack_ns,0.008775
+hpt_slice,period_ns,1
+hpt_slice,power_mw,48.9617
+hpt_slice,setup_slack_ns,0.104399
+hpt_slice,synth_cells,8037
+hpt_slice,timed_endpoints,19751
+hpt_slice,wire_length_um,68952
