@@ -19,7 +19,22 @@ module hpt_reset_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin
-  assign sync_rst_n = scan_mode ? raw_rst_n : second_stage;
+  // TEST BYPASS
+  // Scan takes the reset straight from the pin. The mux is built from kit cells, because a synthesized
+  // glitch-free mux keeps a consensus term that lets the raw reset reach every register with scan_mode at 0.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (raw_rst_n),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (sync_rst_n)
+  );
 
 endmodule

@@ -1,0 +1,9 @@
+// Behavioural model of the kit's inverter for simulation.
+module INVx1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
