@@ -1,0 +1,76 @@
+.PHONY: scan_shift scan_shift_bad
+
+include tools/netsim.mk
+
+NETSIM_BUILD := build/netsim
+SLICE_FINAL_NETLIST ?= build/flow/hpt_slice/6_final.v
+TOP_FINAL_NETLIST ?= build/flow/hpt_top/6_final.v
+SLICE_MACRO_MODELS := rtl/models/fakeregfile_128x64.sv
+TOP_MACRO_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_64x256.sv
+
+# CELL MODELS
+# The kit has models of its RVT cells only. The LVT and SLVT cells have the same functions, so their models
+# are copies under the flavour's names.
+KIT_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS := $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODEL_DIR)/empty.v
+CELL_MODELS := $(foreach vt,R L SL,$(NETSIM_BUILD)/cells/asap7_$(vt).v)
+
+$(NETSIM_BUILD)/cells/asap7_%.v: $(KIT_MODELS)
+	@test $(words $(KIT_MODELS)) -ge 6 || { echo "kit cell models missing in $(KIT_MODEL_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	cat $(KIT_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# SCAN SHIFT
+# Each chain is traced through the netlist from its scan_in to its scan_out, then every chain of the level
+# shifts a pattern of twice the longest chain, and scan_out must return scan_in after each chain's length,
+# inverted where the chain inverts. The top runs with the four slice netlists, so it covers all 20 chains.
+# $(call scan_shift_run,FOLDER,TOP,CLOCKS,MACRO_MODELS,NETLISTS)
+scan_shift_run = python3 tests/scan/scan_chains.py trace --top $(2) $(addprefix --clock ,$(3)) --out $(1) \
+    --cells $(CELL_MODELS) $(4) $(addprefix --netlist ,$(5)) > $(1)/trace.log 2>&1 \
+  && printf '%s\n' +incdir+$(1) $(CELL_MODELS) $(4) $(5) tests/scan/scan_shift_tb.sv > $(1)/files.f \
+  && $(call netsim,$(1)/files.f,scan_shift_tb,$(1)/shift.log,$(NETSIM_GATE_OPTIONS)) \
+  && grep -qx 'SCAN PASS' $(1)/shift.log
+
+SCAN_SOURCES := tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv tests/netlist.mk tools/netsim.mk $(CELL_MODELS)
+
+$(NETSIM_BUILD)/scan/hpt_slice/pass: $(SCAN_SOURCES) $(SLICE_MACRO_MODELS) $(SLICE_FINAL_NETLIST)
+	rm -rf $(@D) && mkdir -p $(@D)
+	start=$$(date +%s); \
+	$(call scan_shift_run,$(@D),hpt_slice,clk,$(SLICE_MACRO_MODELS),$(SLICE_FINAL_NETLIST)); status=$$?; \
+	cat $(@D)/trace.log; grep -h '^SCAN' $(@D)/shift.log; echo "scan shift of hpt_slice: $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 || { echo "scan shift of hpt_slice failed"; tail -n 5 $(@D)/shift.log; exit 1; }
+	touch $@
+
+$(NETSIM_BUILD)/scan/hpt_top/pass: $(SCAN_SOURCES) $(TOP_MACRO_MODELS) $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)
+	rm -rf $(@D) && mkdir -p $(@D)
+	start=$$(date +%s); \
+	$(call scan_shift_run,$(@D),hpt_top,clk ring_clk,$(TOP_MACRO_MODELS),$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)); \
+	  status=$$?; \
+	cat $(@D)/trace.log; grep -h '^SCAN' $(@D)/shift.log; echo "scan shift of hpt_top: $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 || { echo "scan shift of hpt_top failed"; tail -n 5 $(@D)/shift.log; exit 1; }
+	touch $@
+
+scan_shift: $(NETSIM_BUILD)/scan/hpt_slice/pass $(NETSIM_BUILD)/scan/hpt_top/pass
+
+# Each line of the case list breaks one flop of a slice chain in a copy of the slice netlist. The run must
+# fail, and at the step that the line names: the trace for an open scan input, the shift for a flop that
+# no longer shifts.
+SCAN_BAD_CASES := tests/cases/scan_bad/breaks.txt
+
+scan_shift_bad: $(NETSIM_BUILD)/scan/hpt_slice/pass $(SCAN_BAD_CASES)
+	rm -rf $(NETSIM_BUILD)/scan_bad
+	test -n "$$(grep -v '^#' $(SCAN_BAD_CASES))" || { echo "no cases in $(SCAN_BAD_CASES)"; exit 1; }
+	grep -v '^#' $(SCAN_BAD_CASES) | while read -r kind chain flop step; do \
+	  folder=$(NETSIM_BUILD)/scan_bad/$$kind; mkdir -p $$folder; \
+	  python3 tests/scan/scan_chains.py patch --order $(NETSIM_BUILD)/scan/hpt_slice/order.txt --kind $$kind \
+	    --chain $$chain --position $$flop $(SLICE_FINAL_NETLIST) $$folder/hpt_slice.v || exit 1; \
+	  if $(call scan_shift_run,$$folder,hpt_slice,clk,$(SLICE_MACRO_MODELS),$$folder/hpt_slice.v); then \
+	    echo "$$kind on chain $$chain: the scan shift passed"; exit 1; \
+	  fi; \
+	  case $$step in \
+	    trace) grep "^BROKEN scan_in\[$$chain\]" $$folder/trace.log || { cat $$folder/trace.log; exit 1; } ;; \
+	    shift) grep "^SCAN chain $$chain: .*FAIL$$" $$folder/shift.log || { grep '^SCAN' $$folder/shift.log; exit 1; } ;; \
+	    *) echo "unknown step $$step"; exit 1 ;; \
+	  esac; \
+	  echo "$$kind on chain $$chain, flop $$flop: caught by the $$step as expected"; \
+	done
