@@ -1,4 +1,4 @@
-.PHONY: scan_shift scan_shift_bad
+.PHONY: scan_shift scan_shift_bad bist_log bist_log_bad
 
 include tools/netsim.mk
 
@@ -74,3 +74,49 @@ scan_shift_bad: $(NETSIM_BUILD)/scan/hpt_slice/pass $(SCAN_BAD_CASES)
 	  esac; \
 	  echo "$$kind on chain $$chain, flop $$flop: caught by the $$step as expected"; \
 	done
+
+# BIST LOG
+# The top-level testbench's BIST run on the RTL and on the routed netlists of the top and the slices, with a
+# monitor that prints each BIST_STATUS read. The logs stay in the build folder.
+BIST_PLUSARGS := +test=bist +period_ns=1.0
+BIST_MONITOR := scripts/sim/bist_status_monitor.sv
+BIST_BENCH := tb/hpt_tb.sv
+BIST_SOURCES := $(BIST_BENCH) $(BIST_MONITOR) tests/netlist.mk tools/netsim.mk
+
+# $(call bist_run,FOLDER,FILES,OPTIONS)
+define bist_run
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' $(2) $(BIST_BENCH) $(BIST_MONITOR) > $(1)/files.f
+	start=$$(date +%s); \
+	$(call netsim,$(1)/files.f,hpt_tb,$(1)/bist.log,$(3) $(BIST_PLUSARGS)); status=$$?; \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 || { tail -n 20 $(1)/bist.log; exit 1; }
+endef
+
+$(NETSIM_BUILD)/bist/rtl/bist.log: $(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES)
+	$(call bist_run,$(@D),$(MODEL_SOURCES) $(RTL_SOURCES))
+
+$(NETSIM_BUILD)/bist/netlist/bist.log: $(BIST_SOURCES) $(CELL_MODELS) $(TOP_MACRO_MODELS) $(TOP_FINAL_NETLIST) \
+  $(SLICE_FINAL_NETLIST)
+	$(call bist_run,$(@D),$(CELL_MODELS) $(TOP_MACRO_MODELS) $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),\
+	  $(NETSIM_GATE_OPTIONS))
+
+bist_log: $(NETSIM_BUILD)/bist/rtl/bist.log $(NETSIM_BUILD)/bist/netlist/bist.log scripts/sim/bist_log.py
+	python3 scripts/sim/bist_log.py RTL=$(NETSIM_BUILD)/bist/rtl/bist.log \
+	  netlist=$(NETSIM_BUILD)/bist/netlist/bist.log > $(NETSIM_BUILD)/bist/excerpt.txt; status=$$?; \
+	  cat $(NETSIM_BUILD)/bist/excerpt.txt; exit $$status
+
+# The RTL run again with way RAMs whose bit 5 reads 1. The log check must fail and name the way RAMs.
+BIST_BAD_MODEL := tests/cases/bist_bad/fakeregfile_128x64.sv
+
+bist_log_bad: $(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES) $(BIST_BAD_MODEL) scripts/sim/bist_log.py
+	rm -rf $(NETSIM_BUILD)/bist_bad && mkdir -p $(NETSIM_BUILD)/bist_bad
+	printf '%s\n' $(BIST_BAD_MODEL) $(filter-out %/fakeregfile_128x64.sv,$(MODEL_SOURCES)) $(RTL_SOURCES) \
+	  $(BIST_BENCH) $(BIST_MONITOR) > $(NETSIM_BUILD)/bist_bad/files.f
+	$(call netsim,$(NETSIM_BUILD)/bist_bad/files.f,hpt_tb,$(NETSIM_BUILD)/bist_bad/bist.log,$(BIST_PLUSARGS)) \
+	  || echo "faulty way RAMs: the testbench failed"
+	if python3 scripts/sim/bist_log.py faulty=$(NETSIM_BUILD)/bist_bad/bist.log > $(NETSIM_BUILD)/bist_bad/check.txt; then \
+	  cat $(NETSIM_BUILD)/bist_bad/check.txt; echo "the BIST log check passed on faulty way RAMs"; exit 1; fi
+	grep 'FAIL faulty: BIST_STATUS bit .* way RAM .*: FAIL' $(NETSIM_BUILD)/bist_bad/check.txt | head -n 3
+	grep -q 'FAIL faulty: BIST_STATUS bit 16 slice 3 way RAM 3: FAIL' $(NETSIM_BUILD)/bist_bad/check.txt
+	echo "faulty way RAMs: the BIST log check failed as expected"
