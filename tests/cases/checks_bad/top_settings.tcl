@@ -1,0 +1,1 @@
+set ::env(MAX_ROUTING_LAYER) M7
