@@ -137,7 +137,10 @@ Every record is 64 bits.
 A record with count zero carries no writes. A pad is all zeros. A marker has
 page ``{24'h0, n}`` for slice n, count 0, dirty ``16'hFFFF`` and the epoch of
 the harvest that it completes. A slice sends one marker per harvest, and none
-for a harvest that a later one overtook before its sweep ended.
+for a harvest that a later one overtook before its sweep ended. A marker that
+the slice has already passed to its link is still sent, with its own
+harvest's epoch, and never completes the later harvest. Within a slice the
+marker follows every record that the slice queued before it.
 
 A page's writes can be split over several records, because an entry is
 evicted, saturates, or is flushed by a harvest. The host adds them up. Two
@@ -227,7 +230,9 @@ AXI4 write port
      - response handshake; ``axi_bready`` is 1 whenever the core is out of
        reset
 
-The write data of a burst may be sent before, with or after its address. The
+The port serves any slave that keeps the AXI4 rules, including one that
+raises a ready only after the matching valid. The design sends the write data
+of a burst with or after its address. The
 writer has no limit on outstanding bursts other than the free lines of the
 host ring, so any B latency is covered while the ring has room. At the full
 rate of four records a cycle a line leaves every two cycles, and a response
@@ -448,8 +453,8 @@ Resets
   epoch and the counters are kept on the clk side and reappear in the bank. Entries in
   the way RAMs are kept; the next harvest moves to a new epoch and flushes
   them.
-* The first ring access after the ring side leaves reset (the second
-  ``ring_clk`` edge after ``ring_rst_n`` rises) is served normally. The first
+* The first ring access after the ring side leaves reset (sampled at the
+  third ``ring_clk`` edge after ``ring_rst_n`` rises) is served normally. The first
   snoop after ``rst_n`` rises is ignored, as is every snoop until tracking
   runs.
 
