@@ -32,7 +32,7 @@ SC_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 
 FLOW_STAGES   := 2_1_floorplan 2_2_pins 2_3_macros 2_4_tapcell 2_5_pdn 2_6_scan_swap \
                  3_1_global_place 3_2_scan_stitch 3_3_detail_place \
-                 4_1_cts 5_1_global_route 5_2_fill 5_3_detail_route 6_final
+                 4_1_cts 4_2_test_hold 5_1_global_route 5_2_fill 5_3_detail_route 6_final
 
 script_2_1_floorplan     = scripts/floorplan.tcl
 script_2_2_pins          = $(1)/pins.tcl
@@ -44,6 +44,7 @@ script_3_1_global_place  = scripts/global_place.tcl
 script_3_2_scan_stitch   = scripts/scan_stitch.tcl
 script_3_3_detail_place  = scripts/detail_place.tcl
 script_4_1_cts           = scripts/cts.tcl
+script_4_2_test_hold     = scripts/test_hold.tcl
 script_5_1_global_route  = scripts/global_route.tcl
 script_5_2_fill          = scripts/fill.tcl
 script_5_3_detail_route  = scripts/detail_route.tcl

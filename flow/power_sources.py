@@ -3,7 +3,7 @@ import sys
 
 # Each rail's bumps stand on a square grid of PITCH um, VSS offset from VDD by
 # half a pitch in both directions. A bump feeds the M9 straps of its rail that
-# lie under its pad, at the bump's height.
+# lie under its pad, over the pad's whole height.
 PITCH = 36.0
 PAD = 16.0
 RAILS = {"VDD": (PITCH / 2, PITCH / 2), "VSS": (PITCH, PITCH)}
@@ -17,11 +17,11 @@ def straps(def_text, net):
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
     found = []
     for match in re.finditer(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", block.group(0)):
-        _, x1, y1, x2, y2 = match.groups()
+        width, x1, y1, x2, y2 = match.groups()
         x2 = x1 if x2 == "*" else x2
         if x1 != x2:
             continue
-        found.append((int(x1) / units, int(y1) / units, int(y2) / units))
+        found.append((int(x1) / units, int(width) / units, int(y1) / units, int(y2) / units))
     if not found:
         sys.exit(f"power_sources: {net} has no upright M9 straps")
     return found
@@ -38,14 +38,21 @@ def main():
     for net, (x0, y0) in RAILS.items():
         lines = straps(text, net)
         points = []
+
         # every pad lies wholly on the die
         y = y0
         while y + PAD / 2 <= height:
             x = x0
             while x + PAD / 2 <= width:
-                for strap_x, low, high in lines:
-                    if abs(strap_x - x) <= PAD / 2 and low <= y <= high:
-                        points.append(f'["M9", {strap_x:.3f}, {y:.3f}]')
+                for strap_x, strap_width, low, high in lines:
+                    if abs(strap_x - x) > PAD / 2:
+                        continue
+                    # points a strap width apart along the strap, over the pad's height
+                    steps = int(PAD // strap_width)
+                    for step in range(steps + 1):
+                        point_y = y - PAD / 2 + step * PAD / steps
+                        if low <= point_y <= high:
+                            points.append(f'["M9", {strap_x:.3f}, {point_y:.3f}]')
                 x += PITCH
             y += PITCH
         print(f"sources.{net} = [{', '.join(points)}]")

@@ -28,10 +28,10 @@ set ::env(M5_STRAP_PITCH) 2.7
 set ::env(M5_STRAP_OFFSET) 0.3
 set ::env(M7_STRAP_WIDTH) 0.544
 set ::env(M7_STRAP_SPACING) 0.544
-set ::env(M7_STRAP_PITCH) 5.4
+set ::env(M7_STRAP_PITCH) 2.7
 set ::env(MESH_WIDTH) 1.6
-set ::env(MESH_SPACING) 1.6
-set ::env(MESH_PITCH) 10.8
+set ::env(MESH_SPACING) 1.0
+set ::env(MESH_PITCH) 5.4
 
 # SCAN
 set ::env(SCAN_ENABLE_PORT) scan_en
@@ -68,6 +68,9 @@ set ::env(CTS_RAM_LEAF_BUF) BUFx12f_ASAP7_75t_L
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 30
 set ::env(HOLD_MARGIN) 10
+# Shift times the ring_clk to clk paths as synchronous, and the reset
+# synchronizers' removal too, so hold is repaired under its SDC as well.
+set ::env(TEST_HOLD_SDC) constraints/hpt_top.shift.sdc
 
 # ROUTING
 set ::env(ROUTING_ADJUSTMENT) 0.25

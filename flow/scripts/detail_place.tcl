@@ -44,6 +44,20 @@ if {!$::env(DONT_BUFFER_PORTS)} {
     puts "port buffer: [get_full_name $buffer] on $name"
   }
 }
+
+# Later repairs would take port buffers out or hang logic on the ports, so
+# every buffer that a port meets is kept.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 }

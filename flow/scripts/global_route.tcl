@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/common.tcl
-load_stage 4_1_cts
+load_stage 4_2_test_hold
 set ::clock_tree_built 1
 load_corners
 set_propagated_clock [all_clocks]
