@@ -1,5 +1,6 @@
 .DEFAULT_GOAL := synth
 .PHONY: synth check_synth check_synth_bad model bench function early eq place signoff views ci ci-function ci-layout clean
+.PHONY: flat_timing flat_timing_bad flat_parasitics targets targets_bad own_checks
 
 LEVELS := hpt_slice hpt_top
 SIGNOFF_CORES ?= 6
@@ -9,6 +10,7 @@ SLICE_VIEW_LIB ?= build/flow/hpt_slice/hpt_slice_ss.lib
 include tools/tools.mk
 -include flow/flow.mk
 -include model/models.mk
+-include tests/netlist.mk
 
 # SYNTHESIS
 synth: build/synth/hpt_slice/hpt_slice.v build/synth/hpt_top/hpt_top.v
@@ -45,8 +47,83 @@ early-%: $$(EARLY_$$*) $$(EARLY_NEEDS_$$*)
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_$*)
 
 # SIGN-OFF
-signoff:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || exit 1; done
+# Every level is run whole from its routed layout, the slice first, since the top's run needs the slice's
+# verdict. The project's own checks follow, whatever the verdicts, and the target fails if anything failed.
+SIGNOFF_LAYOUTS := $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/6_final.odb $(FLOW_BUILD)/$(level)/6_final.gds) \
+  $(SLICE_ROUTED_VIEWS)
+
+signoff: $(SIGNOFF_LAYOUTS)
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# What sign-off leaves to the project: flat timing of the top with its four slices, the specification's
+# targets that sign-off does not measure, and the netlist simulations of tests/netlist.mk (scan shift and
+# BIST log). Each check has a bad case that must fail.
+CHECKS_BUILD := build/checks
+NETLIST_CHECKS ?= scan_shift scan_shift_bad bist_log bist_log_bad
+own_checks: flat_timing flat_timing_bad targets targets_bad $(NETLIST_CHECKS)
+
+# Flat timing reads each level's netlist and parasitics from its last whole sign-off run.
+FLAT_SLICE_RUN ?= build/signoff/hpt_slice
+FLAT_TOP_RUN ?= build/signoff/hpt_top
+FLAT_JOBS ?= 3
+FLAT_LAYOUTS ?= $(FLOW_BUILD)
+FLAT_TIMING = python3 scripts/checks/flat_timing.py --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+  --slice-run $(FLAT_SLICE_RUN) --top-run $(FLAT_TOP_RUN) --layouts $(FLAT_LAYOUTS)
+
+# Where a layout is newer than its last sign-off run, its parasitics can be extracted here instead:
+# make flat_parasitics flat_timing FLAT_SLICE_RUN=build/checks/extract/hpt_slice FLAT_TOP_RUN=build/checks/extract/hpt_top
+flat_parasitics: $(foreach level,$(LEVELS),$(CHECKS_BUILD)/extract/$(level)/parasitics/SS.spef)
+
+$(CHECKS_BUILD)/extract/%/parasitics/SS.spef: $(FLOW_BUILD)/%/6_final.odb $(SLICE_VIEWS)/hpt_slice.lef \
+  scripts/checks/extract.tcl
+	rm -rf $(CHECKS_BUILD)/extract/$* && mkdir -p $(CHECKS_BUILD)/extract/$*
+	EXTRACT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SC_LEFS) $(lefs_$*)" \
+	EXTRACT_DEF=$(FLOW_BUILD)/$*/6_final.def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	EXTRACT_OUT=$(CHECKS_BUILD)/extract/$* \
+	  openroad -no_splash -no_init -threads 2 -exit scripts/checks/extract.tcl > $(CHECKS_BUILD)/extract/$*/extract.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_BUILD)/extract/$*/extract.log; exit 1; }
+	grep -qx 'EXTRACT done' $(CHECKS_BUILD)/extract/$*/extract.log
+
+flat_timing:
+	mkdir -p $(CHECKS_BUILD)
+	$(FLAT_TIMING) --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/flat_timing > $(CHECKS_BUILD)/flat_timing.txt; status=$$?; \
+	  cat $(CHECKS_BUILD)/flat_timing.txt; exit $$status
+
+# The bad case cuts the clock period to 600 ps in a copy of the functional constraints, so setup must fail.
+flat_timing_bad:
+	mkdir -p $(CHECKS_BUILD)
+	$(FLAT_TIMING) --sdc-dir tests/cases/checks_bad --modes func --corners SS --jobs 1 --pending /dev/null \
+	  --out $(CHECKS_BUILD)/flat_timing_bad > $(CHECKS_BUILD)/flat_timing_bad.txt; \
+	  status=$$?; cat $(CHECKS_BUILD)/flat_timing_bad.txt; test $$status -ne 0
+	grep -q '^FAIL flat_timing_func_SS_setup: worst setup slack -' $(CHECKS_BUILD)/flat_timing_bad.txt
+
+TARGET_INPUTS = --slice-def $(FLOW_BUILD)/hpt_slice/6_final.def \
+  --slice-floorplan $(FLOW_BUILD)/hpt_slice/2_1_floorplan.def --slice-settings flow/hpt_slice/settings.tcl \
+  --top-def $(FLOW_BUILD)/hpt_top/6_final.def --top-floorplan $(FLOW_BUILD)/hpt_top/2_1_floorplan.def \
+  --top-settings flow/hpt_top/settings.tcl --slice-lef $(SLICE_VIEWS)/hpt_slice.lef
+BAD_TARGET_INPUTS = --slice-def tests/cases/checks_bad/hpt_slice.def \
+  --slice-floorplan tests/cases/checks_bad/hpt_slice.def --slice-settings tests/cases/checks_bad/slice_settings.tcl \
+  --top-def tests/cases/checks_bad/hpt_top.def --top-floorplan tests/cases/checks_bad/hpt_top.def \
+  --top-settings tests/cases/checks_bad/top_settings.tcl --slice-lef tests/cases/checks_bad/hpt_slice.lef
+
+targets:
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/checks/targets.py $(TARGET_INPUTS) > $(CHECKS_BUILD)/targets.txt; status=$$?; \
+	  cat $(CHECKS_BUILD)/targets.txt; exit $$status
+
+# The bad layouts miss every target that the script measures, and each must be reported.
+BAD_TARGETS := slice_utilization slice_outline channels hpt_slice_slvt hpt_top_slvt scan_chains m6_bands
+targets_bad:
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/checks/targets.py --pending /dev/null $(BAD_TARGET_INPUTS) > $(CHECKS_BUILD)/targets_bad.txt; \
+	  status=$$?; cat $(CHECKS_BUILD)/targets_bad.txt; test $$status -ne 0
+	for target in $(BAD_TARGETS); do \
+	  grep -q "^FAIL target_$$target: " $(CHECKS_BUILD)/targets_bad.txt || { echo "target_$$target not failed"; exit 1; }; \
+	done
 
 # HAND-OFF VIEWS
 # GDS, routed netlist and SPEF of both levels, the slice's abstract and its Liberty at each corner, and the

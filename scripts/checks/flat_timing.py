@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import gzip
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+LEVELS = ("hpt_slice", "hpt_top")
+SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+CORNERS = {"SS": "slow, max RC", "FF": "fast, min RC"}
+FAMILIES = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123")]
+MACRO_LIBS = ["fakeregfile_128x64.lib", "fakeram7_64x256.lib"]
+# OpenSTA lets no edge through an ICG whose enable or test enable is held at 1 under this condition, which
+# would leave every gated register untimed in shift.
+GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+
+
+def read_pending(path):
+    keys = set()
+    if path and os.path.exists(path):
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
+
+
+def corner_libs(lib_dir, corner, out):
+    libs = []
+    for vt in ("L", "R", "SL"):
+        for family, date in FAMILIES:
+            name = f"asap7sc7p5t_{family}_{vt}VT_{corner}_nldm_{date}.lib"
+            source = lib_dir / name if (lib_dir / name).exists() else lib_dir / f"{name}.gz"
+            if family != "SEQ":
+                libs.append(source)
+                continue
+            opener = gzip.open if source.suffix == ".gz" else open
+            with opener(source, "rt") as handle:
+                lines = handle.readlines()
+            kept = [line for line in lines if line.strip() != GATE_CONDITION]
+            if len(kept) == len(lines):
+                raise RuntimeError(f"{source} has no clock-gate condition to drop; the library has changed")
+            copy = out / name
+            copy.write_text("".join(kept))
+            libs.append(copy)
+    return libs + [lib_dir / name for name in MACRO_LIBS]
+
+
+def run_session(mode, corner, libs, sdc, runs, out, timeout):
+    reports = out / f"{mode}_{corner}"
+    reports.mkdir(parents=True, exist_ok=True)
+    env = dict(os.environ,
+               FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SDC=str(sdc), FLAT_REPORTS=str(reports),
+               FLAT_LIBS=" ".join(str(lib) for lib in libs), FLAT_SLICES=" ".join(SLICES),
+               FLAT_TOP_NETLIST=str(runs["hpt_top"] / "layout/final.v"),
+               FLAT_SLICE_NETLIST=str(runs["hpt_slice"] / "layout/final.v"),
+               FLAT_TOP_SPEF=str(runs["hpt_top"] / f"parasitics/{corner}.spef"),
+               FLAT_SLICE_SPEF=str(runs["hpt_slice"] / f"parasitics/{corner}.spef"))
+    command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
+               str(pathlib.Path(__file__).with_name("flat_timing.tcl"))]
+    log = reports / "sta.log"
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        status = f"exit {result.returncode}"
+    except subprocess.TimeoutExpired:
+        status = f"timed out after {timeout} s"
+    figures = {}
+    for line in log.read_text(errors="replace").splitlines():
+        words = line.split()
+        if words[:1] != ["FLAT"] or len(words) < 2:
+            continue
+        if words[1] in ("setup_ps", "hold_ps") and words[2:4] == [mode, corner] and len(words) == 5:
+            figures[words[1]] = float(words[4])
+        elif words[1] in ("ports_setup_ps", "ports_hold_ps") and words[2:4] == [mode, corner] and len(words) == 5:
+            figures[words[1]] = None if words[4] == "none" else float(words[4])
+        elif words[1] == "unannotated_loads":
+            figures["unannotated"] = (int(words[2]), " ".join(words[3:]))
+        elif words[1] in ("done", "error"):
+            figures[words[1]] = " ".join(words[2:])
+    return mode, corner, status, figures, log
+
+
+def shown(value):
+    return "-" if value is None else f"{value:.2f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="times hpt_top flat, with its four slices, in every mode at the "
+                                     "slow and fast corner")
+    parser.add_argument("--slice-run", required=True, help="sign-off output folder of the slice")
+    parser.add_argument("--top-run", required=True, help="sign-off output folder of the top")
+    parser.add_argument("--layouts", default="build/flow", help="routed layouts, which the runs must not predate")
+    parser.add_argument("--sdc-dir", default="constraints")
+    parser.add_argument("--lib-dir", required=True)
+    parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--modes", default="func,bist,shift")
+    parser.add_argument("--corners", default="SS,FF")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    modes = args.modes.split(",")
+    corners = args.corners.split(",")
+    runs = {"hpt_slice": pathlib.Path(args.slice_run), "hpt_top": pathlib.Path(args.top_run)}
+
+    # INPUTS
+    problems = []
+    for level, run in runs.items():
+        needed = [run / "layout/final.v"] + [run / f"parasitics/{corner}.spef" for corner in corners]
+        problems += [f"{path} missing" for path in needed if not path.is_file()]
+        layout = pathlib.Path(args.layouts) / level / "6_final.def"
+        spef = run / f"parasitics/{corners[0]}.spef"
+        if not layout.is_file():
+            problems.append(f"{layout} missing")
+        elif spef.is_file() and layout.stat().st_mtime > spef.stat().st_mtime:
+            problems.append(f"{spef} predates {layout}: run sign-off on the new layout first")
+    sdcs = {mode: pathlib.Path(args.sdc_dir) / f"hpt_top.{mode}.sdc" for mode in modes}
+    problems += [f"{sdc} missing" for sdc in sdcs.values() if not sdc.is_file()]
+    if problems:
+        for problem in problems:
+            print(f"FAIL flat_timing inputs: {problem}")
+        return 1
+    try:
+        libs = {}
+        for corner in corners:
+            (out / "liberty").mkdir(exist_ok=True)
+            libs[corner] = corner_libs(pathlib.Path(args.lib_dir), corner, out / "liberty")
+    except (OSError, RuntimeError) as error:
+        print(f"FAIL flat_timing inputs: {error}")
+        return 1
+
+    # SESSIONS
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = [pool.submit(run_session, mode, corner, libs[corner], sdcs[mode].resolve(), runs, out, args.timeout)
+                for mode in modes for corner in corners]
+        results = {(mode, corner): rest for mode, corner, *rest in (job.result() for job in jobs)}
+
+    # TABLE
+    pending = read_pending(args.pending)
+    failed = []
+    lines = []
+    print(f"{'mode':6} {'corner':6} {'setup (ps)':>11} {'hold (ps)':>10} {'slice ports, setup':>19} {'hold':>8}")
+    for mode in modes:
+        for corner in corners:
+            status, figures, log = results[(mode, corner)]
+            setup = figures.get("setup_ps")
+            hold = figures.get("hold_ps")
+            ports = [figures.get(f"ports_{kind}_ps") for kind in ("setup", "hold")]
+            print(f"{mode:6} {corner:6} {shown(setup):>11} {shown(hold):>10} {shown(ports[0]):>19} {shown(ports[1]):>8}")
+            key = f"flat_timing_{mode}_{corner}"
+            complete = ("done" in figures and status == "exit 0" and setup is not None and hold is not None
+                        and None not in ports)
+            unannotated = figures.get("unannotated", (None, ""))
+            if not complete or unannotated[0] is None:
+                reason = figures.get("error") or status
+                lines.append(("FAIL", key, f"the session did not finish with both slacks ({reason}); see {log}"))
+                failed.append(key)
+                continue
+            if unannotated[0]:
+                lines.append(("FAIL", key, f"{unannotated[0]} loaded nets without parasitics, such as "
+                                           f"{unannotated[1]}; see {log}"))
+                failed.append(key)
+                continue
+            for kind, slack in (("setup", setup), ("hold", hold)):
+                name = f"{key}_{kind}"
+                text = f"worst {kind} slack {slack:.2f} ps in {mode} at {corner} ({CORNERS.get(corner, corner)})"
+                if abs(slack) > 1e6:
+                    lines.append(("FAIL", name, f"{text}: no path was timed"))
+                    failed.append(name)
+                elif slack >= 0 and name in pending:
+                    lines.append(("FAIL", name, f"{text}: passes, so its row in the pending list must go"))
+                    failed.append(name)
+                elif slack >= 0:
+                    lines.append(("PASS", name, text))
+                elif name in pending:
+                    lines.append(("OPEN", name, f"{text}, listed as pending"))
+                else:
+                    lines.append(("FAIL", name, text))
+                    failed.append(name)
+    for verdict, name, text in lines:
+        print(f"{verdict} {name}: {text}")
+    print(f"flat_timing: {len(failed)} failed" + (f" ({', '.join(failed)})" if failed else ""))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
