@@ -22,7 +22,9 @@ add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing $::env(ME
   -pitch $::env(MESH_PITCH) -offset [expr {$::env(MESH_PITCH) / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stack's M6 landing may be at most 0.64 um tall and its V6 cuts 45 nm
+# apart, so the arrays keep six rows at a 78 nm pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # Vias between the mesh layers otherwise break the cut spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
