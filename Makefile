@@ -63,7 +63,7 @@ signoff: $(SIGNOFF_LAYOUTS)
 # targets that sign-off does not measure, and the netlist simulations of tests/netlist.mk (scan shift and
 # BIST log). Each check has a bad case that must fail.
 CHECKS_BUILD := build/checks
-NETLIST_CHECKS ?= scan_shift scan_shift_bad bist_log bist_log_bad
+NETLIST_CHECKS ?= scan_shift scan_shift_bad bist_log bist_log_bad xcheck xcheck_bad
 own_checks: flat_timing flat_timing_bad targets targets_bad $(NETLIST_CHECKS)
 
 # Flat timing reads each level's netlist and parasitics from its last whole sign-off run.

@@ -1,4 +1,4 @@
-.PHONY: scan_shift scan_shift_bad bist_log bist_log_bad
+.PHONY: scan_shift scan_shift_bad bist_log bist_log_bad xcheck xcheck_bad
 
 include tools/netsim.mk
 
@@ -120,3 +120,33 @@ bist_log_bad: $(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES) $(BIST_BAD_MODEL) 
 	grep 'FAIL faulty: BIST_STATUS bit .* way RAM .*: FAIL' $(NETSIM_BUILD)/bist_bad/check.txt | head -n 3
 	grep -q 'FAIL faulty: BIST_STATUS bit 16 slice 3 way RAM 3: FAIL' $(NETSIM_BUILD)/bist_bad/check.txt
 	echo "faulty way RAMs: the BIST log check failed as expected"
+
+# FOUR-STATE CHECK AFTER RESET
+# The RTL and the routed netlists start from unknown state with traffic on the snoop ports. Once reset has
+# acted, no control output may be unknown. The bad case leaves both resets high and must fail.
+XCHECK_BENCH := tests/xcheck/hpt_xcheck_tb.sv
+XCHECK_SOURCES := $(XCHECK_BENCH) tests/netlist.mk tools/netsim.mk
+
+# $(call xcheck_run,FOLDER,FILES,OPTIONS)
+xcheck_run = rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(2) $(XCHECK_BENCH) > $(1)/files.f \
+  && $(call netsim,$(1)/files.f,hpt_xcheck_tb,$(1)/xcheck.log,$(3))
+
+$(NETSIM_BUILD)/xcheck/rtl/pass: $(XCHECK_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES)
+	$(call xcheck_run,$(@D),$(MODEL_SOURCES) $(RTL_SOURCES),) || { tail -n 8 $(@D)/xcheck.log; exit 1; }
+	grep '^XCHECK' $(@D)/xcheck.log
+	touch $@
+
+$(NETSIM_BUILD)/xcheck/netlist/pass: $(XCHECK_SOURCES) $(CELL_MODELS) $(TOP_MACRO_MODELS) $(TOP_FINAL_NETLIST) \
+  $(SLICE_FINAL_NETLIST)
+	$(call xcheck_run,$(@D),$(CELL_MODELS) $(TOP_MACRO_MODELS) $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),\
+	  $(NETSIM_GATE_OPTIONS)) || { tail -n 8 $(@D)/xcheck.log; exit 1; }
+	grep '^XCHECK' $(@D)/xcheck.log
+	touch $@
+
+xcheck: $(NETSIM_BUILD)/xcheck/rtl/pass $(NETSIM_BUILD)/xcheck/netlist/pass
+
+xcheck_bad: $(XCHECK_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES)
+	if $(call xcheck_run,$(NETSIM_BUILD)/xcheck_bad,$(MODEL_SOURCES) $(RTL_SOURCES),+skip_reset); then \
+	  echo "the four-state check passed with no reset"; exit 1; fi
+	grep '^XCHECK [0-9]' $(NETSIM_BUILD)/xcheck_bad/xcheck.log
+	echo "no reset: the four-state check failed as expected"
