@@ -8,15 +8,33 @@ hpt_slice,bench_outstanding_at_latency_200,103
 hpt_slice,bench_outstanding_at_latency_64,35
 hpt_slice,bench_tail_to_aw_ns,32.1
 hpt_slice,bench_tracked_lines_per_cycle,4
-hpt_slice,cell_area_um2,1821.3
+hpt_slice,cell_area_um2,1837.24
 hpt_slice,core_area_um2,5571.31
 hpt_slice,die_area_um2,5736.06
 hpt_slice,excepted_endpoints,0
 hpt_slice,exceptions,5
-hpt_slice,hold_slack_ns,0.008775
+hpt_slice,hold_slack_ns,0.009763
 hpt_slice,period_ns,1
-hpt_slice,power_mw,48.9617
-hpt_slice,setup_slack_ns,0.104399
+hpt_slice,power_mw,48.9548
+hpt_slice,setup_slack_ns,0.098586
 hpt_slice,synth_cells,8037
 hpt_slice,timed_endpoints,19751
-hpt_slice,wire_length_um,68952
+hpt_slice,wire_length_um,69046.4
+hpt_top,bench_bist_cycles,7699
+hpt_top,bench_cycles,6360
+hpt_top,bench_outstanding_at_latency_200,103
+hpt_top,bench_outstanding_at_latency_64,35
+hpt_top,bench_tracked_lines_per_cycle,4
+hpt_top,cell_area_um2,3501.15
+hpt_top,core_area_um2,11942.2
+hpt_top,die_area_um2,36676.9
+hpt_top,excepted_endpoints,8488
+hpt_top,exceptions,15
+hpt_top,hold_slack_ns,-0.074162
+hpt_top,max_delays_ns,5
+hpt_top,period_ns,1
+hpt_top,power_mw,228.31
+hpt_top,setup_slack_ns,0.082721
+hpt_top,synth_cells,17061
+hpt_top,timed_endpoints,28603
+hpt_top,wire_length_um,216466

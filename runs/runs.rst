@@ -1,0 +1,144 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow or of the whole sign-off. Flow figures
+come from the flow's own timing (estimated wires before routing, extraction at
+the final stage, slow and fast corners together); sign-off figures come from
+the sign-off report. WNS and TNS are setup at SS, hold is the worst hold slack
+at any corner, overflow is what global routing left, DRC counts router markers
+for flow rows and judged deck markers for sign-off rows, and area is the
+flow's design area (cells and macros) or sign-off's cell area. A dash marks a
+figure that the run did not give. Both levels use typical-only RAM models, so
+every timing and power figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - slice route 1 (:doc:`slice_route_1`)
+     - detailed route, not closing
+     - +34.2 at global route
+     - 0
+     - +11.7
+     - 0
+     - 563
+     - 
+   * - slice route 2
+     - GDS
+     - +19.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,993
+   * - slice sign-off 1 (:doc:`slice_signoff_1`)
+     - FAIL: clocks, electrical
+     - +33
+     - 0
+     - +9
+     - 
+     - 0
+     - 1,845
+   * - slice route 4, own RAM clock buffers
+     - GDS
+     - +95.4
+     - 0
+     - +9.2
+     - 2
+     - 0
+     - 2,970
+   * - slice sign-off 2 (:doc:`slice_signoff_2`)
+     - FAIL: netlist unreadable
+     - +102
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 1,821
+   * - slice sign-off 3 (:doc:`slice_signoff_3`)
+     - OPEN: mutants
+     - +104
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 1,821
+   * - slice route 6, flow of the top's fixes
+     - GDS
+     - +86.5
+     - 0
+     - +10.2
+     - 1
+     - 0
+     - 2,986
+   * - slice sign-off 4 (:doc:`slice_signoff_4`)
+     - PASS
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - top route 1 (:doc:`top_route_1`)
+     - GDS, one marker
+     - +46.9
+     - 0
+     - +9.1
+     - 18
+     - 1
+     - 
+   * - top route 2
+     - GDS
+     - +53.1
+     - 0
+     - +8.5
+     - 7
+     - 0
+     - 
+   * - top route 3
+     - GDS
+     - +81.2
+     - 0
+     - +11.5
+     - 14
+     - 0
+     - 29,612
+   * - top sign-off 1 (:doc:`top_signoff_1`)
+     - FAIL: ir, drc, slack in shift, ports
+     - +83
+     - 0
+     - -74 (shift)
+     - 
+     - 26,373
+     - 3,501
+   * - top route 4, mesh of 2.0 um straps
+     - detailed route, markers
+     - 
+     - 
+     - 
+     - 90
+     - 138
+     - 
+   * - top route 5, mesh of 1.6 um straps
+     - GDS
+     - +94.7
+     - 0
+     - +8.7
+     - 52
+     - 0
+     - 29,640
+   * - top route 6, supply via stacks
+     - GDS
+     - +58.3
+     - 0
+     - +8.1
+     - 4
+     - 0
+     - 29,554
