@@ -2,11 +2,18 @@ import re
 import sys
 
 # Each rail's bumps stand on a square grid of PITCH um, VSS offset from VDD by
-# half a pitch in both directions. A bump feeds the M9 straps of its rail that
-# lie under its pad, over the pad's whole height.
+# half a pitch in both directions. Together the two grids form one lattice of
+# half the pitch, centred on the die with every pad wholly on it, so neither
+# rail loses its outer row. A bump feeds the M9 straps of its rail that lie
+# under its pad, over the pad's whole height.
 PITCH = 36.0
 PAD = 16.0
-RAILS = {"VDD": (PITCH / 2, PITCH / 2), "VSS": (PITCH, PITCH)}
+
+
+def lattice_start(length):
+    step = PITCH / 2
+    count = int((length - PAD) // step) + 1
+    return (length - (count - 1) * step) / 2
 
 
 def straps(def_text, net):
@@ -35,7 +42,9 @@ def main():
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     width, height = int(die[2]) / units, int(die[3]) / units
     print(f"# {PITCH:g} um bump pitch a rail, {PAD:g} um pads, from {def_path}")
-    for net, (x0, y0) in RAILS.items():
+    x_start, y_start = lattice_start(width), lattice_start(height)
+    rails = {"VDD": (x_start, y_start), "VSS": (x_start + PITCH / 2, y_start + PITCH / 2)}
+    for net, (x0, y0) in rails.items():
         lines = straps(text, net)
         points = []
 
