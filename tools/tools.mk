@@ -94,3 +94,11 @@ $(BENCH_DIR)/pass: scripts/ci/bench_runs.py designs/hpt_top.json $(RTL_SOURCES) 
 	  tail -n 1 $(BENCH_DIR)/$$name.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BENCH_DIR)/$$name.log; exit 1; }; \
 	done
 	touch $@
+
+# TOOL CHECK
+# CI stops at once when one of the tools above is missing, rather than at its first use.
+.PHONY: tools_present
+tools_present:
+	@for tool in $(SYNTH_TOOL) $(SIM_TOOL) $(EQ_TOOL) $(PNR_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
