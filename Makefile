@@ -26,8 +26,8 @@ check_synth_bad:
 bench: build/bench/pass
 
 # FUNCTION
-# Sign-off's design and testbench checks on the RTL of each level, with mutants once the testbench passes.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Sign-off's design and testbench checks on the RTL of each level, with coverage from RTL freeze and mutants.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function: $(addprefix function-,$(LEVELS))
 function-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/$*.function

@@ -721,8 +721,8 @@ The floorplan step derives the outline from the synthesized netlist. It takes
 the cell area with every flop as a scan flop, adds 10% for growth in layout
 (clock tree, repair, taps) and the four way RAMs (8.36 x 33.6 um each), and
 fills the core to 53% at an aspect of 1:1.4 with a 0.54 um margin. The outline
-is fixed at RTL freeze, which has not been declared, so it still follows each
-synthesis. At depth 28 the cells take 1,661.6 um2 as scan flops and 1,827.7 um2
+was fixed at RTL freeze (section RTL freeze), so the frozen netlist gives the
+same outline at every rebuild. At depth 28 the cells take 1,661.6 um2 as scan flops and 1,827.7 um2
 with growth, and the RAMs 1,123.6 um2.
 
 .. list-table::
@@ -1199,3 +1199,29 @@ cycle with no S4 record, which never finishes under full-rate random misses
 (4,084 cycles, well past the sweep-time table), so the RTL lets the link
 take the marker after the records queued ahead of it. The bench run
 harvest_streams covers that rule under random misses at full rate.
+
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 5ddc27c, after the first whole sign-off of the
+slice and the first routed top. The last changes before the freeze were the
+victim queue depth of 28, the marker's slice number at the link receiver, the
+harvest end on a lost closing line, and the reset synchronizers' test bypass
+built from kit cells. Each followed a failing bench run or sign-off check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen value
+   * - slice die (``hpt_slice``)
+     - 63.99 x 89.64 um (core 62.91 x 88.56 um, 1:1.4)
+   * - top die (``hpt_top``)
+     - 198.45 x 185.22 um
+   * - ``VICTIM_DEPTH``
+     - 28
+
+From the freeze on, every RTL change needs a reason from a report, a review or
+a failing test, and CI runs the coverage check with the bench.
+
