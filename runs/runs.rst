@@ -142,3 +142,19 @@ every timing and power figure is an estimate.
      - 4
      - 0
      - 29,554
+   * - top route 7, netlist with the new reset bypass
+     - GDS
+     - +95.5
+     - 0
+     - +5.3
+     - 19
+     - 0
+     - 29,707
+   * - top sign-off 2 (:doc:`top_signoff_2`)
+     - FAIL: structure (lockup latch), ir VSS 2.27%
+     - met
+     - 0
+     - met
+     - 
+     - see record
+     - 
