@@ -152,9 +152,9 @@ every timing and power figure is an estimate.
      - 29,707
    * - top sign-off 2 (:doc:`top_signoff_2`)
      - FAIL: structure (lockup latch), ir VSS 2.27%
-     - met
+     - +101
      - 0
-     - met
+     - +0.9 (shift)
      - 
-     - see record
-     - 
+     - 0
+     - 3,597

@@ -22,19 +22,23 @@ hpt_slice,timed_endpoints,19751
 hpt_slice,wire_length_um,69046.4
 hpt_top,bench_bist_cycles,7699
 hpt_top,bench_cycles,6360
+hpt_top,bench_harvest_random_cycles,1708
+hpt_top,bench_harvest_refresh_cycles,324
+hpt_top,bench_harvest_stream_cycles,1120
 hpt_top,bench_outstanding_at_latency_200,103
 hpt_top,bench_outstanding_at_latency_64,35
+hpt_top,bench_tail_to_aw_ns,32.1
 hpt_top,bench_tracked_lines_per_cycle,4
-hpt_top,cell_area_um2,3501.15
-hpt_top,core_area_um2,11942.2
-hpt_top,die_area_um2,36676.9
-hpt_top,excepted_endpoints,8488
+hpt_top,cell_area_um2,3596.74
+hpt_top,core_area_um2,12021.8
+hpt_top,die_area_um2,36756.9
+hpt_top,excepted_endpoints,1472
 hpt_top,exceptions,15
-hpt_top,hold_slack_ns,-0.074162
+hpt_top,hold_slack_ns,0.000857
 hpt_top,max_delays_ns,5
 hpt_top,period_ns,1
-hpt_top,power_mw,228.31
-hpt_top,setup_slack_ns,0.082721
-hpt_top,synth_cells,17061
-hpt_top,timed_endpoints,28603
-hpt_top,wire_length_um,216466
+hpt_top,power_mw,228.357
+hpt_top,setup_slack_ns,0.101202
+hpt_top,synth_cells,17308
+hpt_top,timed_endpoints,28602
+hpt_top,wire_length_um,218076

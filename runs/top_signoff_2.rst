@@ -11,6 +11,9 @@ the report::
    PASS  clocks       24 of 24 items passed
    PASS  lvs          7 of 7 items passed
    PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+           note: 92465 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
    FAIL  structure    6 of 7 items passed
            fail latch: 1 latches not listed under [[allow]] what = "latch": u_regs.copy_lost[1]$_SDFFE_PP0P__lockup
    FAIL  ir           1 of 2 items passed
@@ -39,23 +42,30 @@ that the requirements allow.
      - Sign-off 1
      - Sign-off 2
      - Limit
-   * - worst slack, any mode and corner (ns)
-     - -0.074 (removal in shift)
-     - met (66 of 66 items)
-     - 0
    * - static drop VDD / VSS (%)
      - 6.50 / 7.62
      - 1.63 / 1.75 (ir check alone, centred bumps)
      - 2.25
+   * - setup slack, SS (ns)
+     - 0.083
+     - 0.101
+     - 0
+   * - hold slack, worst (ns)
+     - -0.074
+     - 0.001 (shift, FF); 0.009 in func
+     - 0
    * - DRC rules failing
      - M6.W.2, V6.S.1-2-3
-     - see the run's drc check
+     - none
      - none
    * - ports without a buffer
      - 2
      - 0
      - 0
 
-The lockup latch of chain 19 stays listed in signoff/pending until the
-configuration allows it. Flat timing of the top with the slices is not part
-of this run.
+The run ends SIGNOFF FAIL with 27 checks passed and two failed, structure and
+ir, both now listed in signoff/pending. The lockup latch of chain 19 stays
+there until the configuration allows it. Hold in shift has only 0.9 ps in
+hand at FF after the 1,016 buffers of the test-mode hold stage, which the
+flow's extraction read as 5 ps. Flat timing of the top with the slices is not
+part of this run.
