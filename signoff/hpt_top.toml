@@ -148,3 +148,8 @@ reason = "the line within a dirty segment (address bits 1 and 0) is not recorded
 what = "constant_output"
 names = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
 reason = "the writer issues only two-beat INCR bursts of 32-byte beats under one ID at 64-byte aligned addresses, with every byte written"
+
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "the lockup latch (DLLx1) where scan chain 19 passes from its ring_clk flops to its clk flops, which the scan stitch inserts"
