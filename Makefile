@@ -1,4 +1,4 @@
-.DEFAULT_GOAL := synth
+.DEFAULT_GOAL := views
 .PHONY: synth check_synth check_synth_bad model bench function early eq place signoff views ci ci-function ci-layout clean
 .PHONY: flat_timing flat_timing_bad flat_parasitics targets targets_bad own_checks
 
