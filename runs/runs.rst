@@ -158,3 +158,11 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,597
+   * - top sign-off 3 (:doc:`top_signoff_3`)
+     - PASS
+     - +101
+     - 0
+     - +0.9 (shift)
+     - 
+     - 0
+     - 3,597
