@@ -204,3 +204,32 @@ Not run
 * The netlist simulations of ``make own_checks`` (scan shift and BIST log),
   which have run records of their own, and the four-state simulation after
   reset, which has no make target yet.
+
+Run 2 on the signed-off layouts
+-------------------------------
+
+After top sign-off 3 (SIGNOFF PASS) we ran every own check again on the
+layouts that the two whole sign-offs judged: the slice of slice sign-off 4 and
+the top of top sign-off 3, with the parasitics of those runs
+(``make flat_timing FLAT_SLICE_RUN=build/signoff/hpt_slice.full``, then
+``make targets scan_shift bist_log xcheck``). All pass, so the six flat-timing
+rows left the pending list. Worst slack in ps::
+
+   mode   corner  setup (ps)  hold (ps)  slice ports, setup     hold
+   func   SS           36.59      26.86               36.59    43.20
+   func   FF          253.65       9.52              253.65    14.62
+   bist   SS           36.59      26.86               36.59    43.20
+   bist   FF          253.65       9.52              253.65    14.62
+   shift  SS         4712.91      26.86             8823.25    43.20
+   shift  FF         4866.43       0.86             9144.36    14.62
+
+The 1.4 ps hold miss of the first run came from the top of 09:47; route 7
+repaired hold under the shift constraints in a stage of its own, which also
+covered the scan input of chain 12. Hold in shift at FF keeps under 1 ps, the
+same figure that the top's own sign-off gives. The layout targets read 53.59%
+slice utilization, 1:1.4008, channels of 4.824 um, SLVT 1.6% in the slice and
+4.0% in the top, 20 chains of at most 1,048 flops, and 33.4% of the M6 tracks
+reserved with no routed M6 inside the bands. All 20 chains shift clean, all
+18 macros pass BIST on the RTL and the routed netlists, and no control output
+is unknown after reset. A ``make signoff`` from a clean checkout has not been
+run.
