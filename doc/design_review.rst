@@ -136,7 +136,9 @@ yet is listed as open.
      - Chain 19 continues from the ring_clk flops into clk flops through a
        lockup latch, and each level holds at most 4,200 flops.
      - Chain lengths from the stitch in slice_place and top_place (plan,
-       section Scan). Open: no shift simulation of the chains exists yet.
+       section Scan), and the shift simulation of all 20 chains on the routed
+       netlists (scan_shift: 770 flops a slice chain, 1,048 at most in the
+       spine).
    * - 12
      - In RVT the S4 loop is about 720 ps, and an early RAM clock or a row of
        hold buffers at the RAM inputs costs up to 150 ps more.
