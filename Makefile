@@ -11,6 +11,9 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/models.mk
 -include tests/netlist.mk
+-include flow/views.mk
+-include scripts/handoff/handoff.mk
+-include scripts/checks/reports.mk
 
 # SYNTHESIS
 synth: build/synth/hpt_slice/hpt_slice.v build/synth/hpt_top/hpt_top.v
@@ -124,18 +127,6 @@ targets_bad:
 	for target in $(BAD_TARGETS); do \
 	  grep -q "^FAIL target_$$target: " $(CHECKS_BUILD)/targets_bad.txt || { echo "target_$$target not failed"; exit 1; }; \
 	done
-
-# HAND-OFF VIEWS
-# GDS, routed netlist and SPEF of both levels, the slice's abstract and its Liberty at each corner, and the
-# constraints of every mode.
-views: $(foreach level,$(LEVELS),build/flow/$(level)/6_final.odb build/flow/$(level)/6_final.gds) \
-  $(SLICE_ROUTED_VIEWS)
-	rm -rf build/views && mkdir -p build/views/hpt_slice build/views/hpt_top
-	for level in $(LEVELS); do \
-	  for kind in gds v spef def; do cp build/flow/$$level/6_final.$$kind build/views/$$level/$$level.$$kind; done; \
-	  cp constraints/$$level.*.sdc build/views/$$level/; \
-	done
-	cp $(SLICE_ROUTED_VIEWS) build/views/hpt_slice/
 
 # CONTINUOUS INTEGRATION
 # Two lanes run side by side: sign-off's checks of the RTL, and synthesis, placement of the slice, equivalence
