@@ -717,13 +717,21 @@ Floorplan
 Slice
 ~~~~~
 
-The floorplan step derives the outline from the synthesized netlist. It takes
-the cell area with every flop as a scan flop, adds 10% for growth in layout
-(clock tree, repair, taps) and the four way RAMs (8.36 x 33.6 um each), and
-fills the core to 53% at an aspect of 1:1.4 with a 0.54 um margin. The outline
-was fixed at RTL freeze (section RTL freeze), so the frozen netlist gives the
-same outline at every rebuild. At depth 28 the cells take 1,661.6 um2 as scan flops and 1,827.7 um2
-with growth, and the RAMs 1,123.6 um2.
+The outline was derived from the synthesized netlist. We took the cell area
+with every flop as a scan flop, added 10% for growth in layout (clock tree,
+repair, taps) and the four way RAMs (8.36 x 33.6 um each), and filled the core
+to 53% at an aspect of 1:1.4 with a 0.54 um margin. At depth 28 the cells take
+1,661.6 um2 as scan flops and 1,827.7 um2 with growth, and the RAMs
+1,123.6 um2, so the core needs 5,568.5 um2. A core of 1,165 sites by 328 rows
+(62.91 x 88.56 um) is the nearest that holds it at 1:1.4, which gives the die
+of 63.99 x 89.64 um.
+
+Since RTL freeze the die is a fixed setting of the floorplan (section RTL
+freeze). The floorplan step now reports the utilization that the netlist gives
+in that outline (52.97% with scan flops and growth, 45.96% as synthesized) and
+stops when it leaves 53% by more than one point. The top's die of
+198.45 x 185.22 um is fixed the same way, and the step stops when the spine
+between the slice columns is narrower than its cells need at 50%.
 
 .. list-table::
    :header-rows: 1

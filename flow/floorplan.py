@@ -140,7 +140,7 @@ def spread_pins(groups, low, high, gap_tracks):
 
 def slice_plan(design):
     util = setting("CORE_UTILIZATION") / 100
-    aspect = setting("CORE_ASPECT_RATIO")
+    tolerance = setting("UTILIZATION_TOLERANCE") / 100
     margin = setting("CORE_MARGIN")
     halo = setting("MACRO_HALO")
     reach = setting("STRAP_REACH")
@@ -149,21 +149,28 @@ def slice_plan(design):
     if len(macros) != len(design["macros"]):
         sys.exit("floorplan: the slice holds macros other than its way RAMs")
     macro_area = sum(m["width"] * m["height"] for m in macros)
-    # the layout's cells: flops as scan flops, plus growth from the clock
-    # tree, repair and taps
+
+    # The outline was fixed at RTL freeze. The core must hold whole sites and
+    # rows inside the margin.
+    die_w = setting("DIE_WIDTH")
+    die_h = setting("DIE_HEIGHT")
+    core_w = snap(die_w - 2 * margin, SITE_W, "down")
+    core_h = snap(die_h - 2 * margin, ROW_H, "down")
+    if abs(core_w + 2 * margin - die_w) > 1e-6 or abs(core_h + 2 * margin - die_h) > 1e-6:
+        sys.exit(f"floorplan: die {die_w} x {die_h} um leaves part of a site or row beside the core")
+    core = (margin, margin, round(margin + core_w, 4), round(margin + core_h, 4))
+
+    # utilization that the netlist gives in that outline: flops as scan flops,
+    # plus growth from the clock tree, repair and taps
     layout_cells = design["scan_cell_area"] * (1 + setting("LAYOUT_GROWTH") / 100)
     need = (layout_cells + macro_area) / util
-
-    # die of aspect 1:aspect whose core, inset by margin, holds the need
-    a = aspect
-    b = -2 * margin * (1 + aspect)
-    c = 4 * margin * margin - need
-    die_w = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_w = snap(die_w - 2 * margin, SITE_W)
-    core_h = snap(aspect * (core_w + 2 * margin) - 2 * margin, ROW_H)
-    die_w = round(core_w + 2 * margin, 4)
-    die_h = round(core_h + 2 * margin, 4)
-    core = (margin, margin, round(margin + core_w, 4), round(margin + core_h, 4))
+    cell_util = (layout_cells + macro_area) / (core_w * core_h)
+    print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, core {core_w:.3f} x {core_h:.3f} um, "
+          f"utilization {100 * cell_util:.2f}% (netlist {100 * (design['cell_area'] + macro_area) / (core_w * core_h):.2f}%, "
+          f"with scan flops and {setting('LAYOUT_GROWTH'):.0f}% growth), target {100 * util:.0f}%")
+    if abs(cell_util - util) > tolerance:
+        sys.exit(f"floorplan: utilization {100 * cell_util:.2f}% leaves {100 * util:.0f}% by more than "
+                 f"{100 * tolerance:.0f} point")
 
     # two columns of way RAMs flush with the north edge of the core; a RAM's
     # pins lie on the M4 track grid only with its origin on a multiple of the
@@ -195,7 +202,6 @@ def slice_plan(design):
 
     pin_length = float(os.environ["PIN_SIZE"].split()[0])
     m6 = m6_plan(die_h, margin, reach)
-    cell_util = (layout_cells + macro_area) / (core_w * core_h)
     return {
         "level": "hpt_slice",
         "die": (0.0, 0.0, die_w, die_h),
@@ -236,29 +242,37 @@ def top_plan(design):
     ram_w = rams[0]["width"]
     ram_h = rams[0]["height"]
 
-    # Slices sit on multiples of 0.192 um in y, the least common multiple of
-    # the M4 and M6 pitches, so the slice pins and the reserved bands fall on
-    # the top's own tracks.
+    # The die was fixed at RTL freeze. Slices sit on multiples of 0.192 um in
+    # y, the least common multiple of the M4 and M6 pitches, so the slice pins
+    # and the reserved bands fall on the top's own tracks.
+    die_w = setting("DIE_WIDTH")
+    die_h = setting("DIE_HEIGHT")
     step_y = 0.192
     south_y = snap(margin, step_y, "up")
-    north_y = snap(south_y + slice_h + channel, step_y, "down")
+    north_y = snap(die_h - margin - slice_h, step_y, "down")
+    if north_y - (south_y + slice_h) > channel:
+        sys.exit(f"floorplan: the channel between north and south slices is over {channel} um")
     if north_y < south_y + slice_h:
-        sys.exit("floorplan: the slice channel is narrower than one placement step")
-    die_h = snap(north_y + slice_h + margin, ROW_H, "up")
+        sys.exit("floorplan: the die is too low for two slices")
 
-    # spine: the set width, which leaves a strip of logic beside the RAM
-    # stack, unless the spine's cells need more at its utilization
+    # spine between the columns, one gap from each; its cells must fit at the
+    # spine's utilization
+    west_x = margin
+    east_x = snap(die_w - margin - slice_w, SITE_W, "down")
+    spine_x0 = snap(west_x + slice_w + gap, SITE_W * 8, "up")
+    spine_x1 = snap(east_x - gap, SITE_W * 8, "down")
+    spine_w = spine_x1 - spine_x0
     spine_h = die_h - 2 * margin
     ram_area = sum(r["width"] * r["height"] for r in rams)
     layout_cells = design["scan_cell_area"] * (1 + setting("LAYOUT_GROWTH") / 100)
     by_area = (layout_cells + ram_area) / (setting("SPINE_UTILIZATION") / 100) / spine_h
     by_macros = setting("SPINE_WIDTH")
-    spine_w = snap(max(by_area, by_macros), SITE_W * 8, "up")
-    west_x = margin
-    spine_x0 = snap(west_x + slice_w + gap, SITE_W * 8, "up")
-    spine_x1 = round(spine_x0 + spine_w, 4)
-    east_x = snap(spine_x1 + gap, SITE_W * 8, "up")
-    die_w = snap(east_x + slice_w + margin, SITE_W, "up")
+    spine_util = (layout_cells + ram_area) / (spine_w * spine_h)
+    print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, spine {spine_w:.3f} um wide, "
+          f"utilization {100 * spine_util:.2f}% with scan flops and growth")
+    if spine_w < max(by_area, by_macros):
+        sys.exit(f"floorplan: the spine is {spine_w:.3f} um wide, its cells need {by_area:.3f} um "
+                 f"and its RAM stack {by_macros:.3f} um")
     core = (margin, margin, round(die_w - margin, 4), round(margin + snap(die_h - 2 * margin, ROW_H, "down"), 4))
 
     # Slices in name order fill the west column north then south, then the
@@ -304,6 +318,7 @@ def top_plan(design):
         "macros": places,
         "spine": (spine_x0, spine_x1),
         "spine_width_by_area_um": round(by_area, 2),
+        "spine_utilization": round(spine_util, 4),
         "spine_width_set_um": round(by_macros, 2),
         "channels_um": {
             "west_to_spine": round(spine_x0 - (west_x + slice_w), 4),

@@ -11,6 +11,8 @@ UTILIZATION_TOLERANCE = 0.005
 LAYOUT_GROWTH = 0.10
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
+# outline fixed at RTL freeze
+FROZEN_DIE = {"hpt_slice": (63.99, 89.64), "hpt_top": (198.45, 185.22)}
 RESERVED_SHARE = 1 / 3
 BAND_MAX_UM = 10.0
 STRAP_REACH_UM = 10.0
@@ -458,11 +460,18 @@ def main():
         return 1
 
     wanted = LEVELS[args.level]
+    frozen = FROZEN_DIE[args.level]
+    die = (settings.get("DIE_WIDTH"), settings.get("DIE_HEIGHT"))
+    report.check(die == tuple(f"{v:g}" for v in frozen) and
+                 abs(placed.die[2] - placed.die[0] - frozen[0]) < 0.001 and
+                 abs(placed.die[3] - placed.die[1] - frozen[1]) < 0.001,
+                 f"settings: die {die[0]} x {die[1]} um, placed die {placed.die[2] - placed.die[0]:.3f} x "
+                 f"{placed.die[3] - placed.die[1]:.3f} um, frozen {frozen[0]} x {frozen[1]} um")
     report.check(settings.get("MAX_ROUTING_LAYER") == wanted["top_layer"],
                  f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, {wanted['top_layer']} wanted")
     if args.level == "hpt_slice":
-        report.check(settings.get("CORE_UTILIZATION") == "53" and settings.get("CORE_ASPECT_RATIO") == "1.4",
-                     f"settings: utilization {settings.get('CORE_UTILIZATION')}, aspect {settings.get('CORE_ASPECT_RATIO')}")
+        report.check(settings.get("CORE_UTILIZATION") == "53",
+                     f"settings: utilization {settings.get('CORE_UTILIZATION')}")
         check_slice(floorplan, placed, settings, sizes, report)
     else:
         slice_def = Def(args.slice)

@@ -1,6 +1,8 @@
 # FLOORPLAN
+set ::env(DIE_WIDTH) 63.99
+set ::env(DIE_HEIGHT) 89.64
 set ::env(CORE_UTILIZATION) 53
-set ::env(CORE_ASPECT_RATIO) 1.4
+set ::env(UTILIZATION_TOLERANCE) 1.0
 set ::env(LAYOUT_GROWTH) 10
 set ::env(CORE_MARGIN) 0.54
 set ::env(PLACE_SITE) asap7sc7p5t

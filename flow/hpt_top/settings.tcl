@@ -1,4 +1,6 @@
 # FLOORPLAN
+set ::env(DIE_WIDTH) 198.45
+set ::env(DIE_HEIGHT) 185.22
 set ::env(CORE_MARGIN) 0.54
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(SLICE_MASTER) hpt_slice
