@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 6
 
 SLICE_VIEW_LIB ?= build/flow/hpt_slice/hpt_slice_ss.lib
 
+include scripts/make/content.mk
 include tools/tools.mk
 -include flow/flow.mk
 -include model/models.mk
