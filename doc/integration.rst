@@ -1,0 +1,489 @@
+Fagersta-HPT integration notes
+==============================
+
+``hpt_top`` is the hot-page and dirty-page tracker of the memory expander, and
+chip integration takes it as one hard subsystem. It holds four copies of the
+hardened slice ``hpt_slice`` (``u_slice0`` to ``u_slice3``, one per DDR5
+channel), the spine between them with its two staging RAMs, and 18 RAMs in
+all. The snoop buses of the channel controllers come in on the north edge.
+The AXI4 write port to host memory, the register ring stop, the clocks and
+resets, and the scan and BIST pins are on the south edge. What the ports and
+registers do is given in the Fagersta-HPT interface note, and the floorplan
+and the derivation of the budgets in the Fagersta-HPT plan. These notes give
+what the chip must provide and what it may use.
+
+Figures that will move when the closure run signs both levels again are kept
+in the generated tables and in the table of section Figures, each with the
+run that made it. Everything else here is fixed by the specification or was
+frozen with the RTL.
+
+
+Outline
+-------
+
+The die is 198.45 x 185.22 um (36,757 um2), with its origin at the
+south-west corner, and it is the subsystem's boundary in the hand-off views
+(``make views``). The outline was fixed at RTL freeze
+(Fagersta-HPT plan, section RTL freeze), so the closure run keeps it. The
+core is inset by 0.54 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Place in the die (um)
+     - Size (um)
+   * - ``u_slice0`` (north-west), ``u_slice1`` (south-west)
+     - origins (0.54, 95.04) and (0.54, 0.576), as drawn (R0)
+     - 63.99 x 89.64 each
+   * - ``u_slice2`` (north-east), ``u_slice3`` (south-east)
+     - origins (133.92, 95.04) and (133.92, 0.576), mirrored about the
+       vertical axis (MY)
+     - 63.99 x 89.64 each
+   * - spine
+     - x 65.664 to 132.624, full height
+     - 66.96 wide
+   * - staging RAMs in the spine
+     - origins (97.362, 43.776) and (97.362, 94.608)
+     - 33.25 x 46.8 each
+
+The plain channels between the slice columns and the spine are 1.134 um
+(west) and 1.296 um (east), and the one between the north and south slices
+is 4.824 um.
+
+The slices route their signals on M2 to M6 and the spine on M2 to M7. Over
+the slices the top's M7 holds only its supply straps down to the slices' M6
+supply pins, and M8 and M9 carry the power mesh over the whole die. A chip
+wire can therefore cross the subsystem only in the reserved M6 bands over the
+slices (section Reserved M6 tracks). The supply pins are the M9 straps
+(section Power).
+
+
+Pins
+----
+
+Every signal pin lies on the spine's stretch of the north or south edge,
+between x = 65.664 and 132.624 um, and none is on the east or west edge. The
+pin placer put them on M5 and M7, both vertical, in the order that shortens
+the spine's wires. The groups therefore interleave and their x ranges
+overlap, and a new top layout moves them. The tables below are generated from
+the routed top, and the exact place of every pin is in the routed top among
+the hand-off views.
+
+.. include:: generated/pins.rst
+
+The pin tables and the band tables are written by ``make floorplan_tables``
+from the routed top and the two floorplan plans. Each table's header names
+its inputs, with the checksum of the DEF, which matches the inputs that the
+sign-off report lists.
+
+
+Reserved M6 tracks
+------------------
+
+Over each slice the top leaves one third of the M6 tracks to the channel
+controllers' buses to the DDR PHYs at the die edge. The slice lays them as
+four horizontal bands between its M6 supply strap pairs, so that every row
+stays within 10 um of a strap (Fagersta-HPT plan, section Floorplan). The
+slice's own floorplan blocks M6 in the bands and its LEF leaves them open.
+The top blocks M6 over every band and routes nothing there.
+
+A bus in a band runs on the top's M6 track grid (0.064 um pitch, first track
+at y = 0.016 um), which the slices share, since each slice sits on a multiple
+of 0.192 um in y. Mirroring about the vertical axis leaves the bands where
+they are, so the east slices' bands match the west slices'. The bands start
+at the die edge beside the slice, where the 0.54 um core margin holds no M6
+of the top either, and end at the slice's spine side. Over the spine M6
+carries the spine's own signals, so a bus cannot continue across it. The
+top's M7 supply straps cross the bands above, and the slice's M5 lies below.
+
+.. include:: generated/m6_bands.rst
+
+The project's target check (``make targets``) also looks for routed M6 of the
+slice inside the bands, and found none on the layouts of the last sign-off
+runs (run record Own checks 1, second run).
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func and bist
+     - shift
+     - Relation and use
+   * - ``clk``
+     - 1.0 ns (1.0 GHz)
+     - 10 ns (100 MHz)
+     - Core clock of the spine and all four slices. The top's tree drives the
+       spine's registers and the four slice clock pins.
+   * - ``ring_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns (100 MHz), in phase with ``clk``
+     - Register ring clock. In shift the tester drives both clocks in phase,
+       and they are timed as one clock across the lockup latch of chain 19.
+   * - ``rst_n``
+     - asynchronous, active low
+     - timed as an input of ``clk``
+     - Core reset, released through a two-flop synchronizer on ``clk``. It is
+       also ARESETn of the AXI port.
+   * - ``ring_rst_n``
+     - asynchronous, active low
+     - timed as an input of ``ring_clk``
+     - Register ring reset, released through a two-flop synchronizer on
+       ``ring_clk``.
+
+The constraints take 30 ps of setup and 8 ps of hold uncertainty on every
+clock in every mode, and the chip's jitter must fit inside them. Both clocks
+must run while either reset is asserted. In functional use ``scan_en`` and
+``scan_mode`` are held at 0. ``bist_mode`` is held at 0 except for a BIST run,
+and is static while the run goes on. ``scan_mode`` bypasses both reset
+synchronizers, so in test mode the resets act directly on the registers.
+
+Release order
+~~~~~~~~~~~~~
+
+The two resets may be released in either order. Each is asserted at once and
+leaves reset through its own synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the rising edge of
+     - What leaves reset, and when
+   * - ``rst_n``
+     - The spine's clk-side registers at the third ``clk`` edge, where
+       ``axi_bready`` goes to 1. The slices one edge later, because they
+       register the reset again. The crossing to the register bank reopens
+       16 to 18 ns after the edge, and register commands are taken from
+       20 ns after it. Each slice then clears its way RAMs, one set a cycle,
+       and reports ready 129 edges after it first samples its reset high,
+       once ``enable`` is set.
+   * - ``ring_rst_n``
+     - The ring stop drops the requests sampled at the first and second
+       ``ring_clk`` edges and serves the third. The crossing reopens 16 ns
+       after the edge on the clk side and 24 ns after it on the ring side.
+
+A core reset that begins before the ring side leaves reset, as at power-up,
+does not set ``core_reset_seen``. Tracking starts only when ``HPT_STATUS``
+shows ready, which needs both resets released, ``enable``, the bank's copies
+reloaded on the clk side and every slice past its invalidation.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either domain, of any width, is seen by the other, because each
+side holds its reset notice until the other side has answered it. No port
+takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - Lost
+     - Records in the slices, the record path, the staging RAMs and the
+       writer, uncounted. The contents of the way RAMs. The epoch, the lost
+       and parity counters, ``REC_LOST_LINES`` and the sticky status bits.
+     - The bank's registers, so ``enable``, base, size, tail and
+       ``REC_HEAD`` read 0 and tracking stops. Pending register commands.
+       Lines whose responses come back after the reset, and the few issued
+       before the reset reaches the clk side, which are counted in
+       ``REC_LOST_LINES``.
+   * - Kept
+     - Every register of the bank, ``REC_HEAD`` included. The bank sets
+       ``core_reset_seen`` if the ring side is out of reset.
+     - The epoch, the counters and ``REC_LOST_LINES`` on the clk side, which
+       reappear in the bank. The entries in the way RAMs, which the next
+       harvest moves to a new epoch and flushes, and the records queued in
+       the slices and the spine.
+   * - AXI port
+     - ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low from
+       assertion, and bursts in flight are abandoned. Since ``rst_n`` is the
+       port's ARESETn, the interconnect side of the port must be reset with
+       it. Afterwards the writer resumes at ``REC_HEAD``, so no line is
+       exposed twice.
+     - The writer finishes its current burst, issues no more and keeps
+       ``axi_bready`` high until every response is in. It then restarts at
+       ``REC_HEAD`` 0 once the host has set the ring up again.
+   * - Snoop ports
+     - Ignored until the slices are ready again.
+     - Ignored once tracking stops, until the host sets ``enable`` again.
+   * - Register ring
+     - The stop keeps forwarding and answering. Reads show ready 0 while
+       the crossing is closed. Commands written while the clk side is in
+       reset, or in the first 20 ns after ``rst_n`` rises, are dropped.
+     - ``ring_out_valid`` is 0 and every request is dropped, including those
+       for stops further along the ring. The first request sampled at the
+       third ``ring_clk`` edge after release is served.
+   * - The host
+     - Reads ``core_reset_seen`` to learn that counts were lost, and clears
+       it with ``error_clear``.
+     - Writes base, size, tail and ``enable`` again. A harvest that had not
+       issued its closing line stays busy until ``enable`` and ``REC_SIZE``
+       are set.
+
+
+Port budgets
+------------
+
+The subsystem's port constraints (``constraints/hpt_top.ports.sdc``, with the
+limits of the top's sign-off configuration) give the chip these budgets. Each
+delay counts from the mean arrival of the port's clock at the subsystem's own
+port registers, which section Figures gives for each corner. An input budget
+of 0.45 ns means that the data must reach the pin at most 0.45 ns after the
+clock edge reaches those registers. An output budget of 0.5 ns leaves the chip
+0.5 ns from the pin to its capturing register, setup included. A least delay
+of 0 lets an input change right at that edge. For an output it means that the
+chip's capturing register, clocked at that mean arrival, may ask for no hold
+time beyond the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Input delay, least and most (ns)
+     - Output delay, least and most (ns)
+   * - ``snoop<n>_valid``, ``snoop<n>_addr``
+     - ``clk``
+     - all
+     - 0, 0.45
+     -
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bid``,
+       ``axi_bresp``
+     - ``clk``
+     - all
+     - 0, 0.5
+     -
+   * - ``axi_aw*``, ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``,
+       ``axi_wvalid``, ``axi_bready``
+     - ``clk``
+     - all
+     -
+     - 0, 0.5
+   * - ``bist_mode``, ``scan_in``
+     - ``clk``
+     - all
+     - 0, 0.5
+     -
+   * - ``bist_done``, ``bist_fail``, ``scan_out``
+     - ``clk``
+     - all
+     -
+     - 0, 0.5
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - all
+     - 0, 1.6
+     -
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - all
+     -
+     - 0, 1.6
+   * - ``rst_n``, ``bist_start``
+     - ``clk``
+     - shift
+     - 0, 0.5
+     -
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - shift
+     - 0, 0.5
+     -
+
+The budgets hold in absolute time in shift as well, with its 10 ns clocks.
+In func and bist the chip may drive ``rst_n``, ``ring_rst_n`` and
+``bist_start`` at any time, because each passes a two-flop synchronizer.
+Inside, the path from each of these pins is bounded by one period of its clock
+(1.0 ns, or 4.0 ns for ``ring_rst_n``) and has no hold check. ``scan_en`` and
+``scan_mode`` are constant in each mode and carry no timed path. Capture is not
+one of the three timed modes.
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output
+with a load of 20 fF, about 100 um of wire and one gate. A longer wire outside
+the subsystem needs its own buffer.
+
+
+Power
+-----
+
+Supply pins and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pinned on the M9 straps of the top's mesh, with the M8
+straps under them (the supply table in section Pins). The top's IR-drop
+sign-off feeds each rail from bumps on a square lattice of 36 um, with the VSS
+lattice offset by half a pitch in x and y. Together they form one lattice of
+18 um, centred on the die, with every 16 um pad wholly on the die, so neither
+rail loses its outer row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pitch (um)
+     - First pad centre (um)
+     - Pads
+     - Feed points
+   * - ``VDD``
+     - 36
+     - (9.225, 11.61)
+     - 6 x 5 = 30
+     - 900
+   * - ``VSS``
+     - 36
+     - (27.225, 29.61)
+     - 5 x 5 = 25
+     - 750
+
+A pad feeds the three M9 straps of its rail that lie under it, at ten points
+along each strap over the pad's height, 30 points a pad. The points stand in
+the top's sign-off configuration as ``make top_power_sources`` prints them
+from the routed top. The chip's bumps must feed each rail's M9 straps at
+least as densely as this lattice, or the top's measured drop no longer
+holds.
+
+IR-drop shares
+~~~~~~~~~~~~~~
+
+The specification allows 3% of 0.7 V of static drop on each rail, from the
+feed points to the cells. The drops of the two levels add, so the slice holds
+0.75% (5.25 mV) and the top 2.25% (15.75 mV) (Fagersta-HPT plan, section Power
+and IR drop). The drop in the chip's bumps, package and any grid above M9
+comes on top of the 3% and is the chip's.
+
+Both shares take the specification's macro power, which sign-off adds to each
+RAM instance, and the top takes each slice at the power of the slice's own
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Use
+     - Instances
+     - Power each
+     - Power in all
+   * - ``fakeregfile_128x64`` (128 x 64)
+     - way RAM, four in each slice
+     - 16
+     - 6 mW
+     - 96 mW
+   * - ``fakeram7_64x256`` (64 x 256)
+     - staging RAM in the spine
+     - 2
+     - 9 mW
+     - 18 mW
+
+The measured drops and the subsystem's power are in section Figures.
+
+
+Slice port budgets
+------------------
+
+Every slice port is registered at both ends. The top takes 0.55 ns of each
+cycle outside the slice and leaves the rest to the slice, as the
+Fagersta-HPT plan derives (section Slice port budgets). The table gives the
+budgets of each slice copy with the slack measured on the routed layouts.
+
+.. include:: generated/slice_budgets.rst
+
+
+Scan and BIST port map
+----------------------
+
+There are 20 scan chains, stitched to the spine's ``scan_in`` and
+``scan_out`` pins. Chains 4n to 4n+3 run through ``u_slice<n>`` and chains
+16 to 19 through the spine. Chain 19 starts on ``ring_clk`` flops and moves to
+``clk`` flops through a lockup latch. One BIST controller in the spine tests
+all 18 RAMs at 1 GHz and reports each RAM's result in ``BIST_STATUS`` on the
+register ring (Fagersta-HPT interface note, section Registers). The map below
+ties each chain and each RAM to its pins and bits.
+
+.. include:: generated/port_map.rst
+
+
+Estimates
+---------
+
+Both RAMs come with a typical-only view at 0.7 V and 25 C and with no GDS.
+Sign-off therefore derates them by 10% in place of 5%, and their power is
+the view's typical power plus the macro power above. The following rest on
+these views and are estimates:
+
+* Every timing figure of both levels, flat timing and the measured slack of
+  the slice port budgets included, because paths into and out of the RAMs
+  take the typical view.
+* The slice's timing views, which the top reads.
+* BIST timing at 1 GHz, which is a timing mode of its own.
+* The power of both levels and the static drops, which take the
+  specification's macro power.
+
+The subsystem's GDS has no layout inside the 18 RAMs, so the chip must
+bring real memories of the same footprint and pins. The die, the pins, the
+reserved bands, the bump lattice, the chain lengths and the BIST cycle count
+do not rest on the RAM views.
+
+
+Figures
+-------
+
+The closure run will sign both levels again, and every row below will then be
+taken from it. Timing, power and drop figures are estimates (section
+Estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - pin and band tables
+     - as generated
+     - top route 7, the layout of top sign-off 3
+   * - port budgets at the subsystem's pins
+     - met in func, bist and shift at SS, TT and FF
+     - top sign-off 3
+   * - setup slack at SS, top and slice
+     - 0.101 ns, 0.099 ns
+     - top sign-off 3, slice sign-off 4
+   * - worst hold slack, top and slice
+     - 0.9 ps (shift at FF), 0.010 ns (FF)
+     - top sign-off 3, slice sign-off 4
+   * - flat timing of the top with its slices, worst setup and hold
+     - 36.6 ps, 0.86 ps (shift at FF)
+     - Own checks 1, second run
+   * - mean ``clk`` arrival at the top's port registers, SS, TT, FF
+     - 254, 190, 154 ps
+     - top sign-off 3
+   * - mean ``ring_clk`` arrival at the top's port registers, SS, TT, FF
+     - 104, 77, 61 ps
+     - top sign-off 3
+   * - port register skew about the mean, ``clk`` at SS
+     - 5.7 ps
+     - top sign-off 3
+   * - static drop, slice
+     - 0.51% (3.55 mV, VDD)
+     - slice sign-off 4
+   * - static drop, top
+     - 1.75% (12.3 mV, VSS), 1.64% (11.4 mV, VDD)
+     - top sign-off 3
+   * - power in the sign-off workload, top and slice
+     - 228 mW, 49.0 mW
+     - top sign-off 3, slice sign-off 4
+   * - flops a scan chain
+     - 770, 770, 770 and 769 in each slice, 1,048, 1,048, 1,048 and 1,046
+       in the spine
+     - Own checks 1, second run (scan shift)
+   * - BIST run from the ``bist_start`` pin
+     - 7,699 cycles
+     - top sign-off 3 (bench run bist)
+   * - BIST result on the RTL and the routed netlists
+     - all 18 RAMs pass
+     - Own checks 1, second run (BIST log)
