@@ -1,0 +1,41 @@
+.PHONY: port_map port_map_bad
+
+HANDOFF_BUILD ?= build/handoff
+
+# SCAN AND BIST PORT MAP
+# Chains traced on the routed netlists, the BIST_STATUS bits from the RTL against the netlists' macros, the
+# cycle count from the netlist BIST run and the test pins' timing from the top's constraints.
+PORT_MAP = python3 scripts/handoff/port_map.py --cells $(CELL_MODELS)
+PORT_MAP_SOURCES := scripts/handoff/port_map.py scripts/handoff/sdc_ports.py tests/scan/scan_chains.py \
+  $(wildcard rtl/*/*.sv) $(wildcard constraints/hpt_top.*.sdc)
+PORT_MAP_BIST_LOG := $(NETSIM_BUILD)/bist/netlist/bist.log
+
+port_map: doc/generated/port_map.rst
+
+doc/generated/port_map.rst: $(call content,$(PORT_MAP_SOURCES) $(CELL_MODELS) $(TOP_FINAL_NETLIST) \
+  $(SLICE_FINAL_NETLIST) $(PORT_MAP_BIST_LOG))
+	mkdir -p $(HANDOFF_BUILD)
+	$(PORT_MAP) --top-netlist $(TOP_FINAL_NETLIST) --slice-netlist $(SLICE_FINAL_NETLIST) \
+	  --bist-log $(PORT_MAP_BIST_LOG) --out $@ > $(HANDOFF_BUILD)/port_map.txt; status=$$?; \
+	  cat $(HANDOFF_BUILD)/port_map.txt; exit $$status
+
+# A small top and slice netlist whose slice has chain 2 open and no way RAM 3. The map must not be written,
+# and the open chains, the missing macros and the chain count must each be named.
+PORT_MAP_BAD := tests/cases/port_map_bad
+PORT_MAP_BAD_OUT := $(HANDOFF_BUILD)/port_map_bad
+
+port_map_bad: $(HANDOFF_BUILD)/port_map_bad.pass
+
+$(HANDOFF_BUILD)/port_map_bad.pass: $(call content,$(PORT_MAP_SOURCES) $(CELL_MODELS) \
+  $(wildcard $(PORT_MAP_BAD)/*))
+	rm -rf $(PORT_MAP_BAD_OUT) && mkdir -p $(PORT_MAP_BAD_OUT)
+	if $(PORT_MAP) --top-netlist $(PORT_MAP_BAD)/hpt_top.v --slice-netlist $(PORT_MAP_BAD)/hpt_slice.v \
+	  --bist-log $(PORT_MAP_BAD)/bist.log --out $(PORT_MAP_BAD_OUT)/port_map.rst > $(PORT_MAP_BAD_OUT)/port_map.txt; \
+	then cat $(PORT_MAP_BAD_OUT)/port_map.txt; echo "the port map passed on the broken netlist"; exit 1; fi
+	cat $(PORT_MAP_BAD_OUT)/port_map.txt
+	test ! -e $(PORT_MAP_BAD_OUT)/port_map.rst
+	grep -q '^FAIL port_map: chain 2 cannot be traced' $(PORT_MAP_BAD_OUT)/port_map.txt
+	grep -q '^FAIL port_map: macro u_slice3/g_way\[3\]\.u_way\.u_ram .* missing' $(PORT_MAP_BAD_OUT)/port_map.txt
+	grep -q '^FAIL port_map: 16 chains traced, 20 wanted' $(PORT_MAP_BAD_OUT)/port_map.txt
+	echo "broken netlist: the port map failed as expected"
+	touch $@
