@@ -75,31 +75,40 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
   SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json
 
-# $(call flow_level,LEVEL,FIRST_INPUTS)
-define flow_level
-$(FLOW_BUILD)/$(1)/2_1_floorplan.odb: $(netlist_$(1)) $(2) $(FLOW_DIR)/floorplan.py
-$(FLOW_BUILD)/$(1)/3_1_global_place.odb: $(sdc_$(1)) $(wildcard $(dir $(sdc_$(1)))$(1).*.sdc)
-$(FLOW_BUILD)/$(1)/%.odb: $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/common.tcl
+# STAGES
+# Each stage is redone when the content of an input changes: its script, the previous stage's database, and
+# what every stage of the level reads (settings, constraints of every mode, macro views). The floorplan also
+# reads the netlist, and the top's floorplan the routed slice. A stage leaves files beside its database and
+# DEF that later steps read.
+stage_files_2_1_floorplan    = design.json plan.tcl plan.json
+stage_files_3_3_detail_place = 3_3_detail_place.v
+stage_files_6_final          = 6_final.v 6_final.spef
+
+level_inputs = $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/common.tcl \
+  $(sort $(sdc_$(1)) $(wildcard $(dir $(sdc_$(1)))$(1).*.sdc)) $(lefs_$(1)) $(libs_$(1)) $(fast_libs_$(1))
+floorplan_inputs_hpt_slice = $(netlist_hpt_slice) $(FLOW_DIR)/floorplan.py
+floorplan_inputs_hpt_top   = $(netlist_hpt_top) $(FLOW_DIR)/floorplan.py $(FLOW_BUILD)/hpt_slice/plan.json
+
+# $(call stage_inputs,LEVEL,STAGE,PREVIOUS_STAGE)
+stage_inputs = $(FLOW_DIR)/$(call script_$(2),$(1)) $(call level_inputs,$(1)) \
+  $(if $(3),$(FLOW_BUILD)/$(1)/$(3).odb $(FLOW_BUILD)/$(1)/plan.tcl,$(floorplan_inputs_$(1)))
+
+# $(call flow_stage,LEVEL,STAGE,PREVIOUS_STAGE)
+define flow_stage
+$(addprefix $(FLOW_BUILD)/$(1)/,$(2).odb $(2).def $(stage_files_$(2))) &: \
+  $(call content,$(call stage_inputs,$(1),$(2),$(3)))
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
-	$(call flow_env,$(1)) taskset -c $(PNR_CPUS) $$(PNR) $(FLOW_DIR)/$$(call script_$$*,$(1)) \
-	  > $(FLOW_BUILD)/$(1)/logs/$$*.log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1)/logs/$$*.log; exit 1)
-	@grep -h "^scan \|^worst slack\|^tns" $(FLOW_BUILD)/$(1)/logs/$$*.log || true
+	$(call flow_env,$(1)) taskset -c $(PNR_CPUS) $$(PNR) $(FLOW_DIR)/$(call script_$(2),$(1)) \
+	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1)
+	@grep -h "^scan \|^worst slack\|^tns" $(FLOW_BUILD)/$(1)/logs/$(2).log || true
 endef
 
-$(eval $(call flow_level,hpt_slice,))
-$(eval $(call flow_level,hpt_top,$(SLICE_ROUTED_VIEWS) $(FLOW_BUILD)/hpt_slice/plan.json))
-
-# stage order and scripts
-define flow_stage_deps
-$(FLOW_BUILD)/$(1)/$(word 2,$(2)).odb: $(FLOW_BUILD)/$(1)/$(word 1,$(2)).odb $(FLOW_DIR)/$(call script_$(word 2,$(2)),$(1))
-endef
-flow_pairs = $(join $(wordlist 1,$(words $(wordlist 2,99,$(FLOW_STAGES))),$(FLOW_STAGES)),\
-  $(addprefix :,$(wordlist 2,99,$(FLOW_STAGES))))
-$(foreach level,hpt_slice hpt_top,$(foreach pair,$(flow_pairs),\
-  $(eval $(call flow_stage_deps,$(level),$(subst :, ,$(pair))))))
-$(foreach level,hpt_slice hpt_top,\
-  $(eval $(FLOW_BUILD)/$(level)/2_1_floorplan.odb: $(FLOW_DIR)/$(call script_2_1_floorplan,$(level))))
+# stage order
+stage_pairs = $(filter-out %:,$(join $(addsuffix :,none $(FLOW_STAGES)),$(FLOW_STAGES)))
+stage_of = $(filter-out none,$(word $(2),$(subst :, ,$(1))))
+$(foreach level,hpt_slice hpt_top,$(foreach pair,$(stage_pairs),\
+  $(eval $(call flow_stage,$(level),$(call stage_of,$(pair),2),$(call stage_of,$(pair),1)))))
 
 # SLICE VIEWS FOR THE TOP
 # The placed views serve the top's synthesis. The routed views, with the
@@ -110,21 +119,25 @@ view_env = VIEW_STAGE=$(1) VIEW_DIR=$(2)
 run_view = $(call flow_env,hpt_slice) $(1) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_DIR)/scripts/$(2).tcl \
   > $(FLOW_BUILD)/hpt_slice/logs/$(3).log 2>&1 || (tail -30 $(FLOW_BUILD)/hpt_slice/logs/$(3).log; exit 1)
 
-$(FLOW_BUILD)/hpt_slice/hpt_slice.lef $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib &: \
+view_inputs = $(FLOW_BUILD)/hpt_slice/plan.json $(call level_inputs,hpt_slice)
+
+$(FLOW_BUILD)/hpt_slice/hpt_slice.lef $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib &: $(call content,\
   $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/timing_view.tcl \
-  $(FLOW_DIR)/abstract.py
+  $(FLOW_DIR)/abstract.py $(view_inputs))
 	$(call run_view,$(call view_env,3_3_detail_place,$(FLOW_BUILD)/hpt_slice),abstract,abstract)
 	$(call run_view,$(call view_env,3_3_detail_place,$(FLOW_BUILD)/hpt_slice) VIEW_CORNER=ss \
 	  VIEW_LIBS="$(SS_LIBS) $(libs_hpt_slice)",timing_view,timing_view)
 
-$(SLICE_VIEWS)/hpt_slice.lef: $(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract.py
+$(SLICE_VIEWS)/hpt_slice.lef: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/abstract.tcl \
+  $(FLOW_DIR)/abstract.py $(view_inputs))
 	@mkdir -p $(SLICE_VIEWS)
 	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)),abstract,abstract_routed)
 
 $(SLICE_VIEWS)/hpt_slice_ss.lib: CORNER_LIBS = $(SS_LIBS)
 $(SLICE_VIEWS)/hpt_slice_tt.lib: CORNER_LIBS = $(TT_LIBS)
 $(SLICE_VIEWS)/hpt_slice_ff.lib: CORNER_LIBS = $(FF_LIBS)
-$(SLICE_VIEWS)/hpt_slice_%.lib: $(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/timing_view.tcl
+$(SLICE_VIEWS)/hpt_slice_%.lib: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/timing_view.tcl \
+  $(view_inputs))
 	@mkdir -p $(SLICE_VIEWS)
 	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)) VIEW_CORNER=$* \
 	  VIEW_LIBS="$(CORNER_LIBS) $(libs_hpt_slice)",timing_view,timing_view_$*)
@@ -139,7 +152,7 @@ GDS_ALLOW_EMPTY ?= fake.*
 KLAYOUT        ?= klayout
 
 define gds_merge
-$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $(gds_$(1))
+$(FLOW_BUILD)/$(1)/6_final.gds: $(call content,$(FLOW_BUILD)/$(1)/6_final.def $(gds_$(1)) $(lefs_$(1)))
 	rm -rf $(FLOW_BUILD)/$(1)/stream && mkdir -p $(FLOW_BUILD)/$(1)/stream
 	cp $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/stream/
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -156,8 +169,6 @@ $(foreach level,hpt_slice hpt_top,$(eval $(call gds_merge,$(level))))
 
 PLACED_DEF_hpt_slice = $(FLOW_BUILD)/hpt_slice/3_3_detail_place.def
 PLACED_DEF_hpt_top   = $(FLOW_BUILD)/hpt_top/3_3_detail_place.def
-$(PLACED_DEF_hpt_slice): $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb
-$(PLACED_DEF_hpt_top): $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb
 
 .PHONY: place slice_global_place slice_place slice_cts slice_route slice_gds slice_views
 .PHONY: top_place top_cts top_route top_gds
@@ -208,11 +219,11 @@ draw = QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_2012
   ADDITIONAL_LEFS="$(lefs_$(1))" IMAGE_DEF=$(2) IMAGE_FILE=$@ IMAGE_WIDTH=$(3) \
   taskset -c $(PNR_CPUS) $(IMAGE_VIEWER) $(FLOW_DIR)/scripts/images.tcl > $(FLOW_BUILD)/$(1)/logs/image.log 2>&1
 
-$(FLOW_BUILD)/images/%_place.png: $(FLOW_BUILD)/%/3_3_detail_place.odb $(FLOW_DIR)/scripts/images.tcl
+$(FLOW_BUILD)/images/%_place.png: $(call content,$(FLOW_BUILD)/%/3_3_detail_place.def $(FLOW_DIR)/scripts/images.tcl)
 	@mkdir -p $(dir $@)
 	$(call draw,$*,$(FLOW_BUILD)/$*/3_3_detail_place.def,1200)
 
-doc/images/%.png: $(FLOW_BUILD)/%/6_final.odb $(FLOW_DIR)/scripts/images.tcl
+doc/images/%.png: $(call content,$(FLOW_BUILD)/%/6_final.def $(FLOW_DIR)/scripts/images.tcl)
 	@mkdir -p $(dir $@)
 	$(call draw,$*,$(FLOW_BUILD)/$*/6_final.def,$(DOC_IMAGE_WIDTH))
 	convert $@ -colors 64 $@

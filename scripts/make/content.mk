@@ -16,6 +16,10 @@ content_refresh = $(if $(content_seen_$(1)),,$(eval content_seen_$(1) := 1)\
 content_store = $(if $(2),$(if $(filter $(2),$(file < $(1))),,$(shell mkdir -p $(dir $(1)))$(file > $(1),$(2))),\
   $(shell rm -f $(1)))
 
+# Signatures and many of the files they cover are reached through pattern rules, so nothing may count as
+# intermediate and be deleted after the run.
+.NOTINTERMEDIATE:
+
 # Files under build/ are made during the run, so their signatures are checked after they are made.
 $(CONTENT_DIR)/build/%.sum: build/%
 	@mkdir -p $(@D)
