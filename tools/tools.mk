@@ -35,16 +35,16 @@ define synthesize
 	awk -f tools/cell_summary.awk $(@D)/cells.txt | tee $(@D)/summary.txt
 endef
 
-build/synth/hpt_slice/hpt_slice.v: tools/synth.tcl tools/cell_summary.awk rtl/files.f $(RTL_SOURCES) \
-  $(wildcard constraints/hpt_slice*.sdc)
+SYNTH_INPUTS = tools/synth.tcl tools/cell_summary.awk rtl/files.f $(RTL_SOURCES)
+
+build/synth/hpt_slice/hpt_slice.v: $(call content,$(SYNTH_INPUTS) $(wildcard constraints/hpt_slice*.sdc))
 	$(call synthesize,hpt_slice,$(SLICE_WORDS))
 
-build/synth/hpt_top/hpt_top.v: tools/synth.tcl tools/cell_summary.awk rtl/files.f $(RTL_SOURCES) \
-  $(wildcard constraints/hpt_top*.sdc) $(SLICE_VIEW_LIB)
+build/synth/hpt_top/hpt_top.v: $(call content,$(SYNTH_INPUTS) $(wildcard constraints/hpt_top*.sdc) $(SLICE_VIEW_LIB))
 	$(call synthesize,hpt_top,$(TOP_WORDS))
 
 # Trial builds of the slice over the allowed victim queue depths.
-build/synth/depth/%/hpt_slice.v: tools/synth.tcl tools/cell_summary.awk rtl/files.f $(RTL_SOURCES)
+build/synth/depth/%/hpt_slice.v: $(call content,$(SYNTH_INPUTS))
 	$(call synthesize,hpt_slice,param:VICTIM_DEPTH=$*)
 
 # EQUIVALENCE
@@ -53,9 +53,7 @@ build/synth/depth/%/hpt_slice.v: tools/synth.tcl tools/cell_summary.awk rtl/file
 # netlist drives from the chains and the RTL ties low. The slice is proved on the last netlist of the CI
 # flow (placed, with scan), the top on its synthesized netlist with the slice as a box.
 EQ_NETLIST_hpt_slice ?= build/flow/hpt_slice/3_3_detail_place.v
-EQ_NEEDS_hpt_slice ?= build/flow/hpt_slice/3_3_detail_place.odb
 EQ_NETLIST_hpt_top ?= build/synth/hpt_top/hpt_top.v
-EQ_NEEDS_hpt_top ?= build/synth/hpt_top/hpt_top.v
 EQ_CLOCKS_hpt_slice := 'clk'
 EQ_CLOCKS_hpt_top := 'clk', 'ring_clk'
 EQ_EXTRA_hpt_slice :=
@@ -64,7 +62,8 @@ EQ_BOXES_hpt_slice :=
 EQ_BOXES_hpt_top := --blackbox hpt_slice
 
 define eq_job
-build/eq/$(1)/pass: tools/eq/job.yaml.in scripts/ci/eq_netlist.py build/synth/$(1)/$(1).v $(EQ_NEEDS_$(1)) $(RTL_SOURCES)
+build/eq/$(1)/pass: $(call content,tools/eq/job.yaml.in scripts/ci/eq_netlist.py build/synth/$(1)/$(1).v \
+  $(EQ_NETLIST_$(1)) $(RTL_SOURCES))
 	rm -rf build/eq/$(1) && mkdir -p build/eq/$(1)/in
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(EQ_BOXES_$(1)) --remove-port scan_out \
 	  --findings build/eq/$(1)/in/findings.txt -o build/eq/$(1)/in/ref.v $(RTL_SOURCES) \
@@ -85,7 +84,8 @@ $(foreach level,hpt_slice hpt_top,$(eval $(call eq_job,$(level))))
 # SIMULATION
 # One run of the top-level testbench for each entry of the bench's plusargs in designs/hpt_top.json.
 BENCH_DIR := build/bench
-$(BENCH_DIR)/pass: scripts/ci/bench_runs.py designs/hpt_top.json $(RTL_SOURCES) $(MODEL_SOURCES) $(wildcard tb/*)
+$(BENCH_DIR)/pass: $(call content,scripts/ci/bench_runs.py designs/hpt_top.json $(RTL_SOURCES) $(MODEL_SOURCES) \
+  $(wildcard tb/*))
 	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
 	python3 scripts/ci/bench_runs.py designs/hpt_top.json $(BENCH_DIR) | while read -r name args; do \
 	  echo "bench $$name"; \
