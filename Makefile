@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := views
 .PHONY: synth check_synth check_synth_bad model bench function early eq place signoff views ci ci-function ci-layout clean
-.PHONY: flat_timing flat_timing_bad flat_parasitics targets targets_bad own_checks
+.PHONY: flat_timing flat_timing_bad flat_parasitics targets targets_bad own_checks early-hpt_slice early-hpt_top
 
 LEVELS := hpt_slice hpt_top
 SIGNOFF_CORES ?= 6
@@ -45,30 +45,41 @@ eq: build/eq/hpt_slice/pass build/eq/hpt_top/pass
 EARLY_hpt_slice = $(PLACED_DEF_hpt_slice)
 EARLY_hpt_top = build/synth/hpt_top/hpt_top.v
 EARLY_NEEDS_hpt_top = $(SLICE_ROUTED_VIEWS) build/flow/hpt_slice/6_final.gds
+early_inputs = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending designs/$(1).json \
+  $(wildcard constraints/$(1).*.sdc) $(EARLY_$(1)) $(EARLY_NEEDS_$(1))
+
 early: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: build/signoff/%.early/pass
 .SECONDEXPANSION:
-early-%: $$(EARLY_$$*) $$(EARLY_NEEDS_$$*)
+build/signoff/%.early/pass: $$(call content,$$(call early_inputs,$$*))
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_$*)
+	touch $@
 
 # SIGN-OFF
 # Every level is run whole from its routed layout, the slice first, since the top's run needs the slice's
 # verdict. The project's own checks follow, whatever the verdicts, and the target fails if anything failed.
+# The runs stay on a line without $(MAKE), so that make -n lists them instead of starting them.
 SIGNOFF_LAYOUTS := $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/6_final.odb $(FLOW_BUILD)/$(level)/6_final.gds) \
   $(SLICE_ROUTED_VIEWS)
 
 signoff: $(SIGNOFF_LAYOUTS)
-	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
-	$(MAKE) own_checks || status=1; \
-	exit $$status
+	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || echo $$level >> $(CHECKS_BUILD)/signoff_failed; \
+	done
+	$(MAKE) own_checks
+	test ! -e $(CHECKS_BUILD)/signoff_failed || { echo "sign-off failed: $$(cat $(CHECKS_BUILD)/signoff_failed)"; exit 1; }
 
 # OWN CHECKS
 # What sign-off leaves to the project: flat timing of the top with its four slices, the specification's
 # targets that sign-off does not measure, and the netlist simulations of tests/netlist.mk (scan shift and
-# BIST log). Each check has a bad case that must fail.
+# BIST log). Each check has a bad case that must fail. A check is redone when the content of its inputs
+# changes, and leaves a file ending in .pass when it passes.
 CHECKS_BUILD := build/checks
 NETLIST_CHECKS ?= scan_shift scan_shift_bad bist_log bist_log_bad xcheck xcheck_bad
-own_checks: flat_timing flat_timing_bad targets targets_bad $(NETLIST_CHECKS)
+CHECKS := flat_timing flat_timing_bad targets targets_bad
+own_checks: $(CHECKS) $(NETLIST_CHECKS)
+$(CHECKS): %: $(CHECKS_BUILD)/%.pass
 
 # Flat timing reads each level's netlist and parasitics from its last whole sign-off run.
 FLAT_SLICE_RUN ?= build/signoff/hpt_slice
@@ -77,13 +88,20 @@ FLAT_JOBS ?= 3
 FLAT_LAYOUTS ?= $(FLOW_BUILD)
 FLAT_TIMING = python3 scripts/checks/flat_timing.py --lib-dir $(PLATFORM_DIR)/lib/NLDM \
   --slice-run $(FLAT_SLICE_RUN) --top-run $(FLAT_TOP_RUN) --layouts $(FLAT_LAYOUTS)
+FLAT_INPUTS = scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl \
+  $(foreach level,$(LEVELS),$(FLAT_LAYOUTS)/$(level)/6_final.def) \
+  $(foreach run,$(FLAT_SLICE_RUN) $(FLAT_TOP_RUN),$(run)/layout/final.v $(run)/parasitics/SS.spef)
+
+# Sign-off writes these, so make can only report them missing.
+$(filter build/signoff/%,$(FLAT_INPUTS) $(FLAT_SLICE_RUN)/parasitics/FF.spef $(FLAT_TOP_RUN)/parasitics/FF.spef):
+	@echo "$@ is missing: make signoff runs sign-off first"; exit 1
 
 # Where a layout is newer than its last sign-off run, its parasitics can be extracted here instead:
 # make flat_parasitics flat_timing FLAT_SLICE_RUN=build/checks/extract/hpt_slice FLAT_TOP_RUN=build/checks/extract/hpt_top
 flat_parasitics: $(foreach level,$(LEVELS),$(CHECKS_BUILD)/extract/$(level)/parasitics/SS.spef)
 
-$(CHECKS_BUILD)/extract/%/parasitics/SS.spef: $(FLOW_BUILD)/%/6_final.odb $(SLICE_VIEWS)/hpt_slice.lef \
-  scripts/checks/extract.tcl
+$(CHECKS_BUILD)/extract/%/parasitics/SS.spef: $(call content,$(FLOW_BUILD)/%/6_final.def $(SLICE_VIEWS)/hpt_slice.lef \
+  scripts/checks/extract.tcl)
 	rm -rf $(CHECKS_BUILD)/extract/$* && mkdir -p $(CHECKS_BUILD)/extract/$*
 	EXTRACT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SC_LEFS) $(lefs_$*)" \
 	EXTRACT_DEF=$(FLOW_BUILD)/$*/6_final.def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
@@ -92,18 +110,21 @@ $(CHECKS_BUILD)/extract/%/parasitics/SS.spef: $(FLOW_BUILD)/%/6_final.odb $(SLIC
 	  || { tail -n 20 $(CHECKS_BUILD)/extract/$*/extract.log; exit 1; }
 	grep -qx 'EXTRACT done' $(CHECKS_BUILD)/extract/$*/extract.log
 
-flat_timing:
+$(CHECKS_BUILD)/flat_timing.pass: $(call content,$(FLAT_INPUTS) $(FLAT_SLICE_RUN)/parasitics/FF.spef \
+  $(FLAT_TOP_RUN)/parasitics/FF.spef $(wildcard constraints/hpt_top.*.sdc) signoff/pending)
 	mkdir -p $(CHECKS_BUILD)
 	$(FLAT_TIMING) --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/flat_timing > $(CHECKS_BUILD)/flat_timing.txt; status=$$?; \
 	  cat $(CHECKS_BUILD)/flat_timing.txt; exit $$status
+	touch $@
 
 # The bad case cuts the clock period to 600 ps in a copy of the functional constraints, so setup must fail.
-flat_timing_bad:
+$(CHECKS_BUILD)/flat_timing_bad.pass: $(call content,$(FLAT_INPUTS) tests/cases/checks_bad/hpt_top.func.sdc)
 	mkdir -p $(CHECKS_BUILD)
 	$(FLAT_TIMING) --sdc-dir tests/cases/checks_bad --modes func --corners SS --jobs 1 --pending /dev/null \
 	  --out $(CHECKS_BUILD)/flat_timing_bad > $(CHECKS_BUILD)/flat_timing_bad.txt; \
 	  status=$$?; cat $(CHECKS_BUILD)/flat_timing_bad.txt; test $$status -ne 0
 	grep -q '^FAIL flat_timing_func_SS_setup: worst setup slack -' $(CHECKS_BUILD)/flat_timing_bad.txt
+	touch $@
 
 TARGET_INPUTS = --slice-def $(FLOW_BUILD)/hpt_slice/6_final.def \
   --slice-floorplan $(FLOW_BUILD)/hpt_slice/2_1_floorplan.def --slice-settings flow/hpt_slice/settings.tcl \
@@ -114,20 +135,22 @@ BAD_TARGET_INPUTS = --slice-def tests/cases/checks_bad/hpt_slice.def \
   --top-def tests/cases/checks_bad/hpt_top.def --top-floorplan tests/cases/checks_bad/hpt_top.def \
   --top-settings tests/cases/checks_bad/top_settings.tcl --slice-lef tests/cases/checks_bad/hpt_slice.lef
 
-targets:
+$(CHECKS_BUILD)/targets.pass: $(call content,$(filter-out --%,$(TARGET_INPUTS)) scripts/checks/targets.py signoff/pending)
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/checks/targets.py $(TARGET_INPUTS) > $(CHECKS_BUILD)/targets.txt; status=$$?; \
 	  cat $(CHECKS_BUILD)/targets.txt; exit $$status
+	touch $@
 
 # The bad layouts miss every target that the script measures, and each must be reported.
 BAD_TARGETS := slice_utilization slice_outline channels hpt_slice_slvt hpt_top_slvt scan_chains m6_bands
-targets_bad:
+$(CHECKS_BUILD)/targets_bad.pass: $(call content,$(filter-out --%,$(BAD_TARGET_INPUTS)) scripts/checks/targets.py)
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/checks/targets.py --pending /dev/null $(BAD_TARGET_INPUTS) > $(CHECKS_BUILD)/targets_bad.txt; \
 	  status=$$?; cat $(CHECKS_BUILD)/targets_bad.txt; test $$status -ne 0
 	for target in $(BAD_TARGETS); do \
 	  grep -q "^FAIL target_$$target: " $(CHECKS_BUILD)/targets_bad.txt || { echo "target_$$target not failed"; exit 1; }; \
 	done
+	touch $@
 
 # CONTINUOUS INTEGRATION
 # Two lanes run side by side: sign-off's checks of the RTL, and synthesis, placement of the slice, equivalence
