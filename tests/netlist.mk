@@ -3,6 +3,7 @@
 include tools/netsim.mk
 
 NETSIM_BUILD := build/netsim
+scan_shift_bad bist_log bist_log_bad xcheck_bad: %: $(NETSIM_BUILD)/%.pass
 SLICE_FINAL_NETLIST ?= build/flow/hpt_slice/6_final.v
 TOP_FINAL_NETLIST ?= build/flow/hpt_top/6_final.v
 SLICE_MACRO_MODELS := rtl/models/fakeregfile_128x64.sv
@@ -15,7 +16,7 @@ KIT_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS := $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_MODEL_DIR)/empty.v
 CELL_MODELS := $(foreach vt,R L SL,$(NETSIM_BUILD)/cells/asap7_$(vt).v)
 
-$(NETSIM_BUILD)/cells/asap7_%.v: $(KIT_MODELS)
+$(NETSIM_BUILD)/cells/asap7_%.v: $(call content,$(KIT_MODELS))
 	@test $(words $(KIT_MODELS)) -ge 6 || { echo "kit cell models missing in $(KIT_MODEL_DIR)"; exit 1; }
 	mkdir -p $(@D)
 	cat $(KIT_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
@@ -33,7 +34,7 @@ scan_shift_run = python3 tests/scan/scan_chains.py trace --top $(2) $(addprefix 
 
 SCAN_SOURCES := tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv tests/netlist.mk tools/netsim.mk $(CELL_MODELS)
 
-$(NETSIM_BUILD)/scan/hpt_slice/pass: $(SCAN_SOURCES) $(SLICE_MACRO_MODELS) $(SLICE_FINAL_NETLIST)
+$(NETSIM_BUILD)/scan/hpt_slice/pass: $(call content,$(SCAN_SOURCES) $(SLICE_MACRO_MODELS) $(SLICE_FINAL_NETLIST))
 	rm -rf $(@D) && mkdir -p $(@D)
 	start=$$(date +%s); \
 	$(call scan_shift_run,$(@D),hpt_slice,clk,$(SLICE_MACRO_MODELS),$(SLICE_FINAL_NETLIST)); status=$$?; \
@@ -41,7 +42,8 @@ $(NETSIM_BUILD)/scan/hpt_slice/pass: $(SCAN_SOURCES) $(SLICE_MACRO_MODELS) $(SLI
 	test $$status -eq 0 || { echo "scan shift of hpt_slice failed"; tail -n 5 $(@D)/shift.log; exit 1; }
 	touch $@
 
-$(NETSIM_BUILD)/scan/hpt_top/pass: $(SCAN_SOURCES) $(TOP_MACRO_MODELS) $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)
+$(NETSIM_BUILD)/scan/hpt_top/pass: $(call content,$(SCAN_SOURCES) $(TOP_MACRO_MODELS) $(TOP_FINAL_NETLIST) \
+  $(SLICE_FINAL_NETLIST))
 	rm -rf $(@D) && mkdir -p $(@D)
 	start=$$(date +%s); \
 	$(call scan_shift_run,$(@D),hpt_top,clk ring_clk,$(TOP_MACRO_MODELS),$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)); \
@@ -54,10 +56,11 @@ scan_shift: $(NETSIM_BUILD)/scan/hpt_slice/pass $(NETSIM_BUILD)/scan/hpt_top/pas
 
 # Each line of the case list breaks one flop of a slice chain in a copy of the slice netlist. The run must
 # fail, and at the step that the line names: the trace for an open scan input, the shift for a flop that
-# no longer shifts.
+# no longer shifts. The cases patch the chain order that the slice's own run traced.
 SCAN_BAD_CASES := tests/cases/scan_bad/breaks.txt
 
-scan_shift_bad: $(NETSIM_BUILD)/scan/hpt_slice/pass $(SCAN_BAD_CASES)
+$(NETSIM_BUILD)/scan_shift_bad.pass: $(call content,$(SCAN_SOURCES) $(SLICE_MACRO_MODELS) $(SLICE_FINAL_NETLIST) \
+  $(SCAN_BAD_CASES)) | $(NETSIM_BUILD)/scan/hpt_slice/pass
 	rm -rf $(NETSIM_BUILD)/scan_bad
 	test -n "$$(grep -v '^#' $(SCAN_BAD_CASES))" || { echo "no cases in $(SCAN_BAD_CASES)"; exit 1; }
 	grep -v '^#' $(SCAN_BAD_CASES) | while read -r kind chain flop step; do \
@@ -74,6 +77,7 @@ scan_shift_bad: $(NETSIM_BUILD)/scan/hpt_slice/pass $(SCAN_BAD_CASES)
 	  esac; \
 	  echo "$$kind on chain $$chain, flop $$flop: caught by the $$step as expected"; \
 	done
+	touch $@
 
 # BIST LOG
 # The top-level testbench's BIST run on the RTL and on the routed netlists of the top and the slices, with a
@@ -93,23 +97,26 @@ define bist_run
 	test $$status -eq 0 || { tail -n 20 $(1)/bist.log; exit 1; }
 endef
 
-$(NETSIM_BUILD)/bist/rtl/bist.log: $(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES)
+$(NETSIM_BUILD)/bist/rtl/bist.log: $(call content,$(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES))
 	$(call bist_run,$(@D),$(MODEL_SOURCES) $(RTL_SOURCES))
 
-$(NETSIM_BUILD)/bist/netlist/bist.log: $(BIST_SOURCES) $(CELL_MODELS) $(TOP_MACRO_MODELS) $(TOP_FINAL_NETLIST) \
-  $(SLICE_FINAL_NETLIST)
+$(NETSIM_BUILD)/bist/netlist/bist.log: $(call content,$(BIST_SOURCES) $(CELL_MODELS) $(TOP_MACRO_MODELS) \
+  $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST))
 	$(call bist_run,$(@D),$(CELL_MODELS) $(TOP_MACRO_MODELS) $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),\
 	  $(NETSIM_GATE_OPTIONS))
 
-bist_log: $(NETSIM_BUILD)/bist/rtl/bist.log $(NETSIM_BUILD)/bist/netlist/bist.log scripts/sim/bist_log.py
+$(NETSIM_BUILD)/bist_log.pass: $(call content,$(NETSIM_BUILD)/bist/rtl/bist.log $(NETSIM_BUILD)/bist/netlist/bist.log \
+  scripts/sim/bist_log.py)
 	python3 scripts/sim/bist_log.py RTL=$(NETSIM_BUILD)/bist/rtl/bist.log \
 	  netlist=$(NETSIM_BUILD)/bist/netlist/bist.log > $(NETSIM_BUILD)/bist/excerpt.txt; status=$$?; \
 	  cat $(NETSIM_BUILD)/bist/excerpt.txt; exit $$status
+	touch $@
 
 # The RTL run again with way RAMs whose bit 5 reads 1. The log check must fail and name the way RAMs.
 BIST_BAD_MODEL := tests/cases/bist_bad/fakeregfile_128x64.sv
 
-bist_log_bad: $(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES) $(BIST_BAD_MODEL) scripts/sim/bist_log.py
+$(NETSIM_BUILD)/bist_log_bad.pass: $(call content,$(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES) $(BIST_BAD_MODEL) \
+  scripts/sim/bist_log.py)
 	rm -rf $(NETSIM_BUILD)/bist_bad && mkdir -p $(NETSIM_BUILD)/bist_bad
 	printf '%s\n' $(BIST_BAD_MODEL) $(filter-out %/fakeregfile_128x64.sv,$(MODEL_SOURCES)) $(RTL_SOURCES) \
 	  $(BIST_BENCH) $(BIST_MONITOR) > $(NETSIM_BUILD)/bist_bad/files.f
@@ -120,6 +127,7 @@ bist_log_bad: $(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES) $(BIST_BAD_MODEL) 
 	grep 'FAIL faulty: BIST_STATUS bit .* way RAM .*: FAIL' $(NETSIM_BUILD)/bist_bad/check.txt | head -n 3
 	grep -q 'FAIL faulty: BIST_STATUS bit 16 slice 3 way RAM 3: FAIL' $(NETSIM_BUILD)/bist_bad/check.txt
 	echo "faulty way RAMs: the BIST log check failed as expected"
+	touch $@
 
 # FOUR-STATE CHECK AFTER RESET
 # The RTL and the routed netlists start from unknown state with traffic on the snoop ports. Once reset has
@@ -131,13 +139,13 @@ XCHECK_SOURCES := $(XCHECK_BENCH) tests/netlist.mk tools/netsim.mk
 xcheck_run = rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(2) $(XCHECK_BENCH) > $(1)/files.f \
   && $(call netsim,$(1)/files.f,hpt_xcheck_tb,$(1)/xcheck.log,$(3))
 
-$(NETSIM_BUILD)/xcheck/rtl/pass: $(XCHECK_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES)
+$(NETSIM_BUILD)/xcheck/rtl/pass: $(call content,$(XCHECK_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES))
 	$(call xcheck_run,$(@D),$(MODEL_SOURCES) $(RTL_SOURCES),) || { tail -n 8 $(@D)/xcheck.log; exit 1; }
 	grep '^XCHECK' $(@D)/xcheck.log
 	touch $@
 
-$(NETSIM_BUILD)/xcheck/netlist/pass: $(XCHECK_SOURCES) $(CELL_MODELS) $(TOP_MACRO_MODELS) $(TOP_FINAL_NETLIST) \
-  $(SLICE_FINAL_NETLIST)
+$(NETSIM_BUILD)/xcheck/netlist/pass: $(call content,$(XCHECK_SOURCES) $(CELL_MODELS) $(TOP_MACRO_MODELS) \
+  $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST))
 	$(call xcheck_run,$(@D),$(CELL_MODELS) $(TOP_MACRO_MODELS) $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),\
 	  $(NETSIM_GATE_OPTIONS)) || { tail -n 8 $(@D)/xcheck.log; exit 1; }
 	grep '^XCHECK' $(@D)/xcheck.log
@@ -145,8 +153,9 @@ $(NETSIM_BUILD)/xcheck/netlist/pass: $(XCHECK_SOURCES) $(CELL_MODELS) $(TOP_MACR
 
 xcheck: $(NETSIM_BUILD)/xcheck/rtl/pass $(NETSIM_BUILD)/xcheck/netlist/pass
 
-xcheck_bad: $(XCHECK_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES)
+$(NETSIM_BUILD)/xcheck_bad.pass: $(call content,$(XCHECK_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES))
 	if $(call xcheck_run,$(NETSIM_BUILD)/xcheck_bad,$(MODEL_SOURCES) $(RTL_SOURCES),+skip_reset); then \
 	  echo "the four-state check passed with no reset"; exit 1; fi
 	grep '^XCHECK [0-9]' $(NETSIM_BUILD)/xcheck_bad/xcheck.log
 	echo "no reset: the four-state check failed as expected"
+	touch $@
