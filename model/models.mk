@@ -11,17 +11,19 @@ MODEL_RUNS := $(MODEL_NAMES:%=model-run-%)
 model: $(MODEL_RUNS)
 
 # Deadlock is checked by the liveness properties, which allow the idle end states.
-$(MODEL_BUILD)/%.c: model/%.m
+$(foreach name,$(MODEL_NAMES),$(eval $(MODEL_BUILD)/$(name).c: $(call content,model/$(name).m)))
+$(MODEL_BUILD)/%.c:
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $@ model/$*.m
 
-$(MODEL_VERIFIERS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
-	cc -O2 -mcx16 -o $@ $< -lpthread
+$(MODEL_VERIFIERS): $(MODEL_BUILD)/%: $(call content,$(MODEL_BUILD)/%.c)
+	cc -O2 -mcx16 -o $@ $(MODEL_BUILD)/$*.c -lpthread
 
-# A run passes only on a clean exit that reports no error inside the time limit.
-$(MODEL_RUNS): model-run-%: $(MODEL_BUILD)/%
-	rm -f $(MODEL_BUILD)/$*.log
-	timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.run 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.run; echo "model $*: FAIL"; exit 1; }
+# A run passes only on a clean exit that reports no error inside the time limit, and then leaves its log.
+$(MODEL_RUNS): model-run-%: $(MODEL_BUILD)/%.log
+$(MODEL_BUILD)/%.log: $(call content,$(MODEL_BUILD)/%)
+	rm -f $@
+	timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.run 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.run; echo "model $*: FAIL"; exit 1; }
 	grep -q "No error found" $(MODEL_BUILD)/$*.run || { echo "model $*: FAIL, no verdict"; exit 1; }
 	grep -v "states explored" $(MODEL_BUILD)/$*.run > $(MODEL_BUILD)/$*.log
 	echo "model $*: PASS, `grep -m1 'rules fired' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//'`"
@@ -96,7 +98,11 @@ MODEL_FAULT_EXPECT_sweep-never-marks := liveness
 
 model-faults: $(MODEL_FAULT_RUNS)
 
-$(MODEL_FAULT_RUNS): model-fault-%:
+# A fault is run again when its model or this file changes, since the file holds its edit.
+$(MODEL_FAULT_RUNS): model-fault-%: $(MODEL_BUILD)/faults/%.pass
+$(foreach fault,$(MODEL_FAULTS),$(eval \
+  $(MODEL_BUILD)/faults/$(fault).pass: $(call content,model/$(MODEL_FAULT_FILE_$(fault)).m model/models.mk)))
+$(MODEL_BUILD)/faults/%.pass:
 	mkdir -p $(MODEL_BUILD)/faults
 	sed -e '$(MODEL_FAULT_EDIT_$*)' model/$(MODEL_FAULT_FILE_$*).m > $(MODEL_BUILD)/faults/$*.m
 	! cmp -s model/$(MODEL_FAULT_FILE_$*).m $(MODEL_BUILD)/faults/$*.m || { echo "fault $*: edit did not apply"; exit 1; }
@@ -106,3 +112,4 @@ $(MODEL_FAULT_RUNS): model-fault-%:
 	grep -v "states explored" $(MODEL_BUILD)/faults/$*.run > $(MODEL_BUILD)/faults/$*.log
 	grep -q "$(MODEL_FAULT_EXPECT_$*)" $(MODEL_BUILD)/faults/$*.log || { echo "fault $*: FAIL, other error"; grep -m3 -i -A1 "error trace\|failed" $(MODEL_BUILD)/faults/$*.log; exit 1; }
 	echo "fault $*: caught, $(MODEL_FAULT_EXPECT_$*)"
+	touch $@
