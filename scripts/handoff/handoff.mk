@@ -39,3 +39,16 @@ $(HANDOFF_BUILD)/port_map_bad.pass: $(call content,$(PORT_MAP_SOURCES) $(CELL_MO
 	grep -q '^FAIL port_map: 16 chains traced, 20 wanted' $(PORT_MAP_BAD_OUT)/port_map.txt
 	echo "broken netlist: the port map failed as expected"
 	touch $@
+
+# FLOORPLAN TABLES
+# Pins and reserved M6 bands of the integration notes, read from the routed top and both floorplan plans as
+# they stand in the build folder. The layout is never remade from here, so the target runs every time and the
+# script stops when an input is missing.
+.PHONY: floorplan_tables
+FLOORPLAN_TABLE_INPUTS = --def $(FLOW_BUILD)/hpt_top/6_final.def --top-plan $(FLOW_BUILD)/hpt_top/plan.json \
+  --slice-plan $(FLOW_BUILD)/hpt_slice/plan.json
+
+floorplan_tables:
+	mkdir -p doc/generated
+	python3 scripts/handoff/floorplan_tables.py $(FLOORPLAN_TABLE_INPUTS) \
+	  --pins doc/generated/pins.rst --bands doc/generated/m6_bands.rst
