@@ -266,9 +266,14 @@ time beyond the edge.
      - all
      -
      - 0, 0.5
-   * - ``bist_mode``, ``scan_in``
+   * - ``scan_in``
      - ``clk``
      - all
+     - 0, 0.5
+     -
+   * - ``bist_mode``
+     - ``clk``
+     - shift, and constant in func and bist
      - 0, 0.5
      -
    * - ``bist_done``, ``bist_fail``, ``scan_out``
@@ -404,7 +409,9 @@ There are 20 scan chains, stitched to the spine's ``scan_in`` and
 ``clk`` flops through a lockup latch. One BIST controller in the spine tests
 all 18 RAMs at 1 GHz and reports each RAM's result in ``BIST_STATUS`` on the
 register ring (Fagersta-HPT interface note, section Registers). The map below
-ties each chain and each RAM to its pins and bits.
+is generated from the routed netlists by ``make port_map``. It gives each
+chain's pins, clock and length, each RAM's status bit and the length of a BIST
+run, so these figures follow the layout without an edit here.
 
 .. include:: generated/port_map.rst
 
@@ -447,6 +454,10 @@ Estimates).
    * - pin and band tables
      - as generated
      - top route 7, the layout of top sign-off 3
+   * - scan and BIST port map
+     - as generated
+     - netlists of top route 7 and slice route 6, the layouts of top
+       sign-off 3 and slice sign-off 4
    * - port budgets at the subsystem's pins
      - met in func, bist and shift at SS, TT and FF
      - top sign-off 3
@@ -477,13 +488,6 @@ Estimates).
    * - power in the sign-off workload, top and slice
      - 228 mW, 49.0 mW
      - top sign-off 3, slice sign-off 4
-   * - flops a scan chain
-     - 770, 770, 770 and 769 in each slice, 1,048, 1,048, 1,048 and 1,046
-       in the spine
-     - Own checks 1, second run (scan shift)
-   * - BIST run from the ``bist_start`` pin
-     - 7,699 cycles
-     - top sign-off 3 (bench run bist)
    * - BIST result on the RTL and the routed netlists
      - all 18 RAMs pass
      - Own checks 1, second run (BIST log)
