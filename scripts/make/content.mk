@@ -22,6 +22,4 @@ content_store = $(if $(2),$(if $(filter $(2),$(file < $(1))),,$(shell mkdir -p $
 
 # Files under build/ are made during the run, so their signatures are checked after they are made.
 $(CONTENT_DIR)/build/%.sum: build/%
-	@mkdir -p $(@D)
-	@md5sum < $< | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D) && md5sum < $< | cut -d ' ' -f 1 > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
