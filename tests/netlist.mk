@@ -159,3 +159,27 @@ $(NETSIM_BUILD)/xcheck_bad.pass: $(call content,$(XCHECK_SOURCES) $(RTL_SOURCES)
 	grep '^XCHECK [0-9]' $(NETSIM_BUILD)/xcheck_bad/xcheck.log
 	echo "no reset: the four-state check failed as expected"
 	touch $@
+
+# HELD DATA ASSERTION
+# The handshake crossing alone in the simulator of sign-off. After good transfers the source is cleared for
+# one cycle while the destination's synchronizer holds the request, so the held data moves before the
+# capture. The run must stop on the assertion held_stable.
+CDC_BENCH := tests/cdc/hpt_cdc_handshake_tb.sv
+CDC_SOURCES := rtl/common/hpt_sync.sv rtl/common/hpt_cdc_handshake.sv $(CDC_BENCH)
+
+.PHONY: cdc_assert_bad
+cdc_assert_bad: $(NETSIM_BUILD)/cdc_assert_bad.pass
+
+$(NETSIM_BUILD)/cdc_assert_bad.pass: $(call content,$(CDC_SOURCES) tests/netlist.mk)
+	rm -rf $(NETSIM_BUILD)/cdc_bad && mkdir -p $(NETSIM_BUILD)/cdc_bad
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(NETSIM_BUILD)/cdc_bad/obj \
+	  --top-module hpt_cdc_handshake_tb -o cdc_tb $(CDC_SOURCES) > $(NETSIM_BUILD)/cdc_bad/build.log 2>&1 \
+	  || { tail -n 20 $(NETSIM_BUILD)/cdc_bad/build.log; exit 1; }
+	if $(NETSIM_BUILD)/cdc_bad/obj/cdc_tb > $(NETSIM_BUILD)/cdc_bad/run.log 2>&1; then \
+	  cat $(NETSIM_BUILD)/cdc_bad/run.log; echo "the run ended without the held data assertion"; exit 1; fi
+	cat $(NETSIM_BUILD)/cdc_bad/run.log
+	grep -q '^CDC GOOD PASS' $(NETSIM_BUILD)/cdc_bad/run.log
+	grep -q '^CDC BAD INPUT applied' $(NETSIM_BUILD)/cdc_bad/run.log
+	grep -q 'Assertion failed in hpt_cdc_handshake_tb.dut.held_stable' $(NETSIM_BUILD)/cdc_bad/run.log
+	echo "held data moved before the capture: the assertion fired as expected"
+	touch $@

@@ -68,4 +68,12 @@ module hpt_cdc_handshake #(
     end
   end
 
+  // HELD DATA CHECK
+  // The request reaches the destination's first synchronizer stage two
+  // edges before the capture, and the held bundle must not move in between.
+`ifndef SYNTHESIS
+  held_stable : assert property (@(posedge dst_clk) disable iff (dst_clear)
+    dst_update |-> $stable(held_data) && held_data == $past(held_data, 2));
+`endif
+
 endmodule
