@@ -88,7 +88,8 @@ def read_pins(text, units, path):
             if not where:
                 fail(f"pin {name} in {path} is not placed")
             origin = (um(where.group(1), units), um(where.group(2), units))
-            for layer, *corner in re.findall(r"\+ LAYER (\S+)(?: \+ \S+ \d+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+            shape = r"\+ LAYER (\S+)(?: \+ \S+ \d+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+            for layer, *corner in re.findall(shape, port):
                 box = tuple(um(v, units) for v in corner)
                 shapes.append((layer, place(box, origin, where.group(3))))
         if not shapes:
@@ -214,11 +215,8 @@ def bit_order(name):
     return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
-def list_table(header, rows, widths=None):
-    lines = [".. list-table::", "   :header-rows: 1"]
-    if widths:
-        lines.append("   :widths: " + " ".join(str(w) for w in widths))
-    lines.append("")
+def list_table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
             lines.append(("   * - " if index == 0 else "     - ") + str(cell))
@@ -275,13 +273,15 @@ def pin_tables(pins, die, plan, source):
         if not on_edge:
             span = "none"
         elif edge in ("north", "south"):
-            span = f"x {fmt(min(centre_x(p['box']) for p in on_edge))} to {fmt(max(centre_x(p['box']) for p in on_edge))}"
+            xs = [centre_x(p["box"]) for p in on_edge]
+            span = f"x {fmt(min(xs))} to {fmt(max(xs))}"
         else:
-            span = f"y {fmt(min((p['box'][1] + p['box'][3]) / 2 for p in on_edge))} to " \
-                   f"{fmt(max((p['box'][1] + p['box'][3]) / 2 for p in on_edge))}"
+            ys = [(p["box"][1] + p["box"][3]) / 2 for p in on_edge]
+            span = f"y {fmt(min(ys))} to {fmt(max(ys))}"
         rows.append([edge, len(on_edge)] + counts + [span])
-    rows.append(["all", len(signal)] + [sum(1 for p in signal.values() if p["layer"] == layer) for layer in layers] + [""])
-    lines += list_table(header, rows)
+    totals = [sum(1 for p in signal.values() if p["layer"] == layer) for layer in layers]
+    rows.append(["all", len(signal)] + totals + [""])
+    lines += list_table("Signal pins by edge", header, rows)
     lines.append("")
 
     # GROUPS
@@ -298,7 +298,7 @@ def pin_tables(pins, die, plan, source):
                      sum(1 for name in names if signal[name]["direction"] == "OUTPUT")]
                     + [sum(1 for name in names if signal[name]["layer"] == layer) for layer in layers]
                     + [f"{fmt(min(xs))} to {fmt(max(xs))}"])
-    lines += list_table(header, rows)
+    lines += list_table("Signal pins by group", header, rows)
     lines.append("")
 
     # SINGLE PINS
@@ -309,7 +309,7 @@ def pin_tables(pins, die, plan, source):
             fail(f"pin {name} is missing from {source}")
         pin = signal[name]
         rows.append([f"``{name}``", pin["direction"].lower(), pin["edge"], pin["layer"], fmt(centre_x(pin["box"]))])
-    lines += list_table(header, rows)
+    lines += list_table("Clock, reset, scan control and BIST pins", header, rows)
     lines.append("")
 
     # PIN SHAPES
@@ -349,7 +349,7 @@ def pin_tables(pins, die, plan, source):
                          ", ".join(fmt(w) for w in sorted(widths)),
                          ", ".join(fmt(s) for s in sorted(steps)) or "",
                          f"{axis} {fmt(centres[0])} to {fmt(centres[-1])}", extent])
-    lines += list_table(header, rows)
+    lines += list_table("Supply pins", header, rows)
     return lines, len(signal)
 
 
@@ -424,11 +424,13 @@ def band_tables(text, units, die, top_plan, slice_plan, source):
         placed[-1].append(f"{reserved} of {len(inside_slice)} ({100 * reserved / len(inside_slice):.1f}%)")
 
     lines = []
-    lines += list_table(["Slice", "Orientation", "Origin (um)", "x (um)", "y (um)", "Die edge beside it",
-                         f"Top's {BAND_LAYER} tracks reserved"], placed)
+    header = ["Slice", "Orientation", "Origin (um)", "x (um)", "y (um)", "Die edge beside it",
+              f"Top's {BAND_LAYER} tracks reserved"]
+    lines += list_table("Slices in the top", header, placed)
     lines.append("")
-    lines += list_table(["Slice", "Band", "x (um)", "y (um)", "Height (um)", "Tracks",
-                         "Track centres, y (um)", f"Top's routed {BAND_LAYER} inside"], band_rows)
+    header = ["Slice", "Band", "x (um)", "y (um)", "Height (um)", "Tracks", "Track centres, y (um)",
+              f"Top's routed {BAND_LAYER} inside"]
+    lines += list_table(f"Reserved {BAND_LAYER} bands in the top's frame", header, band_rows)
     lines.append("")
     lines.append(f"Tracks are the top's horizontal {BAND_LAYER} tracks, {fmt(step)} um apart from y = {fmt(first)}, "
                  f"whose centre lies inside the band. The last column counts the top's {BAND_LAYER} wires, "
