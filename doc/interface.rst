@@ -452,7 +452,10 @@ Resets
   so are the few lines issued before the reset reaches the clk side. The
   epoch and the counters are kept on the clk side and reappear in the bank. Entries in
   the way RAMs are kept; the next harvest moves to a new epoch and flushes
-  them.
+  them. A harvest that runs at the reset keeps running with its epoch, and
+  ``HPT_STATUS`` shows it busy again once the copies are renewed. Its sweep
+  goes on as the queues drain, and it ends with harvest_done when the line
+  with its last marker has its OKAY after the ring has been programmed again.
 * The first ring access after the ring side leaves reset (sampled at the
   third ``ring_clk`` edge after ``ring_rst_n`` rises) is served normally. The first
   snoop after ``rst_n`` rises is ignored, as is every snoop until tracking
