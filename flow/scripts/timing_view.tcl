@@ -8,9 +8,24 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 
-# The clock port's driving cell stays out of the SDC here, because the model
-# would count it into every arc.
+# The clock ports' driving cell stays out of the model, because the model
+# would count it into every arc. The slice's SDC leaves it out under
+# ::timing_view. Where a level's SDC drives every input, its set_driving_cell
+# lines are narrowed to the data inputs as the SDC is read.
 set ::timing_view 1
+rename set_driving_cell set_driving_cell_sdc
+proc set_driving_cell {args} {
+  set data_inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] in $data_inputs} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports]} {
+    set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
+  }
+}
 set routed [expr {$::env(VIEW_STAGE) ne "3_3_detail_place"}]
 if {$routed} {
   set ::clock_tree_built 1
