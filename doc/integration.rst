@@ -222,9 +222,10 @@ takes a transfer while the logic behind it is in reset.
    * - The host
      - Reads ``core_reset_seen`` to learn that counts were lost, and clears
        it with ``error_clear``.
-     - Writes base, size, tail and ``enable`` again. A harvest that had not
-       issued its closing line stays busy until ``enable`` and ``REC_SIZE``
-       are set.
+     - Writes base, size, tail and ``enable`` again. A harvest that runs at
+       the reset keeps its epoch and shows busy again once the copies are
+       renewed. It ends with harvest_done when the line with its last marker
+       has its OKAY after the ring has been set up again.
 
 
 Port budgets
