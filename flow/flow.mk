@@ -78,10 +78,8 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
 # STAGES
 # Each stage is redone when the content of an input changes: its script, the previous stage's database, and
 # what every stage of the level reads (settings, constraints of every mode, macro views). The floorplan also
-# reads the netlist, and the top's floorplan the routed slice. The files that a stage writes beside its
-# database are remade with it, and their checksums are taken again after it. Some are written before the
-# database, so they only wait for it. None is grouped with the database as a target, because make -n lists
-# no later step after a grouped rule.
+# reads the netlist, and the top's floorplan the routed slice. A stage leaves files beside its database and
+# DEF that later steps read.
 stage_files_2_1_floorplan    = design.json plan.tcl plan.json
 stage_files_3_3_detail_place = 3_3_detail_place.v
 stage_files_6_final          = 6_final.v 6_final.spef
@@ -97,15 +95,13 @@ stage_inputs = $(FLOW_DIR)/$(call script_$(2),$(1)) $(call level_inputs,$(1)) \
 
 # $(call flow_stage,LEVEL,STAGE,PREVIOUS_STAGE)
 define flow_stage
-$(FLOW_BUILD)/$(1)/$(2).odb: $(call content,$(call stage_inputs,$(1),$(2),$(3)))
+$(addprefix $(FLOW_BUILD)/$(1)/,$(2).odb $(2).def $(stage_files_$(2))) &: \
+  $(call content,$(call stage_inputs,$(1),$(2),$(3)))
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
 	$(call flow_env,$(1)) taskset -c $(PNR_CPUS) $$(PNR) $(FLOW_DIR)/$(call script_$(2),$(1)) \
 	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1)
 	@grep -h "^scan \|^worst slack\|^tns" $(FLOW_BUILD)/$(1)/logs/$(2).log || true
-
-$(addprefix $(FLOW_BUILD)/$(1)/,$(2).def $(stage_files_$(2))): | $(FLOW_BUILD)/$(1)/$(2).odb ;
-$(call content,$(addprefix $(FLOW_BUILD)/$(1)/,$(2).def $(stage_files_$(2)))): $(FLOW_BUILD)/$(1)/$(2).odb
 endef
 
 # stage order
@@ -125,14 +121,12 @@ run_view = $(call flow_env,hpt_slice) $(1) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_
 
 view_inputs = $(FLOW_BUILD)/hpt_slice/plan.json $(call level_inputs,hpt_slice)
 
-$(FLOW_BUILD)/hpt_slice/hpt_slice.lef: $(call content,$(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb \
-  $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/timing_view.tcl $(FLOW_DIR)/abstract.py $(view_inputs))
+$(FLOW_BUILD)/hpt_slice/hpt_slice.lef $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib &: $(call content,\
+  $(FLOW_BUILD)/hpt_slice/3_3_detail_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/timing_view.tcl \
+  $(FLOW_DIR)/abstract.py $(view_inputs))
 	$(call run_view,$(call view_env,3_3_detail_place,$(FLOW_BUILD)/hpt_slice),abstract,abstract)
 	$(call run_view,$(call view_env,3_3_detail_place,$(FLOW_BUILD)/hpt_slice) VIEW_CORNER=ss \
 	  VIEW_LIBS="$(SS_LIBS) $(libs_hpt_slice)",timing_view,timing_view)
-
-$(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib: | $(FLOW_BUILD)/hpt_slice/hpt_slice.lef ;
-$(call content,$(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib): $(FLOW_BUILD)/hpt_slice/hpt_slice.lef
 
 $(SLICE_VIEWS)/hpt_slice.lef: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/abstract.tcl \
   $(FLOW_DIR)/abstract.py $(view_inputs))
