@@ -1,0 +1,115 @@
+.PHONY: views
+
+# HAND-OFF VIEWS
+# Chip integration takes the subsystem's GDS, the routed netlists, parasitics and constraints of both levels,
+# an abstract and a timing view at each corner of the slice and of the top, and the BIST and scan results of
+# the routed netlists. Everything lands in build/views and is listed in its manifest, with the stage or run
+# that made it.
+VIEWS        := build/views
+VIEW_WORK    := $(VIEWS)/work
+VIEW_CORNERS := ss tt ff
+corner_ss    := SS
+corner_tt    := TT
+corner_ff    := FF
+
+# Parasitics are taken from each level's last whole sign-off run. The manifest fails when that run read
+# another layout than the one in $(FLOW_BUILD).
+VIEW_SIGNOFF_hpt_slice ?= build/signoff/hpt_slice
+VIEW_SIGNOFF_hpt_top   ?= build/signoff/hpt_top
+
+# $(call level_view,LEVEL,ENVIRONMENT,SCRIPT,LOG)
+level_view = $(call flow_env,$(1)) $(2) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_DIR)/scripts/$(3).tcl \
+  > $(VIEW_WORK)/logs/$(4).log 2>&1 || (tail -30 $(VIEW_WORK)/logs/$(4).log; exit 1)
+
+# Each view under $(VIEWS) is listed with its source and how it was made.
+VIEW_LIST :=
+
+# $(call view_entry,VIEW,SOURCE,HOW)
+define view_entry
+VIEW_LIST += $(1)
+view_source_$(1) := $(strip $(2))
+view_how_$(1) := $(strip $(3))
+endef
+
+# $(call view_copy,VIEW,SOURCE,HOW)
+define view_copy
+$(call view_entry,$(1),$(2),$(3))
+$(VIEWS)/$(1): $(call content,$(2))
+	@mkdir -p $$(@D)
+	cp $(strip $(2)) $$@
+endef
+
+# LAYOUT AND NETLISTS
+# The top's GDS merge reads the slice's GDS, so it holds the whole subsystem.
+$(eval $(call view_copy,hpt_top/hpt_top.gds,$(FLOW_BUILD)/hpt_top/6_final.gds,GDS merge of stage 6_final))
+$(foreach level,$(LEVELS),\
+  $(eval $(call view_copy,$(level)/$(level).v,$(FLOW_BUILD)/$(level)/6_final.v,routed netlist of stage 6_final)))
+
+# PARASITICS
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(level)/$(level)_$(corner).spef,\
+  $(VIEW_SIGNOFF_$(level))/parasitics/$(corner_$(corner)).spef,extraction of the sign-off run))))
+
+# CONSTRAINTS
+# Every mode's file with the port and crossing files that it sources, side by side as in the checkout.
+$(foreach level,$(LEVELS),$(foreach sdc,$(wildcard constraints/$(level).*.sdc),\
+  $(eval $(call view_copy,$(level)/$(notdir $(sdc)),$(sdc),constraints in the checkout))))
+
+# SLICE ABSTRACT AND TIMING VIEWS
+# The ones that the top's layout was built with.
+$(eval $(call view_copy,hpt_slice/hpt_slice.lef,$(SLICE_VIEWS)/hpt_slice.lef,abstract of stage 6_final with M6 open over the reserved bands))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,hpt_slice/hpt_slice_$(corner).lib,\
+  $(SLICE_VIEWS)/hpt_slice_$(corner).lib,timing view of stage 6_final in functional mode)))
+
+# TOP ABSTRACT AND TIMING VIEWS
+# The top is written as the slice is: every layer closed over the die but the M6 bands that the top keeps
+# for the channel controllers' buses, and each corner's timing view in a session of its own with the
+# slice's view of the same corner.
+TOP_VIEW_WORK := $(VIEW_WORK)/hpt_top
+TOP_VIEW_INPUTS := $(FLOW_BUILD)/hpt_top/6_final.odb $(FLOW_BUILD)/hpt_top/plan.json $(FLOW_DIR)/hpt_top/settings.tcl \
+  $(FLOW_DIR)/scripts/common.tcl
+TOP_MACRO_LIBS := $(filter-out $(SLICE_VIEWS)/%,$(libs_hpt_top))
+
+$(eval $(call view_entry,hpt_top/hpt_top.lef,$(FLOW_BUILD)/hpt_top/6_final.odb,abstract of stage 6_final with M6 open over the reserved bands))
+$(VIEWS)/hpt_top/hpt_top.lef: $(call content,$(TOP_VIEW_INPUTS) $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract.py)
+	@mkdir -p $(TOP_VIEW_WORK) $(VIEW_WORK)/logs $(@D)
+	$(call level_view,hpt_top,$(call view_env,6_final,$(TOP_VIEW_WORK)),abstract,hpt_top_abstract)
+	cp $(TOP_VIEW_WORK)/hpt_top.lef $@
+
+# $(call top_timing_view,CORNER)
+define top_timing_view
+$(call view_entry,hpt_top/hpt_top_$(1).lib,$(FLOW_BUILD)/hpt_top/6_final.odb,timing view of stage 6_final in functional mode)
+$(VIEWS)/hpt_top/hpt_top_$(1).lib: $(call content,$(TOP_VIEW_INPUTS) $(SLICE_VIEWS)/hpt_slice_$(1).lib $(TOP_MACRO_LIBS) \
+  $(FLOW_DIR)/scripts/timing_view.tcl $(wildcard constraints/hpt_top.*.sdc))
+	@mkdir -p $(TOP_VIEW_WORK) $(VIEW_WORK)/logs $$(@D)
+	$(call level_view,hpt_top,$(call view_env,6_final,$(TOP_VIEW_WORK)) VIEW_CORNER=$(1) \
+	  VIEW_LIBS="$($(corner_$(1))_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/hpt_slice_$(1).lib",timing_view,hpt_top_timing_view_$(1))
+	cp $(TOP_VIEW_WORK)/hpt_top_$(1).lib $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_view,$(corner))))
+
+# BIST AND SCAN
+# The BIST run and the scan shift of the routed netlists (make bist_log, make scan_shift). The scan files
+# are written beside the shift's pass mark.
+SCAN_RUN := $(NETSIM_BUILD)/scan/hpt_top
+$(SCAN_RUN)/trace.log $(SCAN_RUN)/order.txt $(SCAN_RUN)/shift.log: $(SCAN_RUN)/pass
+
+$(eval $(call view_copy,tests/bist.log,$(NETSIM_BUILD)/bist/netlist/bist.log,BIST run on the routed netlists))
+$(eval $(call view_copy,tests/scan_trace.log,$(SCAN_RUN)/trace.log,scan chain trace of the routed netlists))
+$(eval $(call view_copy,tests/scan_order.txt,$(SCAN_RUN)/order.txt,scan chain order of the routed netlists))
+$(eval $(call view_copy,tests/scan_shift.log,$(SCAN_RUN)/shift.log,scan shift of the routed netlists))
+
+$(eval $(call view_entry,tests/bist_status.txt,$(NETSIM_BUILD)/bist/netlist/bist.log,BIST status of each macro))
+$(VIEWS)/tests/bist_status.txt: $(call content,$(NETSIM_BUILD)/bist/netlist/bist.log scripts/sim/bist_log.py)
+	@mkdir -p $(@D)
+	python3 scripts/sim/bist_log.py netlist=$(NETSIM_BUILD)/bist/netlist/bist.log > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# MANIFEST
+VIEW_FILES = $(addprefix $(VIEWS)/,$(VIEW_LIST))
+
+$(VIEWS)/MANIFEST: $(call content,$(VIEW_FILES) scripts/handoff/manifest.py)
+	python3 scripts/handoff/manifest.py --views $(VIEWS) --out $@ \
+	  --gds-holds hpt_top/hpt_top.gds=hpt_slice \
+	  $(foreach view,$(VIEW_LIST),--view '$(view)|$(view_source_$(view))|$(view_how_$(view))')
+
+views: $(VIEWS)/MANIFEST

@@ -1,0 +1,155 @@
+import argparse
+import datetime
+import hashlib
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout
+
+
+def signoff_run(source):
+    for folder in Path(source).parents:
+        if (folder / "report.json").is_file():
+            return folder
+    return None
+
+
+def check_run(run, problems):
+    """The run must have read the layout files that are in the flow's folder now."""
+    report = json.loads((run / "report.json").read_text())
+    layouts = {name: digest for name, digest in report["inputs"].items() if name.startswith("build/flow/")}
+    if not layouts:
+        problems.append(f"{run}: its report names no layout input")
+    for name, digest in sorted(layouts.items()):
+        if not Path(name).is_file():
+            problems.append(f"{run}: read {name}, which is gone")
+        elif sha256(name) != digest:
+            problems.append(f"{run}: read another {name} than the one there now")
+    return report["inputs"], f"sign-off run {run} ({report['verdict']})"
+
+
+def gds_holds(path, cell_name, problems):
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    cell = layout.cell(cell_name)
+    if cell is None:
+        problems.append(f"{path}: no cell {cell_name}")
+        return ""
+    shapes = sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+    children = cell.child_cells()
+    placements = sum(1 for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    if cell.is_ghost_cell() or shapes == 0 or children == 0:
+        problems.append(f"{path}: {cell_name} is empty or lacks its cells")
+    if placements == 0:
+        problems.append(f"{path}: {top.name} places no {cell_name}")
+    return f"top cell {top.name} places {cell_name} {placements} times ({children} cells, {shapes} shapes of its own)"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, type=Path)
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--view", action="append", default=[], help="FILE|SOURCE|HOW")
+    parser.add_argument("--gds-holds", action="append", default=[], help="FILE=CELL")
+    options = parser.parse_args()
+
+    problems = []
+    holds = dict(item.split("=", 1) for item in options.gds_holds)
+    runs = {}
+    rows = []
+    for item in options.view:
+        name, source, how = item.split("|", 2)
+        path = options.views / name
+        if not path.is_file():
+            problems.append(f"{path} is missing")
+            continue
+        run = signoff_run(source)
+        if run is not None:
+            if run not in runs:
+                runs[run] = check_run(run, problems)
+            how = f"{how}, {runs[run][1]}"
+        if name in holds:
+            how = f"{how}, {gds_holds(path, holds.pop(name), problems)}"
+        rows.append((name, path.stat().st_size, sha256(path), source, how))
+    for name in holds:
+        problems.append(f"{name} is not among the views")
+
+    # Inputs that a sign-off run read as well
+    for index, (name, size, digest, source, how) in enumerate(rows):
+        for run, (inputs, _) in runs.items():
+            if source in inputs and signoff_run(source) != run:
+                same = inputs[source] == sha256(source)
+                how += f", {'as read by' if same else 'changed since'} {run}"
+        rows[index] = (name, size, digest, source, how)
+
+    # Parasitics whose corners are one extraction
+    notes = []
+    by_level = {}
+    for name, _, digest, _, _ in rows:
+        found = re.fullmatch(r"(\w+)/\w+_(ss|tt|ff)\.spef", name)
+        if found:
+            by_level.setdefault(found.group(1), set()).add(digest)
+    for level, digests in sorted(by_level.items()):
+        if len(digests) == 1:
+            notes.append(f"The SPEF of {level} is one extraction written at each corner: the kit has a single "
+                         "set of extraction rules, so only the Liberty differs between corners.")
+
+    # Files that the constraints read from outside the views
+    for name, _, _, _, _ in rows:
+        if name.endswith(".sdc"):
+            for line in (options.views / name).read_text().splitlines():
+                found = re.match(r"\s*source\s+(/\S+)", line)
+                if found:
+                    notes.append(f"{name} sources {found.group(1)}, which is not among these files.")
+
+    commit = git("rev-parse", "HEAD").strip()
+    status = git("status", "--porcelain").splitlines()
+    changed = [line[3:] for line in status if not line.startswith("??")]
+    untracked = [line[3:] for line in status if line.startswith("??")]
+    state = "clean"
+    if status:
+        state = (f"with changes: {len(changed)} tracked files changed ({', '.join(changed) or 'none'}), "
+                 f"{len(untracked)} untracked ({', '.join(untracked) or 'none'})")
+
+    width = max(len(row[0]) for row in rows) if rows else 4
+    lines = [
+        "Hand-off views of Fagersta-HPT, generated by scripts/handoff/manifest.py (make views).",
+        f"Commit {commit}, checkout {state}.",
+        f"Written {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC.",
+        "",
+        f"{'file':<{width}}  {'bytes':>10}  {'sha256':<64}  made from",
+    ]
+    for name, size, digest, source, how in rows:
+        lines.append(f"{name:<{width}}  {size:>10}  {digest}  {source}: {how}")
+    if notes:
+        lines += ["", "Notes:"] + [f"- {note}" for note in notes]
+    if problems:
+        lines += ["", "Problems:"] + [f"- {problem}" for problem in problems]
+    text = "\n".join(lines) + "\n"
+
+    if problems:
+        sys.stdout.write(text)
+        print(f"MANIFEST FAIL: {len(problems)} problems", file=sys.stderr)
+        sys.exit(1)
+    options.out.write_text(text)
+    print(f"MANIFEST {options.out}: {len(rows)} files")
+
+
+if __name__ == "__main__":
+    main()
