@@ -306,8 +306,14 @@ def top_plan(design):
         for x1, y1, x2, y2 in slice_plan["m6_keepouts"]:
             if place["orient"] == "MY":
                 x1, x2 = slice_w - x2, slice_w - x1
-            keepouts.append((round(place["x"] + x1, 4), round(place["y"] + y1, 4),
-                             round(place["x"] + x2, 4), round(place["y"] + y2, 4)))
+            x1, x2 = place["x"] + x1, place["x"] + x2
+            # A band runs on to the die edge beside its slice, so the chip's
+            # router can enter it from outside.
+            if x1 - margin < 1e-6:
+                x1 = 0.0
+            if die_w - margin - x2 < 1e-6:
+                x2 = die_w
+            keepouts.append((round(x1, 4), round(place["y"] + y1, 4), round(x2, 4), round(place["y"] + y2, 4)))
 
     north = [p["name"] for p in design["ports"] if re.fullmatch(os.environ["NORTH_PINS"], p["name"])]
     south = [p["name"] for p in design["ports"] if p["name"] not in north]
