@@ -67,8 +67,8 @@ between x = 65.664 and 132.624 um, and none is on the east or west edge. The
 pin placer put them on M5 and M7, both vertical, in the order that shortens
 the spine's wires. The groups therefore interleave and their x ranges
 overlap, and a new top layout moves them. The tables below are generated from
-the routed top, and the exact place of every pin is in the routed top among
-the hand-off views.
+the routed top, and the exact place of every pin is in the top's abstract
+among the hand-off views (``make views``).
 
 .. include:: generated/pins.rst
 
@@ -91,9 +91,10 @@ The top blocks M6 over every band and routes nothing there.
 A bus in a band runs on the top's M6 track grid (0.064 um pitch, first track
 at y = 0.016 um), which the slices share, since each slice sits on a multiple
 of 0.192 um in y. Mirroring about the vertical axis leaves the bands where
-they are, so the east slices' bands match the west slices'. The bands start
-at the die edge beside the slice, where the 0.54 um core margin holds no M6
-of the top either, and end at the slice's spine side. Over the spine M6
+they are, so the east slices' bands match the west slices'. A band runs from
+the die edge beside its slice, across the 0.54 um core margin, to the slice's
+spine side. The table gives the top's blockage over each band, and its last
+column counts the top's own M6 shapes from the die edge on. Over the spine M6
 carries the spine's own signals, so a bus cannot continue across it. The
 top's M7 supply straps cross the bands above, and the slice's M5 lies below.
 
