@@ -10,10 +10,11 @@ PATHS_OUT ?= build/reports/worst_paths
 PATHS_JOBS ?= 3
 PATHS_RUN_FILES = report.json layout/final.v layout/final.def parasitics/SS.spef parasitics/FF.spef
 
-# The slice views are read as they stand and are no prerequisite, so that a report never rebuilds a layout.
-# The summary says whether they are the views that the top's run read.
+# A run's files count only where they exist, so that the script itself names a missing one. The slice views
+# are read as they stand and are no prerequisite, so that a report never rebuilds a layout. The summary says
+# whether they are the views that the top's run read.
 PATHS_INPUTS = scripts/checks/worst_paths.py scripts/checks/worst_paths.tcl scripts/checks/flat_timing.py \
-  $(foreach run,$(PATHS_SLICE_RUN) $(PATHS_TOP_RUN),$(addprefix $(run)/,$(PATHS_RUN_FILES))) \
+  $(wildcard $(foreach run,$(PATHS_SLICE_RUN) $(PATHS_TOP_RUN),$(addprefix $(run)/,$(PATHS_RUN_FILES)))) \
   $(wildcard constraints/*.sdc) doc/plan.rst
 
 worst_paths: $(PATHS_OUT)/summary.txt
