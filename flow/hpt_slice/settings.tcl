@@ -66,6 +66,7 @@ set ::env(DONT_BUFFER_PORTS) 0
 set ::env(PORT_BUFFER) BUFx4_ASAP7_75t_R
 set ::env(PLACE_REPAIR_TIMING) 1
 set ::env(TNS_END_PERCENT) 100
+set ::env(SETUP_MARGIN) 0
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # CLOCK TREE

@@ -56,6 +56,11 @@ set ::env(DONT_BUFFER_PORTS) 0
 set ::env(PORT_BUFFER) BUFx4_ASAP7_75t_R
 set ::env(PLACE_REPAIR_TIMING) 1
 set ::env(TNS_END_PERCENT) 100
+# Timed flat, the mean clock arrival that port budgets count from takes in
+# the slices' registers, which are clocked earlier than the spine's, so a
+# slice's path to a top output read 74 ps worse flat than at this level.
+# Setup is repaired here to 100 ps.
+set ::env(SETUP_MARGIN) 100
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # CLOCK TREE

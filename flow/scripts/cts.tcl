@@ -134,7 +134,7 @@ report_clock_latency -include_internal_latency
 # SETUP AND HOLD REPAIR
 # Hold is repaired at both corners with a margin, because hold inside the
 # block reads a few picoseconds worse once timed flat with the top.
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring

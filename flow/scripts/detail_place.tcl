@@ -59,7 +59,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 if {$::env(PLACE_REPAIR_TIMING)} {
-  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 }
 
 # LEGAL PLACEMENT

@@ -18,7 +18,7 @@ report_worst_slack -min
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
