@@ -7,7 +7,8 @@ the budgets were recomputed. The Fagersta-HPT plan carries every fix below.
 A second review of the same kind followed before the RTL, on resets, the
 writer's restart and BIST entry, and gave cases A to F. Rows M1 and M2 are
 counterexamples that the protocol models found while the RTL was written (plan,
-section Protocol models).
+section Protocol models). Row T1 is a case that the testbench work found after
+RTL freeze.
 
 Bench runs are named by their test (``+test=`` of the testbench). Layout runs
 are named by their make target (slice_place, slice_cts, slice_route,
@@ -116,9 +117,11 @@ yet is listed as open.
        returns.
      - Every bench run: the host model fails a ``REC_HEAD`` read that exposes
        a line without its OKAY, and every register read is held against the
-       value that the last writes predict. The sign-off crossing check. Open:
-       an assertion that held data is stable from request to capture is not
-       written yet.
+       value that the last writes predict. In every run the assertion
+       held_stable of the handshake crossing checks that each capture of both
+       crossings takes the bundle held when the request reached the
+       destination, and cdc_assert_bad shows it firing when the source alone
+       is cleared for one cycle. The sign-off crossing check.
    * - 10
      - The RAMs alone draw about 3 W/mm2. Held to 2.0%, the top needed 2.6 to
        5.4% at a 50 um bump pitch, and one 31 um reserved M6 band over a RAM
@@ -202,8 +205,12 @@ yet is listed as open.
      - The epoch is kept on the clk side through a ring reset and cleared only
        by a core reset. The bank shows a copy.
      - ring_reset: ``HPT_EPOCH`` keeps its value through a ring reset in
-       mid-traffic, and the next harvest completes. Open: no run puts the ring
-       reset inside a harvest.
+       mid-traffic, and the next harvest completes. A third ring reset falls
+       inside the harvest of a full cache, with the sweep under way, every
+       victim queue full and 50 bursts outstanding. The harvest keeps its
+       epoch and ends with harvest_done after the ring is programmed again,
+       with one marker per slice in host memory and every write delivered or
+       in a line counted in ``REC_LOST_LINES``.
    * - E
      - A harvest ended with harvest_error while one slice was still sweeping.
        After error_clear the next harvest started, and that slice's marker for
@@ -242,3 +249,68 @@ yet is listed as open.
        operation enters only while the free queue slots exceed the operations
        in S2 to S4.
      - model: ``slice_pipeline``. No bench run covers it.
+   * - T1
+     - The host sends a B response while no burst is outstanding, which AXI
+       forbids. An OKAY moved ``REC_HEAD`` over a line that had not been
+       written, and the writer, now a line behind the head, took the ring for
+       full and issued nothing more. An error response set axi_error, and
+       after error_clear the writer never issued again, because its count of
+       outstanding bursts had wrapped. Only a core reset frees the writer.
+     - minor
+     - None. The RTL is frozen, and the interface forbids the response, so
+       its outcome is not stated there.
+     - Open: no run sends such a response. The outcomes were seen in a
+       simulation of the top testbench with a host that answers once with no
+       burst outstanding after 244 lines, which is not one of the bench's
+       runs.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic at each level. In the function runs of both levels (``signoff run`` with
+``--only lock,design,bench,coverage,mutants``) the testbench caught 29 of 30 and
+18 of 20 at the top, and 27 of 30 and 19 of 20 at the slice. The survivors
+below change nothing that a port shows under a legal input sequence, so no test
+can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Level, No.
+     - Mutant
+     - Why no port shows it
+   * - top 19
+     - ``u_core_reset_sync.functional_mode`` stuck at 1 at the bypass cell
+     - With ``scan_mode`` at 0, as in functional use, the pin is 1 anyway. With
+       ``scan_mode`` at 1 the reset output becomes ``raw_rst_n`` or the second
+       synchronizer stage, and that stage is cleared asynchronously while
+       ``raw_rst_n`` is low, so the output is still ``raw_rst_n``. Only a scan
+       shift of a netlist could load the stage, and the RTL has no chain.
+   * - top 93, slice 24
+     - The collar's ``test_write`` of way RAM 3 at 1 in every cycle out of reset
+     - The collar mux passes the flag only in BIST mode. There the extra writes
+       at a read put the word that March C- expects back into the word that is
+       read, and between runs and in the staging phase they go to words that
+       are written again before the next read. The invalidation sweep rewrites
+       every word of every way when BIST mode ends, so no count or record shows
+       them.
+   * - top 103
+     - The collar's ``test_read`` of way RAM 1 in slice 2 held in reset
+     - The RAM is never read in BIST mode and its compare never runs, so a
+       fault-free RAM passes as before. Only the RAM's read enable shows the
+       missing reads, and the testbench cannot look inside the design.
+   * - slice 14, slice 27
+     - A bit of the checkerboard pair of background 1 in way RAM 3 (``test_pair``)
+     - The pair is written and compared from the same register, so a
+       fault-free RAM passes with either pair. Only the RAM's data pins show
+       the other background.
+   * - slice 93
+     - The slice's ``enable`` register at 1
+     - The spine passes a snoop only while tracking runs, which needs
+       ``ctl_enable`` and every slice ready, and keeps ``ctl_enable`` two
+       cycles past the end of tracking. The stuck register only lets tracking
+       start three cycles sooner after enable is written. The interface leaves
+       that latency free (``HPT_STATUS.ready`` shows the state about 50 ns
+       late), so no check can hold the design to a cycle.
