@@ -197,9 +197,9 @@ def block(instance, level):
 def classify(path):
     first, last = path["points"][0], path["points"][-1]
     start_pin = split_pin(first)[1]
-    end_pin = split_pin(last)[1]
+    end_instance, end_pin = split_pin(last)
     cells = {point["cell"] for point in path["points"]}
-    scan = ((last["cell"] not in ("port", SLICE) and end_pin == "SI")
+    scan = ((last["cell"] not in ("port", SLICE) and (end_pin == "SI" or end_instance.endswith("_lockup")))
             or (last["cell"] in ("port", SLICE) and bus(end_pin) in ("scan_out", "scan_in"))
             or (first["cell"] in ("port", SLICE) and bus(start_pin) in ("scan_in", "scan_out")))
     if scan:
@@ -440,7 +440,7 @@ def write_reports(args, out, levels, modes, runs, reports, results, counts, size
                                           else "as the run read it" if value == hashlib.sha256(sdc.read_bytes())
                                           .hexdigest() else "changed since the run")
     ram_headers = ["Level", "Mode", "Check", "Worst path", "Slack (ps)", "RAM delay (ps)", "RAM check (ps)",
-                   "RAM derate (ps)", "Slack without it (ps)", "Of the worst five"]
+                   "RAM derate (ps)", "Slack without it (ps)", "Worst five through a RAM"]
     agree_rows = []
     ram_rows = []
     worst_tables = {}
@@ -461,7 +461,7 @@ def write_reports(args, out, levels, modes, runs, reports, results, counts, size
                         delay, margin = ram_arcs(path)
                         ram_rows.append([level, mode, f"{check} {corner}", label, f"{path['slack']:.1f}", ps(delay),
                                          ps(margin), ps(path["share"]), f"{path['slack'] + path['share']:.1f}",
-                                         f"{among} through a RAM"])
+                                         among])
         worst_tables[level] = rows
 
     count_headers = ["Level", "Plan, first synthesis", "Sign-off, synthesized", "Placed, without fill and taps",
