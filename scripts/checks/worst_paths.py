@@ -236,7 +236,7 @@ def through(path):
     start, end = path_ends(path)
     middle = [point["pin"] for point in path["points"][1:-1] if point["cell"] in (WAY_RAM, STAGING_RAM, SLICE)]
     cells = sum(1 for point in path["points"][1:] if point["direction"] == "output" and point["cell"] != "port")
-    return " to ".join([start] + middle + [end]) + f", {cells} cells"
+    return " to ".join([start] + middle + [end]) + f", {cells} cell{'' if cells == 1 else 's'}"
 
 
 def derate_share(path, side):
