@@ -62,10 +62,11 @@ build/signoff/%.early/pass: $$(call content,$$(call early_inputs,$$*))
 SIGNOFF_LAYOUTS := $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/6_final.odb $(FLOW_BUILD)/$(level)/6_final.gds) \
   $(SLICE_ROUTED_VIEWS)
 
+# SIGNOFF_ARGS passes options to every run, such as --record after a change that moves the recorded figures.
 signoff: $(SIGNOFF_LAYOUTS)
 	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || echo $$level >> $(CHECKS_BUILD)/signoff_failed; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || echo $$level >> $(CHECKS_BUILD)/signoff_failed; \
 	done
 	$(MAKE) own_checks
 	test ! -e $(CHECKS_BUILD)/signoff_failed || { echo "sign-off failed: $$(cat $(CHECKS_BUILD)/signoff_failed)"; exit 1; }
