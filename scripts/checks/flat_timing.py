@@ -49,7 +49,7 @@ def corner_libs(lib_dir, corner, out):
     return libs + [lib_dir / name for name in MACRO_LIBS]
 
 
-def run_session(mode, corner, libs, sdc, runs, out, timeout):
+def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None):
     reports = out / f"{mode}_{corner}"
     reports.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ,
@@ -59,6 +59,9 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout):
                FLAT_SLICE_NETLIST=str(runs["hpt_slice"] / "layout/final.v"),
                FLAT_TOP_SPEF=str(runs["hpt_top"] / f"parasitics/{corner}.spef"),
                FLAT_SLICE_SPEF=str(runs["hpt_slice"] / f"parasitics/{corner}.spef"))
+    env.pop("FLAT_PORT_GROUPS", None)
+    if groups:
+        env["FLAT_PORT_GROUPS"] = groups
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                str(pathlib.Path(__file__).with_name("flat_timing.tcl"))]
     log = reports / "sta.log"
@@ -77,6 +80,11 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout):
             figures[words[1]] = float(words[4])
         elif words[1] in ("ports_setup_ps", "ports_hold_ps") and words[2:4] == [mode, corner] and len(words) == 5:
             figures[words[1]] = None if words[4] == "none" else float(words[4])
+        elif words[1] in ("group_setup_ps", "group_hold_ps") and words[2:4] == [mode, corner] and len(words) == 8:
+            slack = None if words[5] == "none" else float(words[5])
+            figures.setdefault("groups", {})[(words[1][6:-3], words[4])] = (slack, words[6], words[7])
+        elif words[1] == "group_pins" and len(words) == 4:
+            figures.setdefault("group_pins", {})[words[2]] = int(words[3])
         elif words[1] == "unannotated_loads":
             figures["unannotated"] = (int(words[2]), " ".join(words[3:]))
         elif words[1] in ("done", "error"):
@@ -102,6 +110,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--slice-budgets", metavar="RST",
+                        help="also time the paths through each group of slice ports and write the slice budgets "
+                             "with those slacks to RST")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
@@ -136,9 +147,26 @@ def main():
         print(f"FAIL flat_timing inputs: {error}")
         return 1
 
+    # SLICE PORT GROUPS
+    groups = None
+    if args.slice_budgets:
+        sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "handoff"))
+        import slice_budgets
+        try:
+            slice_ports = slice_budgets.slice_ports(runs["hpt_slice"] / "layout/final.v")
+        except (OSError, slice_budgets.BudgetError, slice_budgets.sdc_ports.ConstraintError) as error:
+            print(f"FAIL slice_budgets inputs: {error}")
+            return 1
+        groups = slice_budgets.tcl_groups(slice_ports)
+        if set(modes) != set(slice_budgets.MODES) or not {"SS", "FF"} <= set(corners):
+            print(f"FAIL slice_budgets inputs: the table needs the modes {','.join(slice_budgets.MODES)} "
+                  f"at SS and FF, not {args.modes} at {args.corners}")
+            return 1
+
     # SESSIONS
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(run_session, mode, corner, libs[corner], sdcs[mode].resolve(), runs, out, args.timeout)
+        jobs = [pool.submit(run_session, mode, corner, libs[corner], sdcs[mode].resolve(), runs, out, args.timeout,
+                            groups)
                 for mode in modes for corner in corners]
         results = {(mode, corner): rest for mode, corner, *rest in (job.result() for job in jobs)}
 
@@ -187,7 +215,54 @@ def main():
     for verdict, name, text in lines:
         print(f"{verdict} {name}: {text}")
     print(f"flat_timing: {len(failed)} failed" + (f" ({', '.join(failed)})" if failed else ""))
+    if args.slice_budgets:
+        return write_slice_budgets(args, modes, runs, results, slice_budgets, slice_ports, failed)
     return 1 if failed else 0
+
+
+def write_slice_budgets(args, modes, runs, results, slice_budgets, slice_ports, failed):
+    """Worst slack through each slice port group, setup at SS and hold at FF, beside the slice's own budgets."""
+    if failed:
+        print(f"slice_budgets: {args.slice_budgets} not written, because flat timing failed")
+        return 1
+    wanted = [("setup", "SS"), ("hold", "FF")]
+    figures = {}
+    counts = {}
+    problems = []
+    for mode in modes:
+        for kind, corner in wanted:
+            found = results[(mode, corner)][1]
+            counts[(mode, corner)] = found.get("group_pins", {})
+            for key, _, _ in slice_budgets.GROUPS:
+                if (kind, key) not in found.get("groups", {}):
+                    problems.append(f"{mode} at {corner}: no {kind} figure for group {key}")
+                    continue
+                slack, start, end = found["groups"][(kind, key)]
+                inside = [point for point in (end, start) if point.split("/")[0] in SLICES]
+                figures[(mode, corner, kind, key)] = (slack, inside[0].split("/")[0] if inside else "-")
+    problems += slice_budgets.check(figures, slice_ports, counts)
+    if problems:
+        for problem in problems:
+            print(f"FAIL slice_budgets: {problem}")
+        print(f"slice_budgets: {args.slice_budgets} not written")
+        return 1
+    print(f"{'group':15} {'mode':6} {'setup at SS (ps)':>22} {'hold at FF (ps)':>22}")
+    for key, _, _ in slice_budgets.GROUPS:
+        for mode in modes:
+            shown_figures = []
+            for kind, corner in wanted:
+                slack, instance = figures[(mode, corner, kind, key)]
+                shown_figures.append("-" if slack is None else f"{slack:.2f} {instance}")
+            print(f"{key:15} {mode:6} {shown_figures[0]:>22} {shown_figures[1]:>22}")
+    netlists = {level: run / "layout/final.v" for level, run in runs.items()}
+    folders = {level: str(run) for level, run in runs.items()}
+    try:
+        slice_budgets.write(args.slice_budgets, args.sdc_dir, netlists, folders, figures)
+    except (OSError, slice_budgets.BudgetError, slice_budgets.sdc_ports.ConstraintError) as error:
+        print(f"FAIL slice_budgets: {error}")
+        return 1
+    print(f"slice_budgets: wrote {args.slice_budgets}")
+    return 0
 
 
 if __name__ == "__main__":

@@ -100,6 +100,30 @@ foreach {kind side} {setup max hold min} {
     puts "FLAT ports_${kind}_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [expr {$worst eq "" ? "none" : [format %.2f $worst]}]"
 }
 
+# SLICE PORT GROUPS
+# Only for the slice budgets table: the worst path through each group of slice pins, across the four copies.
+if {[info exists ::env(FLAT_PORT_GROUPS)] && $::env(FLAT_PORT_GROUPS) ne ""} {
+    foreach {group patterns} $::env(FLAT_PORT_GROUPS) {
+        set pins [get_pins -quiet [concat {*}[lmap copy $::env(FLAT_SLICES) {
+            lmap pattern $patterns { string cat $copy / $pattern }
+        }]]]
+        puts "FLAT group_pins $group [llength $pins]"
+        foreach {kind side} {setup max hold min} {
+            set worst ""
+            set ends "- -"
+            foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set ends "[get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+                }
+            }
+            set shown [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
+            puts "FLAT group_${kind}_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) $group $shown $ends"
+        }
+    }
+}
+
 puts "FLAT setup_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [format %.2f [worst_slack -max]]"
 puts "FLAT hold_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [format %.2f [worst_slack -min]]"
 puts "FLAT done"

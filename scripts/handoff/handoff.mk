@@ -1,6 +1,9 @@
-.PHONY: port_map port_map_bad
+.PHONY: port_map port_map_bad slice_budgets
 
 HANDOFF_BUILD ?= build/handoff
+
+# The flat timing's runs are set further down in the Makefile, so these prerequisites are expanded late.
+.SECONDEXPANSION:
 
 # SCAN AND BIST PORT MAP
 # Chains traced on the routed netlists, the BIST_STATUS bits from the RTL against the netlists' macros, the
@@ -39,6 +42,21 @@ $(HANDOFF_BUILD)/port_map_bad.pass: $(call content,$(PORT_MAP_SOURCES) $(CELL_MO
 	grep -q '^FAIL port_map: 16 chains traced, 20 wanted' $(PORT_MAP_BAD_OUT)/port_map.txt
 	echo "broken netlist: the port map failed as expected"
 	touch $@
+
+# SLICE BUDGETS
+# The slice's port budgets by group and mode, beside the worst flat slack through each group of slice pins.
+SLICE_BUDGET_SOURCES := scripts/handoff/slice_budgets.py scripts/handoff/sdc_ports.py \
+  scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl $(wildcard constraints/*.sdc) signoff/pending
+SLICE_BUDGET_RUNS = $(foreach run,$(FLAT_SLICE_RUN) $(FLAT_TOP_RUN),$(run)/layout/final.v \
+  $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef) \
+  $(foreach level,$(LEVELS),$(FLAT_LAYOUTS)/$(level)/6_final.def)
+
+slice_budgets: doc/generated/slice_budgets.rst
+
+doc/generated/slice_budgets.rst: $$(call content,$(SLICE_BUDGET_SOURCES) $$(SLICE_BUDGET_RUNS))
+	mkdir -p $(HANDOFF_BUILD)
+	$(FLAT_TIMING) --jobs $(FLAT_JOBS) --slice-budgets $@ --out $(HANDOFF_BUILD)/flat_timing \
+	  > $(HANDOFF_BUILD)/slice_budgets.txt; status=$$?; cat $(HANDOFF_BUILD)/slice_budgets.txt; exit $$status
 
 # FLOORPLAN TABLES
 # Pins and reserved M6 bands of the integration notes, read from the routed top and both floorplan plans as
