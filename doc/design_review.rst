@@ -314,3 +314,25 @@ can catch them.
        start three cycles sooner after enable is written. The interface leaves
        that latency free (``HPT_STATUS.ready`` shows the state about 50 ns
        late), so no check can hold the design to a cycle.
+
+A second draw (``--seed 2``) was run at both levels as a review. Two of its
+survivors show at a port, and the testbench now catches them: error_clear
+written in two successive ring cycles, which cross together (axi_error), and an
+entry with a count over 512 taken from the operation two ahead (model, pages of
+two sets in turn). With these the draw caught 25 of 30 and 16 of 20 at each
+level, under the bar of 26 of 30 that the sign-off draw meets. Its other
+survivors:
+
+* BIST compare, fail flags, read enables, inversion and backgrounds of the way
+  and staging RAMs. A fault-free RAM never exercises them, and only a faulty
+  RAM model shows them (bist_log_bad, outside sign-off).
+* The reset bypass with ``scan_mode`` at 0, the slice input's ready, which the
+  spine's tracking gate already covers, and the BIST term of S3, which S4
+  repeats.
+* A clock gate of a victim queue entry on the inverted clock. The entry loads
+  the same registered record half a cycle later, before it is read.
+* Not analysed to the end, and possibly in need of tests: a link credit spent a
+  cycle later, a sweep request between harvests, BIST start before the packer
+  is idle, the status crossing's acknowledge kept through a ring close, and the
+  last marker of slice 2 spilling into the next line, which needs a packing
+  alignment that no run makes yet.
