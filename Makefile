@@ -77,7 +77,7 @@ signoff: $(SIGNOFF_LAYOUTS)
 # BIST log). Each check has a bad case that must fail. A check is redone when the content of its inputs
 # changes, and leaves a file ending in .pass when it passes.
 CHECKS_BUILD := build/checks
-NETLIST_CHECKS ?= scan_shift scan_shift_bad bist_log bist_log_bad xcheck xcheck_bad
+NETLIST_CHECKS ?= scan_shift scan_shift_bad bist_log bist_log_bad xcheck xcheck_bad cdc_assert_bad
 CHECKS := flat_timing flat_timing_bad targets targets_bad
 own_checks: $(CHECKS) $(NETLIST_CHECKS)
 $(CHECKS): %: $(CHECKS_BUILD)/%.pass
