@@ -29,16 +29,16 @@ hpt_top,bench_outstanding_at_latency_200,103
 hpt_top,bench_outstanding_at_latency_64,35
 hpt_top,bench_tail_to_aw_ns,32.1
 hpt_top,bench_tracked_lines_per_cycle,4
-hpt_top,cell_area_um2,3596.74
+hpt_top,cell_area_um2,3469.54
 hpt_top,core_area_um2,12021.8
 hpt_top,die_area_um2,36756.9
-hpt_top,excepted_endpoints,1472
-hpt_top,exceptions,15
-hpt_top,hold_slack_ns,0.000857
+hpt_top,excepted_endpoints,1620
+hpt_top,exceptions,16
+hpt_top,hold_slack_ns,0.006013
 hpt_top,max_delays_ns,5
 hpt_top,period_ns,1
-hpt_top,power_mw,228.357
-hpt_top,setup_slack_ns,0.101202
-hpt_top,synth_cells,17308
+hpt_top,power_mw,228.331
+hpt_top,setup_slack_ns,0.153811
+hpt_top,synth_cells,17335
 hpt_top,timed_endpoints,28602
-hpt_top,wire_length_um,218076
+hpt_top,wire_length_um,217548
