@@ -166,3 +166,59 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,597
+   * - clean rebuild at 52d2fab, slice (:doc:`signoff_52d2fab`)
+     - FAIL: goals (locked outline goal)
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - clean rebuild at 52d2fab, top (:doc:`signoff_52d2fab`)
+     - FAIL: levels, record; flat setup -15.2 ps
+     - +38
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 3,553
+   * - top shift hold trial at a121b0f (:doc:`top_shift_hold`)
+     - GDS, from the tree of top sign-off 3
+     - +95.7
+     - 0
+     - +7.7 (shift)
+     - 20
+     - 0
+     - 29,616
+   * - clean run at 75f28f7, slice (:doc:`signoff_75f28f7`)
+     - OPEN: goals, pending
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - clean run at 75f28f7, top (:doc:`signoff_75f28f7`)
+     - OPEN: levels, pending
+     - +154
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 3,470
+   * - closure run at 4d28057, slice (:doc:`signoff_4d28057`)
+     - OPEN: goals, pending
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - closure run at 4d28057, top (:doc:`signoff_4d28057`)
+     - OPEN: levels, pending
+     - +154
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 3,470
