@@ -12,10 +12,10 @@ registers do is given in the Fagersta-HPT interface note, and the floorplan
 and the derivation of the budgets in the Fagersta-HPT plan. These notes give
 what the chip must provide and what it may use.
 
-Figures that will move when the closure run signs both levels again are kept
-in the generated tables and in the table of section Figures, each with the
-run that made it. Everything else here is fixed by the specification or was
-frozen with the RTL.
+Figures that move with a new layout are kept in the generated tables and in
+the table of section Figures, each with the run that made it. They come from
+the closure run at commit 4d28057, which is release 1.0. Everything else here
+is fixed by the specification or was frozen with the RTL.
 
 
 Outline
@@ -101,8 +101,8 @@ top's M7 supply straps cross the bands above, and the slice's M5 lies below.
 .. include:: generated/m6_bands.rst
 
 The project's target check (``make targets``) also looks for routed M6 of the
-slice inside the bands, and found none on the layouts of the last sign-off
-runs (run record Own checks 1, second run).
+slice inside the bands, and found none on the layouts of the closure run at
+4d28057.
 
 
 Clocks and resets
@@ -242,6 +242,13 @@ clock edge reaches those registers. An output budget of 0.5 ns leaves the chip
 of 0 lets an input change right at that edge. For an output it means that the
 chip's capturing register, clocked at that mean arrival, may ask for no hold
 time beyond the edge.
+
+The handed-off constraints set these delays through ``at_mean_arrival``, a
+procedure of the sign-off command that the port file sources, so they read
+only where that command is installed. Elsewhere an input's line can be
+written as a plain ``set_input_delay`` of the budget plus the mean arrival of
+section Figures, and an output's as a ``set_output_delay`` of the budget less
+that arrival, both against the port's clock at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +450,8 @@ do not rest on the RAM views.
 Figures
 -------
 
-The closure run will sign both levels again, and every row below will then be
-taken from it. Timing, power and drop figures are estimates (section
+Every row comes from the closure run at commit 4d28057 (run record Closure
+run at 4d28057). Timing, power and drop figures are estimates (section
 Estimates).
 
 .. list-table::
@@ -453,43 +460,39 @@ Estimates).
    * - Figure
      - Value
      - Run
-   * - pin and band tables
+   * - pin and band tables, scan and BIST port map, slice budgets
      - as generated
-     - top route 7, the layout of top sign-off 3
-   * - scan and BIST port map
-     - as generated
-     - netlists of top route 7 and slice route 6, the layouts of top
-       sign-off 3 and slice sign-off 4
+     - closure run at 4d28057
    * - port budgets at the subsystem's pins
      - met in func, bist and shift at SS, TT and FF
-     - top sign-off 3
+     - sign-off of ``hpt_top``
    * - setup slack at SS, top and slice
-     - 0.101 ns, 0.099 ns
-     - top sign-off 3, slice sign-off 4
-   * - worst hold slack, top and slice
-     - 0.9 ps (shift at FF), 0.010 ns (FF)
-     - top sign-off 3, slice sign-off 4
+     - 0.154 ns, 0.099 ns
+     - sign-off of each level
+   * - worst hold slack at FF, top and slice
+     - 6.0 ps, 9.8 ps (every mode)
+     - sign-off of each level
    * - flat timing of the top with its slices, worst setup and hold
-     - 36.6 ps, 0.86 ps (shift at FF)
-     - Own checks 1, second run
+     - 81.9 ps (func and bist at SS), 9.8 ps (FF)
+     - make flat_timing
    * - mean ``clk`` arrival at the top's port registers, SS, TT, FF
-     - 254, 190, 154 ps
-     - top sign-off 3
+     - 255, 190, 154 ps
+     - sign-off of ``hpt_top``
    * - mean ``ring_clk`` arrival at the top's port registers, SS, TT, FF
-     - 104, 77, 61 ps
-     - top sign-off 3
-   * - port register skew about the mean, ``clk`` at SS
+     - 103, 76, 60 ps
+     - sign-off of ``hpt_top``
+   * - port register skew about the mean, ``clk``
      - 5.7 ps
-     - top sign-off 3
+     - sign-off of ``hpt_top``
    * - static drop, slice
-     - 0.51% (3.55 mV, VDD)
-     - slice sign-off 4
+     - 0.51% VDD, 0.42% VSS
+     - sign-off of ``hpt_slice``
    * - static drop, top
-     - 1.75% (12.3 mV, VSS), 1.64% (11.4 mV, VDD)
-     - top sign-off 3
+     - 1.63% VDD, 1.75% VSS
+     - sign-off of ``hpt_top``
    * - power in the sign-off workload, top and slice
      - 228 mW, 49.0 mW
-     - top sign-off 3, slice sign-off 4
+     - sign-off of each level
    * - BIST result on the RTL and the routed netlists
-     - all 18 RAMs pass
-     - Own checks 1, second run (BIST log)
+     - all 18 RAMs pass, 7,699 cycles
+     - make bist_log
