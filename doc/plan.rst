@@ -554,6 +554,16 @@ and hung on the register tree afterwards. ``ring_clk`` drives the ring stop and
 bank in the south strip. Clock gates are ``hpt_clock_gate`` around the kit's ICG, with the
 test enable on ``scan_en``.
 
+In shift both clocks come from the tester in phase and are timed as one
+clock, across the lockup latch of chain 19 too. The clk side's copies of the
+ring bundle, its command counts and the first stages of its four ring
+synchronizers have no hold check from ``ring_clk`` on their D pins in shift,
+since ``scan_en`` keeps every scan flop on its scan input (run record Top shift
+hold at its cause). The top repairs setup to a 100 ps margin, because timed
+flat its port budgets count from a mean clock arrival that takes in the
+slices' earlier registers, which moved a slice's path to a top output 74 ps
+(run record Clean rebuild at 52d2fab).
+
 Resets
 ~~~~~~
 
