@@ -222,3 +222,19 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,470
+   * - release 1.0 at 4d28057, slice (:doc:`release_1_0`)
+     - FAIL: goals (locked outline goal)
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - release 1.0 at 4d28057, top (:doc:`release_1_0`)
+     - FAIL: levels
+     - +154
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 3,470
