@@ -24,12 +24,13 @@ SLOW_LIBS := $(foreach vt,L R SL,\
 
 # SYNTHESIS
 # Words after the file list: param:NAME=VALUE, blackbox:MODULE, lib:FILE (read after the macros).
+# $(call synthesize,LEVEL,WORDS[,FILE_LIST]), from rtl/files.f unless another list is given
 SLICE_WORDS = $(if $(VICTIM_DEPTH),param:VICTIM_DEPTH=$(VICTIM_DEPTH))
 TOP_WORDS = blackbox:hpt_slice $(if $(SLICE_VIEW_LIB),lib:$(SLICE_VIEW_LIB))
 
 define synthesize
 	rm -rf $(@D) && mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(@D) constraints/$(1).func.sdc rtl/files.f $(2) \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(@D) constraints/$(1).func.sdc $(or $(3),rtl/files.f) $(2) \
 	  > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-04[0-2]|PROOF-001)\]' $(@D)/synth.log | cut -c1-200
 	awk -f tools/cell_summary.awk $(@D)/cells.txt | tee $(@D)/summary.txt
@@ -61,24 +62,26 @@ EQ_EXTRA_hpt_top := control_rule: off
 EQ_BOXES_hpt_slice :=
 EQ_BOXES_hpt_top := --blackbox hpt_slice
 
-define eq_job
-build/eq/$(1)/pass: $(call content,tools/eq/job.yaml.in scripts/ci/eq_netlist.py build/synth/$(1)/$(1).v \
-  $(EQ_NETLIST_$(1)) $(RTL_SOURCES))
-	rm -rf build/eq/$(1) && mkdir -p build/eq/$(1)/in
-	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(EQ_BOXES_$(1)) --remove-port scan_out \
-	  --findings build/eq/$(1)/in/findings.txt -o build/eq/$(1)/in/ref.v $(RTL_SOURCES) \
-	  > build/eq/$(1)/ref.log 2>&1 || { tail -n 20 build/eq/$(1)/ref.log; exit 1; }
-	python3 scripts/ci/eq_netlist.py $(1) --drop-port scan_out --drop-cell 'TAPCELL*' --drop-cell 'FILLER*' \
-	  --drop-cell 'DECAP*' < $(EQ_NETLIST_$(1)) > build/eq/$(1)/in/net.v
-	cp -r build/synth/$(1)/stages build/eq/$(1)/in/stages
-	@sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(EQ_CLOCKS_$(1))|" -e "s|@EXTRA@|$(EQ_EXTRA_$(1))|" \
+# $(call eq_rules,FOLDER,TOP,SYNTH_FOLDER,NETLIST,SOURCES,INPUTS)
+# SOURCES go on the reference's command line, INPUTS are the files whose content redoes the proof.
+define eq_rules
+$(1)/pass: $(call content,tools/eq/job.yaml.in scripts/ci/eq_netlist.py $(3)/$(2).v $(4) $(6))
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) $(EQ_BOXES_$(2)) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(5) \
+	  > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
+	python3 scripts/ci/eq_netlist.py $(2) --drop-port scan_out --drop-cell 'TAPCELL*' --drop-cell 'FILLER*' \
+	  --drop-cell 'DECAP*' < $(4) > $(1)/in/net.v
+	cp -r $(3)/stages $(1)/in/stages
+	@sed -e "s|@TOP@|$(2)|g" -e "s|@CLOCKS@|$(EQ_CLOCKS_$(2))|" -e "s|@EXTRA@|$(EQ_EXTRA_$(2))|" \
 	  -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
-	  tools/eq/job.yaml.in > build/eq/$(1)/job.yaml
-	cd "$$$$(realpath build/eq/$(1))" && $(EQ_TOOL) --config job.yaml > eq.log 2>&1; status=$$$$?; \
+	  tools/eq/job.yaml.in > $(1)/job.yaml
+	cd "$$$$(realpath $(1))" && $(EQ_TOOL) --config job.yaml > eq.log 2>&1; status=$$$$?; \
 	  grep -E 'Verdict' eq.log | cut -c1-400; \
-	  if [ $$$$status -ne 0 ]; then echo "equivalence of $(1): exit $$$$status"; exit 1; fi
+	  if [ $$$$status -ne 0 ]; then echo "equivalence of $(2) in $(1): exit $$$$status"; exit 1; fi
 	touch $$@
 endef
+eq_job = $(call eq_rules,build/eq/$(1),$(1),build/synth/$(1),$(EQ_NETLIST_$(1)),$(RTL_SOURCES),$(RTL_SOURCES))
 $(foreach level,hpt_slice hpt_top,$(eval $(call eq_job,$(level))))
 
 # SIMULATION
