@@ -253,7 +253,8 @@ def function(master):
 
 
 def register_key(name):
-    return name.split("$")[0]
+    """The RTL register of a flop, without the cell kind that synthesis appends (a lockup latch keeps its name)."""
+    return re.sub(r"\$_[A-Z0-9_]*_$", "", name)
 
 
 # CELL FUNCTIONS
@@ -380,8 +381,9 @@ class Simulation:
             inst, pin = netlist.drivers[net]
             kind = netlist.kind(inst)
             if kind == "register":
-                state = self.seed(("state", register_key(inst.name)))
-                value = state if pin == "Q" else self.mask ^ state
+                key = register_key(inst.name)
+                state = self.seed(("state", key))
+                value = state if netlist.register_view.get(key, (None, pin))[1] == "Q" else self.mask ^ state
             elif kind == "macro":
                 value = self.seed(("macro", inst.name, pin))
             else:
@@ -430,8 +432,9 @@ class Formula:
             inst, pin = netlist.drivers[net]
             kind = netlist.kind(inst)
             if kind == "register":
-                state = self.cut(("state", register_key(inst.name)))
-                name = state if pin == "Q" else f"(not {state})"
+                key = register_key(inst.name)
+                state = self.cut(("state", key))
+                name = state if netlist.register_view.get(key, (None, pin))[1] == "Q" else f"(not {state})"
             elif kind == "macro":
                 name = self.cut(("macro", inst.name, pin))
             else:
