@@ -123,28 +123,37 @@
    localparam int CMD_W    = 4;
    localparam int CONFIG_W = 1 + 58 + 25 + 24 + 24 + 3 * CMD_W;
 -  localparam int STATUS_W = 7 + 4 + 24 + 1 + 64 + 64 + 24 + 20;
-+  localparam int STATUS_W = 8 + 4 + 24 + 1 + 64 + 64 + 24 + 20;
++  localparam int STATUS_W = 7 + 4 + 24 + 1 + 64 + 64 + 24 + 20 + 1;
  
    // LINK STATE
    // A reset of either side closes the link on both sides through a reset
-@@ -318,13 +319,13 @@
-   logic                held_head_valid;
-   logic [23:0]         held_status_head;
-   logic [3:0]          held_epoch;
--  logic [5:0]          held_flags;
-+  logic [6:0]          held_flags;
+@@ -311,6 +312,7 @@
+   logic [STATUS_W-1:0] status_data;
+   logic [STATUS_W-1:0] status_held;
+   logic                status_update;
++  logic                held_stray_response;
+   logic [19:0]         held_bist_status;
+   logic [23:0]         held_lost_lines;
+   logic [3:0][15:0]    held_parity;
+@@ -321,8 +323,8 @@
+   logic [5:0]          held_flags;
    logic                held_ready;
  
-   assign status_data = {st_bist_status, st_lost_lines, st_parity_count, st_lost_count,
-                         st_head_valid && cfg_valid, st_head, st_epoch,
--                        st_bist_active, st_axi_error, st_harvest_error, st_harvest_refused,
--                        st_harvest_done, st_harvest_busy, st_ready};
-+                        st_stray_response, st_bist_active, st_axi_error, st_harvest_error,
-+                        st_harvest_refused, st_harvest_done, st_harvest_busy, st_ready};
+-  assign status_data = {st_bist_status, st_lost_lines, st_parity_count, st_lost_count,
+-                        st_head_valid && cfg_valid, st_head, st_epoch,
++  assign status_data = {st_stray_response, st_bist_status, st_lost_lines, st_parity_count,
++                        st_lost_count, st_head_valid && cfg_valid, st_head, st_epoch,
+                         st_bist_active, st_axi_error, st_harvest_error, st_harvest_refused,
+                         st_harvest_done, st_harvest_busy, st_ready};
  
-   hpt_cdc_handshake #(
-     .WIDTH (STATUS_W)
-@@ -344,7 +345,7 @@
+@@ -339,12 +341,12 @@
+     .dst_update (status_update)
+   );
+ 
+-  assign {held_bist_status, held_lost_lines, held_parity, held_lost, held_head_valid,
+-          held_status_head, held_epoch, held_flags, held_ready} = status_held;
++  assign {held_stray_response, held_bist_status, held_lost_lines, held_parity, held_lost,
++          held_head_valid, held_status_head, held_epoch, held_flags, held_ready} = status_held;
  
    // RING COPIES
    logic             copy_ready;
@@ -153,7 +162,16 @@
    logic [3:0]       copy_epoch;
    logic [3:0][15:0] copy_lost;
    logic [3:0][15:0] copy_parity;
-@@ -390,7 +391,7 @@
+@@ -368,7 +370,7 @@
+       copy_lost_lines  <= '0;
+       copy_bist_status <= '0;
+     end else if (status_update) begin
+-      copy_flags       <= held_flags;
++      copy_flags       <= {held_stray_response, held_flags};
+       copy_epoch       <= held_epoch;
+       copy_lost        <= held_lost;
+       copy_parity      <= held_parity;
+@@ -390,7 +392,7 @@
      read_data = '0;
      case (reg_index)
        REG_CTRL:        read_data[0]    = enable;
