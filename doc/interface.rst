@@ -161,8 +161,9 @@ that the host will read. Lines ``REC_TAIL`` up to ``REC_HEAD - 1`` (modulo the
 size) hold records that the host has not read. The writer issues line i only
 while ``(i + 1) mod REC_SIZE`` differs from ``REC_TAIL``, so one line always
 stays empty and a full ring holds ``REC_SIZE - 1`` lines. ``REC_HEAD`` advances
-by one for each OKAY response, in line order. A ``REC_SIZE`` of zero stops the
-writer. Any size from 2 to 2^24 works; a power of two is expected.
+by one for each due OKAY response (section Stray responses), in line order. A
+``REC_SIZE`` of zero stops the writer. Any size from 2 to 2^24 works; a power
+of two is expected.
 
 The host writes ``REC_TAIL`` after it has read lines, with a value between its
 old value and ``REC_HEAD``. Any other value corrupts the free-space count. A
@@ -221,10 +222,11 @@ AXI4 write port
      - data handshake
    * - ``axi_bid[3:0]``
      - in
-     - a response with an ID other than 0 is taken as an error
+     - a due response with an ID other than 0 is taken as an error
    * - ``axi_bresp[1:0]``
      - in
-     - OKAY (0) advances ``REC_HEAD``; any other value is an error
+     - OKAY (0) of a due response advances ``REC_HEAD``; any other value is an
+       error
    * - ``axi_bvalid``, ``axi_bready``
      - in, out
      - response handshake; ``axi_bready`` is 1 whenever the core is out of
@@ -238,7 +240,7 @@ host ring, so any B latency is covered while the ring has room. At the full
 rate of four records a cycle a line leaves every two cycles, and a response
 latency of L cycles then needs L/2 free lines.
 
-At the first error response the writer stops issuing, keeps accepting
+At the first due error response the writer stops issuing, keeps accepting
 responses, and leaves ``REC_HEAD`` at the failed line. ``HPT_STATUS.axi_error``
 is set. The failed line and every line issued after it are counted in
 ``REC_LOST_LINES`` as their responses return, whatever those responses are. A
@@ -247,8 +249,62 @@ the writer waits until every issued burst has its response, and then issues
 again from ``REC_HEAD``. Responses that return during that wait never move
 ``REC_HEAD`` and never end a harvest that started after the error. Records
 that wait in the design are kept, so only the lines counted in
-``REC_LOST_LINES`` are lost. A response while no burst is outstanding breaks
-the AXI protocol, and the host must never send one.
+``REC_LOST_LINES`` are lost.
+
+Stray responses
+~~~~~~~~~~~~~~~
+
+Responses return in issue order under one ID, and a response is due only for
+a burst whose WLAST handshake came in an earlier cycle. A B handshake in cycle
+t is due when the WLAST handshakes before cycle t outnumber the due B
+handshakes before cycle t. Every other B handshake is stray, which AXI4 does
+not allow. That covers a response while no burst is outstanding, and one while
+every issued burst still has W beats to send. The rule counts W beats only, so
+a response between a burst's WLAST handshake and its AW handshake, which AXI4
+also forbids, is taken as due. Bursts issued before a core reset are never due
+after it.
+
+A stray response is dropped, whatever its ``axi_bresp`` and ``axi_bid``:
+
+* ``REC_HEAD`` does not move, and the responses still due are taken exactly
+  as if the stray one had not come.
+* axi_error is not set, and nothing counts in ``REC_LOST_LINES``.
+* A running harvest does not end, and the response does not count towards its
+  closing line.
+* The writer goes on issuing, and a drain ends as before, once every due
+  response is in.
+* ``HPT_STATUS.stray_response`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A response in the first cycle after a core reset ends (the cycle that
+       ends at the third ``clk`` edge after ``rst_n`` rises, the first with
+       ``axi_bready`` 1)
+     - Stray, because no burst has been issued since the reset.
+       stray_response, which the reset cleared, is set again, and
+       ``REC_HEAD`` keeps the bank's value.
+   * - A response during a ring-reset drain
+     - A due response counts in ``REC_LOST_LINES`` and leaves ``REC_HEAD`` as
+       it is, as before. A stray one counts nowhere, and the writer takes the
+       bank's ``REC_HEAD`` once every due response is in.
+   * - A response during the drain after an error response
+     - A stray one counts nowhere and is not waited for. After error_clear
+       the writer issues again once every due response is in.
+   * - A response during a harvest
+     - A stray one ends the harvest neither with harvest_done nor with
+       harvest_error. The harvest ends at the due response of the line with
+       its last marker.
+
+This holds from release 1.1, which makes the change as an ECO. In release
+1.0.1 a stray OKAY moves ``REC_HEAD`` over a line that was never written, and
+the writer, now a line behind the head, takes the ring for full and issues
+nothing more. A stray error response there sets axi_error and wraps the
+writer's count of outstanding bursts, so after error_clear the writer never
+issues again. Only a core reset frees it there, and ``HPT_STATUS[8]`` always
+reads 0 in that release.
 
 Register ring
 -------------
@@ -309,7 +365,8 @@ Addresses are register addresses on the ring. Unused bits read 0.
      - RO
      - 0
      - [0] ready, [1] harvest_busy, [2] harvest_done, [3] harvest_refused,
-       [4] harvest_error, [5] axi_error, [6] core_reset_seen, [7] bist_active
+       [4] harvest_error, [5] axi_error, [6] core_reset_seen, [7] bist_active,
+       [8] stray_response
    * - 0x102
      - ``HPT_EPOCH``
      - RO
@@ -379,6 +436,13 @@ Status bits:
   core reset that begins before the ring side leaves reset, as at power-up,
   does not set it.
 * bist_active: BIST mode is on.
+* stray_response: set one cycle after the handshake of a stray response
+  (section Stray responses), cleared by error_clear and by a core reset. A
+  stray response in the cycle in which error_clear acts leaves it set. It is
+  kept on the clk side like axi_error, so a ring reset alone clears only the
+  bank's copy, which shows the bit again once it is renewed. The copy reads 1
+  at most 100 ns after the stray handshake, and 0 at most 200 ns after the
+  ring write of error_clear, unless another stray response came in between.
 
 The counters, the epoch and ``REC_LOST_LINES`` are kept on the clk side and
 clear with a core reset. The bank shows copies that are renewed about every
@@ -433,6 +497,10 @@ Requests that meet
        value, never one ahead of the writer.
    * - Two writes to one register in successive ring cycles
      - Both take effect in order; the second is the value kept.
+   * - A B response in the cycle of the WLAST handshake of the only burst
+       that has no response
+     - The response is stray and is dropped. The burst's own response is due
+       from the next cycle.
 
 Resets
 ------

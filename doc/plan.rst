@@ -375,6 +375,20 @@ head over lines whose data had not arrived. ``error_clear`` clears
 started while ``axi_error`` is set runs, and completes only after
 ``error_clear``.
 
+Release 1.1 changes the writer by an ECO on the routed top of release 1.0.1
+(``eco/stray_response.rtl.patch``), so that it takes only due responses
+(interface note, section Stray responses). In the cycle of each B handshake
+the writer counts the responses due: the outstanding bursts and the address
+issued in the last cycle, less the response taken in the last cycle, less the
+issued lines whose last beat is still in staging (``issue_line`` minus the
+staging's ``free_line``, at most 64, so the outstanding count's bits above the
+seventh need only a zero test). A flop records that none is due, and the
+registered response that follows is dropped. Only the responses taken move the outstanding count,
+``REC_HEAD``, ``axi_error``, the lost lines and the closing line's count. A
+second flop holds stray_response, which crosses as the top bit of the status
+bundle into one more bank copy. The ECO adds four flops in all, and the
+synthesis of the patched RTL by the release's rule counts 4,198 in the spine.
+
 Control
 ~~~~~~~
 
