@@ -107,6 +107,18 @@ foreach net $held_nets {
 estimate_parasitics -global_routing
 report_corners repaired
 
+# NEW NAMES
+# Cells that the repairs added take the prefix too; new registers and scan
+# inverters keep the names that the netlists and the scan swap give them.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] || [string match $prefix* $name] || [string match *_scan_inv $name] ||
+      [is_sequential $inst] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  $inst rename $prefix$name
+}
+
 # CHANGES
 # Only new cells may stand anywhere but where they started.
 set changes [report_changes $start_cells $::env(RESULTS_DIR)/eco_changes.txt]
