@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include scripts/handoff/handoff.mk
 -include scripts/checks/reports.mk
+include eco/eco.mk
 
 # SYNTHESIS
 synth: build/synth/hpt_slice/hpt_slice.v build/synth/hpt_top/hpt_top.v
@@ -67,6 +68,9 @@ signoff: $(SIGNOFF_LAYOUTS)
 	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || echo $$level >> $(CHECKS_BUILD)/signoff_failed; \
+	done
+	for config in $(ECO_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || echo $$config >> $(CHECKS_BUILD)/signoff_failed; \
 	done
 	$(MAKE) own_checks
 	test ! -e $(CHECKS_BUILD)/signoff_failed || { echo "sign-off failed: $$(cat $(CHECKS_BUILD)/signoff_failed)"; exit 1; }

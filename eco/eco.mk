@@ -20,7 +20,7 @@ eco: eco_synth eco_layout
 # are frozen. The manifests sum the patched files, so later steps are redone only when a patch changes what
 # they read.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(sort $(shell find rtl tb model -type f ! -name '*.pyc' 2>/dev/null) $(wildcard tests/cases/*.hex))
+ECO_COPIED := $(sort $(shell find rtl tb model -type f ! -name '*.pyc' 2>/dev/null; find tests/cases -maxdepth 1 -type f))
 ECO_STAGED := $(ECO_BUILD)/files.f $(ECO_BUILD)/rtl.md5 $(ECO_BUILD)/src.md5
 ECO_RTL_SOURCES = $(shell cat $(ECO_BUILD)/files.f 2>/dev/null)
 
@@ -63,8 +63,56 @@ $(ECO_BUILD)/check_synth.pass: $(call content,$(ECO_SYNTH)/hpt_top.v scripts/ci/
 # release's, and the slice's views and GDS are read as they are.
 ECO_LAYOUT_FILES := $(addprefix $(ECO_FLOW)/,6_final.odb 6_final.def 6_final.v 6_final.gds)
 ECO_SLICE_VIEWS := $(SLICE_ROUTED_VIEWS) $(FLOW_BUILD)/hpt_slice/6_final.gds
+ECO_LAYOUT_VIEWS := $(filter $(SLICE_VIEWS)/% $(FLOW_BUILD)/hpt_slice/%,\
+  $(lefs_hpt_top) $(libs_hpt_top) $(fast_libs_hpt_top) $(gds_hpt_top))
+ECO_PREFIX := eco_
 
 eco_layout: $(ECO_LAYOUT_FILES)
+
+# The cones whose function changed are found by comparing the release's synthesized netlist with the patched
+# one, and are matched against the routed netlist, whose nets they reuse where the function is the same.
+ECO_CONES := $(ECO_BUILD)/cones
+$(ECO_CONES)/edit.txt: $(call content,eco/scripts/cone_patch.py $(TOP_NETLIST) $(ECO_SYNTH)/hpt_top.v \
+  $(ECO_START)/6_final.v $(SC_LEFS) $(lefs_hpt_top) $(SS_LIBS))
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 eco/scripts/cone_patch.py --old $(TOP_NETLIST) --new $(ECO_SYNTH)/hpt_top.v --layout $(ECO_START)/6_final.v \
+	  --lef $(SC_LEFS) $(lefs_hpt_top) --liberty $(SS_LIBS) --prefix $(ECO_PREFIX) \
+	  --patch $(@D)/edit.new --report $(@D)/cones.txt > $(@D)/cone_patch.log 2>&1 \
+	  || { tail -n 20 $(@D)/cone_patch.log; exit 1; }
+	cat $(@D)/cones.txt
+	mv $(@D)/edit.new $@
+
+# The edit, placement, repair of the new logic, incremental route and fill run in one session on the release's
+# database. Everything of the level but the database is the release's, so the stage reads the same settings,
+# constraints and views as the release's last stage.
+ECO_LAYOUT_SCRIPTS := $(wildcard eco/scripts/*.tcl)
+$(addprefix $(ECO_FLOW)/,6_final.odb 6_final.def 6_final.v) &: $(call content,$(ECO_CONES)/edit.txt \
+  $(ECO_LAYOUT_SCRIPTS) $(ECO_START)/6_final.odb $(call level_inputs,hpt_top))
+	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_FLOW)/logs
+	$(call flow_env,hpt_top) RESULTS_DIR=$(ECO_FLOW) ECO_START=$(ECO_START)/6_final.odb ECO_SCRIPTS=$(CURDIR)/eco/scripts \
+	  ECO_PATCH=$(ECO_CONES)/edit.txt ECO_PREFIX=$(ECO_PREFIX) taskset -c $(PNR_CPUS) $(PNR) eco/scripts/eco_layout.tcl \
+	  > $(ECO_FLOW)/logs/eco_layout.log 2>&1 || { tail -n 30 $(ECO_FLOW)/logs/eco_layout.log; exit 1; }
+	grep -h '^eco' $(ECO_FLOW)/logs/eco_layout.log
+
+# The cells that the ECO removed go into the except list of the configuration's [frozen] table.
+.PHONY: eco_frozen_except
+eco_frozen_except: $(ECO_FLOW)/6_final.odb
+	python3 eco/frozen_except.py $(ECO_FLOW)/eco_changes.txt signoff/hpt_top_eco.toml
+
+# GDS MERGE
+# As the release's GDS is streamed (flow/flow.mk), from a folder of its own that holds only the DEF.
+$(ECO_FLOW)/6_final.gds: $(call content,$(ECO_FLOW)/6_final.def $(gds_hpt_top) $(lefs_hpt_top))
+	rm -rf $(ECO_FLOW)/stream && mkdir -p $(ECO_FLOW)/stream
+	cp $(ECO_FLOW)/6_final.def $(ECO_FLOW)/stream/
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_FLOW)/stream/klayout.lyt --reference-dir $(ECO_FLOW)/stream \
+	  --lef-files $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SC_LEFS) $(lefs_hpt_top))
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=hpt_top \
+	  -rd in_def=$(ECO_FLOW)/stream/6_final.def -rd in_files="$(gds_hpt_top)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO_FLOW)/stream/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/logs/6_gds.log 2>&1 \
+	  || (tail -30 $(ECO_FLOW)/logs/6_gds.log; exit 1)
+	@grep -E "ERROR|WARNING" $(ECO_FLOW)/logs/6_gds.log || true
 
 # SIGN-OFF
 # make signoff runs the ECO's configuration after both levels of the release, and its own checks with theirs.
@@ -132,14 +180,16 @@ $(ECO_CHECKS)/targets.pass: $(call content,$(filter-out --%,$(ECO_TARGET_INPUTS)
 
 # NETLIST SIMULATIONS
 # The ECO's routed netlist with the four slice netlists of the release. The scan shift must pass on all 20
-# chains, and the BIST runs use the patched bench on the patched RTL and on the netlists.
+# chains, and the BIST runs use the patched bench on the patched RTL and on the netlists. The RAM models are
+# the patched copies, since a bench patch may change them.
 ECO_NETLIST := $(ECO_FLOW)/6_final.v
 ECO_MODEL_SOURCES = $(addprefix $(ECO_SRC)/,$(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' $(ECO_SRC)/rtl/models.f 2>/dev/null))
+ECO_MACRO_MODELS := $(addprefix $(ECO_SRC)/,$(TOP_MACRO_MODELS))
 ECO_CHAINS := 20
 
-$(ECO_CHECKS)/scan/pass: $(call content,$(SCAN_SOURCES) $(TOP_MACRO_MODELS) $(ECO_NETLIST) $(SLICE_FINAL_NETLIST))
+$(ECO_CHECKS)/scan/pass: $(call content,$(SCAN_SOURCES) $(ECO_BUILD)/src.md5 $(ECO_NETLIST) $(SLICE_FINAL_NETLIST))
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call scan_shift_run,$(@D),hpt_top,clk ring_clk,$(TOP_MACRO_MODELS),$(ECO_NETLIST) $(SLICE_FINAL_NETLIST)); \
+	$(call scan_shift_run,$(@D),hpt_top,clk ring_clk,$(ECO_MACRO_MODELS),$(ECO_NETLIST) $(SLICE_FINAL_NETLIST)); \
 	  status=$$?; cat $(@D)/trace.log; grep -h '^SCAN' $(@D)/shift.log; \
 	  test $$status -eq 0 || { echo "scan shift of the ECO's hpt_top failed"; tail -n 5 $(@D)/shift.log; exit 1; }
 	test $$(grep -c '^SCAN chain [0-9]*: .*: PASS$$' $(@D)/shift.log) -eq $(ECO_CHAINS) \
@@ -152,8 +202,8 @@ $(ECO_CHECKS)/bist/rtl/bist.log: $(call content,$(BIST_MONITOR) tests/netlist.mk
 
 $(ECO_CHECKS)/bist/netlist/bist.log: BIST_BENCH = $(ECO_SRC)/tb/hpt_tb.sv
 $(ECO_CHECKS)/bist/netlist/bist.log: $(call content,$(BIST_MONITOR) tests/netlist.mk tools/netsim.mk \
-  $(ECO_BUILD)/src.md5 $(CELL_MODELS) $(TOP_MACRO_MODELS) $(ECO_NETLIST) $(SLICE_FINAL_NETLIST))
-	$(call bist_run,$(@D),$(CELL_MODELS) $(TOP_MACRO_MODELS) $(SLICE_FINAL_NETLIST) $(ECO_NETLIST),$(NETSIM_GATE_OPTIONS))
+  $(ECO_BUILD)/src.md5 $(CELL_MODELS) $(ECO_NETLIST) $(SLICE_FINAL_NETLIST))
+	$(call bist_run,$(@D),$(CELL_MODELS) $(ECO_MACRO_MODELS) $(SLICE_FINAL_NETLIST) $(ECO_NETLIST),$(NETSIM_GATE_OPTIONS))
 
 $(ECO_CHECKS)/bist_log.pass: $(call content,$(ECO_CHECKS)/bist/rtl/bist.log $(ECO_CHECKS)/bist/netlist/bist.log \
   scripts/sim/bist_log.py)
@@ -166,9 +216,9 @@ $(ECO_CHECKS)/xcheck/rtl/pass: $(call content,$(XCHECK_SOURCES) $(ECO_BUILD)/src
 	grep '^XCHECK' $(@D)/xcheck.log
 	touch $@
 
-$(ECO_CHECKS)/xcheck/netlist/pass: $(call content,$(XCHECK_SOURCES) $(CELL_MODELS) $(TOP_MACRO_MODELS) \
+$(ECO_CHECKS)/xcheck/netlist/pass: $(call content,$(XCHECK_SOURCES) $(ECO_BUILD)/src.md5 $(CELL_MODELS) \
   $(ECO_NETLIST) $(SLICE_FINAL_NETLIST))
-	$(call xcheck_run,$(@D),$(CELL_MODELS) $(TOP_MACRO_MODELS) $(SLICE_FINAL_NETLIST) $(ECO_NETLIST),\
+	$(call xcheck_run,$(@D),$(CELL_MODELS) $(ECO_MACRO_MODELS) $(SLICE_FINAL_NETLIST) $(ECO_NETLIST),\
 	  $(NETSIM_GATE_OPTIONS)) || { tail -n 8 $(@D)/xcheck.log; exit 1; }
 	grep '^XCHECK' $(@D)/xcheck.log
 	touch $@
@@ -187,7 +237,7 @@ $(ECO_CHECKS)/slices.pass: $(call content,scripts/checks/eco_slices.py signoff/h
 	mkdir -p $(ECO_CHECKS)
 	$(ECO_SLICES) --eco-gds $(ECO_FLOW)/6_final.gds --eco-config signoff/hpt_top_eco.toml \
 	  --start-report $(ECO_START_RUN)/report.json --eco-report $(ECO_SIGNOFF_RUN)/report.json \
-	  --layout-views $(ECO_SLICE_VIEWS) > $(ECO_CHECKS)/slices.txt; status=$$?; cat $(ECO_CHECKS)/slices.txt; exit $$status
+	  --layout-views $(ECO_LAYOUT_VIEWS) > $(ECO_CHECKS)/slices.txt; status=$$?; cat $(ECO_CHECKS)/slices.txt; exit $$status
 	touch $@
 
 # The bad case moves one shape of the slice and one of its copies in a copy of the release's GDS, names the
