@@ -152,17 +152,23 @@ ECO_SLICE_RUN_FILES := $(addprefix $(ECO_SLICE_RUN)/,layout/final.v parasitics/S
 $(filter build/signoff/%,$(ECO_RUN_FILES) $(ECO_SIGNOFF_RUN)/parasitics/TT.spef $(ECO_START_RUN)/report.json):
 	@echo "$@ is missing: make signoff runs sign-off first"; exit 1
 
-# Flat timing takes both levels' layouts from one folder, so the ECO's is linked beside the slice's.
+# Flat timing takes both levels' layouts from one folder, so the ECO's is linked beside the slice's. The ECO's
+# report names two DEFs of hpt_top, its own and the frozen start, so the top's run is handed over as a folder
+# with links to the run's netlist and parasitics and a record of the one DEF that the run signed off.
 ECO_LAYOUTS := $(ECO_BUILD)/layouts
+ECO_FLAT_RUN := $(ECO_CHECKS)/flat_run
 ECO_FLAT_INPUTS := scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl $(FLOW_BUILD)/hpt_slice/6_final.def \
-  $(ECO_FLOW)/6_final.def $(ECO_SLICE_RUN_FILES) $(filter-out %.json,$(ECO_RUN_FILES)) $(wildcard constraints/hpt_top.*.sdc) signoff/pending
+  $(ECO_FLOW)/6_final.def $(ECO_SLICE_RUN_FILES) $(ECO_RUN_FILES) $(wildcard constraints/hpt_top.*.sdc) signoff/pending
 
 $(ECO_CHECKS)/flat_timing.pass: $(call content,$(ECO_FLAT_INPUTS))
-	mkdir -p $(ECO_CHECKS) $(ECO_LAYOUTS)
-	ln -sfn $(abspath $(FLOW_BUILD)/hpt_slice) $(ECO_LAYOUTS)/hpt_slice
-	ln -sfn $(abspath $(ECO_FLOW)) $(ECO_LAYOUTS)/hpt_top
+	rm -rf $(ECO_LAYOUTS) $(ECO_FLAT_RUN) && mkdir -p $(ECO_LAYOUTS) $(ECO_FLAT_RUN)
+	ln -s $(abspath $(FLOW_BUILD)/hpt_slice) $(ECO_LAYOUTS)/hpt_slice
+	ln -s $(abspath $(ECO_FLOW)) $(ECO_LAYOUTS)/hpt_top
+	ln -s $(abspath $(ECO_SIGNOFF_RUN))/layout $(abspath $(ECO_SIGNOFF_RUN))/parasitics $(ECO_FLAT_RUN)/
+	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' \
+	  $(ECO_SIGNOFF_RUN)/report.json $(ECO_FLOW)/6_final.def > $(ECO_FLAT_RUN)/def.sha256
 	python3 scripts/checks/flat_timing.py --lib-dir $(PLATFORM_DIR)/lib/NLDM --slice-run $(ECO_SLICE_RUN) \
-	  --top-run $(ECO_SIGNOFF_RUN) --layouts $(ECO_LAYOUTS) --jobs $(FLAT_JOBS) --out $(ECO_CHECKS)/flat_timing \
+	  --top-run $(ECO_FLAT_RUN) --layouts $(ECO_LAYOUTS) --jobs $(FLAT_JOBS) --out $(ECO_CHECKS)/flat_timing \
 	  > $(ECO_CHECKS)/flat_timing.txt; status=$$?; cat $(ECO_CHECKS)/flat_timing.txt; exit $$status
 	touch $@
 
