@@ -15,7 +15,6 @@ include tools/tools.mk
 -include flow/views.mk
 -include scripts/handoff/handoff.mk
 -include scripts/checks/reports.mk
-include eco/eco.mk
 
 # SYNTHESIS
 synth: build/synth/hpt_slice/hpt_slice.v build/synth/hpt_top/hpt_top.v
@@ -189,3 +188,7 @@ ci-layout:
 
 clean:
 	rm -rf build/synth build/eq build/bench build/signoff
+
+# ECO
+# Read last, so that its own checks follow the release's.
+include eco/eco.mk
