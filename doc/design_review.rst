@@ -257,12 +257,26 @@ yet is listed as open.
        after error_clear the writer never issued again, because its count of
        outstanding bursts had wrapped. Only a core reset frees the writer.
      - minor
-     - None. The RTL is frozen, and the interface forbids the response, so
-       its outcome is not stated there.
-     - Open: no run sends such a response. The outcomes were seen in a
-       simulation of the top testbench with a host that answers once with no
-       burst outstanding after 244 lines, which is not one of the bench's
-       runs.
+     - Fixed in release 1.1 by an ECO on the routed top of release 1.0.1
+       (patch ``eco/stray_response.rtl.patch``). A response is due only for a
+       burst whose WLAST handshake came in an earlier cycle. In the cycle of
+       each B handshake the writer takes the outstanding bursts, adds the
+       address issued in the last cycle, takes off the response accepted in
+       the last cycle and the issued lines whose last beat is still in staging
+       (``issue_line`` less ``free_line``), and drops the registered response
+       when none is due. A stray response moves neither ``REC_HEAD`` nor the
+       outstanding count, sets neither axi_error nor ``REC_LOST_LINES``, does
+       not end a harvest, and sets the sticky ``HPT_STATUS[8]``
+       stray_response, which error_clear and a core reset clear. Four flops
+       are added, for 4,198 in the spine. Release 1.0.1 keeps the behaviour
+       above.
+     - ``test=axi_error,stray`` (the axi_error run with ``+stray``, in the
+       patched bench of the ECO's sign-off): stray OKAY,
+       SLVERR, DECERR and wrong-ID responses while idle, between bursts, with
+       last beats held back, in the cycle of a WLAST handshake, in an error
+       drain and a ring-reset drain, during a harvest, with the ring full and
+       in the first cycle after a core reset. The run fails on the RTL of
+       release 1.0.1.
 
 Mutants
 -------
