@@ -73,7 +73,7 @@
       "+test=stall",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=axi_error",
+      "+test=axi_error +stray",
       "+test=parity",
       "+test=model"
     ]
