@@ -43,3 +43,25 @@ hpt_top,setup_slack_ns,0.153811
 hpt_top,synth_cells,17335
 hpt_top,timed_endpoints,28602
 hpt_top,wire_length_um,217548
+hpt_top_eco,bench_bist_cycles,7699
+hpt_top_eco,bench_cycles,6360
+hpt_top_eco,bench_harvest_random_cycles,1708
+hpt_top_eco,bench_harvest_refresh_cycles,324
+hpt_top_eco,bench_harvest_stream_cycles,1120
+hpt_top_eco,bench_outstanding_at_latency_200,103
+hpt_top_eco,bench_outstanding_at_latency_64,35
+hpt_top_eco,bench_tail_to_aw_ns,32.1
+hpt_top_eco,bench_tracked_lines_per_cycle,4
+hpt_top_eco,cell_area_um2,3490.13
+hpt_top_eco,core_area_um2,12021.8
+hpt_top_eco,die_area_um2,36756.9
+hpt_top_eco,excepted_endpoints,1624
+hpt_top_eco,exceptions,16
+hpt_top_eco,hold_slack_ns,0.005933
+hpt_top_eco,max_delays_ns,5
+hpt_top_eco,period_ns,1
+hpt_top_eco,power_mw,228.335
+hpt_top_eco,setup_slack_ns,0.06335
+hpt_top_eco,synth_cells,17340
+hpt_top_eco,timed_endpoints,28626
+hpt_top_eco,wire_length_um,220892
