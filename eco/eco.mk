@@ -319,3 +319,25 @@ $(VIEWS)/MANIFEST: $(call content,$(addprefix $(VIEWS)/,$(ECO_VIEW_LIST)))
 
 .PHONY: eco_views
 eco_views: $(addprefix $(VIEWS)/,$(ECO_VIEW_LIST))
+
+# PATHS THROUGH THE CHANGE
+# The worst setup and hold paths of the ECO's run that end at a changed or new register of the cone report or
+# pass a cell that the ECO added, and the top's worst slack of both runs in every mode and corner. Like make
+# worst_paths it judges no slack, but stops when an input is missing, a listed register is not in the ECO's
+# netlist or no timed path runs through the change.
+ECO_PATHS := $(ECO_BUILD)/paths
+ECO_PATHS_JOBS ?= 3
+ECO_PATHS_INPUTS = scripts/checks/eco_paths.py scripts/checks/eco_paths.tcl scripts/checks/worst_paths.py \
+  scripts/checks/flat_timing.py $(wildcard $(ECO_CONES)/cones.txt $(ECO_START_RUN)/report.json \
+  $(addprefix $(ECO_SIGNOFF_RUN)/,report.json layout/final.v parasitics/SS.spef parasitics/FF.spef)) \
+  $(wildcard constraints/hpt_top*.sdc)
+
+.PHONY: eco_paths
+eco_paths: $(ECO_PATHS)/summary.txt
+	cat $<
+
+$(ECO_PATHS)/summary.txt: $(call content,$(ECO_PATHS_INPUTS))
+	rm -f $@ && mkdir -p $(ECO_PATHS)
+	taskset -c $(PNR_CPUS) python3 scripts/checks/eco_paths.py --eco-run $(ECO_SIGNOFF_RUN) --start-run $(ECO_START_RUN) \
+	  --cones $(ECO_CONES)/cones.txt --prefix $(ECO_PREFIX) --slice-views $(SLICE_VIEWS) --platform $(PLATFORM_DIR) \
+	  --jobs $(ECO_PATHS_JOBS) --out $(ECO_PATHS) > $(ECO_PATHS)/eco_paths.log || { cat $(ECO_PATHS)/eco_paths.log; exit 1; }
