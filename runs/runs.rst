@@ -238,3 +238,19 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,470
+   * - release 1.0.1 at c8782f2, slice (:doc:`release_1_0_1`)
+     - PASS, release bars
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - release 1.0.1 at c8782f2, top (:doc:`release_1_0_1`)
+     - PASS, release bars
+     - +154
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 3,470
