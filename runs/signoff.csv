@@ -14,6 +14,7 @@ hpt_slice,die_area_um2,5736.06
 hpt_slice,excepted_endpoints,0
 hpt_slice,exceptions,5
 hpt_slice,hold_slack_ns,0.009763
+hpt_slice,outline_height_per_width,1.40084
 hpt_slice,period_ns,1
 hpt_slice,power_mw,48.9548
 hpt_slice,setup_slack_ns,0.098586
