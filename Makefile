@@ -82,7 +82,8 @@ CHECKS := flat_timing flat_timing_bad targets targets_bad
 own_checks: $(CHECKS) $(NETLIST_CHECKS)
 $(CHECKS): %: $(CHECKS_BUILD)/%.pass
 
-# Flat timing reads each level's netlist and parasitics from its last whole sign-off run.
+# Flat timing reads each level's netlist and parasitics from its last whole sign-off run, and refuses a run
+# whose report names another checksum for the level's DEF than that of the one in $(FLAT_LAYOUTS).
 FLAT_SLICE_RUN ?= build/signoff/hpt_slice
 FLAT_TOP_RUN ?= build/signoff/hpt_top
 FLAT_JOBS ?= 3
@@ -104,6 +105,7 @@ flat_parasitics: $(foreach level,$(LEVELS),$(CHECKS_BUILD)/extract/$(level)/para
 $(CHECKS_BUILD)/extract/%/parasitics/SS.spef: $(call content,$(FLOW_BUILD)/%/6_final.def $(SLICE_VIEWS)/hpt_slice.lef \
   scripts/checks/extract.tcl)
 	rm -rf $(CHECKS_BUILD)/extract/$* && mkdir -p $(CHECKS_BUILD)/extract/$*
+	sha256sum $(FLOW_BUILD)/$*/6_final.def > $(CHECKS_BUILD)/extract/$*/def.sha256
 	EXTRACT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SC_LEFS) $(lefs_$*)" \
 	EXTRACT_DEF=$(FLOW_BUILD)/$*/6_final.def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	EXTRACT_OUT=$(CHECKS_BUILD)/extract/$* \

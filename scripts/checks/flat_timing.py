@@ -2,6 +2,8 @@
 import argparse
 import concurrent.futures
 import gzip
+import hashlib
+import json
 import os
 import pathlib
 import re
@@ -47,6 +49,28 @@ def corner_libs(lib_dir, corner, out):
             copy.write_text("".join(kept))
             libs.append(copy)
     return libs + [lib_dir / name for name in MACRO_LIBS]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def layout_read(run, level):
+    """Checksum of the level's DEF that the run read, from the sign-off report or the extraction's record."""
+    report = run / "report.json"
+    if report.is_file():
+        inputs = json.loads(report.read_text()).get("inputs", {})
+        found = [digest for name, digest in inputs.items() if name.endswith(f"/{level}/6_final.def")]
+        return (found[0] if len(found) == 1 else None), report
+    record = run / "def.sha256"
+    if record.is_file():
+        words = record.read_text().split()
+        return (words[0] if words else None), record
+    return None, report
 
 
 def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None):
@@ -101,7 +125,7 @@ def main():
                                      "slow and fast corner")
     parser.add_argument("--slice-run", required=True, help="sign-off output folder of the slice")
     parser.add_argument("--top-run", required=True, help="sign-off output folder of the top")
-    parser.add_argument("--layouts", default="build/flow", help="routed layouts, which the runs must not predate")
+    parser.add_argument("--layouts", default="build/flow", help="routed layouts, which the runs must have read")
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--out", default="build/checks/flat_timing")
@@ -126,12 +150,16 @@ def main():
     for level, run in runs.items():
         needed = [run / "layout/final.v"] + [run / f"parasitics/{corner}.spef" for corner in corners]
         problems += [f"{path} missing" for path in needed if not path.is_file()]
+        # The run must have read this very layout, whatever the files' dates.
         layout = pathlib.Path(args.layouts) / level / "6_final.def"
-        spef = run / f"parasitics/{corners[0]}.spef"
+        digest, record = layout_read(run, level)
         if not layout.is_file():
             problems.append(f"{layout} missing")
-        elif spef.is_file() and layout.stat().st_mtime > spef.stat().st_mtime:
-            problems.append(f"{spef} predates {layout}: run sign-off on the new layout first")
+        elif digest is None:
+            problems.append(f"{record} names no checksum of the {level} DEF that the run read")
+        elif sha256(layout) != digest:
+            problems.append(f"{layout} differs from the DEF that {run} read (checksum in {record}): "
+                            "run sign-off on the new layout first")
     sdcs = {mode: pathlib.Path(args.sdc_dir) / f"hpt_top.{mode}.sdc" for mode in modes}
     problems += [f"{sdc} missing" for sdc in sdcs.values() if not sdc.is_file()]
     if problems:
