@@ -50,9 +50,35 @@ $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_co
   $(VIEW_SIGNOFF_$(level))/parasitics/$(corner_$(corner)).spef,extraction of the sign-off run))))
 
 # CONSTRAINTS
-# Every mode's file with the port and crossing files that it sources, side by side as in the checkout.
-$(foreach level,$(LEVELS),$(foreach sdc,$(wildcard constraints/$(level).*.sdc),\
-  $(eval $(call view_copy,$(level)/$(notdir $(sdc)),$(sdc),constraints in the checkout))))
+# The checkout's constraints count the port budgets from the mean clock arrival through a procedure of the
+# sign-off command, which the chip's tools lack. Each level, mode and corner is written out by the timer once
+# the budgets are resolved, and a fresh session of the views alone must then time every port as the
+# checkout's constraints do. The register that the budgets count from differs between corners, so each
+# corner has a file of its own, and the report says how far the SS file is off at the other corners.
+VIEW_SDC_MODES := func bist shift
+VIEW_SDC_WORK  := $(VIEW_WORK)/sdc
+VIEW_SDC_JOBS  ?= 4
+VIEW_SDCS      := $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(level)/$(level).$(mode).$(corner).sdc)))
+VIEW_SDC_INPUTS = $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)/$(level)_$(corner).spef)) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_slice/hpt_slice_$(corner).lib) \
+  $(wildcard constraints/*.sdc) scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl \
+  scripts/checks/flat_timing.py
+
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_entry,$(level)/$(level).$(mode).$(corner).sdc,constraints/$(level).$(mode).sdc,\
+  written by the timer with the port budgets resolved at $(corner_$(corner)) and timed alike at every port)))))
+$(eval $(call view_entry,sdc_check.txt,scripts/handoff/handoff_sdc.py,slack of every handed-off constraint file against the checkout's))
+
+$(VIEW_SDC_WORK)/pass: $(call content,$(VIEW_SDC_INPUTS))
+	@mkdir -p $(VIEW_WORK)/logs
+	taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+	  --work $(VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across --out $(VIEWS) --report $(VIEWS)/sdc_check.txt \
+	  > $(VIEW_WORK)/logs/sdc.log 2>&1; status=$$?; cat $(VIEW_WORK)/logs/sdc.log; exit $$status
+	touch $@
+
+$(addprefix $(VIEWS)/,$(VIEW_SDCS) sdc_check.txt): $(VIEW_SDC_WORK)/pass
 
 # SLICE ABSTRACT AND TIMING VIEWS
 # The ones that the top's layout was built with.

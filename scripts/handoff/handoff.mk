@@ -70,3 +70,37 @@ floorplan_tables:
 	mkdir -p doc/generated
 	python3 scripts/handoff/floorplan_tables.py $(FLOORPLAN_TABLE_INPUTS) \
 	  --pins doc/generated/pins.rst --bands doc/generated/m6_bands.rst
+
+# HANDED-OFF CONSTRAINTS, BAD CASES
+# The slice's functional file at SS with the most input delay of snoop_valid raised by 5 ps must fail the
+# slack comparison at that port, and the checkout's own BIST file, which sources the sign-off command's
+# procedure, must be refused as no plain SDC.
+.PHONY: handoff_sdc_bad
+SDC_BAD := tests/cases/handoff_sdc_bad
+SDC_BAD_OUT := $(HANDOFF_BUILD)/handoff_sdc_bad
+SDC_BAD_INPUTS := $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc $(VIEWS)/hpt_slice/hpt_slice.v \
+  $(VIEWS)/hpt_slice/hpt_slice_ss.spef constraints/hpt_slice.bist.sdc constraints/hpt_slice.ports.sdc \
+  constraints/hpt_slice.func.sdc $(SDC_BAD)/budget.sed scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
+
+handoff_sdc_bad: $(HANDOFF_BUILD)/handoff_sdc_bad.pass
+views: handoff_sdc_bad
+
+$(HANDOFF_BUILD)/handoff_sdc_bad.pass: $(call content,$(SDC_BAD_INPUTS))
+	rm -rf $(SDC_BAD_OUT) && mkdir -p $(SDC_BAD_OUT)/sdc
+	sed -f $(SDC_BAD)/budget.sed $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc > $(SDC_BAD_OUT)/sdc/hpt_slice.func.ss.sdc
+	test "$$(diff $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc $(SDC_BAD_OUT)/sdc/hpt_slice.func.ss.sdc | grep -c '^>')" = 1 \
+	  || { echo "the budget edit does not change exactly one line"; exit 1; }
+	cp constraints/hpt_slice.bist.sdc $(SDC_BAD_OUT)/sdc/hpt_slice.bist.ss.sdc
+	cp constraints/hpt_slice.ports.sdc $(SDC_BAD_OUT)/sdc/
+	if taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(SDC_BAD_OUT)/work --check $(SDC_BAD_OUT)/sdc --levels hpt_slice \
+	  --modes func,bist --corners SS --jobs 2 > $(SDC_BAD_OUT)/check.txt 2>&1; \
+	then cat $(SDC_BAD_OUT)/check.txt; echo "the bad constraints passed"; exit 1; fi
+	cat $(SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc_hpt_slice_func_SS: slack differs by 5.00 ps at snoop_valid setup' $(SDC_BAD_OUT)/check.txt
+	grep -q "^FAIL handoff_sdc: .*hpt_slice.bist.ss.sdc: 'source' is no plain SDC command" $(SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc: .*hpt_slice.bist.ss.sdc: names at_mean_arrival' $(SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc: handed session of hpt_slice bist at SS did not finish (at_mean_arrival is defined' \
+	  $(SDC_BAD_OUT)/check.txt
+	echo "bad constraints: the check failed as expected"
+	touch $@
