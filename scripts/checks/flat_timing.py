@@ -111,8 +111,8 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None):
             figures.setdefault("group_pins", {})[words[2]] = int(words[3])
         elif words[1] == "unannotated_loads":
             figures["unannotated"] = (int(words[2]), " ".join(words[3:]))
-        elif words[1] in ("done", "error"):
-            figures[words[1]] = " ".join(words[2:])
+        elif words[1].rstrip(":") in ("done", "error"):
+            figures[words[1].rstrip(":")] = " ".join(words[2:])
     return mode, corner, status, figures, log
 
 

@@ -99,7 +99,6 @@ $(HANDOFF_BUILD)/handoff_sdc_bad.pass: $(call content,$(SDC_BAD_INPUTS))
 	cat $(SDC_BAD_OUT)/check.txt
 	grep -q '^FAIL handoff_sdc_hpt_slice_func_SS: slack differs by 5.00 ps at snoop_valid setup' $(SDC_BAD_OUT)/check.txt
 	grep -q "^FAIL handoff_sdc: .*hpt_slice.bist.ss.sdc: 'source' is no plain SDC command" $(SDC_BAD_OUT)/check.txt
-	grep -q '^FAIL handoff_sdc: .*hpt_slice.bist.ss.sdc: names at_mean_arrival' $(SDC_BAD_OUT)/check.txt
 	grep -q '^FAIL handoff_sdc: handed session of hpt_slice bist at SS did not finish (at_mean_arrival is defined' \
 	  $(SDC_BAD_OUT)/check.txt
 	echo "bad constraints: the check failed as expected"

@@ -52,8 +52,8 @@ def session(role, level, mode, corner, libs, netlist, spef, sdc, out, timeout):
             continue
         if words[1] in ("setup_ps", "hold_ps") and len(words) == 3:
             figures[words[1][:-3]] = float(words[2])
-        elif words[1] in ("done", "error"):
-            figures[words[1]] = " ".join(words[2:])
+        elif words[1].rstrip(":") in ("done", "error"):
+            figures[words[1].rstrip(":")] = " ".join(words[2:])
     ports = out / "ports.txt"
     if ports.is_file():
         figures["ports"] = {}
