@@ -268,15 +268,56 @@ Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
-logic at each level. In the function runs of both levels (``signoff run`` with
-``--only lock,design,bench,coverage,mutants``) the testbench caught 29 of 30 and
-18 of 20 at the top, and 27 of 30 and 19 of 20 at the slice. The survivors
-below change nothing that a port shows under a legal input sequence, so no test
-can catch them.
+logic at each level, and a second draw (``--seed 2``) was run as a review. The
+counts below come from ``signoff run signoff/hpt_top.toml -j 4 --only
+lock,design,bench,mutants`` and the same for ``signoff/hpt_slice.toml``, with
+and without ``--seed 2``, at commit dcc681e.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 36 54
+
+   * - Level
+     - Draw
+     - All modules
+     - Control logic
+   * - top
+     - sign-off
+     - 29 of 30
+     - 19 of 20
+   * - top
+     - second
+     - 26 of 30
+     - 17 of 20
+   * - slice
+     - sign-off
+     - 29 of 30
+     - 19 of 20
+   * - slice
+     - second
+     - 29 of 30
+     - 17 of 20
+
+The RAM models now take faults from a list that the run names
+(``+ram_faults``), and the bist run makes three BIST runs at set times. The
+first two put stuck-at, transition, word and bit coupling and pattern faults
+into complementary halves of the 18 RAMs, and the third, whose start rises
+with ``bist_mode``, a stripe pattern fault into way RAM 3 of slice 0.
+``BIST_STATUS``, ``bist_fail`` and ``bist_done`` must match the expected fail
+bits exactly. These runs catch the survivors of the BIST compare, fail flags,
+read enables, inversion and backgrounds (top 103, slice 14 and 27, and the
+second draw's top 9 and slice 2, 11, 24, 27 and 97). The checkerboard
+and stripe faults are needed because a stuck or coupling fault is found by more
+than one background, so a wrong pair in one background still fails. The
+harvest_hot run now packs the last marker of slice 2 past the open line, which
+catches the second draw's top 91.
+
+Every draw meets the bar of 26 of 30 and 14 of 20. The survivors below change
+nothing that a port shows under a legal input sequence, except top 16 and
+top 22, which are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
 
    * - Level, No.
      - Mutant
@@ -288,24 +329,14 @@ can catch them.
        synchronizer stage, and that stage is cleared asynchronously while
        ``raw_rst_n`` is low, so the output is still ``raw_rst_n``. Only a scan
        shift of a netlist could load the stage, and the RTL has no chain.
-   * - top 93, slice 24
+   * - top 93, top 98 (second), slice 24
      - The collar's ``test_write`` of way RAM 3 at 1 in every cycle out of reset
      - The collar mux passes the flag only in BIST mode. There the extra writes
        at a read put the word that March C- expects back into the word that is
-       read, and between runs and in the staging phase they go to words that
-       are written again before the next read. The invalidation sweep rewrites
-       every word of every way when BIST mode ends, so no count or record shows
-       them.
-   * - top 103
-     - The collar's ``test_read`` of way RAM 1 in slice 2 held in reset
-     - The RAM is never read in BIST mode and its compare never runs, so a
-       fault-free RAM passes as before. Only the RAM's read enable shows the
-       missing reads, and the testbench cannot look inside the design.
-   * - slice 14, slice 27
-     - A bit of the checkerboard pair of background 1 in way RAM 3 (``test_pair``)
-     - The pair is written and compared from the same register, so a
-       fault-free RAM passes with either pair. Only the RAM's data pins show
-       the other background.
+       read, after the read has returned the old word, so a faulty cell reads
+       the same as without them. Between runs and in the staging phase they go
+       to words that are written again before the next read, and the
+       invalidation sweep rewrites every word when BIST mode ends.
    * - slice 93
      - The slice's ``enable`` register at 1
      - The spine passes a snoop only while tracking runs, which needs
@@ -314,25 +345,76 @@ can catch them.
        start three cycles sooner after enable is written. The interface leaves
        that latency free (``HPT_STATUS.ready`` shows the state about 50 ns
        late), so no check can hold the design to a cycle.
-
-A second draw (``--seed 2``) was run at both levels as a review. Two of its
-survivors show at a port, and the testbench now catches them: error_clear
-written in two successive ring cycles, which cross together (axi_error), and an
-entry with a count over 512 taken from the operation two ahead (model, pages of
-two sets in turn). With these the draw caught 25 of 30 and 16 of 20 at each
-level, under the bar of 26 of 30 that the sign-off draw meets. Its other
-survivors:
-
-* BIST compare, fail flags, read enables, inversion and backgrounds of the way
-  and staging RAMs. A fault-free RAM never exercises them, and only a faulty
-  RAM model shows them (bist_log_bad, outside sign-off).
-* The reset bypass with ``scan_mode`` at 0, the slice input's ready, which the
-  spine's tracking gate already covers, and the BIST term of S3, which S4
-  repeats.
-* A clock gate of a victim queue entry on the inverted clock. The entry loads
-  the same registered record half a cycle later, before it is read.
-* Not analysed to the end, and possibly in need of tests: a link credit spent a
-  cycle later, a sweep request between harvests, BIST start before the packer
-  is idle, the status crossing's acknowledge kept through a ring close, and the
-  last marker of slice 2 spilling into the next line, which needs a packing
-  alignment that no run makes yet.
+   * - top 15 (second)
+     - A victim queue entry's clock gate on the inverted clock
+     - The entry loads the same registered record half a cycle later, before it
+       is read.
+   * - top 16 (second)
+     - ``u_core_reset_sync.scan_mode`` stuck at 0 at the mode inverter
+     - With ``scan_mode`` at 0, as in every run, the inverter output is
+       already 1. With ``scan_mode`` at 1 the core reset would leave the
+       synchronizer two cycles later, which a run that times ``axi_bready``
+       after ``rst_n`` rises in scan mode could show. No run drives
+       ``scan_mode``, so this one is open.
+   * - top 18 (second)
+     - The staging collar's ``test_read`` at 1 in the chip enable of staging
+       RAM 1
+     - The collar's mode is the registered ``bist_running``, so the extra
+       reads happen only in a BIST run, in the way RAM phase and the drain,
+       where the staging collars are idle. The staging phase has a write or a
+       read in every cycle, so no compared read is followed by an extra one,
+       and element 0 writes every word before the first compared read. Reads
+       change no word, in the model and in any fault class that a later write
+       clears.
+   * - top 22 (second)
+     - One odd bit's term of the odd compare of way RAM 3 in slice 3 at 0
+     - This one can be shown and is open. The mutant drops the compare of a
+       single odd bit, and the bist run's fault in that RAM sits at bit 51, so
+       the other odd bits still fail. A fault at the dropped bit, which the
+       mutant report does not name, would catch it.
+   * - top 90 (second)
+     - ``bist_mode_late && packer_idle`` at 1 in ``record_path_idle``
+     - Both terms follow ``record_stop`` (the packer stops taking one cycle
+       after it, ``bist_mode_late`` two cycles after), while the start pin's
+       synchronized edge counts only with ``record_stop`` set and arrives two
+       edges after the pin. A start that rises with ``bist_mode`` (third BIST
+       run of the bist run) therefore begins one cycle sooner, after the
+       packer's last take, and the first March write reaches a way RAM four
+       edges later, when every slice is in BIST mode. Only the run time moves,
+       by one cycle, and the interface gives no cycle for it. A start that
+       rises before the mode is not in BIST mode, which the interface leaves
+       undefined.
+   * - top 108 (second)
+     - The ring side's clear of the status crossing's acknowledge at 0
+     - A core reset drops the request and raises ``core_down`` at one clk
+       edge, and both reach the ring side through two-flop synchronizers at
+       the same ring edge, so the acknowledge falls at the same edge as before.
+       At a ring reset the acknowledge falls when the dropped request arrives,
+       at most one ring cycle after ``ring_down`` falls and before
+       ``ring_closed`` ends. The next status transfer then starts up to one ring
+       cycle later and the copies reappear up to 4 ns later, which the
+       interface's renewal of about every 50 ns leaves free.
+   * - slice 8 (second)
+     - The slice input's ``ready`` at 1 in ``valid_q & ready``
+     - The spine passes a snoop only while tracking runs, which already needs
+       every slice ready.
+   * - slice 99 (second)
+     - ``credit`` at 0 in ``(credits != 3'd0) | credit``
+     - A record that finds no credit and meets a credit pulse leaves one cycle
+       later, and the credit waits in the counter. Throughput under a steady
+       credit return is unchanged, records keep their order within the slice,
+       and the interface leaves both the latency and the order between slices
+       free. No run can hold a record to a cycle or a line position.
+   * - slice 104 (second)
+     - ``active`` at 1 in ``active & ~pointer_swept`` of the sweep request
+     - Between harvests the swept-set map is full, except after a reset,
+       because it has no reset. The pointer stays at set 0, so at most one
+       extra operation reads set 0. It is granted only after the invalidation,
+       which every reset starts, has written set 0, so it finds every way
+       invalid with good parity, writes nothing, makes no record and uses no
+       pending parity injection. Its mark then fills set 0 and the request
+       falls before tracking starts.
+   * - slice 105 (second)
+     - ``~bist_mode`` at 1 in ``s3_valid``
+     - S4 gates every operation with ``~bist_mode`` again, so an operation in
+       S3 at the mode change writes nothing in both cases.
