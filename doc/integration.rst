@@ -243,12 +243,8 @@ of 0 lets an input change right at that edge. For an output it means that the
 chip's capturing register, clocked at that mean arrival, may ask for no hold
 time beyond the edge.
 
-The handed-off constraints set these delays through ``at_mean_arrival``, a
-procedure of the sign-off command that the port file sources, so they read
-only where that command is installed. Elsewhere an input's line can be
-written as a plain ``set_input_delay`` of the budget plus the mean arrival of
-section Figures, and an output's as a ``set_output_delay`` of the budget less
-that arrival, both against the port's clock at the pin.
+The hand-off views hold these constraints as plain SDC for every mode and
+corner (section Hand-off constraints).
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +319,150 @@ Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output
 with a load of 20 fF, about 100 um of wire and one gate. A longer wire outside
 the subsystem needs its own buffer.
 
+
+Hand-off constraints
+--------------------
+
+The checkout's constraints set every port delay through ``at_mean_arrival``,
+a procedure of the sign-off command. It picks the register whose clock
+arrival lies nearest the mean of its clock's registers, and the delay counts
+from that register's clock pin. The chip's tools lack the procedure, so the
+hand-off views hold constraints that the timer wrote (OpenSTA's
+``write_sdc``) once the procedure had resolved on the routed layout. They
+hold plain SDC in ps and fF, namely clocks, case analysis, exceptions,
+derates, drivers, loads and port delays, and every port delay names its
+register as ``-reference_pin``.
+
+The register nearest the mean is a different one at each corner, because the
+registers' arrivals do not scale alike from SS to FF. Each level, mode and
+corner therefore has a file of its own, such as
+``hpt_top/hpt_top.func.ss.sdc``. A file read at another corner moves port
+slacks by up to 1.71 ps at the slice and 0.51 ps at the top (the SS files at
+TT and FF). A chip flow that takes one file of a mode for every corner should
+take the SS one and allow for that.
+
+``make views`` checks every file in a fresh timing session that reads only
+the kit's Liberty, the routed netlist, the parasitics, and the RAM and slice
+timing views of the same corner, with nothing of the sign-off command. As in
+flat timing, the sequential cells' Liberty is read without the clock gate's
+``when`` condition, which would leave the gated registers untimed in shift. Its
+worst setup and hold slack, and the setup and hold slack at every port, must
+equal those of the checkout's constraints timed on the same views within
+0.01 ps. Both hold the same constraints, the written ones printed to
+0.0001 ps, so any larger difference means that the file says something else.
+A file with any command but plain SDC, or one that names the sign-off
+procedures, fails too. Two bad cases must fail, and ``make views`` runs them:
+
+* the slice's functional file at SS with the largest input delay of
+  ``snoop_valid`` raised by 5 ps, which the check reports at that port,
+* the checkout's BIST constraints of the slice, which source the sign-off
+  command.
+
+The table gives the worst slacks of the check, run by ``make views`` (its
+constraints step) at commit 869d6dd on the release layouts of 4d28057. Every
+port agreed to 0.00 ps as well. The timer's own session breaks near ties
+between registers differently from the sign-off run, so the top's worst hold
+at FF, which ends at a snoop input, reads 5.76 ps here against 6.0 ps at
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, checkout's and handed-off (ps)
+     - Hold, checkout's and handed-off (ps)
+   * - ``hpt_slice``
+     - func
+     - SS
+     - 98.59, 98.59
+     - 21.20, 21.20
+   * - ``hpt_slice``
+     - func
+     - TT
+     - 260.68, 260.68
+     - 17.86, 17.86
+   * - ``hpt_slice``
+     - func
+     - FF
+     - 306.07, 306.07
+     - 9.76, 9.76
+   * - ``hpt_slice``
+     - bist
+     - SS
+     - 98.59, 98.59
+     - 21.20, 21.20
+   * - ``hpt_slice``
+     - bist
+     - TT
+     - 260.68, 260.68
+     - 17.86, 17.86
+   * - ``hpt_slice``
+     - bist
+     - FF
+     - 306.07, 306.07
+     - 9.76, 9.76
+   * - ``hpt_slice``
+     - shift
+     - SS
+     - 5755.37, 5755.37
+     - 21.20, 21.20
+   * - ``hpt_slice``
+     - shift
+     - TT
+     - 5825.68, 5825.68
+     - 17.86, 17.86
+   * - ``hpt_slice``
+     - shift
+     - FF
+     - 5867.40, 5867.40
+     - 9.76, 9.76
+   * - ``hpt_top``
+     - func
+     - SS
+     - 153.98, 153.98
+     - 27.70, 27.70
+   * - ``hpt_top``
+     - func
+     - TT
+     - 249.37, 249.37
+     - 13.78, 13.78
+   * - ``hpt_top``
+     - func
+     - FF
+     - 297.99, 297.99
+     - 5.76, 5.76
+   * - ``hpt_top``
+     - bist
+     - SS
+     - 153.98, 153.98
+     - 27.70, 27.70
+   * - ``hpt_top``
+     - bist
+     - TT
+     - 249.37, 249.37
+     - 13.78, 13.78
+   * - ``hpt_top``
+     - bist
+     - FF
+     - 297.99, 297.99
+     - 5.76, 5.76
+   * - ``hpt_top``
+     - shift
+     - SS
+     - 4740.87, 4740.87
+     - 27.70, 27.70
+   * - ``hpt_top``
+     - shift
+     - TT
+     - 4831.19, 4831.19
+     - 13.78, 13.78
+   * - ``hpt_top``
+     - shift
+     - FF
+     - 4880.28, 4880.28
+     - 5.76, 5.76
 
 Power
 -----
@@ -472,6 +612,10 @@ Estimates).
    * - worst hold slack at FF, top and slice
      - 6.0 ps, 9.8 ps (every mode)
      - sign-off of each level
+   * - handed-off constraints against the checkout's, every level, mode
+       and corner
+     - equal to 0.00 ps, worst and at every port
+     - make views at commit 869d6dd
    * - flat timing of the top with its slices, worst setup and hold
      - 81.9 ps (func and bist at SS), 9.8 ps (FF)
      - make flat_timing
