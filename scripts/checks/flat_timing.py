@@ -70,7 +70,7 @@ def layout_read(run, level):
     if record.is_file():
         words = record.read_text().split()
         return (words[0] if words else None), record
-    return None, report
+    return None, f"{run} (no report.json or def.sha256)"
 
 
 def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None):
@@ -159,7 +159,7 @@ def main():
             problems.append(f"{record} names no checksum of the {level} DEF that the run read")
         elif sha256(layout) != digest:
             problems.append(f"{layout} differs from the DEF that {run} read (checksum in {record}): "
-                            "run sign-off on the new layout first")
+                            "run sign-off, or make flat_parasitics, on the new layout first")
     sdcs = {mode: pathlib.Path(args.sdc_dir) / f"hpt_top.{mode}.sdc" for mode in modes}
     problems += [f"{sdc} missing" for sdc in sdcs.values() if not sdc.is_file()]
     if problems:
