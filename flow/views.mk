@@ -71,8 +71,11 @@ $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VI
   written by the timer with the port budgets resolved at $(corner_$(corner)) and timed alike at every port)))))
 $(eval $(call view_entry,sdc_check.txt,scripts/handoff/handoff_sdc.py,slack of every handed-off constraint file against the checkout's))
 
+# Files of an earlier check, and the copies of the checkout's files that earlier views held, go first, so
+# that no constraints reach the views unchecked.
 $(VIEW_SDC_WORK)/pass: $(call content,$(VIEW_SDC_INPUTS))
 	@mkdir -p $(VIEW_WORK)/logs
+	rm -f $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).*.sdc) $(VIEWS)/sdc_check.txt
 	taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
 	  --work $(VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across --out $(VIEWS) --report $(VIEWS)/sdc_check.txt \
 	  > $(VIEW_WORK)/logs/sdc.log 2>&1; status=$$?; cat $(VIEW_WORK)/logs/sdc.log; exit $$status

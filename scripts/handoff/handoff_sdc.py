@@ -100,6 +100,7 @@ def handed_text(level, mode, corner, written):
         f"# constraints/{level}.{mode}.sdc once its port budgets were resolved at {corner}, by",
         "# scripts/handoff/handoff_sdc.py (make views). Each port delay counts from the clock's arrival at the",
         f"# register named by -reference_pin, which is the one nearest the mean arrival at {corner} alone.",
+        "# The checkout's file gives the reason for each exception.",
     ]
     at = next(index for index, line in enumerate(lines) if line.startswith("current_design"))
     return "\n".join(head + lines[:at + 1] + ["set_units -time ps -capacitance fF"] + lines[at + 1:]) + "\n"
