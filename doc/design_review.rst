@@ -271,7 +271,7 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 in control
 logic at each level, and a second draw (``--seed 2``) was run as a review. The
 counts below come from ``signoff run signoff/hpt_top.toml -j 4 --only
 lock,design,bench,mutants`` and the same for ``signoff/hpt_slice.toml``, with
-and without ``--seed 2``, at commit dcc681e.
+and without ``--seed 2``, at commit f9af8a9.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ and without ``--seed 2``, at commit dcc681e.
      - 19 of 20
    * - top
      - second
-     - 26 of 30
+     - 27 of 30
      - 17 of 20
    * - slice
      - sign-off
@@ -305,15 +305,17 @@ with ``bist_mode``, a stripe pattern fault into way RAM 3 of slice 0.
 ``BIST_STATUS``, ``bist_fail`` and ``bist_done`` must match the expected fail
 bits exactly. These runs catch the survivors of the BIST compare, fail flags,
 read enables, inversion and backgrounds (top 103, slice 14 and 27, and the
-second draw's top 9 and slice 2, 11, 24, 27 and 97). The checkerboard
-and stripe faults are needed because a stuck or coupling fault is found by more
-than one background, so a wrong pair in one background still fails. The
+second draw's top 6 and 22 and slice 2, 11, 24, 27 and 97). The pattern
+faults are needed because every stuck or coupling fault is found by more than
+one background, so a RAM with one wrong background pair still fails. The
 harvest_hot run now packs the last marker of slice 2 past the open line, which
-catches the second draw's top 91.
+catches the second draw's top 91. On the RTL the bist run now takes 0.57 s of
+CPU (0.30 s before) and harvest_hot 0.34 s (0.09 s), and all twelve runs
+10.4 s, well inside the 40 s that sign-off allows.
 
 Every draw meets the bar of 26 of 30 and 14 of 20. The survivors below change
-nothing that a port shows under a legal input sequence, except top 16 and
-top 22, which are open.
+nothing that a port shows under a legal input sequence, so no test can catch
+them.
 
 .. list-table::
    :header-rows: 1
@@ -351,11 +353,11 @@ top 22, which are open.
        is read.
    * - top 16 (second)
      - ``u_core_reset_sync.scan_mode`` stuck at 0 at the mode inverter
-     - With ``scan_mode`` at 0, as in every run, the inverter output is
-       already 1. With ``scan_mode`` at 1 the core reset would leave the
-       synchronizer two cycles later, which a run that times ``axi_bready``
-       after ``rst_n`` rises in scan mode could show. No run drives
-       ``scan_mode``, so this one is open.
+     - The bypass then passes ``raw_rst_n`` or the second synchronizer stage
+       when ``scan_mode`` is 1. That stage is cleared asynchronously while
+       ``raw_rst_n`` is low, so the output is still ``raw_rst_n``, and with
+       ``scan_mode`` at 0 the inverter output is 1 anyway. Only a scan shift of
+       a netlist could load the stage, as for top 19.
    * - top 18 (second)
      - The staging collar's ``test_read`` at 1 in the chip enable of staging
        RAM 1
@@ -366,12 +368,6 @@ top 22, which are open.
        and element 0 writes every word before the first compared read. Reads
        change no word, in the model and in any fault class that a later write
        clears.
-   * - top 22 (second)
-     - One odd bit's term of the odd compare of way RAM 3 in slice 3 at 0
-     - This one can be shown and is open. The mutant drops the compare of a
-       single odd bit, and the bist run's fault in that RAM sits at bit 51, so
-       the other odd bits still fail. A fault at the dropped bit, which the
-       mutant report does not name, would catch it.
    * - top 90 (second)
      - ``bist_mode_late && packer_idle`` at 1 in ``record_path_idle``
      - Both terms follow ``record_stop`` (the packer stops taking one cycle
