@@ -134,11 +134,13 @@ $(VIEWS)/tests/bist_status.txt: $(call content,$(NETSIM_BUILD)/bist/netlist/bist
 	mv $@.new $@
 
 # MANIFEST
+# A description may hold an apostrophe, so each one is closed, escaped and reopened inside the quotes.
+shell_quoted = $(subst ','\'',$(1))
 VIEW_FILES = $(addprefix $(VIEWS)/,$(VIEW_LIST))
 
 $(VIEWS)/MANIFEST: $(call content,$(VIEW_FILES) scripts/handoff/manifest.py)
 	python3 scripts/handoff/manifest.py --views $(VIEWS) --out $@ \
 	  --gds-holds hpt_top/hpt_top.gds=hpt_slice \
-	  $(foreach view,$(VIEW_LIST),--view '$(view)|$(view_source_$(view))|$(view_how_$(view))')
+	  $(foreach view,$(VIEW_LIST),--view '$(call shell_quoted,$(view)|$(view_source_$(view))|$(view_how_$(view)))')
 
 views: $(VIEWS)/MANIFEST
