@@ -341,3 +341,16 @@ $(ECO_PATHS)/summary.txt: $(call content,$(ECO_PATHS_INPUTS))
 	taskset -c $(PNR_CPUS) python3 scripts/checks/eco_paths.py --eco-run $(ECO_SIGNOFF_RUN) --start-run $(ECO_START_RUN) \
 	  --cones $(ECO_CONES)/cones.txt --prefix $(ECO_PREFIX) --slice-views $(SLICE_VIEWS) --platform $(PLATFORM_DIR) \
 	  --jobs $(ECO_PATHS_JOBS) --out $(ECO_PATHS) > $(ECO_PATHS)/eco_paths.log || { cat $(ECO_PATHS)/eco_paths.log; exit 1; }
+
+# SCAN AND BIST PORT MAP OF THE ECO
+# The new flops join the spine's chains, so release 1.1 has a map of its own, traced on the ECO's netlist
+# with the BIST run of the patched bench.
+.PHONY: eco_port_map
+eco_port_map: doc/generated/port_map_eco.rst
+
+doc/generated/port_map_eco.rst: $(call content,$(PORT_MAP_SOURCES) $(CELL_MODELS) $(ECO_NETLIST) \
+  $(SLICE_FINAL_NETLIST) $(ECO_CHECKS)/bist/netlist/bist.log)
+	mkdir -p $(ECO_BUILD)
+	$(PORT_MAP) --top-netlist $(ECO_NETLIST) --slice-netlist $(SLICE_FINAL_NETLIST) \
+	  --bist-log $(ECO_CHECKS)/bist/netlist/bist.log --out $@ > $(ECO_BUILD)/port_map.txt; status=$$?; \
+	  cat $(ECO_BUILD)/port_map.txt; exit $$status
