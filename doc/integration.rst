@@ -565,6 +565,30 @@ run, so these figures follow the layout without an edit here.
 .. include:: generated/port_map.rst
 
 
+Release 1.1
+-----------
+
+Release 1.1 changes the spine's writer by an ECO on the routed ``hpt_top`` of
+release 1.0.1, so that a B response while no burst is due is dropped and
+recorded in ``HPT_STATUS[8]`` (Fagersta-HPT interface note, section Stray
+responses). The slices, the die, the pins and their order, the reserved bands
+and the supply grid are those of release 1.0.1, and the top's abstract is
+byte for byte the same. ``make views`` hands the ECO's layout over in
+``build/views/hpt_top_eco``: the subsystem GDS, the routed netlist, SPEF and
+Liberty at SS, TT and FF, the abstract, and the BIST log and scan trace of the
+patched bench. The four new flops join spine chains 16, 17 and 19, so the
+spine's chain lengths differ from release 1.0.1. The map below is generated
+by ``make eco_port_map`` from the ECO's routed netlist and replaces the one
+above for release 1.1.
+
+.. include:: generated/port_map_eco.rst
+
+The checkout's constraints serve both tops unchanged. The handed-off
+constraint files of ``hpt_top`` were written and checked on the layout of
+release 1.0.1 only. They name registers that the ECO keeps in place, but
+they were not timed again on the ECO's layout.
+
+
 Estimates
 ---------
 

@@ -254,3 +254,27 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,470
+   * - release 1.1 at 2ae0ffb, slice (:doc:`release_1_1`)
+     - PASS, release bars
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - release 1.1 at 2ae0ffb, top of 1.0.1 (:doc:`release_1_1`)
+     - PASS, release bars
+     - +154
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 3,470
+   * - release 1.1 at 2ae0ffb, ECO top (:doc:`release_1_1`)
+     - PASS, release bars
+     - +63
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 3,490
