@@ -52,6 +52,12 @@ the second half of release 1.0.1's run.
      - +0.0059
      - 3,490.1
 
+``make views`` then wrote the views of both releases in 8 minutes, those of
+the ECO in ``build/views/hpt_top_eco``, with a manifest naming commit 2ae0ffb,
+and the check of the handed-off constraints passed. The ECO's scan and BIST
+port map was written on this build by ``make eco_port_map`` (added at commit
+13a80cc, after the run).
+
 From the log::
 
    SIGNOFF PASS hpt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
