@@ -14,8 +14,9 @@ what the chip must provide and what it may use.
 
 Figures that move with a new layout are kept in the generated tables and in
 the table of section Figures, each with the run that made it. They come from
-the closure run at commit 4d28057, which is release 1.0. Everything else here
-is fixed by the specification or was frozen with the RTL.
+the closure run at commit 4d28057 (release 1.0), whose layouts release 1.0.1
+rebuilt byte for byte. Section Release 1.1 gives what its ECO changes.
+Everything else here is fixed by the specification or was frozen with the RTL.
 
 
 Outline
