@@ -283,8 +283,8 @@ eco_view = $(eval ECO_VIEW_LIST += $(ECO_VIEWS)/$(1))$(eval $(call view_copy,$(E
 
 $(call eco_view,hpt_top.gds,$(ECO_FLOW)/6_final.gds,GDS of the ECO on the routed hpt_top)
 $(call eco_view,hpt_top.v,$(ECO_NETLIST),routed netlist of the ECO)
-$(foreach corner,$(VIEW_CORNERS),$(call eco_view,hpt_top_$(corner).spef,\
-  $(ECO_SIGNOFF_RUN)/parasitics/$(corner_$(corner)).spef,extraction of the ECO's sign-off run))
+ECO_VIEW_LIST += $(ECO_VIEWS)/hpt_top.spef
+$(eval $(call view_extraction,$(ECO_VIEWS)/hpt_top.spef,$(ECO_SIGNOFF_RUN),extraction of the ECO's sign-off run))
 $(call eco_view,bist.log,$(ECO_CHECKS)/bist/netlist/bist.log,BIST run on the ECO's netlist with the patched bench)
 $(call eco_view,scan_trace.log,$(ECO_CHECKS)/scan/trace.log,scan chain trace of the ECO's netlist)
 $(call eco_view,scan_shift.log,$(ECO_CHECKS)/scan/shift.log,scan shift of the ECO's netlist)

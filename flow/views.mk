@@ -46,8 +46,60 @@ $(foreach level,$(LEVELS),\
   $(eval $(call view_copy,$(level)/$(level).v,$(FLOW_BUILD)/$(level)/6_final.v,routed netlist of stage 6_final)))
 
 # PARASITICS
-$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(level)/$(level)_$(corner).spef,\
-  $(VIEW_SIGNOFF_$(level))/parasitics/$(corner_$(corner)).spef,extraction of the sign-off run))))
+# The kit has one set of RC rules, so sign-off extracts each level once and writes the same SPEF for SS, TT
+# and FF. Each level hands over that one file, and only while the run's three files are byte for byte
+# equal, so that it never stands for a corner that was extracted apart. The per-corner copies of earlier
+# views go first.
+VIEW_EXTRACTIONS :=
+
+# $(call view_extraction,VIEW,RUN,HOW)
+define view_extraction
+$(call view_entry,$(1),$(2)/parasitics/SS.spef,$(3))
+VIEW_EXTRACTIONS += $(1)=$(2)/parasitics
+$(VIEWS)/$(1): $(call content,$(foreach corner,$(VIEW_CORNERS),$(2)/parasitics/$(corner_$(corner)).spef) \
+  scripts/handoff/one_extraction.py)
+	@mkdir -p $$(@D)
+	rm -f $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(basename $(1))_$(corner).spef)
+	python3 scripts/handoff/one_extraction.py --run $(2)/parasitics --out $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_extraction,$(level)/$(level).spef,$(VIEW_SIGNOFF_$(level)),\
+  extraction of the sign-off run)))
+
+# The bad case is a copy of the slice run's parasitics with one net's capacitance changed in TT.spef. The
+# SPEF view and the manifest must both refuse it.
+EXTRACTION_BAD := tests/cases/one_extraction_bad
+HANDOFF_BUILD ?= build/handoff
+EXTRACTION_BAD_OUT := $(HANDOFF_BUILD)/one_extraction_bad
+
+.PHONY: one_extraction_bad
+one_extraction_bad: $(EXTRACTION_BAD_OUT).pass
+views: one_extraction_bad
+
+$(EXTRACTION_BAD_OUT).pass: $(call content,$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEW_SIGNOFF_hpt_slice)/parasitics/$(corner_$(corner)).spef) $(EXTRACTION_BAD)/tt.sed \
+  scripts/handoff/one_extraction.py scripts/handoff/manifest.py)
+	rm -rf $(EXTRACTION_BAD_OUT) && mkdir -p $(EXTRACTION_BAD_OUT)/parasitics $(EXTRACTION_BAD_OUT)/views/hpt_slice
+	cp $(VIEW_SIGNOFF_hpt_slice)/parasitics/SS.spef $(VIEW_SIGNOFF_hpt_slice)/parasitics/FF.spef \
+	  $(EXTRACTION_BAD_OUT)/parasitics/
+	sed -f $(EXTRACTION_BAD)/tt.sed $(VIEW_SIGNOFF_hpt_slice)/parasitics/TT.spef > $(EXTRACTION_BAD_OUT)/parasitics/TT.spef
+	test "$$(cmp -l $(EXTRACTION_BAD_OUT)/parasitics/SS.spef $(EXTRACTION_BAD_OUT)/parasitics/TT.spef | wc -l)" -gt 0 \
+	  || { echo "the edit does not change TT.spef"; exit 1; }
+	cp $(EXTRACTION_BAD_OUT)/parasitics/SS.spef $(EXTRACTION_BAD_OUT)/views/hpt_slice/hpt_slice.spef
+	if python3 scripts/handoff/one_extraction.py --run $(EXTRACTION_BAD_OUT)/parasitics \
+	  --out $(EXTRACTION_BAD_OUT)/hpt_slice.spef > $(EXTRACTION_BAD_OUT)/view.txt; \
+	then cat $(EXTRACTION_BAD_OUT)/view.txt; echo "the SPEF view took a run whose corners differ"; exit 1; fi
+	cat $(EXTRACTION_BAD_OUT)/view.txt
+	test ! -e $(EXTRACTION_BAD_OUT)/hpt_slice.spef
+	grep -q '^FAIL one_extraction: .*/TT.spef differs from SS.spef from line [0-9]* on' $(EXTRACTION_BAD_OUT)/view.txt
+	if python3 scripts/handoff/manifest.py --views $(EXTRACTION_BAD_OUT)/views --out $(EXTRACTION_BAD_OUT)/MANIFEST \
+	  --view 'hpt_slice/hpt_slice.spef|$(EXTRACTION_BAD_OUT)/parasitics/SS.spef|extraction of the copied run' \
+	  --extraction hpt_slice/hpt_slice.spef=$(EXTRACTION_BAD_OUT)/parasitics > $(EXTRACTION_BAD_OUT)/manifest.txt 2>&1; \
+	then cat $(EXTRACTION_BAD_OUT)/manifest.txt; echo "the manifest took a run whose corners differ"; exit 1; fi
+	cat $(EXTRACTION_BAD_OUT)/manifest.txt
+	test ! -e $(EXTRACTION_BAD_OUT)/MANIFEST
+	grep -q '^- hpt_slice/hpt_slice.spef: .*/TT.spef differs from SS.spef' $(EXTRACTION_BAD_OUT)/manifest.txt
+	echo "edited TT.spef: the SPEF view and the manifest failed as expected"
+	touch $@
 
 # CONSTRAINTS
 # The checkout's constraints count the port budgets from the mean clock arrival through a procedure of the
@@ -60,8 +112,7 @@ VIEW_SDC_WORK  := $(VIEW_WORK)/sdc
 VIEW_SDC_JOBS  ?= 4
 VIEW_SDCS      := $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(level)/$(level).$(mode).$(corner).sdc)))
-VIEW_SDC_INPUTS = $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)/$(level)_$(corner).spef)) \
+VIEW_SDC_INPUTS = $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).v $(VIEWS)/$(level)/$(level).spef) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_slice/hpt_slice_$(corner).lib) \
   $(wildcard constraints/*.sdc) scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl \
   scripts/checks/flat_timing.py
@@ -138,9 +189,9 @@ $(VIEWS)/tests/bist_status.txt: $(call content,$(NETSIM_BUILD)/bist/netlist/bist
 shell_quoted = $(subst ','\'',$(1))
 VIEW_FILES = $(addprefix $(VIEWS)/,$(VIEW_LIST))
 
-$(VIEWS)/MANIFEST: $(call content,$(VIEW_FILES) scripts/handoff/manifest.py)
+$(VIEWS)/MANIFEST: $(call content,$(VIEW_FILES) scripts/handoff/manifest.py scripts/handoff/one_extraction.py)
 	python3 scripts/handoff/manifest.py --views $(VIEWS) --out $@ \
-	  --gds-holds hpt_top/hpt_top.gds=hpt_slice \
+	  --gds-holds hpt_top/hpt_top.gds=hpt_slice $(addprefix --extraction ,$(VIEW_EXTRACTIONS)) \
 	  $(foreach view,$(VIEW_LIST),--view '$(call shell_quoted,$(view)|$(view_source_$(view))|$(view_how_$(view)))')
 
 views: $(VIEWS)/MANIFEST

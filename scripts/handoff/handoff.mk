@@ -79,7 +79,7 @@ floorplan_tables:
 SDC_BAD := tests/cases/handoff_sdc_bad
 SDC_BAD_OUT := $(HANDOFF_BUILD)/handoff_sdc_bad
 SDC_BAD_INPUTS := $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc $(VIEWS)/hpt_slice/hpt_slice.v \
-  $(VIEWS)/hpt_slice/hpt_slice_ss.spef constraints/hpt_slice.bist.sdc constraints/hpt_slice.ports.sdc \
+  $(VIEWS)/hpt_slice/hpt_slice.spef constraints/hpt_slice.bist.sdc constraints/hpt_slice.ports.sdc \
   constraints/hpt_slice.func.sdc $(SDC_BAD)/budget.sed scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
 
 handoff_sdc_bad: $(HANDOFF_BUILD)/handoff_sdc_bad.pass

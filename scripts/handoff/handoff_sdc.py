@@ -32,9 +32,9 @@ class HandoffError(Exception):
     pass
 
 
-def session(role, level, mode, corner, libs, netlist, spef, sdc, out, timeout):
+def session(role, level, design, mode, corner, libs, netlist, spef, sdc, out, timeout):
     out.mkdir(parents=True, exist_ok=True)
-    env = dict(os.environ, SDC_ROLE=role, SDC_LEVEL=level, SDC_MODE=mode, SDC_CORNER=corner,
+    env = dict(os.environ, SDC_ROLE=role, SDC_LEVEL=design, SDC_MODE=mode, SDC_CORNER=corner,
                SDC_LIBS=" ".join(str(lib) for lib in libs), SDC_NETLIST=str(netlist), SDC_SPEF=str(spef),
                SDC_SDC=str(sdc), SDC_OUT=str(out))
     log = out / "sta.log"
@@ -91,13 +91,14 @@ def screen(text, name):
     return problems
 
 
-def handed_text(level, mode, corner, written):
+def handed_text(folder, design, mode, corner, written):
     """write_sdc's file with its banner replaced by what the file is, and the units it is in."""
     lines = [line for line in written.splitlines()
              if not line.startswith("####") and line.strip() != "# Created by write_sdc"]
+    layout = "its routed layout" if folder == design else f"the routed layout of {folder}"
     head = [
-        f"# Constraints of {level} in mode {mode} for its routed layout, written by the timer (write_sdc) from",
-        f"# constraints/{level}.{mode}.sdc once its port budgets were resolved at {corner}, by",
+        f"# Constraints of {design} in mode {mode} for {layout}, written by the timer (write_sdc) from",
+        f"# constraints/{design}.{mode}.sdc once its port budgets were resolved at {corner}, by",
         "# scripts/handoff/handoff_sdc.py (make views). Each port delay counts from the clock's arrival at the",
         f"# register named by -reference_pin, which is the one nearest the mean arrival at {corner} alone.",
         "# The checkout's file gives the reason for each exception.",
@@ -106,9 +107,9 @@ def handed_text(level, mode, corner, written):
     return "\n".join(head + lines[:at + 1] + ["set_units -time ps -capacitance fF"] + lines[at + 1:]) + "\n"
 
 
-def file_name(key):
-    level, mode, corner = key
-    return f"{level}.{mode}.{corner.lower()}.sdc"
+def file_name(design, key):
+    _, mode, corner = key
+    return f"{design}.{mode}.{corner.lower()}.sdc"
 
 
 def shown(value):
@@ -139,15 +140,18 @@ def compare(own, handed):
 def main():
     parser = argparse.ArgumentParser(description="writes the constraints of each level, mode and corner with the port "
                                      "budgets resolved, and times them against the project's own")
-    parser.add_argument("--views", required=True, type=pathlib.Path, help="netlists, parasitics and slice views")
+    parser.add_argument("--views", required=True, type=pathlib.Path,
+                        help="netlists, parasitics and slice views, as FOLDER/DESIGN.v and FOLDER/DESIGN.spef")
     parser.add_argument("--lib-dir", required=True, type=pathlib.Path)
     parser.add_argument("--constraints", default="constraints", type=pathlib.Path)
     parser.add_argument("--work", required=True, type=pathlib.Path)
-    parser.add_argument("--out", type=pathlib.Path, help="where the checked files go, as LEVEL/LEVEL.MODE.CORNER.sdc")
+    parser.add_argument("--out", type=pathlib.Path, help="where the checked files go, as FOLDER/DESIGN.MODE.CORNER.sdc")
     parser.add_argument("--report", type=pathlib.Path)
     parser.add_argument("--check", type=pathlib.Path, metavar="DIR",
-                        help="check the files LEVEL.MODE.CORNER.sdc in DIR in place of newly written ones")
-    parser.add_argument("--levels", default=",".join(LEVELS))
+                        help="check the files DESIGN.MODE.CORNER.sdc in DIR in place of newly written ones")
+    parser.add_argument("--levels", default=",".join(LEVELS), help="view folders")
+    parser.add_argument("--design", action="append", default=[], metavar="FOLDER=DESIGN",
+                        help="the design in a view folder that is not named after it")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--across", action="store_true",
@@ -158,6 +162,8 @@ def main():
     args = parser.parse_args()
 
     levels, modes, corners = (getattr(args, name).split(",") for name in ("levels", "modes", "corners"))
+    designs = {level: level for level in levels}
+    designs.update(item.split("=", 1) for item in args.design)
     keys = [(level, mode, corner) for level in levels for mode in modes for corner in corners]
     shutil.rmtree(args.work, ignore_errors=True)
     args.work.mkdir(parents=True)
@@ -172,17 +178,19 @@ def main():
         except (OSError, RuntimeError) as error:
             problems.append(str(error))
             continue
+        # The kit has one set of RC rules, so one extraction serves every corner.
         for level in levels:
-            views = [args.views / level / f"{level}.v", args.views / level / f"{level}_{corner.lower()}.spef"]
-            if level == "hpt_top":
+            design = designs[level]
+            views = [args.views / level / f"{design}.v", args.views / level / f"{design}.spef"]
+            if design == "hpt_top":
                 views.append(args.views / "hpt_slice" / f"hpt_slice_{corner.lower()}.lib")
             problems += [f"{path} missing" for path in views if not path.is_file()]
             inputs[(level, corner)] = (libs + views[2:], views[0], views[1])
-    own_sdcs = {(level, mode): args.constraints / f"{level}.{mode}.sdc" for level in levels for mode in modes}
+    own_sdcs = {(level, mode): args.constraints / f"{designs[level]}.{mode}.sdc" for level in levels for mode in modes}
     problems += [f"{path} missing" for path in own_sdcs.values() if not path.is_file()]
     if args.check:
-        problems += [f"{args.check / file_name(key)} missing" for key in keys
-                     if not (args.check / file_name(key)).is_file()]
+        problems += [f"{args.check / file_name(designs[key[0]], key)} missing" for key in keys
+                     if not (args.check / file_name(designs[key[0]], key)).is_file()]
     if problems:
         for problem in problems:
             print(f"FAIL handoff_sdc inputs: {problem}")
@@ -192,7 +200,8 @@ def main():
         level, mode, corner = key
         libraries, netlist, spef = inputs[(level, corner)]
         folder = args.work / ".".join(key) / role
-        return session(role, level, mode, corner, libraries, netlist, spef, sdc.resolve(), folder, args.timeout)
+        return session(role, level, designs[level], mode, corner, libraries, netlist, spef, sdc.resolve(), folder,
+                       args.timeout)
 
     def gather(jobs, into):
         for job in concurrent.futures.as_completed(jobs):
@@ -210,12 +219,14 @@ def main():
 
         # HANDED-OFF CONSTRAINTS
         for key in keys:
+            name = file_name(designs[key[0]], key)
             if args.check:
-                handed_sdcs[key] = args.check / file_name(key)
+                handed_sdcs[key] = args.check / name
             elif key in own:
                 written = (args.work / ".".join(key) / "own" / "written.sdc").read_text()
-                handed_sdcs[key] = args.work / file_name(key)
-                handed_sdcs[key].write_text(handed_text(*key, written))
+                handed_sdcs[key] = args.work / key[0] / name
+                handed_sdcs[key].parent.mkdir(exist_ok=True)
+                handed_sdcs[key].write_text(handed_text(key[0], designs[key[0]], *key[1:], written))
             else:
                 continue
             failures += screen(handed_sdcs[key].read_text(), handed_sdcs[key])
@@ -234,7 +245,8 @@ def main():
                     if first in handed_sdcs}, across)
 
     # TABLE
-    lines = [f"{'level':10} {'mode':6} {'corner':6} {'setup, own':>11} {'handed-off':>11} {'hold, own':>10} "
+    width = max([10] + [len(level) for level in levels])
+    lines = [f"{'level':{width}} {'mode':6} {'corner':6} {'setup, own':>11} {'handed-off':>11} {'hold, own':>10} "
              f"{'handed-off':>11} {'ports':>6} {'largest difference':>19}"]
     verdicts = []
     for key in keys:
@@ -242,7 +254,7 @@ def main():
             continue
         mine, theirs = own[key], handed[key]
         gap, where = compare(mine, theirs)
-        lines.append(f"{key[0]:10} {key[1]:6} {key[2]:6} {shown(mine['setup']):>11} {shown(theirs['setup']):>11} "
+        lines.append(f"{key[0]:{width}} {key[1]:6} {key[2]:6} {shown(mine['setup']):>11} {shown(theirs['setup']):>11} "
                      f"{shown(mine['hold']):>10} {shown(theirs['hold']):>11} {len(mine['ports']):>6} {shown(gap):>19}")
         test = "handoff_sdc_" + "_".join(key)
         if gap > args.tolerance:

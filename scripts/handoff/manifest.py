@@ -9,6 +9,8 @@ from pathlib import Path
 
 import klayout.db
 
+from one_extraction import CORNERS, compare
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -67,6 +69,8 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--view", action="append", default=[], help="FILE|SOURCE|HOW")
     parser.add_argument("--gds-holds", action="append", default=[], help="FILE=CELL")
+    parser.add_argument("--extraction", action="append", default=[], metavar="FILE=FOLDER",
+                        help="a SPEF that serves every corner, and the run's parasitics folder with a file a corner")
     options = parser.parse_args()
 
     problems = []
@@ -98,17 +102,33 @@ def main():
                 how += f", {'as read by' if same else 'changed since'} {run}"
         rows[index] = (name, size, digest, source, how)
 
-    # Parasitics whose corners are one extraction
+    # Parasitics that serve every corner
+    # The run's corner files must be one file and the view a copy of it, or the view would stand for an
+    # extraction that it is not.
     notes = []
-    by_level = {}
-    for name, _, digest, _, _ in rows:
-        found = re.fullmatch(r"(\w+)/\w+_(ss|tt|ff)\.spef", name)
-        if found:
-            by_level.setdefault(found.group(1), set()).add(digest)
-    for level, digests in sorted(by_level.items()):
-        if len(digests) == 1:
-            notes.append(f"The SPEF of {level} is one extraction written at each corner: the kit has a single "
-                         "set of extraction rules, so only the Liberty differs between corners.")
+    places = {row[0]: index for index, row in enumerate(rows)}
+    corners = ", ".join(CORNERS[:-1]) + " and " + CORNERS[-1]
+    for item in options.extraction:
+        name, folder = item.split("=", 1)
+        failures, shared = compare(Path(folder))
+        problems += [f"{name}: {failure}" for failure in failures]
+        if name not in places:
+            problems.append(f"{name} is said to serve every corner but is not among the views")
+        elif shared is not None and rows[places[name]][2] != shared:
+            problems.append(f"{name} is not the extraction that {folder} holds for every corner")
+        elif not failures:
+            row = rows[places[name]]
+            rows[places[name]] = row[:4] + (f"{row[4]}, the one SPEF for {corners}",)
+            notes.append(f"{name} serves {corners}: the run's {', '.join(c + '.spef' for c in CORNERS)} in "
+                         f"{folder} are one file, extracted once with the kit's one set of RC rules, so the "
+                         "corners differ in the Liberty alone.")
+
+    # Files in the views that no entry names, such as the views of an earlier release
+    listed = {row[0] for row in rows} | {options.out.name}
+    for path in sorted(options.views.rglob("*")):
+        name = path.relative_to(options.views).as_posix()
+        if path.is_file() and not name.startswith("work/") and name not in listed:
+            problems.append(f"{name} is in the views but not listed")
 
     # Files that the constraints read from outside the views
     for name, _, _, _, _ in rows:
