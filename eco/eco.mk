@@ -271,9 +271,9 @@ $(ECO_CHECKS)/slices_bad.pass: $(call content,scripts/checks/eco_slices.py signo
 
 # HAND-OFF VIEWS
 # make views hands over the ECO's top beside the release's, in $(VIEWS)/hpt_top_eco: its GDS (which holds the
-# release's slice), routed netlist, parasitics from its sign-off run, abstract and timing views, and the BIST
-# and scan runs of its netlist. The views are written as the release's top views are, from a work folder that
-# holds the ECO's database and the release's floorplan plan.
+# release's slice), routed netlist, parasitics from its sign-off run, constraints, abstract and timing views,
+# and the BIST and scan runs of its netlist. The views are written as the release's top views are, from a
+# work folder that holds the ECO's database and the release's floorplan plan.
 ECO_VIEWS := hpt_top_eco
 ECO_VIEW_WORK := $(VIEW_WORK)/hpt_top_eco
 ECO_VIEW_LIST :=
@@ -314,6 +314,67 @@ $(VIEWS)/$(ECO_VIEWS)/hpt_top_$(1).lib: $(call content,$(ECO_VIEW_INPUTS) $(SLIC
 	cp $(ECO_VIEW_WORK)/$(1)/hpt_top_$(1).lib $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_timing_view,$(corner))))
+
+# CONSTRAINTS
+# Written and checked as the release's are (flow/views.mk), on the ECO's netlist and its run's parasitics
+# with the release's slice views. The checkout's constraints of hpt_top serve the ECO unchanged.
+ECO_VIEW_SDC_WORK := $(ECO_VIEW_WORK)/sdc
+ECO_VIEW_SDCS := $(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(ECO_VIEWS)/hpt_top.$(mode).$(corner).sdc))
+ECO_VIEW_SDC_INPUTS = $(VIEWS)/$(ECO_VIEWS)/hpt_top.v $(VIEWS)/$(ECO_VIEWS)/hpt_top.spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_slice/hpt_slice_$(corner).lib) $(wildcard constraints/hpt_top.*.sdc) \
+  scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl scripts/checks/flat_timing.py
+ECO_VIEW_LIST += $(ECO_VIEW_SDCS) $(ECO_VIEWS)/sdc_check.txt
+
+$(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_entry,$(ECO_VIEWS)/hpt_top.$(mode).$(corner).sdc,constraints/hpt_top.$(mode).sdc,\
+  written by the timer on the ECO's layout with the port budgets resolved at $(corner_$(corner)) and timed alike at every port))))
+$(eval $(call view_entry,$(ECO_VIEWS)/sdc_check.txt,scripts/handoff/handoff_sdc.py,\
+  slack of every handed-off constraint file of the ECO against the checkout's))
+
+$(ECO_VIEW_SDC_WORK)/pass: $(call content,$(ECO_VIEW_SDC_INPUTS))
+	@mkdir -p $(VIEW_WORK)/logs
+	rm -f $(VIEWS)/$(ECO_VIEWS)/hpt_top.*.sdc $(VIEWS)/$(ECO_VIEWS)/sdc_check.txt
+	taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+	  --levels $(ECO_VIEWS) --design $(ECO_VIEWS)=hpt_top --work $(ECO_VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across \
+	  --out $(VIEWS) --report $(VIEWS)/$(ECO_VIEWS)/sdc_check.txt > $(VIEW_WORK)/logs/sdc_eco.log 2>&1; \
+	  status=$$?; cat $(VIEW_WORK)/logs/sdc_eco.log; exit $$status
+	touch $@
+
+$(addprefix $(VIEWS)/,$(ECO_VIEW_SDCS) $(ECO_VIEWS)/sdc_check.txt): $(ECO_VIEW_SDC_WORK)/pass
+
+# The bad cases are the release's on the ECO's files: the functional file at SS with the largest input delay
+# of snoop0_valid raised by 5 ps must fail at that port, and the checkout's BIST file of hpt_top, which
+# sources the sign-off command's procedure, must be refused as no plain SDC.
+ECO_SDC_BAD := tests/cases/handoff_sdc_bad
+ECO_SDC_BAD_OUT := $(ECO_BUILD)/handoff_sdc_bad
+ECO_SDC_BAD_INPUTS := $(VIEWS)/$(ECO_VIEWS)/hpt_top.func.ss.sdc $(VIEWS)/$(ECO_VIEWS)/hpt_top.v \
+  $(VIEWS)/$(ECO_VIEWS)/hpt_top.spef $(VIEWS)/hpt_slice/hpt_slice_ss.lib $(wildcard constraints/hpt_top.*.sdc) \
+  $(ECO_SDC_BAD)/eco_budget.sed scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
+
+.PHONY: eco_handoff_sdc_bad
+eco_handoff_sdc_bad: $(ECO_SDC_BAD_OUT).pass
+views eco_views: eco_handoff_sdc_bad
+
+$(ECO_SDC_BAD_OUT).pass: $(call content,$(ECO_SDC_BAD_INPUTS))
+	rm -rf $(ECO_SDC_BAD_OUT) && mkdir -p $(ECO_SDC_BAD_OUT)/sdc
+	sed -f $(ECO_SDC_BAD)/eco_budget.sed $(VIEWS)/$(ECO_VIEWS)/hpt_top.func.ss.sdc > $(ECO_SDC_BAD_OUT)/sdc/hpt_top.func.ss.sdc
+	test "$$(diff $(VIEWS)/$(ECO_VIEWS)/hpt_top.func.ss.sdc $(ECO_SDC_BAD_OUT)/sdc/hpt_top.func.ss.sdc | grep -c '^>')" = 1 \
+	  || { echo "the budget edit does not change exactly one line"; exit 1; }
+	cp constraints/hpt_top.bist.sdc $(ECO_SDC_BAD_OUT)/sdc/hpt_top.bist.ss.sdc
+	cp constraints/hpt_top.ports.sdc constraints/hpt_top.crossings.sdc $(ECO_SDC_BAD_OUT)/sdc/
+	if taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(ECO_SDC_BAD_OUT)/work --check $(ECO_SDC_BAD_OUT)/sdc \
+	  --levels $(ECO_VIEWS) --design $(ECO_VIEWS)=hpt_top --modes func,bist --corners SS --jobs 2 \
+	  > $(ECO_SDC_BAD_OUT)/check.txt 2>&1; \
+	then cat $(ECO_SDC_BAD_OUT)/check.txt; echo "the bad constraints of the ECO passed"; exit 1; fi
+	cat $(ECO_SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc_hpt_top_eco_func_SS: slack differs by 5.00 ps at snoop0_valid setup' $(ECO_SDC_BAD_OUT)/check.txt
+	grep -q "^FAIL handoff_sdc: .*hpt_top.bist.ss.sdc: 'source' is no plain SDC command" $(ECO_SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc: handed session of hpt_top_eco bist at SS did not finish (at_mean_arrival is defined' \
+	  $(ECO_SDC_BAD_OUT)/check.txt
+	echo "bad constraints of the ECO: the check failed as expected"
+	touch $@
 
 $(VIEWS)/MANIFEST: $(call content,$(addprefix $(VIEWS)/,$(ECO_VIEW_LIST)))
 
