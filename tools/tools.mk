@@ -85,18 +85,31 @@ eq_job = $(call eq_rules,build/eq/$(1),$(1),build/synth/$(1),$(EQ_NETLIST_$(1)),
 $(foreach level,hpt_slice hpt_top,$(eval $(call eq_job,$(level))))
 
 # SIMULATION
-# One run of the top-level testbench for each entry of the bench's plusargs in designs/hpt_top.json.
+# One run of a top-level testbench for each entry of the bench's plusargs in a design file, at the design's
+# clk period or at PERIOD_NS (make bench PERIOD_NS=0.909). The runs are redone when the period differs from
+# that of the last runs in the folder.
+# $(call bench_rules,FOLDER,DESIGN,INPUTS,OPTIONS OF bench_runs.py)
+BENCH_PERIOD = $(or $(PERIOD_NS),design)
+BENCH_DATA := $(wildcard tests/cases/*.faults tests/cases/*.hex)
+
+define bench_rules
+$(1)/pass: $(call content,scripts/ci/bench_runs.py $(2) $(3)) \
+  $(if $(filter-out $(file < $(1)/period),$(BENCH_PERIOD)),FORCE)
+	rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/ci/bench_runs.py $(2) $(1) $(4) $$(if $$(PERIOD_NS),--period $$(PERIOD_NS)) > $(1)/runs.txt
+	while read -r name args; do \
+	  echo "bench $$$$name $$$$args"; \
+	  $(SIM_TOOL) sim --threads $(SIM_THREADS) -f $(1)/files.f --top $$$$(cat $(1)/top) $$$$args \
+	    > $(1)/$$$$name.log 2>&1 || { tail -n 20 $(1)/$$$$name.log; exit 1; }; \
+	  tail -n 1 $(1)/$$$$name.log | grep -qx 'BENCH PASS' || { tail -n 20 $(1)/$$$$name.log; exit 1; }; \
+	done < $(1)/runs.txt
+	echo $$(BENCH_PERIOD) > $(1)/period
+	touch $$@
+endef
+
 BENCH_DIR := build/bench
-$(BENCH_DIR)/pass: $(call content,scripts/ci/bench_runs.py designs/hpt_top.json $(RTL_SOURCES) $(MODEL_SOURCES) \
-  $(wildcard tb/*))
-	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
-	python3 scripts/ci/bench_runs.py designs/hpt_top.json $(BENCH_DIR) | while read -r name args; do \
-	  echo "bench $$name"; \
-	  $(SIM_TOOL) sim --threads $(SIM_THREADS) -f $(BENCH_DIR)/files.f --top $$(cat $(BENCH_DIR)/top) $$args \
-	    > $(BENCH_DIR)/$$name.log 2>&1 || { tail -n 20 $(BENCH_DIR)/$$name.log; exit 1; }; \
-	  tail -n 1 $(BENCH_DIR)/$$name.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BENCH_DIR)/$$name.log; exit 1; }; \
-	done
-	touch $@
+$(eval $(call bench_rules,$(BENCH_DIR),designs/hpt_top.json,$(RTL_SOURCES) $(MODEL_SOURCES) $(wildcard tb/*) \
+  $(BENCH_DATA)))
 
 # TOOL CHECK
 # CI stops at once when one of the tools above is missing, rather than at its first use.
