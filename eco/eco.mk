@@ -43,6 +43,14 @@ $(ECO_STAGED) &: $(call content,$(ECO_COPIED) $(ECO_PATCHES))
 	md5sum $(ECO_SRC)/rtl/files.f $$(cat $(ECO_BUILD)/files.f) > $(ECO_BUILD)/rtl.md5
 	cd $(ECO_SRC) && find . -type f | LC_ALL=C sort | xargs md5sum > ../src.md5
 
+# TESTBENCH
+# The patched bench's runs of designs/hpt_top_eco.json on the patched RTL and models, at the design's clk
+# period or at PERIOD_NS (make eco_bench PERIOD_NS=0.909).
+ECO_BENCH := $(ECO_BUILD)/bench
+.PHONY: eco_bench
+eco_bench: $(ECO_BENCH)/pass
+$(eval $(call bench_rules,$(ECO_BENCH),designs/hpt_top_eco.json,$(ECO_BUILD)/src.md5 $(BENCH_DATA),--root $(ECO_SRC)))
+
 # SYNTHESIS AND EQUIVALENCE
 # The patched RTL goes through the release's synthesis rule with the same script, constraints and slice view,
 # and is proved equal to that RTL as make eq proves the release's top.
