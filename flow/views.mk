@@ -66,7 +66,8 @@ $(foreach level,$(LEVELS),$(eval $(call view_extraction,$(level)/$(level).spef,$
   extraction of the sign-off run)))
 
 # The bad case is a copy of the slice run's parasitics with one net's capacitance changed in TT.spef. The
-# SPEF view and the manifest must both refuse it.
+# SPEF view and the manifest must both refuse it, and the manifest must also name a per-corner copy that was
+# left in the views.
 EXTRACTION_BAD := tests/cases/one_extraction_bad
 HANDOFF_BUILD ?= build/handoff
 EXTRACTION_BAD_OUT := $(HANDOFF_BUILD)/one_extraction_bad
@@ -85,6 +86,7 @@ $(EXTRACTION_BAD_OUT).pass: $(call content,$(foreach corner,$(VIEW_CORNERS),\
 	test "$$(cmp -l $(EXTRACTION_BAD_OUT)/parasitics/SS.spef $(EXTRACTION_BAD_OUT)/parasitics/TT.spef | wc -l)" -gt 0 \
 	  || { echo "the edit does not change TT.spef"; exit 1; }
 	cp $(EXTRACTION_BAD_OUT)/parasitics/SS.spef $(EXTRACTION_BAD_OUT)/views/hpt_slice/hpt_slice.spef
+	cp $(EXTRACTION_BAD_OUT)/parasitics/TT.spef $(EXTRACTION_BAD_OUT)/views/hpt_slice/hpt_slice_tt.spef
 	if python3 scripts/handoff/one_extraction.py --run $(EXTRACTION_BAD_OUT)/parasitics \
 	  --out $(EXTRACTION_BAD_OUT)/hpt_slice.spef > $(EXTRACTION_BAD_OUT)/view.txt; \
 	then cat $(EXTRACTION_BAD_OUT)/view.txt; echo "the SPEF view took a run whose corners differ"; exit 1; fi
@@ -98,6 +100,7 @@ $(EXTRACTION_BAD_OUT).pass: $(call content,$(foreach corner,$(VIEW_CORNERS),\
 	cat $(EXTRACTION_BAD_OUT)/manifest.txt
 	test ! -e $(EXTRACTION_BAD_OUT)/MANIFEST
 	grep -q '^- hpt_slice/hpt_slice.spef: .*/TT.spef differs from SS.spef' $(EXTRACTION_BAD_OUT)/manifest.txt
+	grep -q '^- hpt_slice/hpt_slice_tt.spef is in the views but not listed' $(EXTRACTION_BAD_OUT)/manifest.txt
 	echo "edited TT.spef: the SPEF view and the manifest failed as expected"
 	touch $@
 
