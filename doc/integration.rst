@@ -337,14 +337,16 @@ register as ``-reference_pin``.
 The register nearest the mean is a different one at each corner, because the
 registers' arrivals do not scale alike from SS to FF. Each level, mode and
 corner therefore has a file of its own, such as
-``hpt_top/hpt_top.func.ss.sdc``. A file read at another corner moves port
+``hpt_top/hpt_top.func.ss.sdc``, and the ECO's layout of release 1.1 has
+its own set in ``hpt_top_eco`` (section Release 1.1). A file read at another corner moves port
 slacks by up to 1.71 ps at the slice and 0.51 ps at the top (the SS files at
 TT and FF). A chip flow that takes one file of a mode for every corner should
 take the SS one and allow for that.
 
 ``make views`` checks every file in a fresh timing session that reads only
-the kit's Liberty, the routed netlist, the parasitics, and the RAM and slice
-timing views of the same corner, with nothing of the sign-off command. As in
+the kit's Liberty, the routed netlist, the layout's one SPEF (section
+Extraction corners), and the RAM and slice timing views of the same corner,
+with nothing of the sign-off command. As in
 flat timing, the sequential cells' Liberty is read without the clock gate's
 ``when`` condition, which would leave the gated registers untimed in shift. Its
 worst setup and hold slack, and the setup and hold slack at every port, must
@@ -352,11 +354,13 @@ equal those of the checkout's constraints timed on the same views within
 0.01 ps. Both hold the same constraints, the written ones printed to
 0.0001 ps, so any larger difference means that the file says something else.
 A file with any command but plain SDC, or one that names the sign-off
-procedures, fails too. Two bad cases must fail, and ``make views`` runs them:
+procedures, fails too. Two bad cases must fail at each of the slice and the
+ECO's top, and ``make views`` runs them:
 
-* the slice's functional file at SS with the largest input delay of
-  ``snoop_valid`` raised by 5 ps, which the check reports at that port,
-* the checkout's BIST constraints of the slice, which source the sign-off
+* the functional file at SS with the largest input delay of ``snoop_valid``
+  (at the top, ``snoop0_valid``) raised by 5 ps, which the check reports at
+  that port,
+* the checkout's BIST constraints of the level, which source the sign-off
   command.
 
 The table gives the worst slacks of the check, run by ``make views`` (its
@@ -464,6 +468,74 @@ sign-off.
      - FF
      - 4880.28, 4880.28
      - 5.76, 5.76
+
+
+Extraction corners
+------------------
+
+ASAP7 has one set of extraction rules, so the parasitics of each level are
+one extraction, and sign-off times SS, TT and FF on it. The hand-off views
+therefore hold one SPEF per layout (``hpt_slice/hpt_slice.spef``,
+``hpt_top/hpt_top.spef`` and ``hpt_top_eco/hpt_top.spef``), and the chip's
+tools should load that file at every corner, with the corner's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Parasitics
+   * - SS
+     - the kit's SS cells, the RAM views and ``hpt_slice_ss.lib``
+     - ``hpt_slice.spef``, ``hpt_top.spef``
+   * - TT
+     - the kit's TT cells, the RAM views and ``hpt_slice_tt.lib``
+     - ``hpt_slice.spef``, ``hpt_top.spef``
+   * - FF
+     - the kit's FF cells, the RAM views and ``hpt_slice_ff.lib``
+     - ``hpt_slice.spef``, ``hpt_top.spef``
+
+We read the following in the kit and in the sign-off runs of release 1.1:
+
+* The platform's ``rcx_patterns.rules`` declares a single model
+  (``DensityRate 1  0``, ``DensityModel 0`` and, at its end,
+  ``END DensityModel 0``), with no set for maximum or minimum RC beside
+  it. The platform's ``setRC.tcl`` holds one set of layer and via values
+  too, for estimates before routing.
+* Each sign-off run's ``parasitics`` folder holds one script and one log,
+  ``SS.tcl`` and ``SS.log``, for its three SPEF files. The script defines one
+  process corner on that model and extracts once
+  (``define_process_corner -ext_model_index 0 X`` and
+  ``extract_parasitics -ext_model_file .../rcx_patterns.rules``), and the
+  log of the top reports ``Defined extraction corner X`` and
+  ``Extract 26485 nets``. ``TT.spef`` and ``FF.spef`` are byte for byte
+  ``SS.spef`` in the runs of ``hpt_slice``, ``hpt_top`` and
+  ``hpt_top_eco``.
+* The sign-off command's timing notes say that ASAP7 has one set, and each
+  run's report notes "one set of RC rules serves the slow and the fast
+  corner".
+* The layout flow extracts once in the same way (``flow/scripts/final.tcl``,
+  the same rules file and model) and reads its one SPEF at the slow and the
+  fast corner, whose reports (``6_final_setup.rpt`` and
+  ``6_final_hold.rpt``) are timed on it.
+
+The parasitics are thus the kit's only RC, with the via resistances that
+sign-off sets before it extracts (17.2 ohm for V1 to V3, 11.8 for V4 and V5,
+8.2 for V6 and V7 and 6.3 for V8 and V9), which match those of
+``setRC.tcl`` from V1 to V8. The slow corner is not timed with maximum RC, nor the fast one
+with minimum RC. The only allowance for wire variation is the 5% net derate,
+early and late, of the checkout's constraints, which the handed-off
+constraints keep. A chip flow that times RC corners of its own must load
+this SPEF at each of them and add its own margin, such as a wider net
+derate, and the subsystem's slack figures do not include that margin.
+
+``make views`` writes each SPEF view only while the run's ``SS.spef``,
+``TT.spef`` and ``FF.spef`` are one file, and the manifest checks it again
+and names the corners that each file serves. If a later sign-off run
+extracts its corners apart, both fail, and the views must then hand over a
+file per corner. The bad case, a copy of the slice run's parasitics with one
+net's total capacitance changed in ``TT.spef``, fails both
+(``make one_extraction_bad``, which ``make views`` runs).
 
 Power
 -----
@@ -575,19 +647,65 @@ recorded in ``HPT_STATUS[8]`` (Fagersta-HPT interface note, section Stray
 responses). The slices, the die, the pins and their order, the reserved bands
 and the supply grid are those of release 1.0.1, and the top's abstract is
 byte for byte the same. ``make views`` hands the ECO's layout over in
-``build/views/hpt_top_eco``: the subsystem GDS, the routed netlist, SPEF and
-Liberty at SS, TT and FF, the abstract, and the BIST log and scan trace of the
-patched bench. The four new flops join spine chains 16, 17 and 19, so the
-spine's chain lengths differ from release 1.0.1. The map below is generated
+``build/views/hpt_top_eco``: the subsystem GDS, the routed netlist, its one
+SPEF, Liberty at SS, TT and FF, the constraints of every mode and corner, the
+abstract, and the BIST log and scan trace of the patched bench. The four new
+flops join spine chains 16, 17 and 19, so the spine's chain lengths differ
+from release 1.0.1. The map below is generated
 by ``make eco_port_map`` from the ECO's routed netlist and replaces the one
 above for release 1.1.
 
 .. include:: generated/port_map_eco.rst
 
-The checkout's constraints serve both tops unchanged. The handed-off
-constraint files of ``hpt_top`` were written and checked on the layout of
-release 1.0.1 only. They name registers that the ECO keeps in place, but
-they were not timed again on the ECO's layout.
+The checkout's constraints serve both tops unchanged, but the handed-off
+files of release 1.0.1 do not serve the ECO's layout. The ECO adds four
+flops to the clock tree and reroutes nets around its cells, and the register
+nearest the mean arrival is another one
+(``u_staging.g_ram[0].u_ram.rdata[119]`` for ``clk`` and ``u_regs.head[6]``
+for ``ring_clk`` at SS, where release 1.0.1 has ``g_ram[1]``'s
+``rdata[6]`` and ``u_regs.copy_parity[34]``). Timed on the ECO's views,
+release 1.0.1's files move port slacks by up to 0.31 ps against the
+checkout's constraints. ``make views`` therefore writes and checks the
+ECO's own files (``hpt_top_eco/hpt_top.MODE.CORNER.sdc``) as it does the
+release's (section Hand-off constraints), on the ECO's netlist and SPEF
+with the slice views of release 1.0.1. Every port agreed to 0.00 ps, and
+the two bad cases failed. The table gives the worst slacks of that check,
+from the run of the views of release 1.1.1 (run record Hand-off views of
+release 1.1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, checkout's and handed-off (ps)
+     - Hold, checkout's and handed-off (ps)
+   * - func and bist
+     - SS
+     - 63.35, 63.35
+     - 27.83, 27.83
+   * - func and bist
+     - TT
+     - 249.49, 249.49
+     - 14.10, 14.10
+   * - func and bist
+     - FF
+     - 297.94, 297.94
+     - 5.86, 5.86
+   * - shift
+     - SS
+     - 4740.65, 4740.65
+     - 27.83, 27.83
+   * - shift
+     - TT
+     - 4831.05, 4831.05
+     - 14.10, 14.10
+   * - shift
+     - FF
+     - 4880.16, 4880.16
+     - 5.86, 5.86
+
+An SS file read at TT or FF moves the ECO's port slacks by up to 0.51 ps.
 
 
 Estimates
@@ -641,6 +759,9 @@ Estimates).
        and corner
      - equal to 0.00 ps, worst and at every port
      - make views at commit 869d6dd
+   * - the same for the ECO's top of release 1.1
+     - equal to 0.00 ps, worst and at every port
+     - hand-off views of release 1.1.1
    * - flat timing of the top with its slices, worst setup and hold
      - 81.9 ps (func and bist at SS), 9.8 ps (FF)
      - make flat_timing
