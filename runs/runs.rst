@@ -278,3 +278,11 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,490
+   * - hand-off views of release 1.1.1 on the release 1.1 build, at 913eba9 (:doc:`handoff_1_1_1`)
+     - views only: one SPEF per layout, the ECO's constraints written and checked
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
