@@ -278,6 +278,14 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,490
+   * - testbench at 0.8, 0.909 and 1.0 ns, both tops, at 86db449 (:doc:`bench_periods`)
+     - PASS: design and bench at each period, no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - hand-off views of release 1.1.1 on the release 1.1 build, at 913eba9 (:doc:`handoff_1_1_1`)
      - views only: one SPEF per layout, the ECO's constraints written and checked
      - 
