@@ -312,7 +312,8 @@ and without ``--seed 2``, at commit f9af8a9.
      - 17 of 20
 
 The RAM models now take faults from a list that the run names
-(``+ram_faults``), and the bist run makes three BIST runs at set times. The
+(``+ram_faults``) in windows of core clock cycles, and the bist run makes
+three BIST runs, each starting at its window's first cycle. The
 first two put stuck-at, transition, word and bit coupling and pattern faults
 into complementary halves of the 18 RAMs, and the third, whose start rises
 with ``bist_mode``, a stripe pattern fault into way RAM 3 of slice 0.
