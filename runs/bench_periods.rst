@@ -289,6 +289,136 @@ this work and the same at 80a1abd: at 0.5 ns the stall run drops 6 writes in a
 stall of 130 cycles that it expects to be absorbed, and at 2.0 ns the model
 run reaches the watchdog. The other runs passed at 0.5 and 2.0 ns.
 
+Both limits came from the bench, not from the design. We timed them at
+86db449 in the simulator of ``make bench``, with a copy of the bench in the
+build folder that printed the AXI handshakes, the host's ``REC_TAIL`` and the
+spine's lost counters in every cycle of the stall run.
+
+The model run met a watchdog of a fixed 400,000 ns. Most of the run is counted
+in clk cycles (the saturation phase alone sends 262,200 writes to one page),
+and at 1.0 ns it ends at 283,883 ns. At 2.0 ns it was still in the saturation
+phase when the watchdog fired::
+
+   t=6727.4ns model stream: 1239 records compared with the model, 0 differ
+   BENCH FAIL t=400000.0ns model: watchdog after 400000 ns
+
+The watchdog now allows 400,000 ns or 400,000 clk cycles, whichever is longer.
+A run takes its clk cycles times the period plus its time in fixed ns (the
+register ring and fixed delays), so a run that ends within 400,000 ns at
+1.0 ns ends within the limit at any period. The model run ends at 566,451 ns
+at 2.0 ns against a limit of 800,000 ns. With ``+watchdog_ns=100000`` the run
+fails at 2.0 ns as before (``watchdog after 200000 ns``).
+
+The stall run dropped no write in its 130-cycle stall at 0.5 ns. The stall
+ran from cycle 1,183 to 1,312, as the plan's 148 cycles for the smallest
+victim queue allow. The writer then sends the backlog at one line every two
+clk cycles, which is one line a nanosecond at 0.5 ns. The host frees lines
+with a ``REC_HEAD`` read and a ``REC_TAIL`` write over the register ring,
+whose cycle stays at 4 ns, and the interface lets a new tail reach the writer
+up to 50 ns after the ring write. The run's ring of 128 lines covers that at
+1.0 ns, where by the host's tail at least 8 lines stayed free after the
+stall. At 0.5 ns the writer filled the ring twice and stopped on ring space
+from about cycle 1,590 (795 ns). The host wrote ``REC_TAIL`` 103 at 811 ns, and the writer issued
+again at cycle 1,699 (849.8 ns), 38.6 ns later and so within the interface's
+50 ns. The staging buffer, FIFOs and queues still held the first stall's
+backlog, so this second stall of about 110 cycles dropped writes from cycle
+1,668 on, 356 cycles after the 130-cycle stall had ended. The check read 6 of
+them from the bank, and more followed::
+
+   LOG t=735ns stall of 130 cycles lost=0 head=31 outstanding=52 okay_lines=75
+   BENCH FAIL t=859.4ns stall: 6 writes dropped in a stall of 130 cycles, which staging, FIFOs and queues absorb
+   LOG t=1147ns backlog kept at full rate lost=205 head=100 outstanding=14 okay_lines=417
+
+The design did what the plan says (a longer wait for free lines stops the
+writer on ring space, and the staging buffer then fills as under any host
+stall). What failed was the check's premise that the 130 cycles were the only
+stall, because the bench's ring size fitted its host at 1.0 ns only. The lines
+that the host needs in flight grow as the period shrinks, since its service
+time is fixed in ns and any size up to 2^24 lines is allowed. The run keeps
+128 lines at 1.0 ns and longer periods, and below 1.0 ns takes the smallest
+power of two of at least 128 / period lines (256 from 0.5 ns up to 1.0 ns, 512
+from 0.25 ns up to 0.5 ns). At 0.5 ns at least 76 of 255 lines then stay free
+by the host's tail after the 130-cycle stall, nothing is dropped until the
+400-cycle stall, and the run passes::
+
+   LOG t=735ns stall of 130 cycles lost=0 head=31 outstanding=63 okay_lines=75
+   LOG t=1147ns backlog kept at full rate lost=0 head=135 outstanding=63 okay_lines=487
+
+The full-ring check takes the run's ring size (255 lines wait at 0.5 ns). At
+1.0 ns and longer periods the run is unchanged, and the 128-line ring of
+86db449 still fails at 0.5 ns as shown above. Single runs in the same
+simulator went further: the stall run passes at 0.3 ns (512 lines), the model
+run at 4.0 ns (ending at 1,131,551 ns), and the bist run at 12 ns, which now
+ends at 409,919 ns within its limit of 4,800,000 ns.
+
+All runs below are at commit 91260a6, through ``make bench`` and
+``make eco_bench`` in clean clones. ``eco/stray_response.bench.patch`` is
+regenerated for the new bench with the same content and applies with no fuzz
+or offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - 0.5 ns
+     - 0.8 ns
+     - 0.909 ns
+     - 1.0 ns
+     - 2.0 ns
+   * - release 1.0.1 (``make bench``)
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - ECO (``make eco_bench``)
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+
+Sign-off's design and bench checks (Verilator) at the configurations' 1.0 ns
+pass on the same commit, with every figure as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - design
+     - bench
+     - Simulation (s)
+     - ``bench_cycles``
+     - ``bench_bist_cycles``
+     - ``bench_harvest_random_cycles``
+   * - ``signoff/hpt_top.toml``
+     - pass
+     - pass, 12 of 12
+     - 8.7
+     - 6,360
+     - 7,699
+     - 1,708
+   * - ``signoff/hpt_top_eco.toml``
+     - pass
+     - pass, 12 of 12
+     - 13.5
+     - 6,360
+     - 7,699
+     - 1,708
+   * - ``signoff/hpt_slice.toml``
+     - pass
+     - pass, 12 of 12
+     - 11.7
+     - 6,360
+     - 7,699
+     - 1,708
+
+The simulation times were taken while other sign-off runs shared the machine.
+We did not rerun sign-off's copies at 0.8 ns and 0.909 ns, nor its coverage,
+mutants and gatesim checks, with this bench. At 1.0 ns the changed code
+leaves every run as it was, and the watchdog that ends a hung mutant run is
+still 400,000 ns there.
+
 Not run
 -------
 
