@@ -708,6 +708,26 @@ release 1.1.1).
 An SS file read at TT or FF moves the ECO's port slacks by up to 0.51 ps.
 
 
+Host ring and the core clock
+----------------------------
+
+The host reads ``REC_HEAD`` and writes ``REC_TAIL`` over the register ring,
+whose clock stays at 250 MHz when ``clk`` runs faster, and a new tail takes
+up to 50 ns to reach the writer (Fagersta-HPT interface note, section Host
+memory ring). After a stall the writer sends its backlog at one line every
+two core cycles, so the lines that fill the ring while the host's read and
+write are under way grow as one over the core period. The ring must hold
+them, or the writer stops again and staging fills as under a host stall.
+
+The testbench's host polls without pause. With a 128-line ring it kept at
+least 8 lines free at 1.0 ns, but at 0.5 ns the writer waited for ring space
+356 cycles after a 130-cycle stall and writes were dropped. The stall run
+therefore takes the smallest power of two of at least 128 lines times
+1.0 ns over the period (256 lines from 0.5 ns up to 1.0 ns), and the chip's
+host should size ``REC_SIZE`` the same way when it runs ``clk`` faster than
+1.0 GHz (run record Testbench at other core clock periods).
+
+
 Estimates
 ---------
 
