@@ -192,3 +192,4 @@ clean:
 # ECO
 # Read last, so that its own checks follow the release's.
 include eco/eco.mk
+include scripts/checks/layout_digest.mk

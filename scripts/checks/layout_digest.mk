@@ -1,0 +1,41 @@
+# LAYOUT DIGESTS
+# Each level's routed DEF and GDS against the digests of release 1.1's run (runs/layout_digests_1_1.txt,
+# written by the same script). The stream-out dates every library and structure header, so the GDS digest
+# takes those dates as zero and covers every other byte. The bad case moves one point of the slice's GDS,
+# which must fail, and rewrites only its dates, which must pass.
+.PHONY: layout_digest layout_digest_bad
+LAYOUT_DIGESTS ?= runs/layout_digests_1_1.txt
+LAYOUT_DIGEST_OUT := build/reports/layout_digest
+LAYOUT_DIGEST_FILES = slice_def=$(FLOW_BUILD)/hpt_slice/6_final.def slice_gds=$(FLOW_BUILD)/hpt_slice/6_final.gds \
+  top_def=$(FLOW_BUILD)/hpt_top/6_final.def top_gds=$(FLOW_BUILD)/hpt_top/6_final.gds \
+  eco_def=$(ECO_FLOW)/6_final.def eco_gds=$(ECO_FLOW)/6_final.gds
+
+layout_digest: $(LAYOUT_DIGEST_OUT)/pass
+layout_digest_bad: $(LAYOUT_DIGEST_OUT)/bad.pass
+
+$(LAYOUT_DIGEST_OUT)/pass: $(call content,$(foreach item,$(LAYOUT_DIGEST_FILES),$(lastword $(subst =, ,$(item)))) \
+  scripts/checks/layout_digest.py $(LAYOUT_DIGESTS))
+	@mkdir -p $(@D)
+	python3 scripts/checks/layout_digest.py $(LAYOUT_DIGEST_FILES) --against $(LAYOUT_DIGESTS) \
+	  > $(@D)/layout_digest.txt; status=$$?; cat $(@D)/layout_digest.txt; exit $$status
+	touch $@
+
+$(LAYOUT_DIGEST_OUT)/bad.pass: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.gds scripts/checks/layout_digest.py \
+  tests/cases/layout_digest_bad/edit_gds.py $(LAYOUT_DIGESTS))
+	rm -rf $(@D)/bad && mkdir -p $(@D)/bad
+	grep '^slice_gds ' $(LAYOUT_DIGESTS) > $(@D)/bad/reference.txt
+	python3 tests/cases/layout_digest_bad/edit_gds.py $(FLOW_BUILD)/hpt_slice/6_final.gds $(@D)/bad/shape.gds shape
+	python3 tests/cases/layout_digest_bad/edit_gds.py $(FLOW_BUILD)/hpt_slice/6_final.gds $(@D)/bad/dates.gds dates
+	if python3 scripts/checks/layout_digest.py slice_gds=$(@D)/bad/shape.gds --against $(@D)/bad/reference.txt \
+	  > $(@D)/bad/shape.txt; then cat $(@D)/bad/shape.txt; echo "a moved point passed"; exit 1; fi
+	cat $(@D)/bad/shape.txt
+	grep -q '^FAIL layout_digest: slice_gds ' $(@D)/bad/shape.txt
+	python3 scripts/checks/layout_digest.py slice_gds=$(@D)/bad/dates.gds --against $(@D)/bad/reference.txt \
+	  > $(@D)/bad/dates.txt || { cat $(@D)/bad/dates.txt; echo "new dates alone failed"; exit 1; }
+	cat $(@D)/bad/dates.txt
+	head -c 100000 $(FLOW_BUILD)/hpt_slice/6_final.gds > $(@D)/bad/cut.gds
+	if python3 scripts/checks/layout_digest.py slice_gds=$(@D)/bad/cut.gds --against $(@D)/bad/reference.txt \
+	  > $(@D)/bad/cut.txt; then cat $(@D)/bad/cut.txt; echo "a cut GDS passed"; exit 1; fi
+	cat $(@D)/bad/cut.txt
+	echo "moved point and cut file failed, new dates alone passed"
+	touch $@
