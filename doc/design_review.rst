@@ -282,15 +282,21 @@ Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
-logic at each level, and a second draw (``--seed 2``) was run as a review. The
-counts below come from ``signoff run signoff/hpt_top.toml -j 4 --only
-lock,design,bench,mutants`` and the same for ``signoff/hpt_slice.toml``, with
-and without ``--seed 2``, at commit f9af8a9.
+logic at each level, and a second draw (``--seed 2``) was run as a review.
+The counts below are those of release 1.1.1 at commit 1e8ac3b, after the
+testbench's fault windows moved to core clock cycles and its reset clearing
+and period limits were fixed. The sign-off draws come from the release run
+(``make signoff`` with the release bars, run record Release 1.1.1 at
+1e8ac3b), and the second draws from ``signoff run CONFIG --only mutants
+--seed 2`` on the three configurations at the same commit. Every count
+equals that of release 1.1 (top and slice at commit f9af8a9, the ECO's
+sign-off draw at 2ae0ffb; its second draw is new), and every survivor is one
+of those in the table below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Configuration
      - Draw
      - All modules
      - Control logic
@@ -302,6 +308,14 @@ and without ``--seed 2``, at commit f9af8a9.
      - second
      - 27 of 30
      - 17 of 20
+   * - ECO top
+     - sign-off
+     - 29 of 30
+     - 19 of 20
+   * - ECO top
+     - second
+     - 27 of 30
+     - 17 of 20
    * - slice
      - sign-off
      - 29 of 30
@@ -310,6 +324,9 @@ and without ``--seed 2``, at commit f9af8a9.
      - second
      - 29 of 30
      - 17 of 20
+
+The ECO's draws fall on the same mutants as the top's, with the same
+survivors (sign-off draw 19 and 93, second draw 15, 16, 18, 90, 98 and 108).
 
 The RAM models now take faults from a list that the run names
 (``+ram_faults``) in windows of core clock cycles, and the bist run makes
