@@ -12,7 +12,8 @@ import sys
 
 LEVELS = ("hpt_slice", "hpt_top")
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
-CORNERS = {"SS": "slow, max RC", "FF": "fast, min RC"}
+# Both corners read the one extraction that sign-off makes with the kit's only RC rules.
+CORNERS = {"SS": "slow cells", "FF": "fast cells"}
 FAMILIES = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123")]
 MACRO_LIBS = ["fakeregfile_128x64.lib", "fakeram7_64x256.lib"]
 # OpenSTA lets no edge through an ICG whose enable or test enable is held at 1 under this condition, which
