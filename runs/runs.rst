@@ -294,3 +294,27 @@ every timing and power figure is an estimate.
      - 
      - 
      - 
+   * - release 1.1.1 at 1e8ac3b, slice (:doc:`release_1_1_1`)
+     - PASS, release bars
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - release 1.1.1 at 1e8ac3b, top of 1.0.1 (:doc:`release_1_1_1`)
+     - PASS, release bars
+     - +154
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 3,470
+   * - release 1.1.1 at 1e8ac3b, ECO top (:doc:`release_1_1_1`)
+     - PASS, release bars
+     - +63
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 3,490
