@@ -118,6 +118,18 @@ draws:
 Every count equals release 1.1's, and every survivor has its row in the
 review table's Mutants section.
 
+At the same commit, sign-off's design and bench checks passed 12 of 12 runs
+in Verilator at 0.8 ns and 0.909 ns for both tops, each from a copy of the
+design file with the clock's ``period_ns`` changed and a copy of the
+configuration that names it, in a scratch build. The bist run at 0.909 ns
+failed with a wrong mask (``+bist_expect=34b48:4b4b4:00010``, in the
+simulator of ``make bench``) and on mutant 103 of the top's sign-off draw,
+the read enable of way RAM 1 in slice 2, run from this release run's mutant
+bench with ``+period_ns=0.909``, and passed with neither::
+
+   BENCH FAIL t=11071.4ns bist: BIST_STATUS 34b4b shows fail bits 34b4a, expected 34b48 or, from the run before, 00000
+   BENCH FAIL t=20159.4ns bist: BIST_STATUS 4b0b5 shows fail bits 4b0b4, expected 4b4b4 or, from the run before, 34b4a
+
 Own checks
 ----------
 
@@ -171,7 +183,9 @@ Not run or not checked
   empty build, which is the run above.
 * Every timing, power and IR-drop figure that touches the 18 RAMs rests on
   their typical-only views with a 10% derate, and the deck samples windows.
-* The benches were run in full at 0.5, 0.8, 0.909, 1.0 and 2.0 ns only in
-  the simulator of ``make bench``, and in Verilator at 0.8, 0.909 and 1.0 ns
-  (run record Testbench at other core clock periods). Sign-off's coverage,
-  gatesim and mutant checks ran at 1.0 ns alone.
+* The benches were run in full at 0.5 and 2.0 ns only in the simulator of
+  ``make bench`` (run record Testbench at other core clock periods), and
+  sign-off's coverage, gatesim and mutant checks ran at 1.0 ns alone.
+* ``make worst_paths`` and ``make eco_paths`` ran on this build and gave
+  the paths of release 1.1 (ECO worst setup +63.4 ps through the outstanding
+  count).
