@@ -176,11 +176,12 @@ failed::
 Not run or not checked
 ----------------------
 
-* The run that first started at 1e8ac3b gave SIGNOFF PASS for the slice, and
-  then sign-off refused the top's folder, which held a report and three
-  tracebacks of a stopped trial's sign-off process that had kept writing to
-  the same path. We stopped that run and repeated everything from a new
-  empty build, which is the run above.
+* Two earlier attempts at 1e8ac3b were stopped. The first had no locked
+  limits beside the clone, so the lock check was not applicable, and we
+  stopped it. The second gave SIGNOFF PASS for the slice, and then sign-off
+  refused the top's folder, which held a report and three tracebacks that a
+  sign-off process of the first attempt had kept writing to the same path.
+  We repeated everything from a new empty build, which is the run above.
 * Every timing, power and IR-drop figure that touches the 18 RAMs rests on
   their typical-only views with a 10% derate, and the deck samples windows.
 * The benches were run in full at 0.5 and 2.0 ns only in the simulator of
