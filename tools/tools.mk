@@ -23,6 +23,12 @@ SLOW_LIBS := $(foreach vt,L R SL,\
   $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 
 # SYNTHESIS
+# A speed grade builds in folders of its own, from its own constraints and source list.
+SYNTH_BUILD ?= build/synth
+SDC_DIR ?= constraints
+SYNTH_LIST ?= rtl/files.f
+SYNTH_SOURCES ?= rtl/files.f $(RTL_SOURCES)
+
 # Words after the file list: param:NAME=VALUE, blackbox:MODULE, lib:FILE (read after the macros).
 # $(call synthesize,LEVEL,WORDS[,FILE_LIST]), from rtl/files.f unless another list is given
 SLICE_WORDS = $(if $(VICTIM_DEPTH),param:VICTIM_DEPTH=$(VICTIM_DEPTH))
@@ -30,18 +36,18 @@ TOP_WORDS = blackbox:hpt_slice $(if $(SLICE_VIEW_LIB),lib:$(SLICE_VIEW_LIB))
 
 define synthesize
 	rm -rf $(@D) && mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(@D) constraints/$(1).func.sdc $(or $(3),rtl/files.f) $(2) \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(@D) $(SDC_DIR)/$(1).func.sdc $(or $(3),$(SYNTH_LIST)) $(2) \
 	  > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-04[0-2]|PROOF-001)\]' $(@D)/synth.log | cut -c1-200
 	awk -f tools/cell_summary.awk $(@D)/cells.txt | tee $(@D)/summary.txt
 endef
 
-SYNTH_INPUTS = tools/synth.tcl tools/cell_summary.awk rtl/files.f $(RTL_SOURCES)
+SYNTH_INPUTS = tools/synth.tcl tools/cell_summary.awk $(SYNTH_SOURCES)
 
-build/synth/hpt_slice/hpt_slice.v: $(call content,$(SYNTH_INPUTS) $(wildcard constraints/hpt_slice*.sdc))
+$(SYNTH_BUILD)/hpt_slice/hpt_slice.v: $(call content,$(SYNTH_INPUTS) $(wildcard $(SDC_DIR)/hpt_slice*.sdc))
 	$(call synthesize,hpt_slice,$(SLICE_WORDS))
 
-build/synth/hpt_top/hpt_top.v: $(call content,$(SYNTH_INPUTS) $(wildcard constraints/hpt_top*.sdc) $(SLICE_VIEW_LIB))
+$(SYNTH_BUILD)/hpt_top/hpt_top.v: $(call content,$(SYNTH_INPUTS) $(wildcard $(SDC_DIR)/hpt_top*.sdc) $(SLICE_VIEW_LIB))
 	$(call synthesize,hpt_top,$(TOP_WORDS))
 
 # Trial builds of the slice over the allowed victim queue depths.
@@ -53,8 +59,9 @@ build/synth/depth/%/hpt_slice.v: $(call content,$(SYNTH_INPUTS))
 # build/eq/LEVEL with its inputs in in/. The reference and the netlist lose the scan outputs, which the
 # netlist drives from the chains and the RTL ties low. The slice is proved on the last netlist of the CI
 # flow (placed, with scan), the top on its synthesized netlist with the slice as a box.
-EQ_NETLIST_hpt_slice ?= build/flow/hpt_slice/3_3_detail_place.v
-EQ_NETLIST_hpt_top ?= build/synth/hpt_top/hpt_top.v
+EQ_BUILD ?= build/eq
+EQ_NETLIST_hpt_slice ?= $(or $(FLOW_BUILD),build/flow)/hpt_slice/3_3_detail_place.v
+EQ_NETLIST_hpt_top ?= $(SYNTH_BUILD)/hpt_top/hpt_top.v
 EQ_CLOCKS_hpt_slice := 'clk'
 EQ_CLOCKS_hpt_top := 'clk', 'ring_clk'
 EQ_EXTRA_hpt_slice :=
@@ -81,7 +88,7 @@ $(1)/pass: $(call content,tools/eq/job.yaml.in scripts/ci/eq_netlist.py $(3)/$(2
 	  if [ $$$$status -ne 0 ]; then echo "equivalence of $(2) in $(1): exit $$$$status"; exit 1; fi
 	touch $$@
 endef
-eq_job = $(call eq_rules,build/eq/$(1),$(1),build/synth/$(1),$(EQ_NETLIST_$(1)),$(RTL_SOURCES),$(RTL_SOURCES))
+eq_job = $(call eq_rules,$(EQ_BUILD)/$(1),$(1),$(SYNTH_BUILD)/$(1),$(EQ_NETLIST_$(1)),$(RTL_SOURCES),$(RTL_SOURCES))
 $(foreach level,hpt_slice hpt_top,$(eval $(call eq_job,$(level))))
 
 # SIMULATION
