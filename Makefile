@@ -5,6 +5,9 @@
 LEVELS := hpt_slice hpt_top
 SIGNOFF_CORES ?= 6
 
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 SLICE_VIEW_LIB ?= build/flow/hpt_slice/hpt_slice_ss.lib
 
 include scripts/make/content.mk
@@ -17,10 +20,10 @@ include tools/tools.mk
 -include scripts/checks/reports.mk
 
 # SYNTHESIS
-synth: build/synth/hpt_slice/hpt_slice.v build/synth/hpt_top/hpt_top.v
+synth: $(SYNTH_BUILD)/hpt_slice/hpt_slice.v $(SYNTH_BUILD)/hpt_top/hpt_top.v
 
 # The plan's flop limit and the SLVT share, on each level's synthesized netlist. The bad case must fail.
-check_synth: build/synth/hpt_slice/hpt_slice.v build/synth/hpt_top/hpt_top.v
+check_synth: $(SYNTH_BUILD)/hpt_slice/hpt_slice.v $(SYNTH_BUILD)/hpt_top/hpt_top.v
 	python3 scripts/ci/check_synth.py hpt_slice=build/synth/hpt_slice/summary.txt hpt_top=build/synth/hpt_top/summary.txt
 
 check_synth_bad:
@@ -79,7 +82,7 @@ signoff: $(SIGNOFF_LAYOUTS)
 # targets that sign-off does not measure, and the netlist simulations of tests/netlist.mk (scan shift and
 # BIST log). Each check has a bad case that must fail. A check is redone when the content of its inputs
 # changes, and leaves a file ending in .pass when it passes.
-CHECKS_BUILD := build/checks
+CHECKS_BUILD ?= build/checks
 NETLIST_CHECKS ?= scan_shift scan_shift_bad bist_log bist_log_bad xcheck xcheck_bad cdc_assert_bad
 CHECKS := flat_timing flat_timing_bad targets targets_bad
 own_checks: $(CHECKS) $(NETLIST_CHECKS)

@@ -73,7 +73,7 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
   ADDITIONAL_LEFS="$(lefs_$(1))" ADDITIONAL_LIBS="$(libs_$(1))" ADDITIONAL_FAST_LIBS="$(fast_libs_$(1))" \
   CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
-  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json
+  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1))
 
 # STAGES
 # Each stage is redone when the content of an input changes: its script, the previous stage's database, and
@@ -84,7 +84,7 @@ stage_files_2_1_floorplan    = design.json plan.tcl plan.json
 stage_files_3_3_detail_place = 3_3_detail_place.v
 stage_files_6_final          = 6_final.v 6_final.spef
 
-level_inputs = $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/common.tcl \
+level_inputs = $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/common.tcl $(grade_settings_$(1)) \
   $(sort $(sdc_$(1)) $(wildcard $(dir $(sdc_$(1)))$(1).*.sdc)) $(lefs_$(1)) $(libs_$(1)) $(fast_libs_$(1))
 floorplan_inputs_hpt_slice = $(netlist_hpt_slice) $(FLOW_DIR)/floorplan.py
 floorplan_inputs_hpt_top   = $(netlist_hpt_top) $(FLOW_DIR)/floorplan.py $(FLOW_BUILD)/hpt_slice/plan.json

@@ -1,4 +1,8 @@
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/settings.tcl
+# A speed grade's own settings follow the level's.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 set_thread_count $::env(NUM_CORES)
 
 proc load_libraries {} {

@@ -1,0 +1,1 @@
+# SPEED GRADE 8800
