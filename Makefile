@@ -66,6 +66,14 @@ SIGNOFF_LAYOUTS := $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/6_final.odb 
   $(SLICE_ROUTED_VIEWS)
 
 # SIGNOFF_ARGS passes options to every run, such as --record after a change that moves the recorded figures.
+# The speed grade's layouts and own checks are made by make GRADE=8800, after the 1.0 GHz ones. Its runs take
+# the release bars only while signoff/pending lists none of its items, since a listed miss can't pass them.
+# Every configuration gets its verdict, whatever the one before gave.
+GRADES := 8800
+GRADE_CONFIGS = $(foreach grade,$(GRADES),hpt_slice_$(grade) hpt_top_$(grade))
+grade_open = $(shell grep -E '^hpt_(slice|top)_$(1)[:-]' signoff/pending)
+grade_args = $(if $(call grade_open,$(1)),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS)) $(GRADE_SIGNOFF_ARGS)
+
 signoff: $(SIGNOFF_LAYOUTS)
 	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed
 	for level in $(LEVELS); do \
@@ -74,8 +82,20 @@ signoff: $(SIGNOFF_LAYOUTS)
 	for config in $(ECO_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || echo $$config >> $(CHECKS_BUILD)/signoff_failed; \
 	done
-	$(MAKE) own_checks
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade_layouts || echo grade_$(grade)_layouts >> $(CHECKS_BUILD)/signoff_failed;)
+	$(foreach grade,$(GRADES),for level in hpt_slice hpt_top; do \
+	  signoff run signoff/$${level}_$(grade).toml -j $(SIGNOFF_CORES) $(call grade_args,$(grade)) \
+	    || echo $${level}_$(grade) >> $(CHECKS_BUILD)/signoff_failed; \
+	done;)
+	$(MAKE) own_checks || echo own_checks >> $(CHECKS_BUILD)/signoff_failed
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade_own_checks || echo grade_$(grade)_own_checks >> $(CHECKS_BUILD)/signoff_failed;)
+	python3 scripts/checks/verdicts.py $(LEVELS) $(ECO_CONFIGS) $(GRADE_CONFIGS) || echo verdicts >> $(CHECKS_BUILD)/signoff_failed
 	test ! -e $(CHECKS_BUILD)/signoff_failed || { echo "sign-off failed: $$(cat $(CHECKS_BUILD)/signoff_failed)"; exit 1; }
+
+# A grade's layouts to GDS, with the slice's routed views, for its sign-off runs.
+.PHONY: grade_layouts grade_own_checks
+grade_layouts: $(SIGNOFF_LAYOUTS)
+grade_own_checks: own_checks
 
 # OWN CHECKS
 # What sign-off leaves to the project: flat timing of the top with its four slices, the specification's
