@@ -1,12 +1,24 @@
-.PHONY: views
+.PHONY: views grade_views
 
 # HAND-OFF VIEWS
 # Chip integration takes the subsystem's GDS, the routed netlists, parasitics and constraints of both levels,
 # an abstract and a timing view at each corner of the slice and of the top, and the BIST and scan results of
 # the routed netlists. Everything lands in build/views and is listed in its manifest, with the stage or run
 # that made it.
+# A speed grade's views are made by the same rules under make GRADE=NAME, which read the grade's layouts,
+# sign-off runs, constraints and netlist runs. They land in build/views/grade_NAME with a manifest of their own.
+ifeq ($(GRADE),)
 VIEWS        := build/views
 VIEW_WORK    := $(VIEWS)/work
+VIEW_GOAL    := views
+else
+VIEWS        := build/views/grade_$(GRADE)
+VIEW_WORK    := build/views_work/grade_$(GRADE)
+VIEW_GOAL    := grade_views
+HANDOFF_BUILD := $(VIEW_WORK)/handoff
+VIEW_SIGNOFF_hpt_slice := build/signoff/hpt_slice_$(GRADE)
+VIEW_SIGNOFF_hpt_top   := build/signoff/hpt_top_$(GRADE)
+endif
 VIEW_CORNERS := ss tt ff
 corner_ss    := SS
 corner_tt    := TT
@@ -74,7 +86,7 @@ EXTRACTION_BAD_OUT := $(HANDOFF_BUILD)/one_extraction_bad
 
 .PHONY: one_extraction_bad
 one_extraction_bad: $(EXTRACTION_BAD_OUT).pass
-views: one_extraction_bad
+$(VIEW_GOAL): one_extraction_bad
 
 $(EXTRACTION_BAD_OUT).pass: $(call content,$(foreach corner,$(VIEW_CORNERS),\
   $(VIEW_SIGNOFF_hpt_slice)/parasitics/$(corner_$(corner)).spef) $(EXTRACTION_BAD)/tt.sed \
@@ -117,11 +129,14 @@ VIEW_SDCS      := $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(f
   $(level)/$(level).$(mode).$(corner).sdc)))
 VIEW_SDC_INPUTS = $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).v $(VIEWS)/$(level)/$(level).spef) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_slice/hpt_slice_$(corner).lib) \
-  $(wildcard constraints/*.sdc) scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl \
+  $(wildcard $(SDC_DIR)/*.sdc) scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl \
   scripts/checks/flat_timing.py
 
+# A grade's constraints stand in a folder of their own.
+VIEW_CONSTRAINTS := $(if $(GRADE), --constraints $(SDC_DIR))
+
 $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
-  $(eval $(call view_entry,$(level)/$(level).$(mode).$(corner).sdc,constraints/$(level).$(mode).sdc,\
+  $(eval $(call view_entry,$(level)/$(level).$(mode).$(corner).sdc,$(SDC_DIR)/$(level).$(mode).sdc,\
   written by the timer with the port budgets resolved at $(corner_$(corner)) and timed alike at every port)))))
 $(eval $(call view_entry,sdc_check.txt,scripts/handoff/handoff_sdc.py,slack of every handed-off constraint file against the checkout's))
 
@@ -131,7 +146,7 @@ $(VIEW_SDC_WORK)/pass: $(call content,$(VIEW_SDC_INPUTS))
 	@mkdir -p $(VIEW_WORK)/logs
 	rm -f $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).*.sdc) $(VIEWS)/sdc_check.txt
 	taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-	  --work $(VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across --out $(VIEWS) --report $(VIEWS)/sdc_check.txt \
+	  --work $(VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across --out $(VIEWS) --report $(VIEWS)/sdc_check.txt$(VIEW_CONSTRAINTS) \
 	  > $(VIEW_WORK)/logs/sdc.log 2>&1; status=$$?; cat $(VIEW_WORK)/logs/sdc.log; exit $$status
 	touch $@
 
@@ -162,7 +177,7 @@ $(VIEWS)/hpt_top/hpt_top.lef: $(call content,$(TOP_VIEW_INPUTS) $(FLOW_DIR)/scri
 define top_timing_view
 $(call view_entry,hpt_top/hpt_top_$(1).lib,$(FLOW_BUILD)/hpt_top/6_final.odb,timing view of stage 6_final in functional mode)
 $(VIEWS)/hpt_top/hpt_top_$(1).lib: $(call content,$(TOP_VIEW_INPUTS) $(SLICE_VIEWS)/hpt_slice_$(1).lib $(TOP_MACRO_LIBS) \
-  $(FLOW_DIR)/scripts/timing_view.tcl $(wildcard constraints/hpt_top.*.sdc))
+  $(FLOW_DIR)/scripts/timing_view.tcl $(wildcard $(SDC_DIR)/hpt_top.*.sdc))
 	@mkdir -p $(TOP_VIEW_WORK) $(VIEW_WORK)/logs $$(@D)
 	$(call level_view,hpt_top,$(call view_env,6_final,$(TOP_VIEW_WORK)) VIEW_CORNER=$(1) \
 	  VIEW_LIBS="$($(corner_$(1))_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/hpt_slice_$(1).lib",timing_view,hpt_top_timing_view_$(1))
@@ -176,6 +191,15 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_view,$(corner))))
 SCAN_RUN := $(NETSIM_BUILD)/scan/hpt_top
 $(SCAN_RUN)/trace.log $(SCAN_RUN)/order.txt $(SCAN_RUN)/shift.log: $(SCAN_RUN)/pass
 
+# A grade's views take the runs on its own routed netlists, which make GRADE=NAME grade_own_checks makes.
+ifneq ($(filter grade_views,$(MAKECMDGOALS)),)
+ifneq ($(GRADE),)
+$(if $(filter-out $(GRADE_BUILD)/%,$(NETSIM_BUILD) $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)),$(error grade \
+  $(GRADE): the netlist runs are not redirected to $(GRADE_BUILD) ($(NETSIM_BUILD), $(TOP_FINAL_NETLIST), \
+  $(SLICE_FINAL_NETLIST)), so its BIST and scan views would be another layout's))
+endif
+endif
+
 $(eval $(call view_copy,tests/bist.log,$(NETSIM_BUILD)/bist/netlist/bist.log,BIST run on the routed netlists))
 $(eval $(call view_copy,tests/scan_trace.log,$(SCAN_RUN)/trace.log,scan chain trace of the routed netlists))
 $(eval $(call view_copy,tests/scan_order.txt,$(SCAN_RUN)/order.txt,scan chain order of the routed netlists))
@@ -187,14 +211,49 @@ $(VIEWS)/tests/bist_status.txt: $(call content,$(NETSIM_BUILD)/bist/netlist/bist
 	python3 scripts/sim/bist_log.py netlist=$(NETSIM_BUILD)/bist/netlist/bist.log > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# GENERATED TABLES OF A GRADE
+# The grade's slice budgets and scan and BIST port map, as committed in doc/generated (make GRADE=NAME
+# slice_budgets port_map).
+ifneq ($(GRADE),)
+$(eval $(call view_copy,doc/slice_budgets.rst,doc/generated/slice_budgets_$(GRADE).rst,\
+  slice port budgets of the grade with the flat slack of its sign-off runs))
+$(eval $(call view_copy,doc/port_map.rst,doc/generated/port_map_$(GRADE).rst,\
+  scan and BIST port map of the grade's routed netlists))
+endif
+
 # MANIFEST
 # A description may hold an apostrophe, so each one is closed, escaped and reopened inside the quotes.
 shell_quoted = $(subst ','\'',$(1))
 VIEW_FILES = $(addprefix $(VIEWS)/,$(VIEW_LIST))
+MANIFEST_LIST = $(VIEW_LIST)
+MANIFEST_EXTRACTIONS = $(VIEW_EXTRACTIONS)
+VIEW_MANIFEST := $(VIEWS)/MANIFEST
 
-$(VIEWS)/MANIFEST: $(call content,$(VIEW_FILES) scripts/handoff/manifest.py scripts/handoff/one_extraction.py)
-	python3 scripts/handoff/manifest.py --views $(VIEWS) --out $@ \
-	  --gds-holds hpt_top/hpt_top.gds=hpt_slice $(addprefix --extraction ,$(VIEW_EXTRACTIONS)) \
-	  $(foreach view,$(VIEW_LIST),--view '$(call shell_quoted,$(view)|$(view_source_$(view))|$(view_how_$(view)))')
+# eco.mk, which is read after this file, adds the ECO's views to both lists and to $(VIEWS)/MANIFEST. A grade's
+# manifest therefore takes the lists as they stand here and is made through a mark of its own. It checks the
+# grade's layouts against its runs, and the 1.0 GHz layouts that their frozen outline was taken from.
+ifneq ($(GRADE),)
+MANIFEST_LIST := $(VIEW_LIST)
+MANIFEST_EXTRACTIONS := $(VIEW_EXTRACTIONS)
+VIEW_MANIFEST := $(VIEW_WORK)/manifest.pass
+endif
+VIEW_MANIFEST_GRADE := $(if $(GRADE), --grade $(GRADE) --layouts $(FLOW_BUILD) --layouts build/flow)
 
-views: $(VIEWS)/MANIFEST
+$(VIEW_MANIFEST): $(call content,$(VIEW_FILES) scripts/handoff/manifest.py scripts/handoff/one_extraction.py)
+	python3 scripts/handoff/manifest.py --views $(VIEWS) --out $(VIEWS)/MANIFEST \
+	  --gds-holds hpt_top/hpt_top.gds=hpt_slice $(addprefix --extraction ,$(MANIFEST_EXTRACTIONS)) \
+	  $(foreach view,$(MANIFEST_LIST),--view '$(call shell_quoted,$(view)|$(view_source_$(view))|$(view_how_$(view)))')$(VIEW_MANIFEST_GRADE)
+	$(if $(GRADE),@mkdir -p $(@D) && touch $@)
+
+$(VIEW_GOAL): $(VIEW_MANIFEST)
+
+# SPEED GRADES
+# make views hands over every grade of GRADES as well. A grade's own make runs the rules above on its folders,
+# where make GRADE=NAME views would also hang the ECO's views on the grade's, so it stops.
+ifeq ($(GRADE),)
+views: grade_views
+grade_views:
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade_views &&) true
+else ifneq ($(filter views,$(MAKECMDGOALS)),)
+$(error make GRADE=$(GRADE) views would mix the ECO's views into the grade's: run make views or make GRADE=$(GRADE) grade_views)
+endif

@@ -12,14 +12,24 @@ PORT_MAP = python3 scripts/handoff/port_map.py --cells $(CELL_MODELS)
 PORT_MAP_SOURCES := scripts/handoff/port_map.py scripts/handoff/sdc_ports.py tests/scan/scan_chains.py \
   $(wildcard rtl/*/*.sv) $(wildcard constraints/hpt_top.*.sdc)
 PORT_MAP_BIST_LOG := $(NETSIM_BUILD)/bist/netlist/bist.log
+PORT_MAP_OUT := doc/generated/port_map.rst
 
-port_map: doc/generated/port_map.rst
+# A grade's map is traced on its own netlists and BIST run, against the patched RTL of release 1.1 that it is
+# built from and its own constraints.
+ifneq ($(GRADE),)
+PORT_MAP_OUT := doc/generated/port_map_$(GRADE).rst
+PORT_MAP_SOURCES := $(filter-out rtl/% constraints/%,$(PORT_MAP_SOURCES)) $(SYNTH_SOURCES) \
+  $(wildcard $(SDC_DIR)/hpt_top.*.sdc)
+PORT_MAP_GRADE = --rtl $(ECO_SRC)/rtl --sdc-dir $(SDC_DIR) --make 'make GRADE=$(GRADE)'
+endif
 
-doc/generated/port_map.rst: $(call content,$(PORT_MAP_SOURCES) $(CELL_MODELS) $(TOP_FINAL_NETLIST) \
+port_map: $(PORT_MAP_OUT)
+
+$(PORT_MAP_OUT): $(call content,$(PORT_MAP_SOURCES) $(CELL_MODELS) $(TOP_FINAL_NETLIST) \
   $(SLICE_FINAL_NETLIST) $(PORT_MAP_BIST_LOG))
 	mkdir -p $(HANDOFF_BUILD)
 	$(PORT_MAP) --top-netlist $(TOP_FINAL_NETLIST) --slice-netlist $(SLICE_FINAL_NETLIST) \
-	  --bist-log $(PORT_MAP_BIST_LOG) --out $@ > $(HANDOFF_BUILD)/port_map.txt; status=$$?; \
+	  --bist-log $(PORT_MAP_BIST_LOG) --out $@$(if $(GRADE), $(PORT_MAP_GRADE)) > $(HANDOFF_BUILD)/port_map.txt; status=$$?; \
 	  cat $(HANDOFF_BUILD)/port_map.txt; exit $$status
 
 # A small top and slice netlist whose slice has chain 2 open and no way RAM 3. The map must not be written,
@@ -46,16 +56,27 @@ $(HANDOFF_BUILD)/port_map_bad.pass: $(call content,$(PORT_MAP_SOURCES) $(CELL_MO
 # SLICE BUDGETS
 # The slice's port budgets by group and mode, beside the worst flat slack through each group of slice pins.
 SLICE_BUDGET_SOURCES := scripts/handoff/slice_budgets.py scripts/handoff/sdc_ports.py \
-  scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl $(wildcard constraints/*.sdc) signoff/pending
-SLICE_BUDGET_RUNS = $(foreach run,$(FLAT_SLICE_RUN) $(FLAT_TOP_RUN),$(run)/layout/final.v \
+  scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl $(wildcard $(SDC_DIR)/*.sdc) signoff/pending
+BUDGET_SLICE_RUN = $(FLAT_SLICE_RUN)
+BUDGET_TOP_RUN = $(FLAT_TOP_RUN)
+SLICE_BUDGETS_OUT := doc/generated/slice_budgets.rst
+
+# A grade's table comes from the flat timing of its own sign-off runs against its own constraints.
+ifneq ($(GRADE),)
+BUDGET_SLICE_RUN := $(VIEW_SIGNOFF_hpt_slice)
+BUDGET_TOP_RUN := $(VIEW_SIGNOFF_hpt_top)
+SLICE_BUDGETS_OUT := doc/generated/slice_budgets_$(GRADE).rst
+endif
+SLICE_BUDGET_GRADE := $(if $(GRADE), --slice-run $(BUDGET_SLICE_RUN) --top-run $(BUDGET_TOP_RUN) --sdc-dir $(SDC_DIR))
+SLICE_BUDGET_RUNS = $(foreach run,$(BUDGET_SLICE_RUN) $(BUDGET_TOP_RUN),$(run)/layout/final.v \
   $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef) \
   $(foreach level,$(LEVELS),$(FLAT_LAYOUTS)/$(level)/6_final.def)
 
-slice_budgets: doc/generated/slice_budgets.rst
+slice_budgets: $(SLICE_BUDGETS_OUT)
 
-doc/generated/slice_budgets.rst: $$(call content,$(SLICE_BUDGET_SOURCES) $$(SLICE_BUDGET_RUNS))
+$(SLICE_BUDGETS_OUT): $$(call content,$(SLICE_BUDGET_SOURCES) $$(SLICE_BUDGET_RUNS))
 	mkdir -p $(HANDOFF_BUILD)
-	$(FLAT_TIMING) --jobs $(FLAT_JOBS) --slice-budgets $@ --out $(HANDOFF_BUILD)/flat_timing \
+	$(FLAT_TIMING)$(SLICE_BUDGET_GRADE) --jobs $(FLAT_JOBS) --slice-budgets $@ --out $(HANDOFF_BUILD)/flat_timing \
 	  > $(HANDOFF_BUILD)/slice_budgets.txt; status=$$?; cat $(HANDOFF_BUILD)/slice_budgets.txt; exit $$status
 
 # FLOORPLAN TABLES
@@ -76,23 +97,24 @@ floorplan_tables:
 # slack comparison at that port, and the checkout's own BIST file, which sources the sign-off command's
 # procedure, must be refused as no plain SDC.
 .PHONY: handoff_sdc_bad
-SDC_BAD := tests/cases/handoff_sdc_bad
+# A grade's edit raises its own budget of that port.
+SDC_BAD := tests/cases/handoff_sdc_bad$(if $(GRADE),_$(GRADE))
 SDC_BAD_OUT := $(HANDOFF_BUILD)/handoff_sdc_bad
 SDC_BAD_INPUTS := $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc $(VIEWS)/hpt_slice/hpt_slice.v \
-  $(VIEWS)/hpt_slice/hpt_slice.spef constraints/hpt_slice.bist.sdc constraints/hpt_slice.ports.sdc \
-  constraints/hpt_slice.func.sdc $(SDC_BAD)/budget.sed scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
+  $(VIEWS)/hpt_slice/hpt_slice.spef $(SDC_DIR)/hpt_slice.bist.sdc $(SDC_DIR)/hpt_slice.ports.sdc \
+  $(SDC_DIR)/hpt_slice.func.sdc $(SDC_BAD)/budget.sed scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
 
 handoff_sdc_bad: $(HANDOFF_BUILD)/handoff_sdc_bad.pass
-views: handoff_sdc_bad
+$(VIEW_GOAL): handoff_sdc_bad
 
 $(HANDOFF_BUILD)/handoff_sdc_bad.pass: $(call content,$(SDC_BAD_INPUTS))
 	rm -rf $(SDC_BAD_OUT) && mkdir -p $(SDC_BAD_OUT)/sdc
 	sed -f $(SDC_BAD)/budget.sed $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc > $(SDC_BAD_OUT)/sdc/hpt_slice.func.ss.sdc
 	test "$$(diff $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc $(SDC_BAD_OUT)/sdc/hpt_slice.func.ss.sdc | grep -c '^>')" = 1 \
 	  || { echo "the budget edit does not change exactly one line"; exit 1; }
-	cp constraints/hpt_slice.bist.sdc $(SDC_BAD_OUT)/sdc/hpt_slice.bist.ss.sdc
-	cp constraints/hpt_slice.ports.sdc $(SDC_BAD_OUT)/sdc/
-	if taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) \
+	cp $(SDC_DIR)/hpt_slice.bist.sdc $(SDC_BAD_OUT)/sdc/hpt_slice.bist.ss.sdc
+	cp $(SDC_DIR)/hpt_slice.ports.sdc $(SDC_BAD_OUT)/sdc/
+	if taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS)$(VIEW_CONSTRAINTS) \
 	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(SDC_BAD_OUT)/work --check $(SDC_BAD_OUT)/sdc --levels hpt_slice \
 	  --modes func,bist --corners SS --jobs 2 > $(SDC_BAD_OUT)/check.txt 2>&1; \
 	then cat $(SDC_BAD_OUT)/check.txt; echo "the bad constraints passed"; exit 1; fi

@@ -91,14 +91,14 @@ def screen(text, name):
     return problems
 
 
-def handed_text(folder, design, mode, corner, written):
+def handed_text(folder, design, mode, corner, written, constraints):
     """write_sdc's file with its banner replaced by what the file is, and the units it is in."""
     lines = [line for line in written.splitlines()
              if not line.startswith("####") and line.strip() != "# Created by write_sdc"]
     layout = "its routed layout" if folder == design else f"the routed layout of {folder}"
     head = [
         f"# Constraints of {design} in mode {mode} for {layout}, written by the timer (write_sdc) from",
-        f"# constraints/{design}.{mode}.sdc once its port budgets were resolved at {corner}, by",
+        f"# {constraints.as_posix()}/{design}.{mode}.sdc once its port budgets were resolved at {corner}, by",
         "# scripts/handoff/handoff_sdc.py (make views). Each port delay counts from the clock's arrival at the",
         f"# register named by -reference_pin, which is the one nearest the mean arrival at {corner} alone.",
         "# The checkout's file gives the reason for each exception.",
@@ -226,7 +226,8 @@ def main():
                 written = (args.work / ".".join(key) / "own" / "written.sdc").read_text()
                 handed_sdcs[key] = args.work / key[0] / name
                 handed_sdcs[key].parent.mkdir(exist_ok=True)
-                handed_sdcs[key].write_text(handed_text(key[0], designs[key[0]], *key[1:], written))
+                handed_sdcs[key].write_text(handed_text(key[0], designs[key[0]], *key[1:], written,
+                                                        args.constraints))
             else:
                 continue
             failures += screen(handed_sdcs[key].read_text(), handed_sdcs[key])
