@@ -19,3 +19,20 @@ SLICE_VIEW_LIB := $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib
 
 grade_settings_hpt_slice := $(CURDIR)/flow/hpt_slice/grade_8800.tcl
 grade_settings_hpt_top   := $(CURDIR)/flow/hpt_top/grade_8800.tcl
+
+# OWN CHECKS
+# The netlist simulations run on the grade's routed netlists with the patched models and bench of release 1.1,
+# and the BIST run takes the grade's clock period.
+GRADE_PERIOD_NS      := 0.909
+GRADE_SOURCES        := build/eco/src
+GRADE_SOURCES_SUM    := build/eco/src.md5
+NETSIM_BUILD         := $(GRADE_BUILD)/netsim
+SLICE_FINAL_NETLIST  := $(FLOW_BUILD)/hpt_slice/6_final.v
+TOP_FINAL_NETLIST    := $(FLOW_BUILD)/hpt_top/6_final.v
+SLICE_MACRO_MODELS   := $(GRADE_SOURCES)/rtl/models/fakeregfile_128x64.sv
+TOP_MACRO_MODELS     := $(GRADE_SOURCES)/rtl/models/fakeregfile_128x64.sv $(GRADE_SOURCES)/rtl/models/fakeram7_64x256.sv
+NETSIM_RTL_SOURCES    = $(shell cat $(SYNTH_LIST) 2>/dev/null)
+NETSIM_MODEL_SOURCES  = $(addprefix $(GRADE_SOURCES)/,$(shell sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' \
+  $(GRADE_SOURCES)/rtl/models.f 2>/dev/null))
+BIST_BENCH           := $(GRADE_SOURCES)/tb/hpt_tb.sv
+BIST_PLUSARGS        := +test=bist +period_ns=$(GRADE_PERIOD_NS)

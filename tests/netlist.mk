@@ -2,12 +2,14 @@
 
 include tools/netsim.mk
 
-NETSIM_BUILD := build/netsim
+NETSIM_BUILD ?= build/netsim
 scan_shift_bad bist_log bist_log_bad xcheck_bad: %: $(NETSIM_BUILD)/%.pass
 SLICE_FINAL_NETLIST ?= build/flow/hpt_slice/6_final.v
 TOP_FINAL_NETLIST ?= build/flow/hpt_top/6_final.v
-SLICE_MACRO_MODELS := rtl/models/fakeregfile_128x64.sv
-TOP_MACRO_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_64x256.sv
+SLICE_MACRO_MODELS ?= rtl/models/fakeregfile_128x64.sv
+TOP_MACRO_MODELS ?= rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_64x256.sv
+NETSIM_RTL_SOURCES ?= $(RTL_SOURCES)
+NETSIM_MODEL_SOURCES ?= $(MODEL_SOURCES)
 
 # CELL MODELS
 # The kit has models of its RVT cells only. The LVT and SLVT cells have the same functions, so their models
@@ -82,9 +84,9 @@ $(NETSIM_BUILD)/scan_shift_bad.pass: $(call content,$(SCAN_SOURCES) $(SLICE_MACR
 # BIST LOG
 # The top-level testbench's BIST run on the RTL and on the routed netlists of the top and the slices, with a
 # monitor that prints each BIST_STATUS read. The logs stay in the build folder.
-BIST_PLUSARGS := +test=bist +period_ns=1.0
+BIST_PLUSARGS ?= +test=bist +period_ns=1.0
 BIST_MONITOR := scripts/sim/bist_status_monitor.sv
-BIST_BENCH := tb/hpt_tb.sv
+BIST_BENCH ?= tb/hpt_tb.sv
 BIST_SOURCES := $(BIST_BENCH) $(BIST_MONITOR) tests/netlist.mk tools/netsim.mk
 
 # $(call bist_run,FOLDER,FILES,OPTIONS)
@@ -97,8 +99,8 @@ define bist_run
 	test $$status -eq 0 || { tail -n 20 $(1)/bist.log; exit 1; }
 endef
 
-$(NETSIM_BUILD)/bist/rtl/bist.log: $(call content,$(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES))
-	$(call bist_run,$(@D),$(MODEL_SOURCES) $(RTL_SOURCES))
+$(NETSIM_BUILD)/bist/rtl/bist.log: $(call content,$(BIST_SOURCES) $(NETSIM_RTL_SOURCES) $(NETSIM_MODEL_SOURCES))
+	$(call bist_run,$(@D),$(NETSIM_MODEL_SOURCES) $(NETSIM_RTL_SOURCES))
 
 $(NETSIM_BUILD)/bist/netlist/bist.log: $(call content,$(BIST_SOURCES) $(CELL_MODELS) $(TOP_MACRO_MODELS) \
   $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST))
@@ -115,10 +117,10 @@ $(NETSIM_BUILD)/bist_log.pass: $(call content,$(NETSIM_BUILD)/bist/rtl/bist.log 
 # The RTL run again with way RAMs whose bit 5 reads 1. The log check must fail and name the way RAMs.
 BIST_BAD_MODEL := tests/cases/bist_bad/fakeregfile_128x64.sv
 
-$(NETSIM_BUILD)/bist_log_bad.pass: $(call content,$(BIST_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES) $(BIST_BAD_MODEL) \
+$(NETSIM_BUILD)/bist_log_bad.pass: $(call content,$(BIST_SOURCES) $(NETSIM_RTL_SOURCES) $(NETSIM_MODEL_SOURCES) $(BIST_BAD_MODEL) \
   scripts/sim/bist_log.py)
 	rm -rf $(NETSIM_BUILD)/bist_bad && mkdir -p $(NETSIM_BUILD)/bist_bad
-	printf '%s\n' $(BIST_BAD_MODEL) $(filter-out %/fakeregfile_128x64.sv,$(MODEL_SOURCES)) $(RTL_SOURCES) \
+	printf '%s\n' $(BIST_BAD_MODEL) $(filter-out %/fakeregfile_128x64.sv,$(NETSIM_MODEL_SOURCES)) $(NETSIM_RTL_SOURCES) \
 	  $(BIST_BENCH) $(BIST_MONITOR) > $(NETSIM_BUILD)/bist_bad/files.f
 	$(call netsim,$(NETSIM_BUILD)/bist_bad/files.f,hpt_tb,$(NETSIM_BUILD)/bist_bad/bist.log,$(BIST_PLUSARGS)) \
 	  || echo "faulty way RAMs: the testbench failed"
@@ -139,8 +141,8 @@ XCHECK_SOURCES := $(XCHECK_BENCH) tests/netlist.mk tools/netsim.mk
 xcheck_run = rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(2) $(XCHECK_BENCH) > $(1)/files.f \
   && $(call netsim,$(1)/files.f,hpt_xcheck_tb,$(1)/xcheck.log,$(3))
 
-$(NETSIM_BUILD)/xcheck/rtl/pass: $(call content,$(XCHECK_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES))
-	$(call xcheck_run,$(@D),$(MODEL_SOURCES) $(RTL_SOURCES),) || { tail -n 8 $(@D)/xcheck.log; exit 1; }
+$(NETSIM_BUILD)/xcheck/rtl/pass: $(call content,$(XCHECK_SOURCES) $(NETSIM_RTL_SOURCES) $(NETSIM_MODEL_SOURCES))
+	$(call xcheck_run,$(@D),$(NETSIM_MODEL_SOURCES) $(NETSIM_RTL_SOURCES),) || { tail -n 8 $(@D)/xcheck.log; exit 1; }
 	grep '^XCHECK' $(@D)/xcheck.log
 	touch $@
 
@@ -153,8 +155,8 @@ $(NETSIM_BUILD)/xcheck/netlist/pass: $(call content,$(XCHECK_SOURCES) $(CELL_MOD
 
 xcheck: $(NETSIM_BUILD)/xcheck/rtl/pass $(NETSIM_BUILD)/xcheck/netlist/pass
 
-$(NETSIM_BUILD)/xcheck_bad.pass: $(call content,$(XCHECK_SOURCES) $(RTL_SOURCES) $(MODEL_SOURCES))
-	if $(call xcheck_run,$(NETSIM_BUILD)/xcheck_bad,$(MODEL_SOURCES) $(RTL_SOURCES),+skip_reset); then \
+$(NETSIM_BUILD)/xcheck_bad.pass: $(call content,$(XCHECK_SOURCES) $(NETSIM_RTL_SOURCES) $(NETSIM_MODEL_SOURCES))
+	if $(call xcheck_run,$(NETSIM_BUILD)/xcheck_bad,$(NETSIM_MODEL_SOURCES) $(NETSIM_RTL_SOURCES),+skip_reset); then \
 	  echo "the four-state check passed with no reset"; exit 1; fi
 	grep '^XCHECK [0-9]' $(NETSIM_BUILD)/xcheck_bad/xcheck.log
 	echo "no reset: the four-state check failed as expected"
