@@ -89,6 +89,32 @@ def core_utilization(design, sizes):
     return 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
+def spine_utilization(top, sizes):
+    """Cells, RAMs and taps of the top between the slice columns, over that strip of the core."""
+    width = sizes["hpt_slice"][0]
+    west = max(top.components[name][1] + width for name in SLICES[:2])
+    east = min(top.components[name][1] for name in SLICES[2:])
+    core = top.core()
+    area = 0.0
+    outside = 0
+    for master, x, _, _ in top.components.values():
+        if master == "hpt_slice" or FILL.match(master) or x is None:
+            continue
+        if west <= x + sizes[master][0] / 2 <= east:
+            area += sizes[master][0] * sizes[master][1]
+        else:
+            outside += 1
+    return 100 * area / ((east - west) * (core[3] - core[1])), west, east, outside
+
+
+def planned_setting(paths, name):
+    value = None
+    for path in paths:
+        match = re.findall(rf"^set ::env\({name}\) (\S+)", pathlib.Path(path).read_text(), re.M)
+        value = match[-1] if match else value
+    return value
+
+
 def slvt_share(design, sizes):
     cells = [master for master, *_ in design.components.values()
              if not PHYSICAL.match(master) and not sizes[master][2]]
@@ -219,6 +245,9 @@ def main():
     parser.add_argument("--top-floorplan", required=True)
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--spine-settings", nargs="+", metavar="TCL",
+                        help="also report the spine's utilization, with the plan's figure from these settings files, "
+                             "the last one's value counting")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -226,7 +255,7 @@ def main():
     platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     tech_lef = platform / "asap7_tech_1x_201209.lef"
     inputs = [args.slice_def, args.slice_floorplan, args.slice_settings, args.top_def, args.top_floorplan,
-              args.top_settings, args.slice_lef, str(tech_lef)]
+              args.top_settings, args.slice_lef, str(tech_lef)] + (args.spine_settings or [])
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
         print(f"FAIL inputs: {', '.join(missing)} missing")
@@ -257,6 +286,24 @@ def main():
     targets.judge("target_slice_utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                   f"{utilization:.2f}% of the routed core (cells, RAMs and taps, fill and decap left out), "
                   f"{UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}% wanted")
+
+    # Sign-off sets no target for the spine, so its figure is reported beside the floorplan's plan.
+    if args.spine_settings:
+        try:
+            spine, west, east, outside = spine_utilization(top, sizes)
+            planned = planned_setting(args.spine_settings, "SPINE_UTILIZATION")
+        except (KeyError, ValueError, ZeroDivisionError) as error:
+            targets.broken("spine_utilization", f"cannot measure it ({type(error).__name__}: {error})")
+        else:
+            if planned is None:
+                targets.broken("spine_utilization", "no SPINE_UTILIZATION in the spine settings")
+            elif not 0 < spine <= 100:
+                targets.broken("spine_utilization", f"{spine:.2f}% between x {west:.3f} and {east:.3f} um, so the "
+                                                    "slice columns were not found where the floorplan puts them")
+            else:
+                print(f"NOTE spine utilization: {spine:.2f}% of the routed core between the slice columns "
+                      f"({west:.3f} to {east:.3f} um), cells, RAMs and taps, fill and decap left out; {outside} "
+                      f"cells of the top lie outside it; the floorplan planned {planned}% with scan flops and growth")
 
     # OUTLINE
     outline = find(slice_lines, r"outline ([\d.]+) x ([\d.]+) um, height over width ([\d.]+), target ([\d.]+)")
