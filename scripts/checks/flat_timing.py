@@ -16,6 +16,12 @@ SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 CORNERS = {"SS": "slow cells", "FF": "fast cells"}
 FAMILIES = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123")]
 MACRO_LIBS = ["fakeregfile_128x64.lib", "fakeram7_64x256.lib"]
+# Named paths of --probes: the way RAM loop, the AXI writer's outstanding count, the register ring crossings,
+# the test paths through each slice, and hold into each slice input.
+WAY_RAMS = 16
+WAY_WRITE_PINS = WAY_RAMS * 65
+OUTSTANDING_BITS = 24
+SLICE_GROUPS = ("scan_in", "scan_out", "bist_in", "bist_fail")
 # OpenSTA lets no edge through an ICG whose enable or test enable is held at 1 under this condition, which
 # would leave every gated register untimed in shift.
 GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
@@ -74,7 +80,7 @@ def layout_read(run, level):
     return None, f"{run} (no report.json or def.sha256)"
 
 
-def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None):
+def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes=False):
     reports = out / f"{mode}_{corner}"
     reports.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ,
@@ -87,6 +93,9 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None):
     env.pop("FLAT_PORT_GROUPS", None)
     if groups:
         env["FLAT_PORT_GROUPS"] = groups
+    env.pop("FLAT_PROBES", None)
+    if probes:
+        env["FLAT_PROBES"] = "1"
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                str(pathlib.Path(__file__).with_name("flat_timing.tcl"))]
     log = reports / "sta.log"
@@ -108,6 +117,13 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None):
         elif words[1] in ("group_setup_ps", "group_hold_ps") and words[2:4] == [mode, corner] and len(words) == 8:
             slack = None if words[5] == "none" else float(words[5])
             figures.setdefault("groups", {})[(words[1][6:-3], words[4])] = (slack, words[6], words[7])
+        elif words[1] == "probe" and words[2:4] == [mode, corner] and len(words) == 9:
+            slack = None if words[6] == "none" else float(words[6])
+            figures.setdefault("probes", {})[(words[4], words[5])] = (slack, words[7], words[8])
+        elif words[1] == "probe_count" and len(words) == 4:
+            figures.setdefault("probe_counts", {})[words[2]] = int(words[3])
+        elif words[1] == "input_untimed" and words[2:4] == [mode, corner] and len(words) == 6:
+            figures.setdefault("untimed", []).append((words[4], words[5]))
         elif words[1] == "group_pins" and len(words) == 4:
             figures.setdefault("group_pins", {})[words[2]] = int(words[3])
         elif words[1] == "unannotated_loads":
@@ -115,6 +131,59 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None):
         elif words[1].rstrip(":") in ("done", "error"):
             figures[words[1].rstrip(":")] = " ".join(words[2:])
     return mode, corner, status, figures, log
+
+
+def expected_probes(mode, corner):
+    names = [("way_loop", "setup"), ("axi_outstanding", "setup")]
+    if mode != "shift":
+        names += [("crossing_clk_to_ring_clk", "setup"), ("crossing_ring_clk_to_clk", "setup")]
+        names += [(f"{copy}_{group}", kind) for copy in SLICES for group in SLICE_GROUPS for kind in ("setup", "hold")]
+    if corner == "FF":
+        names += [(f"{copy}_inputs", "hold") for copy in SLICES]
+    return names
+
+
+def judge_probes(mode, corner, figures, pending):
+    """Verdict lines of the named paths of one session."""
+    lines = []
+    key = f"flat_timing_{mode}_{corner}"
+    counts = figures.get("probe_counts", {})
+    wanted = {"way_rams": WAY_RAMS, "way_write_pins": WAY_WRITE_PINS, "way_read_registers": WAY_WRITE_PINS,
+              "axi_outstanding": OUTSTANDING_BITS}
+    for name, number in wanted.items():
+        if counts.get(name) != number:
+            lines.append(("FAIL", f"{key}_{name}", f"{counts.get(name, 'no')} found, {number} wanted"))
+    untimed = {}
+    for pin, reason in figures.get("untimed", []):
+        untimed.setdefault(pin.split("/")[0], []).append((pin, reason))
+        if reason == "none":
+            lines.append(("FAIL", f"{key}_{pin.split('/')[0]}_inputs_untimed",
+                          f"{pin} has no hold path and is neither a clock nor a constant"))
+    found = figures.get("probes", {})
+    for name, kind in expected_probes(mode, corner):
+        probe = f"{key}_{name}_{kind}"
+        if (name, kind) not in found or found[(name, kind)][0] is None:
+            lines.append(("FAIL", probe, f"no {kind} path found in {mode} at {corner}"))
+            continue
+        slack, start, end = found[(name, kind)]
+        text = f"{kind} slack {slack:.2f} ps in {mode} at {corner}, {start} to {end}"
+        if name.endswith("_inputs"):
+            copy = name[:-len("_inputs")]
+            skipped = untimed.get(copy, [])
+            total = counts.get(name, 0)
+            text += f"; {total - len(skipped)} of {total} input pins timed"
+            if skipped:
+                text += ", without a path: " + ", ".join(f"{pin.split('/', 1)[1]} ({reason.replace('_', ' ')})"
+                                                          for pin, reason in skipped)
+        if slack >= 0 and probe in pending:
+            lines.append(("FAIL", probe, f"{text}: passes, so its row in the pending list must go"))
+        elif slack >= 0:
+            lines.append(("PASS", probe, text))
+        elif probe in pending:
+            lines.append(("OPEN", probe, f"{text}, listed as pending"))
+        else:
+            lines.append(("FAIL", probe, text))
+    return lines
 
 
 def shown(value):
@@ -135,6 +204,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--probes", action="store_true",
+                        help="also time the named paths of the speed grade: the way RAM loop, the outstanding count, "
+                             "the ring crossings, the test paths through each slice and hold into each slice input")
     parser.add_argument("--slice-budgets", metavar="RST",
                         help="also time the paths through each group of slice ports and write the slice budgets "
                              "with those slacks to RST")
@@ -195,7 +267,7 @@ def main():
     # SESSIONS
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(run_session, mode, corner, libs[corner], sdcs[mode].resolve(), runs, out, args.timeout,
-                            groups)
+                            groups, args.probes)
                 for mode in modes for corner in corners]
         results = {(mode, corner): rest for mode, corner, *rest in (job.result() for job in jobs)}
 
@@ -241,6 +313,10 @@ def main():
                 else:
                     lines.append(("FAIL", name, text))
                     failed.append(name)
+            if args.probes:
+                probes = judge_probes(mode, corner, figures, pending)
+                lines += probes
+                failed += [name for verdict, name, _ in probes if verdict == "FAIL"]
     for verdict, name, text in lines:
         print(f"{verdict} {name}: {text}")
     print(f"flat_timing: {len(failed)} failed" + (f" ({', '.join(failed)})" if failed else ""))

@@ -124,6 +124,123 @@ if {[info exists ::env(FLAT_PORT_GROUPS)] && $::env(FLAT_PORT_GROUPS) ne ""} {
     }
 }
 
+# NAMED PATHS
+# Only with FLAT_PROBES: the worst slack of the paths that the speed grade watches, each printed with its
+# start and end point, or as none where no path was found.
+if {[info exists ::env(FLAT_PROBES)] && $::env(FLAT_PROBES) eq "1"} {
+    set mode $::env(FLAT_MODE)
+    set corner $::env(FLAT_CORNER)
+
+    proc worst_path {args} {
+        set worst ""
+        set ends "- -"
+        foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set ends "[get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+            }
+        }
+        return "[expr {$worst eq "" ? "none" : [format %.2f $worst]}] $ends"
+    }
+
+    proc probe {name kind args} {
+        set side [expr {$kind eq "setup" ? "max" : "min"}]
+        puts "FLAT probe $::env(FLAT_MODE) $::env(FLAT_CORNER) $name $kind [worst_path {*}$args -path_delay $side]"
+    }
+
+    # Way RAM loop: from the read registers at each collar through the set compare, the count increment and
+    # the write-data select back into the RAMs' write pins.
+    set rams [get_cells -quiet u_slice*/* -filter "ref_name == fakeregfile_128x64"]
+    set write_pins {}
+    foreach pin [get_pins -quiet -of_objects $rams -filter "direction == input"] {
+        if {[regexp {/(wen_in|wdata_in\[\d+\])$} [get_full_name $pin]]} {
+            lappend write_pins $pin
+        }
+    }
+    set read_registers [get_cells -quiet {u_slice*/*u_way.read_data* u_slice*/*u_way.read_parity_bad*}]
+    puts "FLAT probe_count way_rams [llength $rams]"
+    puts "FLAT probe_count way_write_pins [llength $write_pins]"
+    puts "FLAT probe_count way_read_registers [llength $read_registers]"
+    probe way_loop setup -from $read_registers -to $write_pins
+    report_checks -from $read_registers -to $write_pins -path_delay max -format full_clock_expanded -digits 4 \
+        > $::env(FLAT_REPORTS)/way_loop.rpt
+
+    # Outstanding count of the AXI writer
+    set outstanding [get_cells -quiet u_axi_writer.outstanding*]
+    puts "FLAT probe_count axi_outstanding [llength $outstanding]"
+    probe axi_outstanding setup -to $outstanding
+    report_checks -to $outstanding -path_delay max -format full_clock_expanded -digits 4 \
+        > $::env(FLAT_REPORTS)/axi_outstanding.rpt
+
+    # Register ring crossings, bounded by the max-delay of the crossing constraints
+    if {$mode ne "shift"} {
+        foreach {from to} {clk ring_clk ring_clk clk} {
+            probe crossing_${from}_to_$to setup -from [get_clocks $from] -to [get_clocks $to]
+            report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay max -format full_clock_expanded \
+                -digits 4 > $::env(FLAT_REPORTS)/crossing_${from}_to_$to.rpt
+        }
+    }
+
+    # Test paths through each slice
+    if {$mode ne "shift"} {
+        foreach copy $::env(FLAT_SLICES) {
+            set bist_in [get_pins -quiet $copy/bist_* -filter "direction == input"]
+            set bist_out [get_pins -quiet $copy/bist_* -filter "direction == output"]
+            foreach kind {setup hold} {
+                probe ${copy}_scan_in $kind -from [get_ports scan_in*] -through [get_pins -quiet $copy/scan_in*]
+                probe ${copy}_scan_out $kind -through [get_pins -quiet $copy/scan_out*] -to [get_ports scan_out*]
+                probe ${copy}_bist_in $kind -through $bist_in
+                probe ${copy}_bist_fail $kind -through $bist_out
+            }
+        }
+    }
+
+    # Hold into every slice input at the fast corner. A pin without a path must be the clock or a constant.
+    if {$corner eq "FF"} {
+        set file [open $::env(FLAT_REPORTS)/slice_inputs_hold.rpt w]
+        foreach copy $::env(FLAT_SLICES) {
+            set worst ""
+            set ends "- -"
+            set pins [get_pins -quiet $copy/* -filter "direction == input"]
+            foreach pin $pins {
+                set found [worst_path -through $pin -path_delay min]
+                set slack [lindex $found 0]
+                if {$slack eq "none"} {
+                    set reason none
+                    set net [get_nets -quiet -of_objects $pin]
+                    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+                    foreach port [get_ports -quiet -of_objects $net] {
+                        lappend drivers [sta::get_port_pin $port]
+                    }
+                    foreach driver $drivers {
+                        if {[sta::Pin_is_hierarchical $driver]} {
+                            continue
+                        }
+                        set value [sta::pin_sim_logic_value $driver]
+                        if {[sta::is_clock $driver]} {
+                            set reason clock
+                        } elseif {$value in {0 1}} {
+                            set reason constant_$value
+                        }
+                    }
+                    puts "FLAT input_untimed $mode $corner [get_full_name $pin] $reason"
+                    puts $file "[get_full_name $pin] none $reason"
+                    continue
+                }
+                puts $file "[get_full_name $pin] $found"
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set ends [join [lrange $found 1 2]]
+                }
+            }
+            puts "FLAT probe_count ${copy}_inputs [llength $pins]"
+            puts "FLAT probe $mode $corner ${copy}_inputs hold [expr {$worst eq "" ? "none" : $worst}] $ends"
+        }
+        close $file
+    }
+}
+
 puts "FLAT setup_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [format %.2f [worst_slack -max]]"
 puts "FLAT hold_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [format %.2f [worst_slack -min]]"
 puts "FLAT done"
