@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include scripts/handoff/handoff.mk
 -include scripts/checks/reports.mk
+include scripts/checks/grade_checks.mk
 
 # SYNTHESIS
 synth: $(SYNTH_BUILD)/hpt_slice/hpt_slice.v $(SYNTH_BUILD)/hpt_top/hpt_top.v
@@ -95,7 +96,7 @@ signoff: $(SIGNOFF_LAYOUTS)
 # A grade's layouts to GDS, with the slice's routed views, for its sign-off runs.
 .PHONY: grade_layouts grade_own_checks
 grade_layouts: $(SIGNOFF_LAYOUTS)
-grade_own_checks: own_checks
+grade_own_checks: $(GRADE_CHECKS)
 
 # OWN CHECKS
 # What sign-off leaves to the project: flat timing of the top with its four slices, the specification's
@@ -139,6 +140,8 @@ $(CHECKS_BUILD)/extract/%/parasitics/SS.spef: $(call content,$(FLOW_BUILD)/%/6_f
 	  || { tail -n 20 $(CHECKS_BUILD)/extract/$*/extract.log; exit 1; }
 	grep -qx 'EXTRACT done' $(CHECKS_BUILD)/extract/$*/extract.log
 
+# A speed grade's flat timing and targets have rules of their own in scripts/checks/grade_checks.mk.
+ifeq ($(GRADE),)
 $(CHECKS_BUILD)/flat_timing.pass: $(call content,$(FLAT_INPUTS) $(FLAT_SLICE_RUN)/parasitics/FF.spef \
   $(FLAT_TOP_RUN)/parasitics/FF.spef $(wildcard constraints/hpt_top.*.sdc) signoff/pending)
 	mkdir -p $(CHECKS_BUILD)
@@ -154,6 +157,7 @@ $(CHECKS_BUILD)/flat_timing_bad.pass: $(call content,$(FLAT_INPUTS) tests/cases/
 	  status=$$?; cat $(CHECKS_BUILD)/flat_timing_bad.txt; test $$status -ne 0
 	grep -q '^FAIL flat_timing_func_SS_setup: worst setup slack -' $(CHECKS_BUILD)/flat_timing_bad.txt
 	touch $@
+endif
 
 TARGET_INPUTS = --slice-def $(FLOW_BUILD)/hpt_slice/6_final.def \
   --slice-floorplan $(FLOW_BUILD)/hpt_slice/2_1_floorplan.def --slice-settings flow/hpt_slice/settings.tcl \
@@ -164,11 +168,13 @@ BAD_TARGET_INPUTS = --slice-def tests/cases/checks_bad/hpt_slice.def \
   --top-def tests/cases/checks_bad/hpt_top.def --top-floorplan tests/cases/checks_bad/hpt_top.def \
   --top-settings tests/cases/checks_bad/top_settings.tcl --slice-lef tests/cases/checks_bad/hpt_slice.lef
 
+ifeq ($(GRADE),)
 $(CHECKS_BUILD)/targets.pass: $(call content,$(filter-out --%,$(TARGET_INPUTS)) scripts/checks/targets.py signoff/pending)
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/checks/targets.py $(TARGET_INPUTS) > $(CHECKS_BUILD)/targets.txt; status=$$?; \
 	  cat $(CHECKS_BUILD)/targets.txt; exit $$status
 	touch $@
+endif
 
 # The bad layouts miss every target that the script measures, and each must be reported.
 BAD_TARGETS := slice_utilization slice_outline channels hpt_slice_slvt hpt_top_slvt scan_chains m6_bands
