@@ -136,7 +136,8 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes
 def expected_probes(mode, corner):
     names = [("way_loop", "setup"), ("axi_outstanding", "setup")]
     if mode != "shift":
-        names += [("crossing_clk_to_ring_clk", "setup"), ("crossing_ring_clk_to_clk", "setup")]
+        names += [(f"crossing_{ends}{part}", "setup") for ends in ("clk_to_ring_clk", "ring_clk_to_clk")
+                  for part in ("", "_registers")]
         names += [(f"{copy}_{group}", kind) for copy in SLICES for group in SLICE_GROUPS for kind in ("setup", "hold")]
     if corner == "FF":
         names += [(f"{copy}_inputs", "hold") for copy in SLICES]

@@ -173,10 +173,13 @@ if {[info exists ::env(FLAT_PROBES)] && $::env(FLAT_PROBES) eq "1"} {
     report_checks -to $outstanding -path_delay max -format full_clock_expanded -digits 4 \
         > $::env(FLAT_REPORTS)/axi_outstanding.rpt
 
-    # Register ring crossings, bounded by the max-delay of the crossing constraints
+    # Register ring crossings, bounded by the max-delay of the crossing constraints. The bound also takes the
+    # test pins whose budgets count from clk, so the paths between registers are named apart.
     if {$mode ne "shift"} {
         foreach {from to} {clk ring_clk ring_clk clk} {
             probe crossing_${from}_to_$to setup -from [get_clocks $from] -to [get_clocks $to]
+            probe crossing_${from}_to_${to}_registers setup -from [all_registers -clock $from -clock_pins] \
+                -to [get_clocks $to]
             report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay max -format full_clock_expanded \
                 -digits 4 > $::env(FLAT_REPORTS)/crossing_${from}_to_$to.rpt
         }
