@@ -1083,6 +1083,9 @@ mean clock arrival at the slice's registers, and the registers on port paths
 stay within 30 ps of that mean. We keep 10 ps of hold margin at both levels,
 because flat timing sees a few picoseconds less than the slice alone.
 
+These are the 1.0 GHz grade's budgets. Section Speed grade 8800 derives them
+again at 0.909 ns.
+
 
 Sizes
 -----
@@ -1257,3 +1260,363 @@ built from kit cells. Each followed a failing bench run or sign-off check.
 From the freeze on, every RTL change needs a reason from a report, a review or
 a failing test, and CI runs the coverage check with the bench.
 
+
+
+Speed grade 8800
+----------------
+
+Grade 8800 serves DDR5-8800 controllers at 1:4 gear, so ``clk`` runs at
+1.1 GHz (0.909 ns) in func and bist. ``ring_clk`` stays at 4.0 ns and shift at
+10 ns. The function is release 1.1's (the RTL with
+``eco/stray_response.rtl.patch`` applied), synthesized again at 0.909 ns. The
+slice outline, the top die, the slice places and orientations, the pins, the
+channels and the reserved M6 bands are those of the 1.0 GHz grade, so either
+grade drops into the same chip floorplan. ``make GRADE=8800`` builds the grade
+from ``constraints/grade_8800`` into ``build/grade_8800``, and it signs off as
+``hpt_slice_8800`` and ``hpt_top_8800``.
+
+A path inside one clock has 879 ps after the 30 ps of setup uncertainty. The
+measured figures below come from the grade's first routed build at commit
+4e89b18 (``make GRADE=8800 slice_route top_route``). We timed it with OpenSTA on
+both routed netlists and the router's own extraction, under the grade's
+constraints with their 5% derate, setup at SS and hold at FF. The sign-off runs
+of ``hpt_slice_8800`` and ``hpt_top_8800`` and the grade's flat timing replace
+these figures.
+
+Setup is bought with Vt first, because the utilization must stay at 53% in the
+fixed outline and the kit's Vt flavours share footprints. Sizing and buffering
+come next, within the area left. The floorplan step of that build reports
+53.06% for the slice, with scan flops and growth, and 50.08% for the spine.
+
+Slice port budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split follows section Slice port budgets with a shorter period. Each slice
+input and output gets 0.50 ns outside and 0.379 ns inside. The inside share
+still covers the hop between pin and port register with room, and the outside
+share still carries the top's long wires. The least input delay becomes
+0.04 ns (section Least input delay at the slice pins), and the least output
+delay stays zero.
+
+We checked the split against the routed paths. For every slice pin we took
+the worst flat setup path through it at SS and split it where it crosses the
+slice edge. The outside part counts from the mean clock arrival at that slice
+copy's registers, as the constraints do, and so takes in the offset between
+the top's registers and the slice's. The inside part counts to the same mean.
+Outside and inside add up to 879 ps less the slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Most used outside (ps)
+     - Most used inside (ps)
+     - Worst flat setup slack (ps)
+   * - snoop in
+     - 355.5 (``u_slice1/snoop_addr[22]``)
+     - 118.3
+     - +414.1
+   * - control in
+     - 528.5 (``u_slice3/ctl_epoch[2]``)
+     - 119.8
+     - +244.3
+   * - status out
+     - 378.9 (``u_slice2/sts_lost[1]``)
+     - 212.2
+     - +317.5
+   * - link out
+     - 583.6 (``u_slice0/link_valid``)
+     - 185.9
+     - +139.0
+   * - link credit in
+     - 257.1
+     - 104.5
+     - +517.6
+   * - BIST in
+     - 391.9
+     - 167.8
+     - +402.3
+   * - BIST out
+     - 432.3
+     - 186.7
+     - +269.5
+
+The inside share holds with room. No slice port uses more than 212.2 ps of its
+379 ps, so the slice keeps its port registers at its pins at 0.909 ns too. The
+outside share holds for five groups but not for two:
+
+* ``link_valid`` is the receive FIFO's write enable. At the top it passes an
+  AND4 and nine buffer stages to the FIFO entries, and that fan-out, not the
+  wire, uses 583.6 ps.
+* ``ctl_epoch`` leaves the control block in the south strip and crosses to
+  ``u_slice3`` through ten buffers, which takes 528.5 ps.
+
+Both paths close flat (+139.0 and +244.3 ps) only because the slice uses less
+than its share. The slice's own sign-off therefore does not protect them, and
+a slice that used its full 379 ps on ``link_valid`` would miss by 84 ps. We
+time both groups flat on every run of the grade. A split of 0.60 ns outside and
+0.279 ns inside would hold both ways on this build (the slice needs at most
+212.2 ps).
+
+Timed with the slice's SS timing view in place of its netlist, the top shows
++232.3 ps on the ``link_valid`` path where flat timing shows +139.0 ps. The
+view gives about 220 ps from the slice's clock pin to ``link_valid``, and the
+flat path takes 305 ps (a clock insertion of 167 ps, the register and two
+cells). Only flat timing therefore judges the slice's outputs.
+
+Paths from top pins through a slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan data enters at the top's ``scan_in`` pins and goes straight to the
+slices' ``scan_in`` ports, and the slices' ``scan_out`` ports go straight to
+the top's ``scan_out`` pins. In func and bist these pins stay timed at the core
+clock, so each such path is the chip's budget, the top's wire and the slice's
+hop, and all three must fit in 879 ps. At 0.909 ns the top gives every test
+pin 0.40 ns outside in every mode, where the 1.0 GHz grade gives 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (func, bist)
+     - Chip side (ps)
+     - Top wire, most (ps)
+     - Slice hop, most (ps)
+     - Worst flat setup slack (ps)
+   * - ``scan_in`` pin to a slice's first scan flop
+     - 400
+     - 221.0 (``scan_in[11]`` to ``u_slice2``)
+     - 109.3
+     - +151.9 (``scan_in[11]``)
+   * - a slice's last scan flop to a ``scan_out`` pin
+     - 400
+     - 210.3 (``u_slice2`` to ``scan_out[8]``)
+     - 144.4
+     - +157.6 (``scan_out[11]``)
+
+The top wire runs from the south-edge pin to the slice's pin band, about
+110 um up the spine to the north-east slice, with the input or output buffer. The remainder
+of each sum is the offset between the pin's reference register and the
+slice's registers (13.8 ps at SS). Flat timing counts the pins from a mean
+arrival that takes in the slices' registers, and the top's own run counts
+them from its own registers, 29.0 ps earlier at SS. The top's own run
+therefore sees these paths about 29 ps tighter.
+
+The slice's own budget does not cover these paths. The chip's 400 ps and up
+to 221 ps of top wire put the slice's ``scan_in`` at up to 634.7 ps after its
+mean arrival, where the slice is built for 500 ps. The paths close because the
+scan hop inside the slice is short. A slice outside share of 0.65 ns on its
+scan pins in func and bist would make the slice's sign-off guard them. With
+0.5 ns at the chip the worst path would keep only +51.9 ps in flat timing and
+about +23 ps in the top's own run, too little for the next builds, since the
+pins and slice places are frozen and the wire cannot shrink.
+
+The BIST pins cross no slice. ``bist_mode`` is constant in func and bist and is
+timed in shift only, where it enters control in the south strip. ``bist_done``
+and ``bist_fail`` come from registers of the BIST controller in the south strip
+and pass a few buffers to their pins (+248.6 and +234.3 ps in func and bist,
+top timed with the slice's view). The slices see BIST mode through a control register, three cycles after
+the pin.
+
+The 0.40 ns rests on one assumption about the chip, the same for every test
+pin. Its test controller keeps the registers that drive and capture these pins
+within about 60 um of our south edge and clocks them within 30 ps of our mean
+arrival. At SS such a register's clock to output (about 85 ps), 60 um of wire
+with a buffer (about 70 ps) and the pin's 20 fF load fit in 400 ps with room,
+and so do the wire, a buffer and the register's setup of an output.
+
+Least input delay at the slice pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The least input delay is the shortest time from a launching clock edge to a
+change at a slice pin. We measured it on the grade's routed top at FF, with the
+FF Liberty of all three Vt flavours, the staging RAM's view and the slice's FF
+timing view, under the grade's constraints with the 0.95 early derate. For
+every slice input we took the earliest path to it and measured from the
+launching register's clock pin to the slice pin, so each figure is the
+register's clock to output, the cells after it and the wire. The clock pins
+of the slices and the inputs that carry no path (``scan_en``, which is constant
+in every mode, and ``snoop_addr[1:0]``, which the slice does not read) are left
+out. ``bist_mode`` is timed in shift only and is counted there. Func, bist and
+shift give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Least (ps)
+     - Pin
+     - Launching cell
+     - Cells after it
+   * - snoop in
+     - 51.65
+     - ``u_slice3/snoop_valid``
+     - ``u_snoop_reg.p0_valid[3]``, ``SDFHx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_R``
+   * - link credit in
+     - 62.78
+     - ``u_slice3/link_credit``
+     - ``g_link[3].u_link_rx.link_credit``, ``SDFHx1_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R``
+   * - control in
+     - 83.33
+     - ``u_slice1/ctl_parity_inject``
+     - ``u_control.ctl_parity_inject``, ``SDFHx1_ASAP7_75t_R``
+     - three
+   * - BIST in
+     - 83.41
+     - ``u_slice0/bist_read``
+     - ``u_bist_ctrl.bist_read``, ``SDFHx1_ASAP7_75t_R``
+     - three
+   * - ``bist_mode`` (shift)
+     - 92.64
+     - ``u_slice1/bist_mode``
+     - ``u_control.bist_mode_late``, ``SDFHx1_ASAP7_75t_R``
+     - three
+   * - ``rst_n``
+     - 85.95
+     - ``u_slice1/rst_n``
+     - ``u_core_reset_sync.second_stage``, ``DFFASRHQNx1_ASAP7_75t_SL``
+     - six
+
+The least over every register-launched slice input is 51.65 ps at
+``u_slice3/snoop_valid``. Its launching register is
+``u_snoop_reg.p0_valid[3]``, an RVT ``SDFHx1``, with 41.24 ps from clock to
+output, then 10.08 ps in one RVT inverter and 0.34 ps of wire. Every register
+that drives a slice input is an RVT ``SDFHx1`` except the reset synchronizer's
+second stage, an SLVT ``DFFASRHQNx1``, which reaches ``rst_n`` only through six
+cells.
+
+The grade's 0.04 ns covers every register-launched input, with 11.65 ps to
+spare. It was derived for an SLVT register and one SLVT buffer (44 ps less the
+derate), so SLVT that a later build puts on these launch cells stays covered.
+It does not cover the ``scan_in`` ports. They are driven from the top's
+``scan_in`` pins, which the chip may change right at the clock edge (least
+delay 0), and the top's input buffer and wire add only 24.77 to 109.47 ps. The
+least is 24.77 ps at ``u_slice1/scan_in[1]``, from pin ``scan_in[5]`` through
+``BUFx3_ASAP7_75t_SL`` and ``BUFx2_ASAP7_75t_R``. The hold check at the slice's
+timing view still has +10.43 ps there, so these inputs rest on flat hold at FF
+alone. The 1.0 GHz grade drives them the same way.
+
+Register ring crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between ``clk`` and ``ring_clk`` is bounded by one clk period, now
+909 ps, with ``set_max_delay -ignore_clock_latency`` and no hold check, and so
+are the paths from ``rst_n`` and ``bist_start`` to their synchronizers. The
+bound keeps each path well inside the two destination cycles that pass before
+the captured data is used. That is 1.8 ns on the clk side and 8 ns on the ring
+side, so the clk side sets the bound. Sign-off's crossing check looks at
+structure only and passes alike at either period, so these bounds are checked
+by timing alone, in func and bist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths under the 909 ps bound (func and bist, SS)
+     - Endpoints
+     - Worst slack (ps)
+     - Worst path
+   * - ``clk`` registers to ``ring_clk`` registers
+     - 212
+     - +549.8
+     - ``u_regs.u_status_xfer.held_data[35]`` to ``u_regs.head[22]``
+   * - ``ring_clk`` registers to ``clk`` registers
+     - 149
+     - +521.2
+     - ``u_regs.u_config_xfer.held_data[132]`` to ``u_regs.count_harvest[3]``
+   * - ``scan_in[19]`` (clk, 0.40 ns) to ``ring_clk`` scan flops
+     - 1
+     - +200.5
+     - ``scan_in[19]`` to ``u_regs.stage1_addr[9]``
+   * - ``rst_n`` to its synchronizer
+     - 1
+     - +757.0
+     -
+   * - ``bist_start`` to its synchronizer
+     - 1
+     - +783.2
+     -
+
+These figures are from the top's own timing with the slice's view. Note that
+the worst ``ring_clk`` to ``clk`` path is not a plain capture. The command
+counts are subtracted on the clk side straight from the held bundle, through
+three full adders.
+
+A crossing takes ring_clk cycles on one side and clk cycles on the other. The
+ring side's part is unchanged and the clk side's part is 9% shorter in time,
+so each crossing latency in ns is at most its figure at 1.0 GHz (section
+Register ring stop and crossings), and the same latency takes up to 10% more
+clk cycles. The interface note (section Speed grade 8800) restates them.
+
+RAM power and IR drop at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RAM power scales with the clock. The grade's limits take 6.6 mW for a way RAM
+and 9.9 mW for a staging RAM, and the IR-drop shares stay at 0.75% of 0.7 V in
+the slice (5.25 mV) and 2.25% at the top (15.75 mV). The logic estimate of
+section Power and IR drop is scaled the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power at 1.1 GHz
+     - Area
+     - Density
+   * - way RAM
+     - 6.6 mW (9.4 mA)
+     - 281 um2
+     -
+   * - staging RAM
+     - 9.9 mW (14.1 mA)
+     - 1,556 um2
+     -
+   * - all 18 RAMs
+     - 125.4 mW
+     - die, 0.0367 mm2
+     - 3.4 W/mm2
+   * - one slice, RAMs only
+     - 26.4 mW
+     - core, 5,571 um2
+     - 4.7 W/mm2
+   * - one slice with logic (estimate, 5.6 mW)
+     - 32.0 mW
+     - core, 5,571 um2
+     - 5.7 W/mm2
+
+A static drop grows in proportion to the current, so every drop is 10% larger
+than at 1.0 GHz on the same grid. In the slice the RAM strap path goes from
+2.4 to 2.6 mV and the whole estimate from 3.4 to 3.7 mV (0.53%), inside the
+slice's share. At the top the estimate of section Power and IR drop gives
+2.0% at our 36 um bump pitch over the RAMs alone and 2.4% with the logic,
+which would need a pitch of 34.7 um. At 1.0 GHz the same estimate gave 2.2%
+with the logic, above what sign-off measured. Release 1.1.1's sign-off gave
+0.51% for the slice and 1.75% for the top (run record Release 1.1.1 at 1e8ac3b, both resting on
+the RAMs' typical power), which scale to 0.56% and 1.93%. The die and grid are
+frozen, so the layout checks of ``hpt_slice_8800`` and ``hpt_top_8800`` decide.
+The top's figure is the one to watch.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+* The S4 loop stays one cycle. Its estimate of about 590 ps in LVT, with up to
+  150 ps for an early RAM clock or hold buffers, fits 879 ps. The grade's slice
+  routes with +42.4 ps of worst setup slack in the router's own timing, on an
+  S3 match flag to a forwarding register (flow setup report of that build).
+* The pipeline, the credit loop, the sweep, the queue depth and every latency
+  that this plan gives in cycles are unchanged, and so are the BIST run of
+  7,699 cycles (7.0 us at 0.909 ns) and the scan chains.
+* Refresh keeps its share of the cycles. At 0.909 ns tREFI is 4,290 cycles and
+  tRFC 324, so the sweep times of section Harvest sweep stand, except that the
+  row with a snoop in every cycle becomes 4,478 to 8,444 cycles (4.1 to
+  7.7 us, as before).
+* The snoop, AXI and ring budgets (0.45, 0.5 and 1.6 ns), the ring and shift
+  clocks, the 30 ps and 8 ps uncertainties and the SLVT limit of 35% are the
+  specification's and do not change.
+* The slice's least output delay of zero, the 10 ps hold margin at both levels
+  and the scan pins' budgets in shift (4.0 ns) are unchanged.
+* The floorplan, the bump pitch of 36 um, the IR shares and the flop limit of
+  4,200 a level are unchanged.
+* The host ring grows as one over the core period, because the host frees lines
+  over the 250 MHz register ring (integration notes, section Host ring and the
+  core clock). At 0.909 ns the testbench's ring takes 256 lines.
