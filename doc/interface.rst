@@ -19,8 +19,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - core clock, 1.0 GHz; every port below is timed to it except the
-       register ring
+     - core clock, 1.0 GHz (1.1 GHz in speed grade 8800); every port below
+       is timed to it except the register ring
    * - ``rst_n``
      - in
      - core reset, active low, asserted asynchronously; also ARESETn of the
@@ -660,3 +660,52 @@ The data background for word address a is, before inversion: 0, all zeros;
 1, ``0xAAAA...`` at even addresses and ``0x5555...`` at odd ones; 2, all ones
 at odd addresses and all zeros at even ones; 3, ``0xAAAA...``. The staging
 RAMs use the same backgrounds on 256 bits.
+
+
+Speed grade 8800
+----------------
+
+Speed grade 8800 runs ``clk`` at 1.1 GHz (0.909 ns). Its ports, registers and
+behaviour are those of release 1.1, every latency that this note gives in
+``clk`` cycles holds as given, and ``ring_clk`` stays at 250 MHz.
+
+The register ring's crossings take ``ring_clk`` cycles on the ring side and
+``clk`` cycles on the core side. Only the core side's part is shorter at
+0.909 ns, so every bound below holds in ns as given, while the same time spans
+about 10% more ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing latency
+     - Bound (ns, both grades)
+     - ``clk`` cycles at 1.0 GHz
+     - ``clk`` cycles at 1.1 GHz
+   * - ``HPT_STATUS.ready`` behind the tracking state
+     - about 50
+     - about 50
+     - about 55
+   * - ``REC_TAIL`` write to the writer, and a full ring's next line after it
+     - 50
+     - 50
+     - 55
+   * - renewal of the bank's copies
+     - about 50
+     - about 50
+     - about 55
+   * - age of a ``REC_HEAD`` read
+     - 100
+     - 100
+     - 110
+   * - stray_response in the bank after the stray handshake
+     - 100
+     - 100
+     - 110
+   * - stray_response cleared in the bank after the error_clear write
+     - 200
+     - 200
+     - 220
+   * - commands after ``rst_n`` rises, taken from
+     - 20
+     - 20
+     - 22
