@@ -8,7 +8,11 @@ A second review of the same kind followed before the RTL, on resets, the
 writer's restart and BIST entry, and gave cases A to F. Rows M1 and M2 are
 counterexamples that the protocol models found while the RTL was written (plan,
 section Protocol models). Row T1 is a case that the testbench work found after
-RTL freeze.
+RTL freeze. Rows 15 to 19 come from a review of the same kind before speed
+grade 8800 (``clk`` at 0.909 ns in the outline and pins of the 1.0 GHz grade),
+and rows G1 to G9 are the risks that the grade's plan names (plan, section
+Speed grade 8800). Their first build is the grade's first routed build at
+commit 4e89b18, and the release 1.2 run is ``make signoff`` at release 1.2.
 
 Bench runs are named by their test (``+test=`` of the testbench). Layout runs
 are named by their make target (slice_place, slice_cts, slice_route,
@@ -277,6 +281,165 @@ yet is listed as open.
        drain and a ring-reset drain, during a harvest, with the ring full and
        in the first cycle after a core reset. The run fails on the RTL of
        release 1.0.1.
+   * - 15
+     - Under the release bars nothing may be open, so one pending item of the
+       grade gives SIGNOFF FAIL for its configuration, the top's check of its
+       levels fails with it, and a listed miss stops the whole release run.
+     - serious
+     - ``make signoff`` runs the grade with the release bars only while
+       ``signoff/pending`` holds none of its items, and otherwise with the
+       ordinary bars (SIGNOFF OPEN). It reports every configuration's verdict
+       and goes on past each one.
+     - The release 1.2 run: ``hpt_slice_8800`` PENDING, ``hpt_top_8800``
+       PENDING.
+   * - 16
+     - Resynthesis at 0.909 ns, upsizing and hold buffers must fit in the
+       frozen slice outline, where the floorplan step stops once utilization
+       leaves 53% by more than a point, so setup bought with area overflows
+       the outline.
+     - serious
+     - Setup is bought with Vt first, because the kit's Vt flavours share
+       footprints, and then with sizing and buffering within the area left.
+       Every run of the grade reports utilization per level, and an overflow
+       is listed as a miss.
+     - Utilization per level in each run record of the grade in ``runs/``.
+       First build, floorplan step: slice 53.06%, spine 50.08%. The release
+       1.2 run: slice PENDING, spine PENDING.
+   * - 17
+     - A scan path in func and bist runs from a top pin through the top's wire
+       and a slice's hop, and with the pins and slice places frozen the
+       1.0 GHz grade's 0.5 ns at the pins leaves it little or no slack at
+       0.909 ns.
+     - serious
+     - The plan derives each path from a top pin through a slice as the
+       chip's budget, the top's wire and the slice's hop against 879 ps. The
+       grade gives every test pin 0.40 ns outside in every mode, which the
+       chip meets with its test registers within about 60 um of the south
+       edge.
+     - Flat setup through the slices' scan ports in func and bist at SS
+       (``make GRADE=8800 grade_own_checks``, flat timing lines). First build:
+       +151.9 ps (``scan_in[11]``) and +157.6 ps (``scan_out[11]``). The
+       release 1.2 run: PENDING.
+   * - 18
+     - The slice's least input delay was derived from a top register and one
+       buffer at FF, and SLVT on the cells that drive slice inputs in the
+       grade's own top could bring the real least below it while the slice's
+       hold margin is a few picoseconds.
+     - serious
+     - The least input delay is measured on the grade's own launch cells at
+       FF (plan, section Speed grade 8800). The least register-launched input
+       is 51.65 ps at ``u_slice3/snoop_valid`` from an RVT ``SDFHx1``, inside
+       the constraints' 0.04 ns, which was derived for an SLVT register and
+       buffer. The ``scan_in`` ports, driven from the chip's pins at a least
+       delay of 0, reach 24.77 ps and rest on flat hold. Ideas on clock
+       latency are judged after the clock tree at SS and FF, not at
+       placement.
+     - Flat hold at FF into every slice input in func, bist and shift
+       (``make GRADE=8800 grade_own_checks``, flat timing lines). The release
+       1.2 run: PENDING.
+   * - 19
+     - Sign-off's crossing check is structural and passes alike at 1.0 and
+       0.909 ns, while the 1.0 GHz constraints bound each ring crossing path
+       by 1.0 ns, more than one clk period of the grade.
+     - minor
+     - The grade's constraints bound every path between ``clk`` and
+       ``ring_clk``, and those from ``rst_n`` and ``bist_start``, by 909 ps,
+       timed in func and bist. The bench's ring runs stay, and the interface
+       restates the crossing latencies at 0.909 ns.
+     - The max-delay paths' slack in sign-off's timing report of
+       ``hpt_top_8800`` (row G5).
+   * - G1
+     - The S4 loop (read data, forward, compare, select and write back at the
+       way RAM) must close in one cycle of 879 ps in func and in bist, where
+       the BIST collars sit on the same RAM pins.
+     - serious
+     - The loop keeps its one cycle, built in LVT with SLVT where needed and
+       with the RAM clocks on the register tree. The first build's slice
+       routes at +42.4 ps in the router's own timing.
+     - Sign-off's timing report of ``hpt_slice_8800``, setup at SS in func
+       and bist: PENDING.
+   * - G2
+     - In the cycle of each B handshake the writer adds and subtracts on its
+       24-bit outstanding count, and it loads the closing line's 24-bit count
+       of the responses due ahead of it, so at 0.909 ns either carry chain
+       may not settle in one cycle.
+     - minor
+     - Above the seventh bit the outstanding count needs only a zero test,
+       because staging holds at most 64 issued lines (plan, section AXI
+       writer). Both counts are resynthesized and timed at 0.909 ns. First
+       build, top timed with the slice's view at SS: +261.7 ps into
+       ``u_axi_writer.outstanding`` and +159.5 ps into
+       ``u_axi_writer.target_ahead``.
+     - Sign-off's timing report of ``hpt_top_8800``: PENDING. The bench runs
+       blatency and ``axi_error,stray`` at 0.909 ns (run record Testbench at
+       other core clock periods).
+   * - G3
+     - Resynthesis at 0.909 ns puts more LVT and SLVT cells and new buffers on
+       short paths, so hold at FF can fail in func, bist or shift, at the
+       slice, at the top or only flat.
+     - serious
+     - Hold is repaired at FF in every mode at both levels with the 8 ps
+       uncertainty and 10 ps of margin. The shift mode's ring-to-core
+       exceptions of the 1.0 GHz top stay.
+     - Sign-off's timing of ``hpt_slice_8800`` and ``hpt_top_8800``, hold at
+       FF in func, bist and shift: slice PENDING, top PENDING. Flat hold at FF
+       (``make GRADE=8800 grade_own_checks``): PENDING.
+   * - G4
+     - RAM power scales to 6.6 and 9.9 mW at 1.1 GHz, so every static drop on
+       the frozen grid grows by 10%, and the plan's estimate at the 36 um bump
+       pitch reaches 2.4% with the logic, over the top's share of 2.25%.
+     - serious
+     - The shares stay at 0.75% and 2.25%. Release 1.1.1's sign-off figures
+       scaled by 1.1 give 0.56% and 1.93% (plan, section Speed grade 8800),
+       so the frozen grid and bump pitch are kept and the layout checks
+       decide.
+     - ``signoff run --only layout`` of ``hpt_slice_8800`` and
+       ``hpt_top_8800`` in the release 1.2 run: slice PENDING, top PENDING.
+   * - G5
+     - A ring crossing path that takes longer than 909 ps breaks no
+       structural check and passes the 1.0 GHz bound.
+     - minor
+     - The 909 ps bound of row 19, with its slack read in func and bist.
+       First build, top timed with the slice's view at SS: +549.8 ps from
+       ``clk`` to ``ring_clk`` (212 endpoints), +521.2 ps from ``ring_clk``
+       to ``clk`` (149), +200.5 ps from ``scan_in[19]`` into the ring_clk
+       chain.
+     - The max-delay paths' slack in sign-off's timing report of
+       ``hpt_top_8800``, func and bist: PENDING.
+   * - G6
+     - The host frees lines over the 250 MHz ring, so at 0.909 ns the writer
+       sends about 10% more lines while a ``REC_TAIL`` write crosses (up to
+       50 ns, 55 cycles), and a host ring sized for 1.0 GHz stops the writer
+       after a stall and drops writes.
+     - minor
+     - The host ring is sized as one over the core period. The testbench's
+       stall run takes the smallest power of two of at least 128 lines times
+       1.0 ns over the period (256 lines at 0.909 ns), and the integration
+       notes ask the chip's host to size ``REC_SIZE`` the same way.
+     - stall at 0.909 ns (run record Testbench at other core clock periods).
+       The bench of ``hpt_top_8800``'s sign-off at 0.909 ns: PENDING.
+   * - G7
+     - The paths from top pins through a slice of row 17, at SS for setup in
+       func and bist and at FF for hold in every mode.
+     - serious
+     - As row 17, with the test pins' least delay of 0 also checked for hold
+       into the slices (row 18).
+     - Flat timing of the grade, setup at SS and hold at FF through the scan
+       ports: PENDING.
+   * - G8
+     - The area headroom of row 16 on every run, not only on the first.
+     - serious
+     - As row 16.
+     - Utilization per level and run in ``runs/``, the release 1.2 run:
+       PENDING.
+   * - G9
+     - Hold into every slice input flat, including the ``scan_in`` ports that
+       the chip drives through the top (row 18).
+     - serious
+     - As row 18. The 0.04 ns covers every register-launched input, and the
+       ``scan_in`` ports are held by flat hold alone.
+     - Flat hold at FF into every slice input in func, bist and shift, the
+       release 1.2 run: PENDING.
 
 Mutants
 -------
