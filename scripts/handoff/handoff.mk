@@ -20,7 +20,7 @@ ifneq ($(GRADE),)
 PORT_MAP_OUT := doc/generated/port_map_$(GRADE).rst
 PORT_MAP_SOURCES := $(filter-out rtl/% constraints/%,$(PORT_MAP_SOURCES)) $(SYNTH_SOURCES) \
   $(wildcard $(SDC_DIR)/hpt_top.*.sdc)
-PORT_MAP_GRADE = --rtl $(ECO_SRC)/rtl --sdc-dir $(SDC_DIR) --make 'make GRADE=$(GRADE)'
+PORT_MAP_GRADE = --rtl $(GRADE_SOURCES)/rtl --sdc-dir $(SDC_DIR) --make 'make GRADE=$(GRADE)'
 endif
 
 port_map: $(PORT_MAP_OUT)

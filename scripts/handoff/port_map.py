@@ -338,12 +338,25 @@ def bist_status_map(rtl, netlist_modules):
         raise Problem("hpt_regs has no read of REG_BIST_STATUS")
     low = int(read.group(2))
     copy = re.search(rf"\b{read.group(3)}\s*<=\s*(\w+)\s*;", regs)
-    held = copy and re.search(rf"assign\s*\{{\s*{copy.group(1)}\s*,[^}}]*\}}\s*=\s*(\w+)\s*;", regs)
+    held = copy and re.search(rf"assign\s*\{{([^}}]*\b{copy.group(1)}\b[^}}]*)\}}\s*=\s*(\w+)\s*;", regs)
     crossing = held and [connections.get("src_data") for _, _, connections, _ in instances(regs)
-                         if connections.get("held_data") == held.group(1)]
-    source = crossing and re.search(rf"assign\s+{crossing[0]}\s*=\s*\{{\s*(\w+)\s*,", regs)
-    if not (source and source.group(1) == "st_bist_status"):
-        raise Problem("hpt_regs: BIST_STATUS is not read from the top field of the status crossing")
+                         if connections.get("held_data") == held.group(2)]
+    source = crossing and re.search(rf"assign\s+{crossing[0]}\s*=\s*\{{([^}}]*)\}}\s*;", regs)
+    if not source:
+        raise Problem("hpt_regs: BIST_STATUS is not read from a field of the status crossing")
+
+    # The field must sit as far below the crossing's top bit on the source side as on the held side.
+    held_names = [name.strip() for name in held.group(1).split(",")]
+    above = sum(width(regs, name, "hpt_regs") for name in held_names[:held_names.index(copy.group(1))])
+    field = None
+    for name in (name.strip() for name in source.group(1).split(",")):
+        if above == 0:
+            field = name
+            break
+        above -= width(regs, name, "hpt_regs")
+    if field != "st_bist_status":
+        raise Problem(f"hpt_regs: BIST_STATUS is read from the field of {field} in the status crossing, "
+                      "not from st_bist_status")
 
     top = sv(rtl_file(rtl, "hpt_top"))
     top_instances = instances(top)
