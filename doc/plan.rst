@@ -1428,7 +1428,8 @@ Least input delay at the slice pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The least input delay is the shortest time from a launching clock edge to a
-change at a slice pin. We measured it on the grade's routed top at FF, with the
+change at a slice pin. We measured it on the grade's routed top at FF (top
+timed alone with the slice's view, then flat for the clock offsets), with the
 FF Liberty of all three Vt flavours, the staging RAM's view and the slice's FF
 timing view, under the grade's constraints with the 0.95 early derate. For
 every slice input we took the earliest path to it and measured from the
@@ -1436,8 +1437,8 @@ launching register's clock pin to the slice pin, so each figure is the
 register's clock to output, the cells after it and the wire. The clock pins
 of the slices and the inputs that carry no path (``scan_en``, which is constant
 in every mode, and ``snoop_addr[1:0]``, which the slice does not read) are left
-out. ``bist_mode`` is timed in shift only and is counted there. Func, bist and
-shift give the same figures.
+out. The slice's view has no check on ``bist_mode``, so we took its earliest
+arrival without one. Func, bist and shift give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -1467,7 +1468,7 @@ shift give the same figures.
      - ``u_slice0/bist_read``
      - ``u_bist_ctrl.bist_read``, ``SDFHx1_ASAP7_75t_R``
      - three
-   * - ``bist_mode`` (shift)
+   * - ``bist_mode``
      - 92.64
      - ``u_slice1/bist_mode``
      - ``u_control.bist_mode_late``, ``SDFHx1_ASAP7_75t_R``
@@ -1486,16 +1487,31 @@ that drives a slice input is an RVT ``SDFHx1`` except the reset synchronizer's
 second stage, an SLVT ``DFFASRHQNx1``, which reaches ``rst_n`` only through six
 cells.
 
-The grade's 0.04 ns covers every register-launched input, with 11.65 ps to
-spare. It was derived for an SLVT register and one SLVT buffer (44 ps less the
-derate), so SLVT that a later build puts on these launch cells stays covered.
-It does not cover the ``scan_in`` ports. They are driven from the top's
+The launch cells' own delay is covered. The grade's 0.04 ns lies 11.65 ps
+under the least register-launched path, and it was derived for an SLVT
+register and one SLVT buffer (44 ps less the derate), so SLVT that a later
+build puts on these launch cells stays covered.
+
+The clock offset is not covered. The constraints count the least input delay
+from the mean clock arrival at the slice's registers, and flat timing at FF
+puts the top's registers 19 to 26 ps ahead of the slices' means (140.9 ps
+against 160.1 to 166.6 ps). The launch register of ``u_slice0/snoop_valid``
+is clocked 31.5 ps ahead of ``u_slice0``'s mean, beyond the 30 ps that section
+Slice port budgets allows, so that pin changes only 21.8 ps after the mean.
+Flat hold still closes there with +33.6 ps, because the slice's input register
+has margin of its own. A least input delay of 0.02 ns (51.65 ps less the
+31.5 ps offset) would cover both on this build. The alternative is a top tree
+that clocks the launch registers of the slice ports within about 11 ps of the
+slices' mean.
+
+The ``scan_in`` ports are covered by neither. They are driven from the top's
 ``scan_in`` pins, which the chip may change right at the clock edge (least
 delay 0), and the top's input buffer and wire add only 24.77 to 109.47 ps. The
 least is 24.77 ps at ``u_slice1/scan_in[1]``, from pin ``scan_in[5]`` through
-``BUFx3_ASAP7_75t_SL`` and ``BUFx2_ASAP7_75t_R``. The hold check at the slice's
-timing view still has +10.43 ps there, so these inputs rest on flat hold at FF
-alone. The 1.0 GHz grade drives them the same way.
+``BUFx3_ASAP7_75t_SL`` and ``BUFx2_ASAP7_75t_R``. Flat at FF that pin changes
+11.0 ps after ``u_slice1``'s mean and holds with +9.9 ps, the worst flat hold
+into any slice input in func and shift. These inputs therefore rest on flat
+hold alone. The 1.0 GHz grade drives them the same way.
 
 Register ring crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
