@@ -330,13 +330,16 @@ yet is listed as open.
        FF (plan, section Speed grade 8800). The least register-launched input
        is 51.65 ps at ``u_slice3/snoop_valid`` from an RVT ``SDFHx1``, inside
        the constraints' 0.04 ns, which was derived for an SLVT register and
-       buffer. The ``scan_in`` ports, driven from the chip's pins at a least
-       delay of 0, reach 24.77 ps and rest on flat hold. Ideas on clock
-       latency are judged after the clock tree at SS and FF, not at
-       placement.
+       buffer. Counted from the slice's mean clock arrival it is 21.8 ps,
+       because the top clocks that launch register 31.5 ps ahead at FF, so
+       the 0.04 ns does not cover the clock offset. The ``scan_in`` ports,
+       driven from the chip's pins at a least delay of 0, reach 24.77 ps. Both
+       rest on flat hold. Ideas on clock latency are judged after the clock
+       tree at SS and FF, not at placement.
      - Flat hold at FF into every slice input in func, bist and shift
-       (``make GRADE=8800 grade_own_checks``, flat timing lines). The release
-       1.2 run: PENDING.
+       (``make GRADE=8800 grade_own_checks``, flat timing lines). First
+       build, func and shift: +9.9 ps at ``u_slice1/scan_in[1]``, +33.6 ps at
+       ``u_slice0/snoop_valid``. The release 1.2 run: PENDING.
    * - 19
      - Sign-off's crossing check is structural and passes alike at 1.0 and
        0.909 ns, while the 1.0 GHz constraints bound each ring crossing path
@@ -436,7 +439,8 @@ yet is listed as open.
      - Hold into every slice input flat, including the ``scan_in`` ports that
        the chip drives through the top (row 18).
      - serious
-     - As row 18. The 0.04 ns covers every register-launched input, and the
+     - As row 18. The 0.04 ns covers the launch cells of every
+       register-launched input but not the top's clock offset, and the
        ``scan_in`` ports are held by flat hold alone.
      - Flat hold at FF into every slice input in func, bist and shift, the
        release 1.2 run: PENDING.
