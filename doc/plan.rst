@@ -1346,10 +1346,10 @@ The inside share holds with room. No slice port uses more than 212.2 ps of its
 outside share holds for five groups but not for two:
 
 * ``link_valid`` is the receive FIFO's write enable. At the top it passes an
-  AND4 and nine buffer stages to the FIFO entries, and that fan-out, not the
-  wire, uses 583.6 ps.
-* ``ctl_epoch`` leaves the control block in the south strip and crosses to
-  ``u_slice3`` through ten buffers, which takes 528.5 ps.
+  AND4, an inverter and eight buffers to the entries' enable logic, and that
+  fan-out, not the wire, uses 583.6 ps.
+* ``ctl_epoch`` leaves the control block and crosses to ``u_slice3`` through
+  an inverter and nine buffers, which takes 528.5 ps.
 
 Both paths close flat (+139.0 and +244.3 ps) only because the slice uses less
 than its share. The slice's own sign-off therefore does not protect them, and
@@ -1394,11 +1394,11 @@ pin 0.40 ns outside in every mode, where the 1.0 GHz grade gives 0.5 ns.
      - +157.6 (``scan_out[11]``)
 
 The top wire runs from the south-edge pin to the slice's pin band, about
-110 um up the spine to the north-east slice, with the input or output buffer. The remainder
-of each sum is the offset between the pin's reference register and the
-slice's registers (13.8 ps at SS). Flat timing counts the pins from a mean
-arrival that takes in the slices' registers, and the top's own run counts
-them from its own registers, 29.0 ps earlier at SS. The top's own run
+110 um up the spine to the north-east slice, with the input or output buffer.
+The remainder of each sum is the offset between the pin's reference register
+and the slice's registers (13.8 ps at SS). Flat timing counts the pins from a
+mean arrival that takes in the slices' registers, and the top timed alone
+counts them from its own registers, 29.0 ps earlier at SS. The top timed alone
 therefore sees these paths about 29 ps tighter.
 
 The slice's own budget does not cover these paths. The chip's 400 ps and up
@@ -1407,15 +1407,15 @@ mean arrival, where the slice is built for 500 ps. The paths close because the
 scan hop inside the slice is short. A slice outside share of 0.65 ns on its
 scan pins in func and bist would make the slice's sign-off guard them. With
 0.5 ns at the chip the worst path would keep only +51.9 ps in flat timing and
-about +23 ps in the top's own run, too little for the next builds, since the
+about +23 ps with the top timed alone, too little for the next builds, since the
 pins and slice places are frozen and the wire cannot shrink.
 
-The BIST pins cross no slice. ``bist_mode`` is constant in func and bist and is
-timed in shift only, where it enters control in the south strip. ``bist_done``
-and ``bist_fail`` come from registers of the BIST controller in the south strip
-and pass a few buffers to their pins (+248.6 and +234.3 ps in func and bist,
-top timed with the slice's view). The slices see BIST mode through a control register, three cycles after
-the pin.
+The BIST pins cross no slice. The ``bist_mode`` pin is constant in func and
+bist and is timed in shift only, where it enters a control register. The
+slices see BIST mode through a control register, three cycles after the pin.
+``bist_done`` and ``bist_fail`` come from registers of the BIST controller and
+pass a few buffers to their pins (+248.6 and +234.3 ps in func and bist, top
+timed with the slice's view).
 
 The 0.40 ns rests on one assumption about the chip, the same for every test
 pin. Its test controller keeps the registers that drive and capture these pins
@@ -1458,7 +1458,7 @@ arrival without one. Func, bist and shift give the same figures.
      - ``u_slice3/link_credit``
      - ``g_link[3].u_link_rx.link_credit``, ``SDFHx1_ASAP7_75t_R``
      - ``BUFx2_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R``
-   * - control in
+   * - control in (``ctl_``)
      - 83.33
      - ``u_slice1/ctl_parity_inject``
      - ``u_control.ctl_parity_inject``, ``SDFHx1_ASAP7_75t_R``
@@ -1545,11 +1545,11 @@ by timing alone, in func and bist.
      - +200.5
      - ``scan_in[19]`` to ``u_regs.stage1_addr[9]``
    * - ``rst_n`` to its synchronizer
-     - 1
+     -
      - +757.0
      -
    * - ``bist_start`` to its synchronizer
-     - 1
+     -
      - +783.2
      -
 
@@ -1607,10 +1607,10 @@ slice's share. At the top the estimate of section Power and IR drop gives
 2.0% at our 36 um bump pitch over the RAMs alone and 2.4% with the logic,
 which would need a pitch of 34.7 um. At 1.0 GHz the same estimate gave 2.2%
 with the logic, above what sign-off measured. Release 1.1.1's sign-off gave
-0.51% for the slice and 1.75% for the top (run record Release 1.1.1 at 1e8ac3b, both resting on
-the RAMs' typical power), which scale to 0.56% and 1.93%. The die and grid are
-frozen, so the layout checks of ``hpt_slice_8800`` and ``hpt_top_8800`` decide.
-The top's figure is the one to watch.
+0.51% for the slice and 1.75% for the top (run record Release 1.1.1 at
+1e8ac3b, both resting on the RAMs' typical power), which scale to 0.56% and
+1.93%. The die and grid are frozen, so the layout checks of ``hpt_slice_8800``
+and ``hpt_top_8800`` decide. The top's figure is the one to watch.
 
 What the grade keeps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1633,6 +1633,7 @@ What the grade keeps
   and the scan pins' budgets in shift (4.0 ns) are unchanged.
 * The floorplan, the bump pitch of 36 um, the IR shares and the flop limit of
   4,200 a level are unchanged.
-* The host ring grows as one over the core period, because the host frees lines
-  over the 250 MHz register ring (integration notes, section Host ring and the
-  core clock). At 0.909 ns the testbench's ring takes 256 lines.
+* The host ring grows as one over the core period, because the host frees
+  lines over the 250 MHz register ring (Fagersta-HPT integration notes,
+  section Host ring and the core clock). At 0.909 ns the testbench's ring
+  takes 256 lines.
