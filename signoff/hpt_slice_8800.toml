@@ -23,15 +23,26 @@ sdc = ["constraints/grade_8800/hpt_slice.shift.sdc"]
 # The plan's section Slice port budgets at 909 ps, derived in the grade's slice constraints.
 [[timing.port]]
 name = "*"
-input_ns = [0.04, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.02, 0.60]
+output_ns = [0.0, 0.60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 20
+
+# The scan pins cross the top's channel to the chip's test pins.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [-0.01, 0.65]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.05, 4.0]
+input_ns = [-0.01, 4.0]
 output_ns = [0.0, 4.0]
 
 # MACROS

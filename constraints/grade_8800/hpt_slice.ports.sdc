@@ -12,13 +12,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # SPINE PORTS
-# Every slice port is registered at both ends. At 909 ps, 879 ps are left after uncertainty. The longest top
-# wire, from P0 to a south slice, takes about 230 ps at SS with the top register's clock-to-output and two
-# buffers, and a port needs 60 to 150 ps inside the slice. The top keeps 500 ps outside each way and the
-# slice 379 ps inside, so the slice's port registers stay at its pins. The least input is the fast corner's
-# clock-to-output of an SLVT top register and one SLVT buffer (44 ps) less the derate, so SLVT launch cells
-# at the top stay covered. The least output takes no wire, as the top register's hold (3 ps at FF) is below
-# any buffer's delay.
+# Every slice port is registered at both ends. At 909 ps, 879 ps are left after uncertainty. Measured on the
+# grade's first routed top, the spine's longest path to a slice input (link_valid, through the receive
+# buffer's fan-out) takes 584 ps, and no slice port needs more than 212 ps inside. The top therefore keeps
+# 600 ps outside each way and the slice 279 ps inside. The top's register that launches into a slice is an
+# RVT scan flop, 52 ps from its clock to the slice pin at FF with the derate, and the top clocks it up to
+# 32 ps before the slice's mean, so the least input is 20 ps. The least output takes no wire, as the top
+# register's hold (3 ps at FF) is below any buffer's delay.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 # The timing views of the slice are written without the clock's driver, which would add to every arc.
 if {![info exists ::timing_view]} {
@@ -27,7 +27,16 @@ if {![info exists ::timing_view]} {
 # An output drives 90 um of wire (17 fF) and the first repeater.
 set_load 20 [all_outputs]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 500 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 40 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 500 [all_outputs]
+set_input_delay {*}$outside -max 600 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 20 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# SCAN PORTS IN FUNC AND BIST
+# The chip's test pins reach the slice through the top's channel, so a slice's scan pins get the top's 400 ps
+# budget and up to 221 ps of top wire, 650 ps outside in all. The top drives scan_in straight from its pin,
+# which may change at the top's mean clock arrival, 25 ps of wire ahead of a slice whose mean is up to 34 ps
+# later, so its least input is -10 ps.
+set_input_delay {*}$outside -max 650 [get_ports scan_in*]
+set_input_delay {*}$outside -min -10 [get_ports scan_in*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
