@@ -223,7 +223,9 @@ $(FLOW_BUILD)/images/%_place.png: $(call content,$(FLOW_BUILD)/%/3_3_detail_plac
 	@mkdir -p $(dir $@)
 	$(call draw,$*,$(FLOW_BUILD)/$*/3_3_detail_place.def,1200)
 
-doc/images/%.png: $(call content,$(FLOW_BUILD)/%/6_final.def $(FLOW_DIR)/scripts/images.tcl)
+# A speed grade's pictures go to a folder of its own.
+DOC_IMAGES ?= doc/images
+$(DOC_IMAGES)/%.png: $(call content,$(FLOW_BUILD)/%/6_final.def $(FLOW_DIR)/scripts/images.tcl)
 	@mkdir -p $(dir $@)
 	$(call draw,$*,$(FLOW_BUILD)/$*/6_final.def,$(DOC_IMAGE_WIDTH))
 	convert $@ -colors 64 $@
@@ -232,4 +234,4 @@ DOC_IMAGE_WIDTH ?= 500
 
 .PHONY: flow_images layout_images
 flow_images: $(FLOW_BUILD)/images/hpt_slice_place.png $(FLOW_BUILD)/images/hpt_top_place.png
-layout_images: doc/images/hpt_slice.png doc/images/hpt_top.png
+layout_images: $(DOC_IMAGES)/hpt_slice.png $(DOC_IMAGES)/hpt_top.png
