@@ -1279,9 +1279,11 @@ A path inside one clock has 879 ps after the 30 ps of setup uncertainty. The
 measured figures below come from the grade's first routed build at commit
 4e89b18 (``make GRADE=8800 slice_route top_route``). We timed it with OpenSTA on
 both routed netlists and the router's own extraction, under the grade's
-constraints with their 5% derate, setup at SS and hold at FF. The sign-off runs
-of ``hpt_slice_8800`` and ``hpt_top_8800`` and the grade's flat timing replace
-these figures.
+constraints with their 5% derate, setup at SS and hold at FF. That build had
+0.50 ns outside and 0.379 ns inside at every slice port and a least input delay
+of 0.04 ns. The budgets of commit 91e4902, derived below, are set from its
+figures. The sign-off runs of ``hpt_slice_8800`` and ``hpt_top_8800`` and the
+grade's flat timing replace these figures.
 
 Setup is bought with Vt first, because the utilization must stay at 53% in the
 fixed outline and the kit's Vt flavours share footprints. Sizing and buffering
@@ -1291,19 +1293,13 @@ come next, within the area left. The floorplan step of that build reports
 Slice port budgets at 0.909 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The split follows section Slice port budgets with a shorter period. Each slice
-input and output gets 0.50 ns outside and 0.379 ns inside. The inside share
-still covers the hop between pin and port register with room, and the outside
-share still carries the top's long wires. The least input delay becomes
-0.04 ns (section Least input delay at the slice pins), and the least output
-delay stays zero.
-
-We checked the split against the routed paths. For every slice pin we took
-the worst flat setup path through it at SS and split it where it crosses the
-slice edge. The outside part counts from the mean clock arrival at that slice
-copy's registers, as the constraints do, and so takes in the offset between
-the top's registers and the slice's. The inside part counts to the same mean.
-Outside and inside add up to 879 ps less the slack.
+The split follows section Slice port budgets, but we set it from the routed
+paths of the first build (commit 4e89b18) rather than from estimates. For every
+slice pin we took the worst flat setup path through it at SS and split it where
+it crosses the slice edge. The outside part counts from the mean clock arrival
+at that slice copy's registers, as the constraints do, and so takes in the
+offset between the top's registers and the slice's. The inside part counts to
+the same mean. Outside and inside add up to 879 ps less the slack.
 
 .. list-table::
    :header-rows: 1
@@ -1341,9 +1337,7 @@ Outside and inside add up to 879 ps less the slack.
      - 186.7
      - +269.5
 
-The inside share holds with room. No slice port uses more than 212.2 ps of its
-379 ps, so the slice keeps its port registers at its pins at 0.909 ns too. The
-outside share holds for five groups but not for two:
+Two paths of the top set the outside share:
 
 * ``link_valid`` is the receive FIFO's write enable. At the top it passes an
   AND4, an inverter and eight buffers to the entries' enable logic, and that
@@ -1351,12 +1345,20 @@ outside share holds for five groups but not for two:
 * ``ctl_epoch`` leaves the control block and crosses to ``u_slice3`` through
   an inverter and nine buffers, which takes 528.5 ps.
 
-Both paths close flat (+139.0 and +244.3 ps) only because the slice uses less
-than its share. The slice's own sign-off therefore does not protect them, and
-a slice that used its full 379 ps on ``link_valid`` would miss by 84 ps. We
-time both groups flat on every run of the grade. A split of 0.60 ns outside and
-0.279 ns inside would hold both ways on this build (the slice needs at most
-212.2 ps).
+No slice port uses more than 212.2 ps inside. Every slice input and output
+therefore gets 0.60 ns outside, 16.4 ps over ``link_valid``, and 0.279 ns
+inside, 66.8 ps over the worst inside part, so the slice keeps its port
+registers at its pins. The least input delay is 0.02 ns (section Least input
+delay at the slice pins), the least output delay stays zero, and the scan pins
+have budgets of their own in func and bist (section Paths from top pins through
+a slice).
+
+The first build's 0.50 ns outside did not hold for these two paths. They closed
+flat (+139.0 and +244.3 ps) only because the slice used less than its share,
+and a slice that used its full 379 ps on ``link_valid`` would have missed by 84
+ps. With 0.60 ns a slice that meets its own 279 ps leaves ``link_valid`` at
+least 16.4 ps flat, so the slice's sign-off guards these paths. Both groups are
+still timed flat on every run, because the top's side of them can grow.
 
 Timed with the slice's SS timing view in place of its netlist, the top shows
 +232.3 ps on the ``link_valid`` path where flat timing shows +139.0 ps. The
@@ -1401,14 +1403,15 @@ mean arrival that takes in the slices' registers, and the top timed alone
 counts them from its own registers, 29.0 ps earlier at SS. The top timed alone
 therefore sees these paths about 29 ps tighter.
 
-The slice's own budget does not cover these paths. The chip's 400 ps and up
-to 221 ps of top wire put the slice's ``scan_in`` at up to 634.7 ps after its
-mean arrival, where the slice is built for 500 ps. The paths close because the
-scan hop inside the slice is short. A slice outside share of 0.65 ns on its
-scan pins in func and bist would make the slice's sign-off guard them. With
-0.5 ns at the chip the worst path would keep only +51.9 ps in flat timing and
-about +23 ps with the top timed alone, too little for the next builds, since the
-pins and slice places are frozen and the wire cannot shrink.
+The slice's scan pins get 0.65 ns outside in func and bist, so that the slice's
+sign-off covers these paths. The chip's 400 ps, up to 221.0 ps of top wire and
+the 13.8 ps offset (first build, commit 4e89b18) put a slice's ``scan_in`` at
+up to 634.7 ps after its mean arrival, and the ``scan_out`` side needs about
+624 ps. That leaves 229 ps inside for the scan hop, which needs at most 144.4
+ps. With the 1.0 GHz grade's 0.5 ns at the chip the worst path would keep only
++51.9 ps in flat timing and about +23 ps with the top timed alone, too little
+for the next builds, since the pins and slice places are frozen and the wire
+cannot shrink.
 
 The BIST pins cross no slice. The ``bist_mode`` pin is constant in func and
 bist and is timed in shift only, where it enters a control register. The
@@ -1487,31 +1490,30 @@ that drives a slice input is an RVT ``SDFHx1`` except the reset synchronizer's
 second stage, an SLVT ``DFFASRHQNx1``, which reaches ``rst_n`` only through six
 cells.
 
-The launch cells' own delay is covered. The grade's 0.04 ns lies 11.65 ps
-under the least register-launched path, and it was derived for an SLVT
-register and one SLVT buffer (44 ps less the derate), so SLVT that a later
-build puts on these launch cells stays covered.
+The constraints count the least input delay from the mean clock arrival at the
+slice's registers, so the top's clock lead comes off these figures. On the
+first build, flat timing at FF puts the top's registers 19 to 26 ps ahead of
+the slices' means (140.9 ps against 160.1 to 166.6 ps). The launch register of
+``u_slice0/snoop_valid`` is clocked 31.5 ps ahead of ``u_slice0``'s mean,
+beyond the 30 ps that section Slice port budgets allows, so that pin changes
+only 21.8 ps after the mean and holds flat with +33.6 ps. The least input delay
+is the least register launch less that lead, 51.65 ps less 31.5 ps, and the
+grade takes 0.02 ns. That allows a lead of up to 31.65 ps on the least path.
+Note that it rests on RVT launch cells, since an SLVT register and buffer
+(about 42 ps with the derate) with the same lead would come to about 10 ps, and
+nothing in the flow keeps SLVT off these cells. Flat hold at FF into every
+slice input guards them on every run.
 
-The clock offset is not covered. The constraints count the least input delay
-from the mean clock arrival at the slice's registers, and flat timing at FF
-puts the top's registers 19 to 26 ps ahead of the slices' means (140.9 ps
-against 160.1 to 166.6 ps). The launch register of ``u_slice0/snoop_valid``
-is clocked 31.5 ps ahead of ``u_slice0``'s mean, beyond the 30 ps that section
-Slice port budgets allows, so that pin changes only 21.8 ps after the mean.
-Flat hold still closes there with +33.6 ps, because the slice's input register
-has margin of its own. A least input delay of 0.02 ns (51.65 ps less the
-31.5 ps offset) would cover both on this build. The alternative is a top tree
-that clocks the launch registers of the slice ports within about 11 ps of the
-slices' mean.
-
-The ``scan_in`` ports are covered by neither. They are driven from the top's
-``scan_in`` pins, which the chip may change right at the clock edge (least
-delay 0), and the top's input buffer and wire add only 24.77 to 109.47 ps. The
-least is 24.77 ps at ``u_slice1/scan_in[1]``, from pin ``scan_in[5]`` through
-``BUFx3_ASAP7_75t_SL`` and ``BUFx2_ASAP7_75t_R``. Flat at FF that pin changes
-11.0 ps after ``u_slice1``'s mean and holds with +9.9 ps, the worst flat hold
-into any slice input in func and shift. These inputs therefore rest on flat
-hold alone. The 1.0 GHz grade drives them the same way.
+The ``scan_in`` ports are driven from the top's ``scan_in`` pins, which the
+chip may change at the top's mean clock arrival (least delay 0), and the top's
+input buffer and wire add only 24.77 to 109.47 ps. The least is 24.77 ps at
+``u_slice1/scan_in[1]``, from pin ``scan_in[5]`` through ``BUFx3_ASAP7_75t_SL``
+and ``BUFx2_ASAP7_75t_R``. The slices' means trail the top's by up to 25.7 ps,
+so such a pin can change up to about 1 ps before the slice's mean. The
+``scan_in`` ports therefore get a least input delay of -10 ps in every mode,
+which allows a trail of up to 34.77 ps. Flat at FF that pin changes 11.0 ps
+after ``u_slice1``'s mean and holds with +9.9 ps, the worst flat hold into any
+slice input in func and shift.
 
 Register ring crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1630,7 +1632,7 @@ What the grade keeps
   clocks, the 30 ps and 8 ps uncertainties and the SLVT limit of 35% are the
   specification's and do not change.
 * The slice's least output delay of zero, the 10 ps hold margin at both levels
-  and the scan pins' budgets in shift (4.0 ns) are unchanged.
+  and the scan pins' 4.0 ns outside in shift are unchanged.
 * The floorplan, the bump pitch of 36 um, the IR shares and the flop limit of
   4,200 a level are unchanged.
 * The host ring grows as one over the core period, because the host frees
