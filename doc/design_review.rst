@@ -315,7 +315,9 @@ yet is listed as open.
        chip's budget, the top's wire and the slice's hop against 879 ps. The
        grade gives every test pin 0.40 ns outside in every mode, which the
        chip meets with its test registers within about 60 um of the south
-       edge.
+       edge. Since commit 91e4902 the slice's scan pins get 0.65 ns outside
+       in func and bist, the test pin's 400 ps and up to 221 ps of top wire,
+       so the slice's own sign-off covers its part.
      - Flat setup through the slices' scan ports in func and bist at SS
        (``make GRADE=8800 grade_own_checks``, flat timing lines). First build:
        +151.9 ps (``scan_in[11]``) and +157.6 ps (``scan_out[11]``). The
@@ -327,15 +329,17 @@ yet is listed as open.
        hold margin is a few picoseconds.
      - serious
      - The least input delay is measured on the grade's own launch cells at
-       FF (plan, section Speed grade 8800). The least register-launched input
-       is 51.65 ps at ``u_slice3/snoop_valid`` from an RVT ``SDFHx1``, inside
-       the constraints' 0.04 ns, which was derived for an SLVT register and
-       buffer. Counted from the slice's mean clock arrival it is 21.8 ps,
-       because the top clocks that launch register 31.5 ps ahead at FF, so
-       the 0.04 ns does not cover the clock offset. The ``scan_in`` ports,
-       driven from the chip's pins at a least delay of 0, reach 24.77 ps. Both
-       rest on flat hold. Ideas on clock latency are judged after the clock
-       tree at SS and FF, not at placement.
+       FF (plan, section Speed grade 8800). On the first build the least
+       register-launched input is 51.65 ps at ``u_slice3/snoop_valid`` from
+       an RVT ``SDFHx1``, and the top clocks the launch register of
+       ``u_slice0/snoop_valid`` 31.5 ps ahead of that slice's mean, so commit
+       91e4902 sets the least input delay to 0.02 ns. The ``scan_in`` ports,
+       driven from the chip's pins at a least delay of 0, reach the slices
+       24.77 ps later, while the slices' means trail the top's by up to
+       25.7 ps, so they get -10 ps. SLVT on the launch cells with the same
+       clock lead would not be covered, and flat hold guards that case. Ideas
+       on clock latency are judged after the clock tree at SS and FF, not at
+       placement.
      - Flat hold at FF into every slice input in func, bist and shift
        (``make GRADE=8800 grade_own_checks``, flat timing lines). First
        build, func and shift: +9.9 ps at ``u_slice1/scan_in[1]``, +33.6 ps at
@@ -439,9 +443,10 @@ yet is listed as open.
      - Hold into every slice input flat, including the ``scan_in`` ports that
        the chip drives through the top (row 18).
      - serious
-     - As row 18. The 0.04 ns covers the launch cells of every
-       register-launched input but not the top's clock offset, and the
-       ``scan_in`` ports are held by flat hold alone.
+     - As row 18. Since commit 91e4902 the slice's 0.02 ns covers the first
+       build's least launch with its clock lead, and the ``scan_in`` ports'
+       -10 ps covers the top's input buffer and wire with the slices' later
+       clock.
      - Flat hold at FF into every slice input in func, bist and shift, the
        release 1.2 run: PENDING.
 
