@@ -1,1 +1,1 @@
-/-max .*\[get_ports {snoop_valid}\]$/s/^set_input_delay 500\.0000 /set_input_delay 505.0000 /
+/-max .*\[get_ports {snoop_valid}\]$/s/^set_input_delay 600\.0000 /set_input_delay 605.0000 /
