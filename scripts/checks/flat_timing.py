@@ -17,7 +17,7 @@ CORNERS = {"SS": "slow cells", "FF": "fast cells"}
 FAMILIES = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123")]
 MACRO_LIBS = ["fakeregfile_128x64.lib", "fakeram7_64x256.lib"]
 # Named paths of --probes: the way RAM loop, the AXI writer's outstanding count, the register ring crossings,
-# the test paths through each slice, and hold into each slice input.
+# the test paths through each slice, the top's BIST pins, and hold into each slice input.
 WAY_RAMS = 16
 WAY_WRITE_PINS = WAY_RAMS * 65
 OUTSTANDING_BITS = 24
@@ -120,6 +120,8 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes
         elif words[1] == "probe" and words[2:4] == [mode, corner] and len(words) == 9:
             slack = None if words[6] == "none" else float(words[6])
             figures.setdefault("probes", {})[(words[4], words[5])] = (slack, words[7], words[8])
+        elif words[1] == "period" and words[2:4] == [mode, corner] and len(words) == 6:
+            figures.setdefault("periods", {})[words[4]] = float(words[5])
         elif words[1] == "probe_count" and len(words) == 4:
             figures.setdefault("probe_counts", {})[words[2]] = int(words[3])
         elif words[1] == "input_untimed" and words[2:4] == [mode, corner] and len(words) == 6:
@@ -139,6 +141,7 @@ def expected_probes(mode, corner):
         names += [(f"crossing_{ends}{part}", "setup") for ends in ("clk_to_ring_clk", "ring_clk_to_clk")
                   for part in ("", "_registers")]
         names += [(f"{copy}_{group}", kind) for copy in SLICES for group in SLICE_GROUPS for kind in ("setup", "hold")]
+        names += [("bist_start", "setup"), ("bist_outputs", "setup"), ("bist_outputs", "hold")]
     if corner == "FF":
         names += [(f"{copy}_inputs", "hold") for copy in SLICES]
     return names
@@ -148,6 +151,12 @@ def judge_probes(mode, corner, figures, pending):
     """Verdict lines of the named paths of one session."""
     lines = []
     key = f"flat_timing_{mode}_{corner}"
+    periods = figures.get("periods", {})
+    if set(periods) == {"clk", "ring_clk"}:
+        lines.append(("NOTE", f"{key}_period", f"clk {periods['clk']:.2f} ps, ring_clk {periods['ring_clk']:.2f} ps "
+                                               f"in the constraints of {mode}"))
+    else:
+        lines.append(("FAIL", f"{key}_period", "the session printed no period of clk and ring_clk"))
     counts = figures.get("probe_counts", {})
     wanted = {"way_rams": WAY_RAMS, "way_write_pins": WAY_WRITE_PINS, "way_read_registers": WAY_WRITE_PINS,
               "axi_outstanding": OUTSTANDING_BITS}

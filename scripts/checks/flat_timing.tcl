@@ -149,6 +149,11 @@ if {[info exists ::env(FLAT_PROBES)] && $::env(FLAT_PROBES) eq "1"} {
         puts "FLAT probe $::env(FLAT_MODE) $::env(FLAT_CORNER) $name $kind [worst_path {*}$args -path_delay $side]"
     }
 
+    # Periods read from the mode's constraints
+    foreach clock {clk ring_clk} {
+        puts "FLAT period $mode $corner $clock [format %.2f [get_property [get_clocks $clock] period]]"
+    }
+
     # Way RAM loop: from the read registers at each collar through the set compare, the count increment and
     # the write-data select back into the RAMs' write pins.
     set rams [get_cells -quiet u_slice*/* -filter "ref_name == fakeregfile_128x64"]
@@ -196,6 +201,15 @@ if {[info exists ::env(FLAT_PROBES)] && $::env(FLAT_PROBES) eq "1"} {
                 probe ${copy}_bist_in $kind -through $bist_in
                 probe ${copy}_bist_fail $kind -through $bist_out
             }
+        }
+    }
+
+    # BIST pins of the top. bist_start has a max-delay bound and no hold check, and bist_mode is held by the
+    # mode's case analysis, so only the outputs have a hold path.
+    if {$mode ne "shift"} {
+        probe bist_start setup -from [get_ports bist_start]
+        foreach kind {setup hold} {
+            probe bist_outputs $kind -to [get_ports {bist_done bist_fail}]
         }
     }
 
