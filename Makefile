@@ -1,5 +1,5 @@
 .DEFAULT_GOAL := views
-.PHONY: synth check_synth check_synth_bad model bench function early eq place signoff views ci ci-function ci-layout clean
+.PHONY: synth check_synth check_synth_bad model bench function early eq place signoff views ci ci-function ci-layout ci-grade clean
 .PHONY: flat_timing flat_timing_bad flat_parasitics targets targets_bad own_checks early-hpt_slice early-hpt_top
 
 LEVELS := hpt_slice hpt_top
@@ -25,7 +25,7 @@ synth: $(SYNTH_BUILD)/hpt_slice/hpt_slice.v $(SYNTH_BUILD)/hpt_top/hpt_top.v
 
 # The plan's flop limit and the SLVT share, on each level's synthesized netlist. The bad case must fail.
 check_synth: $(SYNTH_BUILD)/hpt_slice/hpt_slice.v $(SYNTH_BUILD)/hpt_top/hpt_top.v
-	python3 scripts/ci/check_synth.py hpt_slice=build/synth/hpt_slice/summary.txt hpt_top=build/synth/hpt_top/summary.txt
+	python3 scripts/ci/check_synth.py hpt_slice=$(SYNTH_BUILD)/hpt_slice/summary.txt hpt_top=$(SYNTH_BUILD)/hpt_top/summary.txt
 
 check_synth_bad:
 	! python3 scripts/ci/check_synth.py --pending /dev/null bad=tests/cases/synth_bad/summary.txt
@@ -188,14 +188,16 @@ $(CHECKS_BUILD)/targets_bad.pass: $(call content,$(filter-out --%,$(BAD_TARGET_I
 	touch $@
 
 # CONTINUOUS INTEGRATION
-# Two lanes run side by side: sign-off's checks of the RTL, and synthesis, placement of the slice, equivalence
-# and early sign-off. Each lane's output is printed when it ends, and every step's result is summed up last.
+# Three lanes run side by side: sign-off's checks of the RTL, synthesis, placement of the slice, equivalence
+# and early sign-off, and the speed grade's design and testbench checks at 0.909 ns with its synthesis. Each
+# lane's output is printed when it ends, and every step's result is summed up last.
 CI_STEPS := build/ci/steps
+comma := ,
 ci_step = { $(MAKE) $(1) && echo "PASS $(1)" >> $(CI_STEPS); } || { echo "FAIL $(1)" >> $(CI_STEPS); false; }
 
 ci:
 	rm -rf build/ci && mkdir -p build/ci
-	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout; status=$$?; \
+	$(MAKE) -j 3 --output-sync=recurse ci-function ci-layout ci-grade; status=$$?; \
 	  cat $(CI_STEPS); \
 	  echo "$$(grep -c '^PASS' $(CI_STEPS)) passed, $$(grep -c '^FAIL' $(CI_STEPS)) failed"; \
 	  exit $$status
@@ -203,6 +205,15 @@ ci:
 ci-function:
 	status=0; \
 	for level in $(LEVELS); do $(call ci_step,function-$$level) || status=1; done; \
+	exit $$status
+
+ci-grade:
+	$(call ci_step,eco_src)
+	status=0; \
+	for config in $(GRADE_CONFIGS); do \
+	  $(call ci_step,function-$$config FUNCTION_CHECKS=lock$(comma)design$(comma)bench) || status=1; \
+	done; \
+	for grade in $(GRADES); do $(call ci_step,GRADE=$$grade synth check_synth) || status=1; done; \
 	exit $$status
 
 ci-layout:
