@@ -84,7 +84,7 @@ stage_files_2_1_floorplan    = design.json plan.tcl plan.json
 stage_files_3_3_detail_place = 3_3_detail_place.v
 stage_files_6_final          = 6_final.v 6_final.spef
 
-level_inputs = $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/common.tcl $(grade_settings_$(1)) \
+level_inputs = $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/common.tcl $(grade_settings_$(1)) $(grade_inputs_$(1)) \
   $(sort $(sdc_$(1)) $(wildcard $(dir $(sdc_$(1)))$(1).*.sdc)) $(lefs_$(1)) $(libs_$(1)) $(fast_libs_$(1))
 floorplan_inputs_hpt_slice = $(netlist_hpt_slice) $(FLOW_DIR)/floorplan.py
 floorplan_inputs_hpt_top   = $(netlist_hpt_top) $(FLOW_DIR)/floorplan.py $(FLOW_BUILD)/hpt_slice/plan.json

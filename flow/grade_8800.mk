@@ -20,6 +20,7 @@ DOC_IMAGES     := doc/images/grade_8800
 
 grade_settings_hpt_slice := $(CURDIR)/flow/hpt_slice/grade_8800.tcl
 grade_settings_hpt_top   := $(CURDIR)/flow/hpt_top/grade_8800.tcl
+grade_inputs_hpt_slice   := flow/hpt_slice/grade_8800.hold.sdc
 
 # OWN CHECKS
 # The netlist simulations run on the grade's routed netlists with the patched models and bench of release 1.1,
