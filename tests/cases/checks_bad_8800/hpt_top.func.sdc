@@ -3,7 +3,8 @@
 create_clock -name clk -period 500 [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+# Hold takes 150 ps in place of 8, far more than the routed grade's hold slack at FF into each slice.
+set_clock_uncertainty -hold 150 [all_clocks]
 
 # MODE
 # Functional mode holds scan and BIST off.
