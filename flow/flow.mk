@@ -35,7 +35,7 @@ FLOW_STAGES   := 2_1_floorplan 2_2_pins 2_3_macros 2_4_tapcell 2_5_pdn 2_6_scan_
                  4_1_cts 4_2_test_hold 5_1_global_route 5_2_fill 5_3_detail_route 6_final
 
 script_2_1_floorplan     = scripts/floorplan.tcl
-script_2_2_pins          = $(1)/pins.tcl
+script_2_2_pins          ?= $(1)/pins.tcl
 script_2_3_macros        = $(1)/macros.tcl
 script_2_4_tapcell       = scripts/tapcell.tcl
 script_2_5_pdn           = $(1)/pdn.tcl
@@ -73,7 +73,7 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
   ADDITIONAL_LEFS="$(lefs_$(1))" ADDITIONAL_LIBS="$(libs_$(1))" ADDITIONAL_FAST_LIBS="$(fast_libs_$(1))" \
   CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
-  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1))
+  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1)) $(grade_env_$(1))
 
 # STAGES
 # Each stage is redone when the content of an input changes: its script, the previous stage's database, and

@@ -22,6 +22,11 @@ grade_settings_hpt_slice := $(CURDIR)/flow/hpt_slice/grade_8800.tcl
 grade_settings_hpt_top   := $(CURDIR)/flow/hpt_top/grade_8800.tcl
 grade_inputs_hpt_slice   := flow/hpt_slice/grade_8800.hold.sdc
 
+# The top's pins are placed as the 1.0 GHz top's routed DEF has them, which the frozen check compares against.
+script_2_2_pins = $(if $(filter hpt_top,$(1)),hpt_top/grade_8800_pins.tcl,$(1)/pins.tcl)
+grade_env_hpt_top    := FROZEN_PINS_DEF=build/flow/hpt_top/6_final.def
+grade_inputs_hpt_top := build/flow/hpt_top/6_final.def
+
 # OWN CHECKS
 # The netlist simulations run on the grade's routed netlists with the patched models and bench of release 1.1,
 # and the BIST run takes the grade's clock period.
