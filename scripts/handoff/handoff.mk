@@ -61,21 +61,29 @@ BUDGET_SLICE_RUN = $(FLAT_SLICE_RUN)
 BUDGET_TOP_RUN = $(FLAT_TOP_RUN)
 SLICE_BUDGETS_OUT := doc/generated/slice_budgets.rst
 
-# A grade's table comes from the flat timing of its own sign-off runs against its own constraints.
+# A grade's table comes from the flat timing of its own sign-off runs against its own constraints. A grade's
+# run report names two DEFs of each level, the grade's and the frozen 1.0 GHz one, which flat timing can't tell
+# apart, so the runs are handed over as folders of links with the one DEF that each run signed off, as the
+# grade's flat timing does.
 ifneq ($(GRADE),)
 BUDGET_SLICE_RUN := $(VIEW_SIGNOFF_hpt_slice)
 BUDGET_TOP_RUN := $(VIEW_SIGNOFF_hpt_top)
+BUDGET_RUN_LINKS := $(HANDOFF_BUILD)/budget_runs
 SLICE_BUDGETS_OUT := doc/generated/slice_budgets_$(GRADE).rst
+$(SLICE_BUDGETS_OUT): GRADE_SLICE_RUN := $(BUDGET_SLICE_RUN)
+$(SLICE_BUDGETS_OUT): GRADE_TOP_RUN := $(BUDGET_TOP_RUN)
 endif
-SLICE_BUDGET_GRADE := $(if $(GRADE), --slice-run $(BUDGET_SLICE_RUN) --top-run $(BUDGET_TOP_RUN) --sdc-dir $(SDC_DIR))
+SLICE_BUDGET_GRADE := $(if $(GRADE), --slice-run $(BUDGET_RUN_LINKS)/hpt_slice --top-run $(BUDGET_RUN_LINKS)/hpt_top \
+  --sdc-dir $(SDC_DIR))
 SLICE_BUDGET_RUNS = $(foreach run,$(BUDGET_SLICE_RUN) $(BUDGET_TOP_RUN),$(run)/layout/final.v \
-  $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef) \
+  $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef$(if $(GRADE), $(run)/report.json)) \
   $(foreach level,$(LEVELS),$(FLAT_LAYOUTS)/$(level)/6_final.def)
 
 slice_budgets: $(SLICE_BUDGETS_OUT)
 
 $(SLICE_BUDGETS_OUT): $$(call content,$(SLICE_BUDGET_SOURCES) $$(SLICE_BUDGET_RUNS))
 	mkdir -p $(HANDOFF_BUILD)
+	$(if $(GRADE),$(call grade_flat_runs,$(BUDGET_RUN_LINKS)))
 	$(FLAT_TIMING)$(SLICE_BUDGET_GRADE) --jobs $(FLAT_JOBS) --slice-budgets $@ --out $(HANDOFF_BUILD)/flat_timing \
 	  > $(HANDOFF_BUILD)/slice_budgets.txt; status=$$?; cat $(HANDOFF_BUILD)/slice_budgets.txt; exit $$status
 

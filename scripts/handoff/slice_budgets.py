@@ -1,4 +1,5 @@
 import hashlib
+import os
 import pathlib
 
 import sdc_ports
@@ -88,8 +89,17 @@ def renewal(sdc_dir):
     return f"make {grade}slice_budgets"
 
 
+def run_name(run):
+    """A folder of links to a sign-off run's layout and parasitics is named by the run it points to."""
+    layout = pathlib.Path(run) / "layout"
+    if layout.is_symlink():
+        return os.path.dirname(os.path.relpath(os.readlink(layout)))
+    return str(run)
+
+
 def write(path, sdc_dir, netlists, runs, figures):
     """figures: (mode, corner, kind, group) -> (slack in ps or None, slice instance)."""
+    runs = {level: run_name(run) for level, run in runs.items()}
     ports = slice_ports(netlists["hpt_slice"])
     modes = {mode: sdc_ports.Mode(pathlib.Path(sdc_dir) / f"hpt_slice.{mode}.sdc", ports) for mode in MODES}
     clock = modes["func"].clocks.get("clk")
@@ -108,8 +118,8 @@ def write(path, sdc_dir, netlists, runs, figures):
               f"``u_slice3``, named beside it, in the flat timing of the top with its four slices. That run "
               f"reads the netlist and parasitics of ``{runs['hpt_top']}`` (netlist sha256 "
               f"{digest(netlists['hpt_top'])}) and of ``{runs['hpt_slice']}`` (netlist sha256 "
-              f"{digest(netlists['hpt_slice'])}). Setup is taken at SS with maximum RC and hold at FF with "
-              f"minimum RC. The clock is {sdc_ports.ns(clock[0])} ns in func and bist and "
+              f"{digest(netlists['hpt_slice'])}). Setup is taken at SS and hold at FF, both on the run's one "
+              f"extraction. The clock is {sdc_ports.ns(clock[0])} ns in func and bist and "
               f"{sdc_ports.ns(modes['shift'].clocks['clk'][0])} ns in shift.", ""]
 
     header = ["Group", "Mode", "Ports", "Input delay (ns)", "Output delay (ns)", "Driver or load",
