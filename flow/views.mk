@@ -164,7 +164,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,hpt_slice/hpt_slice_$(c
 # slice's view of the same corner.
 TOP_VIEW_WORK := $(VIEW_WORK)/hpt_top
 TOP_VIEW_INPUTS := $(FLOW_BUILD)/hpt_top/6_final.odb $(FLOW_BUILD)/hpt_top/plan.json $(FLOW_DIR)/hpt_top/settings.tcl \
-  $(FLOW_DIR)/scripts/common.tcl
+  $(FLOW_DIR)/scripts/common.tcl $(grade_settings_hpt_top)
 TOP_MACRO_LIBS := $(filter-out $(SLICE_VIEWS)/%,$(libs_hpt_top))
 
 $(eval $(call view_entry,hpt_top/hpt_top.lef,$(FLOW_BUILD)/hpt_top/6_final.odb,abstract of stage 6_final with M6 open over the reserved bands))
