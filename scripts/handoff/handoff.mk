@@ -133,3 +133,35 @@ $(HANDOFF_BUILD)/handoff_sdc_bad.pass: $(call content,$(SDC_BAD_INPUTS))
 	  $(SDC_BAD_OUT)/check.txt
 	echo "bad constraints: the check failed as expected"
 	touch $@
+
+# A grade's top has a bad case of its own, as the ECO's top does, and takes the ECO's edit, since the snoop
+# budgets at the top's pins are those of the 1.0 GHz grade.
+ifneq ($(GRADE),)
+.PHONY: grade_top_sdc_bad
+TOP_SDC_BAD_OUT := $(HANDOFF_BUILD)/top_sdc_bad
+TOP_SDC_BAD_INPUTS := $(VIEWS)/hpt_top/hpt_top.func.ss.sdc $(VIEWS)/hpt_top/hpt_top.v $(VIEWS)/hpt_top/hpt_top.spef \
+  $(VIEWS)/hpt_slice/hpt_slice_ss.lib $(wildcard $(SDC_DIR)/hpt_top.*.sdc) tests/cases/handoff_sdc_bad/eco_budget.sed \
+  scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
+
+grade_top_sdc_bad: $(TOP_SDC_BAD_OUT).pass
+$(VIEW_GOAL): grade_top_sdc_bad
+
+$(TOP_SDC_BAD_OUT).pass: $(call content,$(TOP_SDC_BAD_INPUTS))
+	rm -rf $(TOP_SDC_BAD_OUT) && mkdir -p $(TOP_SDC_BAD_OUT)/sdc
+	sed -f tests/cases/handoff_sdc_bad/eco_budget.sed $(VIEWS)/hpt_top/hpt_top.func.ss.sdc > $(TOP_SDC_BAD_OUT)/sdc/hpt_top.func.ss.sdc
+	test "$$(diff $(VIEWS)/hpt_top/hpt_top.func.ss.sdc $(TOP_SDC_BAD_OUT)/sdc/hpt_top.func.ss.sdc | grep -c '^>')" = 1 \
+	  || { echo "the budget edit does not change exactly one line"; exit 1; }
+	cp $(SDC_DIR)/hpt_top.bist.sdc $(TOP_SDC_BAD_OUT)/sdc/hpt_top.bist.ss.sdc
+	cp $(SDC_DIR)/hpt_top.ports.sdc $(SDC_DIR)/hpt_top.crossings.sdc $(TOP_SDC_BAD_OUT)/sdc/
+	if taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS)$(VIEW_CONSTRAINTS) \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(TOP_SDC_BAD_OUT)/work --check $(TOP_SDC_BAD_OUT)/sdc --levels hpt_top \
+	  --modes func,bist --corners SS --jobs 2 > $(TOP_SDC_BAD_OUT)/check.txt 2>&1; \
+	then cat $(TOP_SDC_BAD_OUT)/check.txt; echo "the bad constraints of the grade's top passed"; exit 1; fi
+	cat $(TOP_SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc_hpt_top_func_SS: slack differs by 5.00 ps at snoop0_valid setup' $(TOP_SDC_BAD_OUT)/check.txt
+	grep -q "^FAIL handoff_sdc: .*hpt_top.bist.ss.sdc: 'source' is no plain SDC command" $(TOP_SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc: handed session of hpt_top bist at SS did not finish (at_mean_arrival is defined' \
+	  $(TOP_SDC_BAD_OUT)/check.txt
+	echo "bad constraints of the grade's top: the check failed as expected"
+	touch $@
+endif
