@@ -115,6 +115,8 @@ def main():
     corners = ", ".join(CORNERS[:-1]) + " and " + CORNERS[-1]
     for item in options.extraction:
         name, folder = item.split("=", 1)
+        if signoff_run(Path(folder) / CORNERS[0]) is None:
+            problems.append(f"{name}: {folder} lies in no sign-off run with a report, so its layout is unchecked")
         failures, shared = compare(Path(folder))
         problems += [f"{name}: {failure}" for failure in failures]
         if name not in places:
