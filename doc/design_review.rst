@@ -12,7 +12,13 @@ RTL freeze. Rows 15 to 19 come from a review of the same kind before speed
 grade 8800 (``clk`` at 0.909 ns in the outline and pins of the 1.0 GHz grade),
 and rows G1 to G9 are the risks that the grade's plan names (plan, section
 Speed grade 8800). Their first build is the grade's first routed build at
-commit 4e89b18, and the release 1.2 run is ``make signoff`` at release 1.2.
+commit 4e89b18. The grade's whole sign-off runs, with the ordinary bars, are
+those of the slice at commit 9e6d4ff and of the top at commit 6d6b7ef. The own
+checks of the grade (``make GRADE=8800 grade_own_checks``) ran at commit
+8904409 on those two layouts, their flat timing with the make rule's command
+on the sign-off runs' netlists and extraction. The release 1.2 run is
+``make signoff`` at release 1.2, and it was not made when this table was
+filled.
 
 Bench runs are named by their test (``+test=`` of the testbench). Layout runs
 are named by their make target (slice_place, slice_cts, slice_route,
@@ -290,8 +296,10 @@ yet is listed as open.
        ``signoff/pending`` holds none of its items, and otherwise with the
        ordinary bars (SIGNOFF OPEN). It reports every configuration's verdict
        and goes on past each one.
-     - The release 1.2 run: ``hpt_slice_8800`` PENDING, ``hpt_top_8800``
-       PENDING.
+     - Whole sign-off runs with the ordinary bars: ``hpt_slice_8800`` SIGNOFF
+       PASS (commit 9e6d4ff), ``hpt_top_8800`` SIGNOFF PASS (commit 6d6b7ef),
+       with nothing pending. How ``make signoff`` picks the bars is shown only
+       by the release 1.2 run, which is not made yet.
    * - 16
      - Resynthesis at 0.909 ns, upsizing and hold buffers must fit in the
        frozen slice outline, where the floorplan step stops once utilization
@@ -303,47 +311,55 @@ yet is listed as open.
        Every run of the grade reports utilization per level, and an overflow
        is listed as a miss.
      - Utilization per level in each run record of the grade in ``runs/``.
-       First build, floorplan step: slice 53.06%, spine 50.08%. The release
-       1.2 run: slice PENDING, spine PENDING.
+       First build, floorplan step: slice 53.06%, spine 50.08%. Sign-off of the
+       slice at 9e6d4ff: 53.59%. Layout targets of the own checks at 8904409:
+       slice 53.59%, spine 52.23% of the core between the slice columns (51%
+       planned).
    * - 17
      - A scan path in func and bist runs from a top pin through the top's wire
        and a slice's hop, and with the pins and slice places frozen the
        1.0 GHz grade's 0.5 ns at the pins leaves it little or no slack at
        0.909 ns.
      - serious
-     - The plan derives each path from a top pin through a slice as the
-       chip's budget, the top's wire and the slice's hop against 879 ps. The
-       grade gives every test pin 0.40 ns outside in every mode, which the
-       chip meets with its test registers within about 60 um of the south
-       edge. Since commit 91e4902 the slice's scan pins get 0.65 ns outside
-       in func and bist, the test pin's 400 ps and up to 221 ps of top wire,
-       so the slice's own sign-off covers its part.
-     - Flat setup through the slices' scan ports in func and bist at SS
-       (``make GRADE=8800 grade_own_checks``, flat timing lines). First build:
-       +151.9 ps (``scan_in[11]``) and +157.6 ps (``scan_out[11]``). The
-       release 1.2 run: PENDING.
+     - The plan derives each path from a top pin through a slice as the chip's
+       budget, the top's wire and the slice's hop against 879 ps. The grade
+       gives every test pin 0.40 ns outside in every mode, which the chip meets
+       with its test registers within about 60 um of the south edge. Since
+       commit 91e4902 the slice's scan pins get 0.65 ns outside in func and
+       bist, the test pin's 400 ps and up to 221 ps of top wire, so the slice's
+       own sign-off covers its part.
+     - Flat setup through the slices' scan ports in func and bist at SS (``make
+       GRADE=8800 grade_own_checks``, flat timing lines). First build: +151.9
+       ps (``scan_in[11]``) and +157.6 ps (``scan_out[11]``). The own checks at
+       8904409, func and bist alike: +143.8 ps (``scan_in[3]`` into
+       ``u_slice0``) and +108.8 ps (``u_slice0`` to ``scan_out[3]``).
    * - 18
      - The slice's least input delay was derived from a top register and one
        buffer at FF, and SLVT on the cells that drive slice inputs in the
        grade's own top could bring the real least below it while the slice's
        hold margin is a few picoseconds.
      - serious
-     - The least input delay is measured on the grade's own launch cells at
-       FF (plan, section Speed grade 8800). On the first build the least
-       register-launched input is 51.65 ps at ``u_slice3/snoop_valid`` from
-       an RVT ``SDFHx1``, and the top clocks the launch register of
+     - The least input delay is measured on the grade's own launch cells at FF
+       (plan, section Speed grade 8800). On the first build the least
+       register-launched input is 51.65 ps at ``u_slice3/snoop_valid`` from an
+       RVT ``SDFHx1``, and the top clocks the launch register of
        ``u_slice0/snoop_valid`` 31.5 ps ahead of that slice's mean, so commit
        91e4902 sets the least input delay to 0.02 ns. The ``scan_in`` ports,
        driven from the chip's pins at a least delay of 0, reach the slices
-       24.77 ps later, while the slices' means trail the top's by up to
-       25.7 ps, so they get -10 ps. SLVT on the launch cells with the same
-       clock lead would not be covered, and flat hold guards that case. Ideas
-       on clock latency are judged after the clock tree at SS and FF, not at
+       24.77 ps later, while the slices' means trail the top's by up to 25.7
+       ps, so they get -10 ps. SLVT on the launch cells with the same clock
+       lead would not be covered, and flat hold guards that case. Ideas on
+       clock latency are judged after the clock tree at SS and FF, not at
        placement.
-     - Flat hold at FF into every slice input in func, bist and shift
-       (``make GRADE=8800 grade_own_checks``, flat timing lines). First
-       build, func and shift: +9.9 ps at ``u_slice1/scan_in[1]``, +33.6 ps at
-       ``u_slice0/snoop_valid``. The release 1.2 run: PENDING.
+     - Flat hold at FF into every slice input in func, bist and shift (``make
+       GRADE=8800 grade_own_checks``, flat timing lines). First build, func and
+       shift: +9.9 ps at ``u_slice1/scan_in[1]``, +33.6 ps at
+       ``u_slice0/snoop_valid``. The own checks at 8904409, func, bist and
+       shift alike: +20.96 ps at ``u_slice3`` (from ``scan_in[14]``), +41.94 ps
+       at ``u_slice1`` (``scan_in[4]``), +42.74 ps at ``u_slice0`` and +57.20
+       ps at ``u_slice2`` (both ``snoop_addr`` from P0). The slice's own
+       sign-off at 9e6d4ff holds its inputs with +2.0 ps at SS and +7.4 ps at
+       FF.
    * - 19
      - Sign-off's crossing check is structural and passes alike at 1.0 and
        0.909 ns, while the 1.0 GHz constraints bound each ring crossing path
@@ -363,8 +379,10 @@ yet is listed as open.
      - The loop keeps its one cycle, built in LVT with SLVT where needed and
        with the RAM clocks on the register tree. The first build's slice
        routes at +42.4 ps in the router's own timing.
-     - Sign-off's timing report of ``hpt_slice_8800``, setup at SS in func
-       and bist: PENDING.
+     - Sign-off of ``hpt_slice_8800`` at 9e6d4ff, setup at SS: +35.9 ps in func
+       and in bist, both on the loop itself (``g_way[0].u_way.read_data[22]``
+       to way RAM 0's ``wdata_in[0]``). Flat in the own checks at 8904409:
+       +35.88 ps on the same path in ``u_slice0``.
    * - G2
      - In the cycle of each B handshake the writer adds and subtracts on its
        24-bit outstanding count, and it loads the closing line's 24-bit count
@@ -377,9 +395,14 @@ yet is listed as open.
        build, top timed with the slice's view at SS: +261.7 ps into
        ``u_axi_writer.outstanding`` and +159.5 ps into
        ``u_axi_writer.target_ahead``.
-     - Sign-off's timing report of ``hpt_top_8800``: PENDING. The bench runs
-       blatency and ``axi_error,stray`` at 0.909 ns (run record Testbench at
-       other core clock periods).
+     - Sign-off of ``hpt_top_8800`` at 6d6b7ef gives no figure for the count
+       alone. Its worst setup at SS, +113.0 ps in func and bist, is on
+       ``axi_wready`` into the staging RAMs' read register, so the count has at
+       least that. Flat in the own checks at 8904409: +193.46 ps into
+       ``u_axi_writer.outstanding[23]`` at SS, func and bist. The load of
+       ``target_ahead`` was not probed on this build. The bench runs blatency
+       and ``axi_error,stray`` at 0.909 ns (run record Testbench at other core
+       clock periods).
    * - G3
      - Resynthesis at 0.909 ns puts more LVT and SLVT cells and new buffers on
        short paths, so hold at FF can fail in func, bist or shift, at the
@@ -388,9 +411,10 @@ yet is listed as open.
      - Hold is repaired at FF in every mode at both levels with the 8 ps
        uncertainty and 10 ps of margin. The shift mode's ring-to-core
        exceptions of the 1.0 GHz top stay.
-     - Sign-off's timing of ``hpt_slice_8800`` and ``hpt_top_8800``, hold at
-       FF in func, bist and shift: slice PENDING, top PENDING. Flat hold at FF
-       (``make GRADE=8800 grade_own_checks``): PENDING.
+     - Sign-off's timing of ``hpt_slice_8800`` and ``hpt_top_8800``, hold at FF
+       in func, bist and shift: slice +7.4 ps (9e6d4ff), top +9.5 ps (6d6b7ef),
+       and at SS +2.0 and +28.6 ps. Flat hold in the own checks at 8904409,
+       every mode: +9.62 ps at FF, +28.34 ps at SS.
    * - G4
      - RAM power scales to 6.6 and 9.9 mW at 1.1 GHz, so every static drop on
        the frozen grid grows by 10%, and the plan's estimate at the 36 um bump
@@ -400,8 +424,9 @@ yet is listed as open.
        scaled by 1.1 give 0.56% and 1.93% (plan, section Speed grade 8800),
        so the frozen grid and bump pitch are kept and the layout checks
        decide.
-     - ``signoff run --only layout`` of ``hpt_slice_8800`` and
-       ``hpt_top_8800`` in the release 1.2 run: slice PENDING, top PENDING.
+     - IR drop in the whole sign-off runs: slice 0.558% on VDD and 0.456% on
+       VSS (9e6d4ff, share 0.75%), top 1.797% on VDD and 1.925% on VSS
+       (6d6b7ef, share 2.25%).
    * - G5
      - A ring crossing path that takes longer than 909 ps breaks no
        structural check and passes the 1.0 GHz bound.
@@ -411,8 +436,12 @@ yet is listed as open.
        ``clk`` to ``ring_clk`` (212 endpoints), +521.2 ps from ``ring_clk``
        to ``clk`` (149), +200.5 ps from ``scan_in[19]`` into the ring_clk
        chain.
-     - The max-delay paths' slack in sign-off's timing report of
-       ``hpt_top_8800``, func and bist: PENDING.
+     - Flat in the own checks at 8904409, func and bist at SS: +574.39 ps from
+       ``clk`` to ``ring_clk`` registers, +163.42 ps from ``scan_in[19]`` into
+       the ring_clk chain and +512.34 ps from ``ring_clk`` to ``clk``. Sign-off
+       of ``hpt_top_8800`` at 6d6b7ef gives no separate figure for the
+       max-delay paths, and its worst setup in func and bist (+113.0 ps) takes
+       them in.
    * - G6
      - The host frees lines over the 250 MHz ring, so at 0.909 ns the writer
        sends about 10% more lines while a ``REC_TAIL`` write crosses (up to
@@ -424,31 +453,36 @@ yet is listed as open.
        1.0 ns over the period (256 lines at 0.909 ns), and the integration
        notes ask the chip's host to size ``REC_SIZE`` the same way.
      - stall at 0.909 ns (run record Testbench at other core clock periods).
-       The bench of ``hpt_top_8800``'s sign-off at 0.909 ns: PENDING.
+       The bench of ``hpt_top_8800``'s sign-off at 0.909 ns (6d6b7ef): all
+       twelve runs pass, stall among them.
    * - G7
      - The paths from top pins through a slice of row 17, at SS for setup in
        func and bist and at FF for hold in every mode.
      - serious
      - As row 17, with the test pins' least delay of 0 also checked for hold
        into the slices (row 18).
-     - Flat timing of the grade, setup at SS and hold at FF through the scan
-       ports: PENDING.
+     - Flat timing in the own checks at 8904409: setup at SS in func and bist
+       +143.8 ps into the slices' ``scan_in`` and +108.8 ps from their
+       ``scan_out``. Hold at FF: +20.96 ps into ``scan_in`` (``u_slice3``) in
+       every mode, and +97.14 ps from ``scan_out`` in func and bist, where
+       alone the scan pins are probed.
    * - G8
      - The area headroom of row 16 on every run, not only on the first.
      - serious
      - As row 16.
-     - Utilization per level and run in ``runs/``, the release 1.2 run:
-       PENDING.
+     - Utilization per level and run in ``runs/``. Whole sign-off run of the
+       slice at 9e6d4ff: 53.59%. Spine 52.23% in the own checks at 8904409.
    * - G9
      - Hold into every slice input flat, including the ``scan_in`` ports that
        the chip drives through the top (row 18).
      - serious
      - As row 18. Since commit 91e4902 the slice's 0.02 ns covers the first
-       build's least launch with its clock lead, and the ``scan_in`` ports'
-       -10 ps covers the top's input buffer and wire with the slices' later
-       clock.
-     - Flat hold at FF into every slice input in func, bist and shift, the
-       release 1.2 run: PENDING.
+       build's least launch with its clock lead, and the ``scan_in`` ports' -10
+       ps covers the top's input buffer and wire with the slices' later clock.
+     - Flat hold at FF into every slice input in func, bist and shift, in the
+       own checks at 8904409: worst +20.96 ps (``u_slice3/scan_in``), and
+       +41.94 ps at the next slice. 58 of each slice's 62 inputs carry a path,
+       the rest being the clock and constants.
 
 Mutants
 -------
