@@ -318,3 +318,43 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,490
+   * - grade 8800 run 1 at 4e89b18, slice (:doc:`grade_8800`)
+     - PASS but record, ordinary bars
+     - +56.9
+     - 0
+     - +8.1
+     - 
+     - 0
+     - 
+   * - grade 8800 run 2 at 91e4902, slice (:doc:`grade_8800`)
+     - FAIL: slack (hold at SS)
+     - +39.3
+     - 0
+     - -0.9
+     - 
+     - 0
+     - 1,840
+   * - grade 8800 run 3 at 9e6d4ff, slice (:doc:`grade_8800`)
+     - PASS, ordinary bars, recorded
+     - +35.9
+     - 0
+     - +2.0
+     - 
+     - 0
+     - 1,837
+   * - grade 8800 run 3 at 9e6d4ff, top (:doc:`grade_8800`)
+     - FAIL: frozen (pins)
+     - +118.8 (slack check alone)
+     - 0
+     - +5.3
+     - 
+     - 
+     - 
+   * - grade 8800 run 4 at 6d6b7ef, top (:doc:`grade_8800`)
+     - PASS, ordinary bars, recorded
+     - +113.0
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 3,507
