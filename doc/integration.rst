@@ -15,7 +15,8 @@ what the chip must provide and what it may use.
 Figures that move with a new layout are kept in the generated tables and in
 the table of section Figures, each with the run that made it. They come from
 the closure run at commit 4d28057 (release 1.0), whose layouts release 1.0.1
-rebuilt byte for byte. Section Release 1.1 gives what its ECO changes.
+rebuilt byte for byte. Section Release 1.1 gives what its ECO changes, and
+section Speed grade 8800 the 1.1 GHz grade.
 Everything else here is fixed by the specification or was frozen with the RTL.
 
 
@@ -726,6 +727,210 @@ therefore takes the smallest power of two of at least 128 lines times
 1.0 ns over the period (256 lines from 0.5 ns up to 1.0 ns), and the chip's
 host should size ``REC_SIZE`` the same way when it runs ``clk`` faster than
 1.0 GHz (run record Testbench at other core clock periods).
+
+
+Speed grade 8800
+----------------
+
+Speed grade 8800 is the subsystem for channel controllers that run DDR5-8800
+at 1:4 gear, so ``clk`` runs at 1.1 GHz (0.909 ns) in func and bist. It has
+the function of release 1.1, the ECO's handling of stray responses included,
+and was synthesized, placed and routed again at 0.909 ns into the outline of
+the 1.0 GHz grade. The chip can therefore place either grade in the same
+floorplan. The grade signs off as ``hpt_slice_8800`` and ``hpt_top_8800``,
+and its derivations are in the Fagersta-HPT plan, section Speed grade 8800.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+* The die, the slice outline, the four slice places and orientations, the
+  plain channels and every pin with its layer and place. Sign-off keeps the
+  ports, pins, pin order and outline of each level against the 1.0 GHz
+  layouts, so sections Outline and Pins and the pin tables serve both grades.
+  The grade's slice abstract has the same size, pins and obstructions as the
+  1.0 GHz one.
+* The reserved M6 bands and the top's blockage over them, the supply pins
+  and the bump lattice.
+* ``ring_clk`` at 4.0 ns, shift at 10 ns, and 30 ps of setup and 8 ps of hold
+  uncertainty.
+* The budgets of the snoop, AXI and register ring pins, and those of
+  ``rst_n``, ``ring_rst_n`` and ``bist_start`` in shift (section Port
+  budgets).
+* The registers and behaviour at the ports. The crossing latencies of the
+  register ring keep their bounds in ns and take about 10% more ``clk``
+  cycles (Fagersta-HPT interface note, section Speed grade 8800).
+* The 20 scan chains on the same pins, with release 1.1's 16,510 flops split
+  a little differently among the spine's chains (port map below), and the
+  BIST run of 7,699 cycles on all 18 RAMs.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - Grade 8800
+   * - ``clk`` in func and bist
+     - 1.0 ns
+     - 0.909 ns
+   * - Function
+     - release 1.0.1 (``hpt_top``), release 1.1 (``hpt_top_eco``)
+     - release 1.1
+   * - Most delay at the test pins (``scan_in``, ``bist_mode``,
+       ``scan_out``, ``bist_done``, ``bist_fail``), every mode
+     - 0.5 ns
+     - 0.4 ns
+   * - Bound of the ring crossings and of ``rst_n`` and ``bist_start`` to
+       their synchronizers
+     - 1.0 ns
+     - 0.909 ns
+   * - Slice ports, most delay outside, each way
+     - 0.55 ns
+     - 0.60 ns
+   * - Slice inputs, least delay
+     - 0.05 ns
+     - 0.02 ns
+   * - Slice ``scan_in`` and ``scan_out`` in func and bist, most delay
+       outside, and least delay of ``scan_in``
+     - 0.55 ns, 0.05 ns
+     - 0.65 ns, -0.01 ns
+   * - RAM power in sign-off, way RAM and staging RAM
+     - 6 mW, 9 mW
+     - 6.6 mW, 9.9 mW
+   * - Netlists, placement, clock tree and routing inside the outline
+     - releases 1.0.1 and 1.1
+     - built again at 0.909 ns
+
+The test pins' budget is the one change that the chip must meet at the
+boundary. At 0.909 ns a test path crosses a slice and the top's channel, so
+the chip gets 0.4 ns at these pins. Its test controller must keep the
+registers that drive and capture them within about 60 um of the south edge
+and clock them within 30 ps of the subsystem's mean arrival.
+
+Views of each grade
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes both grades, each with a manifest of its own that names
+the layouts and sign-off runs behind every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder in ``build/views``
+     - Grade
+     - Layouts
+   * - ``hpt_slice``, ``hpt_top``, ``tests``
+     - 1.0 GHz
+     - release 1.0.1
+   * - ``hpt_top_eco``
+     - 1.0 GHz
+     - release 1.1, the ECO's top over the slice of ``hpt_slice``
+   * - ``grade_8800``, with ``hpt_slice``, ``hpt_top``, ``tests`` and ``doc``
+       under it
+     - 8800
+     - the grade's own
+
+The grade's folder holds the same kinds of view as the 1.0 GHz ones: the
+subsystem GDS, the abstract and Liberty at SS, TT and FF of each level, the
+routed netlists, one SPEF per layout, the constraints of every level, mode and
+corner, the BIST log and the scan trace and shift of the routed netlists, and
+the tables below as ``doc/slice_budgets.rst`` and ``doc/port_map.rst``. The
+grade's top must be read with the grade's own slice views, even though the
+abstracts agree, because the slices' netlists, timing and layout differ. The
+grade's GDS already holds its own slice.
+
+The grade's handed-off constraints were written and checked as in section
+Hand-off constraints, on the extractions of the grade's sign-off runs (section
+Power at 1.1 GHz), with the slice's two bad cases and the same two at the
+grade's top, which all failed as they must (``make GRADE=8800 grade_views``
+at commit 0a87248). Every port agreed to 0.00 ps. An
+SS file read at TT or FF moves port slacks by up to 1.76 ps at the slice and
+0.33 ps at the top, so a chip flow that takes the SS file of a mode for every
+corner should allow for that.
+
+Note that the slice timed alone shows -1.15 ps of hold at SS, at
+``snoop_addr[30]``, with the handed-off file and with the checkout's alike,
+where its sign-off run reads +2.0 ps. The timer's session resolves the
+budget's reference register on its own, and we have not traced the 3.2 ps
+between the two. A chip flow that times the slice on its own will see this
+path. Flat timing of the top with its slices, which judges these inputs,
+holds with 28.34 ps at SS and 9.62 ps at FF.
+
+The table gives the worst slacks of the check, where the checkout's and the
+handed-off files agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup at SS, TT, FF (ps)
+     - Hold at SS, TT, FF (ps)
+   * - ``hpt_slice``
+     - func and bist
+     - 35.88, 117.19, 145.42
+     - -1.15, 5.96, 6.70
+   * - ``hpt_slice``
+     - shift
+     - 5807.46, 5858.19, 5886.42
+     - -1.15, 5.96, 6.70
+   * - ``hpt_top``
+     - func and bist
+     - 113.23, 187.16, 222.83
+     - 28.49, 16.72, 9.47
+   * - ``hpt_top``
+     - shift
+     - 4784.52, 4860.07, 4900.23
+     - 28.49, 16.72, 9.47
+
+Slice port budgets and port map at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: generated/slice_budgets_8800.rst
+
+.. include:: generated/port_map_8800.rst
+
+Power at 1.1 GHz
+~~~~~~~~~~~~~~~~
+
+Sign-off takes the grade's RAM power (6.6 mW a way RAM, 9.9 mW a staging
+RAM), and the top takes each slice at the power of the slice's own run. The
+figures are estimates (section Estimates), from the sign-off runs of
+``hpt_slice_8800`` and ``hpt_top_8800`` on the grade's layouts of commit
+9e6d4ff. The macros are the four way RAMs in the slice, and the four slices
+and two staging RAMs at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at 1.1 GHz (mW)
+     - Macros among it (mW)
+     - 1.0 GHz grade (mW)
+   * - ``hpt_slice``, each copy
+     - 53.8
+     - 50.6
+     - 49.0
+   * - ``hpt_top``, the whole subsystem
+     - 251.1
+     - 241.2
+     - 228
+
+Host ring size
+~~~~~~~~~~~~~~
+
+The rule of section Host ring and the core clock gives the grade's figure.
+The testbench's host kept 8 of 128 lines free at 1.0 ns, so it needed about
+120 lines in flight. At 0.909 ns the writer sends its backlog 10% faster while
+the host's service time stays the same in ns, so the same host needs about
+132 lines, more than 128. The smallest power of two of at least
+128 x 1.0 / 0.909 = 140.8 lines is 256 lines (16 KiB at 64 bytes a line), and
+the testbench's stall run passes at 0.909 ns with that ring (run record
+Testbench at other core clock periods). A host at 1.1 GHz should therefore set
+``REC_SIZE`` to at least 256, or to its own 1.0 GHz figure times 1.1,
+rounded up to a power of two.
 
 
 Estimates
