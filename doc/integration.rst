@@ -898,9 +898,10 @@ Power at 1.1 GHz
 Sign-off takes the grade's RAM power (6.6 mW a way RAM, 9.9 mW a staging
 RAM), and the top takes each slice at the power of the slice's own run. The
 figures are estimates (section Estimates), from the sign-off runs of
-``hpt_slice_8800`` and ``hpt_top_8800`` on the grade's layouts of commit
-9e6d4ff. The macros are the four way RAMs in the slice, and the four slices
-and two staging RAMs at the top.
+``hpt_slice_8800`` on the slice's layout of commit 9e6d4ff and of
+``hpt_top_8800`` on the top's layout of commit 6d6b7ef. The macros are the
+four way RAMs in the slice, and the four slices and two staging RAMs at the
+top.
 
 .. list-table::
    :header-rows: 1
