@@ -135,8 +135,24 @@ The slice's whole sign-off of run 3 (``signoff run signoff/hpt_slice_8800.toml
      - 90%
 
 The worst setup path is risk (a) of the grade, the way RAM loop from the
-collars' read registers through the set compare and the write-data select
-into the RAM's write pins.
+collars' read registers through the set compare, the increment and the
+write-data select into the RAM's write pins. From the run's
+``timing/func/SS/setup.rpt``, shortened::
+
+   Startpoint: g_way[0].u_way.read_data[22]$_DFF_P_
+   Endpoint: g_way[0].u_way.u_ram (rising edge-triggered flip-flop clocked by clk)
+     0.1809 ^ g_way[0].u_way.read_data[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     0.2883 v g_way[0].u_way.read_data[22]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     0.4498 ^ _08742_/CON (FAx1_ASAP7_75t_R)
+     0.6712 ^ _08767_/Y (AND2x2_ASAP7_75t_L)
+     0.9736 v _09562_/Y (AO221x2_ASAP7_75t_L)
+     0.9755 v g_way[0].u_way.u_ram/wdata_in[0] (fakeregfile_128x64)
+     1.0831 ^ g_way[0].u_way.u_ram/wclk (fakeregfile_128x64)
+    -0.0550    1.0114   library setup time
+               0.0359   slack (MET)
+
+The RAM's clock pin (0.174 ns after the edge) is reached 6.8 ps before the
+collar's register, so the loop gets no help from the tree.
 
 Run 4: the top's pins from the 1.0 GHz top (6d6b7ef)
 ----------------------------------------------------
