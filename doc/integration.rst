@@ -852,11 +852,21 @@ corner should allow for that.
 
 Note that the slice timed alone shows -1.15 ps of hold at SS, at
 ``snoop_addr[30]``, with the handed-off file and with the checkout's alike,
-where its sign-off run reads +2.0 ps. The timer's session resolves the
-budget's reference register on its own, and we have not traced the 3.2 ps
-between the two. A chip flow that times the slice on its own will see this
-path. Flat timing of the top with its slices, which judges these inputs,
-holds with 28.34 ps at SS and 9.62 ps at FF.
+where its sign-off run reads +2.0 ps. Both sessions read the same
+constraints, derates, libraries and extraction, but each resolves the
+budgets' reference register, the register nearest the clock's mean arrival,
+on its own: sign-off's session takes ``u_update.ahead1_entry[133]``, whose
+early arrival at SS is 155.7 ps, and a plain timing session takes
+``u_queue.g_entry[21].data[37]``, behind a clock gate, at 152.6 ps. The
+input's least delay then counts from a clock edge 3.1 ps earlier, which is
+the whole difference (the hold reports of sign-off's run and of the check in
+the release 1.2 run at d6d74aa). The handed-off files name the plain
+session's register, so that they agree with the checkout's constraints. A
+chip flow that times the slice on its own will see this path at SS; at FF it
+holds with 6.70 ps. Flat timing of the top with its slices, which times these
+inputs from their real launch registers, holds every path through a slice pin
+with 54.55 ps at SS and 20.96 ps at FF, and the whole design with 28.34 ps at
+SS and 9.62 ps at FF (the release 1.2 run).
 
 The table gives the worst slacks of the check, where the checkout's and the
 handed-off files agree.
