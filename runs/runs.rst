@@ -358,3 +358,43 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,507
+   * - release 1.2 at d6d74aa, slice (:doc:`release_1_2`)
+     - PASS, release bars
+     - +99
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 1,837
+   * - release 1.2 at d6d74aa, top of 1.0.1 (:doc:`release_1_2`)
+     - PASS, release bars
+     - +154
+     - 0
+     - +6.0
+     - 
+     - 0
+     - 3,470
+   * - release 1.2 at d6d74aa, ECO top (:doc:`release_1_2`)
+     - PASS, release bars
+     - +63
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 3,490
+   * - release 1.2 at d6d74aa, grade 8800 slice (:doc:`release_1_2`)
+     - PASS, release bars
+     - +35.9
+     - 0
+     - +2.0
+     - 
+     - 0
+     - 1,837
+   * - release 1.2 at d6d74aa, grade 8800 top (:doc:`release_1_2`)
+     - PASS, release bars
+     - +113.0
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 3,507
