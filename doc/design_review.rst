@@ -17,8 +17,9 @@ those of the slice at commit 9e6d4ff and of the top at commit 6d6b7ef. The own
 checks of the grade (``make GRADE=8800 grade_own_checks``) ran at commit
 8904409 on those two layouts, their flat timing with the make rule's command
 on the sign-off runs' netlists and extraction. The release 1.2 run is
-``make signoff`` at release 1.2, and it was not made when this table was
-filled.
+``make signoff`` from a clean checkout of commit d6d74aa with the release
+bars (run record Release 1.2 at d6d74aa); it rebuilt both layouts of the
+grade byte for byte and repeated these figures.
 
 Bench runs are named by their test (``+test=`` of the testbench). Layout runs
 are named by their make target (slice_place, slice_cts, slice_route,
@@ -298,8 +299,14 @@ yet is listed as open.
        and goes on past each one.
      - Whole sign-off runs with the ordinary bars: ``hpt_slice_8800`` SIGNOFF
        PASS (commit 9e6d4ff), ``hpt_top_8800`` SIGNOFF PASS (commit 6d6b7ef),
-       with nothing pending. How ``make signoff`` picks the bars is shown only
-       by the release 1.2 run, which is not made yet.
+       with nothing pending. The release 1.2 run at d6d74aa, with
+       ``signoff/pending`` empty, ran both of the grade's configurations with
+       the release bars and reported all five verdicts: SIGNOFF PASS for each
+       (hpt_slice_8800 30 checks, hpt_top_8800 31). The case of a listed miss
+       did not arise. ``make -n signoff SIGNOFF_ARGS=--release`` in a clone of
+       d6d74aa with a row ``hpt_top_8800:`` added to ``signoff/pending``
+       lists both of the grade's runs without ``--release`` and the 1.0 GHz
+       runs with it; such a run was not made whole.
    * - 16
      - Resynthesis at 0.909 ns, upsizing and hold buffers must fit in the
        frozen slice outline, where the floorplan step stops once utilization
