@@ -179,6 +179,9 @@ with ``HOME`` unset and four CPUs, passed 13 steps in 886 s, among them the
 grade's design and bench checks on both configurations and its synthesis.
 The integration run of the submission that landed d6d74aa passed in 455 s.
 
+``.ci/run`` on a fresh clone of 819d0b9, the commit that added this record,
+with ``HOME`` unset and eight CPUs, passed 13 steps in 256 s.
+
 Not run or left open
 --------------------
 
