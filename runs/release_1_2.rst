@@ -69,6 +69,45 @@ From the log::
    hpt_slice_8800: SIGNOFF PASS (release bars)
    hpt_top_8800: SIGNOFF PASS (release bars)
 
+The grade's top run, each check with the time it had finished by, from the
+log::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  frozen       4 of 4 items passed, 43 s
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  crossings    9 of 9 items passed, 114 s
+   PASS  parasitics   3 of 3 items passed, 124 s
+   PASS  slack        66 of 66 items passed, 124 s
+   PASS  electrical   19 of 19 items passed, 124 s
+   PASS  corners      14 of 14 items passed, 127 s
+   PASS  lvs          7 of 7 items passed, 193 s
+   PASS  routing      6 of 6 items passed, 266 s
+   PASS  equiv        6 of 6 items passed, 266 s
+   PASS  rtl          6 of 6 items passed, 271 s
+   PASS  constrained  26 of 26 items passed, 287 s
+   PASS  clocks       24 of 24 items passed, 287 s
+   PASS  exceptions   3 of 3 items passed, 287 s
+   PASS  sdc          30 of 30 items passed, 287 s
+   PASS  macros       11 of 11 items passed, 324 s
+   PASS  bench        16 of 16 items passed, 327 s
+   PASS  coverage     3 of 3 items passed, 335 s
+   PASS  power        4 of 4 items passed, 385 s
+   PASS  ir           2 of 2 items passed, 480 s
+   PASS  gatesim      24 of 24 items passed, 537 s
+   PASS  mutants      2 of 2 items passed, 743 s
+   PASS  drc          3 of 3 items passed, 762 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS hpt_top_8800: 31 passed; not applicable: antenna, rebuilt, faults
+
 ``signoff/pending`` is empty, so the grade's runs took the release bars too.
 The lock check passed at all five, and the record check compared every figure
 with ``runs/signoff.csv`` and passed at each (24 items a run): the 1.0 GHz
