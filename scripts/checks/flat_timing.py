@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import fnmatch
 import gzip
 import hashlib
 import json
@@ -126,6 +127,12 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes
             figures.setdefault("probe_counts", {})[words[2]] = int(words[3])
         elif words[1] == "input_untimed" and words[2:4] == [mode, corner] and len(words) == 6:
             figures.setdefault("untimed", []).append((words[4], words[5]))
+        elif words[1] == "slice_mean" and words[2:4] == [mode, corner] and len(words) == 7:
+            figures.setdefault("slice_means", {})[words[4]] = (int(words[5]), None if words[6] == "none"
+                                                                else float(words[6]))
+        elif words[1] == "least_input" and words[2:4] == [mode, corner] and len(words) == 8:
+            figures.setdefault("least_inputs", []).append(
+                (words[4], words[5], None if words[6] == "none" else float(words[6]), words[7]))
         elif words[1] == "group_pins" and len(words) == 4:
             figures.setdefault("group_pins", {})[words[2]] = int(words[3])
         elif words[1] == "unannotated_loads":
@@ -196,6 +203,73 @@ def judge_probes(mode, corner, figures, pending):
     return lines
 
 
+LEAST_INPUT = re.compile(r"^set_input_delay \{\*\}\$outside -min (-?[0-9.]+) \[(all_inputs -no_clocks|get_ports (\S+))\]$")
+SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]$")
+
+
+def least_input_budgets(path, budgets=None):
+    """The slice's least input delays in ps, as (default, [(port pattern, delay)]), from a mode's constraint file
+    and the files it sources beside it. A later line for the same ports replaces an earlier one, as in the timer."""
+    path = pathlib.Path(path)
+    default, patterns = budgets if budgets else (None, [])
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        sourced = SOURCED.match(line)
+        if sourced:
+            default, patterns = least_input_budgets(path.parent / sourced.group(1), (default, patterns))
+            continue
+        if not line.startswith("set_input_delay") or " -min " not in line:
+            continue
+        match = LEAST_INPUT.match(line)
+        if not match:
+            raise ValueError(f"{path}: a least input delay that this check cannot read: {line}")
+        if match.group(3) is None:
+            default, patterns = float(match.group(1)), []
+        else:
+            patterns = patterns + [(match.group(3), float(match.group(1)))]
+    if budgets is None and default is None:
+        raise ValueError(f"{path} sets no least input delay on all inputs")
+    return default, patterns
+
+
+def judge_least_inputs(mode, corner, figures, budgets):
+    """Verdict lines of the least input delay into each slice input against the slice's own least input delay."""
+    lines = []
+    key = f"flat_timing_{mode}_{corner}"
+    default, patterns = budgets
+    means = figures.get("slice_means", {})
+    entries = figures.get("least_inputs", [])
+    for copy in SLICES:
+        name = f"{key}_{copy}_least_input"
+        count, mean = means.get(copy, (0, None))
+        if mean is None:
+            lines.append(("FAIL", name, f"no mean clock arrival at the registers of {copy} in {mode} at {corner}"))
+            continue
+        rows = [entry for entry in entries if entry[0] == copy]
+        if not rows:
+            lines.append(("FAIL", name, f"no input of {copy} was measured in {mode} at {corner}"))
+            continue
+        worst = None
+        for _, port, delay, driver in rows:
+            if delay is None:
+                lines.append(("FAIL", name, f"{copy}/{port} has a hold path but no arrival at its driver"))
+                worst = None
+                break
+            budget = default
+            for pattern, value in patterns:
+                if fnmatch.fnmatchcase(port, pattern):
+                    budget = value
+            if worst is None or delay - budget < worst[0]:
+                worst = (delay - budget, port, delay, budget, driver)
+        else:
+            margin, port, delay, budget, driver = worst
+            text = (f"least input {delay:.2f} ps after the mean clk arrival of {copy} ({mean:.2f} ps over {count} "
+                    f"register clock pins) at {port} from {driver}, against its least input delay of {budget:g} ps: "
+                    f"{margin:.2f} ps to spare; {len(rows)} input pins measured")
+            lines.append(("PASS" if margin >= 0 else "FAIL", name, text))
+    return lines
+
+
 def shown(value):
     return "-" if value is None else f"{value:.2f}"
 
@@ -217,6 +291,9 @@ def main():
     parser.add_argument("--probes", action="store_true",
                         help="also time the named paths of the speed grade: the way RAM loop, the outstanding count, "
                              "the ring crossings, the test paths through each slice and hold into each slice input")
+    parser.add_argument("--slice-sdc-dir", metavar="DIR",
+                        help="with --probes: also check at FF that every slice input changes no earlier after the "
+                             "slice's mean clock arrival than the least input delay of DIR/hpt_slice.MODE.sdc")
     parser.add_argument("--slice-budgets", metavar="RST",
                         help="also time the paths through each group of slice ports and write the slice budgets "
                              "with those slacks to RST")
@@ -230,6 +307,15 @@ def main():
 
     # INPUTS
     problems = []
+    least_budgets = {}
+    if args.slice_sdc_dir:
+        if not args.probes:
+            problems.append("--slice-sdc-dir needs --probes")
+        for mode in args.modes.split(","):
+            try:
+                least_budgets[mode] = least_input_budgets(pathlib.Path(args.slice_sdc_dir) / f"hpt_slice.{mode}.sdc")
+            except (OSError, ValueError) as error:
+                problems.append(str(error))
     for level, run in runs.items():
         needed = [run / "layout/final.v"] + [run / f"parasitics/{corner}.spef" for corner in corners]
         problems += [f"{path} missing" for path in needed if not path.is_file()]
@@ -325,6 +411,8 @@ def main():
                     failed.append(name)
             if args.probes:
                 probes = judge_probes(mode, corner, figures, pending)
+                if args.slice_sdc_dir and corner == "FF":
+                    probes += judge_least_inputs(mode, corner, figures, least_budgets[mode])
                 lines += probes
                 failed += [name for verdict, name, _ in probes if verdict == "FAIL"]
     for verdict, name, text in lines:

@@ -255,6 +255,81 @@ if {[info exists ::env(FLAT_PROBES)] && $::env(FLAT_PROBES) eq "1"} {
             puts "FLAT probe $mode $corner ${copy}_inputs hold [expr {$worst eq "" ? "none" : $worst}] $ends"
         }
         close $file
+
+        # Least input delay into every slice input, as the slice's constraints count it: the earliest arrival
+        # at the pin's driver outside the slice, less the mean early arrival of clk at the slice's registers.
+        # The wire from the driver to the pin only adds to it. Clock and constant pins have no hold path and
+        # are left out as above.
+        proc early_arrival {pin} {
+            set earliest ""
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+                    if {$path eq "NULL" || $path eq ""} {
+                        continue
+                    }
+                    set arrival [get_property $path arrival]
+                    if {abs($arrival) < 1e6 && ($earliest eq "" || $arrival < $earliest)} {
+                        set earliest $arrival
+                    }
+                }
+            }
+            return $earliest
+        }
+        set file [open $::env(FLAT_REPORTS)/slice_inputs_least.rpt w]
+        foreach copy $::env(FLAT_SLICES) {
+            set sum 0.0
+            set count 0
+            foreach clock_pin [all_registers -clock clk -clock_pins] {
+                if {[string first "$copy/" [get_full_name $clock_pin]] != 0} {
+                    continue
+                }
+                set arrival [early_arrival $clock_pin]
+                if {$arrival ne ""} {
+                    set sum [expr {$sum + $arrival}]
+                    incr count
+                }
+            }
+            if {$count == 0} {
+                puts "FLAT slice_mean $mode $corner $copy 0 none"
+                continue
+            }
+            set mean [expr {$sum / $count}]
+            puts "FLAT slice_mean $mode $corner $copy $count [format %.2f $mean]"
+            puts $file "$copy mean clk arrival [format %.2f $mean] ps over $count register clock pins"
+            foreach pin [get_pins -quiet $copy/* -filter "direction == input"] {
+                if {[lindex [worst_path -through $pin -path_delay min] 0] eq "none"} {
+                    continue
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+                foreach port [get_ports -quiet -of_objects $net] {
+                    lappend drivers [sta::get_port_pin $port]
+                }
+                set least ""
+                set from -
+                foreach driver $drivers {
+                    if {[sta::Pin_is_hierarchical $driver]} {
+                        continue
+                    }
+                    set arrival [early_arrival $driver]
+                    if {$arrival ne "" && ($least eq "" || $arrival < $least)} {
+                        set least $arrival
+                        set from [get_full_name $driver]
+                    }
+                }
+                set port [string range [get_full_name $pin] [string length "$copy/"] end]
+                if {$least eq ""} {
+                    puts "FLAT least_input $mode $corner $copy $port none -"
+                    puts $file "[get_full_name $pin] none"
+                    continue
+                }
+                set delay [format %.2f [expr {$least - $mean}]]
+                puts "FLAT least_input $mode $corner $copy $port $delay $from"
+                puts $file "[get_full_name $pin] $delay $from"
+            }
+        }
+        close $file
     }
 }
 

@@ -18,7 +18,8 @@ GRADE_TOP_RUN ?= build/signoff/hpt_top_$(GRADE)
 GRADE_RUN_FILES := $(foreach run,$(GRADE_SLICE_RUN) $(GRADE_TOP_RUN),\
   $(addprefix $(run)/,layout/final.v parasitics/SS.spef parasitics/FF.spef report.json))
 GRADE_FLAT_INPUTS := scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl $(GRADE_RUN_FILES) \
-  $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/6_final.def) $(wildcard $(SDC_DIR)/hpt_top.*.sdc)
+  $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/6_final.def) $(wildcard $(SDC_DIR)/hpt_top.*.sdc) \
+  $(wildcard $(SDC_DIR)/hpt_slice.*.sdc)
 GRADE_FLAT_TIMING = python3 scripts/checks/flat_timing.py --lib-dir $(PLATFORM_DIR)/lib/NLDM --layouts $(FLOW_BUILD)
 
 $(filter build/signoff/%,$(GRADE_RUN_FILES)):
@@ -38,20 +39,24 @@ grade_flat_runs = rm -rf $(1) && mkdir -p $(1)/hpt_slice $(1)/hpt_top \
 $(CHECKS_BUILD)/flat_timing.pass: $(call content,$(GRADE_FLAT_INPUTS) signoff/pending)
 	$(call grade_flat_runs,$(CHECKS_BUILD)/flat_runs)
 	$(GRADE_FLAT_TIMING) --slice-run $(CHECKS_BUILD)/flat_runs/hpt_slice --top-run $(CHECKS_BUILD)/flat_runs/hpt_top \
-	  --sdc-dir $(SDC_DIR) --probes --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/flat_timing > $(CHECKS_BUILD)/flat_timing.txt; \
+	  --sdc-dir $(SDC_DIR) --probes --slice-sdc-dir $(SDC_DIR) --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/flat_timing \
+	  > $(CHECKS_BUILD)/flat_timing.txt; \
 	  status=$$?; cat $(CHECKS_BUILD)/flat_timing.txt; exit $$status
 	touch $@
 
 # The bad case cuts the period to 500 ps in a copy of the grade's functional constraints, so setup, the way RAM
 # loop and the outstanding count must fail at SS. Its hold uncertainty of 150 ps must fail hold at FF into
 # every slice. It also declares the paths from clk to ring_clk false, so that crossing has no path, which
-# must fail as well.
+# must fail as well. Its slice file asks for a least input delay of 60 ps, above what the top gives any slice
+# input, so the least input into every slice must fail.
 GRADE_FLAT_BAD := tests/cases/checks_bad_8800
 
-$(CHECKS_BUILD)/flat_timing_bad.pass: $(call content,$(GRADE_FLAT_INPUTS) $(GRADE_FLAT_BAD)/hpt_top.func.sdc)
+$(CHECKS_BUILD)/flat_timing_bad.pass: $(call content,$(GRADE_FLAT_INPUTS) $(GRADE_FLAT_BAD)/hpt_top.func.sdc \
+  $(GRADE_FLAT_BAD)/hpt_slice.func.sdc)
 	$(call grade_flat_runs,$(CHECKS_BUILD)/flat_runs_bad)
 	$(GRADE_FLAT_TIMING) --slice-run $(CHECKS_BUILD)/flat_runs_bad/hpt_slice \
-	  --top-run $(CHECKS_BUILD)/flat_runs_bad/hpt_top --sdc-dir $(GRADE_FLAT_BAD) --probes --modes func --corners SS,FF \
+	  --top-run $(CHECKS_BUILD)/flat_runs_bad/hpt_top --sdc-dir $(GRADE_FLAT_BAD) --probes \
+	  --slice-sdc-dir $(GRADE_FLAT_BAD) --modes func --corners SS,FF \
 	  --jobs 2 --pending /dev/null --out $(CHECKS_BUILD)/flat_timing_bad > $(CHECKS_BUILD)/flat_timing_bad.txt; \
 	  status=$$?; cat $(CHECKS_BUILD)/flat_timing_bad.txt; test $$status -ne 0
 	grep -q '^FAIL flat_timing_func_SS_setup: worst setup slack -' $(CHECKS_BUILD)/flat_timing_bad.txt
@@ -62,6 +67,8 @@ $(CHECKS_BUILD)/flat_timing_bad.pass: $(call content,$(GRADE_FLAT_INPUTS) $(GRAD
 	grep -q '^NOTE flat_timing_func_SS_period: clk 500.00 ps' $(CHECKS_BUILD)/flat_timing_bad.txt
 	grep -q '^FAIL flat_timing_func_FF_hold: worst hold slack -' $(CHECKS_BUILD)/flat_timing_bad.txt
 	test $$(grep -c '^FAIL flat_timing_func_FF_u_slice[0-3]_inputs_hold: hold slack -' \
+	  $(CHECKS_BUILD)/flat_timing_bad.txt) -eq 4
+	test $$(grep -c '^FAIL flat_timing_func_FF_u_slice[0-3]_least_input: least input .* of 60 ps: -' \
 	  $(CHECKS_BUILD)/flat_timing_bad.txt) -eq 4
 	touch $@
 
