@@ -366,7 +366,13 @@ yet is listed as open.
        at ``u_slice1`` (``scan_in[4]``), +42.74 ps at ``u_slice0`` and +57.20
        ps at ``u_slice2`` (both ``snoop_addr`` from P0). The slice's own
        sign-off at 9e6d4ff holds its inputs with +2.0 ps at SS and +7.4 ps at
-       FF.
+       FF. Least input delay into every slice input at FF against the slice's
+       own (flat timing line ``least_input``, added at 23a9df6 and run on the
+       release 1.2 build of d6d74aa): data inputs arrive at least 47.48 ps
+       after the slice's mean clock arrival (``u_slice0/ctl_harvest``), 27.48
+       ps over the 20 ps, and ``scan_in`` at least 7.24 ps after it
+       (``u_slice3/scan_in[2]``), 17.24 ps over the -10 ps, in func, bist and
+       shift alike.
    * - 19
      - Sign-off's crossing check is structural and passes alike at 1.0 and
        0.909 ns, while the 1.0 GHz constraints bound each ring crossing path
@@ -489,7 +495,13 @@ yet is listed as open.
      - Flat hold at FF into every slice input in func, bist and shift, in the
        own checks at 8904409: worst +20.96 ps (``u_slice3/scan_in``), and
        +41.94 ps at the next slice. 58 of each slice's 62 inputs carry a path,
-       the rest being the clock and constants.
+       the rest being the clock and constants. Against the derived least input
+       delays themselves (row 18): 17.24 ps to spare at worst, at
+       ``u_slice3/scan_in[2]``. The same measurement on the 1.0 GHz layouts,
+       run once by hand in func at FF and not one of their own checks, finds
+       two ``scan_in`` pins under that grade's 50 ps: ``u_slice3/scan_in[3]``
+       at 31.23 ps and ``u_slice1/scan_in[3]`` at 49.75 ps, while flat hold
+       into the slice inputs holds (+12.74 ps at ``u_slice3``).
 
 Mutants
 -------

@@ -239,3 +239,42 @@ Not run or left open
   records are those of release 1.1.1 for 1.0 GHz and the grade's run record.
 * Timing, power and IR-drop figures that touch the RAMs rest on their
   typical-only views and are estimates.
+
+After the run: least input delay into the slices
+------------------------------------------------
+
+Risk (i) asks for hold into every slice input against the derived least input
+delay. The own checks of the run judged flat hold into every slice input; at
+23a9df6 the grade's flat timing also measures, at FF, how early each slice
+input changes after that slice's mean clock arrival (the earliest arrival at
+the pin's driver outside the slice, less the mean early arrival of ``clk`` at
+the slice's register clock pins) and judges it against the least input delay
+of the slice's constraints for the mode. ``make GRADE=8800
+build/grade_8800/checks/flat_timing.pass
+build/grade_8800/checks/flat_timing_bad.pass`` with that commit's check
+files on the release run's build passed, and the bad case (60 ps on every
+input) failed at all four slices::
+
+   PASS flat_timing_func_FF_u_slice0_least_input: least input 47.48 ps after the mean clk arrival of u_slice0 (158.95 ps over 3083 register clock pins) at ctl_harvest from rebuffer1592/Y, against its least input delay of 20 ps: 27.48 ps to spare; 58 input pins measured
+   PASS flat_timing_func_FF_u_slice1_least_input: least input 49.02 ps after ... at ctl_parity_inject ...: 29.02 ps to spare
+   PASS flat_timing_func_FF_u_slice2_least_input: least input 62.83 ps after ... at snoop_addr[16] ...: 42.83 ps to spare
+   PASS flat_timing_func_FF_u_slice3_least_input: least input 7.24 ps after the mean clk arrival of u_slice3 (159.41 ps over 3083 register clock pins) at scan_in[2] from input5207/Y, against its least input delay of -10 ps: 17.24 ps to spare; 58 input pins measured
+
+bist and shift read the same. The other lines of the check did not move.
+
+The same script was run once by hand on the 1.0 GHz layouts of this build
+(``--probes --slice-sdc-dir constraints --modes func --corners FF``); it is
+not one of the 1.0 GHz own checks, whose rules are unchanged. Two
+``scan_in`` pins change earlier than the 50 ps least input delay that the
+1.0 GHz slice is signed off with::
+
+   PASS flat_timing_func_FF_u_slice0_least_input: least input 54.83 ps ... at snoop_addr[7] ...: 4.83 ps to spare
+   FAIL flat_timing_func_FF_u_slice1_least_input: least input 49.75 ps after the mean clk arrival of u_slice1 (152.67 ps over 3083 register clock pins) at scan_in[3] from load_slew8385/Y, against its least input delay of 50 ps: -0.25 ps to spare; 58 input pins measured
+   PASS flat_timing_func_FF_u_slice2_least_input: least input 66.06 ps ... at scan_in[2] ...: 16.06 ps to spare
+   FAIL flat_timing_func_FF_u_slice3_least_input: least input 31.23 ps after the mean clk arrival of u_slice3 (153.04 ps over 3083 register clock pins) at scan_in[3] from hold11862/Y, against its least input delay of 50 ps: -18.77 ps to spare; 58 input pins measured
+
+Flat hold into the slice inputs holds in the same session (+12.74 ps at
+``u_slice3``, from ``scan_in[15]``), so the chip's timing is met; the 1.0 GHz
+slice's own hold sign-off assumes 18.77 ps more than the top gives at
+``u_slice3/scan_in[3]``. The 1.0 GHz layouts and constraints are left as
+released, and the item is an open one of the README.
