@@ -253,7 +253,7 @@ of the slice's constraints for the mode. ``make GRADE=8800
 build/grade_8800/checks/flat_timing.pass
 build/grade_8800/checks/flat_timing_bad.pass`` with that commit's check
 files on the release run's build passed, and the bad case (60 ps on every
-input) failed at all four slices::
+input) failed at all four slices (lines shortened where marked)::
 
    PASS flat_timing_func_FF_u_slice0_least_input: least input 47.48 ps after the mean clk arrival of u_slice0 (158.95 ps over 3083 register clock pins) at ctl_harvest from rebuffer1592/Y, against its least input delay of 20 ps: 27.48 ps to spare; 58 input pins measured
    PASS flat_timing_func_FF_u_slice1_least_input: least input 49.02 ps after ... at ctl_parity_inject ...: 29.02 ps to spare
@@ -266,7 +266,7 @@ The same script was run once by hand on the 1.0 GHz layouts of this build
 (``--probes --slice-sdc-dir constraints --modes func --corners FF``); it is
 not one of the 1.0 GHz own checks, whose rules are unchanged. Two
 ``scan_in`` pins change earlier than the 50 ps least input delay that the
-1.0 GHz slice is signed off with::
+1.0 GHz slice is signed off with (lines shortened where marked)::
 
    PASS flat_timing_func_FF_u_slice0_least_input: least input 54.83 ps ... at snoop_addr[7] ...: 4.83 ps to spare
    FAIL flat_timing_func_FF_u_slice1_least_input: least input 49.75 ps after the mean clk arrival of u_slice1 (152.67 ps over 3083 register clock pins) at scan_in[3] from load_slew8385/Y, against its least input delay of 50 ps: -0.25 ps to spare; 58 input pins measured
