@@ -133,13 +133,29 @@ $(SLICE_VIEWS)/hpt_slice.lef: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.odb
 	@mkdir -p $(SLICE_VIEWS)
 	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)),abstract,abstract_routed)
 
+# The routed views are written from the extraction that sign-off makes of the routed slice, the one that
+# the top's sign-off, flat timing and the SPEF view read, so that the top is timed with the slice's wires as
+# they are signed off. The flow's own extraction gives up to 8 ps more on a slice port's arc.
+SLICE_SIGNOFF_CONFIG ?= signoff/hpt_slice.toml
+SLICE_EXTRACTION     = $(FLOW_BUILD)/hpt_slice/extraction
+SLICE_EXTRACTION_SPEFS = $(addprefix $(SLICE_EXTRACTION)/parasitics/,SS.spef TT.spef FF.spef)
+
+$(SLICE_EXTRACTION_SPEFS) &: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.def $(FLOW_BUILD)/hpt_slice/6_final.gds \
+  $(SLICE_SIGNOFF_CONFIG) $(lefs_hpt_slice))
+	signoff run $(SLICE_SIGNOFF_CONFIG) --only parasitics --out $(SLICE_EXTRACTION) > $(FLOW_BUILD)/hpt_slice/logs/extraction.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/hpt_slice/logs/extraction.log; exit 1)
+	grep -q '^PASS  *parasitics' $(FLOW_BUILD)/hpt_slice/logs/extraction.log
+
 $(SLICE_VIEWS)/hpt_slice_ss.lib: CORNER_LIBS = $(SS_LIBS)
 $(SLICE_VIEWS)/hpt_slice_tt.lib: CORNER_LIBS = $(TT_LIBS)
 $(SLICE_VIEWS)/hpt_slice_ff.lib: CORNER_LIBS = $(FF_LIBS)
+$(SLICE_VIEWS)/hpt_slice_ss.lib: CORNER_SPEF = SS.spef
+$(SLICE_VIEWS)/hpt_slice_tt.lib: CORNER_SPEF = TT.spef
+$(SLICE_VIEWS)/hpt_slice_ff.lib: CORNER_SPEF = FF.spef
 $(SLICE_VIEWS)/hpt_slice_%.lib: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/timing_view.tcl \
-  $(view_inputs))
+  $(SLICE_EXTRACTION_SPEFS) $(view_inputs))
 	@mkdir -p $(SLICE_VIEWS)
-	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)) VIEW_CORNER=$* \
+	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)) VIEW_CORNER=$* VIEW_SPEF=$(SLICE_EXTRACTION)/parasitics/$(CORNER_SPEF) \
 	  VIEW_LIBS="$(CORNER_LIBS) $(libs_hpt_slice)",timing_view,timing_view_$*)
 
 

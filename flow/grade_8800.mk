@@ -16,6 +16,7 @@ SLICE_SDC      := $(SDC_DIR)/hpt_slice.func.sdc
 TOP_NETLIST    := $(SYNTH_BUILD)/hpt_top/hpt_top.v
 TOP_SDC        := $(SDC_DIR)/hpt_top.func.sdc
 SLICE_VIEW_LIB := $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib
+SLICE_SIGNOFF_CONFIG := signoff/hpt_slice_8800.toml
 DOC_IMAGES     := doc/images/grade_8800
 
 grade_settings_hpt_slice := $(CURDIR)/flow/hpt_slice/grade_8800.tcl

@@ -161,7 +161,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,hpt_slice/hpt_slice_$(c
 # TOP ABSTRACT AND TIMING VIEWS
 # The top is written as the slice is: every layer closed over the die but the M6 bands that the top keeps
 # for the channel controllers' buses, and each corner's timing view in a session of its own with the
-# slice's view of the same corner.
+# slice's view of the same corner and the extraction of the top's sign-off run.
 TOP_VIEW_WORK := $(VIEW_WORK)/hpt_top
 TOP_VIEW_INPUTS := $(FLOW_BUILD)/hpt_top/6_final.odb $(FLOW_BUILD)/hpt_top/plan.json $(FLOW_DIR)/hpt_top/settings.tcl \
   $(FLOW_DIR)/scripts/common.tcl $(grade_settings_hpt_top)
@@ -177,9 +177,10 @@ $(VIEWS)/hpt_top/hpt_top.lef: $(call content,$(TOP_VIEW_INPUTS) $(FLOW_DIR)/scri
 define top_timing_view
 $(call view_entry,hpt_top/hpt_top_$(1).lib,$(FLOW_BUILD)/hpt_top/6_final.odb,timing view of stage 6_final in functional mode)
 $(VIEWS)/hpt_top/hpt_top_$(1).lib: $(call content,$(TOP_VIEW_INPUTS) $(SLICE_VIEWS)/hpt_slice_$(1).lib $(TOP_MACRO_LIBS) \
-  $(FLOW_DIR)/scripts/timing_view.tcl $(wildcard $(SDC_DIR)/hpt_top.*.sdc))
+  $(FLOW_DIR)/scripts/timing_view.tcl $(wildcard $(SDC_DIR)/hpt_top.*.sdc) $(VIEW_SIGNOFF_hpt_top)/parasitics/$(corner_$(1)).spef)
 	@mkdir -p $(TOP_VIEW_WORK) $(VIEW_WORK)/logs $$(@D)
 	$(call level_view,hpt_top,$(call view_env,6_final,$(TOP_VIEW_WORK)) VIEW_CORNER=$(1) \
+	  VIEW_SPEF=$(VIEW_SIGNOFF_hpt_top)/parasitics/$(corner_$(1)).spef \
 	  VIEW_LIBS="$($(corner_$(1))_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/hpt_slice_$(1).lib",timing_view,hpt_top_timing_view_$(1))
 	cp $(TOP_VIEW_WORK)/hpt_top_$(1).lib $$@
 endef

@@ -30,15 +30,28 @@ set routed [expr {$::env(VIEW_STAGE) ne "3_3_detail_place"}]
 if {$routed} {
   set ::clock_tree_built 1
 }
+
+# The routed view serves every mode of the top. The BIST mode pin is driven
+# by a register there, so its paths into the collars are timed in every mode
+# and stay in the view.
+if {$routed} {
+  rename set_case_analysis set_case_analysis_sdc
+  proc set_case_analysis {value objects} {
+    set ports [lsearch -all -inline -not -exact [lmap port $objects { get_full_name $port }] bist_mode]
+    if {[llength $ports]} {
+      set_case_analysis_sdc $value [get_ports $ports]
+    }
+  }
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Ideal clocks and estimated wires on the placed slice; the built tree and
-# extracted wires on the routed one.
+# sign-off's extraction on the routed one. The timer sees no wires from
+# extract_parasitics alone, so the extraction is read from its SPEF.
 if {$routed} {
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
