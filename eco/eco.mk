@@ -331,6 +331,7 @@ ECO_VIEW_SDC_WORK := $(ECO_VIEW_WORK)/sdc
 ECO_VIEW_SDCS := $(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(ECO_VIEWS)/hpt_top.$(mode).$(corner).sdc))
 ECO_VIEW_SDC_INPUTS = $(VIEWS)/$(ECO_VIEWS)/hpt_top.v $(VIEWS)/$(ECO_VIEWS)/hpt_top.spef \
+  $(ECO_SIGNOFF_RUN)/layout/final.odb $(ECO_SIGNOFF_RUN)/report.json \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_slice/hpt_slice_$(corner).lib) $(wildcard constraints/hpt_top.*.sdc) \
   scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl scripts/checks/flat_timing.py
 ECO_VIEW_LIST += $(ECO_VIEW_SDCS) $(ECO_VIEWS)/sdc_check.txt
@@ -345,7 +346,8 @@ $(ECO_VIEW_SDC_WORK)/pass: $(call content,$(ECO_VIEW_SDC_INPUTS))
 	@mkdir -p $(VIEW_WORK)/logs
 	rm -f $(VIEWS)/$(ECO_VIEWS)/hpt_top.*.sdc $(VIEWS)/$(ECO_VIEWS)/sdc_check.txt
 	taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-	  --levels $(ECO_VIEWS) --design $(ECO_VIEWS)=hpt_top --work $(ECO_VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across \
+	  --levels $(ECO_VIEWS) --design $(ECO_VIEWS)=hpt_top --signoff $(ECO_VIEWS)=$(ECO_SIGNOFF_RUN) \
+	  --work $(ECO_VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across \
 	  --out $(VIEWS) --report $(VIEWS)/$(ECO_VIEWS)/sdc_check.txt > $(VIEW_WORK)/logs/sdc_eco.log 2>&1; \
 	  status=$$?; cat $(VIEW_WORK)/logs/sdc_eco.log; exit $$status
 	touch $@

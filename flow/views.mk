@@ -119,15 +119,17 @@ $(EXTRACTION_BAD_OUT).pass: $(call content,$(foreach corner,$(VIEW_CORNERS),\
 # CONSTRAINTS
 # The checkout's constraints count the port budgets from the mean clock arrival through a procedure of the
 # sign-off command, which the chip's tools lack. Each level, mode and corner is written out by the timer once
-# the budgets are resolved, and a fresh session of the views alone must then time every port as the
-# checkout's constraints do. The register that the budgets count from differs between corners, so each
+# the budgets are resolved on sign-off's own database, so that they count from the register that sign-off
+# takes, and a fresh session of the views alone must then time every port as the checkout's constraints do
+# and give sign-off's worst slacks within 0.5 ps. The register that the budgets count from differs between corners, so each
 # corner has a file of its own, and the report says how far the SS file is off at the other corners.
 VIEW_SDC_MODES := func bist shift
 VIEW_SDC_WORK  := $(VIEW_WORK)/sdc
 VIEW_SDC_JOBS  ?= 4
 VIEW_SDCS      := $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(level)/$(level).$(mode).$(corner).sdc)))
-VIEW_SDC_INPUTS = $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).v $(VIEWS)/$(level)/$(level).spef) \
+VIEW_SDC_INPUTS = $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).v $(VIEWS)/$(level)/$(level).spef \
+  $(VIEW_SIGNOFF_$(level))/layout/final.odb $(VIEW_SIGNOFF_$(level))/report.json) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_slice/hpt_slice_$(corner).lib) \
   $(wildcard $(SDC_DIR)/*.sdc) scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl \
   scripts/checks/flat_timing.py
@@ -147,6 +149,7 @@ $(VIEW_SDC_WORK)/pass: $(call content,$(VIEW_SDC_INPUTS))
 	rm -f $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).*.sdc) $(VIEWS)/sdc_check.txt
 	taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
 	  --work $(VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across --out $(VIEWS) --report $(VIEWS)/sdc_check.txt$(VIEW_CONSTRAINTS) \
+	  $(foreach level,$(LEVELS),--signoff $(level)=$(VIEW_SIGNOFF_$(level))) \
 	  > $(VIEW_WORK)/logs/sdc.log 2>&1; status=$$?; cat $(VIEW_WORK)/logs/sdc.log; exit $$status
 	touch $@
 

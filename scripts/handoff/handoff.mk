@@ -108,7 +108,8 @@ floorplan_tables:
 # A grade's edit raises its own budget of that port.
 SDC_BAD := tests/cases/handoff_sdc_bad$(if $(GRADE),_$(GRADE))
 SDC_BAD_OUT := $(HANDOFF_BUILD)/handoff_sdc_bad
-SDC_BAD_INPUTS := $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc $(VIEWS)/hpt_slice/hpt_slice.v \
+SDC_BAD_INPUTS = $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc $(VIEWS)/hpt_slice/hpt_slice.v \
+  $(VIEW_SIGNOFF_hpt_slice)/layout/final.odb $(VIEW_SIGNOFF_hpt_slice)/report.json \
   $(VIEWS)/hpt_slice/hpt_slice.spef $(SDC_DIR)/hpt_slice.bist.sdc $(SDC_DIR)/hpt_slice.ports.sdc \
   $(SDC_DIR)/hpt_slice.func.sdc $(SDC_BAD)/budget.sed scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
 
@@ -124,6 +125,7 @@ $(HANDOFF_BUILD)/handoff_sdc_bad.pass: $(call content,$(SDC_BAD_INPUTS))
 	cp $(SDC_DIR)/hpt_slice.ports.sdc $(SDC_BAD_OUT)/sdc/
 	if taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS)$(VIEW_CONSTRAINTS) \
 	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(SDC_BAD_OUT)/work --check $(SDC_BAD_OUT)/sdc --levels hpt_slice \
+	  --signoff hpt_slice=$(VIEW_SIGNOFF_hpt_slice) \
 	  --modes func,bist --corners SS --jobs 2 > $(SDC_BAD_OUT)/check.txt 2>&1; \
 	then cat $(SDC_BAD_OUT)/check.txt; echo "the bad constraints passed"; exit 1; fi
 	cat $(SDC_BAD_OUT)/check.txt

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import json
 import math
 import os
 import pathlib
@@ -32,13 +33,14 @@ class HandoffError(Exception):
     pass
 
 
-def session(role, level, design, mode, corner, libs, netlist, spef, sdc, out, timeout):
+def session(role, level, design, mode, corner, libs, netlist, spef, sdc, out, timeout, odb=None):
     out.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ, SDC_ROLE=role, SDC_LEVEL=design, SDC_MODE=mode, SDC_CORNER=corner,
                SDC_LIBS=" ".join(str(lib) for lib in libs), SDC_NETLIST=str(netlist), SDC_SPEF=str(spef),
-               SDC_SDC=str(sdc), SDC_OUT=str(out))
+               SDC_SDC=str(sdc), SDC_OUT=str(out), SDC_ODB=str(odb or ""))
     log = out / "sta.log"
-    command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPT)]
+    timer = "openroad" if odb else "sta"
+    command = [timer, "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPT)]
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
@@ -124,6 +126,9 @@ def compare(own, handed):
         if gap > worst[0]:
             worst = (gap, f"worst {kind}")
     for port, slacks in own["ports"].items():
+        # Sign-off's database also holds the supply ports, which carry no path.
+        if port not in handed["ports"] and all(abs(value) > 1e20 for value in slacks):
+            continue
         if port not in handed["ports"]:
             return math.inf, f"{port} missing"
         for kind, mine, theirs in zip(("setup", "hold"), slacks, handed["ports"][port]):
@@ -157,6 +162,10 @@ def main():
     parser.add_argument("--across", action="store_true",
                         help="also time the first corner's file at the other corners, for information")
     parser.add_argument("--tolerance", type=float, default=0.01, help="ps")
+    parser.add_argument("--signoff", action="append", default=[], metavar="FOLDER=RUN",
+                        help="the sign-off run of a view folder's layout: the own constraints are resolved on its "
+                             "database, and each handed-off file must time within --signoff-tolerance of its slacks")
+    parser.add_argument("--signoff-tolerance", type=float, default=0.5, help="ps")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -186,6 +195,12 @@ def main():
                 views.append(args.views / "hpt_slice" / f"hpt_slice_{corner.lower()}.lib")
             problems += [f"{path} missing" for path in views if not path.is_file()]
             inputs[(level, corner)] = (libs + views[2:], views[0], views[1])
+    runs = {}
+    for item in args.signoff:
+        folder, _, run = item.partition("=")
+        runs[folder] = pathlib.Path(run)
+        problems += [f"{path} missing" for path in (runs[folder] / "layout/final.odb", runs[folder] / "report.json")
+                     if not path.is_file()]
     own_sdcs = {(level, mode): args.constraints / f"{designs[level]}.{mode}.sdc" for level in levels for mode in modes}
     problems += [f"{path} missing" for path in own_sdcs.values() if not path.is_file()]
     if args.check:
@@ -200,8 +215,9 @@ def main():
         level, mode, corner = key
         libraries, netlist, spef = inputs[(level, corner)]
         folder = args.work / ".".join(key) / role
+        odb = runs[level] / "layout/final.odb" if role == "own" and level in runs else None
         return session(role, level, designs[level], mode, corner, libraries, netlist, spef, sdc.resolve(), folder,
-                       args.timeout)
+                       args.timeout, odb)
 
     def gather(jobs, into):
         for job in concurrent.futures.as_completed(jobs):
@@ -264,6 +280,31 @@ def main():
             failures.append(test)
         else:
             verdicts.append(f"PASS {test}: worst and per-port slacks within {shown(gap)} ps")
+    # SIGN-OFF
+    # Each handed-off file, timed alone, against the worst slacks that the level's sign-off run reports.
+    for key in keys:
+        level, mode, corner = key
+        if level not in runs or key not in handed:
+            continue
+        figures = json.loads((runs[level] / "report.json").read_text()).get("figures", {})
+        test = "handoff_sdc_signoff_" + "_".join(key)
+        gaps = []
+        texts = []
+        for kind in ("setup", "hold"):
+            name = f"{kind}_slack_{mode}_{corner}_ns"
+            if name not in figures:
+                gaps.append(math.inf)
+                texts.append(f"sign-off's report has no {name}")
+                continue
+            theirs = figures[name] * 1000
+            gaps.append(abs(handed[key][kind] - theirs))
+            texts.append(f"{kind} {shown(handed[key][kind])} ps against sign-off's {theirs:.2f} ps")
+        text = ", ".join(texts)
+        if max(gaps) > args.signoff_tolerance:
+            verdicts.append(f"FAIL {test}: {text}, more than {args.signoff_tolerance:g} ps apart")
+            failures.append(test)
+        else:
+            verdicts.append(f"PASS {test}: {text}")
     for key in keys:
         if key in across and key in own:
             gap, where = compare(own[key], across[key])

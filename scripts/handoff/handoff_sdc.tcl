@@ -12,8 +12,13 @@ suppress_msg 1212 198
 foreach lib $::env(SDC_LIBS) {
     read_liberty $lib
 }
-read_verilog $::env(SDC_NETLIST)
-link_design $::env(SDC_LEVEL)
+# The own constraints are resolved on sign-off's own database where it is given, as sign-off resolves them.
+if {[info exists ::env(SDC_ODB)] && $::env(SDC_ODB) ne ""} {
+    read_db $::env(SDC_ODB)
+} else {
+    read_verilog $::env(SDC_NETLIST)
+    link_design $::env(SDC_LEVEL)
+}
 
 # CONSTRAINTS
 # The project's constraints resolve the port budgets against the propagated tree, so the parasitics come
