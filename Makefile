@@ -143,19 +143,27 @@ $(CHECKS_BUILD)/extract/%/parasitics/SS.spef: $(call content,$(FLOW_BUILD)/%/6_f
 # A speed grade's flat timing and targets have rules of their own in scripts/checks/grade_checks.mk.
 ifeq ($(GRADE),)
 $(CHECKS_BUILD)/flat_timing.pass: $(call content,$(FLAT_INPUTS) $(FLAT_SLICE_RUN)/parasitics/FF.spef \
-  $(FLAT_TOP_RUN)/parasitics/FF.spef $(wildcard constraints/hpt_top.*.sdc) signoff/pending)
+  $(FLAT_TOP_RUN)/parasitics/FF.spef $(wildcard constraints/hpt_top.*.sdc) $(wildcard constraints/hpt_slice.*.sdc) \
+  signoff/pending)
 	mkdir -p $(CHECKS_BUILD)
-	$(FLAT_TIMING) --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/flat_timing > $(CHECKS_BUILD)/flat_timing.txt; status=$$?; \
+	$(FLAT_TIMING) --slice-sdc-dir constraints --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/flat_timing \
+	  > $(CHECKS_BUILD)/flat_timing.txt; status=$$?; \
 	  cat $(CHECKS_BUILD)/flat_timing.txt; exit $$status
 	touch $@
 
-# The bad case cuts the clock period to 600 ps in a copy of the functional constraints, so setup must fail.
-$(CHECKS_BUILD)/flat_timing_bad.pass: $(call content,$(FLAT_INPUTS) tests/cases/checks_bad/hpt_top.func.sdc)
+# The bad case cuts the clock period to 600 ps in a copy of the functional constraints, so setup must fail,
+# and sets every slice port budget beyond what the top gives, so each budget must fail at every slice.
+$(CHECKS_BUILD)/flat_timing_bad.pass: $(call content,$(FLAT_INPUTS) tests/cases/checks_bad/hpt_top.func.sdc \
+  tests/cases/checks_bad/hpt_slice.func.sdc)
 	mkdir -p $(CHECKS_BUILD)
-	$(FLAT_TIMING) --sdc-dir tests/cases/checks_bad --modes func --corners SS --jobs 1 --pending /dev/null \
-	  --out $(CHECKS_BUILD)/flat_timing_bad > $(CHECKS_BUILD)/flat_timing_bad.txt; \
+	$(FLAT_TIMING) --sdc-dir tests/cases/checks_bad --slice-sdc-dir tests/cases/checks_bad --modes func --corners SS \
+	  --jobs 1 --pending /dev/null --out $(CHECKS_BUILD)/flat_timing_bad > $(CHECKS_BUILD)/flat_timing_bad.txt; \
 	  status=$$?; cat $(CHECKS_BUILD)/flat_timing_bad.txt; test $$status -ne 0
 	grep -q '^FAIL flat_timing_func_SS_setup: worst setup slack -' $(CHECKS_BUILD)/flat_timing_bad.txt
+	for budget in least_input input_max output_max output_min; do \
+	  test $$(grep -c "^FAIL flat_timing_func_SS_u_slice[0-3]_$${budget}: .* budget of .* ps: -" \
+	    $(CHECKS_BUILD)/flat_timing_bad.txt) -eq 4 || { echo "$$budget did not fail at every slice"; exit 1; }; \
+	done
 	touch $@
 endif
 

@@ -166,7 +166,8 @@ $(filter build/signoff/%,$(ECO_RUN_FILES) $(ECO_SIGNOFF_RUN)/parasitics/TT.spef 
 ECO_LAYOUTS := $(ECO_BUILD)/layouts
 ECO_FLAT_RUN := $(ECO_CHECKS)/flat_run
 ECO_FLAT_INPUTS := scripts/checks/flat_timing.py scripts/checks/flat_timing.tcl $(FLOW_BUILD)/hpt_slice/6_final.def \
-  $(ECO_FLOW)/6_final.def $(ECO_SLICE_RUN_FILES) $(ECO_RUN_FILES) $(wildcard constraints/hpt_top.*.sdc) signoff/pending
+  $(ECO_FLOW)/6_final.def $(ECO_SLICE_RUN_FILES) $(ECO_RUN_FILES) $(wildcard constraints/hpt_top.*.sdc) \
+  $(wildcard constraints/hpt_slice.*.sdc) signoff/pending
 
 $(ECO_CHECKS)/flat_timing.pass: $(call content,$(ECO_FLAT_INPUTS))
 	rm -rf $(ECO_LAYOUTS) $(ECO_FLAT_RUN) && mkdir -p $(ECO_LAYOUTS) $(ECO_FLAT_RUN)
@@ -176,7 +177,8 @@ $(ECO_CHECKS)/flat_timing.pass: $(call content,$(ECO_FLAT_INPUTS))
 	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' \
 	  $(ECO_SIGNOFF_RUN)/report.json $(ECO_FLOW)/6_final.def > $(ECO_FLAT_RUN)/def.sha256
 	python3 scripts/checks/flat_timing.py --lib-dir $(PLATFORM_DIR)/lib/NLDM --slice-run $(ECO_SLICE_RUN) \
-	  --top-run $(ECO_FLAT_RUN) --layouts $(ECO_LAYOUTS) --jobs $(FLAT_JOBS) --out $(ECO_CHECKS)/flat_timing \
+	  --top-run $(ECO_FLAT_RUN) --layouts $(ECO_LAYOUTS) --slice-sdc-dir constraints --jobs $(FLAT_JOBS) \
+	  --out $(ECO_CHECKS)/flat_timing \
 	  > $(ECO_CHECKS)/flat_timing.txt; status=$$?; cat $(ECO_CHECKS)/flat_timing.txt; exit $$status
 	touch $@
 

@@ -81,7 +81,7 @@ def layout_read(run, level):
     return None, f"{run} (no report.json or def.sha256)"
 
 
-def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes=False):
+def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes=False, budgets=False):
     reports = out / f"{mode}_{corner}"
     reports.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ,
@@ -97,6 +97,9 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes
     env.pop("FLAT_PROBES", None)
     if probes:
         env["FLAT_PROBES"] = "1"
+    env.pop("FLAT_BUDGETS", None)
+    if budgets:
+        env["FLAT_BUDGETS"] = "1"
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                str(pathlib.Path(__file__).with_name("flat_timing.tcl"))]
     log = reports / "sta.log"
@@ -127,12 +130,15 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes
             figures.setdefault("probe_counts", {})[words[2]] = int(words[3])
         elif words[1] == "input_untimed" and words[2:4] == [mode, corner] and len(words) == 6:
             figures.setdefault("untimed", []).append((words[4], words[5]))
-        elif words[1] == "slice_mean" and words[2:4] == [mode, corner] and len(words) == 7:
-            figures.setdefault("slice_means", {})[words[4]] = (int(words[5]), None if words[6] == "none"
-                                                                else float(words[6]))
+        elif words[1] == "slice_mean" and words[2:4] == [mode, corner] and len(words) == 8:
+            figures.setdefault("slice_means", {})[words[4]] = (int(words[5]), optional(words[6]), optional(words[7]))
         elif words[1] == "least_input" and words[2:4] == [mode, corner] and len(words) == 8:
-            figures.setdefault("least_inputs", []).append(
-                (words[4], words[5], None if words[6] == "none" else float(words[6]), words[7]))
+            figures.setdefault("least_inputs", []).append((words[4], words[5], optional(words[6]), words[7]))
+        elif words[1] == "latest_input" and words[2:4] == [mode, corner] and len(words) == 7:
+            figures.setdefault("latest_inputs", []).append((words[4], words[5], optional(words[6])))
+        elif words[1] == "output_required" and words[2:4] == [mode, corner] and len(words) == 8:
+            figures.setdefault("output_required", []).append((words[4], words[5], optional(words[6]),
+                                                               optional(words[7])))
         elif words[1] == "group_pins" and len(words) == 4:
             figures.setdefault("group_pins", {})[words[2]] = int(words[3])
         elif words[1] == "unannotated_loads":
@@ -140,6 +146,10 @@ def run_session(mode, corner, libs, sdc, runs, out, timeout, groups=None, probes
         elif words[1].rstrip(":") in ("done", "error"):
             figures[words[1].rstrip(":")] = " ".join(words[2:])
     return mode, corner, status, figures, log
+
+
+def optional(word):
+    return None if word == "none" else float(word)
 
 
 def expected_probes(mode, corner):
@@ -203,70 +213,118 @@ def judge_probes(mode, corner, figures, pending):
     return lines
 
 
-LEAST_INPUT = re.compile(r"^set_input_delay \{\*\}\$outside -min (-?[0-9.]+) \[(all_inputs -no_clocks|get_ports (\S+))\]$")
+BUDGET = re.compile(r"^set_(input|output)_delay \{\*\}(?:\$outside|\[at_mean_arrival clk\]) -(min|max) (-?[0-9.]+) "
+                    r"\[(all_inputs -no_clocks|all_outputs|get_ports (\S+))\]$")
+PERIOD = re.compile(r"^create_clock -name clk -period ([0-9.]+) \[get_ports clk\]$")
+UNCERTAINTY = re.compile(r"^set_clock_uncertainty -(setup|hold) ([0-9.]+) \[get_clocks clk\]$")
 SOURCED = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+)\]$")
+BUDGET_KINDS = ("input_min", "input_max", "output_max", "output_min")
 
 
-def least_input_budgets(path, budgets=None):
-    """The slice's least input delays in ps, as (default, [(port pattern, delay)]), from a mode's constraint file
-    and the files it sources beside it. A later line for the same ports replaces an earlier one, as in the timer."""
+def read_slice_budgets(path, budgets=None):
+    """The slice's clk period, uncertainty and port budgets in ps from a mode's constraint file and the files it
+    sources beside it, as {"period", "setup", "hold", KIND: (default, [(port pattern, delay)])}. A later line for
+    the same ports replaces an earlier one, as in the timer."""
     path = pathlib.Path(path)
-    default, patterns = budgets if budgets else (None, [])
+    top = budgets is None
+    if top:
+        budgets = {kind: (None, []) for kind in BUDGET_KINDS}
     for line in path.read_text().splitlines():
         line = line.strip()
         sourced = SOURCED.match(line)
         if sourced:
-            default, patterns = least_input_budgets(path.parent / sourced.group(1), (default, patterns))
+            read_slice_budgets(path.parent / sourced.group(1), budgets)
             continue
-        if not line.startswith("set_input_delay") or " -min " not in line:
+        if PERIOD.match(line):
+            budgets["period"] = float(PERIOD.match(line).group(1))
             continue
-        match = LEAST_INPUT.match(line)
+        if UNCERTAINTY.match(line):
+            match = UNCERTAINTY.match(line)
+            budgets[match.group(1)] = float(match.group(2))
+            continue
+        if not re.match(r"^set_(input|output)_delay\b", line):
+            continue
+        match = BUDGET.match(line)
         if not match:
-            raise ValueError(f"{path}: a least input delay that this check cannot read: {line}")
-        if match.group(3) is None:
-            default, patterns = float(match.group(1)), []
+            raise ValueError(f"{path}: a port budget that this check cannot read: {line}")
+        kind = f"{match.group(1)}_{match.group(2)}"
+        default, patterns = budgets[kind]
+        if match.group(5) is None:
+            budgets[kind] = (float(match.group(3)), [])
         else:
-            patterns = patterns + [(match.group(3), float(match.group(1)))]
-    if budgets is None and default is None:
-        raise ValueError(f"{path} sets no least input delay on all inputs")
-    return default, patterns
+            budgets[kind] = (default, patterns + [(match.group(5), float(match.group(3)))])
+    if top:
+        missing = [kind for kind in BUDGET_KINDS if budgets[kind][0] is None]
+        missing += [name for name in ("period", "setup", "hold") if name not in budgets]
+        if missing:
+            raise ValueError(f"{path} sets no {', '.join(missing)} for every port")
+    return budgets
 
 
-def judge_least_inputs(mode, corner, figures, budgets):
-    """Verdict lines of the least input delay into each slice input against the slice's own least input delay."""
+def budget_of(budgets, kind, port):
+    default, patterns = budgets[kind]
+    for pattern, value in patterns:
+        if fnmatch.fnmatchcase(port, pattern):
+            default = value
+    return default
+
+
+def judge_budgets(mode, corner, figures, budgets):
+    """Verdict lines of every slice pin against the slice's own port budgets: the least and largest input delay,
+    and what the top requires of an output for setup and for hold."""
     lines = []
     key = f"flat_timing_{mode}_{corner}"
-    default, patterns = budgets
     means = figures.get("slice_means", {})
-    entries = figures.get("least_inputs", [])
+    period, setup, hold = budgets["period"], budgets["setup"], budgets["hold"]
+    names = {"input_min": "least_input", "input_max": "input_max", "output_max": "output_max",
+             "output_min": "output_min"}
     for copy in SLICES:
-        name = f"{key}_{copy}_least_input"
-        count, mean = means.get(copy, (0, None))
-        if mean is None:
-            lines.append(("FAIL", name, f"no mean clock arrival at the registers of {copy} in {mode} at {corner}"))
+        count, early, late = means.get(copy, (0, None, None))
+        if early is None or late is None:
+            for kind in BUDGET_KINDS:
+                lines.append(("FAIL", f"{key}_{copy}_{names[kind]}",
+                              f"no mean clock arrival at the registers of {copy} in {mode} at {corner}"))
             continue
-        rows = [entry for entry in entries if entry[0] == copy]
-        if not rows:
-            lines.append(("FAIL", name, f"no input of {copy} was measured in {mode} at {corner}"))
-            continue
-        worst = None
-        for _, port, delay, driver in rows:
-            if delay is None:
-                lines.append(("FAIL", name, f"{copy}/{port} has a hold path but no arrival at its driver"))
-                worst = None
-                break
-            budget = default
-            for pattern, value in patterns:
-                if fnmatch.fnmatchcase(port, pattern):
-                    budget = value
-            if worst is None or delay - budget < worst[0]:
-                worst = (delay - budget, port, delay, budget, driver)
-        else:
-            margin, port, delay, budget, driver = worst
-            text = (f"least input {delay:.2f} ps after the mean clk arrival of {copy} ({mean:.2f} ps over {count} "
-                    f"register clock pins) at {port} from {driver}, against its least input delay of {budget:g} ps: "
-                    f"{margin:.2f} ps to spare; {len(rows)} input pins measured")
-            lines.append(("PASS" if margin >= 0 else "FAIL", name, text))
+        rows = {kind: [] for kind in BUDGET_KINDS}
+        for _, port, delay, driver in (entry for entry in figures.get("least_inputs", []) if entry[0] == copy):
+            rows["input_min"].append((port, delay, budget_of(budgets, "input_min", port), f"from {driver}"))
+        for _, port, delay in (entry for entry in figures.get("latest_inputs", []) if entry[0] == copy):
+            rows["input_max"].append((port, delay, budget_of(budgets, "input_max", port), "at the slice's loads"))
+        for _, port, latest, earliest in (entry for entry in figures.get("output_required", []) if entry[0] == copy):
+            rows["output_max"].append((port, latest, budget_of(budgets, "output_max", port), "at its driver"))
+            rows["output_min"].append((port, earliest, budget_of(budgets, "output_min", port), "at its driver"))
+        for kind in BUDGET_KINDS:
+            name = f"{key}_{copy}_{names[kind]}"
+            if not rows[kind]:
+                lines.append(("FAIL", name, f"no pin of {copy} was measured for its {kind.replace('_', ' ')} budget"))
+                continue
+            unmeasured = [port for port, figure, _, _ in rows[kind] if figure is None]
+            if unmeasured:
+                lines.append(("FAIL", name, f"{copy}/{unmeasured[0]} has a path but no figure for its "
+                                            f"{kind.replace('_', ' ')} budget"))
+                continue
+            worst = None
+            for port, figure, budget, where in rows[kind]:
+                # Each figure counts from the slice's mean clk arrival, and each margin is what the top leaves.
+                if kind == "input_min":
+                    margin, text = figure - budget, f"changes {figure:.2f} ps after the mean"
+                elif kind == "input_max":
+                    margin, text = budget - figure, f"arrives {figure:.2f} ps after the mean"
+                elif kind == "output_max":
+                    promised = period - budget - setup
+                    margin, text = figure - promised, (f"is required {figure:.2f} ps after the mean, and the slice "
+                                                       f"delivers by {promised:g} ps")
+                else:
+                    promised = hold - budget
+                    margin, text = promised - figure, (f"must hold until {figure:.2f} ps after the mean, and the "
+                                                       f"slice holds until {promised:g} ps")
+                if worst is None or margin < worst[0]:
+                    worst = (margin, port, text, budget, where)
+            margin, port, text, budget, where = worst
+            lines.append(("PASS" if margin >= 0 else "FAIL", name,
+                          f"{copy}/{port} {text} ({where}; mean clk arrival {early:.2f} ps early, {late:.2f} ps late "
+                          f"over {count} register clock pins) against its {kind.replace('_', ' ')} budget of "
+                          f"{budget:g} ps: {margin:.2f} ps to spare; {len(rows[kind])} pins measured"))
     return lines
 
 
@@ -292,8 +350,8 @@ def main():
                         help="also time the named paths of the speed grade: the way RAM loop, the outstanding count, "
                              "the ring crossings, the test paths through each slice and hold into each slice input")
     parser.add_argument("--slice-sdc-dir", metavar="DIR",
-                        help="with --probes: also check at FF that every slice input changes no earlier after the "
-                             "slice's mean clock arrival than the least input delay of DIR/hpt_slice.MODE.sdc")
+                        help="also check at every corner that the top gives every slice pin the port budgets of "
+                             "DIR/hpt_slice.MODE.sdc, counted from the slice's mean clock arrival")
     parser.add_argument("--slice-budgets", metavar="RST",
                         help="also time the paths through each group of slice ports and write the slice budgets "
                              "with those slacks to RST")
@@ -307,13 +365,11 @@ def main():
 
     # INPUTS
     problems = []
-    least_budgets = {}
+    port_budgets = {}
     if args.slice_sdc_dir:
-        if not args.probes:
-            problems.append("--slice-sdc-dir needs --probes")
         for mode in args.modes.split(","):
             try:
-                least_budgets[mode] = least_input_budgets(pathlib.Path(args.slice_sdc_dir) / f"hpt_slice.{mode}.sdc")
+                port_budgets[mode] = read_slice_budgets(pathlib.Path(args.slice_sdc_dir) / f"hpt_slice.{mode}.sdc")
             except (OSError, ValueError) as error:
                 problems.append(str(error))
     for level, run in runs.items():
@@ -363,7 +419,7 @@ def main():
     # SESSIONS
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(run_session, mode, corner, libs[corner], sdcs[mode].resolve(), runs, out, args.timeout,
-                            groups, args.probes)
+                            groups, args.probes, bool(args.slice_sdc_dir))
                 for mode in modes for corner in corners]
         results = {(mode, corner): rest for mode, corner, *rest in (job.result() for job in jobs)}
 
@@ -409,12 +465,11 @@ def main():
                 else:
                     lines.append(("FAIL", name, text))
                     failed.append(name)
-            if args.probes:
-                probes = judge_probes(mode, corner, figures, pending)
-                if args.slice_sdc_dir and corner == "FF":
-                    probes += judge_least_inputs(mode, corner, figures, least_budgets[mode])
-                lines += probes
-                failed += [name for verdict, name, _ in probes if verdict == "FAIL"]
+            probes = judge_probes(mode, corner, figures, pending) if args.probes else []
+            if args.slice_sdc_dir:
+                probes += judge_budgets(mode, corner, figures, port_budgets[mode])
+            lines += probes
+            failed += [name for verdict, name, _ in probes if verdict == "FAIL"]
     for verdict, name, text in lines:
         print(f"{verdict} {name}: {text}")
     print(f"flat_timing: {len(failed)} failed" + (f" ({', '.join(failed)})" if failed else ""))

@@ -100,6 +100,24 @@ foreach {kind side} {setup max hold min} {
     puts "FLAT ports_${kind}_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [expr {$worst eq "" ? "none" : [format %.2f $worst]}]"
 }
 
+# Worst slack of the whole design, before the queries below
+puts "FLAT setup_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [format %.2f [worst_slack -max]]"
+puts "FLAT hold_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [format %.2f [worst_slack -min]]"
+
+# The worst slack of the paths that the arguments select, with its start and end point, or none.
+proc worst_path {args} {
+    set worst ""
+    set ends "- -"
+    foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set ends "[get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+        }
+    }
+    return "[expr {$worst eq "" ? "none" : [format %.2f $worst]}] $ends"
+}
+
 # SLICE PORT GROUPS
 # Only for the slice budgets table: the worst path through each group of slice pins, across the four copies.
 if {[info exists ::env(FLAT_PORT_GROUPS)] && $::env(FLAT_PORT_GROUPS) ne ""} {
@@ -131,18 +149,6 @@ if {[info exists ::env(FLAT_PROBES)] && $::env(FLAT_PROBES) eq "1"} {
     set mode $::env(FLAT_MODE)
     set corner $::env(FLAT_CORNER)
 
-    proc worst_path {args} {
-        set worst ""
-        set ends "- -"
-        foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
-            set slack [get_property $end slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-                set ends "[get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
-            }
-        }
-        return "[expr {$worst eq "" ? "none" : [format %.2f $worst]}] $ends"
-    }
 
     proc probe {name kind args} {
         set side [expr {$kind eq "setup" ? "max" : "min"}]
@@ -256,83 +262,160 @@ if {[info exists ::env(FLAT_PROBES)] && $::env(FLAT_PROBES) eq "1"} {
         }
         close $file
 
-        # Least input delay into every slice input, as the slice's constraints count it: the earliest arrival
-        # at the pin's driver outside the slice, less the mean early arrival of clk at the slice's registers.
-        # The wire from the driver to the pin only adds to it. Clock and constant pins have no hold path and
-        # are left out as above.
-        proc early_arrival {pin} {
-            set earliest ""
-            foreach vertex [$pin vertices] {
-                foreach edge {rise fall} {
-                    set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+    }
+}
+
+# SLICE PORT BUDGETS
+# Only with FLAT_BUDGETS: how each slice pin stands against the budgets that the slice's constraints count from
+# the mean clk arrival at the slice's registers, early for the least input delay and for the setup check of an
+# output, late for the largest input delay and for the hold check of an output. An input's earliest change is
+# taken at its driver outside the slice and its latest at the loads inside, so each side's wire only adds to
+# the margin. An output is judged at its driver inside the slice, whose required times are the top's. Clock and
+# constant pins have no path and are left out.
+if {[info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS) eq "1"} {
+    set mode $::env(FLAT_MODE)
+    set corner $::env(FLAT_CORNER)
+
+    # {early late} over the edges of every vertex of a pin, or {} where the pin has no arrival
+    proc arrivals {pin {edges {rise fall}}} {
+        set early ""
+        set late ""
+        foreach vertex [$pin vertices] {
+            foreach edge $edges {
+                foreach {side keep} {min early max late} {
+                    set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
                     if {$path eq "NULL" || $path eq ""} {
                         continue
                     }
                     set arrival [get_property $path arrival]
-                    if {abs($arrival) < 1e6 && ($earliest eq "" || $arrival < $earliest)} {
-                        set earliest $arrival
+                    if {abs($arrival) >= 1e6} {
+                        continue
+                    }
+                    set current [set $keep]
+                    if {$current eq "" || ($keep eq "early" && $arrival < $current) || ($keep eq "late" && $arrival > $current)} {
+                        set $keep $arrival
                     }
                 }
             }
-            return $earliest
         }
-        set file [open $::env(FLAT_REPORTS)/slice_inputs_least.rpt w]
-        foreach copy $::env(FLAT_SLICES) {
-            set sum 0.0
-            set count 0
-            foreach clock_pin [all_registers -clock clk -clock_pins] {
-                if {[string first "$copy/" [get_full_name $clock_pin]] != 0} {
-                    continue
-                }
-                set arrival [early_arrival $clock_pin]
-                if {$arrival ne ""} {
-                    set sum [expr {$sum + $arrival}]
-                    incr count
-                }
+        return [expr {$early eq "" ? {} : [list $early $late]}]
+    }
+
+    # {latest required for setup, earliest required for hold} at a leaf pin, over both edges
+    proc required {pin} {
+        set latest ""
+        set earliest ""
+        foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_max_$edge]
+            set slack [get_property $pin slack_max_$edge]
+            if {abs($arrival) < 1e6 && abs($slack) < 1e6 && ($latest eq "" || $arrival + $slack < $latest)} {
+                set latest [expr {$arrival + $slack}]
             }
-            if {$count == 0} {
-                puts "FLAT slice_mean $mode $corner $copy 0 none"
+            set arrival [get_property $pin arrival_min_$edge]
+            set slack [get_property $pin slack_min_$edge]
+            if {abs($arrival) < 1e6 && abs($slack) < 1e6 && ($earliest eq "" || $arrival - $slack > $earliest)} {
+                set earliest [expr {$arrival - $slack}]
+            }
+        }
+        return [list $latest $earliest]
+    }
+
+    # Leaf pins of a slice pin's net: its drivers outside the slice, ports included, or its pins of one
+    # direction inside the slice.
+    proc outside_drivers {pin copy} {
+        set net [get_nets -quiet -of_objects $pin]
+        set found {}
+        foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {![sta::Pin_is_hierarchical $other] && [string first "$copy/" [get_full_name $other]] != 0} {
+                lappend found $other
+            }
+        }
+        foreach port [get_ports -quiet -of_objects $net] {
+            lappend found [sta::get_port_pin $port]
+        }
+        return $found
+    }
+    proc inside_pins {pin copy direction} {
+        # Inside the slice the port's net takes the port's name.
+        set net [get_nets -quiet [get_full_name $pin]]
+        set found {}
+        foreach other [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+            if {![sta::Pin_is_hierarchical $other] && [string first "$copy/" [get_full_name $other]] == 0} {
+                lappend found $other
+            }
+        }
+        return $found
+    }
+
+    set file [open $::env(FLAT_REPORTS)/slice_budgets.rpt w]
+    foreach copy $::env(FLAT_SLICES) {
+        set early_sum 0.0
+        set late_sum 0.0
+        set count 0
+        foreach clock_pin [all_registers -rise_clock clk -clock_pins] {
+            if {[string first "$copy/" [get_full_name $clock_pin]] != 0} {
                 continue
             }
-            set mean [expr {$sum / $count}]
-            puts "FLAT slice_mean $mode $corner $copy $count [format %.2f $mean]"
-            puts $file "$copy mean clk arrival [format %.2f $mean] ps over $count register clock pins"
-            foreach pin [get_pins -quiet $copy/* -filter "direction == input"] {
+            set found [arrivals $clock_pin rise]
+            if {[llength $found]} {
+                set early_sum [expr {$early_sum + [lindex $found 0]}]
+                set late_sum [expr {$late_sum + [lindex $found 1]}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            puts "FLAT slice_mean $mode $corner $copy 0 none none"
+            continue
+        }
+        set early_mean [expr {$early_sum / $count}]
+        set late_mean [expr {$late_sum / $count}]
+        puts "FLAT slice_mean $mode $corner $copy $count [format %.2f $early_mean] [format %.2f $late_mean]"
+        puts $file "$copy mean clk arrival [format %.2f $early_mean] ps early, [format %.2f $late_mean] ps late, over $count register clock pins"
+        foreach pin [get_pins -quiet $copy/*] {
+            set port [string range [get_full_name $pin] [string length "$copy/"] end]
+            if {[get_property $pin direction] eq "input"} {
                 if {[lindex [worst_path -through $pin -path_delay min] 0] eq "none"} {
                     continue
                 }
-                set net [get_nets -quiet -of_objects $pin]
-                set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-                foreach port [get_ports -quiet -of_objects $net] {
-                    lappend drivers [sta::get_port_pin $port]
-                }
                 set least ""
                 set from -
-                foreach driver $drivers {
-                    if {[sta::Pin_is_hierarchical $driver]} {
-                        continue
-                    }
-                    set arrival [early_arrival $driver]
-                    if {$arrival ne "" && ($least eq "" || $arrival < $least)} {
-                        set least $arrival
+                foreach driver [outside_drivers $pin $copy] {
+                    set found [arrivals $driver]
+                    if {[llength $found] && ($least eq "" || [lindex $found 0] < $least)} {
+                        set least [lindex $found 0]
                         set from [get_full_name $driver]
                     }
                 }
-                set port [string range [get_full_name $pin] [string length "$copy/"] end]
-                if {$least eq ""} {
-                    puts "FLAT least_input $mode $corner $copy $port none -"
-                    puts $file "[get_full_name $pin] none"
+                set latest ""
+                foreach load [inside_pins $pin $copy input] {
+                    set found [arrivals $load]
+                    if {[llength $found] && ($latest eq "" || [lindex $found 1] > $latest)} {
+                        set latest [lindex $found 1]
+                    }
+                }
+                set figures [list [expr {$least eq "" ? "none" : [format %.2f [expr {$least - $early_mean}]]}] \
+                    [expr {$latest eq "" ? "none" : [format %.2f [expr {$latest - $late_mean}]]}]]
+                puts "FLAT least_input $mode $corner $copy $port [lindex $figures 0] $from"
+                puts "FLAT latest_input $mode $corner $copy $port [lindex $figures 1]"
+                puts $file "[get_full_name $pin] input least [lindex $figures 0] latest [lindex $figures 1] from $from"
+            } else {
+                if {[lindex [worst_path -through $pin -path_delay max] 0] eq "none"} {
                     continue
                 }
-                set delay [format %.2f [expr {$least - $mean}]]
-                puts "FLAT least_input $mode $corner $copy $port $delay $from"
-                puts $file "[get_full_name $pin] $delay $from"
+                set drivers [inside_pins $pin $copy output]
+                if {[llength $drivers] != 1} {
+                    puts "FLAT output_required $mode $corner $copy $port none none"
+                    continue
+                }
+                lassign [required [lindex $drivers 0]] latest earliest
+                set figures [list [expr {$latest eq "" ? "none" : [format %.2f [expr {$latest - $early_mean}]]}] \
+                    [expr {$earliest eq "" ? "none" : [format %.2f [expr {$earliest - $late_mean}]]}]]
+                puts "FLAT output_required $mode $corner $copy $port [join $figures]"
+                puts $file "[get_full_name $pin] output required setup [lindex $figures 0] hold [lindex $figures 1] at [get_full_name [lindex $drivers 0]]"
             }
         }
-        close $file
     }
+    close $file
 }
 
-puts "FLAT setup_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [format %.2f [worst_slack -max]]"
-puts "FLAT hold_ps $::env(FLAT_MODE) $::env(FLAT_CORNER) [format %.2f [worst_slack -min]]"
 puts "FLAT done"
