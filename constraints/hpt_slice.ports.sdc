@@ -29,3 +29,14 @@ set_input_delay {*}$outside -max 550 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 50 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 550 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# SCAN PORTS
+# In func and bist the chip's test pins reach the slice through the top's channel. Flat timing of release 1.2 at
+# SS has scan_in change up to 707 ps after the slice's mean (the top's 500 ps budget, its buffers and wire) and
+# needs scan_out 666 ps before the next edge, so scan_in keeps 750 ps outside and scan_out 700 ps. The top drives
+# scan_in straight from its test pins, which the chip may change at the top's mean clock arrival. The top's input
+# buffer and wire add at least 25 ps and a slice's mean trails the top's by up to 26 ps at FF, so a scan_in pin
+# may change just before the slice's mean. Its least input is -10 ps, in every mode.
+set_input_delay {*}$outside -max 750 [get_ports scan_in*]
+set_input_delay {*}$outside -min -10 [get_ports scan_in*]
+set_output_delay {*}$outside -max 700 [get_ports scan_out*]

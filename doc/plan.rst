@@ -1072,8 +1072,12 @@ slice keeps its port registers next to its pins.
      - 0.05, 0.55
      - 0.0, 0.55
    * - ``scan_in``, ``scan_out``
+     - func, bist
+     - -0.01, 0.75
+     - 0.0, 0.70
+   * - every port except ``clk``
      - shift
-     - 0.05, 4.0
+     - 0.05 (``scan_in`` -0.01), 4.0
      - 0.0, 4.0
 
 The least input delay is the fast corner's clock to output of the top register
@@ -1085,6 +1089,44 @@ because flat timing sees a few picoseconds less than the slice alone.
 
 These are the 1.0 GHz grade's budgets. Section Speed grade 8800 derives them
 again at 0.909 ns.
+
+Budgets that both sides meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing measures on every run how the top meets each slice pin's budgets,
+at SS and FF in every mode: how early and how late each input changes after
+the slice's mean clock arrival, and when the top needs each output for setup
+and for hold. On the layouts of release 1.2 the register-launched pins met
+them, but the scan pins and shift did not:
+
+* ``u_slice3/scan_in[3]`` changed 31.23 ps after its slice's mean at FF,
+  under the 50 ps least input delay.
+* In func and bist at SS ``scan_in`` arrived up to 707 ps after the mean
+  against 550 ps, and the top needed ``scan_out`` 666 ps before the next
+  edge against 550 ps.
+* In shift the top bypasses the reset synchronizer and drives ``rst_n`` up to
+  1.2 ns after the slices' mean, and ``link_valid`` takes 608 ps outside.
+
+These paths held flat only because the slice used less than its share. The
+50 ps came from a register launch, but the top drives ``scan_in`` straight
+from its test pins, which may change at the top's mean arrival (least input
+delay 0). The top's input buffer and wire add at least 25 ps, and a slice's
+mean trails the top's by up to 26 ps at FF, so the pin may change just before
+the slice's mean. We fix the budgets at the slice rather than pad the top.
+Delay cells on the sixteen ``scan_in`` nets in a scripted stage of the top
+would have to be made again in every top and its ECO, while the slice repairs
+its four inputs once for all four copies, as the grade already does. The
+table above gives the new budgets:
+
+* ``scan_in`` takes a least input delay of -10 ps in every mode.
+* In func and bist ``scan_in`` keeps 750 ps outside (43 ps over the top's
+  707 ps) and ``scan_out`` 700 ps (34 ps over 666 ps). Inside, the slice keeps
+  220 ps and 270 ps, and its scan paths need about 80 ps and 210 ps at SS.
+* In shift every port keeps 4.0 ns outside, as the scan pins did, so the top's
+  bypassed reset and its slower shift paths fit.
+
+The 1.0 GHz slice is built again with these constraints, and with it the
+1.0 GHz top and the ECO's top.
 
 
 Sizes
@@ -1364,7 +1406,9 @@ Timed with the slice's SS timing view in place of its netlist, the top shows
 +232.3 ps on the ``link_valid`` path where flat timing shows +139.0 ps. The
 view gives about 220 ps from the slice's clock pin to ``link_valid``, and the
 flat path takes 305 ps (a clock insertion of 167 ps, the register and two
-cells). Only flat timing therefore judges the slice's outputs.
+cells). The view was written without the extraction's wires, which release
+1.2.1 mends (integration notes, section Timing views against the layout), and
+flat timing still judges the slice's outputs on every run.
 
 Paths from top pins through a slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

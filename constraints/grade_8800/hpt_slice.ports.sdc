@@ -16,8 +16,8 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 # grade's first routed top, the spine's longest path to a slice input (link_valid, through the receive
 # buffer's fan-out) takes 584 ps, and no slice port needs more than 212 ps inside. The top therefore keeps
 # 600 ps outside each way and the slice 279 ps inside. The top's register that launches into a slice is an
-# RVT scan flop, 52 ps from its clock to the slice pin at FF with the derate, and the top clocks it up to
-# 32 ps before the slice's mean, so the least input is 20 ps. The least output takes no wire, as the top
+# RVT scan flop, 51.65 ps from its clock to the slice pin at FF with the derate, and the top clocks it up to
+# 31.5 ps before the slice's mean, so the least input is 20 ps. The least output takes no wire, as the top
 # register's hold (3 ps at FF) is below any buffer's delay.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 # The timing views of the slice are written without the clock's driver, which would add to every arc.
@@ -32,11 +32,12 @@ set_input_delay {*}$outside -min 20 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# SCAN PORTS IN FUNC AND BIST
-# The chip's test pins reach the slice through the top's channel, so a slice's scan pins get the top's 400 ps
-# budget and up to 221 ps of top wire, 650 ps outside in all. The top drives scan_in straight from its pin,
-# which may change at the top's mean clock arrival, 25 ps of wire ahead of a slice whose mean is up to 34 ps
-# later, so its least input is -10 ps.
+# SCAN PORTS
+# The chip's test pins reach the slice through the top's channel, so in func and bist a slice's scan pins get
+# the top's 400 ps budget and up to 221 ps of top wire, 650 ps outside in all. The top drives scan_in straight
+# from its pin, which may change at the top's mean clock arrival. Its buffer and wire add at least 24.8 ps and
+# a slice's mean trails the top's by up to 25.7 ps, so the pin may change about 1 ps before the slice's mean.
+# The least input is -10 ps in every mode, which allows a trail of up to 34.8 ps.
 set_input_delay {*}$outside -max 650 [get_ports scan_in*]
 set_input_delay {*}$outside -min -10 [get_ports scan_in*]
 set_output_delay {*}$outside -max 650 [get_ports scan_out*]
