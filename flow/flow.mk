@@ -30,9 +30,10 @@ TT_LIBS       := $(call corner_libs,TT)
 SC_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SC_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# A grade may add stages on the routed database (ROUTED_STAGES) ahead of the final one.
 FLOW_STAGES   := 2_1_floorplan 2_2_pins 2_3_macros 2_4_tapcell 2_5_pdn 2_6_scan_swap \
                  3_1_global_place 3_2_scan_stitch 3_3_detail_place \
-                 4_1_cts 4_2_test_hold 5_1_global_route 5_2_fill 5_3_detail_route 6_final
+                 4_1_cts 4_2_test_hold 5_1_global_route 5_2_fill 5_3_detail_route $(ROUTED_STAGES) 6_final
 
 script_2_1_floorplan     = scripts/floorplan.tcl
 script_2_2_pins          ?= $(1)/pins.tcl
@@ -49,6 +50,27 @@ script_5_1_global_route  = scripts/global_route.tcl
 script_5_2_fill          = scripts/fill.tcl
 script_5_3_detail_route  = scripts/detail_route.tcl
 script_6_final           = scripts/final.tcl
+script_5_4_input_hold_slow = scripts/input_hold.tcl
+script_5_5_input_hold_fast = scripts/input_hold.tcl
+
+# The stages on the routed database time one corner a session, as sign-off does, with the clock gates' SEQ
+# libraries that let their edges through.
+GATE_LIB_DIR = $(FLOW_BUILD)/liberty
+gate_libs    = $(foreach vt,$(VT_TAGS),\
+                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(GATE_LIB_DIR)/$(1)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+stage_extra_5_4_input_hold_slow = $(GATE_LIB_DIR)/SS/libs.done $(CURDIR)/eco/scripts/eco_procs.tcl
+stage_extra_5_5_input_hold_fast = $(GATE_LIB_DIR)/FF/libs.done $(CURDIR)/eco/scripts/eco_procs.tcl
+
+$(GATE_LIB_DIR)/%/libs.done: $(call content,scripts/checks/flat_timing.py)
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 -c 'import pathlib, sys; sys.path.insert(0, "scripts/checks"); import flat_timing; \
+	  flat_timing.corner_libs(pathlib.Path(sys.argv[1]), sys.argv[2], pathlib.Path(sys.argv[3]))' \
+	  $(PLATFORM_DIR)/lib/NLDM $* $(@D)
+	touch $@
 
 netlist_hpt_slice  = $(SLICE_NETLIST)
 sdc_hpt_slice      = $(SLICE_SDC)
@@ -73,7 +95,8 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
   ADDITIONAL_LEFS="$(lefs_$(1))" ADDITIONAL_LIBS="$(libs_$(1))" ADDITIONAL_FAST_LIBS="$(fast_libs_$(1))" \
   CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
-  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1)) $(grade_env_$(1))
+  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1)) $(grade_env_$(1)) \
+  GATE_LIBS_SLOW="$(call gate_libs,SS)" GATE_LIBS_FAST="$(call gate_libs,FF)" VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS)
 
 # STAGES
 # Each stage is redone when the content of an input changes: its script, the previous stage's database, and
@@ -90,7 +113,7 @@ floorplan_inputs_hpt_slice = $(netlist_hpt_slice) $(FLOW_DIR)/floorplan.py
 floorplan_inputs_hpt_top   = $(netlist_hpt_top) $(FLOW_DIR)/floorplan.py $(FLOW_BUILD)/hpt_slice/plan.json
 
 # $(call stage_inputs,LEVEL,STAGE,PREVIOUS_STAGE)
-stage_inputs = $(FLOW_DIR)/$(call script_$(2),$(1)) $(call level_inputs,$(1)) \
+stage_inputs = $(FLOW_DIR)/$(call script_$(2),$(1)) $(call level_inputs,$(1)) $(stage_extra_$(2)) \
   $(if $(3),$(FLOW_BUILD)/$(1)/$(3).odb $(FLOW_BUILD)/$(1)/plan.tcl,$(floorplan_inputs_$(1)))
 
 # $(call flow_stage,LEVEL,STAGE,PREVIOUS_STAGE)
@@ -99,9 +122,9 @@ $(addprefix $(FLOW_BUILD)/$(1)/,$(2).odb $(2).def $(stage_files_$(2))) &: \
   $(call content,$(call stage_inputs,$(1),$(2),$(3)))
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
-	$(call flow_env,$(1)) taskset -c $(PNR_CPUS) $$(PNR) $(FLOW_DIR)/$(call script_$(2),$(1)) \
+	$(call flow_env,$(1)) STAGE=$(2) PREVIOUS_STAGE=$(3) taskset -c $(PNR_CPUS) $$(PNR) $(FLOW_DIR)/$(call script_$(2),$(1)) \
 	  > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1)
-	@grep -h "^scan \|^worst slack\|^tns" $(FLOW_BUILD)/$(1)/logs/$(2).log || true
+	@grep -h "^scan \|^worst slack\|^tns\|^input_hold" $(FLOW_BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # stage order

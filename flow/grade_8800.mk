@@ -23,6 +23,9 @@ grade_settings_hpt_slice := $(CURDIR)/flow/hpt_slice/grade_8800.tcl
 grade_settings_hpt_top   := $(CURDIR)/flow/hpt_top/grade_8800.tcl
 grade_inputs_hpt_slice   := flow/hpt_slice/grade_8800.hold.sdc
 
+# Hold at the slice's inputs is repaired again on the routed database, one corner a stage.
+ROUTED_STAGES := 5_4_input_hold_slow 5_5_input_hold_fast
+
 # The top's pins are placed as the 1.0 GHz top's routed DEF has them, which the frozen check compares against.
 script_2_2_pins = $(if $(filter hpt_top,$(1)),hpt_top/grade_8800_pins.tcl,$(1)/pins.tcl)
 grade_env_hpt_top    := FROZEN_PINS_DEF=build/flow/hpt_top/6_final.def

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/common.tcl
-load_stage 5_3_detail_route
+load_stage $::env(PREVIOUS_STAGE)
 set ::clock_tree_built 1
 load_corners
 set_propagated_clock [all_clocks]
