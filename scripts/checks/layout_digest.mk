@@ -1,14 +1,25 @@
 # LAYOUT DIGESTS
-# Each level's routed DEF and GDS against the digests of release 1.1's run (runs/layout_digests_1_1.txt,
-# written by the same script). The stream-out dates every library and structure header, so the GDS digest
-# takes those dates as zero and covers every other byte. The bad case moves one point of the slice's GDS,
-# which must fail, and rewrites only its dates, which must pass.
+# Each layout's routed DEF and GDS at both grades against the digests of release 1.2's run
+# (runs/layout_digests_1_2.txt, written by the same script). Release 1.2.1 changes every layout, each for the
+# reason listed, and a layout so listed must differ while any other must be equal. The stream-out dates every
+# library and structure header, so the GDS digest takes those dates as zero and covers every other byte. The bad
+# case moves one point of the slice's GDS, which must fail, and rewrites only its dates, which must pass.
 .PHONY: layout_digest layout_digest_bad
-LAYOUT_DIGESTS ?= runs/layout_digests_1_1.txt
+LAYOUT_DIGESTS ?= runs/layout_digests_1_2.txt
 LAYOUT_DIGEST_OUT := build/reports/layout_digest
+LAYOUT_GRADE_FLOW ?= build/grade_8800/flow
 LAYOUT_DIGEST_FILES = slice_def=$(FLOW_BUILD)/hpt_slice/6_final.def slice_gds=$(FLOW_BUILD)/hpt_slice/6_final.gds \
   top_def=$(FLOW_BUILD)/hpt_top/6_final.def top_gds=$(FLOW_BUILD)/hpt_top/6_final.gds \
-  eco_def=$(ECO_FLOW)/6_final.def eco_gds=$(ECO_FLOW)/6_final.gds
+  eco_def=$(ECO_FLOW)/6_final.def eco_gds=$(ECO_FLOW)/6_final.gds \
+  grade_slice_def=$(LAYOUT_GRADE_FLOW)/hpt_slice/6_final.def grade_slice_gds=$(LAYOUT_GRADE_FLOW)/hpt_slice/6_final.gds \
+  grade_top_def=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.def grade_top_gds=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.gds
+slice_change := the 1.0 GHz slice budgets of scan_in, scan_out and shift
+top_change   := the slice's views written with its wires, and the new slice
+eco_change   := the ECO made on the new 1.0 GHz top
+grade_slice_change := the input hold stages on the routed slice, and the budgets in shift
+grade_top_change   := the grade slice's views written with its wires, and the new grade slice
+LAYOUT_CHANGES = $(foreach level,slice top eco grade_slice grade_top,$(foreach view,def gds,\
+  --changed '$(level)_$(view)=$($(level)_change)'))
 
 layout_digest: $(LAYOUT_DIGEST_OUT)/pass
 layout_digest_bad: $(LAYOUT_DIGEST_OUT)/bad.pass
@@ -16,7 +27,7 @@ layout_digest_bad: $(LAYOUT_DIGEST_OUT)/bad.pass
 $(LAYOUT_DIGEST_OUT)/pass: $(call content,$(foreach item,$(LAYOUT_DIGEST_FILES),$(lastword $(subst =, ,$(item)))) \
   scripts/checks/layout_digest.py $(LAYOUT_DIGESTS))
 	@mkdir -p $(@D)
-	python3 scripts/checks/layout_digest.py $(LAYOUT_DIGEST_FILES) --against $(LAYOUT_DIGESTS) \
+	python3 scripts/checks/layout_digest.py $(LAYOUT_DIGEST_FILES) --against $(LAYOUT_DIGESTS) $(LAYOUT_CHANGES) \
 	  > $(@D)/layout_digest.txt; status=$$?; cat $(@D)/layout_digest.txt; exit $$status
 	touch $@
 

@@ -77,7 +77,10 @@ def main():
     parser.add_argument("--write", type=pathlib.Path)
     parser.add_argument("--source", default="")
     parser.add_argument("--against", type=pathlib.Path)
+    parser.add_argument("--changed", action="append", default=[], metavar="NAME=REASON",
+                        help="a layout that must differ from the reference, with the reason")
     args = parser.parse_args()
+    changed = dict(item.split("=", 1) for item in args.changed)
 
     lines = []
     found = {}
@@ -113,6 +116,12 @@ def main():
             failures += 1
         elif name not in reference:
             print(f"FAIL layout_digest: {name} has no entry in {args.against}")
+            failures += 1
+        elif name in changed and found[name] != reference[name]:
+            print(f"PASS layout_digest: {name} changed ({changed[name]}): {found[name][0]} {found[name][1]}, "
+                  f"was {reference[name][1]}")
+        elif name in changed:
+            print(f"FAIL layout_digest: {name} is listed as changed ({changed[name]}) but equals {args.against}")
             failures += 1
         elif found[name] != reference[name]:
             print(f"FAIL layout_digest: {name} {found[name][0]} {found[name][1]}, expected {reference[name][1]}")
