@@ -240,4 +240,5 @@ clean:
 # ECO
 # Read last, so that its own checks follow the release's.
 include eco/eco.mk
+include scripts/handoff/view_check.mk
 include scripts/checks/layout_digest.mk

@@ -160,8 +160,9 @@ leaves reset through its own synchronizer.
      - The spine's clk-side registers at the third ``clk`` edge, where
        ``axi_bready`` goes to 1. The slices one edge later, because they
        register the reset again. The crossing to the register bank reopens
-       16 to 18 ns after the edge, and register commands are taken from
-       20 ns after it. Each slice then clears its way RAMs, one set a cycle,
+       16 to 18 ns after the edge, and register commands are kept from the
+       point that the Fagersta-HPT interface note gives (section Clocks and
+       resets). Each slice then clears its way RAMs, one set a cycle,
        and reports ready 129 edges after it first samples its reset high,
        once ``enable`` is set.
    * - ``ring_rst_n``
@@ -218,7 +219,7 @@ takes a transfer while the logic behind it is in reset.
    * - Register ring
      - The stop keeps forwarding and answering. Reads show ready 0 while
        the crossing is closed. Commands written while the clk side is in
-       reset, or in the first 20 ns after ``rst_n`` rises, are dropped.
+       reset, or before the bank has seen it leave reset, are dropped.
      - ``ring_out_valid`` is 0 and every request is dropped, including those
        for stops further along the ring. The first request sampled at the
        third ``ring_clk`` edge after release is served.
@@ -322,6 +323,71 @@ with a load of 20 fF, about 100 um of wire and one gate. A longer wire outside
 the subsystem needs its own buffer.
 
 
+Hand-off views
+--------------
+
+``make views``, the default target, writes the hand-off views to
+``build/views`` from the routed layouts and the sign-off runs. Nothing there is
+committed. Each grade has a manifest of its own, which gives every file's
+size, checksum, source and commit and names the layouts and sign-off runs
+behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder in ``build/views``
+     - Grade
+     - Layouts
+   * - ``hpt_slice``, ``hpt_top``, ``tests``
+     - 1.0 GHz
+     - release 1.0.1
+   * - ``hpt_top_eco``
+     - 1.0 GHz
+     - release 1.1, the ECO's top over the slice of ``hpt_slice``
+   * - ``grade_8800``, with ``hpt_slice``, ``hpt_top``, ``tests`` and ``doc``
+       under it
+     - 8800
+     - the grade's own
+
+The 1.0 GHz folders hold these views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``hpt_slice``
+     - ``hpt_top``
+   * - GDS
+     - (merged into the top's)
+     - ``hpt_top.gds``, the subsystem with the four slices
+   * - Abstract LEF
+     - ``hpt_slice.lef``, the reserved M6 bands open
+     - ``hpt_top.lef``, the bands open to the die edge
+   * - Liberty at SS, TT and FF
+     - ``hpt_slice_{ss,tt,ff}.lib``
+     - ``hpt_top_{ss,tt,ff}.lib``
+   * - Routed netlist
+     - ``hpt_slice.v``
+     - ``hpt_top.v``
+   * - SPEF, one extraction for SS, TT and FF
+     - ``hpt_slice.spef``
+     - ``hpt_top.spef``
+   * - Constraints by mode and corner
+     - ``hpt_slice.{func,bist,shift}.{ss,tt,ff}.sdc``
+     - ``hpt_top.{func,bist,shift}.{ss,tt,ff}.sdc``
+   * - Test
+     -
+     - BIST log and scan trace of the routed netlists
+
+The ECO's folder and the grade's hold the same kinds of view of their own
+layouts (sections Release 1.1 and Speed grade 8800), the grade's with its
+slice budgets, port map and BIST log at 0.909 ns. The constraint files read
+without the sign-off command, and ``make views`` reports their check against
+the checkout's constraints in ``sdc_check.txt`` (section Hand-off
+constraints). The manifest lists each layout's one SPEF for all three corners
+(section Extraction corners).
+
+
 Hand-off constraints
 --------------------
 
@@ -330,7 +396,15 @@ a procedure of the sign-off command. It picks the register whose clock
 arrival lies nearest the mean of its clock's registers, and the delay counts
 from that register's clock pin. The chip's tools lack the procedure, so the
 hand-off views hold constraints that the timer wrote (OpenSTA's
-``write_sdc``) once the procedure had resolved on the routed layout. They
+``write_sdc``) once the procedure had resolved on sign-off's own database of
+the routed layout, read as sign-off reads it. Hundreds of registers lie
+within 0.5 ps of the mean, and their early arrivals spread over 2 to 5 ps, so
+a session that reads the netlist in place of that database can take another
+register (release 1.2's grade slice took one 3.1 ps earlier at SS and read
+its input hold as -1.15 ps where sign-off read +1.97 ps). Resolved on
+sign-off's database, each handed-off file timed alone gives sign-off's worst
+setup and hold slack, and ``make views`` fails where the two differ by more
+than 0.5 ps. They
 hold plain SDC in ps and fF, namely clocks, case analysis, exceptions,
 derates, drivers, loads and port delays, and every port delay names its
 register as ``-reference_pin``.
@@ -366,10 +440,11 @@ ECO's top, and ``make views`` runs them:
 
 The table gives the worst slacks of the check, run by ``make views`` (its
 constraints step) at commit 869d6dd on the release layouts of 4d28057. Every
-port agreed to 0.00 ps as well. The timer's own session breaks near ties
-between registers differently from the sign-off run, so the top's worst hold
-at FF, which ends at a snoop input, reads 5.76 ps here against 6.0 ps at
-sign-off.
+port agreed to 0.00 ps as well. That check resolved the budgets on the
+netlist, so the top's worst hold at FF, which ends at a snoop input, read
+5.76 ps there against 6.0 ps at sign-off. Since release 1.2.1 the budgets are
+resolved on sign-off's database and the check also compares with sign-off
+(``sdc_check.txt`` in the views).
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +545,72 @@ sign-off.
      - 4880.28, 4880.28
      - 5.76, 5.76
 
+
+Timing views against the layout
+-------------------------------
+
+A chip that places the subsystem times it by the Liberty views, and the top's
+own sign-off times the four slices by the slice's views. ``make views``
+therefore checks every view against the routed layout it stands for. For the
+slice, the top is timed twice in each of func, bist and shift at SS and FF,
+once with the slice's view and once flat with the slice's netlist and
+extraction. Both sessions count the top's port budgets from the same
+register, so the two slacks through each slice pin differ only by the slice's
+side of the path. The top's views (the release's, the ECO's and the grade's)
+are written flat, from the top's netlist and extraction with the slice's in
+place of its view, since a chip times the slices' insides through them. Each
+is placed alone in an empty wrapper under the top's own constraints, and the
+required time at every input and the arrival time at every output must equal
+those of flat timing at SS, TT and FF. Two kinds of path are left out of the
+top's comparison. The clock ports carry the tree, which a view gives as its
+clock tree paths. The crossings' bounds ignore clock latency, which a view
+holds inside its arcs, so those paths (between ``clk`` and ``ring_clk``, and
+from ``rst_n``, ``ring_rst_n`` and ``bist_start``) are checked by flat timing
+only.
+
+Written from the same cells, wires and derates as the layout, a view can
+differ from it in two ways only:
+
+* Its tables are interpolated. Each arc is sampled at input transitions 5 to
+  40 ps apart and at loads a factor of two apart, and linear interpolation
+  between two samples errs by at most a quarter of how far the middle sample
+  of three lies off their chord. The check takes that bound from every view's
+  own tables over the transitions (5 to 80 ps) and loads (1 to 30 fF) that
+  the ports see. On release 1.2's layouts it was 0.67 ps for the slice's SS
+  view and 0.71 ps for the top's.
+* A view gives each pin one capacitance, the whole of its net, which the cell
+  on the other side sees as one load. In the layout part of that net lies
+  behind the wire's resistance. The longest nets at the pins hold about 9 fF
+  (the top's snoop and scan inputs), the ``BUFx4_ASAP7_75t_L`` that the
+  constraints name as driver slows by about 1.6 ps per fF at SS, and a wire's
+  resistance hides up to about a fifth of such a net from it, so a port's
+  figure can move by up to about 3 ps. The view reads later than the layout
+  for setup there, and a picosecond or so earlier for hold.
+
+The tolerance is therefore 4.0 ps, and the check fails when a view's own
+interpolation bound and the 3 ps of the lumped pins come within 0.01 ps of it.
+The bad case moves the setup arcs of the slice's ``link_credit`` and of the
+top's ``axi_awready`` by 10 ps in the SS views, and the check must fail at
+exactly those pins.
+
+Release 1.2's views failed this check by far. The slice's arcs missed about
+45 ps of clock tree at SS, and up to 126 ps on an output path, because the
+view generator ran the extraction without reading its result, so the timer
+saw no wires. Its view also held no arc on ``bist_mode``, whose case analysis
+it kept although the top drives that pin from a register. The top's views,
+written over the slice's views, carried paths through the slices' scan pins
+up to 185 ps off, and the router's timer took two inputs of a gate on one net
+as switching together, which sign-off's timer does not, 14 ps on an
+``AO32x2`` of the ``axi_wdata`` paths (tools/README.rst). Since release 1.2.1
+each view reads the SPEF of sign-off's extraction (for the slice, the one that
+``signoff run --only parasitics`` makes of the routed slice before the top is
+built), the slice's view leaves ``bist_mode`` free, the top's views are
+written flat, and the views' timer takes such inputs one at a time. The
+flow's own extraction differs from sign-off's by up to 8 ps on a slice arc,
+which is why the views take sign-off's. Measured on release 1.2's layouts
+with these fixes, the slice's view stood within 1.43 ps of flat timing and the
+top's within 2.95 ps (``snoop2_addr`` at TT), every larger figure at a long
+input or output net.
 
 Extraction corners
 ------------------
@@ -812,31 +953,13 @@ and clock them within 30 ps of the subsystem's mean arrival.
 Views of each grade
 ~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes both grades, each with a manifest of its own that names
-the layouts and sign-off runs behind every file.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Folder in ``build/views``
-     - Grade
-     - Layouts
-   * - ``hpt_slice``, ``hpt_top``, ``tests``
-     - 1.0 GHz
-     - release 1.0.1
-   * - ``hpt_top_eco``
-     - 1.0 GHz
-     - release 1.1, the ECO's top over the slice of ``hpt_slice``
-   * - ``grade_8800``, with ``hpt_slice``, ``hpt_top``, ``tests`` and ``doc``
-       under it
-     - 8800
-     - the grade's own
-
-The grade's folder holds the same kinds of view as the 1.0 GHz ones: the
-subsystem GDS, the abstract and Liberty at SS, TT and FF of each level, the
-routed netlists, one SPEF per layout, the constraints of every level, mode and
-corner, the BIST log and the scan trace and shift of the routed netlists, and
-the tables below as ``doc/slice_budgets.rst`` and ``doc/port_map.rst``. The
+``make views`` writes the grade into ``build/views/grade_8800`` beside the
+1.0 GHz views (section Hand-off views). The grade's folder holds the same
+kinds of view as the 1.0 GHz ones: the subsystem GDS, the abstract and
+Liberty at SS, TT and FF of each level, the routed netlists, one SPEF per
+layout, the constraints of every level, mode and corner, the BIST log and the
+scan trace and shift of the routed netlists, and the tables below as
+``doc/slice_budgets.rst`` and ``doc/port_map.rst``. The
 grade's top must be read with the grade's own slice views, even though the
 abstracts agree, because the slices' netlists, timing and layout differ. The
 grade's GDS already holds its own slice.

@@ -316,12 +316,10 @@ $(VIEWS)/$(ECO_VIEWS)/hpt_top.lef: $(call content,$(ECO_VIEW_INPUTS) $(FLOW_DIR)
 define eco_timing_view
 ECO_VIEW_LIST += $(ECO_VIEWS)/hpt_top_$(1).lib
 $(call view_entry,$(ECO_VIEWS)/hpt_top_$(1).lib,$(ECO_FLOW)/6_final.odb,timing view of the ECO's layout in functional mode)
-$(VIEWS)/$(ECO_VIEWS)/hpt_top_$(1).lib: $(call content,$(ECO_VIEW_INPUTS) $(SLICE_VIEWS)/hpt_slice_$(1).lib $(TOP_MACRO_LIBS) \
-  $(FLOW_DIR)/scripts/timing_view.tcl $(wildcard constraints/hpt_top.*.sdc) $(ECO_SIGNOFF_RUN)/parasitics/$(corner_$(1)).spef)
-	$$(call eco_view_work,$(1))
-	$(call level_view,hpt_top,$(call view_env,6_final,$(ECO_VIEW_WORK)/$(1)) RESULTS_DIR=$(ECO_VIEW_WORK)/$(1) VIEW_CORNER=$(1) \
-	  VIEW_SPEF=$(ECO_SIGNOFF_RUN)/parasitics/$(corner_$(1)).spef \
-	  VIEW_LIBS="$($(corner_$(1))_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/hpt_slice_$(1).lib",timing_view,hpt_top_eco_timing_view_$(1))
+$(VIEWS)/$(ECO_VIEWS)/hpt_top_$(1).lib: $(call content,$(call flat_view_inputs,$(ECO_SIGNOFF_RUN),$(1)))
+	@mkdir -p $(ECO_VIEW_WORK)/$(1) $(VIEW_WORK)/logs $$(@D)
+	$(call level_view,hpt_top,VIEW_DIR=$(ECO_VIEW_WORK)/$(1) $(call flat_view_env,$(ECO_SIGNOFF_RUN),$(1)),flat_view,\
+	  hpt_top_eco_timing_view_$(1))
 	cp $(ECO_VIEW_WORK)/$(1)/hpt_top_$(1).lib $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_timing_view,$(corner))))

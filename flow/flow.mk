@@ -176,7 +176,7 @@ $(SLICE_VIEWS)/hpt_slice_ss.lib: CORNER_SPEF = SS.spef
 $(SLICE_VIEWS)/hpt_slice_tt.lib: CORNER_SPEF = TT.spef
 $(SLICE_VIEWS)/hpt_slice_ff.lib: CORNER_SPEF = FF.spef
 $(SLICE_VIEWS)/hpt_slice_%.lib: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.odb $(FLOW_DIR)/scripts/timing_view.tcl \
-  $(SLICE_EXTRACTION_SPEFS) $(view_inputs))
+  $(SLICE_EXTRACTION_SPEFS) $(VIEW_TIMER_SETTINGS) $(view_inputs))
 	@mkdir -p $(SLICE_VIEWS)
 	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)) VIEW_CORNER=$* VIEW_SPEF=$(SLICE_EXTRACTION)/parasitics/$(CORNER_SPEF) \
 	  VIEW_LIBS="$(CORNER_LIBS) $(libs_hpt_slice)",timing_view,timing_view_$*)

@@ -163,8 +163,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,hpt_slice/hpt_slice_$(c
 
 # TOP ABSTRACT AND TIMING VIEWS
 # The top is written as the slice is: every layer closed over the die but the M6 bands that the top keeps
-# for the channel controllers' buses, and each corner's timing view in a session of its own with the
-# slice's view of the same corner and the extraction of the top's sign-off run.
+# for the channel controllers' buses, and each corner's timing view in a session of its own.
 TOP_VIEW_WORK := $(VIEW_WORK)/hpt_top
 TOP_VIEW_INPUTS := $(FLOW_BUILD)/hpt_top/6_final.odb $(FLOW_BUILD)/hpt_top/plan.json $(FLOW_DIR)/hpt_top/settings.tcl \
   $(FLOW_DIR)/scripts/common.tcl $(grade_settings_hpt_top)
@@ -176,15 +175,25 @@ $(VIEWS)/hpt_top/hpt_top.lef: $(call content,$(TOP_VIEW_INPUTS) $(FLOW_DIR)/scri
 	$(call level_view,hpt_top,$(call view_env,6_final,$(TOP_VIEW_WORK)),abstract,hpt_top_abstract)
 	cp $(TOP_VIEW_WORK)/hpt_top.lef $@
 
+# $(call flat_view_env,TOP_RUN,CORNER)
+# The top's timing views are written flat, from its sign-off run's netlist and extraction with the slice's in
+# place of the slice's views, so that a path through a slice pin is modelled as flat timing times it.
+flat_view_env = VIEW_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SC_LEFS) $(lefs_hpt_slice) \
+  $(filter-out $(SLICE_VIEWS)/%,$(lefs_hpt_top))" VIEW_LIBS="$(call gate_libs,$(corner_$(2))) $(libs_hpt_slice) $(TOP_MACRO_LIBS)" \
+  VIEW_SLICE_NETLIST=$(VIEW_SIGNOFF_hpt_slice)/layout/final.v VIEW_NETLIST=$(1)/layout/final.v \
+  VIEW_SPEF=$(1)/parasitics/$(corner_$(2)).spef VIEW_SLICE_SPEF=$(VIEW_SIGNOFF_hpt_slice)/parasitics/$(corner_$(2)).spef \
+  VIEW_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" VIEW_CORNER=$(2)
+flat_view_inputs = $(1)/layout/final.v $(1)/parasitics/$(corner_$(2)).spef $(VIEW_SIGNOFF_hpt_slice)/layout/final.v \
+  $(VIEW_SIGNOFF_hpt_slice)/parasitics/$(corner_$(2)).spef $(GATE_LIB_DIR)/$(corner_$(2))/libs.done $(TOP_MACRO_LIBS) \
+  $(FLOW_DIR)/scripts/flat_view.tcl $(wildcard $(SDC_DIR)/hpt_top.*.sdc) $(VIEW_TIMER_SETTINGS)
+
 # $(call top_timing_view,CORNER)
 define top_timing_view
 $(call view_entry,hpt_top/hpt_top_$(1).lib,$(FLOW_BUILD)/hpt_top/6_final.odb,timing view of stage 6_final in functional mode)
-$(VIEWS)/hpt_top/hpt_top_$(1).lib: $(call content,$(TOP_VIEW_INPUTS) $(SLICE_VIEWS)/hpt_slice_$(1).lib $(TOP_MACRO_LIBS) \
-  $(FLOW_DIR)/scripts/timing_view.tcl $(wildcard $(SDC_DIR)/hpt_top.*.sdc) $(VIEW_SIGNOFF_hpt_top)/parasitics/$(corner_$(1)).spef)
+$(VIEWS)/hpt_top/hpt_top_$(1).lib: $(call content,$(call flat_view_inputs,$(VIEW_SIGNOFF_hpt_top),$(1)))
 	@mkdir -p $(TOP_VIEW_WORK) $(VIEW_WORK)/logs $$(@D)
-	$(call level_view,hpt_top,$(call view_env,6_final,$(TOP_VIEW_WORK)) VIEW_CORNER=$(1) \
-	  VIEW_SPEF=$(VIEW_SIGNOFF_hpt_top)/parasitics/$(corner_$(1)).spef \
-	  VIEW_LIBS="$($(corner_$(1))_LIBS) $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/hpt_slice_$(1).lib",timing_view,hpt_top_timing_view_$(1))
+	$(call level_view,hpt_top,VIEW_DIR=$(TOP_VIEW_WORK) $(call flat_view_env,$(VIEW_SIGNOFF_hpt_top),$(1)),flat_view,\
+	  hpt_top_timing_view_$(1))
 	cp $(TOP_VIEW_WORK)/hpt_top_$(1).lib $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_view,$(corner))))

@@ -46,6 +46,12 @@ if {$routed} {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The routed views follow sign-off's timer where the router's own differs
+# (see tools/).
+if {$routed && [info exists ::env(VIEW_TIMER_SETTINGS)] && $::env(VIEW_TIMER_SETTINGS) ne ""} {
+  source $::env(VIEW_TIMER_SETTINGS)
+}
+
 # Ideal clocks and estimated wires on the placed slice; the built tree and
 # sign-off's extraction on the routed one. The timer sees no wires from
 # extract_parasitics alone, so the extraction is read from its SPEF.
