@@ -33,17 +33,58 @@ Clocks and resets
      - register ring reset, active low, asserted asynchronously
 
 Each reset is asserted asynchronously and released inside the design through
-a two-flop synchronizer. The spine's clk-side registers leave reset at the
-third ``clk`` edge after ``rst_n`` rises (``axi_bready`` is 1 at that edge),
-and the slices one cycle later, because they register the reset again. The
-ring side drops requests sampled at the first and second ``ring_clk`` edges
-after ``ring_rst_n`` rises and serves those from the third edge on. Both clocks must run while either
-reset is asserted. A reset of any width is seen by the other domain, because
-each side holds its notice until the other side has answered it.
+a two-flop synchronizer. Both clocks must run while either reset is asserted.
+A reset of any width is seen by the other domain, because each side holds its
+notice until the other side has answered it.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low, snoops are
-ignored, and the ring stop neither answers nor forwards requests.
+ignored, and the ring stop neither answers nor forwards requests. The ring
+side drops requests sampled at the first and second ``ring_clk`` edges after
+``ring_rst_n`` rises and serves those from the third edge on.
+
+The core leaves reset in the steps below. Edges count from the rise of
+``rst_n``, and the times are the latest at which each step can come, at
+1.0 GHz and at the 0.909 ns period of speed grade 8800.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After ``rst_n`` rises
+     - Edge
+     - 1.0 GHz
+     - 1.1 GHz
+   * - The synchronizer releases the core reset.
+     - second ``clk`` edge
+     - 2 ns
+     - 1.8 ns
+   * - The spine's clk-side registers leave reset, and ``axi_bready`` is 1
+       at this edge.
+     - third ``clk`` edge
+     - 3 ns
+     - 2.7 ns
+   * - The slices leave reset, because they register the reset again.
+     - fourth ``clk`` edge
+     - 4 ns
+     - 3.6 ns
+   * - The bank keeps register commands sampled on ``ring_in`` from this
+       edge on, once the spine's release has passed a two-flop synchronizer
+       on ``ring_clk``. Earlier commands are dropped (section Harvest).
+     - second ``ring_clk`` edge after the third ``clk`` edge, at most three
+       ``clk`` and two ``ring_clk`` cycles after the rise
+     - 11 ns
+     - 10.7 ns
+   * - Tracking starts at the earliest, with ``enable`` set and the copies
+       reloaded. Each slice clears its 128 sets, one a cycle, and reports
+       ready at the 132nd edge. A snoop sampled at the 135th edge is the
+       first that is tracked.
+     - 135th ``clk`` edge
+     - 135 ns
+     - 122.7 ns
+
+The bank's step holds when ``rst_n`` was low for at least two ``clk`` and two
+``ring_clk`` cycles (about 10 ns). After a shorter pulse the spine holds its
+reset notice until the ring side has answered it, so the step comes later.
 
 Snoop ports
 -----------
@@ -164,6 +205,16 @@ stays empty and a full ring holds ``REC_SIZE - 1`` lines. ``REC_HEAD`` advances
 by one for each due OKAY response (section Stray responses), in line order. A
 ``REC_SIZE`` of zero stops the writer. Any size from 2 to 2^24 works; a power
 of two is expected.
+
+The ring must grow with the core clock. After a stall the writer sends its
+backlog at one line every two ``clk`` cycles, while the host's read of
+``REC_HEAD`` and write of ``REC_TAIL`` over the register ring take the same
+time in ns at any core clock. ``REC_SIZE`` must therefore be at least the
+size that serves the host at 1.0 GHz times the core clock in GHz, rounded up
+to a power of two. A smaller ring makes the writer wait for space, and
+staging fills as under a host stall. The testbench's host runs with 128 lines
+at 1.0 GHz and needs 256 lines at 1.1 GHz, since 128 x 1.1 = 140.8
+(Fagersta-HPT integration notes, section Host ring and the core clock).
 
 The host writes ``REC_TAIL`` after it has read lines, with a value between its
 old value and ``REC_HEAD``. Any other value corrupts the free-space count. A
@@ -453,8 +504,9 @@ Harvest
 
 A write of 1 to ``HPT_CTRL.harvest`` while ready is 1 and no harvest runs
 starts a harvest. Otherwise it is refused and harvest_refused is set. Commands
-written while the clk side is in reset, or in the first 20 ns after ``rst_n``
-rises, are dropped without effect. Commands of different kinds that arrive
+written while the clk side is in reset, or before the bank has seen it leave
+reset (section Clocks and resets), are dropped without effect. Commands of
+different kinds that arrive
 together act in the order error_clear, harvest, parity_inject. A harvest
 increments the epoch (modulo 16) and makes every slice flush each entry of an
 older epoch as a record. Writes from then on count in the new epoch. Each slice
@@ -705,7 +757,6 @@ about 10% more ``clk`` cycles.
      - 200
      - 200
      - 220
-   * - commands after ``rst_n`` rises, taken from
-     - 20
-     - 20
-     - 22
+
+Section Clocks and resets gives the steps after ``rst_n`` rises at both
+grades.

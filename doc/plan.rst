@@ -1121,7 +1121,7 @@ table above gives the new budgets:
 * ``scan_in`` takes a least input delay of -10 ps in every mode.
 * In func and bist ``scan_in`` keeps 750 ps outside (43 ps over the top's
   707 ps) and ``scan_out`` 700 ps (34 ps over 666 ps). Inside, the slice keeps
-  220 ps and 270 ps, and its scan paths need about 80 ps and 210 ps at SS.
+  220 ps and 270 ps, and its scan paths used about 100 ps and 215 ps at SS.
 * In shift every port keeps 4.0 ns outside, as the scan pins did, so the top's
   bypassed reset and its slower shift paths fit.
 

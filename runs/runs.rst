@@ -398,3 +398,78 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,507
+
+
+Release history
+---------------
+
+Every release was run from a clean checkout of its commit and has a run
+record of its own, named after that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit and tag
+     - Verdict
+   * - 1.0
+     - 4d28057, v1.0
+     - not signed off
+   * - 1.0.1
+     - c8782f2 on the branch ``release-1.0.1``, v1.0.1
+     - SIGNOFF PASS, release bars
+   * - 1.1
+     - 2ae0ffb, v1.1
+     - SIGNOFF PASS, release bars
+   * - 1.1.1
+     - 1e8ac3b, v1.1.1
+     - SIGNOFF PASS, release bars
+   * - 1.2
+     - d6d74aa, v1.2
+     - SIGNOFF PASS, release bars
+
+Release 1.0 is the commit of the closure run. Its locked outline goal named
+figures that no run measures, so both levels ended OPEN in that run and failed
+with the release bars (run record Release 1.0 at 4d28057). The top's picture
+``doc/images/hpt_top.png`` is this run's routed top, drawn by
+``make layout_images`` before the ECO.
+
+Release 1.0.1 is release 1.0 with the corrected outline goal, and its
+clean-checkout run rebuilt the closure run's DEF byte for byte (run record
+Release 1.0.1 at c8782f2). ``signoff/hpt_slice.toml`` signs off its slice,
+the same in all four places, for releases 1.0.1 to 1.2, and
+``signoff/hpt_top.toml`` its routed top.
+
+Release 1.1 changes the spine's writer by an ECO on the routed top of release
+1.0.1, so that a stray B response is dropped and recorded in
+``HPT_STATUS[8]``. The changes are the patches in ``eco/`` with the scripts
+that make runs on the routed top, and the ECO's bench adds stray responses to
+the axi_error run. The documents state the behaviour of release 1.1. The ECO
+adds 631 cells and removes 400 of the top's 25,381 placed cells, moves and
+resizes none, and reroutes 1,495 nets. The slices are untouched: the slice
+cell in the ECO's GDS equals the release's shape by shape, and its abstract
+and Liberty are the same files. The ECO's setup slack at SS is +63.4 ps
+against +153.8 ps before, because the writer's 24-bit outstanding count now
+takes the accepted response and its ripple carry is the worst path. Hold is
++5.9 ps at FF. ``signoff/hpt_top_eco.toml`` signs the ECO off for releases
+1.1 to 1.2, and the frozen check holds it to the top of release 1.0.1 (run
+record Release 1.1 at 2ae0ffb).
+
+Release 1.1.1 keeps the RTL, constraints and layout scripts of release 1.1
+and changes the testbench, the RAM models' fault windows and the hand-off
+views. Its release run rebuilt release 1.0.1 and made the ECO on its top, with
+every layout equal to release 1.1's, and it is the source of the 1.0 GHz
+grade's target figures (run record Release 1.1.1 at 1e8ac3b).
+
+Release 1.2 is release 1.1.1 with speed grade 8800 beside the 1.0 GHz grade,
+whose RTL, constraints and layout settings are release 1.1.1's. From a clean
+checkout of d6d74aa, one ``make signoff`` with the release bars
+(``SIGNOFF_ARGS=--release``) rebuilt the three 1.0 GHz configurations and both
+levels of the grade from the RTL and gave SIGNOFF PASS for all five with
+``signoff/pending`` empty. Every own check passed on both grades, ``make
+views`` handed over both grades, and every 1.0 GHz DEF and GDS equals release
+1.1's, the GDS with the stream-out's dates set aside (run record Release 1.2
+at d6d74aa). ``signoff/hpt_slice_8800.toml`` signs off the grade's slice, in
+the 1.0 GHz slice's outline and pins, and ``signoff/hpt_top_8800.toml`` the
+grade's top over four of the grade's slices, in the 1.0 GHz top's die,
+placements and pins.
