@@ -1559,6 +1559,31 @@ which allows a trail of up to 34.77 ps. Flat at FF that pin changes 11.0 ps
 after ``u_slice1``'s mean and holds with +9.9 ps, the worst flat hold into any
 slice input in func and shift.
 
+Hold at the slice inputs on the routed slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register nearest the mean clock arrival, but
+that register is not well defined. At SS 479 of the slice's registers lie
+within 0.5 ps of the mean (867 at FF), and their early arrivals spread over
+4.5 ps (2.3 ps at FF), since their late and early arrivals part by different
+amounts. Sessions that differ only in rounding therefore take different
+references: release 1.2's sign-off took one whose early arrival lay 3.1 ps
+after a plain timing session's, and the flow, which times both corners at
+once, one 12 ps later still. Its slice held its inputs with +2.0 ps at SS in
+sign-off and read -1.15 ps in the plain session.
+
+The grade's slice therefore repairs hold at its inputs on the routed
+database, as sign-off times it: one corner in a stage of its own
+(``5_4_input_hold_slow``, ``5_5_input_hold_fast``), the kit's extraction rules,
+the SEQ libraries that let the clock gates' edges through, and the slice's own
+constraints. The stage takes as reference the earliest of the registers
+within 0.5 ps of the mean and asks of every input the spread of their early
+arrivals and 1 ps more (5.5 ps at SS, 3.3 ps at FF on the first build), so
+that any of them as reference leaves at least 1 ps. The buffers that it adds
+are placed and routed with every other cell held in place. The hand-off
+constraints, resolved on sign-off's own database, then time as sign-off does
+(integration notes, section Hand-off constraints).
+
 Register ring crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 

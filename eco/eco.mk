@@ -426,3 +426,13 @@ doc/generated/port_map_eco.rst: $(call content,$(PORT_MAP_SOURCES) $(CELL_MODELS
 	$(PORT_MAP) --top-netlist $(ECO_NETLIST) --slice-netlist $(SLICE_FINAL_NETLIST) \
 	  --bist-log $(ECO_CHECKS)/bist/netlist/bist.log --out $@ > $(ECO_BUILD)/port_map.txt; status=$$?; \
 	  cat $(ECO_BUILD)/port_map.txt; exit $$status
+
+# PICTURE
+# The released top as it stands, the ECO's, for the README.
+$(DOC_IMAGES)/hpt_top_eco.png: $(call content,$(ECO_FLOW)/6_final.def $(FLOW_DIR)/scripts/images.tcl)
+	@mkdir -p $(dir $@)
+	$(call draw,hpt_top,$(ECO_FLOW)/6_final.def,$(DOC_IMAGE_WIDTH))
+	convert $@ -colors 64 $@
+ifeq ($(GRADE),)
+layout_images: $(DOC_IMAGES)/hpt_top_eco.png
+endif
