@@ -15,8 +15,11 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 # Every slice port is registered at both ends. The longest wire at the top, from P0 to a south slice, is
 # about 200 um, which with the top register's clock-to-output and two buffers takes about 230 ps at SS. The
 # top gets the larger share, 550 ps outside each way, and the slice keeps its port registers at the pins.
-# The least input is the fast corner's clock-to-output and one buffer (56 ps) less the derate. The least
-# output takes no wire, as the top register's hold (3 ps at FF) is below any buffer's delay.
+# The least input is the fast corner's clock-to-output and one buffer (56 ps) less the derate. The top may clock
+# a capturing register later than the slice's mean, and flat timing of release 1.2.1's first build had it need
+# sts_lost held 7.6 ps after that mean at FF, within 0.4 ps of what a least output of zero promises. A slice
+# output changes no earlier than its register's clock-to-output (over 50 ps at FF), so the least output is
+# -20 ps.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 # The timing views of the slice are written without the clock's driver, which would add to every arc.
 if {![info exists ::timing_view]} {
@@ -28,7 +31,7 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 550 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 50 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 550 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -20 [all_outputs]
 
 # SCAN PORTS
 # In func and bist the chip's test pins reach the slice through the top's channel. Flat timing of release 1.2 at

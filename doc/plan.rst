@@ -1070,19 +1070,20 @@ slice keeps its port registers next to its pins.
    * - every port except ``clk`` and ``scan_``
      - func, bist
      - 0.05, 0.55
-     - 0.0, 0.55
+     - -0.02, 0.55
    * - ``scan_in``, ``scan_out``
      - func, bist
      - -0.01, 0.75
-     - 0.0, 0.70
+     - -0.02, 0.70
    * - every port except ``clk``
      - shift
      - 0.05 (``scan_in`` -0.01), 4.0
-     - 0.0, 4.0
+     - -0.02, 4.0
 
 The least input delay is the fast corner's clock to output of the top register
-and one buffer, less the derate. The least output delay is zero, because the
-top register's hold at FF is below any buffer's delay. The delays count from the
+and one buffer, less the derate. The least output delay was zero, because the
+top register's hold at FF is below any buffer's delay. It is -20 ps since
+release 1.2.1 (section Budgets that both sides meet). The delays count from the
 mean clock arrival at the slice's registers, and the registers on port paths
 stay within 30 ps of that mean. We keep 10 ps of hold margin at both levels,
 because flat timing sees a few picoseconds less than the slice alone.
@@ -1124,6 +1125,12 @@ table above gives the new budgets:
   220 ps and 270 ps, and its scan paths used about 100 ps and 215 ps at SS.
 * In shift every port keeps 4.0 ns outside, as the scan pins did, so the top's
   bypassed reset and its slower shift paths fit.
+* The least output delay is -20 ps at both grades. On the first build with
+  these budgets the top needed ``u_slice1/sts_lost[1]`` held 7.63 ps after the
+  slice's mean at FF, 0.37 ps short of the 8 ps that a least output of zero
+  promises with the hold uncertainty. A slice output changes no earlier than
+  its register's clock to output, and the slices' own output hold had 49.6 ps
+  or more to spare, so the slice can promise 20 ps more at no cost.
 
 The 1.0 GHz slice is built again with these constraints, and with it the
 1.0 GHz top and the ECO's top.
@@ -1391,7 +1398,7 @@ No slice port uses more than 212.2 ps inside. Every slice input and output
 therefore gets 0.60 ns outside, 16.4 ps over ``link_valid``, and 0.279 ns
 inside, 66.8 ps over the worst inside part, so the slice keeps its port
 registers at its pins. The least input delay is 0.02 ns (section Least input
-delay at the slice pins), the least output delay stays zero, and the scan pins
+delay at the slice pins), the least output delay is -20 ps as at 1.0 GHz, and the scan pins
 have budgets of their own in func and bist (section Paths from top pins through
 a slice).
 
@@ -1700,8 +1707,8 @@ What the grade keeps
 * The snoop, AXI and ring budgets (0.45, 0.5 and 1.6 ns), the ring and shift
   clocks, the 30 ps and 8 ps uncertainties and the SLVT limit of 35% are the
   specification's and do not change.
-* The slice's least output delay of zero, the 10 ps hold margin at both levels
-  and the scan pins' 4.0 ns outside in shift are unchanged.
+* The 10 ps hold margin at both levels and the scan pins' 4.0 ns outside in
+  shift are unchanged.
 * The floorplan, the bump pitch of 36 um, the IR shares and the flop limit of
   4,200 a level are unchanged.
 * The host ring grows as one over the core period, because the host frees

@@ -17,8 +17,9 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 # buffer's fan-out) takes 584 ps, and no slice port needs more than 212 ps inside. The top therefore keeps
 # 600 ps outside each way and the slice 279 ps inside. The top's register that launches into a slice is an
 # RVT scan flop, 51.65 ps from its clock to the slice pin at FF with the derate, and the top clocks it up to
-# 31.5 ps before the slice's mean, so the least input is 20 ps. The least output takes no wire, as the top
-# register's hold (3 ps at FF) is below any buffer's delay.
+# 31.5 ps before the slice's mean, so the least input is 20 ps. The least output is -20 ps, as at 1.0 GHz: a
+# slice output changes no earlier than its register's clock-to-output (over 45 ps at FF), and the top may clock
+# a capturing register later than the slice's mean.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 # The timing views of the slice are written without the clock's driver, which would add to every arc.
 if {![info exists ::timing_view]} {
@@ -30,7 +31,7 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 600 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 20 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 600 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -20 [all_outputs]
 
 # SCAN PORTS
 # The chip's test pins reach the slice through the top's channel, so in func and bist a slice's scan pins get
