@@ -11,7 +11,8 @@ section Protocol models). Row T1 is a case that the testbench work found after
 RTL freeze. Rows 15 to 19 come from a review of the same kind before speed
 grade 8800 (``clk`` at 0.909 ns in the outline and pins of the 1.0 GHz grade),
 and rows G1 to G9 are the risks that the grade's plan names (plan, section
-Speed grade 8800). Their first build is the grade's first routed build at
+Speed grade 8800). Rows V1 to V3 are the faults at the slice boundary that
+release 1.2.1 mends. Their first build is the grade's first routed build at
 commit 4e89b18. The grade's whole sign-off runs, with the ordinary bars, are
 those of the slice at commit 9e6d4ff and of the top at commit 6d6b7ef. The own
 checks of the grade (``make GRADE=8800 grade_own_checks``) ran at commit
@@ -497,11 +498,54 @@ yet is listed as open.
        +41.94 ps at the next slice. 58 of each slice's 62 inputs carry a path,
        the rest being the clock and constants. Against the derived least input
        delays themselves (row 18): 17.24 ps to spare at worst, at
-       ``u_slice3/scan_in[2]``. The same measurement on the 1.0 GHz layouts,
-       run once by hand in func at FF and not one of their own checks, finds
-       two ``scan_in`` pins under that grade's 50 ps: ``u_slice3/scan_in[3]``
-       at 31.23 ps and ``u_slice1/scan_in[3]`` at 49.75 ps, while flat hold
-       into the slice inputs holds (+12.74 ps at ``u_slice3``).
+       ``u_slice3/scan_in[2]``. The same measurement on the 1.0 GHz layouts
+       found two ``scan_in`` pins under that grade's 50 ps
+       (``u_slice3/scan_in[3]`` at 31.23 ps, ``u_slice1/scan_in[3]`` at
+       49.75 ps). Closed in release 1.2.1 by row V2.
+   * - V1
+     - The slice's timing views, by which the top is signed off and the chip
+       is timed, stand far from flat timing: with the SS view in the top the
+       slice's outputs read up to 126 ps early for setup and its inputs up to
+       60 ps easy for hold (release 1.2's layouts). The view generator ran
+       the extraction but never read it, so the timer saw no wires, and it
+       kept a case analysis on ``bist_mode``, which the top drives from a
+       register.
+     - serious
+     - The views read the SPEF of sign-off's extraction, the slice's leaves
+       ``bist_mode`` free, the tops' views are written flat, and the views'
+       timer times a gate's tied inputs one at a time as sign-off's does
+       (integration notes, section Timing views against the layout).
+     - ``make views``, view check of both grades, within 4.0 ps derived from
+       the views' tables and the lumped pins; bad case with two arcs moved
+       by 10 ps. Release 1.2.1's run, run record Release 1.2.1.
+   * - V2
+     - The tops do not give every slice pin the budgets that the slice is
+       signed off with: at 1.0 GHz ``scan_in`` changed 31.23 ps after the
+       slice's mean against 50 ps and arrived 707 ps after it against
+       550 ps, ``scan_out`` was needed 116 ps before its budget, in shift the
+       bypassed reset came 1.2 ns late, and later the top needed an output
+       held 0.37 ps beyond what a least output of zero promises.
+     - serious
+     - Budgets derived again at the slice (plan, section Budgets that both
+       sides meet): ``scan_in`` least -10 ps and 0.75 ns outside, ``scan_out``
+       0.70 ns, 4 ns for every port in shift, least output -20 ps, at both
+       grades where they apply.
+     - Flat timing against every slice pin's four budgets at SS and FF in
+       every mode, an own check of both grades and the ECO, with bad cases
+       that fail all four at every slice. Release 1.2.1's run.
+   * - V3
+     - The grade slice's input hold rests on which register a session takes
+       as the budgets' reference: sign-off read +1.97 ps at SS and a plain
+       session -1.15 ps, because 479 registers lie within 0.5 ps of the mean
+       with early arrivals 4.5 ps apart.
+     - moderate
+     - Input hold repaired on the routed slice, one corner a stage as
+       sign-off times it, against the earliest of those registers with their
+       spread and 1 ps (plan, section Hold at the slice inputs on the routed
+       slice). Hand-off constraints resolved on sign-off's own database.
+     - Grade slice sign-off in release 1.2.1's run: hold at SS and FF; the
+       hand-off constraint check of ``make views``, each file timed alone
+       within 0.5 ps of sign-off's slacks.
 
 Mutants
 -------

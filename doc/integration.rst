@@ -850,6 +850,31 @@ release 1.1.1).
 An SS file read at TT or FF moves the ECO's port slacks by up to 0.51 ps.
 
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 builds every layout of both grades again, with the function,
+RTL, die, slice outline, slice placements, reserved bands and supply grid of
+release 1.2. What changes for the chip:
+
+* The timing views of the slice and of the tops agree with flat timing
+  (section Timing views against the layout). Release 1.2's views must not be
+  used with these layouts, and release 1.2's slice views misstated the slices'
+  arcs by up to 126 ps.
+* The slice's port budgets (section Slice port budgets): ``scan_in`` takes a
+  least input delay of -10 ps and 0.75 ns outside at 1.0 GHz, ``scan_out``
+  0.70 ns, every port 4 ns outside in shift, and the least output delay is
+  -20 ps at both grades. The tops meet every slice pin's budgets, checked by
+  flat timing on every run.
+* The handed-off constraints count the port budgets from the register that
+  sign-off takes, and time as sign-off does (section Hand-off constraints).
+* The top's pins keep their edges, north for the snoop buses and south for
+  the rest, but 578 of the 666 moved along their edge and their order
+  changed, at both grades. The top is synthesized against the
+  slice's placed timing view, the 1.0 GHz slice was placed again with its new
+  budgets, and the pin placer follows the new netlist. The slice's pins did
+  not move. The chip takes the top's new abstract.
+
 Host ring and the core clock
 ----------------------------
 

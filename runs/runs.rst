@@ -399,6 +399,70 @@ every timing and power figure is an estimate.
      - 0
      - 3,507
 
+   * - 1.2.1 development, 1.0 GHz slice with the new budgets (:doc:`release_1_2_1`)
+     - FAIL: record only
+     - +27.3
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 
+   * - 1.2.1 development, 1.0 GHz top over it (:doc:`release_1_2_1`)
+     - FAIL: levels and record only
+     - +111.2
+     - 0
+     - +10.5
+     - 
+     - 0
+     - 
+   * - 1.2.1 development, grade slice with input hold stages (:doc:`release_1_2_1`)
+     - PASS, ordinary bars
+     - +35.9
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 
+   * - 1.2.1 record runs at 478487e, slice (:doc:`release_1_2_1`)
+     - PASS, ordinary bars, recorded
+     - +27.8
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 1,824
+   * - 1.2.1 record runs at 478487e, top (:doc:`release_1_2_1`)
+     - PASS, ordinary bars, recorded
+     - +114.0
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 3,454
+   * - 1.2.1 record runs at 478487e, ECO top (:doc:`release_1_2_1`)
+     - FAIL: goals (nets rerouted), recorded
+     - +113.8
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 3,475
+   * - 1.2.1 record runs at 478487e, grade 8800 slice (:doc:`release_1_2_1`)
+     - PASS, ordinary bars, recorded
+     - +40.7
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 1,848
+   * - 1.2.1 record runs at 478487e, grade 8800 top (:doc:`release_1_2_1`)
+     - PASS, ordinary bars, recorded
+     - +96.9
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 3,522
 
 Release history
 ---------------
