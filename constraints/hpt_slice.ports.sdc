@@ -14,7 +14,12 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 # SPINE PORTS
 # Every slice port is registered at both ends. The longest wire at the top, from P0 to a south slice, is
 # about 200 um, which with the top register's clock-to-output and two buffers takes about 230 ps at SS. The
-# top gets the larger share, 550 ps outside each way, and the slice keeps its port registers at the pins.
+# top gets the larger share and the slice keeps its port registers at the pins. Flat timing of release 1.2.1's
+# record build had the top deliver ctl_parity_inject 609.6 ps after u_slice2's mean (its control register is
+# clocked 64 ps after that mean and drives a 200 um chain of buffers) and need link_valid 577.9 ps before the
+# next edge at u_slice0 (the link receiver's enables), against 550 ps. The top's layout does not see the
+# budgets, so the slice takes 680 ps outside each way, 660 ps (600 ps at 0.909 ns scaled to 1.0 ns) with 20 ps
+# more, and keeps 290 ps inside, where its port paths used up to 136 ps (inputs) and 241 ps (outputs) at SS.
 # The least input is the fast corner's clock-to-output and one buffer (56 ps) less the derate. The top may clock
 # a capturing register later than the slice's mean, and flat timing of release 1.2.1's first build had it need
 # sts_lost held 7.6 ps after that mean at FF, within 0.4 ps of what a least output of zero promises. A slice
@@ -28,9 +33,9 @@ if {![info exists ::timing_view]} {
 # An output drives 90 um of wire (17 fF) and the first repeater.
 set_load 20 [all_outputs]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 550 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 680 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 50 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 550 [all_outputs]
+set_output_delay {*}$outside -max 680 [all_outputs]
 set_output_delay {*}$outside -min -20 [all_outputs]
 
 # SCAN PORTS
