@@ -524,12 +524,16 @@ yet is listed as open.
        slice's mean against 50 ps and arrived 707 ps after it against
        550 ps, ``scan_out`` was needed 116 ps before its budget, in shift the
        bypassed reset came 1.2 ns late, and later the top needed an output
-       held 0.37 ps beyond what a least output of zero promises.
+       held 0.37 ps beyond what a least output of zero promises. The first
+       clean run of the release rebuilt the top, which then delivered
+       ``ctl_parity_inject`` 609.6 ps after the slice's mean and needed
+       ``link_valid`` 577.9 ps before the next edge, against 550 ps.
      - serious
      - Budgets derived again at the slice (plan, section Budgets that both
        sides meet): ``scan_in`` least -10 ps and 0.75 ns outside, ``scan_out``
        0.70 ns, 4 ns for every port in shift, least output -20 ps, at both
-       grades where they apply.
+       grades where they apply; at 1.0 GHz the data ports 0.68 ns outside
+       each way, since the top's layout does not see the budgets.
      - Flat timing against every slice pin's four budgets at SS and FF in
        every mode, an own check of both grades and the ECO, with bad cases
        that fail all four at every slice. Release 1.2.1's run.

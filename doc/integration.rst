@@ -756,9 +756,10 @@ The measured drops and the subsystem's power are in section Figures.
 Slice port budgets
 ------------------
 
-Every slice port is registered at both ends. The top takes 0.55 ns of each
-cycle outside the slice and leaves the rest to the slice, as the
-Fagersta-HPT plan derives (section Slice port budgets). The table gives the
+Every slice port is registered at both ends. The top takes 0.68 ns of each
+cycle outside the slice on the data ports (0.55 ns before release 1.2.1) and
+leaves the rest to the slice, as the Fagersta-HPT plan derives (sections Slice
+port budgets and Budgets that both sides meet). The table gives the
 budgets of each slice copy with the slack measured on the routed layouts.
 
 .. include:: generated/slice_budgets.rst
@@ -861,10 +862,10 @@ release 1.2. What changes for the chip:
   (section Timing views against the layout). Release 1.2's views must not be
   used with these layouts, and release 1.2's slice views misstated the slices'
   arcs by up to 126 ps.
-* The slice's port budgets (section Slice port budgets): ``scan_in`` takes a
-  least input delay of -10 ps and 0.75 ns outside at 1.0 GHz, ``scan_out``
-  0.70 ns, every port 4 ns outside in shift, and the least output delay is
-  -20 ps at both grades. The tops meet every slice pin's budgets, checked by
+* The slice's port budgets (section Slice port budgets): at 1.0 GHz the data
+  ports take 0.68 ns outside each way, ``scan_in`` a least input delay of
+  -10 ps and 0.75 ns outside, ``scan_out`` 0.70 ns, every port 4 ns outside
+  in shift, and the least output delay is -20 ps at both grades. The tops meet every slice pin's budgets, checked by
   flat timing on every run.
 * The handed-off constraints count the port budgets from the register that
   sign-off takes, and time as sign-off does (section Hand-off constraints).
@@ -953,14 +954,14 @@ What differs
      - 1.0 ns
      - 0.909 ns
    * - Slice ports, most delay outside, each way
-     - 0.55 ns
+     - 0.55 ns (0.68 ns since release 1.2.1)
      - 0.60 ns
    * - Slice inputs, least delay
      - 0.05 ns
      - 0.02 ns
    * - Slice ``scan_in`` and ``scan_out`` in func and bist, most delay
        outside, and least delay of ``scan_in``
-     - 0.55 ns, 0.05 ns
+     - 0.55 ns, 0.05 ns (since release 1.2.1 0.75 ns and 0.70 ns, -0.01 ns)
      - 0.65 ns, -0.01 ns
    * - RAM power in sign-off, way RAM and staging RAM
      - 6 mW, 9 mW

@@ -1055,10 +1055,12 @@ the wire (section Timing budget at SS). The longest output wire,
 the hop between pin and register, about 60 to 150 ps.
 
 We give the top the larger share, because its side carries the long wires and
-the slice's side does not. Each slice input and output gets 0.55 ns outside and
-about 0.42 ns inside, after the 30 ps uncertainty. The top then keeps about 320
+the slice's side does not. Each slice input and output got 0.55 ns outside and
+about 0.42 ns inside, after the 30 ps uncertainty. The top then kept about 320
 ps over its estimate for detours and for the slice's clock latency, and the
-slice keeps its port registers next to its pins.
+slice keeps its port registers next to its pins. Since release 1.2.1 the data
+ports get 0.68 ns outside and 0.29 ns inside (section Budgets that both sides
+meet).
 
 .. list-table::
    :header-rows: 1
@@ -1069,8 +1071,8 @@ slice keeps its port registers next to its pins.
      - Output delay, min and max (ns)
    * - every port except ``clk`` and ``scan_``
      - func, bist
-     - 0.05, 0.55
-     - -0.02, 0.55
+     - 0.05, 0.68
+     - -0.02, 0.68
    * - ``scan_in``, ``scan_out``
      - func, bist
      - -0.01, 0.75
@@ -1134,6 +1136,22 @@ table above gives the new budgets:
 
 The 1.0 GHz slice is built again with these constraints, and with it the
 1.0 GHz top and the ECO's top.
+
+The first clean run of the release (at 46ed3fa) rebuilt the top over that
+slice, and its own check of the budgets failed on two register-launched pins
+that had met 550 ps on release 1.2's layouts. The top delivered
+``ctl_parity_inject`` 609.6 ps after ``u_slice2``'s mean at SS: its control
+register is clocked 64 ps after that mean and drives a chain of eight buffers
+across the die. It needed ``link_valid`` 577.9 ps before the next edge at
+``u_slice0``, where the link receiver's enables fan out. The top's layout
+times the slices through their views and does not see the budgets, and with
+over 200 ps of slack on these paths its repair does not shorten them. The
+grade's top met its 600 ps with 70.8 ps to spare in the same run. We therefore
+give the 1.0 GHz top 680 ps outside each way on the data ports: the grade's
+600 ps scaled to 1.0 ns (660 ps) and 20 ps more. The slice keeps 290 ps
+inside, where its port paths used up to 136 ps (inputs) and 241 ps (outputs)
+at SS on that build. The slice, the top and the ECO's top are built again, and
+the grade's top takes the new top's pins.
 
 
 Sizes
