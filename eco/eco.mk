@@ -318,8 +318,7 @@ ECO_VIEW_LIST += $(ECO_VIEWS)/hpt_top_$(1).lib
 $(call view_entry,$(ECO_VIEWS)/hpt_top_$(1).lib,$(ECO_FLOW)/6_final.odb,timing view of the ECO's layout in functional mode)
 $(VIEWS)/$(ECO_VIEWS)/hpt_top_$(1).lib: $(call content,$(call flat_view_inputs,$(ECO_SIGNOFF_RUN),$(1)))
 	@mkdir -p $(ECO_VIEW_WORK)/$(1) $(VIEW_WORK)/logs $$(@D)
-	$(call level_view,hpt_top,VIEW_DIR=$(ECO_VIEW_WORK)/$(1) $(call flat_view_env,$(ECO_SIGNOFF_RUN),$(1)),flat_view,\
-	  hpt_top_eco_timing_view_$(1))
+	$(call level_view,hpt_top,VIEW_DIR=$(ECO_VIEW_WORK)/$(1) $(call flat_view_env,$(ECO_SIGNOFF_RUN),$(1)),flat_view,hpt_top_eco_timing_view_$(1))
 	cp $(ECO_VIEW_WORK)/$(1)/hpt_top_$(1).lib $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_timing_view,$(corner))))

@@ -192,8 +192,7 @@ define top_timing_view
 $(call view_entry,hpt_top/hpt_top_$(1).lib,$(FLOW_BUILD)/hpt_top/6_final.odb,timing view of stage 6_final in functional mode)
 $(VIEWS)/hpt_top/hpt_top_$(1).lib: $(call content,$(call flat_view_inputs,$(VIEW_SIGNOFF_hpt_top),$(1)))
 	@mkdir -p $(TOP_VIEW_WORK) $(VIEW_WORK)/logs $$(@D)
-	$(call level_view,hpt_top,VIEW_DIR=$(TOP_VIEW_WORK) $(call flat_view_env,$(VIEW_SIGNOFF_hpt_top),$(1)),flat_view,\
-	  hpt_top_timing_view_$(1))
+	$(call level_view,hpt_top,VIEW_DIR=$(TOP_VIEW_WORK) $(call flat_view_env,$(VIEW_SIGNOFF_hpt_top),$(1)),flat_view,hpt_top_timing_view_$(1))
 	cp $(TOP_VIEW_WORK)/hpt_top_$(1).lib $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_view,$(corner))))

@@ -13,13 +13,13 @@ LAYOUT_DIGEST_FILES = slice_def=$(FLOW_BUILD)/hpt_slice/6_final.def slice_gds=$(
   eco_def=$(ECO_FLOW)/6_final.def eco_gds=$(ECO_FLOW)/6_final.gds \
   grade_slice_def=$(LAYOUT_GRADE_FLOW)/hpt_slice/6_final.def grade_slice_gds=$(LAYOUT_GRADE_FLOW)/hpt_slice/6_final.gds \
   grade_top_def=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.def grade_top_gds=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.gds
-slice_change := the 1.0 GHz slice budgets of scan_in, scan_out and shift
+slice_change := the 1.0 GHz slice budgets: data ports, scan_in, scan_out and shift
 top_change   := the slice's views written with its wires, and the new slice
 eco_change   := the ECO made on the new 1.0 GHz top
 grade_slice_change := the input hold stages on the routed slice, and the budgets in shift
 grade_top_change   := the grade slice's views written with its wires, and the new grade slice
 LAYOUT_CHANGES = $(foreach level,slice top eco grade_slice grade_top,$(foreach view,def gds,\
-  --changed '$(level)_$(view)=$($(level)_change)'))
+  --changed "$(level)_$(view)=$($(level)_change)"))
 
 layout_digest: $(LAYOUT_DIGEST_OUT)/pass
 layout_digest_bad: $(LAYOUT_DIGEST_OUT)/bad.pass
