@@ -30,7 +30,11 @@ TT_LIBS       := $(call corner_libs,TT)
 SC_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SC_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# A grade may add stages on the routed database (ROUTED_STAGES) ahead of the final one.
+# Stages on the routed database ahead of the final one: hold at the inputs, repaired one corner a stage as
+# sign-off times it. A level without input hold settings passes its database through them. A grade names its
+# own stages and settings.
+ROUTED_STAGES ?= 5_4_input_hold_slow 5_5_input_hold_fast
+input_hold_settings_hpt_top ?= $(FLOW_DIR)/hpt_top/input_hold.tcl
 FLOW_STAGES   := 2_1_floorplan 2_2_pins 2_3_macros 2_4_tapcell 2_5_pdn 2_6_scan_swap \
                  3_1_global_place 3_2_scan_stitch 3_3_detail_place \
                  4_1_cts 4_2_test_hold 5_1_global_route 5_2_fill 5_3_detail_route $(ROUTED_STAGES) 6_final
@@ -95,7 +99,7 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
   ADDITIONAL_LEFS="$(lefs_$(1))" ADDITIONAL_LIBS="$(libs_$(1))" ADDITIONAL_FAST_LIBS="$(fast_libs_$(1))" \
   CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
-  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1)) $(grade_env_$(1)) \
+  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1)) INPUT_HOLD_SETTINGS=$(input_hold_settings_$(1)) $(grade_env_$(1)) \
   GATE_LIBS_SLOW="$(call gate_libs,SS)" GATE_LIBS_FAST="$(call gate_libs,FF)" VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS)
 
 # STAGES
@@ -114,6 +118,7 @@ floorplan_inputs_hpt_top   = $(netlist_hpt_top) $(FLOW_DIR)/floorplan.py $(FLOW_
 
 # $(call stage_inputs,LEVEL,STAGE,PREVIOUS_STAGE)
 stage_inputs = $(FLOW_DIR)/$(call script_$(2),$(1)) $(call level_inputs,$(1)) $(stage_extra_$(2)) \
+  $(if $(filter 5_4_input_hold_slow 5_5_input_hold_fast,$(2)),$(input_hold_settings_$(1))) \
   $(if $(3),$(FLOW_BUILD)/$(1)/$(3).odb $(FLOW_BUILD)/$(1)/plan.tcl,$(floorplan_inputs_$(1)))
 
 # $(call flow_stage,LEVEL,STAGE,PREVIOUS_STAGE)

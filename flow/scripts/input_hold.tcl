@@ -10,7 +10,10 @@ load_stage $::env(PREVIOUS_STAGE)
 # references. The inputs are therefore repaired here, on the routed
 # database, against the earliest of those registers, with a margin of the
 # spread between them. Without input hold settings the stage passes the
-# routed database through.
+# routed database through. A level may give them in a file of its own.
+if {[info exists ::env(INPUT_HOLD_SETTINGS)] && $::env(INPUT_HOLD_SETTINGS) ne ""} {
+  source $::env(INPUT_HOLD_SETTINGS)
+}
 if {![info exists ::env(INPUT_HOLD_WINDOW)]} {
   save_stage $::env(STAGE)
   exit
@@ -80,12 +83,14 @@ puts [format "input_hold %s: %d registers within %s ps of the mean, early arriva
   $corner [llength $candidates] $::env(INPUT_HOLD_WINDOW) $earliest [lindex $candidates end 0] $reference $margin]
 
 # GUARDED BUDGETS
-# The constraints are read again with every least input delay counted from
-# the earliest candidate and lowered by the margin.
+# The constraints are read again with every least input delay of clk counted
+# from the earliest candidate and lowered by the margin. Inputs of another
+# clock keep their budgets.
 rename set_input_delay set_input_delay_sdc
 proc set_input_delay {args} {
   set at [lsearch -exact $args -min]
-  if {$at >= 0} {
+  set clock [lsearch -exact $args -clock]
+  if {$at >= 0 && $clock >= 0 && [get_property [get_clocks [lindex $args [expr {$clock + 1}]]] name] eq "clk"} {
     set reference [lsearch -exact $args -reference_pin]
     if {$reference >= 0} {
       lset args [expr {$reference + 1}] [get_pins $::input_hold_reference]
@@ -135,10 +140,30 @@ unlock_start_cells $start_cells
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/$::env(STAGE)_congestion.rpt
 
+# A cell that the repair resized may be legalized next to where it stood; no
+# other cell moves, and none is removed.
 set changes [report_changes $start_cells $::env(RESULTS_DIR)/$::env(STAGE)_changes.txt]
-if {[dict get $changes moved] > 0 || [dict get $changes removed] > 0} {
-  error "input_hold: cells of the routed slice moved or were removed, see $::env(STAGE)_changes.txt"
+set resized {}
+set moved {}
+set listing [open $::env(RESULTS_DIR)/$::env(STAGE)_changes.txt]
+foreach line [split [read $listing] "\n"] {
+  switch -- [lindex $line 0] {
+    resized { lappend resized [lindex $line 1] }
+    moved { lappend moved [lindex $line 1] }
+  }
 }
+close $listing
+set strays {}
+foreach name $moved {
+  if {$name ni $resized} {
+    lappend strays $name
+  }
+}
+if {[llength $strays] > 0 || [dict get $changes removed] > 0} {
+  error "input_hold: cells of the routed layout moved or were removed, see $::env(STAGE)_changes.txt"
+}
+puts "input_hold $corner: [llength $moved] resized cells legalized in place"
+
 set added_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

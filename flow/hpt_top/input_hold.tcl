@@ -1,0 +1,10 @@
+# HOLD AT THE TOP'S INPUTS ON THE ROUTED TOP
+# Read by the input hold stages of the 1.0 GHz top. The top's flow repairs hold with a margin of 10 ps against
+# the register that its own session takes as the port budgets' reference. On release 1.2.1's first record
+# build sign-off took another and read +1.93 ps at snoop3_addr[21] at FF, and flat timing, whose session
+# counts the top's budgets from the mean over the slices' registers as well, read -8.97 ps there: its
+# reference was 10.9 ps earlier. The stages repair the clk inputs against the earliest register within 0.5 ps
+# of the mean clock arrival, with the spread of those registers and 16 ps more, which covers flat timing's
+# reference with about 5 ps to spare.
+set ::env(INPUT_HOLD_WINDOW) 0.5
+set ::env(INPUT_HOLD_EXTRA) 16.0
