@@ -11,7 +11,7 @@ section Protocol models). Row T1 is a case that the testbench work found after
 RTL freeze. Rows 15 to 19 come from a review of the same kind before speed
 grade 8800 (``clk`` at 0.909 ns in the outline and pins of the 1.0 GHz grade),
 and rows G1 to G9 are the risks that the grade's plan names (plan, section
-Speed grade 8800). Rows V1 to V3 are the faults at the slice boundary that
+Speed grade 8800). Rows V1 to V4 are the faults at the slice boundary that
 release 1.2.1 mends. Their first build is the grade's first routed build at
 commit 4e89b18. The grade's whole sign-off runs, with the ordinary bars, are
 those of the slice at commit 9e6d4ff and of the top at commit 6d6b7ef. The own
@@ -550,6 +550,18 @@ yet is listed as open.
      - Grade slice sign-off in release 1.2.1's run: hold at SS and FF; the
        hand-off constraint check of ``make views``, each file timed alone
        within 0.5 ps of sign-off's slacks.
+   * - V4
+     - The 1.0 GHz top's input hold rests on its reference register as
+       well: on release 1.2.1's first record build sign-off read +1.93 ps
+       at ``snoop3_addr[21]`` at FF and flat timing -8.97 ps, whose session
+       counts the top's budgets from a register inside a slice, 10.9 ps
+       earlier.
+     - serious
+     - The same input hold stages on the routed 1.0 GHz top, on its clk
+       inputs, with the spread near the mean and 16 ps more (plan, section
+       Hold at the slice inputs on the routed slice).
+     - Flat timing at FF in every mode (own check) and the top's sign-off,
+       in release 1.2.1's run.
 
 Mutants
 -------

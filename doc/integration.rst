@@ -869,6 +869,9 @@ release 1.2. What changes for the chip:
   flat timing on every run.
 * The handed-off constraints count the port budgets from the register that
   sign-off takes, and time as sign-off does (section Hand-off constraints).
+* The 1.0 GHz top holds its clk inputs with about 17 ps more than their least
+  input delay asks at FF, repaired on the routed top, so that a chip that
+  takes another register near the mean as reference still holds there.
 * The top's pins keep their edges, north for the snoop buses and south for
   the rest, but 578 of the 666 moved along their edge and their order
   changed, at both grades. The top is synthesized against the

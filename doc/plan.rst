@@ -1609,6 +1609,18 @@ are placed and routed with every other cell held in place. The hand-off
 constraints, resolved on sign-off's own database, then time as sign-off does
 (integration notes, section Hand-off constraints).
 
+The 1.0 GHz top met the same trouble at its own inputs in release 1.2.1. On
+its first record build sign-off read +1.93 ps of hold at ``snoop3_addr[21]``
+at FF, though the flow had repaired to 10 ps against its own reference, and
+flat timing read -8.97 ps there: its session counts the top's budgets from
+the mean over the slices' registers as well, and took a register inside
+``u_slice3`` whose arrival lay 10.9 ps before sign-off's reference. The
+1.0 GHz top therefore runs the same two stages on its clk inputs, with the
+spread near the mean and 16 ps more (about 17 ps), which covers flat timing's
+reference with about 5 ps to spare. The ring inputs keep their own budgets.
+On that build the fast stage added 162 buffers (12.5 um2) and resized 46,
+three of which were legalized next to where they stood.
+
 Register ring crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
