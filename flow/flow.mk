@@ -33,7 +33,7 @@ SC_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 # Stages on the routed database ahead of the final one: hold at the inputs, repaired one corner a stage as
 # sign-off times it. A level without input hold settings passes its database through them. A grade names its
 # own stages and settings.
-ROUTED_STAGES ?= 5_4_input_hold_slow 5_5_input_hold_fast
+ROUTED_STAGES ?= 5_4_input_hold_slow 5_5_input_hold_fast 5_6_input_hold_shift_fast
 input_hold_settings_hpt_top ?= $(FLOW_DIR)/hpt_top/input_hold.tcl
 FLOW_STAGES   := 2_1_floorplan 2_2_pins 2_3_macros 2_4_tapcell 2_5_pdn 2_6_scan_swap \
                  3_1_global_place 3_2_scan_stitch 3_3_detail_place \
@@ -56,6 +56,7 @@ script_5_3_detail_route  = scripts/detail_route.tcl
 script_6_final           = scripts/final.tcl
 script_5_4_input_hold_slow = scripts/input_hold.tcl
 script_5_5_input_hold_fast = scripts/input_hold.tcl
+script_5_6_input_hold_shift_fast = scripts/input_hold.tcl
 
 # The stages on the routed database time one corner a session, as sign-off does, with the clock gates' SEQ
 # libraries that let their edges through.
@@ -118,7 +119,7 @@ floorplan_inputs_hpt_top   = $(netlist_hpt_top) $(FLOW_DIR)/floorplan.py $(FLOW_
 
 # $(call stage_inputs,LEVEL,STAGE,PREVIOUS_STAGE)
 stage_inputs = $(FLOW_DIR)/$(call script_$(2),$(1)) $(call level_inputs,$(1)) $(stage_extra_$(2)) \
-  $(if $(filter 5_4_input_hold_slow 5_5_input_hold_fast,$(2)),$(input_hold_settings_$(1))) \
+  $(if $(filter 5_4_input_hold_slow 5_5_input_hold_fast 5_6_input_hold_shift_fast,$(2)),$(input_hold_settings_$(1))) \
   $(if $(3),$(FLOW_BUILD)/$(1)/$(3).odb $(FLOW_BUILD)/$(1)/plan.tcl,$(floorplan_inputs_$(1)))
 
 # $(call flow_stage,LEVEL,STAGE,PREVIOUS_STAGE)

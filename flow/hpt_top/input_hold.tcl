@@ -6,5 +6,11 @@
 # reference was 10.9 ps earlier. The stages repair the clk inputs against the earliest register within 0.5 ps
 # of the mean clock arrival, with the spread of those registers and 16 ps more, which covers flat timing's
 # reference with about 5 ps to spare.
+# Shift times the test and reset inputs that func leaves to the crossings' bounds: with the func stages
+# alone flat timing read -1.31 ps at FF in shift from bist_start to its synchronizer. A third stage repairs
+# the shift mode at FF.
 set ::env(INPUT_HOLD_WINDOW) 0.5
 set ::env(INPUT_HOLD_EXTRA) 16.0
+if {[string match *_shift_* $::env(STAGE)]} {
+  set ::env(INPUT_HOLD_SDC) constraints/hpt_top.shift.sdc
+}

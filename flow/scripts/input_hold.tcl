@@ -20,6 +20,11 @@ if {![info exists ::env(INPUT_HOLD_WINDOW)]} {
 }
 source $::env(FLOW_DIR)/../eco/scripts/eco_procs.tcl
 set corner [lindex [split $::env(STAGE) _] end]
+# A level's settings may name another mode's constraints for a stage.
+set sdc $::env(SDC_FILE)
+if {[info exists ::env(INPUT_HOLD_SDC)] && $::env(INPUT_HOLD_SDC) ne ""} {
+  set sdc $::env(INPUT_HOLD_SDC)
+}
 set block [ord::get_db_block]
 
 if {$corner eq "slow"} {
@@ -36,7 +41,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 extracted_timing $::env(RESULTS_DIR)/$::env(STAGE).spef
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # REFERENCE REGISTERS
@@ -101,7 +106,7 @@ proc set_input_delay {args} {
 }
 set ::input_hold_reference $reference
 set ::input_hold_margin $margin
-read_sdc $::env(SDC_FILE)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
 
