@@ -558,8 +558,9 @@ yet is listed as open.
        earlier.
      - serious
      - The same input hold stages on the routed 1.0 GHz top, on its clk
-       inputs, with the spread near the mean and 16 ps more (plan, section
-       Hold at the slice inputs on the routed slice).
+       inputs, with the spread near the mean and 16 ps more, and a third in
+       shift at FF for ``bist_start`` and the reset (plan, section Hold at the
+       slice inputs on the routed slice).
      - Flat timing at FF in every mode (own check) and the top's sign-off,
        in release 1.2.1's run.
 

@@ -1617,9 +1617,13 @@ the mean over the slices' registers as well, and took a register inside
 ``u_slice3`` whose arrival lay 10.9 ps before sign-off's reference. The
 1.0 GHz top therefore runs the same two stages on its clk inputs, with the
 spread near the mean and 16 ps more (about 17 ps), which covers flat timing's
-reference with about 5 ps to spare. The ring inputs keep their own budgets.
-On that build the fast stage added 162 buffers (12.5 um2) and resized 46,
-three of which were legalized next to where they stood.
+reference with about 5 ps to spare, and a third at FF in shift
+(``5_6_input_hold_shift_fast``), since shift times the test and reset inputs
+that func leaves to the crossings' bounds: with the func stages alone flat
+timing read -1.31 ps at FF in shift from ``bist_start`` to its synchronizer.
+The ring inputs keep their own budgets. On that build the fast stage added
+162 buffers (12.5 um2) and resized 46, three of which were legalized next to
+where they stood.
 
 Register ring crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
