@@ -8,19 +8,19 @@ hpt_slice,bench_outstanding_at_latency_200,103
 hpt_slice,bench_outstanding_at_latency_64,35
 hpt_slice,bench_tail_to_aw_ns,32.1
 hpt_slice,bench_tracked_lines_per_cycle,4
-hpt_slice,cell_area_um2,1824.07
+hpt_slice,cell_area_um2,1845
 hpt_slice,core_area_um2,5571.31
 hpt_slice,die_area_um2,5736.06
 hpt_slice,excepted_endpoints,0
 hpt_slice,exceptions,5
-hpt_slice,hold_slack_ns,0.009947
+hpt_slice,hold_slack_ns,0.002509
 hpt_slice,outline_height_per_width,1.40084
 hpt_slice,period_ns,1
-hpt_slice,power_mw,48.9718
-hpt_slice,setup_slack_ns,0.027849
-hpt_slice,synth_cells,8037
+hpt_slice,power_mw,48.9769
+hpt_slice,setup_slack_ns,0.054611
+hpt_slice,synth_cells,8079
 hpt_slice,timed_endpoints,19751
-hpt_slice,wire_length_um,68888.2
+hpt_slice,wire_length_um,70415.4
 hpt_slice_8800,bench_bist_cycles,7699
 hpt_slice_8800,bench_cycles,6449
 hpt_slice_8800,bench_harvest_random_cycles,1982
@@ -52,19 +52,19 @@ hpt_top,bench_outstanding_at_latency_200,103
 hpt_top,bench_outstanding_at_latency_64,35
 hpt_top,bench_tail_to_aw_ns,32.1
 hpt_top,bench_tracked_lines_per_cycle,4
-hpt_top,cell_area_um2,3454.06
+hpt_top,cell_area_um2,3473.66
 hpt_top,core_area_um2,12021.8
 hpt_top,die_area_um2,36756.9
 hpt_top,excepted_endpoints,1620
 hpt_top,exceptions,16
-hpt_top,hold_slack_ns,0.009791
+hpt_top,hold_slack_ns,0.009913
 hpt_top,max_delays_ns,5
 hpt_top,period_ns,1
-hpt_top,power_mw,228.313
-hpt_top,setup_slack_ns,0.114045
+hpt_top,power_mw,228.443
+hpt_top,setup_slack_ns,0.113642
 hpt_top,synth_cells,17305
 hpt_top,timed_endpoints,28614
-hpt_top,wire_length_um,214831
+hpt_top,wire_length_um,213309
 hpt_top_8800,bench_bist_cycles,7699
 hpt_top_8800,bench_cycles,6449
 hpt_top_8800,bench_harvest_random_cycles,1982
@@ -74,19 +74,19 @@ hpt_top_8800,bench_outstanding_at_latency_200,103
 hpt_top_8800,bench_outstanding_at_latency_64,35
 hpt_top_8800,bench_tail_to_aw_ns,24
 hpt_top_8800,bench_tracked_lines_per_cycle,4
-hpt_top_8800,cell_area_um2,3522.48
+hpt_top_8800,cell_area_um2,3483.54
 hpt_top_8800,core_area_um2,12021.8
 hpt_top_8800,die_area_um2,36756.9
 hpt_top_8800,excepted_endpoints,1624
 hpt_top_8800,exceptions,16
-hpt_top_8800,hold_slack_ns,0.010041
+hpt_top_8800,hold_slack_ns,0.007295
 hpt_top_8800,max_delays_ns,4.909
 hpt_top_8800,period_ns,0.909
-hpt_top_8800,power_mw,251.044
-hpt_top_8800,setup_slack_ns,0.096931
+hpt_top_8800,power_mw,251.004
+hpt_top_8800,setup_slack_ns,0.089021
 hpt_top_8800,synth_cells,17302
 hpt_top_8800,timed_endpoints,28638
-hpt_top_8800,wire_length_um,222809
+hpt_top_8800,wire_length_um,220676
 hpt_top_eco,bench_bist_cycles,7699
 hpt_top_eco,bench_cycles,6360
 hpt_top_eco,bench_harvest_random_cycles,1708
@@ -96,16 +96,16 @@ hpt_top_eco,bench_outstanding_at_latency_200,103
 hpt_top_eco,bench_outstanding_at_latency_64,35
 hpt_top_eco,bench_tail_to_aw_ns,32.1
 hpt_top_eco,bench_tracked_lines_per_cycle,4
-hpt_top_eco,cell_area_um2,3474.9
+hpt_top_eco,cell_area_um2,3494.84
 hpt_top_eco,core_area_um2,12021.8
 hpt_top_eco,die_area_um2,36756.9
 hpt_top_eco,excepted_endpoints,1624
 hpt_top_eco,exceptions,16
-hpt_top_eco,hold_slack_ns,0.009835
+hpt_top_eco,hold_slack_ns,0.009926
 hpt_top_eco,max_delays_ns,5
 hpt_top_eco,period_ns,1
-hpt_top_eco,power_mw,228.317
-hpt_top_eco,setup_slack_ns,0.113801
-hpt_top_eco,synth_cells,17263
+hpt_top_eco,power_mw,228.458
+hpt_top_eco,setup_slack_ns,0.109848
+hpt_top_eco,synth_cells,17344
 hpt_top_eco,timed_endpoints,28638
-hpt_top_eco,wire_length_um,220526
+hpt_top_eco,wire_length_um,216353
