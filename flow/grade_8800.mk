@@ -23,10 +23,10 @@ grade_settings_hpt_slice := $(CURDIR)/flow/hpt_slice/grade_8800.tcl
 grade_settings_hpt_top   := $(CURDIR)/flow/hpt_top/grade_8800.tcl
 grade_inputs_hpt_slice   := flow/hpt_slice/grade_8800.hold.sdc
 
-# Hold at the slice's inputs is repaired again on the routed database, one corner a stage, with the slice's
-# settings in its grade file. The grade's top holds at its inputs without it.
+# Hold at the inputs is repaired again on the routed database, one corner a stage: the slice's with its
+# settings in its grade file, the top's with the 1.0 GHz top's settings. The grade's top has no shift stage.
 ROUTED_STAGES := 5_4_input_hold_slow 5_5_input_hold_fast
-input_hold_settings_hpt_top :=
+input_hold_settings_hpt_top := $(CURDIR)/flow/hpt_top/input_hold.tcl
 
 # The top's pins are placed as the 1.0 GHz top's routed DEF has them, which the frozen check compares against.
 script_2_2_pins = $(if $(filter hpt_top,$(1)),hpt_top/grade_8800_pins.tcl,$(1)/pins.tcl)
