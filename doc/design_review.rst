@@ -560,7 +560,8 @@ yet is listed as open.
      - The same input hold stages on the routed 1.0 GHz top, on its clk
        inputs, with the spread near the mean and 16 ps more, and a third in
        shift at FF for ``bist_start`` and the reset (plan, section Hold at the
-       slice inputs on the routed slice).
+       slice inputs on the routed slice). The grade's top, which read
+       -2.29 ps flat at ``snoop1_addr[30]``, takes the two func stages.
      - Flat timing at FF in every mode (own check) and the top's sign-off,
        in release 1.2.1's run.
 

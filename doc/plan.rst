@@ -1623,7 +1623,9 @@ that func leaves to the crossings' bounds: with the func stages alone flat
 timing read -1.31 ps at FF in shift from ``bist_start`` to its synchronizer.
 The ring inputs keep their own budgets. On that build the fast stage added
 162 buffers (12.5 um2) and resized 46, three of which were legalized next to
-where they stood.
+where they stood. The grade's top, rebuilt with the new 1.0 GHz top's pins,
+read +7.3 ps in sign-off and -2.29 ps in flat timing at ``snoop1_addr[30]``
+at FF, and takes the same two stages in func with the same settings.
 
 Register ring crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
