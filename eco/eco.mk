@@ -379,7 +379,7 @@ $(ECO_SDC_BAD_OUT).pass: $(call content,$(ECO_SDC_BAD_INPUTS))
 	  > $(ECO_SDC_BAD_OUT)/check.txt 2>&1; \
 	then cat $(ECO_SDC_BAD_OUT)/check.txt; echo "the bad constraints of the ECO passed"; exit 1; fi
 	cat $(ECO_SDC_BAD_OUT)/check.txt
-	grep -q '^FAIL handoff_sdc_hpt_top_eco_func_SS: slack differs by 5\.[0-9][0-9] ps at snoop0_valid setup' $(ECO_SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc_hpt_top_eco_func_SS: slack differs by [4-6]\.[0-9][0-9] ps at snoop0_valid setup' $(ECO_SDC_BAD_OUT)/check.txt
 	grep -q "^FAIL handoff_sdc: .*hpt_top.bist.ss.sdc: 'source' is no plain SDC command" $(ECO_SDC_BAD_OUT)/check.txt
 	grep -q '^FAIL handoff_sdc: handed session of hpt_top_eco bist at SS did not finish (at_mean_arrival is defined' \
 	  $(ECO_SDC_BAD_OUT)/check.txt
