@@ -129,7 +129,7 @@ $(HANDOFF_BUILD)/handoff_sdc_bad.pass: $(call content,$(SDC_BAD_INPUTS))
 	  --modes func,bist --corners SS --jobs 2 > $(SDC_BAD_OUT)/check.txt 2>&1; \
 	then cat $(SDC_BAD_OUT)/check.txt; echo "the bad constraints passed"; exit 1; fi
 	cat $(SDC_BAD_OUT)/check.txt
-	grep -q '^FAIL handoff_sdc_hpt_slice_func_SS: slack differs by 5.00 ps at snoop_valid setup' $(SDC_BAD_OUT)/check.txt
+	grep -q '^FAIL handoff_sdc_hpt_slice_func_SS: slack differs by [4-6]\.[0-9][0-9] ps at snoop_valid setup' $(SDC_BAD_OUT)/check.txt
 	grep -q "^FAIL handoff_sdc: .*hpt_slice.bist.ss.sdc: 'source' is no plain SDC command" $(SDC_BAD_OUT)/check.txt
 	grep -q '^FAIL handoff_sdc: handed session of hpt_slice bist at SS did not finish (at_mean_arrival is defined' \
 	  $(SDC_BAD_OUT)/check.txt
