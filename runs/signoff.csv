@@ -74,19 +74,19 @@ hpt_top_8800,bench_outstanding_at_latency_200,103
 hpt_top_8800,bench_outstanding_at_latency_64,35
 hpt_top_8800,bench_tail_to_aw_ns,24
 hpt_top_8800,bench_tracked_lines_per_cycle,4
-hpt_top_8800,cell_area_um2,3483.54
+hpt_top_8800,cell_area_um2,3494.68
 hpt_top_8800,core_area_um2,12021.8
 hpt_top_8800,die_area_um2,36756.9
 hpt_top_8800,excepted_endpoints,1624
 hpt_top_8800,exceptions,16
-hpt_top_8800,hold_slack_ns,0.007295
+hpt_top_8800,hold_slack_ns,0.009041
 hpt_top_8800,max_delays_ns,4.909
 hpt_top_8800,period_ns,0.909
-hpt_top_8800,power_mw,251.004
-hpt_top_8800,setup_slack_ns,0.089021
+hpt_top_8800,power_mw,251.038
+hpt_top_8800,setup_slack_ns,0.073664
 hpt_top_8800,synth_cells,17302
 hpt_top_8800,timed_endpoints,28638
-hpt_top_8800,wire_length_um,220676
+hpt_top_8800,wire_length_um,220792
 hpt_top_eco,bench_bist_cycles,7699
 hpt_top_eco,bench_cycles,6360
 hpt_top_eco,bench_harvest_random_cycles,1708
