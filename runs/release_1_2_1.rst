@@ -165,3 +165,45 @@ func and bist (+9.28 ps at FF) but read -1.31 ps in shift at FF from
 bounds. A third stage in shift at FF (f09ff5f) added 14 buffers. The slice's
 DEF did not change with the stages, which pass it through, and the grade's
 DEFs were rebuilt byte for byte the same.
+
+With the three stages, flat timing of the 1.0 GHz top held in every mode
+(+9.28 ps at FF) and met every slice budget, and the top's and the ECO's
+sign-off runs were recorded anew (0a8dd30). A second clean run was started at
+0a8dd30 and stopped after the 1.0 GHz slice and top had passed with the release
+bars, because the grade's own flat timing, run beside it on the working build,
+read -2.29 ps of hold at FF at ``snoop1_addr[30]``: the grade's top had been
+rebuilt with the new 1.0 GHz top's pins and held its inputs with +7.3 ps in
+sign-off. It takes the same two func stages (7e75bc5, 128 buffers at FF), and
+its sign-off was recorded anew (16f1e58). The bad cases of the hand-off
+constraint check now ask for a move of 4 to 7 ps at the edited port, since a
+5 ps move read 5.26 ps on the grade's top and 4.97 ps on the ECO's.
+
+Figures recorded in ``runs/signoff.csv`` at 16f1e58:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS (ps)
+     - Hold at SS, at FF (ps)
+     - Placed cells
+   * - ``hpt_slice``
+     - +54.6
+     - +22.0, +2.5
+     - 9,828
+   * - ``hpt_top``
+     - +113.6
+     - +29.9, +9.9
+     - 25,771
+   * - ``hpt_top_eco``
+     - +109.8
+     - +29.9, +9.9
+     - 25,995
+   * - ``hpt_slice_8800``
+     - +40.7
+     - +27.0, +10.0
+     - 9,976
+   * - ``hpt_top_8800``
+     - +73.7
+     - +28.6, +9.0
+     - 25,555
