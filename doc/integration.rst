@@ -438,112 +438,36 @@ ECO's top, and ``make views`` runs them:
 * the checkout's BIST constraints of the level, which source the sign-off
   command.
 
-The table gives the worst slacks of the check, run by ``make views`` (its
-constraints step) at commit 869d6dd on the release layouts of 4d28057. Every
-port agreed to 0.00 ps as well. That check resolved the budgets on the
-netlist, so the top's worst hold at FF, which ends at a snoop input, read
-5.76 ps there against 6.0 ps at sign-off. Since release 1.2.1 the budgets are
-resolved on sign-off's database and the check also compares with sign-off
-(``sdc_check.txt`` in the views).
+The table gives the worst slacks in ps of the check on release 1.2.1's layouts, as
+``make views`` wrote them to ``sdc_check.txt`` in the views (working build of
+5ef164a, whose layouts equal the release run's). Every port agreed to
+0.00 ps as well, and each file's worst slacks equal those of the level's
+sign-off run at the same corner, since the budgets are resolved on sign-off's
+own database. Release 1.0's check (at 869d6dd) resolved them on the netlist,
+and the top's worst hold at FF read 5.76 ps there against 6.0 ps at sign-off.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Mode
-     - Corner
-     - Setup, checkout's and handed-off (ps)
-     - Hold, checkout's and handed-off (ps)
-   * - ``hpt_slice``
-     - func
-     - SS
-     - 98.59, 98.59
-     - 21.20, 21.20
-   * - ``hpt_slice``
-     - func
-     - TT
-     - 260.68, 260.68
-     - 17.86, 17.86
-   * - ``hpt_slice``
-     - func
-     - FF
-     - 306.07, 306.07
-     - 9.76, 9.76
-   * - ``hpt_slice``
-     - bist
-     - SS
-     - 98.59, 98.59
-     - 21.20, 21.20
-   * - ``hpt_slice``
-     - bist
-     - TT
-     - 260.68, 260.68
-     - 17.86, 17.86
-   * - ``hpt_slice``
-     - bist
-     - FF
-     - 306.07, 306.07
-     - 9.76, 9.76
-   * - ``hpt_slice``
-     - shift
-     - SS
-     - 5755.37, 5755.37
-     - 21.20, 21.20
-   * - ``hpt_slice``
-     - shift
-     - TT
-     - 5825.68, 5825.68
-     - 17.86, 17.86
-   * - ``hpt_slice``
-     - shift
-     - FF
-     - 5867.40, 5867.40
-     - 9.76, 9.76
-   * - ``hpt_top``
-     - func
-     - SS
-     - 153.98, 153.98
-     - 27.70, 27.70
-   * - ``hpt_top``
-     - func
-     - TT
-     - 249.37, 249.37
-     - 13.78, 13.78
-   * - ``hpt_top``
-     - func
-     - FF
-     - 297.99, 297.99
-     - 5.76, 5.76
-   * - ``hpt_top``
-     - bist
-     - SS
-     - 153.98, 153.98
-     - 27.70, 27.70
-   * - ``hpt_top``
-     - bist
-     - TT
-     - 249.37, 249.37
-     - 13.78, 13.78
-   * - ``hpt_top``
-     - bist
-     - FF
-     - 297.99, 297.99
-     - 5.76, 5.76
-   * - ``hpt_top``
-     - shift
-     - SS
-     - 4740.87, 4740.87
-     - 27.70, 27.70
-   * - ``hpt_top``
-     - shift
-     - TT
-     - 4831.19, 4831.19
-     - 13.78, 13.78
-   * - ``hpt_top``
-     - shift
-     - FF
-     - 4880.28, 4880.28
-     - 5.76, 5.76
+=========  =====  ======  ==========  ==========  =========  ==========
+Level      Mode   Corner  Setup, own  Handed-off  Hold, own  Handed-off
+=========  =====  ======  ==========  ==========  =========  ==========
+hpt_slice  func   SS           54.61       54.61      21.97       21.97
+hpt_slice  func   TT          104.38      104.38      11.44       11.44
+hpt_slice  func   FF          133.77      133.77       2.51        2.51
+hpt_slice  bist   SS           54.61       54.61      21.97       21.97
+hpt_slice  bist   TT          104.38      104.38      11.44       11.44
+hpt_slice  bist   FF          133.77      133.77       2.51        2.51
+hpt_slice  shift  SS         5784.16     5784.16      21.97       21.97
+hpt_slice  shift  TT         5837.63     5837.63      11.44       11.44
+hpt_slice  shift  FF         5869.57     5869.57       2.51        2.51
+hpt_top    func   SS          113.64      113.64      29.90       29.90
+hpt_top    func   TT          222.16      222.16      17.11       17.11
+hpt_top    func   FF          277.41      277.41       9.91        9.91
+hpt_top    bist   SS          113.64      113.64      29.90       29.90
+hpt_top    bist   TT          222.16      222.16      17.11       17.11
+hpt_top    bist   FF          277.41      277.41       9.91        9.91
+hpt_top    shift  SS         4826.37     4826.37      29.90       29.90
+hpt_top    shift  TT         4889.74     4889.74      16.32       16.32
+hpt_top    shift  FF         4921.61     4921.61       9.91        9.91
+=========  =====  ======  ==========  ==========  =========  ==========
 
 
 Timing views against the layout
@@ -873,8 +797,9 @@ release 1.2. What changes for the chip:
   input delay asks at FF, repaired on the routed top, so that a chip that
   takes another register near the mean as reference still holds there.
 * The top's pins keep their edges, north for the snoop buses and south for
-  the rest, but 578 of the 666 moved along their edge and their order
-  changed, at both grades. The top is synthesized against the
+  the rest, but moved along their edge and changed order, at both grades:
+  578 of the 666 on the first build of release 1.2.1, against release 1.2's
+  DEF (section Pins gives the counts by edge and layer). The top is synthesized against the
   slice's placed timing view, the 1.0 GHz slice was placed again with its new
   budgets, and the pin placer follows the new netlist. The slice's pins did
   not move. The chip takes the top's new abstract.
