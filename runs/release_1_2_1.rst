@@ -207,3 +207,70 @@ Figures recorded in ``runs/signoff.csv`` at 16f1e58:
      - +73.7
      - +28.6, +9.0
      - 25,555
+
+Release 1.2.1 at 5ef164a
+------------------------
+
+Commit 5ef164a was cloned into an empty folder, with the lock's folder beside
+it for the lock check and ``build`` a link to an empty folder under
+``/var/cache``, and run in one shell, one command after the other::
+
+   make signoff NUM_CORES=8 PNR_CPUS=0-14 SYNTH_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--release
+   make views NUM_CORES=8 PNR_CPUS=0-14 SYNTH_THREADS=8
+   make layout_digest
+
+``make signoff`` rebuilt both 1.0 GHz levels and the ECO from the RTL, then
+both levels of the grade, ran ``signoff run --release`` on all five
+configurations, the own checks of both grades, and printed every verdict.
+It exited 0 after 5,068 s (84.5 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict, release bars
+     - Setup at SS (ns)
+     - Hold, worst corner (ns)
+     - Cell area (um2)
+   * - ``hpt_slice``
+     - SIGNOFF PASS, 29 passed
+     - +0.0546
+     - +0.0025 (FF)
+     - 1,845.0
+   * - ``hpt_top``
+     - SIGNOFF PASS, 30 passed
+     - +0.1136
+     - +0.0099 (FF)
+     - 3,473.7
+   * - ``hpt_top_eco``
+     - SIGNOFF PASS, 31 passed
+     - +0.1098
+     - +0.0099 (FF)
+     - 3,494.8
+   * - ``hpt_slice_8800``
+     - SIGNOFF PASS, 30 passed
+     - +0.0407
+     - +0.0100 (FF)
+     - 1,848.3
+   * - ``hpt_top_8800``
+     - SIGNOFF PASS, 31 passed
+     - +0.0737
+     - +0.0090 (FF)
+     - 3,494.7
+
+From the log::
+
+   SIGNOFF PASS hpt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hpt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS hpt_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS hpt_slice_8800: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS hpt_top_8800: 31 passed; not applicable: antenna, rebuilt, faults
+
+``signoff/pending`` is empty. The lock check passed at all five, and the
+record check compared every figure with ``runs/signoff.csv`` and passed at
+each (24 items a run): the layouts came out byte for byte those of the record
+runs (slice, top and ECO DEF SHA-256 a6e6bf952fee, b1603d4af7ce,
+84771e61ef9d; the grade's 8c31428cafab and 2df805a92a52). The ECO added 611
+cells and removed 387, moved or resized none, and rerouted 1,449 nets.
+Mutants read 29 of 30 and 19 of 20 at the slice, the top and the ECO and at
+the grade's slice, 28 of 30 and 19 of 20 at the grade's top.

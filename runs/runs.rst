@@ -463,6 +463,54 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,522
+   * - 1.2.1 first clean run at 46ed3fa, all five (:doc:`release_1_2_1`)
+     - SIGNOFF PASS, release bars; own check of the slice budgets failed
+     - as at 478487e
+     - 0
+     - as at 478487e
+     - 
+     - 0
+     - 
+   * - 1.2.1 second record build, 1.0 GHz slice at 680 ps (:doc:`release_1_2_1`)
+     - PASS, ordinary bars, recorded
+     - +54.6
+     - 0
+     - +2.5
+     - 
+     - 0
+     - 1,845
+   * - 1.2.1 second record build, 1.0 GHz top (:doc:`release_1_2_1`)
+     - PASS, ordinary bars; flat hold -8.97 ps at FF
+     - +131.9
+     - 0
+     - +1.9
+     - 
+     - 0
+     - 3,458
+   * - 1.2.1 third record build, 1.0 GHz top with input hold stages (:doc:`release_1_2_1`)
+     - PASS, ordinary bars, recorded
+     - +113.6
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 3,474
+   * - 1.2.1 third record build, ECO top (:doc:`release_1_2_1`)
+     - PASS, ordinary bars, recorded
+     - +109.8
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 3,495
+   * - 1.2.1 third record build, grade 8800 top with input hold stages (:doc:`release_1_2_1`)
+     - PASS, ordinary bars, recorded
+     - +73.7
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 3,495
 
 Release history
 ---------------
@@ -491,6 +539,9 @@ record of its own, named after that commit.
    * - 1.2
      - d6d74aa, v1.2
      - SIGNOFF PASS, release bars
+   * - 1.2.1
+     - 5ef164a, v1.2.1
+     - SIGNOFF PASS, release bars
 
 Release 1.0 is the commit of the closure run. Its locked outline goal named
 figures that no run measures, so both levels ended OPEN in that run and failed
@@ -501,8 +552,8 @@ with the release bars (run record Release 1.0 at 4d28057). The top's picture
 Release 1.0.1 is release 1.0 with the corrected outline goal, and its
 clean-checkout run rebuilt the closure run's DEF byte for byte (run record
 Release 1.0.1 at c8782f2). ``signoff/hpt_slice.toml`` signs off its slice,
-the same in all four places, for releases 1.0.1 to 1.2, and
-``signoff/hpt_top.toml`` its routed top.
+the same in all four places, and ``signoff/hpt_top.toml`` its routed top, for
+the layouts of each release since.
 
 Release 1.1 changes the spine's writer by an ECO on the routed top of release
 1.0.1, so that a stray B response is dropped and recorded in
@@ -515,9 +566,9 @@ cell in the ECO's GDS equals the release's shape by shape, and its abstract
 and Liberty are the same files. The ECO's setup slack at SS is +63.4 ps
 against +153.8 ps before, because the writer's 24-bit outstanding count now
 takes the accepted response and its ripple carry is the worst path. Hold is
-+5.9 ps at FF. ``signoff/hpt_top_eco.toml`` signs the ECO off for releases
-1.1 to 1.2, and the frozen check holds it to the top of release 1.0.1 (run
-record Release 1.1 at 2ae0ffb).
++5.9 ps at FF. ``signoff/hpt_top_eco.toml`` signs the ECO off, and the frozen check holds
+it to the top that it changes: release 1.0.1's up to release 1.2, release
+1.2.1's top since (run record Release 1.1 at 2ae0ffb).
 
 Release 1.1.1 keeps the RTL, constraints and layout scripts of release 1.1
 and changes the testbench, the RAM models' fault windows and the hand-off
@@ -537,3 +588,16 @@ at d6d74aa). ``signoff/hpt_slice_8800.toml`` signs off the grade's slice, in
 the 1.0 GHz slice's outline and pins, and ``signoff/hpt_top_8800.toml`` the
 grade's top over four of the grade's slices, in the 1.0 GHz top's die,
 placements and pins.
+
+Release 1.2.1 keeps release 1.2's function, RTL, locked bench and targets and
+mends the slice boundary as it is handed over: the timing views agree with
+flat timing and ``make views`` checks them, the slice's port budgets are
+derived again so that the tops meet them at both grades (1.0 GHz data ports
+680 ps outside, ``scan_in`` least input -10 ps, shift 4 ns, least output
+-20 ps), and the grade's slice and both grades' tops repair hold at their
+inputs on the routed database as sign-off times it. Every layout of both
+grades changed, each for the reason that ``make layout_digest`` names. From a
+clean checkout of 5ef164a, one ``make signoff`` with the release bars gave
+SIGNOFF PASS for all five configurations with ``signoff/pending`` empty, and
+every own check of both grades passed (run record Release 1.2.1).
+
