@@ -274,3 +274,37 @@ runs (slice, top and ECO DEF SHA-256 a6e6bf952fee, b1603d4af7ce,
 cells and removed 387, moved or resized none, and rerouted 1,449 nets.
 Mutants read 29 of 30 and 19 of 20 at the slice, the top and the ECO and at
 the grade's slice, 28 of 30 and 19 of 20 at the grade's top.
+
+Every own check passed and every bad case failed as it must, at both grades:
+flat timing at 1.0 GHz worst setup +77.31 ps, worst hold +9.28 ps at FF, every
+slice budget with 21.91 ps or more to spare (ECO alike); at the grade +44.58 ps,
++9.04 ps at FF in func and +0.59 ps at FF in shift (``bist_mode`` into
+``u_control.record_stop``), every slice budget with 24.31 ps or more.
+
+``make views`` exited 0 after 2,295 s. The view check compared 20,680 figures
+at 1.0 GHz (largest difference 3.11 ps) and 13,573 at the grade (3.49 ps)
+against the 4.0 ps tolerance, none failed, and its bad case failed at the two
+moved arcs only. The hand-off constraint check passed every level, mode and
+corner to 0.00 ps against the checkout's constraints and sign-off's slacks,
+and its bad cases failed. ``make layout_digest`` exited 0: all ten DEFs and
+GDS differ from release 1.2's, each listed with its reason. The reasons that
+the make file gives name the budgets and the views; the tops' DEFs changed
+also by their input hold stages, and the grade's top by the new 1.0 GHz top's
+pins. The whole run took 7,378 s.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of 6f1bae2 (the release commit with records and
+pictures after it), without the lock's folder beside it, with ``HOME`` unset
+and seven CPUs, passed 13 steps in 283 s.
+
+Not run or left open
+--------------------
+
+* Thin hold that passes: the 1.0 GHz slice's ``scan_in`` +2.5 ps at FF in its
+  own sign-off, and the grade's flat timing +0.59 ps at FF in shift; the
+  grade's top has no shift input hold stage.
+* The tops' layouts do not see the slice budgets; the 680 ps leave the
+  1.0 GHz top 108 ps at inputs and 53 ps at outputs on this build.
+* ``worst_paths`` and ``eco_paths`` were not run at this commit.
