@@ -8,6 +8,9 @@ SIGNOFF_CORES ?= 6
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
+ifneq ($(VARIANT),)
+include flow/variant_$(VARIANT).mk
+endif
 SLICE_VIEW_LIB ?= build/flow/hpt_slice/hpt_slice_ss.lib
 
 include scripts/make/content.mk
@@ -240,5 +243,6 @@ clean:
 # ECO
 # Read last, so that its own checks follow the release's.
 include eco/eco.mk
+include s256/s256.mk
 include scripts/handoff/view_check.mk
 include scripts/checks/layout_digest.mk

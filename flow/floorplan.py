@@ -258,19 +258,32 @@ def top_plan(design):
     # spine between the columns, one gap from each; its cells must fit at the
     # spine's utilization
     west_x = margin
-    east_x = snap(die_w - margin - slice_w, SITE_W, "down")
-    spine_x0 = snap(west_x + slice_w + gap, SITE_W * 8, "up")
-    spine_x1 = snap(east_x - gap, SITE_W * 8, "down")
-    spine_w = spine_x1 - spine_x0
     spine_h = die_h - 2 * margin
     ram_area = sum(r["width"] * r["height"] for r in rams)
     layout_cells = design["scan_cell_area"] * (1 + setting("LAYOUT_GROWTH") / 100)
+    column = os.environ.get("STAGING_COLUMN", "east")
+    if column == "middle":
+        # A RAM column as tall as the die takes the utilization out of reach,
+        # so the spine is as wide as its cells need at the density beside the
+        # RAMs, and the die follows from it.
+        density = setting("SPINE_CELL_DENSITY") / 100
+        spine_x0 = snap(west_x + slice_w + gap, SITE_W * 8, "up")
+        spine_x1 = round(spine_x0 + snap((layout_cells / density + ram_area) / spine_h, SITE_W * 8, "up"), 4)
+        east_x = snap(spine_x1 + gap, SITE_W, "up")
+        die_w = round(east_x + slice_w + margin, 4)
+    else:
+        east_x = snap(die_w - margin - slice_w, SITE_W, "down")
+        spine_x0 = snap(west_x + slice_w + gap, SITE_W * 8, "up")
+        spine_x1 = snap(east_x - gap, SITE_W * 8, "down")
+    spine_w = spine_x1 - spine_x0
     by_area = (layout_cells + ram_area) / (setting("SPINE_UTILIZATION") / 100) / spine_h
     by_macros = setting("SPINE_WIDTH")
     spine_util = (layout_cells + ram_area) / (spine_w * spine_h)
+    beside_density = layout_cells / (spine_w * spine_h - ram_area)
     print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, spine {spine_w:.3f} um wide, "
-          f"utilization {100 * spine_util:.2f}% with scan flops and growth")
-    if spine_w < max(by_area, by_macros):
+          f"utilization {100 * spine_util:.2f}% with scan flops and growth, "
+          f"{100 * beside_density:.2f}% of the area beside the RAMs")
+    if column != "middle" and spine_w < max(by_area, by_macros):
         sys.exit(f"floorplan: the spine is {spine_w:.3f} um wide, its cells need {by_area:.3f} um "
                  f"and its RAM stack {by_macros:.3f} um")
     core = (margin, margin, round(die_w - margin, 4), round(margin + snap(die_h - 2 * margin, ROW_H, "down"), 4))
@@ -286,12 +299,17 @@ def top_plan(design):
         places.append({"name": piece["name"], "x": round(x, 4), "y": round(y, 4), "orient": orients[column],
                        "width": slice_w, "height": slice_h, "master": slice_master})
 
-    # staging RAMs stacked about the middle, against the east slices, pins
-    # west; their origins sit on multiples of the M4 pitch, as the way RAMs'
-    # do, so their pins lie on the M4 tracks. The RAMs' M4 obstruction covers
+    # staging RAMs stacked about the middle, against the east slices or in a
+    # column in the middle of the spine, pins west; their origins sit on
+    # multiples of the M4 pitch, as the way RAMs' do, so their pins lie on
+    # the M4 tracks. The RAMs' M4 obstruction covers
     # their pins, so abutted RAMs leave a wire into the lowest pins of the
     # upper one too close to the lower one: the stack keeps both halos apart.
-    ram_x = snap(spine_x1 - halo - ram_w, SITE_W, "down")
+    if column == "middle":
+        share = setting("STAGING_WEST_SHARE") / 100
+        ram_x = snap(spine_x0 + halo + share * (spine_w - ram_w - 2 * halo), SITE_W, "down")
+    else:
+        ram_x = snap(spine_x1 - halo - ram_w, SITE_W, "down")
     ram_gap = snap(2 * halo, M4_PITCH, "up")
     ram_y0 = snap((die_h - len(rams) * ram_h - (len(rams) - 1) * ram_gap) / 2, M4_PITCH)
     for index, ram in enumerate(rams):
@@ -326,6 +344,8 @@ def top_plan(design):
         "spine_width_by_area_um": round(by_area, 2),
         "spine_utilization": round(spine_util, 4),
         "spine_width_set_um": round(by_macros, 2),
+        "staging_column": column,
+        "spine_density_beside_rams": round(beside_density, 4),
         "channels_um": {
             "west_to_spine": round(spine_x0 - (west_x + slice_w), 4),
             "spine_to_east": round(east_x - spine_x1, 4),

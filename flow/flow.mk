@@ -83,14 +83,18 @@ lefs_hpt_slice     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 libs_hpt_slice     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 fast_libs_hpt_slice = $(libs_hpt_slice)
 gds_hpt_slice      = $(SC_GDS)
+# A derivative places the released slice, built in the 1.0 GHz folders, around a spine with staging RAMs of
+# its own.
+SLICE_FLOW_BUILD  ?= $(FLOW_BUILD)
+STAGING_RAM       ?= fakeram7_64x256
 netlist_hpt_top    = $(TOP_NETLIST)
 sdc_hpt_top        = $(TOP_SDC)
-SLICE_VIEWS        = $(FLOW_BUILD)/hpt_slice/views
+SLICE_VIEWS        = $(SLICE_FLOW_BUILD)/hpt_slice/views
 SLICE_ROUTED_VIEWS = $(addprefix $(SLICE_VIEWS)/,hpt_slice.lef hpt_slice_ss.lib hpt_slice_tt.lib hpt_slice_ff.lib)
-lefs_hpt_top       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/hpt_slice.lef
-libs_hpt_top       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_VIEWS)/hpt_slice_ss.lib
-fast_libs_hpt_top  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_VIEWS)/hpt_slice_ff.lib
-gds_hpt_top        = $(SC_GDS) $(FLOW_BUILD)/hpt_slice/6_final.gds
+lefs_hpt_top       = $(PLATFORM_DIR)/lef/$(STAGING_RAM).lef $(SLICE_VIEWS)/hpt_slice.lef
+libs_hpt_top       = $(PLATFORM_DIR)/lib/NLDM/$(STAGING_RAM).lib $(SLICE_VIEWS)/hpt_slice_ss.lib
+fast_libs_hpt_top  = $(PLATFORM_DIR)/lib/NLDM/$(STAGING_RAM).lib $(SLICE_VIEWS)/hpt_slice_ff.lib
+gds_hpt_top        = $(SC_GDS) $(SLICE_FLOW_BUILD)/hpt_slice/6_final.gds
 
 # $(call flow_env,LEVEL)
 flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
@@ -100,7 +104,7 @@ flow_env = DESIGN_NAME=$(1) NETLIST=$(netlist_$(1)) SDC_FILE=$(sdc_$(1)) \
   ADDITIONAL_LEFS="$(lefs_$(1))" ADDITIONAL_LIBS="$(libs_$(1))" ADDITIONAL_FAST_LIBS="$(fast_libs_$(1))" \
   CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl NUM_CORES=$(NUM_CORES) PYTHON=$(PYTHON) \
-  SLICE_PLAN=$(FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1)) INPUT_HOLD_SETTINGS=$(input_hold_settings_$(1)) $(grade_env_$(1)) \
+  SLICE_PLAN=$(SLICE_FLOW_BUILD)/hpt_slice/plan.json GRADE_SETTINGS=$(grade_settings_$(1)) INPUT_HOLD_SETTINGS=$(input_hold_settings_$(1)) $(grade_env_$(1)) \
   GATE_LIBS_SLOW="$(call gate_libs,SS)" GATE_LIBS_FAST="$(call gate_libs,FF)" VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS)
 
 # STAGES
@@ -115,7 +119,7 @@ stage_files_6_final          = 6_final.v 6_final.spef
 level_inputs = $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/scripts/common.tcl $(grade_settings_$(1)) $(grade_inputs_$(1)) \
   $(sort $(sdc_$(1)) $(wildcard $(dir $(sdc_$(1)))$(1).*.sdc)) $(lefs_$(1)) $(libs_$(1)) $(fast_libs_$(1))
 floorplan_inputs_hpt_slice = $(netlist_hpt_slice) $(FLOW_DIR)/floorplan.py
-floorplan_inputs_hpt_top   = $(netlist_hpt_top) $(FLOW_DIR)/floorplan.py $(FLOW_BUILD)/hpt_slice/plan.json
+floorplan_inputs_hpt_top   = $(netlist_hpt_top) $(FLOW_DIR)/floorplan.py $(SLICE_FLOW_BUILD)/hpt_slice/plan.json $(floorplan_extra_hpt_top)
 
 # $(call stage_inputs,LEVEL,STAGE,PREVIOUS_STAGE)
 stage_inputs = $(FLOW_DIR)/$(call script_$(2),$(1)) $(call level_inputs,$(1)) $(stage_extra_$(2)) \
@@ -148,6 +152,8 @@ view_env = VIEW_STAGE=$(1) VIEW_DIR=$(2)
 run_view = $(call flow_env,hpt_slice) $(1) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_DIR)/scripts/$(2).tcl \
   > $(FLOW_BUILD)/hpt_slice/logs/$(3).log 2>&1 || (tail -30 $(FLOW_BUILD)/hpt_slice/logs/$(3).log; exit 1)
 
+# A derivative reads the released slice's views as they are and has no rule that could remake them.
+ifeq ($(SLICE_FLOW_BUILD),$(FLOW_BUILD))
 view_inputs = $(FLOW_BUILD)/hpt_slice/plan.json $(call level_inputs,hpt_slice)
 
 $(FLOW_BUILD)/hpt_slice/hpt_slice.lef $(FLOW_BUILD)/hpt_slice/hpt_slice_ss.lib &: $(call content,\
@@ -186,6 +192,7 @@ $(SLICE_VIEWS)/hpt_slice_%.lib: $(call content,$(FLOW_BUILD)/hpt_slice/6_final.o
 	@mkdir -p $(SLICE_VIEWS)
 	$(call run_view,$(call view_env,6_final,$(SLICE_VIEWS)) VIEW_CORNER=$* VIEW_SPEF=$(SLICE_EXTRACTION)/parasitics/$(CORNER_SPEF) \
 	  VIEW_LIBS="$(CORNER_LIBS) $(libs_hpt_slice)",timing_view,timing_view_$*)
+endif
 
 
 # GDS MERGE

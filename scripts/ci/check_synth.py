@@ -5,9 +5,10 @@ import sys
 parser = argparse.ArgumentParser(description="holds each level's synthesized netlist to the plan's flop and SLVT limits")
 parser.add_argument("summaries", nargs="+", help="LEVEL=summary.txt from the synthesis cell summary")
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--max-flops", type=int, default=4200, help="flops a level may hold")
 args = parser.parse_args()
 
-MAX_FLOPS = 4200
+MAX_FLOPS = args.max_flops
 MAX_SLVT_PCT = 35.0
 
 # OPEN ITEMS
