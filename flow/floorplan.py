@@ -261,8 +261,8 @@ def top_plan(design):
     spine_h = die_h - 2 * margin
     ram_area = sum(r["width"] * r["height"] for r in rams)
     layout_cells = design["scan_cell_area"] * (1 + setting("LAYOUT_GROWTH") / 100)
-    column = os.environ.get("STAGING_COLUMN", "east")
-    if column == "middle":
+    stack = os.environ.get("STAGING_COLUMN", "east")
+    if stack == "middle":
         # A RAM column as tall as the die takes the utilization out of reach,
         # so the spine is as wide as its cells need at the density beside the
         # RAMs, and the die follows from it.
@@ -283,7 +283,7 @@ def top_plan(design):
     print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, spine {spine_w:.3f} um wide, "
           f"utilization {100 * spine_util:.2f}% with scan flops and growth, "
           f"{100 * beside_density:.2f}% of the area beside the RAMs")
-    if column != "middle" and spine_w < max(by_area, by_macros):
+    if stack != "middle" and spine_w < max(by_area, by_macros):
         sys.exit(f"floorplan: the spine is {spine_w:.3f} um wide, its cells need {by_area:.3f} um "
                  f"and its RAM stack {by_macros:.3f} um")
     core = (margin, margin, round(die_w - margin, 4), round(margin + snap(die_h - 2 * margin, ROW_H, "down"), 4))
@@ -305,7 +305,7 @@ def top_plan(design):
     # the M4 tracks. The RAMs' M4 obstruction covers
     # their pins, so abutted RAMs leave a wire into the lowest pins of the
     # upper one too close to the lower one: the stack keeps both halos apart.
-    if column == "middle":
+    if stack == "middle":
         share = setting("STAGING_WEST_SHARE") / 100
         ram_x = snap(spine_x0 + halo + share * (spine_w - ram_w - 2 * halo), SITE_W, "down")
     else:
@@ -344,7 +344,7 @@ def top_plan(design):
         "spine_width_by_area_um": round(by_area, 2),
         "spine_utilization": round(spine_util, 4),
         "spine_width_set_um": round(by_macros, 2),
-        "staging_column": column,
+        "staging_column": stack,
         "spine_density_beside_rams": round(beside_density, 4),
         "channels_um": {
             "west_to_spine": round(spine_x0 - (west_x + slice_w), 4),
