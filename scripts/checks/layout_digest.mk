@@ -1,25 +1,23 @@
 # LAYOUT DIGESTS
-# Each layout's routed DEF and GDS at both grades against the digests of release 1.2's run
-# (runs/layout_digests_1_2.txt, written by the same script). Release 1.2.1 changes every layout, each for the
-# reason listed, and a layout so listed must differ while any other must be equal. The stream-out dates every
-# library and structure header, so the GDS digest takes those dates as zero and covers every other byte. The bad
-# case moves one point of the slice's GDS, which must fail, and rewrites only its dates, which must pass.
+# Each layout's routed DEF and GDS at both grades and of S256 against the digests of release 1.2.1's run
+# (runs/layout_digests_1_2_1.txt, written by the same script). Release 1.3 adds S256's top, which the reference
+# can't hold, and changes no released layout, so every other layout must be equal. A release that changes one
+# lists it with its reason under LAYOUT_CHANGES. The stream-out dates every library and structure header, so
+# the GDS digest takes those dates as zero and covers every other byte. The bad case moves one point of the
+# slice's GDS, which must fail, and rewrites only its dates, which must pass.
 .PHONY: layout_digest layout_digest_bad
-LAYOUT_DIGESTS ?= runs/layout_digests_1_2.txt
+LAYOUT_DIGESTS ?= runs/layout_digests_1_2_1.txt
 LAYOUT_DIGEST_OUT := build/reports/layout_digest
 LAYOUT_GRADE_FLOW ?= build/grade_8800/flow
+LAYOUT_S256_FLOW ?= build/s256/flow
 LAYOUT_DIGEST_FILES = slice_def=$(FLOW_BUILD)/hpt_slice/6_final.def slice_gds=$(FLOW_BUILD)/hpt_slice/6_final.gds \
   top_def=$(FLOW_BUILD)/hpt_top/6_final.def top_gds=$(FLOW_BUILD)/hpt_top/6_final.gds \
   eco_def=$(ECO_FLOW)/6_final.def eco_gds=$(ECO_FLOW)/6_final.gds \
   grade_slice_def=$(LAYOUT_GRADE_FLOW)/hpt_slice/6_final.def grade_slice_gds=$(LAYOUT_GRADE_FLOW)/hpt_slice/6_final.gds \
-  grade_top_def=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.def grade_top_gds=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.gds
-slice_change := the 1.0 GHz slice budgets: data ports, scan_in, scan_out and shift
-top_change   := the slice's views written with its wires, and the new slice
-eco_change   := the ECO made on the new 1.0 GHz top
-grade_slice_change := the input hold stages on the routed slice, and the budgets in shift
-grade_top_change   := the grade slice's views written with its wires, and the new grade slice
-LAYOUT_CHANGES = $(foreach level,slice top eco grade_slice grade_top,$(foreach view,def gds,\
-  --changed "$(level)_$(view)=$($(level)_change)"))
+  grade_top_def=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.def grade_top_gds=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.gds \
+  s256_top_def=$(LAYOUT_S256_FLOW)/hpt_top/6_final.def s256_top_gds=$(LAYOUT_S256_FLOW)/hpt_top/6_final.gds
+s256_top_new := S256, the top with the 256-line staging buffer around the released slice
+LAYOUT_CHANGES = $(foreach view,def gds,--new "s256_top_$(view)=$(s256_top_new)")
 
 layout_digest: $(LAYOUT_DIGEST_OUT)/pass
 layout_digest_bad: $(LAYOUT_DIGEST_OUT)/bad.pass

@@ -79,8 +79,11 @@ def main():
     parser.add_argument("--against", type=pathlib.Path)
     parser.add_argument("--changed", action="append", default=[], metavar="NAME=REASON",
                         help="a layout that must differ from the reference, with the reason")
+    parser.add_argument("--new", action="append", default=[], metavar="NAME=REASON",
+                        help="a layout that the reference does not hold, with the reason")
     args = parser.parse_args()
     changed = dict(item.split("=", 1) for item in args.changed)
+    new = dict(item.split("=", 1) for item in args.new)
 
     lines = []
     found = {}
@@ -114,6 +117,11 @@ def main():
         if name not in found:
             print(f"FAIL layout_digest: {name} is in {args.against} but was not given")
             failures += 1
+        elif name in new and name in reference:
+            print(f"FAIL layout_digest: {name} is listed as new ({new[name]}) but has an entry in {args.against}")
+            failures += 1
+        elif name in new:
+            print(f"PASS layout_digest: {name} new ({new[name]}): {found[name][0]} {found[name][1]}")
         elif name not in reference:
             print(f"FAIL layout_digest: {name} has no entry in {args.against}")
             failures += 1
