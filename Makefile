@@ -22,6 +22,7 @@ include tools/tools.mk
 -include scripts/handoff/handoff.mk
 -include scripts/checks/reports.mk
 include scripts/checks/grade_checks.mk
+include scripts/checks/s256_checks.mk
 
 # SYNTHESIS
 synth: $(SYNTH_BUILD)/hpt_slice/hpt_slice.v $(SYNTH_BUILD)/hpt_top/hpt_top.v
@@ -78,6 +79,13 @@ GRADE_CONFIGS = $(foreach grade,$(GRADES),hpt_slice_$(grade) hpt_top_$(grade))
 grade_open = $(shell grep -E '^hpt_(slice|top)_$(1)[:-]' signoff/pending)
 grade_args = $(if $(call grade_open,$(1)),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS)) $(GRADE_SIGNOFF_ARGS)
 
+# Derivatives are built by make VARIANT=NAME around the released slice, after the grades, with the same rule
+# for the release bars.
+VARIANTS := s256
+VARIANT_CONFIGS = $(foreach variant,$(VARIANTS),hpt_top_$(variant))
+variant_open = $(shell grep -E '^hpt_top_$(1)[:-]' signoff/pending)
+variant_args = $(if $(call variant_open,$(1)),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
+
 signoff: $(SIGNOFF_LAYOUTS)
 	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed
 	for level in $(LEVELS); do \
@@ -91,9 +99,13 @@ signoff: $(SIGNOFF_LAYOUTS)
 	  signoff run signoff/$${level}_$(grade).toml -j $(SIGNOFF_CORES) $(call grade_args,$(grade)) \
 	    || echo $${level}_$(grade) >> $(CHECKS_BUILD)/signoff_failed; \
 	done;)
+	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) variant_layouts || echo $(variant)_layouts >> $(CHECKS_BUILD)/signoff_failed;)
+	$(foreach variant,$(VARIANTS),signoff run signoff/hpt_top_$(variant).toml -j $(SIGNOFF_CORES) $(call variant_args,$(variant)) \
+	  || echo hpt_top_$(variant) >> $(CHECKS_BUILD)/signoff_failed;)
 	$(MAKE) own_checks || echo own_checks >> $(CHECKS_BUILD)/signoff_failed
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade_own_checks || echo grade_$(grade)_own_checks >> $(CHECKS_BUILD)/signoff_failed;)
-	python3 scripts/checks/verdicts.py $(LEVELS) $(ECO_CONFIGS) $(GRADE_CONFIGS) || echo verdicts >> $(CHECKS_BUILD)/signoff_failed
+	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) variant_own_checks || echo $(variant)_own_checks >> $(CHECKS_BUILD)/signoff_failed;)
+	python3 scripts/checks/verdicts.py $(LEVELS) $(ECO_CONFIGS) $(GRADE_CONFIGS) $(VARIANT_CONFIGS) || echo verdicts >> $(CHECKS_BUILD)/signoff_failed
 	test ! -e $(CHECKS_BUILD)/signoff_failed || { echo "sign-off failed: $$(cat $(CHECKS_BUILD)/signoff_failed)"; exit 1; }
 
 # A grade's layouts to GDS, with the slice's routed views, for its sign-off runs.
@@ -144,7 +156,7 @@ $(CHECKS_BUILD)/extract/%/parasitics/SS.spef: $(call content,$(FLOW_BUILD)/%/6_f
 	grep -qx 'EXTRACT done' $(CHECKS_BUILD)/extract/$*/extract.log
 
 # A speed grade's flat timing and targets have rules of their own in scripts/checks/grade_checks.mk.
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(VARIANT),)
 $(CHECKS_BUILD)/flat_timing.pass: $(call content,$(FLAT_INPUTS) $(FLAT_SLICE_RUN)/parasitics/FF.spef \
   $(FLAT_TOP_RUN)/parasitics/FF.spef $(wildcard constraints/hpt_top.*.sdc) $(wildcard constraints/hpt_slice.*.sdc) \
   signoff/pending)
@@ -179,7 +191,7 @@ BAD_TARGET_INPUTS = --slice-def tests/cases/checks_bad/hpt_slice.def \
   --top-def tests/cases/checks_bad/hpt_top.def --top-floorplan tests/cases/checks_bad/hpt_top.def \
   --top-settings tests/cases/checks_bad/top_settings.tcl --slice-lef tests/cases/checks_bad/hpt_slice.lef
 
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(VARIANT),)
 $(CHECKS_BUILD)/targets.pass: $(call content,$(filter-out --%,$(TARGET_INPUTS)) scripts/checks/targets.py signoff/pending)
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/checks/targets.py $(TARGET_INPUTS) > $(CHECKS_BUILD)/targets.txt; status=$$?; \

@@ -432,6 +432,6 @@ $(DOC_IMAGES)/hpt_top_eco.png: $(call content,$(ECO_FLOW)/6_final.def $(FLOW_DIR
 	@mkdir -p $(dir $@)
 	$(call draw,hpt_top,$(ECO_FLOW)/6_final.def,$(DOC_IMAGE_WIDTH))
 	convert $@ -colors 64 $@
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(VARIANT),)
 layout_images: $(DOC_IMAGES)/hpt_top_eco.png
 endif

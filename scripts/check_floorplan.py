@@ -373,10 +373,10 @@ def check_slice_pins(design, rams, sizes, report):
 
 # TOP
 
-def check_top(floorplan, placed, settings, sizes, slice_plan_def, report):
+def check_top(floorplan, placed, settings, sizes, slice_plan_def, report, staging_ram="fakeram7_64x256"):
     die = placed.die
     slices = {n: v for n, v in placed.components.items() if v[0] == "hpt_slice"}
-    rams = {n: v for n, v in placed.components.items() if v[0] == "fakeram7_64x256"}
+    rams = {n: v for n, v in placed.components.items() if v[0] == staging_ram}
     report.check(len(slices) == 4 and len(rams) == 2, f"{len(slices)} slices and {len(rams)} staging RAMs")
     wanted = {"u_slice0": ("north", "west", "R0"), "u_slice1": ("south", "west", "R0"),
               "u_slice2": ("north", "east", "MY"), "u_slice3": ("south", "east", "MY")}
@@ -441,6 +441,10 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--slice", help="placed DEF of the slice, for the top's band keep-outs")
+    parser.add_argument("--staging-ram", default="fakeram7_64x256", help="the top's staging RAM")
+    parser.add_argument("--die-max", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a derivative's die, whose width follows from its spine: the height must equal HEIGHT "
+                             "and the width be at most WIDTH, in place of the frozen die")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -460,13 +464,20 @@ def main():
         return 1
 
     wanted = LEVELS[args.level]
-    frozen = FROZEN_DIE[args.level]
-    die = (settings.get("DIE_WIDTH"), settings.get("DIE_HEIGHT"))
-    report.check(die == tuple(f"{v:g}" for v in frozen) and
-                 abs(placed.die[2] - placed.die[0] - frozen[0]) < 0.001 and
-                 abs(placed.die[3] - placed.die[1] - frozen[1]) < 0.001,
-                 f"settings: die {die[0]} x {die[1]} um, placed die {placed.die[2] - placed.die[0]:.3f} x "
-                 f"{placed.die[3] - placed.die[1]:.3f} um, frozen {frozen[0]} x {frozen[1]} um")
+    if args.die_max:
+        width = placed.die[2] - placed.die[0]
+        height = placed.die[3] - placed.die[1]
+        report.check(width <= args.die_max[0] + 0.001 and abs(height - args.die_max[1]) < 0.001,
+                     f"placed die {width:.3f} x {height:.3f} um, at most {args.die_max[0]:g} wide and "
+                     f"{args.die_max[1]:g} tall")
+    else:
+        frozen = FROZEN_DIE[args.level]
+        die = (settings.get("DIE_WIDTH"), settings.get("DIE_HEIGHT"))
+        report.check(die == tuple(f"{v:g}" for v in frozen) and
+                     abs(placed.die[2] - placed.die[0] - frozen[0]) < 0.001 and
+                     abs(placed.die[3] - placed.die[1] - frozen[1]) < 0.001,
+                     f"settings: die {die[0]} x {die[1]} um, placed die {placed.die[2] - placed.die[0]:.3f} x "
+                     f"{placed.die[3] - placed.die[1]:.3f} um, frozen {frozen[0]} x {frozen[1]} um")
     report.check(settings.get("MAX_ROUTING_LAYER") == wanted["top_layer"],
                  f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, {wanted['top_layer']} wanted")
     if args.level == "hpt_slice":
@@ -475,7 +486,7 @@ def main():
         check_slice(floorplan, placed, settings, sizes, report)
     else:
         slice_def = Def(args.slice)
-        check_top(floorplan, placed, settings, sizes, slice_def, report)
+        check_top(floorplan, placed, settings, sizes, slice_def, report, args.staging_ram)
     for net, wires in placed.special.items():
         high = {layer for layer, _, _ in wires if layer_index(layer) > layer_index(wanted["supply_layer"])}
         report.check(not high, f"{net} wires up to {wanted['supply_layer']}" + (f", found {sorted(high)}" if high else ""))

@@ -16,7 +16,7 @@ SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 # Both corners read the one extraction that sign-off makes with the kit's only RC rules.
 CORNERS = {"SS": "slow cells", "FF": "fast cells"}
 FAMILIES = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123")]
-MACRO_LIBS = ["fakeregfile_128x64.lib", "fakeram7_64x256.lib"]
+MACRO_LIBS = ["fakeregfile_128x64.lib", "fakeram7_64x256.lib", "fakeram7_256x256.lib"]
 # Named paths of --probes: the way RAM loop, the AXI writer's outstanding count, the register ring crossings,
 # the test paths through each slice, the top's BIST pins, and hold into each slice input.
 WAY_RAMS = 16

@@ -248,6 +248,9 @@ def main():
     parser.add_argument("--spine-settings", nargs="+", metavar="TCL",
                         help="also report the spine's utilization, with the plan's figure from these settings files, "
                              "the last one's value counting")
+    parser.add_argument("--staging-ram", default="fakeram7_64x256", help="the top's staging RAM")
+    parser.add_argument("--top-die-max", nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a derivative's die bound, in place of the frozen die")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -266,7 +269,9 @@ def main():
                                            "--floorplan", args.slice_floorplan, "--placed", args.slice_def])
         top_lines = run_floorplan_check(["--level", "hpt_top", "--settings", args.top_settings,
                                          "--floorplan", args.top_floorplan, "--placed", args.top_def,
-                                         "--slice", args.slice_def, "--lef", args.slice_lef])
+                                         "--slice", args.slice_def, "--staging-ram", args.staging_ram]
+                                        + (["--die-max"] + args.top_die_max if args.top_die_max else [])
+                                        + ["--lef", args.slice_lef])
         sizes = check_floorplan.lef_sizes([str(path) for path in platform.glob("asap7sc7p5t_28_*_1x_*.lef")]
                                           + [str(path) for path in platform.glob("fake*.lef")] + [args.slice_lef])
         slice_design = check_floorplan.Def(args.slice_def)
