@@ -22,6 +22,10 @@ on the sign-off runs' netlists and extraction. The release 1.2 run is
 bars (run record Release 1.2 at d6d74aa); it rebuilt both layouts of the
 grade byte for byte and repeated these figures.
 
+Rows 20 to 23 come from a review of the same kind before derivative S256, a
+top with a staging buffer of 256 lines around the released slice (plan,
+section S256). Its minor notes follow the table.
+
 Bench runs are named by their test (``+test=`` of the testbench). Layout runs
 are named by their make target (slice_place, slice_cts, slice_route,
 top_place, top_route), and sign-off runs by level. A check that no run makes
@@ -564,6 +568,71 @@ yet is listed as open.
        -2.29 ps flat at ``snoop1_addr[30]``, takes the two func stages.
      - Flat timing at FF in every mode (own check) and the top's sign-off,
        in release 1.2.1's run.
+   * - 20
+     - The host ring is full with every issued line sent, and staging holds
+       255 complete lines and beat 0 of the open line. BIST starts, and the
+       flush discards 256 lines. A count as wide as the line index (8 bits)
+       wraps to 0, so ``REC_LOST_LINES`` gains nothing while 2,044 records
+       are thrown away, and their writes are counted nowhere.
+     - serious
+     - The flush count is 9 bits through the writer and the adder into
+       ``REC_LOST_LINES`` (plan, section S256).
+     - The case of S256's bench patch that enters BIST behind a full host
+       ring with staging full and checks that ``REC_LOST_LINES`` moves by
+       256. Open, since it has not yet run.
+   * - 21
+     - The released bench's stall runs are sized to the base design. In S256
+       the first write under merged pairs is dropped after about 1,088
+       cycles, so the check that an 800-cycle stall drops fails. A 130-cycle
+       and a 400-cycle stall make 2,120 records, under the 2,176 that S256
+       holds, so the check that drops are counted fails too. The released
+       bench prints no stall figure, so S256's stall goal would fail for want
+       of one.
+     - serious
+     - A bench patch for S256, applied by make, sizes these stalls from the
+       staging depth and adds the stall measurement, and every other check of
+       the bench stands as written (plan, section S256).
+     - S256's bench with the patch: the stall runs, and the stall measurement
+       printing ``FIGURE stall_before_drop_cycles`` against the goal of at
+       least 512 (544 derived). A fault entry of S256's sign-off runs the
+       measurement on the base design, which must fail the goal of 512 (160
+       derived). Open, since neither has run yet.
+   * - 22
+     - The base floorplan step stops unless the spine's cells with 10% growth
+       and its RAMs take at most 50% of the spine. With 5,586 um2 of RAM that
+       asks for a spine of about 94 um and a die of about 41,670 um2, over
+       the limit of 40,800 um2, although the cells would fill only about a
+       third of the area beside the RAMs.
+     - serious
+     - S256's spine is sized by the cells' density beside the RAM column,
+       the base's, 33%, which comes to about 58% of the spine with the RAMs
+       counted at the base's cell area. The settings give the reason (plan,
+       section S256).
+     - S256's floorplan step under the settings of ``flow/hpt_top/s256.tcl``
+       with the spine density rule, and its global placement density map.
+       Open, since neither has run yet.
+   * - 23
+     - The wider line pointers, RAM addresses and BIST counter bring the
+       spine over the limit of 4,200 flops a level. The review estimated
+       about 14 more flops, and the patched RTL widens registers by 19 bits
+       over release 1.1's 4,198.
+     - serious
+     - S256's spine may hold 4,240 flops, four chains of at most 1,060, 40
+       under the 1,100 of the targets. Synthesis's flop check takes that
+       limit for S256.
+     - Chain lengths from S256's stitched netlist and the scan shift
+       simulation of its routed netlist. Open, since neither has run yet.
+
+The S256 review also made five minor notes, which the plan's section S256
+settles:
+
+* East-west wires cross the RAM column on M6, since M5 and M7 run vertically.
+* The slice pin bands lie at y 4.1 to 17.9 um and 98.6 to 112.3 um.
+* The RAM column's power density makes the bump pitch a risk, so the pitch is
+  derived again and the layout's IR check decides.
+* The 20.3 mW of a staging RAM is a bound, not a fit to like macros.
+* The count of issued lines still in staging reaches at most 255 and needs
+  8 bits.
 
 Mutants
 -------

@@ -760,3 +760,49 @@ about 10% more ``clk`` cycles.
 
 Section Clocks and resets gives the steps after ``rst_n`` rises at both
 grades.
+
+
+S256
+----
+
+S256 is ``hpt_top`` at 1.0 GHz with a staging buffer of 256 lines (255
+complete lines and the open line) in place of 64, around the released slice.
+Its ports, registers, timing and behaviour are those of release 1.1, and
+every latency that this note gives in ``clk`` cycles holds as given. The
+pins keep their edges, groups and order on a wider die. Only the figures
+below differ, with ``VICTIM_DEPTH`` at 28, and the specification derives them
+(Fagersta-HPT plan, section S256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz top
+     - S256
+   * - host stall absorbed from an empty staging buffer, four slices at four
+       records a cycle in all
+     - 160 cycles
+     - 544 cycles
+   * - the same, four slices at two records a cycle in all (merged pairs)
+     - 320 cycles
+     - 1,088 cycles
+   * - the same, one slice at one record a cycle
+     - 538 cycles
+     - 2,074 cycles
+   * - records held in the design when writes start to drop
+     - 640
+     - 2,176
+   * - lines discarded at BIST start, at most
+     - 64 (508 records)
+     - 256 (2,044 records)
+   * - BIST run from the ``bist_start`` pin
+     - under 8,000 cycles
+     - under 16,000 cycles
+
+A host stall is either W not accepted or no free line in the host ring. A
+longer stall than these drops writes, which ``LOST_COUNT<n>`` counts as
+before. The backlog drains only while the slices make fewer than four records
+a cycle in all.
+
+At BIST start ``REC_LOST_LINES`` moves by the number of lines discarded, up
+to 256 at one start, and it saturates at 2^24 - 1 as before.

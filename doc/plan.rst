@@ -1751,3 +1751,362 @@ What the grade keeps
   lines over the 250 MHz register ring (Fagersta-HPT integration notes,
   section Host ring and the core clock). At 0.909 ns the testbench's ring
   takes 256 lines.
+
+
+S256
+----
+
+S256 serves expanders whose host write path stalls longer than the base design
+absorbs, for example behind a switch. It is release 1.1's function at 1.0 GHz
+(the RTL with ``eco/stray_response.rtl.patch``) with a staging buffer four
+times as deep. The buffer holds 255 complete lines and the open line in two
+``fakeram7_256x256``, beat 0 in RAM 0 and beat 1 in RAM 1 at the line's index.
+Make applies S256's RTL patch to a copy after the ECO's, so the released
+sources stay as they are. ``make VARIANT=s256`` builds the top from
+``constraints/s256`` into ``build/s256``, and it signs off as ``hpt_top_s256``
+with top module ``hpt_top``.
+
+The four slices are the released ``hpt_slice``. Its layout, abstract and
+views are read byte for byte from the 1.0 GHz build, and S256's build has no
+rule that could remake them. The clocks, modes, uncertainties, port budgets,
+IR shares, SLVT limit, scan and BIST targets and the register map are those
+of the 1.0 GHz top, and the layouts of the released configurations stay
+those of release 1.2.1. The 256x256 RAM's Liberty gives the same timing as
+the 64x256's, with the same 10% derate, so the figures that rest on it are
+estimates as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz top (release 1.1)
+     - S256
+   * - staging RAM
+     - ``fakeram7_64x256``, 33.25 x 46.8 um
+     - ``fakeram7_256x256``, 33.25 x 84.0 um
+   * - staging lines
+     - 63 complete and the open line
+     - 255 complete and the open line
+   * - staging RAM power for the IR check
+     - 9 mW
+     - 20.3 mW, a bound
+   * - spine flops, limit
+     - 4,198, 4,200
+     - about 4,217, 4,240
+   * - top die
+     - 198.45 x 185.22 um (36,757 um2)
+     - at most 40,800 um2 (220.3 x 185.22 um)
+
+Widths that follow from the depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range in S256
+     - Bits (base design)
+   * - line index, the staging RAMs' address
+     - 0 to 255
+     - 8 (6)
+   * - line pointers of the packer, staging and writer (write, free, read,
+       issue and closing line)
+     - modulo 512
+     - 9 (7)
+   * - lines in staging, and so free lines
+     - 0 to 256
+     - 9 (7)
+   * - lines discarded by the flush at BIST start
+     - 0 to 256
+     - 9 (7)
+   * - issued lines whose last beat is still in staging
+     - 0 to 255
+     - 8 (7)
+   * - BIST address
+     - 0 to 255
+     - 8 (7)
+
+The flush at BIST start discards the complete lines not yet issued and the
+open line if its first beat is stored (section BIST mode). Behind a full host
+ring with every issued line sent, staging holds 255 complete lines and beat 0
+of the open line, so the flush discards 256 lines, or 2,044 records. The
+count therefore keeps 9 bits through the writer and the adder into
+``REC_LOST_LINES``. At the line index's 8 bits it would wrap to 0, and the
+writes in those records would be counted nowhere.
+
+The stray-response logic subtracts the issued lines whose last beat is still
+in staging (``issue_line`` minus ``free_line``) to find the responses due.
+Only complete lines are issued, so that count reaches 255 and needs 8 bits.
+With the response taken in the last cycle the writer subtracts up to 256, so
+it sums the low nine bits of the outstanding count and needs only a zero test
+above the ninth bit, where the base design's test starts above the seventh
+(section AXI writer).
+
+Host stalls in S256
+~~~~~~~~~~~~~~~~~~~
+
+We count as section Host stalls and record capacity does, from an empty
+staging buffer and ignoring the open line. The staging buffer takes 2,040
+records before the FIFOs and queues start to fill. The four-slice stall is
+2,040 / 4 + 6 + ``VICTIM_DEPTH`` cycles, the one-slice stall 2,040 + 6 +
+``VICTIM_DEPTH``, and the largest backlog 2,040 + 4 (6 + ``VICTIM_DEPTH``)
+records. A backlog B still drains only while fewer than four records a cycle
+are made, in B / (4 - R) cycles at R records a cycle. The base design's
+figures are in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VICTIM_DEPTH
+     - Stall, four slices at one record a cycle (cycles)
+     - Stall, one slice at one record a cycle (cycles)
+     - Largest backlog (records)
+     - Drain at three records a cycle (cycles)
+     - Drain at two records a cycle (cycles)
+     - Drain with no new records (cycles)
+   * - 16
+     - 532 (148)
+     - 2,062 (526)
+     - 2,128 (592)
+     - 2,128 (592)
+     - 1,064 (296)
+     - 532 (148)
+   * - 20
+     - 536 (152)
+     - 2,066 (530)
+     - 2,144 (608)
+     - 2,144 (608)
+     - 1,072 (304)
+     - 536 (152)
+   * - 24
+     - 540 (156)
+     - 2,070 (534)
+     - 2,160 (624)
+     - 2,160 (624)
+     - 1,080 (312)
+     - 540 (156)
+   * - 28
+     - 544 (160)
+     - 2,074 (538)
+     - 2,176 (640)
+     - 2,176 (640)
+     - 1,088 (320)
+     - 544 (160)
+
+The deeper buffer lengthens the stall absorbed and the drain alike, and the
+throughput stays at four records a cycle. Under merged pairs (two records a
+cycle from four slices) the first write is dropped after 2,176 / 2 = 1,088
+cycles at depth 28, against 320 in the base design.
+
+The released bench's stall runs are sized to the base design. An 800-cycle
+stall under merged pairs must drop writes, and a 130-cycle stall followed by
+a 400-cycle one must count drops. S256 absorbs both (1,088 cycles under
+merged pairs, and 2,120 records against 2,176), so these checks would fail on
+it. S256 therefore takes a bench patch, applied by make as the ECO's is, that
+sizes these stalls from the staging depth and adds the stall measurement. The
+measurement holds ``axi_awready`` and ``axi_wready`` low while four slices
+make a record every cycle, and prints the cycles from the first such cycle to
+the first dropped write as ``FIGURE stall_before_drop_cycles``. S256's goal
+is at least 512 cycles. Every other check of the bench stands as written.
+
+BIST, scan and flops in S256
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs March C- as in section Memory BIST, with 256 words in the
+staging phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Words
+     - Operations a word
+     - Backgrounds
+     - Cycles
+   * - way RAMs
+     - 128
+     - 10
+     - 4
+     - 5,120
+   * - staging RAMs
+     - 256
+     - 10
+     - 4
+     - 10,240
+   * - drain of the last compares
+     -
+     -
+     -
+     - 16
+   * - run, with ``bist_running``
+     -
+     -
+     -
+     - 15,376
+   * - from the ``bist_start`` pin
+     -
+     -
+     -
+     - 15,379
+
+That is 15.4 us at 1.0 GHz, under the 50,000 cycles of the BIST target. S256's
+bench run bist measures the count.
+
+The slices keep their chains, 770 flops at most. In the spine the five line
+pointers, the two functional RAM addresses, the test address that both collars
+share and the BIST controller's staging address each gain two bits, and the
+BIST counter one. These add 19 flops to release 1.1's 4,198, about 4,217
+before synthesis. S256's spine limit is therefore 4,240, which keeps each of
+the four spine chains at 1,060 or less when the stitch is balanced, 40 under
+the 1,100 of section Scan. Synthesis's flop check holds S256 to that limit,
+and the count is read from S256's synthesis summary.
+
+Floorplan in S256
+~~~~~~~~~~~~~~~~~
+
+The die height stays 185.22 um, set by the two slice rows and their channel.
+The west slices keep their origins, (0.54, 95.04) and (0.54, 0.576), and the
+east slices move east by the spine's growth. The M6 bands over the slices,
+the 4.824 um channel between the slice rows and the orientations are
+unchanged.
+
+A staging RAM with its halos is 88 um tall. The south slices' pins lie at y
+4.1 to 17.9 um and the north slices' at 98.6 to 112.3 um, only 80.7 um apart,
+so a RAM cannot stand beside a slice edge without covering a pin band. The
+RAMs are therefore stacked in a column in the middle of the spine, RAM 0
+south and RAM 1 north, both R0 with their pins facing west. The column is
+centred in y with both halos between the RAMs (4.032 um), 172 um of RAM and
+gap in the 184.14 um core, so about 6.6 um is left above and below it. The logic sits in two columns beside it:
+
+* The west column holds the west slices' receivers, the packer, the collars,
+  the W mux and the AXI writer.
+* The east column holds the east slices' receivers, the BIST controller and
+  control.
+
+The RAMs block M1 to M4 only. M5 and M7 run vertically, so the east
+receivers' records cross the RAM column on M6, which the spine keeps for
+signals, and the snoop buses run down over it on M5 and M7.
+
+The base floorplan step stops unless the spine's cells with 10% growth and its
+RAMs take at most 50% of the spine. That rule cannot serve S256. With the
+5,586 um2 of RAM and the base's cells it asks for a spine of 93.6 um
+(93.744 um on the eight-site grid) and a die of 224.96 x 185.22 um
+(41,668 um2), over the limit. The rule counts the RAMs as if they needed the
+same free room as the cells, while the base design's cells fill only about a
+third of the area beside its RAMs. S256's spine is instead sized by the cells'
+density beside the RAM column. On release 1.2.1's netlist the 1.0 GHz top's
+floorplan step gives 49.80% of its spine (66.96 x 184.14 um, 12,330 um2) with
+scan flops and growth. Less its RAMs (3,112 um2), the cells take 3,028 um2 of
+the 9,218 um2 beside them, or 32.9%. S256 keeps 33%, so its spine width in um
+is (cells / 0.33 + 5,586) / 184.14, rounded up to eight sites (0.432 um), and
+the die follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz top
+     - S256's netlist
+     - S256 at the die limit
+   * - cells with scan flops and growth (um2)
+     - 3,028
+     - 3,059
+     - 3,564
+   * - staging RAMs (um2)
+     - 3,112
+     - 5,586
+     - 5,586
+   * - spine width (um)
+     - 66.96
+     - 80.784
+     - 88.992
+   * - cell density beside the RAMs
+     - 32.9%
+     - 32.9%
+     - 33.0%
+   * - spine utilization with the RAMs
+     - 49.8%
+     - 58.1%
+     - 55.8%
+   * - east slices' x origin (um)
+     - 133.92
+     - 147.474
+     - 155.682
+   * - die (um)
+     - 198.45 x 185.22
+     - 212.004 x 185.22
+     - 220.212 x 185.22
+   * - die area (um2)
+     - 36,757
+     - 39,267
+     - 40,788
+
+S256's column is the floorplan step's figures from S256's synthesized netlist
+(cells 2,473 um2, 2,781 um2 with scan flops). The limit of 40,800 um2 allows a
+die of up to 220.3 um, and so a spine of up to 88.992 um, which holds cells of
+up to 3,564 um2 at 33%, 17% over S256's. S256's sign-off checks the die
+against the limit.
+
+Top pins keep their edges, groups and order. Each pin keeps the edge, layer
+and shape of the 1.0 GHz top's routed pin, and the pins keep their order along
+each edge and layer. The RAM column blocks M1 to M4 from 6.6 um above the
+south edge to 6.6 um below the north edge, so a pin below it could reach the
+logic only through that strip or over the RAMs on M6. The first S256 layout
+stretched the 1.0 GHz pin places over the whole spine and its global route
+ended with 77 tracks of overflow on 71 edges, nearly all in the south strip
+under the column. The pins are therefore laid along the two logic columns
+only (21.76 um each), at the 1.0 GHz top's spacing of two tracks on each
+layer, which left one track of overflow.
+
+RAM power and IR drop in S256
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty gives the 256x256 RAM the 64x256's energy per access, which
+would understate a RAM four times as large. We therefore fit the requirements'
+6 mW at 8 Kbit (the way RAM) and 9 mW at 16 Kbit (the staging RAM) as a power
+of the bit count, an exponent of log2(1.5) = 0.585, and take 9 x 4^0.585 =
+20.3 mW (29.0 mA) for each 64 Kbit RAM. This is a bound, not a fit to like
+macros, and S256's limits take it for the IR check. The column of two RAMs
+draws 40.6 mW in about 6,560 um2 with halos, more than the base's column
+(18 mW in about 3,780 um2), and the die's 18 RAMs draw 136.6 mW.
+
+The top's drop follows the estimate of section Power and IR drop, 1.3% x (J /
+1.6) x (p / 50)^2 at density J (W/mm2) and bump pitch p (um), and its share
+stays 2.25%. The spine logic is estimated as in that section, with 4,217
+flops and the 13,117 other cells of the 1.0 GHz top's synthesis in release
+1.2.1, which come to 7.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Density
+     - Drop at 36 um
+     - Largest pitch for 2.25%
+   * - a slice with its logic (both designs)
+     - 5.2 W/mm2
+     - 2.2%
+     - 36.4 um
+   * - base design's RAM column
+     - 4.8 W/mm2
+     - 2.0%
+     - 38.2 um
+   * - S256's RAM column
+     - 6.2 W/mm2
+     - 2.6%
+     - 33.4 um
+   * - S256's spine at 80.784 um, RAMs and logic
+     - 3.3 W/mm2
+     - 1.4%
+     - 46.1 um
+
+Taken alone, the RAM column asks for a pitch of at most 33.4 um, where the
+36 um of the 1.0 GHz top gives 2.6%. The estimate treats the density as
+uniform over an area larger than a pitch, while the column is 37.25 um wide,
+about one pitch, with logic of low density on both sides. Averaged over the
+spine the same estimate gives 1.4%. The drop over the column therefore lies
+between these figures. Note that for the 1.0 GHz top the estimate gave 2.2%
+with the logic where release 1.2.1's sign-off measured 1.75%. S256's power
+sources keep the 36 um pitch of the 1.0 GHz top, and the IR check of S256's
+sign-off decides. Should it read over 2.25%, the pitch over the spine goes to
+33 um.
