@@ -212,7 +212,9 @@ $(CHECKS_BUILD)/targets_bad.pass: $(call content,$(filter-out --%,$(BAD_TARGET_I
 
 # CONTINUOUS INTEGRATION
 # Three lanes run side by side: sign-off's checks of the RTL, synthesis, placement of the slice, equivalence
-# and early sign-off, and the speed grade's design and testbench checks at 0.909 ns with its synthesis. Each
+# and early sign-off, and the speed grade's design and testbench checks at 0.909 ns with its synthesis. A
+# derivative's design and testbench checks join the grade's lane, and its synthesis, equivalence and early
+# sign-off follow the release's in the layout lane, which has built the slice's views by then. Each
 # lane's output is printed when it ends, and every step's result is summed up last.
 CI_STEPS := build/ci/steps
 comma := ,
@@ -237,6 +239,10 @@ ci-grade:
 	  $(call ci_step,function-$$config FUNCTION_CHECKS=lock$(comma)design$(comma)bench) || status=1; \
 	done; \
 	for grade in $(GRADES); do $(call ci_step,GRADE=$$grade synth check_synth) || status=1; done; \
+	for variant in $(VARIANTS); do \
+	  $(call ci_step,$${variant}_src) \
+	    && $(call ci_step,function-hpt_top_$$variant FUNCTION_CHECKS=lock$(comma)design$(comma)bench) || status=1; \
+	done; \
 	exit $$status
 
 ci-layout:
@@ -247,6 +253,7 @@ ci-layout:
 	$(call ci_step,eq)
 	status=0; \
 	for level in $(LEVELS); do $(call ci_step,early-$$level) || status=1; done; \
+	for variant in $(VARIANTS); do $(call ci_step,VARIANT=$$variant variant_synth variant_early) || status=1; done; \
 	exit $$status
 
 clean:

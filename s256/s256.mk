@@ -52,6 +52,17 @@ $(S256_BUILD)/check_synth.pass: $(call content,$(TOP_NETLIST) scripts/ci/check_s
 	python3 scripts/ci/check_synth.py --max-flops 4240 hpt_top_s256=$(SYNTH_BUILD)/hpt_top/summary.txt
 	touch $@
 
+# EARLY SIGN-OFF
+# On the synthesized top, with the released slice's routed views, as for the 1.0 GHz top.
+.PHONY: variant_synth variant_early
+variant_synth: s256_synth
+variant_early: $(S256_BUILD)/early.pass
+$(S256_BUILD)/early.pass: $(call content,signoff/hpt_top_s256.toml signoff/hpt_top_s256.limits.toml signoff/pending \
+  designs/hpt_top_s256.json $(wildcard $(SDC_DIR)/hpt_top.*.sdc) $(TOP_NETLIST) $(SLICE_ROUTED_VIEWS) \
+  $(SLICE_FLOW_BUILD)/hpt_slice/6_final.gds $(S256_STAGED))
+	signoff run signoff/hpt_top_s256.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST) --out build/signoff/hpt_top_s256.early
+	touch $@
+
 # LAYOUT
 s256_place: $(FLOW_BUILD)/hpt_top/3_3_detail_place.odb
 s256_layout: $(FLOW_BUILD)/hpt_top/6_final.odb $(FLOW_BUILD)/hpt_top/6_final.gds
