@@ -511,6 +511,38 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,495
+   * - S256 floorplan 1 (:doc:`s256`)
+     - placement, RAM column against the east slices
+     - +139.5
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - S256 run 1, pins stretched over the spine (:doc:`s256`)
+     - global route
+     - +126.9
+     - 0
+     - +10.3
+     - 77
+     - 
+     - 
+   * - S256 run 2, pins on the logic columns (:doc:`s256`)
+     - GDS
+     - +121.0
+     - 0
+     - +10.7
+     - 1
+     - 0
+     - 32,198
+   * - S256 sign-off 1 at b655e67, no testbench checks (:doc:`s256`)
+     - FAIL: goals (no bench figures)
+     - +129.3
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 3,588
 
 Release history
 ---------------
