@@ -1021,6 +1021,216 @@ Testbench at other core clock periods). A host at 1.1 GHz should therefore set
 rounded up to a power of two.
 
 
+Derivative S256
+---------------
+
+S256 is ``hpt_top`` with a staging buffer of 256 lines in two
+``fakeram7_256x256``, for hosts whose write path stalls longer than the base
+design absorbs. Apart from the buffer it has release 1.1's function and the
+1.0 GHz top's clocks, modes, port budgets, registers and IR share, and it
+places four copies of the released ``hpt_slice`` as they are. It signs off as ``hpt_top_s256``, is built
+by ``make VARIANT=s256``, and its derivations are in the Fagersta-HPT plan,
+section S256. Sections Clocks and resets, Port budgets and Reserved M6 tracks
+hold for S256 as written, with the east slices' bands moved as below.
+
+We read the outline and pins from S256's routed DEF in the working build of
+commit 9644551 (SHA-256 714edaa7e313). The power, drop and timing figures come
+from S256's partial sign-off run on that layout (the logic, layout, decks,
+timing, levels and goals checks), and the view figures from the hand-off views
+built on that run. S256's whole sign-off run had not been made then.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The spine is 13.824 um wider to hold the RAM column, so the die grows in x
+only and the east slices move east by that much less the narrower east
+channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Place in the die (um)
+     - Size (um)
+   * - die
+     - origin (0, 0), core inset 0.54 on every side
+     - 212.004 x 185.22 (39,267 um2), against 198.45 x 185.22
+   * - ``u_slice0`` (north-west), ``u_slice1`` (south-west)
+     - origins (0.54, 95.04) and (0.54, 0.576), R0, as in the 1.0 GHz top
+     - 63.99 x 89.64 each
+   * - ``u_slice2`` (north-east), ``u_slice3`` (south-east)
+     - origins (147.474, 95.04) and (147.474, 0.576), MY, 13.554 east of
+       the 1.0 GHz top's
+     - 63.99 x 89.64 each
+   * - spine
+     - x 65.664 to 146.448, full height
+     - 80.784 wide
+   * - staging RAMs (``fakeram7_256x256``), RAM 0 south, RAM 1 north
+     - origins (89.424, 6.576) and (89.424, 94.608), R0, pins facing west
+     - 33.25 x 84.0 each
+
+The plain channels are 1.134 um (west), 1.026 um (east) and 4.824 um between
+the slice rows. The reserved M6 bands over the east slices keep their y and
+run from x = 147.474 um to the east die edge.
+
+The 664 signal pins keep the edges, groups and order of the 1.0 GHz top:
+
+* Each pin has the edge, layer and shape of the 1.0 GHz top's routed pin, the
+  snoop buses on the north edge and the rest on the south edge, none on the
+  east or west edge (76 on M5 and 56 on M7 north, 311 on M5 and 221 on M7
+  south).
+* Along each edge and layer the pins stand in the 1.0 GHz top's order, two
+  tracks apart within a run (0.096 um on M5, 0.128 um on M7), so the pin
+  tables of section Pins give the groups but not the places.
+* They lie over the two logic columns of the spine only, x = 65.676 to
+  87.372 um and 124.688 to 146.448 um. None lies over the RAM column with
+  its halos (87.4 to 124.7 um), where M1 to M4 are blocked.
+
+The chip must take S256's own abstract, which holds every pin's place.
+
+Host stalls
+~~~~~~~~~~~
+
+The chip's host path may stall W or the host ring for as long as the table
+gives before the first write is dropped, counted from an empty staging buffer
+at ``VICTIM_DEPTH`` 28 (Fagersta-HPT plan, section S256). Dropped writes are
+counted as in the 1.0 GHz top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Snoop traffic during the stall
+     - S256 (cycles)
+     - 1.0 GHz top (cycles)
+   * - four slices at one record a cycle each, four records a cycle
+     - 544
+     - 160
+   * - one slice at one record a cycle
+     - 2,074
+     - 538
+   * - four slices in merged pairs, two records a cycle
+     - 1,088
+     - 320
+
+A backlog of up to 2,176 records drains only while the slices make fewer than
+four records a cycle, in 2,176 cycles at three records a cycle and 544 with no
+new records. A second stall before the drain ends is absorbed only by what has
+drained.
+
+Power
+~~~~~
+
+Sign-off takes 20.3 mW for each ``fakeram7_256x256``, a bound from the
+requirements' RAM figures (Fagersta-HPT plan, section S256), against 9 mW for
+the 1.0 GHz top's staging RAM. Each slice counts at the 48.98 mW of the
+slice's own run. The bump lattice is the 1.0 GHz top's (section Supply pins
+and bumps), and S256's sign-off fed 900 VDD and 750 VSS points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S256
+     - Limit
+   * - power in the sign-off workload at TT
+     - 251.3 mW
+     -
+   * - macros among it
+     - 242.2 mW, the four slices 195.9 mW and the two staging RAMs 46.3 mW
+     -
+   * - static drop, VDD and VSS
+     - 1.74% (12.2 mV) and 1.71% (12.0 mV)
+     - 2.25%
+
+The figures are estimates (section Estimates), from S256's partial sign-off
+run. On that run the 36 um pitch keeps S256's drop under its share, so the
+33 um pitch over the spine that the plan keeps in reserve was not needed.
+
+Views of S256
+~~~~~~~~~~~~~
+
+``make views`` writes S256's views to ``build/views/s256`` after the
+release's, and ``make VARIANT=s256 variant_views`` writes them alone. S256
+hands over its top only. The slice views are the release's, since S256's
+layout and sign-off read the released slice's abstract, Liberty and GDS as
+they are, and S256's manifest names them in ``build/views`` by size and
+checksum without a copy. The manifest fails unless
+each is the file that the release's manifest lists and, where S256's sign-off
+run read it, that same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - S256's own, in ``build/views/s256``
+     - The released slice's, in ``build/views``
+   * - GDS
+     - ``hpt_top/hpt_top.gds``, with the slice's GDS merged
+     - (merged into S256's)
+   * - Abstract LEF
+     - ``hpt_top/hpt_top.lef``
+     - ``hpt_slice/hpt_slice.lef``
+   * - Liberty at SS, TT and FF
+     - ``hpt_top/hpt_top_{ss,tt,ff}.lib``, written flat
+     - ``hpt_slice/hpt_slice_{ss,tt,ff}.lib``
+   * - Routed netlist
+     - ``hpt_top/hpt_top.v``
+     - ``hpt_slice/hpt_slice.v``
+   * - SPEF, one extraction for SS, TT and FF
+     - ``hpt_top/hpt_top.spef``
+     - ``hpt_slice/hpt_slice.spef``
+   * - Constraints by mode and corner
+     - ``hpt_top/hpt_top.{func,bist,shift}.{ss,tt,ff}.sdc``
+     - ``hpt_slice/hpt_slice.{func,bist,shift}.{ss,tt,ff}.sdc``
+   * - Test
+     - BIST log and status, scan trace, order and shift of S256's netlist
+       with the slice's, and the port map below as ``doc/port_map.rst``
+     -
+
+The handed-off constraints were written and checked as in section Hand-off
+constraints, on S256's netlist and extraction with the released slice's
+timing views. Every one of the 666 ports agreed to 0.00 ps, and each file's
+worst slacks were within 0.01 ps of the sign-off run's. Both bad cases failed
+at S256's top. The functional file at SS with ``snoop0_valid`` 5 ps later
+moved that port's setup slack by 5.47 ps, and the checkout's BIST file was
+refused. An SS file read at TT or FF moves port slacks by up to 0.38 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS, TT, FF (ps)
+     - Hold at SS, TT, FF (ps)
+   * - func and bist
+     - 129.26, 226.88, 272.84
+     - 33.93, 17.58, 10.36
+   * - shift
+     - 4860.33, 4897.48, 4917.73
+     - 33.93, 17.58, 10.36
+
+The view check of section Timing views against the layout ran on S256 with
+the release's tolerance of 4.0 ps. It compared S256's top views with S256's
+flat timing at SS, TT and FF, and the released slice's views with flat timing
+of S256's top in func, bist and shift at SS and FF. All 13,573 figures were
+within the tolerance. The largest difference was 3.94 ps at S256's top
+(``ring_out_data`` at TT), and 2.00 ps at a slice pin. The bad case, the
+slice's ``link_credit`` and the top's ``axi_awready`` moved by 10 ps at SS,
+failed at those pins alone.
+
+Note that every ``ring_clk`` port reads 2.0 to 3.9 ps later in S256's views
+than in its layout, where the 1.0 GHz tops' ring ports read within 1.0 ps.
+The offset is alike at inputs and outputs, as a later clock in the view would
+make it. We take it for the lumped pin, which was not traced further. S256's
+``ring_clk`` pin stands at x = 86.8 um, and its net to the first clock buffer
+holds 13.6 fF behind 1.29 kohm, against 3.1 fF on the 1.0 GHz top. That is
+more than the 9 fF from which section Timing views against the layout derives
+the 3 ps allowance for a lumped pin, and the check passes with 0.06 ps to
+spare. A chip flow that times S256 by its Liberty should allow about 4 ps at
+the ring ports.
+
+.. include:: generated/port_map_s256.rst
+
+
 Estimates
 ---------
 

@@ -1,4 +1,4 @@
-.PHONY: views grade_views
+.PHONY: views grade_views variant_views
 
 # HAND-OFF VIEWS
 # Chip integration takes the subsystem's GDS, the routed netlists, parasitics and constraints of both levels,
@@ -7,17 +7,25 @@
 # that made it.
 # A speed grade's views are made by the same rules under make GRADE=NAME, which read the grade's layouts,
 # sign-off runs, constraints and netlist runs. They land in build/views/grade_NAME with a manifest of their own.
-ifeq ($(GRADE),)
+# A derivative's are made under make VARIANT=NAME for its top alone and land in build/views/NAME. Its slice is
+# the released one, whose views the derivative's manifest names in build/views without a copy.
+ifeq ($(GRADE)$(VARIANT),)
 VIEWS        := build/views
 VIEW_WORK    := $(VIEWS)/work
 VIEW_GOAL    := views
-else
+else ifneq ($(GRADE),)
 VIEWS        := build/views/grade_$(GRADE)
 VIEW_WORK    := build/views_work/grade_$(GRADE)
 VIEW_GOAL    := grade_views
 HANDOFF_BUILD := $(VIEW_WORK)/handoff
 VIEW_SIGNOFF_hpt_slice := build/signoff/hpt_slice_$(GRADE)
 VIEW_SIGNOFF_hpt_top   := build/signoff/hpt_top_$(GRADE)
+else
+VIEWS        := build/views/$(VARIANT)
+VIEW_WORK    := build/views_work/$(VARIANT)
+VIEW_GOAL    := variant_views
+HANDOFF_BUILD := $(VIEW_WORK)/handoff
+VIEW_SIGNOFF_hpt_top := build/signoff/hpt_top_$(VARIANT)
 endif
 VIEW_CORNERS := ss tt ff
 corner_ss    := SS
@@ -28,6 +36,23 @@ corner_ff    := FF
 # another layout than the one in $(FLOW_BUILD).
 VIEW_SIGNOFF_hpt_slice ?= build/signoff/hpt_slice
 VIEW_SIGNOFF_hpt_top   ?= build/signoff/hpt_top
+
+# Sign-off writes a derivative's run, so make can only report its files missing. The derivative's own checks
+# have such rules for the others.
+ifneq ($(VARIANT),)
+$(filter build/signoff/%,$(addprefix $(VIEW_SIGNOFF_hpt_top)/,parasitics/TT.spef layout/final.odb)):
+	@echo "$@ is missing: make signoff runs the derivative's sign-off first"; exit 1
+endif
+
+# The slice's timing views that the top's checks read: a derivative's are the ones that its layout and sign-off
+# read.
+VIEW_SLICE_VIEWS = $(if $(VARIANT),$(SLICE_VIEWS),$(VIEWS)/hpt_slice)
+
+# A derivative's folder holds no slice, so the constraint checks read its views through a folder of links to
+# its top and the released slice's timing views.
+# $(call view_links,FOLDER)
+view_links = rm -rf $(1) && mkdir -p $(1) && ln -s $(abspath $(VIEWS)/hpt_top) $(1)/hpt_top \
+  && ln -s $(abspath $(SLICE_VIEWS)) $(1)/hpt_slice
 
 # $(call level_view,LEVEL,ENVIRONMENT,SCRIPT,LOG)
 level_view = $(call flow_env,$(1)) $(2) taskset -c $(PNR_CPUS) $(PNR) $(FLOW_DIR)/scripts/$(3).tcl \
@@ -79,40 +104,43 @@ $(foreach level,$(LEVELS),$(eval $(call view_extraction,$(level)/$(level).spef,$
 
 # The bad case is a copy of the slice run's parasitics with one net's capacitance changed in TT.spef. The
 # SPEF view and the manifest must both refuse it, and the manifest must also name a per-corner copy that was
-# left in the views.
+# left in the views. A derivative's case copies its top's run, since its folder has no slice.
 EXTRACTION_BAD := tests/cases/one_extraction_bad
 HANDOFF_BUILD ?= build/handoff
 EXTRACTION_BAD_OUT := $(HANDOFF_BUILD)/one_extraction_bad
+EXTRACTION_BAD_LEVEL := $(firstword $(LEVELS))
+EXTRACTION_BAD_RUN := $(VIEW_SIGNOFF_$(EXTRACTION_BAD_LEVEL))
+EXTRACTION_BAD_VIEW := $(EXTRACTION_BAD_LEVEL)/$(EXTRACTION_BAD_LEVEL)
 
 .PHONY: one_extraction_bad
 one_extraction_bad: $(EXTRACTION_BAD_OUT).pass
 $(VIEW_GOAL): one_extraction_bad
 
 $(EXTRACTION_BAD_OUT).pass: $(call content,$(foreach corner,$(VIEW_CORNERS),\
-  $(VIEW_SIGNOFF_hpt_slice)/parasitics/$(corner_$(corner)).spef) $(EXTRACTION_BAD)/tt.sed \
+  $(EXTRACTION_BAD_RUN)/parasitics/$(corner_$(corner)).spef) $(EXTRACTION_BAD)/tt.sed \
   scripts/handoff/one_extraction.py scripts/handoff/manifest.py)
-	rm -rf $(EXTRACTION_BAD_OUT) && mkdir -p $(EXTRACTION_BAD_OUT)/parasitics $(EXTRACTION_BAD_OUT)/views/hpt_slice
-	cp $(VIEW_SIGNOFF_hpt_slice)/parasitics/SS.spef $(VIEW_SIGNOFF_hpt_slice)/parasitics/FF.spef \
+	rm -rf $(EXTRACTION_BAD_OUT) && mkdir -p $(EXTRACTION_BAD_OUT)/parasitics $(EXTRACTION_BAD_OUT)/views/$(EXTRACTION_BAD_LEVEL)
+	cp $(EXTRACTION_BAD_RUN)/parasitics/SS.spef $(EXTRACTION_BAD_RUN)/parasitics/FF.spef \
 	  $(EXTRACTION_BAD_OUT)/parasitics/
-	sed -f $(EXTRACTION_BAD)/tt.sed $(VIEW_SIGNOFF_hpt_slice)/parasitics/TT.spef > $(EXTRACTION_BAD_OUT)/parasitics/TT.spef
+	sed -f $(EXTRACTION_BAD)/tt.sed $(EXTRACTION_BAD_RUN)/parasitics/TT.spef > $(EXTRACTION_BAD_OUT)/parasitics/TT.spef
 	test "$$(cmp -l $(EXTRACTION_BAD_OUT)/parasitics/SS.spef $(EXTRACTION_BAD_OUT)/parasitics/TT.spef | wc -l)" -gt 0 \
 	  || { echo "the edit does not change TT.spef"; exit 1; }
-	cp $(EXTRACTION_BAD_OUT)/parasitics/SS.spef $(EXTRACTION_BAD_OUT)/views/hpt_slice/hpt_slice.spef
-	cp $(EXTRACTION_BAD_OUT)/parasitics/TT.spef $(EXTRACTION_BAD_OUT)/views/hpt_slice/hpt_slice_tt.spef
+	cp $(EXTRACTION_BAD_OUT)/parasitics/SS.spef $(EXTRACTION_BAD_OUT)/views/$(EXTRACTION_BAD_VIEW).spef
+	cp $(EXTRACTION_BAD_OUT)/parasitics/TT.spef $(EXTRACTION_BAD_OUT)/views/$(EXTRACTION_BAD_VIEW)_tt.spef
 	if python3 scripts/handoff/one_extraction.py --run $(EXTRACTION_BAD_OUT)/parasitics \
-	  --out $(EXTRACTION_BAD_OUT)/hpt_slice.spef > $(EXTRACTION_BAD_OUT)/view.txt; \
+	  --out $(EXTRACTION_BAD_OUT)/$(EXTRACTION_BAD_LEVEL).spef > $(EXTRACTION_BAD_OUT)/view.txt; \
 	then cat $(EXTRACTION_BAD_OUT)/view.txt; echo "the SPEF view took a run whose corners differ"; exit 1; fi
 	cat $(EXTRACTION_BAD_OUT)/view.txt
-	test ! -e $(EXTRACTION_BAD_OUT)/hpt_slice.spef
+	test ! -e $(EXTRACTION_BAD_OUT)/$(EXTRACTION_BAD_LEVEL).spef
 	grep -q '^FAIL one_extraction: .*/TT.spef differs from SS.spef from line [0-9]* on' $(EXTRACTION_BAD_OUT)/view.txt
 	if python3 scripts/handoff/manifest.py --views $(EXTRACTION_BAD_OUT)/views --out $(EXTRACTION_BAD_OUT)/MANIFEST \
-	  --view 'hpt_slice/hpt_slice.spef|$(EXTRACTION_BAD_OUT)/parasitics/SS.spef|extraction of the copied run' \
-	  --extraction hpt_slice/hpt_slice.spef=$(EXTRACTION_BAD_OUT)/parasitics > $(EXTRACTION_BAD_OUT)/manifest.txt 2>&1; \
+	  --view '$(EXTRACTION_BAD_VIEW).spef|$(EXTRACTION_BAD_OUT)/parasitics/SS.spef|extraction of the copied run' \
+	  --extraction $(EXTRACTION_BAD_VIEW).spef=$(EXTRACTION_BAD_OUT)/parasitics > $(EXTRACTION_BAD_OUT)/manifest.txt 2>&1; \
 	then cat $(EXTRACTION_BAD_OUT)/manifest.txt; echo "the manifest took a run whose corners differ"; exit 1; fi
 	cat $(EXTRACTION_BAD_OUT)/manifest.txt
 	test ! -e $(EXTRACTION_BAD_OUT)/MANIFEST
-	grep -q '^- hpt_slice/hpt_slice.spef: .*/TT.spef differs from SS.spef' $(EXTRACTION_BAD_OUT)/manifest.txt
-	grep -q '^- hpt_slice/hpt_slice_tt.spef is in the views but not listed' $(EXTRACTION_BAD_OUT)/manifest.txt
+	grep -q '^- $(EXTRACTION_BAD_VIEW).spef: .*/TT.spef differs from SS.spef' $(EXTRACTION_BAD_OUT)/manifest.txt
+	grep -q '^- $(EXTRACTION_BAD_VIEW)_tt.spef is in the views but not listed' $(EXTRACTION_BAD_OUT)/manifest.txt
 	echo "edited TT.spef: the SPEF view and the manifest failed as expected"
 	touch $@
 
@@ -130,12 +158,14 @@ VIEW_SDCS      := $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(f
   $(level)/$(level).$(mode).$(corner).sdc)))
 VIEW_SDC_INPUTS = $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).v $(VIEWS)/$(level)/$(level).spef \
   $(VIEW_SIGNOFF_$(level))/layout/final.odb $(VIEW_SIGNOFF_$(level))/report.json) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hpt_slice/hpt_slice_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_SLICE_VIEWS)/hpt_slice_$(corner).lib) \
   $(wildcard $(SDC_DIR)/*.sdc) scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl \
   scripts/checks/flat_timing.py
 
-# A grade's constraints stand in a folder of their own.
-VIEW_CONSTRAINTS := $(if $(GRADE), --constraints $(SDC_DIR))
+# A grade's and a derivative's constraints stand in a folder of their own.
+VIEW_CONSTRAINTS := $(if $(GRADE)$(VARIANT), --constraints $(SDC_DIR))
+VIEW_SDC_VIEWS := $(if $(VARIANT),$(VIEW_WORK)/sdc_views,$(VIEWS))
+VIEW_SDC_LEVELS := $(if $(VARIANT), --levels hpt_top)
 
 $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call view_entry,$(level)/$(level).$(mode).$(corner).sdc,$(SDC_DIR)/$(level).$(mode).sdc,\
@@ -147,8 +177,9 @@ $(eval $(call view_entry,sdc_check.txt,scripts/handoff/handoff_sdc.py,slack of e
 $(VIEW_SDC_WORK)/pass: $(call content,$(VIEW_SDC_INPUTS))
 	@mkdir -p $(VIEW_WORK)/logs
 	rm -f $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(level).*.sdc) $(VIEWS)/sdc_check.txt
-	taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-	  --work $(VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across --out $(VIEWS) --report $(VIEWS)/sdc_check.txt$(VIEW_CONSTRAINTS) \
+	$(if $(VARIANT),$(call view_links,$(VIEW_SDC_VIEWS)))
+	taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEW_SDC_VIEWS) --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+	  --work $(VIEW_SDC_WORK) --jobs $(VIEW_SDC_JOBS) --across --out $(VIEWS) --report $(VIEWS)/sdc_check.txt$(VIEW_CONSTRAINTS)$(VIEW_SDC_LEVELS) \
 	  $(foreach level,$(LEVELS),--signoff $(level)=$(VIEW_SIGNOFF_$(level))) \
 	  > $(VIEW_WORK)/logs/sdc.log 2>&1; status=$$?; cat $(VIEW_WORK)/logs/sdc.log; exit $$status
 	touch $@
@@ -156,10 +187,12 @@ $(VIEW_SDC_WORK)/pass: $(call content,$(VIEW_SDC_INPUTS))
 $(addprefix $(VIEWS)/,$(VIEW_SDCS) sdc_check.txt): $(VIEW_SDC_WORK)/pass
 
 # SLICE ABSTRACT AND TIMING VIEWS
-# The ones that the top's layout was built with.
+# The ones that the top's layout was built with. A derivative's manifest names the released ones instead.
+ifeq ($(VARIANT),)
 $(eval $(call view_copy,hpt_slice/hpt_slice.lef,$(SLICE_VIEWS)/hpt_slice.lef,abstract of stage 6_final with M6 open over the reserved bands))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,hpt_slice/hpt_slice_$(corner).lib,\
   $(SLICE_VIEWS)/hpt_slice_$(corner).lib,timing view of stage 6_final in functional mode)))
+endif
 
 # TOP ABSTRACT AND TIMING VIEWS
 # The top is written as the slice is: every layer closed over the die but the M6 bands that the top keeps
@@ -212,6 +245,16 @@ $(if $(filter-out $(GRADE_BUILD)/%,$(NETSIM_BUILD) $(TOP_FINAL_NETLIST) $(SLICE_
 endif
 endif
 
+# A derivative's runs take its own top's netlist with the released slice's.
+ifneq ($(filter variant_views,$(MAKECMDGOALS)),)
+ifneq ($(VARIANT),)
+$(if $(filter-out build/$(VARIANT)/%,$(NETSIM_BUILD) $(TOP_FINAL_NETLIST))$(filter-out build/flow/hpt_slice/%,\
+  $(SLICE_FINAL_NETLIST)),$(error $(VARIANT): the netlist runs do not read its own top in build/$(VARIANT) and the \
+  released slice ($(NETSIM_BUILD), $(TOP_FINAL_NETLIST), $(SLICE_FINAL_NETLIST)), so its BIST and scan views \
+  would be another layout's))
+endif
+endif
+
 $(eval $(call view_copy,tests/bist.log,$(NETSIM_BUILD)/bist/netlist/bist.log,BIST run on the routed netlists))
 $(eval $(call view_copy,tests/scan_trace.log,$(SCAN_RUN)/trace.log,scan chain trace of the routed netlists))
 $(eval $(call view_copy,tests/scan_order.txt,$(SCAN_RUN)/order.txt,scan chain order of the routed netlists))
@@ -233,6 +276,15 @@ $(eval $(call view_copy,doc/port_map.rst,doc/generated/port_map_$(GRADE).rst,\
   scan and BIST port map of the grade's routed netlists))
 endif
 
+# A derivative's port map is written again (make VARIANT=NAME port_map) when its netlist or BIST run changes.
+ifneq ($(VARIANT),)
+$(eval $(call view_entry,doc/port_map.rst,doc/generated/port_map_$(VARIANT).rst,\
+  scan and BIST port map of the top's routed netlist with the released slice's))
+$(VIEWS)/doc/port_map.rst: doc/generated/port_map_$(VARIANT).rst
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 # MANIFEST
 # A description may hold an apostrophe, so each one is closed, escaped and reopened inside the quotes.
 shell_quoted = $(subst ','\'',$(1))
@@ -243,29 +295,83 @@ VIEW_MANIFEST := $(VIEWS)/MANIFEST
 
 # eco.mk, which is read after this file, adds the ECO's views to both lists and to $(VIEWS)/MANIFEST. A grade's
 # manifest therefore takes the lists as they stand here and is made through a mark of its own. It checks the
-# grade's layouts against its runs, and the 1.0 GHz layouts that their frozen outline was taken from.
-ifneq ($(GRADE),)
+# grade's layouts against its runs, and the 1.0 GHz layouts that their frozen outline was taken from. A
+# derivative's manifest is made the same way, and checks its top's layout and the released slice's.
+ifneq ($(GRADE)$(VARIANT),)
 MANIFEST_LIST := $(VIEW_LIST)
 MANIFEST_EXTRACTIONS := $(VIEW_EXTRACTIONS)
 VIEW_MANIFEST := $(VIEW_WORK)/manifest.pass
 endif
 VIEW_MANIFEST_GRADE := $(if $(GRADE), --grade $(GRADE) --layouts $(FLOW_BUILD) --layouts build/flow)
 
+# The release's manifest leaves the derivatives' folders to their own manifests.
+VIEW_MANIFEST_APART = $(if $(GRADE)$(VARIANT),, $(addprefix --apart ,$(VARIANTS)))
+
+# A derivative's manifest names the released slice's views in build/views, which make views writes first. Each
+# must be the file that the release's manifest lists and, where the derivative's sign-off run read it, the same.
+RELEASED_VIEWS := build/views
+RELEASED_SLICE_VIEWS := $(addprefix hpt_slice/,hpt_slice.lef $(foreach corner,$(VIEW_CORNERS),hpt_slice_$(corner).lib) \
+  hpt_slice.v hpt_slice.spef $(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  hpt_slice.$(mode).$(corner).sdc)))
+VIEW_MANIFEST_VARIANT := $(if $(VARIANT), --variant $(VARIANT) --layouts $(FLOW_BUILD) --layouts $(SLICE_FLOW_BUILD) \
+  --released-views $(RELEASED_VIEWS) $(addprefix --released ,$(RELEASED_SLICE_VIEWS)))
+ifneq ($(VARIANT),)
+$(VIEW_MANIFEST): $(call content,$(addprefix $(RELEASED_VIEWS)/,MANIFEST $(RELEASED_SLICE_VIEWS)))
+$(addprefix $(RELEASED_VIEWS)/,MANIFEST $(RELEASED_SLICE_VIEWS)):
+	@echo "$@ is missing: make views writes the released views first"; exit 1
+
+# The bad case names a copy of the released views in which the slice's SS timing view has one more character
+# and its abstract is gone. The manifest must refuse the changed view both as another file than the release's
+# manifest lists and as another than the derivative's sign-off run read, and name the missing one.
+RELEASED_BAD_OUT := $(HANDOFF_BUILD)/released_views_bad
+
+.PHONY: released_views_bad
+released_views_bad: $(RELEASED_BAD_OUT).pass
+$(VIEW_GOAL): released_views_bad
+
+$(RELEASED_BAD_OUT).pass: $(call content,$(RELEASED_VIEWS)/MANIFEST $(RELEASED_VIEWS)/hpt_slice/hpt_slice_ss.lib \
+  $(VIEWS)/hpt_top/hpt_top.spef $(VIEW_SIGNOFF_hpt_top)/report.json scripts/handoff/manifest.py)
+	rm -rf $(RELEASED_BAD_OUT) && mkdir -p $(RELEASED_BAD_OUT)/release/hpt_slice $(RELEASED_BAD_OUT)/views/hpt_top
+	cp $(RELEASED_VIEWS)/MANIFEST $(RELEASED_BAD_OUT)/release/
+	sed '1s/^/ /' $(RELEASED_VIEWS)/hpt_slice/hpt_slice_ss.lib > $(RELEASED_BAD_OUT)/release/hpt_slice/hpt_slice_ss.lib
+	ln -s $(abspath $(VIEWS)/hpt_top/hpt_top.spef) $(RELEASED_BAD_OUT)/views/hpt_top/hpt_top.spef
+	if python3 scripts/handoff/manifest.py --views $(RELEASED_BAD_OUT)/views --out $(RELEASED_BAD_OUT)/views/MANIFEST \
+	  --view 'hpt_top/hpt_top.spef|$(VIEW_SIGNOFF_hpt_top)/parasitics/SS.spef|extraction of the sign-off run' \
+	  --layouts $(FLOW_BUILD) --layouts $(SLICE_FLOW_BUILD) --released-views $(RELEASED_BAD_OUT)/release \
+	  --released hpt_slice/hpt_slice_ss.lib --released hpt_slice/hpt_slice.lef > $(RELEASED_BAD_OUT)/manifest.txt 2>&1; \
+	then cat $(RELEASED_BAD_OUT)/manifest.txt; echo "the manifest took a changed released view"; exit 1; fi
+	cat $(RELEASED_BAD_OUT)/manifest.txt
+	test ! -e $(RELEASED_BAD_OUT)/views/MANIFEST
+	grep -q '^- released view .*/hpt_slice/hpt_slice_ss.lib is not the file that .*/MANIFEST lists' $(RELEASED_BAD_OUT)/manifest.txt
+	grep -q '^- released view hpt_slice/hpt_slice_ss.lib: .* read another $(SLICE_VIEWS)/hpt_slice_ss.lib' \
+	  $(RELEASED_BAD_OUT)/manifest.txt
+	grep -q '^- released view .*/hpt_slice/hpt_slice.lef is missing' $(RELEASED_BAD_OUT)/manifest.txt
+	echo "changed and missing released views: the manifest failed as expected"
+	touch $@
+endif
+
 $(VIEW_MANIFEST): $(call content,$(VIEW_FILES) scripts/handoff/manifest.py scripts/handoff/one_extraction.py)
 	python3 scripts/handoff/manifest.py --views $(VIEWS) --out $(VIEWS)/MANIFEST \
 	  --gds-holds hpt_top/hpt_top.gds=hpt_slice $(addprefix --extraction ,$(MANIFEST_EXTRACTIONS)) \
-	  $(foreach view,$(MANIFEST_LIST),--view '$(call shell_quoted,$(view)|$(view_source_$(view))|$(view_how_$(view)))')$(VIEW_MANIFEST_GRADE)
-	$(if $(GRADE),@mkdir -p $(@D) && touch $@)
+	  $(foreach view,$(MANIFEST_LIST),--view '$(call shell_quoted,$(view)|$(view_source_$(view))|$(view_how_$(view)))')$(VIEW_MANIFEST_GRADE)$(VIEW_MANIFEST_VARIANT)$(VIEW_MANIFEST_APART)
+	$(if $(GRADE)$(VARIANT),@mkdir -p $(@D) && touch $@)
 
 $(VIEW_GOAL): $(VIEW_MANIFEST)
 
-# SPEED GRADES
-# make views hands over every grade of GRADES as well. A grade's own make runs the rules above on its folders,
-# where make GRADE=NAME views would also hang the ECO's views on the grade's, so it stops.
-ifeq ($(GRADE),)
-views: grade_views
+# SPEED GRADES AND DERIVATIVES
+# make views hands over every grade of GRADES and every derivative of VARIANTS as well. A grade's or derivative's
+# own make runs the rules above on its folders, where make GRADE=NAME views would also hang the ECO's views on
+# the grade's, so it stops. A derivative's manifest reads the released views, so it waits for their manifest.
+ifeq ($(GRADE)$(VARIANT),)
+views: grade_views variant_views
 grade_views:
 	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) grade_views &&) true
+variant_views: $(VIEW_MANIFEST)
+	$(foreach variant,$(VARIANTS),$(MAKE) VARIANT=$(variant) variant_views &&) true
 else ifneq ($(filter views,$(MAKECMDGOALS)),)
+ifneq ($(GRADE),)
 $(error make GRADE=$(GRADE) views would mix the ECO's views into the grade's: run make views or make GRADE=$(GRADE) grade_views)
+else
+$(error make VARIANT=$(VARIANT) views would mix the ECO's views into the derivative's: run make views or make VARIANT=$(VARIANT) variant_views)
+endif
 endif

@@ -15,12 +15,18 @@ PORT_MAP_BIST_LOG := $(NETSIM_BUILD)/bist/netlist/bist.log
 PORT_MAP_OUT := doc/generated/port_map.rst
 
 # A grade's map is traced on its own netlists and BIST run, against the patched RTL of release 1.1 that it is
-# built from and its own constraints.
+# built from and its own constraints. A derivative's is traced on its top's netlist with the released slice's,
+# against its own patched RTL and constraints.
 ifneq ($(GRADE),)
 PORT_MAP_OUT := doc/generated/port_map_$(GRADE).rst
 PORT_MAP_SOURCES := $(filter-out rtl/% constraints/%,$(PORT_MAP_SOURCES)) $(SYNTH_SOURCES) \
   $(wildcard $(SDC_DIR)/hpt_top.*.sdc)
 PORT_MAP_GRADE = --rtl $(GRADE_SOURCES)/rtl --sdc-dir $(SDC_DIR) --make 'make GRADE=$(GRADE)'
+else ifeq ($(VARIANT),s256)
+PORT_MAP_OUT := doc/generated/port_map_$(VARIANT).rst
+PORT_MAP_SOURCES := $(filter-out rtl/% constraints/%,$(PORT_MAP_SOURCES)) $(SYNTH_SOURCES) \
+  $(wildcard $(SDC_DIR)/hpt_top.*.sdc)
+PORT_MAP_GRADE = --rtl $(S256_SOURCES)/rtl --sdc-dir $(SDC_DIR) --make 'make VARIANT=$(VARIANT)'
 endif
 
 port_map: $(PORT_MAP_OUT)
@@ -29,7 +35,7 @@ $(PORT_MAP_OUT): $(call content,$(PORT_MAP_SOURCES) $(CELL_MODELS) $(TOP_FINAL_N
   $(SLICE_FINAL_NETLIST) $(PORT_MAP_BIST_LOG))
 	mkdir -p $(HANDOFF_BUILD)
 	$(PORT_MAP) --top-netlist $(TOP_FINAL_NETLIST) --slice-netlist $(SLICE_FINAL_NETLIST) \
-	  --bist-log $(PORT_MAP_BIST_LOG) --out $@$(if $(GRADE), $(PORT_MAP_GRADE)) > $(HANDOFF_BUILD)/port_map.txt; status=$$?; \
+	  --bist-log $(PORT_MAP_BIST_LOG) --out $@$(if $(GRADE)$(VARIANT), $(PORT_MAP_GRADE)) > $(HANDOFF_BUILD)/port_map.txt; status=$$?; \
 	  cat $(HANDOFF_BUILD)/port_map.txt; exit $$status
 
 # A small top and slice netlist whose slice has chain 2 open and no way RAM 3. The map must not be written,
@@ -114,7 +120,9 @@ SDC_BAD_INPUTS = $(VIEWS)/hpt_slice/hpt_slice.func.ss.sdc $(VIEWS)/hpt_slice/hpt
   $(SDC_DIR)/hpt_slice.func.sdc $(SDC_BAD)/budget.sed scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
 
 handoff_sdc_bad: $(HANDOFF_BUILD)/handoff_sdc_bad.pass
+ifeq ($(VARIANT),)
 $(VIEW_GOAL): handoff_sdc_bad
+endif
 
 $(HANDOFF_BUILD)/handoff_sdc_bad.pass: $(call content,$(SDC_BAD_INPUTS))
 	rm -rf $(SDC_BAD_OUT) && mkdir -p $(SDC_BAD_OUT)/sdc
@@ -139,33 +147,38 @@ $(HANDOFF_BUILD)/handoff_sdc_bad.pass: $(call content,$(SDC_BAD_INPUTS))
 # A grade's top has a bad case of its own, as the ECO's top does, and takes the ECO's edit, since the snoop
 # budgets at the top's pins are those of the 1.0 GHz grade. The port's slack moved by 5.00 ps on release 1.2's
 # tops, by 5.26 ps on the grade's top and by 4.97 ps on the ECO's top of release 1.2.1's first clean run (not
-# traced), so a move of 4 to 7 ps at that port is what the bad case must show.
-ifneq ($(GRADE),)
-.PHONY: grade_top_sdc_bad
+# traced), so a move of 4 to 7 ps at that port is what the bad case must show. A derivative's top keeps the
+# 1.0 GHz top's budgets and takes the same case, with the released slice's views through a folder of links.
+ifneq ($(GRADE)$(VARIANT),)
+TOP_SDC_BAD_GOAL := $(if $(GRADE),grade_top_sdc_bad,variant_top_sdc_bad)
+TOP_SDC_BAD_WHAT := $(if $(GRADE),the grade's top,the derivative's top)
+.PHONY: $(TOP_SDC_BAD_GOAL)
 TOP_SDC_BAD_OUT := $(HANDOFF_BUILD)/top_sdc_bad
+TOP_SDC_BAD_VIEWS := $(if $(VARIANT),$(TOP_SDC_BAD_OUT)/views,$(VIEWS))
 TOP_SDC_BAD_INPUTS := $(VIEWS)/hpt_top/hpt_top.func.ss.sdc $(VIEWS)/hpt_top/hpt_top.v $(VIEWS)/hpt_top/hpt_top.spef \
-  $(VIEWS)/hpt_slice/hpt_slice_ss.lib $(wildcard $(SDC_DIR)/hpt_top.*.sdc) tests/cases/handoff_sdc_bad/eco_budget.sed \
+  $(VIEW_SLICE_VIEWS)/hpt_slice_ss.lib $(wildcard $(SDC_DIR)/hpt_top.*.sdc) tests/cases/handoff_sdc_bad/eco_budget.sed \
   scripts/handoff/handoff_sdc.py scripts/handoff/handoff_sdc.tcl
 
-grade_top_sdc_bad: $(TOP_SDC_BAD_OUT).pass
-$(VIEW_GOAL): grade_top_sdc_bad
+$(TOP_SDC_BAD_GOAL): $(TOP_SDC_BAD_OUT).pass
+$(VIEW_GOAL): $(TOP_SDC_BAD_GOAL)
 
 $(TOP_SDC_BAD_OUT).pass: $(call content,$(TOP_SDC_BAD_INPUTS))
 	rm -rf $(TOP_SDC_BAD_OUT) && mkdir -p $(TOP_SDC_BAD_OUT)/sdc
+	$(if $(VARIANT),$(call view_links,$(TOP_SDC_BAD_VIEWS)))
 	sed -f tests/cases/handoff_sdc_bad/eco_budget.sed $(VIEWS)/hpt_top/hpt_top.func.ss.sdc > $(TOP_SDC_BAD_OUT)/sdc/hpt_top.func.ss.sdc
 	test "$$(diff $(VIEWS)/hpt_top/hpt_top.func.ss.sdc $(TOP_SDC_BAD_OUT)/sdc/hpt_top.func.ss.sdc | grep -c '^>')" = 1 \
 	  || { echo "the budget edit does not change exactly one line"; exit 1; }
 	cp $(SDC_DIR)/hpt_top.bist.sdc $(TOP_SDC_BAD_OUT)/sdc/hpt_top.bist.ss.sdc
 	cp $(SDC_DIR)/hpt_top.ports.sdc $(SDC_DIR)/hpt_top.crossings.sdc $(TOP_SDC_BAD_OUT)/sdc/
-	if taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(VIEWS)$(VIEW_CONSTRAINTS) \
+	if taskset -c $(PNR_CPUS) python3 scripts/handoff/handoff_sdc.py --views $(TOP_SDC_BAD_VIEWS)$(VIEW_CONSTRAINTS) \
 	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(TOP_SDC_BAD_OUT)/work --check $(TOP_SDC_BAD_OUT)/sdc --levels hpt_top \
 	  --modes func,bist --corners SS --jobs 2 > $(TOP_SDC_BAD_OUT)/check.txt 2>&1; \
-	then cat $(TOP_SDC_BAD_OUT)/check.txt; echo "the bad constraints of the grade's top passed"; exit 1; fi
+	then cat $(TOP_SDC_BAD_OUT)/check.txt; echo "the bad constraints of $(TOP_SDC_BAD_WHAT) passed"; exit 1; fi
 	cat $(TOP_SDC_BAD_OUT)/check.txt
 	grep -q '^FAIL handoff_sdc_hpt_top_func_SS: slack differs by [4-6]\.[0-9][0-9] ps at snoop0_valid setup' $(TOP_SDC_BAD_OUT)/check.txt
 	grep -q "^FAIL handoff_sdc: .*hpt_top.bist.ss.sdc: 'source' is no plain SDC command" $(TOP_SDC_BAD_OUT)/check.txt
 	grep -q '^FAIL handoff_sdc: handed session of hpt_top bist at SS did not finish (at_mean_arrival is defined' \
 	  $(TOP_SDC_BAD_OUT)/check.txt
-	echo "bad constraints of the grade's top: the check failed as expected"
+	echo "bad constraints of $(TOP_SDC_BAD_WHAT): the check failed as expected"
 	touch $@
 endif

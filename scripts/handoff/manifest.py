@@ -64,6 +64,43 @@ def gds_holds(path, cell_name, problems):
     return f"top cell {top.name} places {cell_name} {placements} times ({children} cells, {shapes} shapes of its own)"
 
 
+def released_rows(folder, names, runs, problems):
+    """Views of the released build that these views use without a copy. Each must be the file that the release's
+    own manifest lists, and the one that a sign-off run of these views read, where it read its source."""
+    manifest = folder / "MANIFEST"
+    if not manifest.is_file():
+        problems.append(f"{manifest} is missing, so the released views cannot be checked")
+        return []
+    listed = {}
+    for line in manifest.read_text().splitlines():
+        words = line.split()
+        if len(words) >= 4 and re.fullmatch(r"[0-9a-f]{64}", words[2]) and words[3].endswith(":"):
+            listed[words[0]] = (words[2], words[3][:-1])
+    rows = []
+    for name in names:
+        path = folder / name
+        if not path.is_file():
+            problems.append(f"released view {path} is missing")
+            continue
+        if name not in listed:
+            problems.append(f"released view {name} is not listed in {manifest}")
+            continue
+        digest = sha256(path)
+        recorded, source = listed[name]
+        how = f"view of the release, as listed in {manifest}"
+        if recorded != digest:
+            problems.append(f"released view {path} is not the file that {manifest} lists")
+        for run, (inputs, _) in sorted(runs.items()):
+            if source not in inputs:
+                continue
+            if inputs[source] != digest:
+                problems.append(f"released view {name}: {run} read another {source}")
+            else:
+                how += f", read by {run} as {source}"
+        rows.append((name, path.stat().st_size, digest, source, how))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, type=Path)
@@ -75,6 +112,13 @@ def main():
     parser.add_argument("--layouts", action="append", metavar="FOLDER",
                         help="flow folder whose files a sign-off run must have read as they are now (build/flow)")
     parser.add_argument("--grade", help="the speed grade that the views belong to")
+    parser.add_argument("--variant", help="the derivative that the views belong to")
+    parser.add_argument("--apart", action="append", default=[], metavar="FOLDER",
+                        help="a folder of the views that holds a derivative's views, with a manifest of its own")
+    parser.add_argument("--released-views", type=Path, metavar="FOLDER",
+                        help="the release's views, with their manifest, for --released")
+    parser.add_argument("--released", action="append", default=[], metavar="FILE",
+                        help="a view in --released-views that these views use without a copy")
     options = parser.parse_args()
     layout_folders = options.layouts or ["build/flow"]
 
@@ -130,12 +174,22 @@ def main():
                          f"{folder} are one file, extracted once with the kit's one set of RC rules, so the "
                          "corners differ in the Liberty alone.")
 
+    # Released views that these views use
+    released = []
+    if options.released:
+        if options.released_views is None:
+            problems.append("--released needs --released-views")
+        else:
+            released = released_rows(options.released_views, options.released, runs, problems)
+
     # Files in the views that no entry names, such as the views of an earlier release
-    # A speed grade's views stand in a folder grade_NAME of their own, which their own manifest lists.
+    # A speed grade's views stand in a folder grade_NAME of their own, and a derivative's in one named by
+    # --apart, which their own manifests list.
     listed = {row[0] for row in rows} | {options.out.name}
     for path in sorted(options.views.rglob("*")):
         name = path.relative_to(options.views).as_posix()
-        apart = name.startswith("work/") or name.split("/")[0].startswith("grade_")
+        first = name.split("/")[0]
+        apart = name.startswith("work/") or first.startswith("grade_") or first in options.apart
         if path.is_file() and not apart and name not in listed:
             problems.append(f"{name} is in the views but not listed")
 
@@ -156,8 +210,13 @@ def main():
         state = (f"with changes: {len(changed)} tracked files changed ({', '.join(changed) or 'none'}), "
                  f"{len(untracked)} untracked ({', '.join(untracked) or 'none'})")
 
-    width = max(len(row[0]) for row in rows) if rows else 4
-    title = f"Hand-off views of Fagersta-HPT{f' speed grade {options.grade}' if options.grade else ''}"
+    width = max(len(row[0]) for row in rows + released) if rows + released else 4
+    what = ""
+    if options.grade:
+        what = f" speed grade {options.grade}"
+    elif options.variant:
+        what = f" derivative {options.variant.upper()}"
+    title = f"Hand-off views of Fagersta-HPT{what}"
     lines = [
         f"{title}, generated by scripts/handoff/manifest.py (make views).",
         f"Commit {commit}, checkout {state}.",
@@ -167,6 +226,10 @@ def main():
     ]
     for name, size, digest, source, how in rows:
         lines.append(f"{name:<{width}}  {size:>10}  {digest}  {source}: {how}")
+    if released:
+        lines += ["", f"Views of the release in {options.released_views}, which these views use and do not copy:", ""]
+        for name, size, digest, source, how in released:
+            lines.append(f"{name:<{width}}  {size:>10}  {digest}  {source}: {how}")
     if notes:
         lines += ["", "Notes:"] + [f"- {note}" for note in notes]
     if problems:
@@ -178,7 +241,7 @@ def main():
         print(f"MANIFEST FAIL: {len(problems)} problems", file=sys.stderr)
         sys.exit(1)
     options.out.write_text(text)
-    print(f"MANIFEST {options.out}: {len(rows)} files")
+    print(f"MANIFEST {options.out}: {len(rows)} files{f', {len(released)} released views' if released else ''}")
 
 
 if __name__ == "__main__":
