@@ -1834,6 +1834,11 @@ count therefore keeps 9 bits through the writer and the adder into
 ``REC_LOST_LINES``. At the line index's 8 bits it would wrap to 0, and the
 writes in those records would be counted nowhere.
 
+The reference model counts records and pages and holds no staging depth, and
+the protocol model ``record_path`` keeps its two staging lines, the smallest
+size at which writes and responses collide (section Protocol models), so
+neither changes for S256.
+
 The stray-response logic subtracts the issued lines whose last beat is still
 in staging (``issue_line`` minus ``free_line``) to find the responses due.
 Only complete lines are issued, so that count reaches 255 and needs 8 bits.
