@@ -60,12 +60,12 @@
       "tests/cases/model_snoops.hex",
       "tests/cases/model_records.hex",
       "tests/cases/model_saturation.hex",
-      "tests/cases/bist.faults"
+      "build/s256/src/tests/cases/bist.faults"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bist +ram_faults=bist +bist_expect=34b4a:4b4b4:00010",
+      "+test=bist +ram_faults=../../build/s256/src/tests/cases/bist +bist_expect=34b4a:4b4b4:00010",
       "+test=bist_traffic",
       "+test=harvest_streams",
       "+test=harvest_hot",

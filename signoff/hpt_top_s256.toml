@@ -153,3 +153,12 @@ reason = "the writer issues only two-beat INCR bursts of 32-byte beats under one
 what = "latch"
 names = ["*_lockup"]
 reason = "the lockup latch (DLLx1) where scan chain 19 passes from its ring_clk flops to its clk flops, which the scan stitch inserts"
+
+# FAULTS
+# S256's bench on the base design's 64-line staging buffer, where the stall before the first drop falls to
+# about 160 cycles, under the goal of 512.
+[[fault]]
+name = "s256_base_depth"
+patch = "tests/faults/s256_base_depth.patch"
+build = "make eco_src"
+fails = "goals:bench_stall_before_drop_cycles"
