@@ -577,9 +577,12 @@ yet is listed as open.
      - serious
      - The flush count is 9 bits through the writer and the adder into
        ``REC_LOST_LINES`` (plan, section S256).
-     - The case of S256's bench patch that enters BIST behind a full host
-       ring with staging full and checks that ``REC_LOST_LINES`` moves by
-       256. Open, since it has not yet run.
+     - S256's bench run bist_traffic enters BIST behind a full host ring
+       with staging full and checks that ``REC_LOST_LINES`` moves by exactly
+       256 and that the writes missing from the records are those of the
+       discarded lines. With an 8-bit flush count in a copy of S256's RTL the
+       case fails: ``REC_LOST_LINES`` moves by 0 and 2,044 writes are
+       unaccounted.
    * - 21
      - The released bench's stall runs are sized to the base design. In S256
        the first write under merged pairs is dropped after about 1,088
@@ -592,11 +595,14 @@ yet is listed as open.
      - A bench patch for S256, applied by make, sizes these stalls from the
        staging depth and adds the stall measurement, and every other check of
        the bench stands as written (plan, section S256).
-     - S256's bench with the patch: the stall runs, and the stall measurement
-       printing ``FIGURE stall_before_drop_cycles`` against the goal of at
-       least 512 (544 derived). A fault entry of S256's sign-off runs the
-       measurement on the base design, which must fail the goal of 512 (160
-       derived). Open, since neither has run yet.
+     - S256's bench with the patch. The locked sizing failed on S256 at the
+       800-cycle stall under merged pairs, the BIST limit of 8,000 cycles and
+       the drops that the axi_error run needs before its core reset, while
+       the 130 and 400-cycle stalls still dropped 588 writes. The run
+       blatency measures the stall before the first drop, 545 cycles (544
+       derived), against the goal of at least 512. Sign-off's fault
+       ``s256_base_depth`` runs the same bench on the base design's sources,
+       161 cycles (160 derived), and must fail the goal.
    * - 22
      - The base floorplan step stops unless the spine's cells with 10% growth
        and its RAMs take at most 50% of the spine. With 5,586 um2 of RAM that
@@ -609,8 +615,9 @@ yet is listed as open.
        counted at the base's cell area. The settings give the reason (plan,
        section S256).
      - S256's floorplan step under the settings of ``flow/hpt_top/s256.tcl``
-       with the spine density rule, and its global placement density map.
-       Open, since neither has run yet.
+       (spine 80.784 um, 32.9% beside the RAMs, die 39,267 um2) and its
+       placement and global route (S256 layout runs): overflow 1 track after
+       the pins moved off the RAM column, 0 route markers.
    * - 23
      - The wider line pointers, RAM addresses and BIST counter bring the
        spine over the limit of 4,200 flops a level. The review estimated
@@ -620,8 +627,10 @@ yet is listed as open.
      - S256's spine may hold 4,240 flops, four chains of at most 1,060, 40
        under the 1,100 of the targets. Synthesis's flop check takes that
        limit for S256.
-     - Chain lengths from S256's stitched netlist and the scan shift
-       simulation of its routed netlist. Open, since neither has run yet.
+     - Synthesis gives the spine 4,217 flops, and the stitch 4,213 in four
+       chains of 1,051 to 1,054 (S256 layout runs). The scan shift simulation
+       of S256's routed netlist shifts all 20 chains (make VARIANT=s256
+       scan_shift).
 
 The S256 review also made five minor notes, which the plan's section S256
 settles:

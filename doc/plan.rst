@@ -1903,16 +1903,31 @@ throughput stays at four records a cycle. Under merged pairs (two records a
 cycle from four slices) the first write is dropped after 2,176 / 2 = 1,088
 cycles at depth 28, against 320 in the base design.
 
-The released bench's stall runs are sized to the base design. An 800-cycle
-stall under merged pairs must drop writes, and a 130-cycle stall followed by
-a 400-cycle one must count drops. S256 absorbs both (1,088 cycles under
-merged pairs, and 2,120 records against 2,176), so these checks would fail on
-it. S256 therefore takes a bench patch, applied by make as the ECO's is, that
-sizes these stalls from the staging depth and adds the stall measurement. The
-measurement holds ``axi_awready`` and ``axi_wready`` low while four slices
-make a record every cycle, and prints the cycles from the first such cycle to
-the first dropped write as ``FIGURE stall_before_drop_cycles``. S256's goal
-is at least 512 cycles. Every other check of the bench stands as written.
+The released bench is sized to the base design. An 800-cycle stall under
+merged pairs must drop writes, a 130-cycle stall followed by a 400-cycle one
+must count drops, BIST must end within 8,000 cycles, and the axi_error run
+needs dropped writes before its core reset. S256 therefore takes a bench
+patch, applied by make as the ECO's is, that sizes these from one staging
+depth (at 64 it gives back every released figure):
+
+* the first stall is the four-slice capacity less 30 cycles (514), so that
+  only the backlog that it leaves makes the 400-cycle stall drop;
+* the stall under merged pairs is 1,088 + 480 = 1,568 cycles;
+* BIST must end within 40 x (128 + 256) + 320 = 15,680 cycles, and the fault
+  windows of the RAM models grow to 16,000 cycles;
+* the hot-page jam of harvest_hot (534 pages), the new pages during the
+  ring reset's stall and the axi_error run's traffic (2,268 pages) grow, so
+  that queues fill and writes drop as in the base design.
+
+The patch adds the stall measurement to the run blatency. With
+``axi_awready`` and ``axi_wready`` low from one cycle on, four slices make a
+record every cycle from an empty staging buffer, and the bench finds the
+first dropped write from the records once the host resumes. It prints the
+cycles between as ``FIGURE stall_before_drop_cycles`` (545 on S256, 161 on
+the base design). S256's goal is at least 512 cycles. The run bist_traffic
+gains the case of review finding 20, a BIST start behind a full host ring
+with staging full, which must move ``REC_LOST_LINES`` by exactly 256. Every
+other check of the bench stands as written.
 
 BIST, scan and flops in S256
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
