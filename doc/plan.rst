@@ -1926,8 +1926,11 @@ first dropped write from the records once the host resumes. It prints the
 cycles between as ``FIGURE stall_before_drop_cycles`` (545 on S256, 161 on
 the base design). S256's goal is at least 512 cycles. The run bist_traffic
 gains the case of review finding 20, a BIST start behind a full host ring
-with staging full, which must move ``REC_LOST_LINES`` by exactly 256. Every
-other check of the bench stands as written.
+with staging full, which must move ``REC_LOST_LINES`` by exactly 256. The
+run stall gains a harvest whose last marker waits at its slice's link head
+while staging is full: the line that the pads close must hold that marker,
+which a packer that counts a marker before it is packed breaks. Every other
+check of the bench stands as written.
 
 BIST, scan and flops in S256
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
