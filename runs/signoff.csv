@@ -109,3 +109,26 @@ hpt_top_eco,setup_slack_ns,0.109848
 hpt_top_eco,synth_cells,17344
 hpt_top_eco,timed_endpoints,28638
 hpt_top_eco,wire_length_um,216353
+hpt_top_s256,bench_bist_cycles,15379
+hpt_top_s256,bench_cycles,6360
+hpt_top_s256,bench_harvest_random_cycles,1708
+hpt_top_s256,bench_harvest_refresh_cycles,324
+hpt_top_s256,bench_harvest_stream_cycles,1120
+hpt_top_s256,bench_outstanding_at_latency_200,103
+hpt_top_s256,bench_outstanding_at_latency_64,35
+hpt_top_s256,bench_stall_before_drop_cycles,545
+hpt_top_s256,bench_tail_to_aw_ns,28.1
+hpt_top_s256,bench_tracked_lines_per_cycle,4
+hpt_top_s256,cell_area_um2,3588.23
+hpt_top_s256,core_area_um2,14517.6
+hpt_top_s256,die_area_um2,39267.4
+hpt_top_s256,excepted_endpoints,1624
+hpt_top_s256,exceptions,16
+hpt_top_s256,hold_slack_ns,0.010363
+hpt_top_s256,max_delays_ns,5
+hpt_top_s256,period_ns,1
+hpt_top_s256,power_mw,251.305
+hpt_top_s256,setup_slack_ns,0.129255
+hpt_top_s256,synth_cells,17484
+hpt_top_s256,timed_endpoints,28764
+hpt_top_s256,wire_length_um,238519

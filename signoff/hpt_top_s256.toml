@@ -155,10 +155,11 @@ names = ["*_lockup"]
 reason = "the lockup latch (DLLx1) where scan chain 19 passes from its ring_clk flops to its clk flops, which the scan stitch inserts"
 
 # FAULTS
-# S256's bench on the base design's 64-line staging buffer, where the stall before the first drop falls to
-# about 160 cycles, under the goal of 512.
+# S256's bench on the base design's 64-line staging buffer: the stall before the first drop falls to about
+# 160 cycles, under the goal of 512, and the run blatency fails on it, since its measurement must reach the 544
+# cycles that 256 lines hold. Sign-off's goals check can't take a fault, so the run is the item.
 [[fault]]
 name = "s256_base_depth"
 patch = "tests/faults/s256_base_depth.patch"
 build = "make eco_src"
-fails = "goals:bench_stall_before_drop_cycles"
+fails = "bench:run/test=blatency"
