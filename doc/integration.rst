@@ -1033,11 +1033,11 @@ by ``make VARIANT=s256``, and its derivations are in the Fagersta-HPT plan,
 section S256. Sections Clocks and resets, Port budgets and Reserved M6 tracks
 hold for S256 as written, with the east slices' bands moved as below.
 
-We read the outline and pins from S256's routed DEF in the working build of
-commit 9644551 (SHA-256 714edaa7e313). The power, drop and timing figures come
-from S256's partial sign-off run on that layout (the logic, layout, decks,
-timing, levels and goals checks), and the view figures from the hand-off views
-built on that run. S256's whole sign-off run had not been made then.
+We read the outline and pins from S256's routed DEF (SHA-256 714edaa7e313),
+built in the working build of commit b655e67 and unchanged since. The power,
+drop and timing figures come from S256's whole sign-off run with ``--record``
+on that layout (S256 layout runs), and the view figures from the hand-off
+views built on that run.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1142,7 +1142,7 @@ and bumps), and S256's sign-off fed 900 VDD and 750 VSS points.
      - 1.74% (12.2 mV) and 1.71% (12.0 mV)
      - 2.25%
 
-The figures are estimates (section Estimates), from S256's partial sign-off
+The figures are estimates (section Estimates), from S256's recorded sign-off
 run. On that run the 36 um pitch keeps S256's drop under its share, so the
 33 um pitch over the spine that the plan keeps in reserve was not needed.
 

@@ -543,6 +543,14 @@ every timing and power figure is an estimate.
      - 
      - 0
      - 3,588
+   * - S256 record run in the working build of b494c9c (:doc:`s256`)
+     - FAIL: faults (goals named), recorded
+     - +129.3
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 3,588
 
 Release history
 ---------------

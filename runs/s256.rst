@@ -91,3 +91,69 @@ the 1.0 GHz top, and every slice port budget held, the least by 13.48 ps
 (``u_slice2/link_credit``, least input at FF, 50 ps). The layout targets
 passed: scan chains longest 1,054 flops, top SLVT 14.3%, the slice bands
 blocked and free of the top's M6.
+
+Bench, fault and recorded sign-off
+----------------------------------
+
+S256's bench is the ECO's with S256's patch (plan, section S256). The locked
+sizing failed on S256's sources at the 800-cycle stall under merged pairs, at
+the BIST limit of 8,000 cycles and in the axi_error run, which dropped no
+write before its core reset. With the patch all twelve runs pass in the
+simulator and in sign-off's bench. The stall measurement in blatency reads 545
+cycles on S256 and 161 on the base design's sources.
+
+Sign-off's goals check can't take a fault (``fails = 'goals' is not a check
+that can catch a fault``), so the bench checks its measurement against the 544
+cycles that the staging depth gives, and the fault ``s256_base_depth`` names
+that run. On the base design's sources:
+
+::
+
+  PASS  faults       1 of 1 items passed, 132 s
+  caught by bench:run/test=blatency: BENCH FAIL t=10931.4ns blatency: stall measurement: the first
+  write dropped after 161 cycles, under the 544 that staging, the link FIFOs and the victim queues hold
+
+Mutant 12 (``hpt_packer.sv:118``, the marker of slice 3 stuck at 1) survived
+S256's first mutant check. The ECO's stall run had caught it only by the timing
+of its random stall. The stall run now makes a harvest's last marker wait at
+its slice's link head behind full staging, once for each slice, and the line
+that the pads close must hold that marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant check on S256
+     - Before
+     - After
+   * - all (30 drawn)
+     - 28, survivors 12 and 19
+     - 29, survivor 19
+   * - control logic (20 drawn)
+     - 19, survivor 93
+     - 19, survivor 93
+
+The whole sign-off run with ``--record`` in the working build, on run 2's
+layout, failed only at the fault, whose first form named the goals check. The
+fault then passed alone (``--only design,bench,faults``), with the bench
+check added. The other 29 checks passed: coverage 99.65% of lines and 99.22%
+of branches, IR drop 1.74% (VDD) and 1.71% (VSS) against 2.25%, power 251.3 mW,
+DRC with no judged marker.
+
+Own checks and views
+--------------------
+
+``make VARIANT=s256 variant_own_checks`` on the recorded run passed, and each
+bad case failed: flat timing as above, the layout targets, the scan shift of
+all 20 chains, the BIST log (15,379 cycles, all 18 RAMs pass on RTL and on the
+routed netlists) and the four-state check. ``make VARIANT=s256 variant_views``
+wrote S256's views. The hand-off constraints agree with the checkout's on all
+666 ports to 0.00 ps, and the view check compared 13,573 figures within 3.94 ps
+against its tolerance of 4.0 ps, the largest at ``ring_out_data`` at TT. Every
+``ring_clk`` port reads 2.0 to 3.9 ps late in the views: the ``ring_clk`` pin
+sits at x 86.8 um, at the inner end of the west logic column, and its net to
+the first clock buffer holds 13.6 fF behind 1.29 kohm. That net was not
+shortened for this release.
+
+Not run: gatesim was run only by sign-off. No bench run reaches 256 bursts
+outstanding, so the stray-response logic's ninth bit is covered by a
+tabulation of every case of its sum, not by a test.
