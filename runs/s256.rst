@@ -92,6 +92,37 @@ the 1.0 GHz top, and every slice port budget held, the least by 13.48 ps
 passed: scan chains longest 1,054 flops, top SLVT 14.3%, the slice bands
 blocked and free of the top's M6.
 
+Worst paths
+-----------
+
+The RAM column's long paths were read in the recorded run's own func session
+at SS (its timing script with three more path reports, run once by hand):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arrival (ps)
+     - Slack (ps)
+   * - the writer's line index to its AW address register, the worst of the top
+     -
+     - +129.3
+   * - the W beat select to ``axi_wdata[33]`` on the south edge, through the
+       beat mux of both RAMs' read registers
+     - 622.0
+     - +159.1
+   * - RAM 1 (north) read data to its read register
+     - 753.3
+     - +472.0
+   * - RAM 0 (south) read data to its read register
+     - 576.2
+     - +652.1
+
+Both RAMs' read data are registered beside the RAM column, so the wire from
+RAM 1 down to the south pins is on a register-to-pin path with the 500 ps
+output budget, which holds 159 ps. The worst path of the top is the writer's
+address arithmetic, as on the 1.0 GHz top.
+
 Bench, fault and recorded sign-off
 ----------------------------------
 
