@@ -118,6 +118,10 @@ at SS (its timing script with three more path reports, run once by hand):
      - 576.2
      - +652.1
 
+In the routed DEF, 298 wire segments cross the RAM column from side to side:
+288 on M6 over the RAMs, 9 on M2 and M4 in the 4 um gap between the two RAMs
+and one on M2 in the strip below them.
+
 Both RAMs' read data are registered beside the RAM column, so the wire from
 RAM 1 down to the south pins is on a register-to-pin path with the 500 ps
 output budget, which holds 159 ps. The worst path of the top is the writer's
