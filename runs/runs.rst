@@ -582,6 +582,9 @@ record of its own, named after that commit.
    * - 1.2.1
      - 5ef164a, v1.2.1
      - SIGNOFF PASS, release bars
+   * - 1.3
+     - 804e14c, v1.3
+     - SIGNOFF PASS, release bars
 
 Release 1.0 is the commit of the closure run. Its locked outline goal named
 figures that no run measures, so both levels ended OPEN in that run and failed
@@ -641,3 +644,11 @@ clean checkout of 5ef164a, one ``make signoff`` with the release bars gave
 SIGNOFF PASS for all five configurations with ``signoff/pending`` empty, and
 every own check of both grades passed (run record Release 1.2.1).
 
+Release 1.3 adds derivative S256, the 1.0 GHz top with a staging buffer of
+256 lines in two ``fakeram7_256x256`` in a spine widened to 80.784 um, around
+four copies of the released slice, signed off by ``signoff/hpt_top_s256.toml``
+(S256 layout runs). The five released configurations keep their sources and
+layouts. From a clean checkout of 804e14c, one ``make signoff`` with the
+release bars gave SIGNOFF PASS for all six configurations with
+``signoff/pending`` empty, and every own check passed (run record Release
+1.3).
