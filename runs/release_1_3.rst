@@ -57,4 +57,21 @@ bist and shift, every slice budget held with 13.48 ps or more; layout
 targets, scan shift of 20 chains, BIST log of 18 RAMs on RTL and routed
 netlists, four-state check.
 
-@VIEWS@
+``make views`` exited 0 after 3,119 s. The view check compared 20,680
+figures at 1.0 GHz (largest difference 3.11 ps), 13,573 for the grade
+(3.49 ps) and 13,573 for S256 (3.94 ps, at ``ring_out_data`` at TT), against
+the tolerance of 4.0 ps, and every bad case failed. S256's hand-off
+constraints agree with the checkout's to 0.00 ps.
+
+``make layout_digest`` exited 0: all ten DEFs and GDS of release 1.2.1 are
+equal to that run's, and S256's top is new.
+
+::
+
+  PASS layout_digest: top_def sha256 b1603d4af7cec3913d71f8e2957a8e06779ebc4641420da16f18e69670836af6
+  PASS layout_digest: s256_top_def new (S256, the top with the 256-line staging buffer around the released slice)
+
+Not run at the release commit: CI ran on a fresh clone of the commit before
+the README's targets table (16 steps passed, 413 s); the later commits are
+documents. ``make worst_paths`` and the ECO's path report were not run; S256's
+long paths were read once by hand in the working build (S256 layout runs).
