@@ -147,7 +147,8 @@ epoch.
 * A lookup that meets one or more entries with bad parity counts one
   ``PARITY_COUNT<n>`` event and clears those entries. Their counts are lost.
   ``HPT_CTRL.parity_inject`` makes each slice invert the parity of the next
-  entry that it writes for a write or a harvest.
+  entry that it writes for a write or a harvest. A second inject before that
+  entry is written has no further effect.
 * A way of an old epoch is flushed exactly once, by a write that meets it or
   by the harvest sweep.
 
@@ -437,7 +438,8 @@ Addresses are register addresses on the ring. Unused bits read 0.
      - ``REC_SIZE``
      - RW
      - 0
-     - [24:0] ring size in lines; values over 2^24 read and act as 2^24
+     - [24:0] ring size in lines; a written word of 2^24 or more reads and
+       acts as 2^24
    * - 0x106
      - ``REC_HEAD``
      - RO
@@ -481,7 +483,8 @@ Status bits:
   harvest_error are sticky and clear when a harvest is accepted. A harvest ends
   with harvest_error at the first error response, when the line that would end
   it is lost, or when BIST mode starts.
-* axi_error: set at the first error response, cleared by error_clear.
+* axi_error: set at a due error response while no drain runs, cleared by
+  error_clear. A due response in a drain only counts in ``REC_LOST_LINES``.
 * core_reset_seen: set when a core reset begins while the ring side is out of
   reset, cleared by error_clear. It tells the host that counts were lost. A
   core reset that begins before the ring side leaves reset, as at power-up,
@@ -503,7 +506,8 @@ Harvest
 -------
 
 A write of 1 to ``HPT_CTRL.harvest`` while ready is 1 and no harvest runs
-starts a harvest. Otherwise it is refused and harvest_refused is set. Commands
+starts a harvest. Otherwise it is refused and harvest_refused is set. A write
+of harvest 1 with enable 0 may start the harvest or be refused. Commands
 written while the clk side is in reset, or before the bank has seen it leave
 reset (section Clocks and resets), are dropped without effect. Commands of
 different kinds that arrive
@@ -549,6 +553,8 @@ Requests that meet
        value, never one ahead of the writer.
    * - Two writes to one register in successive ring cycles
      - Both take effect in order; the second is the value kept.
+   * - A read of an RW register in the ring cycle after a write to it
+     - Returns the written value.
    * - A B response in the cycle of the WLAST handshake of the only burst
        that has no response
      - The response is stray and is dropped. The burst's own response is due
@@ -567,10 +573,14 @@ Resets
 * ``ring_rst_n`` alone: the bank clears, so enable, base, size and tail are 0
   and tracking stops. The writer finishes its current burst, issues no more,
   and accepts the outstanding responses without moving ``REC_HEAD``. It takes
-  the bank's ``REC_HEAD`` (0) only when no burst is outstanding. The lines whose
-  responses come back after the reset are counted in ``REC_LOST_LINES``, and
-  so are the few lines issued before the reset reaches the clk side. The
-  epoch and the counters are kept on the clk side and reappear in the bank. Entries in
+  the bank's ``REC_HEAD`` (0) only when no burst is outstanding. With an error
+  pending, the writer restarts at the bank's ``REC_HEAD`` after error_clear.
+  The lines whose responses come back after the reset are counted in
+  ``REC_LOST_LINES``, and so are the few lines issued before the reset reaches
+  the clk side. Lines answered before the reset that ``REC_HEAD`` had not yet
+  shown stay in host memory past the last head that the host read, and are
+  neither shown nor counted. The epoch and the counters are kept on the clk
+  side and reappear in the bank. Entries in
   the way RAMs are kept; the next harvest moves to a new epoch and flushes
   them. A harvest that runs at the reset keeps running with its epoch, and
   ``HPT_STATUS`` shows it busy again once the copies are renewed. Its sweep
@@ -595,7 +605,8 @@ BIST
      - BIST mode; static while BIST runs
    * - ``bist_start``
      - in
-     - a rising edge in BIST mode starts a run
+     - a rising edge in BIST mode starts a run, with the pin high for at
+       least two ``clk`` cycles and low for at least two before the next start
    * - ``bist_done``
      - out
      - the run has finished; cleared at start
@@ -609,12 +620,16 @@ RAMs are lost, so the host harvests before it enters BIST mode. A rising edge
 of ``bist_start`` in BIST mode is kept, and the run starts once the writer has
 finished. The
 lines waiting in the staging RAMs, and an open line whose first half is
-stored, are discarded at the start and counted in ``REC_LOST_LINES``. Records
-in the victim queues and link buffers are kept. A run tests the 16 way RAMs in
+stored, are discarded at the start and counted in ``REC_LOST_LINES``. Behind a
+full host ring the start discards every complete line, and the open line when
+its first half is stored, which the traffic decides (63 or 64 lines, 255 or
+256 in S256). Records in the victim queues and link buffers are kept. A run
+tests the 16 way RAMs in
 parallel and then the two staging RAMs with March C- and four data
 backgrounds, in under 8,000 cycles. When ``bist_mode`` falls, the way RAMs are
 invalidated before tracking resumes. ``BIST_STATUS`` and ``bist_done`` keep
-the result of the last run until the next run starts.
+the result of the last run until the next run starts or a core reset clears
+them.
 
 Scan
 ----

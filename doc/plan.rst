@@ -1828,8 +1828,9 @@ Widths that follow from the depth
 
 The flush at BIST start discards the complete lines not yet issued and the
 open line if its first beat is stored (section BIST mode). Behind a full host
-ring with every issued line sent, staging holds 255 complete lines and beat 0
-of the open line, so the flush discards 256 lines, or 2,044 records. The
+ring with every issued line sent, at four records a cycle, staging holds 255
+complete lines and beat 0 of the open line, so the flush discards 256 lines,
+or 2,044 records. The
 count therefore keeps 9 bits through the writer and the adder into
 ``REC_LOST_LINES``. At the line index's 8 bits it would wrap to 0, and the
 writes in those records would be counted nowhere.
