@@ -75,7 +75,9 @@
       "+test=ring_reset",
       "+test=axi_error +stray",
       "+test=parity",
-      "+test=model"
+      "+test=model",
+      "+test=w_after_stall",
+      "+test=harvest_then_disable"
     ]
   },
   "spec": "doc/plan.rst",
