@@ -332,8 +332,19 @@ Staging buffer
 The buffer holds 63 complete lines and the open line, beat 0 in RAM 0 and beat
 1 in RAM 1 at the line's index. At full rate the packer's writes alternate
 between the RAMs and so do the writer's reads. A write beats a read to the same
-RAM, and the read goes a cycle later. A line is freed when its last beat is
-accepted on W.
+RAM, since the line register moves on, and the read waits. A line is freed when
+its last beat is accepted on W.
+
+Reads go in line order, but both RAMs can start one in the same cycle, and a
+read can start one beat ahead of W. A read starts only when, with W ready from
+then on, the beat before it in its RAM leaves the collar register by the time
+its data arrives: with up to two beats unsent, with three if the oldest is held
+or arriving, and with four if the two oldest are. A RAM takes at most one write
+in two cycles (four records complete at most one beat), so a read that waited
+for a write catches up before its beat is due, and W carries a beat in every
+ready cycle while issued lines wait, whatever the packer's rate. The exception
+is a harvest's pad, which writes both beats in one cycle and can leave one
+ready cycle empty.
 
 There is no W register or skid. W data comes from the two collar registers
 through a 2:1 mux. After a W stall, a read whose collar register still holds

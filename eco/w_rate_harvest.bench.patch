@@ -16,7 +16,7 @@
    // CLOCKS AND RESETS
    real period_ns;
    logic clk = 1'b0;
-@@ -4123,6 +4132,454 @@
+@@ -4123,6 +4132,465 @@
      note($sformatf("%0d stray responses taken", stray_count));
    endtask
  
@@ -25,8 +25,10 @@
 +  // writer time to read a line that it has just issued. While a window is open and until it drains, a
 +  // cycle with axi_wready 1 and no beat while a line waits is a gap. The window drains in the first cycle
 +  // in which no line waits. Valid and ready are sampled at the falling edge, where they show the next
-+  // handshake.
++  // handshake. A beat that waited in its collar register through the stall makes the read behind it
++  // repeat, so one gap is allowed in the first W_REREAD cycles after a stall and none after them.
 +  localparam int W_LEAD = 8;
++  localparam int W_REREAD = 3;
 +  localparam int W_RATE_CYCLES = 800;
 +
 +  // The plan's drain B / (4 - R) counts every record made, including those still on their way to
@@ -49,6 +51,7 @@
 +  longint w_window_cycles = 0;
 +  longint w_window_beats = 0;
 +  longint w_gaps = 0;
++  longint w_reread_gaps = 0;
 +  longint w_drained = -1;
 +  longint w_drained_beats = 0;
 +
@@ -67,8 +70,12 @@
 +      if (w_open) begin
 +        w_window_cycles++;
 +        w_window_beats += beat;
-+        if (w_drained < 0 && waiting && axi_wready === 1'b1 && !beat)
-+          w_gaps++;
++        if (w_drained < 0 && waiting && axi_wready === 1'b1 && !beat) begin
++          if (cycle - w_open_cycle < W_REREAD)
++            w_reread_gaps++;
++          else
++            w_gaps++;
++        end
 +        if (w_drained < 0 && !waiting) begin
 +          w_drained = cycle;
 +          w_drained_beats = w_window_beats;
@@ -95,6 +102,7 @@
 +    w_window_cycles = 0;
 +    w_window_beats = 0;
 +    w_gaps = 0;
++    w_reread_gaps = 0;
 +    w_drained = -1;
 +    w_drained_beats = 0;
 +  endfunction
@@ -141,6 +149,9 @@
 +  function automatic void w_gap_check(string what);
 +    if (w_gaps != 0)
 +      fail($sformatf("%s: %0d cycles with axi_wready 1 and no W beat while an issued line waited", what, w_gaps));
++    if (w_reread_gaps > 1)
++      fail($sformatf("%s: %0d cycles with no W beat in the first %0d cycles after the stall, one re-read allowed",
++                     what, w_reread_gaps, W_REREAD));
 +  endfunction
 +
 +  // W stopped, then the rest of the backlog sent with no new records
@@ -182,9 +193,9 @@
 +    note($sformatf("%s: backlog %0d records at the end of the stall, %0d W beats in the %0d cycles after it", what,
 +                   backlog, w_window_beats, w_window_cycles));
 +    $display("FIGURE w_beats_per_cycle_stall_%0d %0.3f", length, real'(w_window_beats) / real'(w_window_cycles));
-+    if (w_window_beats != w_window_cycles)
-+      fail($sformatf("%s: %0d W beats in the %0d cycles after the stall, one a cycle expected", what,
-+                     w_window_beats, w_window_cycles));
++    if (w_window_beats + w_reread_gaps != w_window_cycles || w_reread_gaps > 1)
++      fail($sformatf("%s: %0d W beats in the %0d cycles after the stall, one a cycle expected after one re-read",
++                     what, w_window_beats, w_window_cycles));
 +
 +    @(negedge clk);
 +    traffic_stop();
@@ -471,7 +482,7 @@
    // RUN
    initial begin
      for (int phase = 0; phase < 32; phase++) begin
-@@ -4154,7 +4611,8 @@
+@@ -4154,7 +4622,8 @@
        test_name = "workload";
      $display("test %s, clk period %0.3f ns", test_name, period_ns);
      if (!(test_name inside {"workload", "bist", "bist_traffic", "harvest_streams", "harvest_hot", "blatency",
@@ -481,7 +492,7 @@
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -4272,5 +4730,21 @@
+@@ -4272,5 +4741,21 @@
        end_run();
      end
    end
