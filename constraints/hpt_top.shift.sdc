@@ -26,9 +26,9 @@ set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
 
 # RING TO CORE CAPTURE IN SHIFT
 # While scan_en is high every flop takes its scan input, so the functional paths from ring_clk registers into
-# the clk side's bundle registers, command counts and synchronizer first stages are never captured. Their D
-# pins keep setup but no hold check here, which saves about a thousand hold buffers. Scan inputs, the lockup
-# latch of chain 19 and the reset bypass stay timed.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_regs.cfg_*/D u_regs.count_*/D \
+# the clk side's bundle registers, command counts, command pulses and synchronizer first stages are never
+# captured. Their D pins keep setup but no hold check here, which saves about a thousand hold buffers. Scan
+# inputs, the lockup latch of chain 19 and the reset bypass stay timed.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_regs.cfg_*/D u_regs.count_*/D u_regs.cmd_*/D \
   u_regs.u_config_xfer.u_req_sync.first_stage*/D u_regs.u_status_xfer.u_ack_sync.first_stage*/D \
   u_regs.u_core_echo_sync.first_stage*/D u_regs.u_ring_down_sync.first_stage*/D}]
