@@ -618,7 +618,10 @@ In BIST mode tracking stops, a running harvest ends with harvest_error, and
 the writer finishes the bursts that it has issued. The counts held in the way
 RAMs are lost, so the host harvests before it enters BIST mode. A rising edge
 of ``bist_start`` in BIST mode is kept, and the run starts once the writer has
-finished. The
+finished. A start that still waits when ``bist_mode`` falls starts no run. If
+the writer finishes in the cycle in which the fall reaches the clk side, the
+staging lines are still discarded and counted, and ``BIST_STATUS`` and
+``bist_done`` are cleared. The
 lines waiting in the staging RAMs, and an open line whose first half is
 stored, are discarded at the start and counted in ``REC_LOST_LINES``. Behind a
 full host ring the start discards every complete line, and the open line when

@@ -400,6 +400,12 @@ second flop holds stray_response, which crosses as the top bit of the status
 bundle into one more bank copy. The ECO adds four flops in all, and the
 synthesis of the patched RTL by the release's rule counts 4,198 in the spine.
 
+Release 1.3.1 adds two patches to the same ECO: ``eco/w_beats.rtl.patch`` for
+the read order of section Staging buffer, and ``eco/transfer_harvest.rtl.patch``
+for the command pulses of section Register ring stop and crossings. Neither adds a flop, and the
+spine still counts 4,198. The speed grade and S256 take both with the ECO's
+sources.
+
 Control
 ~~~~~~~
 
@@ -465,8 +471,11 @@ Each ring write of 1 to a command bit adds one to that command's pending count
 in the bank. A transfer carries the counts and its acknowledge subtracts them.
 The count stays below 16 because only about 13 ring writes fit in the time of a
 transfer and its acknowledge. Commands of different kinds in one transfer reach
-control in the same clk cycle, and control applies error_clear first. Repeats of
-one kind come out as single pulses two cycles apart. The clk side sends
+control in the same clk cycle, and control applies error_clear first. They
+pulse in the cycle after the update, while ``track`` still follows the copies
+from before the transfer, so a harvest written before an enable of 0 in the
+same transfer is taken as the ring order says. Repeats of one kind come out as
+single pulses two cycles apart. The clk side sends
 head_valid only while its head has been reloaded and its copies are valid, and
 the bank takes ``REC_HEAD`` from the clk bundle only then.
 
