@@ -68,16 +68,14 @@
       "+test=bist +ram_faults=bist +bist_expect=34b4a:4b4b4:00010",
       "+test=bist_traffic",
       "+test=harvest_streams",
-      "+test=harvest_hot",
+      "+test=harvest_hot +harvest_then_disable",
       "+test=blatency",
-      "+test=stall",
+      "+test=stall +w_after_stall",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=axi_error +stray",
       "+test=parity",
-      "+test=model",
-      "+test=w_after_stall",
-      "+test=harvest_then_disable"
+      "+test=model"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,10 +16,77 @@
    // CLOCKS AND RESETS
    real period_ns;
    logic clk = 1'b0;
-@@ -4123,6 +4132,465 @@
+@@ -4123,6 +4132,536 @@
      note($sformatf("%0d stray responses taken", stray_count));
    endtask
  
++  // SECOND TEST OF A RUN
++  // A test with a bring-up of its own follows the run's test once that test has had the checks of a run's
++  // end. Both resets are held while the bench returns to the state in which a run starts. The scoreboard
++  // keeps its phases, so LOST_COUNT covers only those from count_phase on.
++  int count_phase = 1;
++
++  task automatic restart();
++    host_pause();
++    check_bank($sformatf("end of %s", test_name));
++    cycles(20);
++    intake_flush();
++    traffic_stop();
++    @(negedge clk);
++    ring_rst_n = 1'b0;
++    rst_n = 1'b0;
++    cycles(8);
++    void'(orphan_scan());
++    intake_flush();
++
++    // host, bank and slave
++    host_tail = 0;
++    tail_written = 0;
++    last_head = 0;
++    bench_epoch = 0;
++    for (int n = 0; n < 4; n++) begin
++      order_marker_valid[n] = 1'b0;
++      for (int e = 0; e < 16; e++) begin
++        marker_host[n][e] = 0;
++        marker_lost[n][e] = 0;
++      end
++    end
++    epoch_known = 1'b1;
++    counters_known = 1'b1;
++    crs_expect = 2;
++    axi_error_expect = 1'b0;
++    axi_error_time = $realtime;
++    bist_state = 0;
++    bist_flags = '0;
++    bist_flags_before = '0;
++    lines_open = 1'b0;
++    clear_write_counts();
++    awready_mode = 0;
++    wready_mode = 0;
++    b_latency = 4;
++    b_hold = 1'b0;
++    b_allow = 0;
++    err_at_outstanding = 0;
++    err_seq = -1;
++    err_by_id = 1'b0;
++    lost_mode = 1'b0;
++    error_cleared = 1'b0;
++    restarted = 1'b0;
++    ring_drain = 1'b0;
++    aw_expect_valid = 1'b0;
++    aw_block_from = 0;
++    w_block = 1'b0;
++    tail_watch = 1'b0;
++
++    // traffic
++    for (int ch = 0; ch < 4; ch++)
++      gen_base[ch] = 0;
++    fill_pages = 512;
++    fill_repeat = 1;
++    refresh_gaps = 1'b0;
++    count_phase = next_phase;
++  endtask
++
 +  // W BEATS AFTER A HOST STALL
 +  // A line waits from W_LEAD cycles after its AW handshake until its WLAST handshake, which leaves the
 +  // writer time to read a line that it has just issued. While a window is open and until it drains, a
@@ -317,7 +384,7 @@
 +  // Every set of every slice holds four pages of a new phase, staging is empty and no line is open. A
 +  // harvest ends the case before. The first case starts straight from reset.
 +  task automatic w_prepare(output int fill);
-+    if (next_phase > 1)
++    if (next_phase > count_phase)
 +      harvest_quiet();
 +    fill = new_phase(CL_EXACT);
 +    cur_phase = fill;
@@ -339,6 +406,7 @@
 +    int fill [W_CASES];
 +    longint dropped [W_CASES];
 +    longint lost;
++    test_name = "w_after_stall";
 +    b_latency = 1;
 +    bring_up(4096);
 +    lengths = '{W_LOCK_STALL, 2 * STAGING_LINES + 4, 2 * STAGING_LINES + 2, 2 * STAGING_LINES - 28};
@@ -354,7 +422,7 @@
 +    // Pages whose writes were dropped are left to the loss count.
 +    harvest_quiet();
 +    read_lost(lost);
-+    check_losses(lost, 1, "W after host stalls");
++    check_losses(lost, count_phase, "W after host stalls");
 +    for (int k = 0; k < W_CASES; k++) begin
 +      check_pages(fill[k], "W after host stalls");
 +      if (dropped[k] == 0)
@@ -457,13 +525,16 @@
 +  endtask
 +
 +  // Every gap is tried at four offsets, because the writes reach the clk side in transfers that run all
-+  // the time, and whether two writes share a transfer depends on their phase.
++  // the time, and whether two writes share a transfer depends on their phase. The test follows
++  // test_harvest_hot on its bring-up, whose last harvest has ended with the snoops idle.
 +  task automatic test_harvest_then_disable();
 +    int tried;
 +    int refused;
 +    bit started;
++    test_name = "harvest_then_disable";
 +    cur_phase = new_phase(CL_EXACT);
-+    bring_up(1024);
++    traffic_stop();
++    wait_ready();
 +    tried = 0;
 +    refused = 0;
 +    for (int others = 0; others < 2; others++)
@@ -482,35 +553,23 @@
    // RUN
    initial begin
      for (int phase = 0; phase < 32; phase++) begin
-@@ -4154,7 +4622,8 @@
-       test_name = "workload";
-     $display("test %s, clk period %0.3f ns", test_name, period_ns);
-     if (!(test_name inside {"workload", "bist", "bist_traffic", "harvest_streams", "harvest_hot", "blatency",
--                            "stall", "core_reset", "ring_reset", "axi_error", "parity", "model"})) begin
-+                            "stall", "core_reset", "ring_reset", "axi_error", "parity", "model", "w_after_stall",
-+                            "harvest_then_disable"})) begin
-       fail($sformatf("unknown test %s", test_name));
-       finish_run();
-     end
-@@ -4272,5 +4741,21 @@
+@@ -4211,6 +4750,8 @@
+     wait (test_chosen);
+     if (test_name == "harvest_hot") begin
+       test_harvest_hot();
++      if ($test$plusargs("harvest_then_disable"))
++        test_harvest_then_disable();
        end_run();
      end
    end
-+
-+  initial begin
-+    wait (test_chosen);
-+    if (test_name == "w_after_stall") begin
-+      test_w_after_stall();
-+      end_run();
-+    end
-+  end
-+
-+  initial begin
-+    wait (test_chosen);
-+    if (test_name == "harvest_then_disable") begin
-+      test_harvest_then_disable();
-+      end_run();
-+    end
-+  end
- 
- endmodule
+@@ -4227,6 +4768,10 @@
+     wait (test_chosen);
+     if (test_name == "stall") begin
+       test_stall();
++      if ($test$plusargs("w_after_stall")) begin
++        restart();
++        test_w_after_stall();
++      end
+       end_run();
+     end
+   end
