@@ -154,6 +154,23 @@ what = "latch"
 names = ["*_lockup"]
 reason = "the lockup latch (DLLx1) where scan chain 19 passes from its ring_clk flops to its clk flops, which the scan stitch inserts"
 
+# FAULTS
+# Each mend of release 1.3.1 left out of the ECO's sources must fail the run that carries its test: without
+# the staging read order the 132-cycle stall locks W at two beats in three cycles and drops writes, and
+# without the command pulses in the update cycle some harvests written just before an enable of 0 are
+# refused.
+[[fault]]
+name = "w_beats_unmended"
+patch = "tests/faults/w_beats_unmended.patch"
+build = "make eco_src"
+fails = "bench:run/test=stall,w_after_stall"
+
+[[fault]]
+name = "transfer_harvest_unmended"
+patch = "tests/faults/transfer_harvest_unmended.patch"
+build = "make eco_src"
+fails = "bench:run/test=harvest_hot,harvest_then_disable"
+
 # FROZEN OUTLINE
 # The grade drops into the 1.0 GHz floorplan, so its ports, pin shapes and order, die and core are those of the
 # 1.0 GHz top's routed layout of the same build.
