@@ -26,6 +26,10 @@ Rows 20 to 23 come from a review of the same kind before derivative S256, a
 top with a staging buffer of 256 lines around the released slice (plan,
 section S256). Its minor notes follow the table.
 
+Rows W1 and W2 are the faults at the ports of ``hpt_top`` that release 1.3.1
+mends in the 1.0 GHz top with the stray-response ECO, in speed grade 8800 and
+in S256. The slice is not involved.
+
 Bench runs are named by their test (``+test=`` of the testbench). Layout runs
 are named by their make target (slice_place, slice_cts, slice_route,
 top_place, top_route), and sign-off runs by level. A check that no run makes
@@ -568,6 +572,43 @@ yet is listed as open.
        -2.29 ps flat at ``snoop1_addr[30]``, takes the two func stages.
      - Flat timing at FF in every mode (own check) and the top's sign-off,
        in release 1.2.1's run.
+   * - W1
+     - After a host stall, a packer write takes its RAM and the writer's read
+       of that RAM waits a cycle, and no read can start ahead of W. Once the
+       packer's writes follow W's pace (staging full after a stall, or a
+       steady rate under a beat a cycle), every read meets a write and W runs
+       at the packer's rate: two beats in three cycles after a 132-cycle stall
+       at four records a cycle, with 960 writes dropped, and a backlog that
+       never drains at two or three records a cycle.
+     - serious
+     - Reads go in line order, but both RAMs can start one in the same cycle,
+       and a read can start one beat ahead of W where, with W ready, the beat
+       before it in its RAM leaves the collar register in time (plan, section
+       Staging buffer). ``eco/w_beats.rtl.patch``, no flop added.
+     - The stall run with ``+w_after_stall`` in the ECO's, the grade's and
+       S256's benches: one beat a cycle after stalls of 100 to 134 cycles
+       (484 to 518 in S256) but for the one re-read in the first three
+       cycles, no write dropped, and the backlog drained within the plan's
+       B / (4 - R) and 16 cycles at four, two and three records a cycle.
+       Sign-off's fault ``w_beats_unmended`` leaves the patch out and the
+       run fails.
+   * - W2
+     - ``HPT_CTRL`` = 0x3 and then 0x0 one to five ring cycles apart reach
+       the clk side in one transfer. The copies take enable 0 at the update,
+       but the harvest pulses one cycle later and meets tracking already off,
+       so it is refused (20 of 92 pairs in the bench's sweep).
+     - serious
+     - Every command that a transfer carries pulses in the cycle of the
+       update, while tracking still follows the copies from before the
+       transfer (plan, section Register ring stop and crossings).
+       ``eco/transfer_harvest.rtl.patch``, no flop added. The shift
+       constraints drop the hold check from ``ring_clk`` into the pulse
+       registers, as for the copies and counts.
+     - The harvest_hot run with ``+harvest_then_disable``: every pair at gaps
+       of 1 to 12 ring cycles, with and without requests for other stops
+       between, at four phases, starts its harvest and then stops tracking.
+       Sign-off's fault ``transfer_harvest_unmended`` leaves the patch out
+       and the run fails.
    * - 20
      - The host ring is full with every issued line sent, and staging holds
        255 complete lines and beat 0 of the open line. BIST starts, and the
