@@ -652,13 +652,15 @@ yet is listed as open.
        third of the area beside the RAMs.
      - serious
      - S256's spine is sized by the cells' density beside the RAM column,
-       the base's, 33%, which comes to about 58% of the spine with the RAMs
-       counted at the base's cell area. The settings give the reason (plan,
-       section S256).
+       about the base's (33.2%), which comes to about 58% of the spine with
+       the RAMs counted at the base's cell area. The settings give the reason
+       (plan, section S256).
      - S256's floorplan step under the settings of ``flow/hpt_top/s256.tcl``
-       (spine 80.784 um, 32.9% beside the RAMs, die 39,267 um2) and its
-       placement and global route (S256 layout runs): overflow 1 track after
-       the pins moved off the RAM column, 0 route markers.
+       (spine 80.784 um, 33.0% beside the RAMs with release 1.3.1's logic,
+       die 39,267 um2) and its placement and global route (S256 layout runs):
+       after the pins moved off the RAM column, global route overflow of 1
+       track in release 1.3 and 4 tracks with release 1.3.1's logic, and 0
+       route markers in both.
    * - 23
      - The wider line pointers, RAM addresses and BIST counter bring the
        spine over the limit of 4,200 flops a level. The review estimated
