@@ -804,6 +804,31 @@ release 1.2. What changes for the chip:
   budgets, and the pin placer follows the new netlist. The slice's pins did
   not move. The chip takes the top's new abstract.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 mends two faults of the spine in the 1.0 GHz top with the
+stray-response ECO, in speed grade 8800 and in S256 (Fagersta-HPT design
+review, rows W1 and W2). The slices, the release 1.0 top that the ECO starts
+from and the grade's slice are release 1.2.1's, byte for byte. What changes
+for the chip:
+
+* After a host stall W carries a beat in every ready cycle while issued lines
+  wait, but for one repeated read just after the stall ends, so a backlog
+  drains at four records a cycle less the rate of new records, as the plan's
+  section Host stalls and record capacity gives it.
+* Commands that reach the clk side in one transfer act on the state of the
+  writes before them in ring order. A harvest written shortly before an
+  enable of 0 starts, and tracking then stops.
+* The 1.0 GHz top is the ECO on release 1.2.1's routed top again, now with
+  the two mends as well: 945 cells added, 524 removed, none moved. The grade's
+  top and S256's top are laid out again with their die, pins and pin order.
+  Each of the three hands over new views, which replace release 1.3's.
+* The shift constraints drop the hold check from ``ring_clk`` into the
+  command pulse registers (``u_regs.cmd_*``), as they do into the clk side's
+  copies and command counts, since in shift every flop takes its scan input.
+  The handed-off shift files carry the same exception.
+
 Host ring and the core clock
 ----------------------------
 
