@@ -24,9 +24,14 @@ ECO_COPIED := $(sort $(shell find rtl tb model -type f ! -name '*.pyc' 2>/dev/nu
 ECO_STAGED := $(ECO_BUILD)/files.f $(ECO_BUILD)/rtl.md5 $(ECO_BUILD)/src.md5
 ECO_RTL_SOURCES = $(shell cat $(ECO_BUILD)/files.f 2>/dev/null)
 
+# The names of the patches are kept in a file that changes only with the list, so that leaving a patch out
+# remakes the copy, as a fault does.
+ECO_PATCH_LIST := $(ECO_BUILD)/patches.list
+$(shell mkdir -p $(ECO_BUILD) && { echo '$(ECO_PATCHES)' | cmp -s - $(ECO_PATCH_LIST) || echo '$(ECO_PATCHES)' > $(ECO_PATCH_LIST); })
+
 eco_src: $(ECO_STAGED)
 
-$(ECO_STAGED) &: $(call content,$(ECO_COPIED) $(ECO_PATCHES))
+$(ECO_STAGED) &: $(call content,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_PATCH_LIST))
 	test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
 	rm -rf $(ECO_SRC) $(ECO_BUILD)/patch && mkdir -p $(ECO_SRC) $(ECO_BUILD)/patch
 	cp --parents $(ECO_COPIED) $(ECO_SRC)
