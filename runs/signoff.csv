@@ -70,65 +70,140 @@ hpt_top_8800,bench_cycles,6449
 hpt_top_8800,bench_harvest_random_cycles,1982
 hpt_top_8800,bench_harvest_refresh_cycles,356
 hpt_top_8800,bench_harvest_stream_cycles,1149
+hpt_top_8800,bench_harvest_then_disable_refused,0
 hpt_top_8800,bench_outstanding_at_latency_200,103
 hpt_top_8800,bench_outstanding_at_latency_64,35
 hpt_top_8800,bench_tail_to_aw_ns,24
 hpt_top_8800,bench_tracked_lines_per_cycle,4
-hpt_top_8800,cell_area_um2,3494.68
+hpt_top_8800,bench_w_beats_per_cycle_rate_2,1
+hpt_top_8800,bench_w_beats_per_cycle_rate_3,1
+hpt_top_8800,bench_w_beats_per_cycle_stall_100,0.999
+hpt_top_8800,bench_w_beats_per_cycle_stall_130,1
+hpt_top_8800,bench_w_beats_per_cycle_stall_132,0.999
+hpt_top_8800,bench_w_beats_per_cycle_stall_134,1
+hpt_top_8800,bench_w_drain_cycles_rate_2,255
+hpt_top_8800,bench_w_drain_cycles_rate_3,481
+hpt_top_8800,bench_w_drain_cycles_stall_100,103
+hpt_top_8800,bench_w_drain_cycles_stall_130,132
+hpt_top_8800,bench_w_drain_cycles_stall_132,135
+hpt_top_8800,bench_w_drain_cycles_stall_134,136
+hpt_top_8800,bench_w_dropped_rate_2,0
+hpt_top_8800,bench_w_dropped_rate_3,0
+hpt_top_8800,bench_w_dropped_stall_100,0
+hpt_top_8800,bench_w_dropped_stall_130,0
+hpt_top_8800,bench_w_dropped_stall_132,0
+hpt_top_8800,bench_w_dropped_stall_134,0
+hpt_top_8800,bench_w_gaps_rate_2,0
+hpt_top_8800,bench_w_gaps_rate_3,0
+hpt_top_8800,bench_w_gaps_stall_100,0
+hpt_top_8800,bench_w_gaps_stall_130,0
+hpt_top_8800,bench_w_gaps_stall_132,0
+hpt_top_8800,bench_w_gaps_stall_134,0
+hpt_top_8800,cell_area_um2,3529.45
 hpt_top_8800,core_area_um2,12021.8
 hpt_top_8800,die_area_um2,36756.9
-hpt_top_8800,excepted_endpoints,1624
+hpt_top_8800,excepted_endpoints,1639
 hpt_top_8800,exceptions,16
-hpt_top_8800,hold_slack_ns,0.009041
+hpt_top_8800,hold_slack_ns,0.009706
 hpt_top_8800,max_delays_ns,4.909
 hpt_top_8800,period_ns,0.909
-hpt_top_8800,power_mw,251.038
-hpt_top_8800,setup_slack_ns,0.073664
-hpt_top_8800,synth_cells,17302
+hpt_top_8800,power_mw,251.186
+hpt_top_8800,setup_slack_ns,0.074107
+hpt_top_8800,synth_cells,17453
 hpt_top_8800,timed_endpoints,28638
-hpt_top_8800,wire_length_um,220792
+hpt_top_8800,wire_length_um,227390
 hpt_top_eco,bench_bist_cycles,7699
 hpt_top_eco,bench_cycles,6360
 hpt_top_eco,bench_harvest_random_cycles,1708
 hpt_top_eco,bench_harvest_refresh_cycles,324
 hpt_top_eco,bench_harvest_stream_cycles,1120
+hpt_top_eco,bench_harvest_then_disable_refused,0
 hpt_top_eco,bench_outstanding_at_latency_200,103
 hpt_top_eco,bench_outstanding_at_latency_64,35
-hpt_top_eco,bench_tail_to_aw_ns,32.1
+hpt_top_eco,bench_tail_to_aw_ns,20.1
 hpt_top_eco,bench_tracked_lines_per_cycle,4
-hpt_top_eco,cell_area_um2,3494.84
+hpt_top_eco,bench_w_beats_per_cycle_rate_2,1
+hpt_top_eco,bench_w_beats_per_cycle_rate_3,1
+hpt_top_eco,bench_w_beats_per_cycle_stall_100,0.999
+hpt_top_eco,bench_w_beats_per_cycle_stall_130,1
+hpt_top_eco,bench_w_beats_per_cycle_stall_132,0.999
+hpt_top_eco,bench_w_beats_per_cycle_stall_134,1
+hpt_top_eco,bench_w_drain_cycles_rate_2,255
+hpt_top_eco,bench_w_drain_cycles_rate_3,481
+hpt_top_eco,bench_w_drain_cycles_stall_100,103
+hpt_top_eco,bench_w_drain_cycles_stall_130,132
+hpt_top_eco,bench_w_drain_cycles_stall_132,135
+hpt_top_eco,bench_w_drain_cycles_stall_134,136
+hpt_top_eco,bench_w_dropped_rate_2,0
+hpt_top_eco,bench_w_dropped_rate_3,0
+hpt_top_eco,bench_w_dropped_stall_100,0
+hpt_top_eco,bench_w_dropped_stall_130,0
+hpt_top_eco,bench_w_dropped_stall_132,0
+hpt_top_eco,bench_w_dropped_stall_134,0
+hpt_top_eco,bench_w_gaps_rate_2,0
+hpt_top_eco,bench_w_gaps_rate_3,0
+hpt_top_eco,bench_w_gaps_stall_100,0
+hpt_top_eco,bench_w_gaps_stall_130,0
+hpt_top_eco,bench_w_gaps_stall_132,0
+hpt_top_eco,bench_w_gaps_stall_134,0
+hpt_top_eco,cell_area_um2,3512.56
 hpt_top_eco,core_area_um2,12021.8
 hpt_top_eco,die_area_um2,36756.9
-hpt_top_eco,excepted_endpoints,1624
+hpt_top_eco,excepted_endpoints,1639
 hpt_top_eco,exceptions,16
-hpt_top_eco,hold_slack_ns,0.009926
+hpt_top_eco,hold_slack_ns,0.010006
 hpt_top_eco,max_delays_ns,5
 hpt_top_eco,period_ns,1
-hpt_top_eco,power_mw,228.458
-hpt_top_eco,setup_slack_ns,0.109848
-hpt_top_eco,synth_cells,17344
+hpt_top_eco,power_mw,228.509
+hpt_top_eco,setup_slack_ns,0.064893
+hpt_top_eco,synth_cells,17257
 hpt_top_eco,timed_endpoints,28638
-hpt_top_eco,wire_length_um,216353
+hpt_top_eco,wire_length_um,218393
 hpt_top_s256,bench_bist_cycles,15379
 hpt_top_s256,bench_cycles,6360
 hpt_top_s256,bench_harvest_random_cycles,1708
 hpt_top_s256,bench_harvest_refresh_cycles,324
 hpt_top_s256,bench_harvest_stream_cycles,1120
+hpt_top_s256,bench_harvest_then_disable_refused,0
 hpt_top_s256,bench_outstanding_at_latency_200,103
 hpt_top_s256,bench_outstanding_at_latency_64,35
 hpt_top_s256,bench_stall_before_drop_cycles,545
-hpt_top_s256,bench_tail_to_aw_ns,28.1
+hpt_top_s256,bench_tail_to_aw_ns,24.1
 hpt_top_s256,bench_tracked_lines_per_cycle,4
-hpt_top_s256,cell_area_um2,3588.23
+hpt_top_s256,bench_w_beats_per_cycle_rate_2,1
+hpt_top_s256,bench_w_beats_per_cycle_rate_3,1
+hpt_top_s256,bench_w_beats_per_cycle_stall_484,0.999
+hpt_top_s256,bench_w_beats_per_cycle_stall_514,1
+hpt_top_s256,bench_w_beats_per_cycle_stall_516,0.999
+hpt_top_s256,bench_w_beats_per_cycle_stall_518,1
+hpt_top_s256,bench_w_drain_cycles_rate_2,1023
+hpt_top_s256,bench_w_drain_cycles_rate_3,2017
+hpt_top_s256,bench_w_drain_cycles_stall_484,487
+hpt_top_s256,bench_w_drain_cycles_stall_514,516
+hpt_top_s256,bench_w_drain_cycles_stall_516,519
+hpt_top_s256,bench_w_drain_cycles_stall_518,520
+hpt_top_s256,bench_w_dropped_rate_2,0
+hpt_top_s256,bench_w_dropped_rate_3,0
+hpt_top_s256,bench_w_dropped_stall_484,0
+hpt_top_s256,bench_w_dropped_stall_514,0
+hpt_top_s256,bench_w_dropped_stall_516,0
+hpt_top_s256,bench_w_dropped_stall_518,0
+hpt_top_s256,bench_w_gaps_rate_2,0
+hpt_top_s256,bench_w_gaps_rate_3,0
+hpt_top_s256,bench_w_gaps_stall_484,0
+hpt_top_s256,bench_w_gaps_stall_514,0
+hpt_top_s256,bench_w_gaps_stall_516,0
+hpt_top_s256,bench_w_gaps_stall_518,0
+hpt_top_s256,cell_area_um2,3523.05
 hpt_top_s256,core_area_um2,14517.6
 hpt_top_s256,die_area_um2,39267.4
-hpt_top_s256,excepted_endpoints,1624
+hpt_top_s256,excepted_endpoints,1639
 hpt_top_s256,exceptions,16
-hpt_top_s256,hold_slack_ns,0.010363
+hpt_top_s256,hold_slack_ns,0.011429
 hpt_top_s256,max_delays_ns,5
 hpt_top_s256,period_ns,1
-hpt_top_s256,power_mw,251.305
-hpt_top_s256,setup_slack_ns,0.129255
-hpt_top_s256,synth_cells,17484
+hpt_top_s256,power_mw,251.213
+hpt_top_s256,setup_slack_ns,0.121972
+hpt_top_s256,synth_cells,17377
 hpt_top_s256,timed_endpoints,28764
-hpt_top_s256,wire_length_um,238519
+hpt_top_s256,wire_length_um,228541
