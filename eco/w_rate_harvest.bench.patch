@@ -16,7 +16,93 @@
    // CLOCKS AND RESETS
    real period_ns;
    logic clk = 1'b0;
-@@ -4123,6 +4132,536 @@
+@@ -2396,6 +2405,7 @@
+     int phase;
+     int pairs;
+     int busy;
++    int waiting;
+     longint lost;
+     longint lost_before;
+     int fresh_count;
+@@ -2540,6 +2550,77 @@
+     log_state("random host end");
+     check_losses(lost, 1, "merged pairs and a random host");
+ 
++    // Each slice in turn sends the harvest's last marker, which waits at its link head behind a full staging
++    // buffer. Hot pages on the late slice's channel hold back its sweep while the other slices sweep and send
++    // their markers. With AW and W stalled, new pages on the other three channels then fill their empty
++    // caches (512 pages each) and make 3 (STALL_CYCLES + 256) records, more than staging and their FIFOs and
++    // queues hold. The late slice sweeps when its channel falls idle. Its marker counts only once packed, so
++    // the line closed with pads when the host resumes must hold it.
++    waiting = new_phase(CL_EXACT);
++    cur_phase = waiting;
++    for (int late = 0; late < 4; late++) begin
++      bit accepted;
++      bit done;
++      longint finish;
++      logic [31:0] dropped_before [4];
++      logic [31:0] value;
++      logic [31:0] status;
++      realtime resumed;
++      for (int n = 0; n < 4; n++)
++        reg_read(A_LOST0 + 16'(n), dropped_before[n]);
++      gen_mode[late] = G_HOT2;
++      gen_count[late] = 0;
++      gen_limit[late] = 0;
++      cycles(20);
++      harvest_start(accepted);
++      cycles(300);
++      @(negedge clk);
++      awready_mode = 1;
++      wready_mode = 1;
++      for (int ch = 0; ch < 4; ch++) begin
++        if (ch == late)
++          continue;
++        gen_base[ch] = (late + 1) << 12;
++        gen_count[ch] = 0;
++        gen_limit[ch] = 512 + STALL_CYCLES + 256;
++        gen_mode[ch] = G_NEWPAGE;
++      end
++      cycles(512 + STALL_CYCLES + 356);
++
++      // A write dropped by each of the other slices shows that staging is full.
++      for (int n = 0; n < 4; n++) begin
++        reg_read(A_LOST0 + 16'(n), value);
++        if ((value != dropped_before[n]) != (n != late))
++          fail($sformatf("LOST_COUNT%0d went from %0d to %0d behind the stall, where every slice but %0d drops",
++                         n, dropped_before[n], value, late));
++      end
++      @(negedge clk);
++      gen_mode[late] = G_IDLE;
++      cycles(400);
++      read_status(status);
++      if (!status[S_BUSY])
++        fail($sformatf("harvest of epoch %0d not busy while slice %0d's marker waits for staging (status %02h)",
++                       bench_epoch, late, status));
++      @(negedge clk);
++      awready_mode = 0;
++      wready_mode = 0;
++      resumed = $realtime;
++      if (accepted) begin
++        harvest_wait(12000, done, finish);
++
++        // The lines that filled staging go ahead of the late marker's line, a beat a cycle on W.
++        note($sformatf("marker of slice %0d had its OKAY %0.1f ns after the host resumed", late,
++                       close_time[bench_epoch] - resumed));
++        if (!close_seen[bench_epoch] || close_time[bench_epoch] - resumed < 2 * (STAGING_LINES - 1) * period_ns)
++          fail($sformatf("marker of slice %0d had its OKAY %0.1f ns after the host resumed, ahead of %0d staged lines",
++                         late, close_time[bench_epoch] - resumed, STAGING_LINES - 1));
++      end
++      log_state($sformatf("last marker from slice %0d behind a full buffer", late));
++      harvest_quiet();
++    end
++    read_lost(lost);
++    check_losses(lost, 1, "last markers behind a full buffer");
++
+     // a long stall saturates every LOST_COUNT at 65,535
+     traffic(G_NEWPAGE);
+     stall(66000, "long stall");
+@@ -4123,6 +4204,536 @@
      note($sformatf("%0d stray responses taken", stray_count));
    endtask
  
@@ -553,7 +639,7 @@
    // RUN
    initial begin
      for (int phase = 0; phase < 32; phase++) begin
-@@ -4211,6 +4750,8 @@
+@@ -4211,6 +4822,8 @@
      wait (test_chosen);
      if (test_name == "harvest_hot") begin
        test_harvest_hot();
@@ -562,7 +648,7 @@
        end_run();
      end
    end
-@@ -4227,6 +4768,10 @@
+@@ -4227,6 +4840,10 @@
      wait (test_chosen);
      if (test_name == "stall") begin
        test_stall();
