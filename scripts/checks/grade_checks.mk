@@ -47,7 +47,7 @@ $(CHECKS_BUILD)/flat_timing.pass: $(call content,$(GRADE_FLAT_INPUTS) signoff/pe
 # The bad case cuts the period to 500 ps in a copy of the grade's functional constraints, so setup, the way RAM
 # loop and the outstanding count must fail at SS. Its hold uncertainty of 150 ps must fail hold at FF into
 # every slice. It also declares the paths from clk to ring_clk false, so that crossing has no path, which
-# must fail as well. Its slice file asks for a least input delay of 60 ps, above what the top gives any slice
+# must fail as well. Its slice file asks for a least input delay of 120 ps, above what the top gives any slice
 # input, and sets the other budgets beyond what the top gives, so each budget must fail at every slice.
 GRADE_FLAT_BAD := tests/cases/checks_bad_8800
 
@@ -68,7 +68,7 @@ $(CHECKS_BUILD)/flat_timing_bad.pass: $(call content,$(GRADE_FLAT_INPUTS) $(GRAD
 	grep -q '^FAIL flat_timing_func_FF_hold: worst hold slack -' $(CHECKS_BUILD)/flat_timing_bad.txt
 	test $$(grep -c '^FAIL flat_timing_func_FF_u_slice[0-3]_inputs_hold: hold slack -' \
 	  $(CHECKS_BUILD)/flat_timing_bad.txt) -eq 4
-	test $$(grep -c '^FAIL flat_timing_func_FF_u_slice[0-3]_least_input: .* budget of 60 ps: -' \
+	test $$(grep -c '^FAIL flat_timing_func_FF_u_slice[0-3]_least_input: .* budget of 120 ps: -' \
 	  $(CHECKS_BUILD)/flat_timing_bad.txt) -eq 4
 	for budget in input_max output_max output_min; do \
 	  test $$(grep -c "^FAIL flat_timing_func_FF_u_slice[0-3]_$${budget}: .* budget of .* ps: -" \
