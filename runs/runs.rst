@@ -585,6 +585,9 @@ record of its own, named after that commit.
    * - 1.3
      - 804e14c, v1.3
      - SIGNOFF PASS, release bars
+   * - 1.3.1
+     - 28c0e69 run, tag v1.3.1 at bfdb130
+     - SIGNOFF PASS, release bars
 
 Release 1.0 is the commit of the closure run. Its locked outline goal named
 figures that no run measures, so both levels ended OPEN in that run and failed
@@ -652,3 +655,13 @@ layouts. From a clean checkout of 804e14c, one ``make signoff`` with the
 release bars gave SIGNOFF PASS for all six configurations with
 ``signoff/pending`` empty, and every own check passed (run record Release
 1.3).
+
+Release 1.3.1 mends the W rate after a host stall and the harvest written
+just before an enable of 0 in the ECO's top, the grade's top and S256's top
+(design review, rows W1 and W2). The ECO's top is the ECO on release 1.2.1's
+routed top with both mends, the other two are laid out again, and the slices
+and release 1.0's top keep release 1.2.1's layouts. From a clean checkout of
+28c0e69, one ``make signoff`` with the release bars gave SIGNOFF PASS for all
+six configurations with ``signoff/pending`` empty. The grade's flat timing
+bad case no longer failed at one slice; bfdb130 mends it, and the grade's own
+checks then passed in that build (run record Release 1.3.1).
