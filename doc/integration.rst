@@ -817,9 +817,9 @@ for the chip:
   wait, but for one repeated read just after the stall ends, so a backlog
   drains at four records a cycle less the rate of new records, as the plan's
   section Host stalls and record capacity gives it.
-* Commands that reach the clk side in one transfer act on the state of the
-  writes before them in ring order. A harvest written shortly before an
-  enable of 0 starts, and tracking then stops.
+* Commands that reach the clk side in one transfer act on the state from
+  before the transfer. A harvest written shortly before an enable of 0
+  starts, and tracking then stops.
 * The 1.0 GHz top is the ECO on release 1.2.1's routed top again, now with
   the two mends as well: 945 cells added, 524 removed, none moved. The grade's
   top and S256's top are laid out again with their die, pins and pin order.

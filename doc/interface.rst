@@ -507,7 +507,9 @@ Harvest
 
 A write of 1 to ``HPT_CTRL.harvest`` while ready is 1 and no harvest runs
 starts a harvest. Otherwise it is refused and harvest_refused is set. A write
-of harvest 1 with enable 0 may start the harvest or be refused. Commands
+of harvest 1 with enable 0 may start the harvest or be refused. So may a
+write of harvest 1 with enable 1 that follows a write of enable 0 within four
+ring cycles. Commands
 written while the clk side is in reset, or before the bank has seen it leave
 reset (section Clocks and resets), are dropped without effect. Commands of
 different kinds that arrive
