@@ -155,13 +155,19 @@ names = ["*_lockup"]
 reason = "the lockup latch (DLLx1) where scan chain 19 passes from its ring_clk flops to its clk flops, which the scan stitch inserts"
 
 # FAULTS
-# Each mend of release 1.3.1 left out of the ECO's sources must fail the run that carries its test: without
-# the staging read order the 132-cycle stall locks W at two beats in three cycles and drops writes, and
-# without the command pulses in the update cycle some harvests written just before an enable of 0 are
-# refused.
+# Each spine mend left out of the ECO's sources must fail the run that carries its test: without the
+# staging read order the 132-cycle stall locks W at two beats in three cycles and drops writes, without the
+# beats held in the RAM outputs W leaves ready cycles empty after a stall, and without the command pulses in
+# the update cycle some harvests written just before an enable of 0 are refused.
 [[fault]]
 name = "w_beats_unmended"
 patch = "tests/faults/w_beats_unmended.patch"
+build = "make eco_src"
+fails = "bench:run/test=stall,w_after_stall"
+
+[[fault]]
+name = "w_stall_unmended"
+patch = "tests/faults/w_stall_unmended.patch"
 build = "make eco_src"
 fails = "bench:run/test=stall,w_after_stall"
 
