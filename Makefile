@@ -11,6 +11,9 @@ endif
 ifneq ($(VARIANT),)
 include flow/variant_$(VARIANT).mk
 endif
+ifneq ($(ECO_TOP),)
+include flow/eco_top.mk
+endif
 SLICE_VIEW_LIB ?= build/flow/hpt_slice/hpt_slice_ss.lib
 
 include scripts/make/content.mk

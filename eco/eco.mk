@@ -1,14 +1,14 @@
 .PHONY: eco eco_src eco_synth eco_layout eco_signoff eco_checks eco_slices eco_slices_bad
 
-# FUNCTIONAL ECO ON THE ROUTED TOP
+# FUNCTIONAL ECO OF THE 1.0 GHZ TOP
 # The RTL, bench, model and flow scripts of the release stay as they are, so make still rebuilds its layouts.
 # The patches in eco/ are applied to a copy of the sources, the patched RTL is synthesized and proved as the
-# release's top was, and the change is made on the release's routed database of hpt_top.
+# release's top was, and the top is laid out again in the release's die and pins.
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_FLOW := $(ECO_BUILD)/flow/hpt_top
-ECO_START := $(FLOW_BUILD)/hpt_top
+ECO_START := build/flow/hpt_top
 ECO_CONFIGS := hpt_top_eco
 ECO_SIGNOFF_RUN ?= build/signoff/hpt_top_eco
 
@@ -72,60 +72,21 @@ $(ECO_BUILD)/check_synth.pass: $(call content,$(ECO_SYNTH)/hpt_top.v scripts/ci/
 	touch $@
 
 # LAYOUT
-# The change is made on the release's routed database of hpt_top. Every other file of the level is the
-# release's, and the slice's views and GDS are read as they are.
+# The patched netlist is laid out again from synthesis by make ECO_TOP=1 (flow/eco_top.mk), around the
+# release's slice and in the die and pins of the release's routed top. An edit of the routed database is no
+# longer made: the staging mend changes the load enable of both collar registers, 512 flops, and the edit's
+# copied cones did not route.
 ECO_LAYOUT_FILES := $(addprefix $(ECO_FLOW)/,6_final.odb 6_final.def 6_final.v 6_final.gds)
 ECO_SLICE_VIEWS := $(SLICE_ROUTED_VIEWS) $(FLOW_BUILD)/hpt_slice/6_final.gds
 ECO_LAYOUT_VIEWS := $(filter $(SLICE_VIEWS)/% $(FLOW_BUILD)/hpt_slice/%,\
   $(lefs_hpt_top) $(libs_hpt_top) $(fast_libs_hpt_top) $(gds_hpt_top))
-ECO_PREFIX := eco_
 
 eco_layout: $(ECO_LAYOUT_FILES)
 
-# The cones whose function changed are found by comparing the release's synthesized netlist with the patched
-# one, and are matched against the routed netlist, whose nets they reuse where the function is the same.
-ECO_CONES := $(ECO_BUILD)/cones
-$(ECO_CONES)/edit.txt: $(call content,eco/scripts/cone_patch.py $(TOP_NETLIST) $(ECO_SYNTH)/hpt_top.v \
-  $(ECO_START)/6_final.v $(SC_LEFS) $(lefs_hpt_top) $(SS_LIBS))
-	rm -rf $(@D) && mkdir -p $(@D)
-	python3 eco/scripts/cone_patch.py --old $(TOP_NETLIST) --new $(ECO_SYNTH)/hpt_top.v --layout $(ECO_START)/6_final.v \
-	  --lef $(SC_LEFS) $(lefs_hpt_top) --liberty $(SS_LIBS) --prefix $(ECO_PREFIX) \
-	  --patch $(@D)/edit.new --report $(@D)/cones.txt > $(@D)/cone_patch.log 2>&1 \
-	  || { tail -n 20 $(@D)/cone_patch.log; exit 1; }
-	cat $(@D)/cones.txt
-	mv $(@D)/edit.new $@
-
-# The edit, placement, repair of the new logic, incremental route and fill run in one session on the release's
-# database. Everything of the level but the database is the release's, so the stage reads the same settings,
-# constraints and views as the release's last stage.
-ECO_LAYOUT_SCRIPTS := $(wildcard eco/scripts/*.tcl)
-$(addprefix $(ECO_FLOW)/,6_final.odb 6_final.def 6_final.v) &: $(call content,$(ECO_CONES)/edit.txt \
-  $(ECO_LAYOUT_SCRIPTS) $(ECO_START)/6_final.odb $(call level_inputs,hpt_top))
-	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_FLOW)/logs
-	$(call flow_env,hpt_top) RESULTS_DIR=$(ECO_FLOW) ECO_START=$(ECO_START)/6_final.odb ECO_SCRIPTS=$(CURDIR)/eco/scripts \
-	  ECO_PATCH=$(ECO_CONES)/edit.txt ECO_PREFIX=$(ECO_PREFIX) taskset -c $(PNR_CPUS) $(PNR) eco/scripts/eco_layout.tcl \
-	  > $(ECO_FLOW)/logs/eco_layout.log 2>&1 || { tail -n 30 $(ECO_FLOW)/logs/eco_layout.log; exit 1; }
-	grep -h '^eco' $(ECO_FLOW)/logs/eco_layout.log
-
-# The cells that the ECO removed go into the except list of the configuration's [frozen] table.
-.PHONY: eco_frozen_except
-eco_frozen_except: $(ECO_FLOW)/6_final.odb
-	python3 eco/frozen_except.py $(ECO_FLOW)/eco_changes.txt signoff/hpt_top_eco.toml
-
-# GDS MERGE
-# As the release's GDS is streamed (flow/flow.mk), from a folder of its own that holds only the DEF.
-$(ECO_FLOW)/6_final.gds: $(call content,$(ECO_FLOW)/6_final.def $(gds_hpt_top) $(lefs_hpt_top))
-	rm -rf $(ECO_FLOW)/stream && mkdir -p $(ECO_FLOW)/stream
-	cp $(ECO_FLOW)/6_final.def $(ECO_FLOW)/stream/
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(ECO_FLOW)/stream/klayout.lyt --reference-dir $(ECO_FLOW)/stream \
-	  --lef-files $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SC_LEFS) $(lefs_hpt_top))
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=hpt_top \
-	  -rd in_def=$(ECO_FLOW)/stream/6_final.def -rd in_files="$(gds_hpt_top)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(ECO_FLOW)/stream/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/logs/6_gds.log 2>&1 \
-	  || (tail -30 $(ECO_FLOW)/logs/6_gds.log; exit 1)
-	@grep -E "ERROR|WARNING" $(ECO_FLOW)/logs/6_gds.log || true
+ifeq ($(ECO_TOP),)
+$(ECO_LAYOUT_FILES) &: $(ECO_SYNTH)/hpt_top.v $(ECO_SLICE_VIEWS) $(ECO_START)/6_final.def FORCE
+	$(MAKE) ECO_TOP=1 top_route top_gds
+endif
 
 # SIGN-OFF
 # make signoff runs the ECO's configuration after both levels of the release, and its own checks with theirs.
@@ -187,10 +148,9 @@ $(ECO_CHECKS)/flat_timing.pass: $(call content,$(ECO_FLAT_INPUTS))
 	  > $(ECO_CHECKS)/flat_timing.txt; status=$$?; cat $(ECO_CHECKS)/flat_timing.txt; exit $$status
 	touch $@
 
-# The top's floorplan is the release's, since the ECO starts from its routed database.
 ECO_TARGET_INPUTS = --slice-def $(FLOW_BUILD)/hpt_slice/6_final.def \
   --slice-floorplan $(FLOW_BUILD)/hpt_slice/2_1_floorplan.def --slice-settings flow/hpt_slice/settings.tcl \
-  --top-def $(ECO_FLOW)/6_final.def --top-floorplan $(ECO_START)/2_1_floorplan.def \
+  --top-def $(ECO_FLOW)/6_final.def --top-floorplan $(ECO_FLOW)/2_1_floorplan.def \
   --top-settings flow/hpt_top/settings.tcl --slice-lef $(SLICE_VIEWS)/hpt_slice.lef
 
 $(ECO_CHECKS)/targets.pass: $(call content,$(filter-out --%,$(ECO_TARGET_INPUTS)) scripts/checks/targets.py signoff/pending)
@@ -288,7 +248,7 @@ $(ECO_CHECKS)/slices_bad.pass: $(call content,scripts/checks/eco_slices.py signo
 # make views hands over the ECO's top beside the release's, in $(VIEWS)/hpt_top_eco: its GDS (which holds the
 # release's slice), routed netlist, parasitics from its sign-off run, constraints, abstract and timing views,
 # and the BIST and scan runs of its netlist. The views are written as the release's top views are, from a
-# work folder that holds the ECO's database and the release's floorplan plan.
+# work folder that holds the ECO's database and its floorplan plan.
 ECO_VIEWS := hpt_top_eco
 ECO_VIEW_WORK := $(VIEW_WORK)/hpt_top_eco
 ECO_VIEW_LIST :=
@@ -296,7 +256,7 @@ ECO_VIEW_LIST :=
 # $(call eco_view,VIEW,SOURCE,HOW)
 eco_view = $(eval ECO_VIEW_LIST += $(ECO_VIEWS)/$(1))$(eval $(call view_copy,$(ECO_VIEWS)/$(1),$(2),$(3)))
 
-$(call eco_view,hpt_top.gds,$(ECO_FLOW)/6_final.gds,GDS of the ECO on the routed hpt_top)
+$(call eco_view,hpt_top.gds,$(ECO_FLOW)/6_final.gds,GDS of the ECO's hpt_top)
 $(call eco_view,hpt_top.v,$(ECO_NETLIST),routed netlist of the ECO)
 ECO_VIEW_LIST += $(ECO_VIEWS)/hpt_top.spef
 $(eval $(call view_extraction,$(ECO_VIEWS)/hpt_top.spef,$(ECO_SIGNOFF_RUN),extraction of the ECO's sign-off run))
@@ -305,10 +265,10 @@ $(call eco_view,scan_trace.log,$(ECO_CHECKS)/scan/trace.log,scan chain trace of 
 $(call eco_view,scan_shift.log,$(ECO_CHECKS)/scan/shift.log,scan shift of the ECO's netlist)
 $(ECO_CHECKS)/scan/trace.log $(ECO_CHECKS)/scan/shift.log: $(ECO_CHECKS)/scan/pass
 
-ECO_VIEW_INPUTS := $(ECO_FLOW)/6_final.odb $(ECO_START)/plan.json $(FLOW_DIR)/hpt_top/settings.tcl \
+ECO_VIEW_INPUTS := $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/plan.json $(FLOW_DIR)/hpt_top/settings.tcl \
   $(FLOW_DIR)/scripts/common.tcl
 eco_view_work = rm -rf $(ECO_VIEW_WORK)/$(1) && mkdir -p $(ECO_VIEW_WORK)/$(1) $(VIEW_WORK)/logs $(@D) \
-  && cp $(ECO_FLOW)/6_final.odb $(ECO_START)/plan.json $(ECO_VIEW_WORK)/$(1)/
+  && cp $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/plan.json $(ECO_VIEW_WORK)/$(1)/
 
 ECO_VIEW_LIST += $(ECO_VIEWS)/hpt_top.lef
 $(eval $(call view_entry,$(ECO_VIEWS)/hpt_top.lef,$(ECO_FLOW)/6_final.odb,abstract of the ECO's layout with M6 open over the reserved bands))
@@ -395,28 +355,6 @@ $(VIEWS)/MANIFEST: $(call content,$(addprefix $(VIEWS)/,$(ECO_VIEW_LIST)))
 
 .PHONY: eco_views
 eco_views: $(addprefix $(VIEWS)/,$(ECO_VIEW_LIST))
-
-# PATHS THROUGH THE CHANGE
-# The worst setup and hold paths of the ECO's run that end at a changed or new register of the cone report or
-# pass a cell that the ECO added, and the top's worst slack of both runs in every mode and corner. Like make
-# worst_paths it judges no slack, but stops when an input is missing, a listed register is not in the ECO's
-# netlist or no timed path runs through the change.
-ECO_PATHS := $(ECO_BUILD)/paths
-ECO_PATHS_JOBS ?= 3
-ECO_PATHS_INPUTS = scripts/checks/eco_paths.py scripts/checks/eco_paths.tcl scripts/checks/worst_paths.py \
-  scripts/checks/flat_timing.py $(wildcard $(ECO_CONES)/cones.txt $(ECO_START_RUN)/report.json \
-  $(addprefix $(ECO_SIGNOFF_RUN)/,report.json layout/final.v parasitics/SS.spef parasitics/FF.spef)) \
-  $(wildcard constraints/hpt_top*.sdc)
-
-.PHONY: eco_paths
-eco_paths: $(ECO_PATHS)/summary.txt
-	cat $<
-
-$(ECO_PATHS)/summary.txt: $(call content,$(ECO_PATHS_INPUTS))
-	rm -f $@ && mkdir -p $(ECO_PATHS)
-	taskset -c $(PNR_CPUS) python3 scripts/checks/eco_paths.py --eco-run $(ECO_SIGNOFF_RUN) --start-run $(ECO_START_RUN) \
-	  --cones $(ECO_CONES)/cones.txt --prefix $(ECO_PREFIX) --slice-views $(SLICE_VIEWS) --platform $(PLATFORM_DIR) \
-	  --jobs $(ECO_PATHS_JOBS) --out $(ECO_PATHS) > $(ECO_PATHS)/eco_paths.log || { cat $(ECO_PATHS)/eco_paths.log; exit 1; }
 
 # SCAN AND BIST PORT MAP OF THE ECO
 # The new flops join the spine's chains, so release 1.1 has a map of its own, traced on the ECO's netlist

@@ -177,99 +177,10 @@ patch = "tests/faults/transfer_harvest_unmended.patch"
 build = "make eco_src"
 fails = "bench:run/test=harvest_hot,harvest_then_disable"
 
-# FROZEN LAYOUT
-# The ECO starts from the release's routed top, as DEF: sign-off's reader takes no database of the router's
-# newer schema. Ports, pin shapes and order, the die and core, and the place of every start cell stay, but for
-# the cells of the old cones, which the ECO removes. The list is written by make eco_frozen_except from the
-# ECO's change list.
+# FROZEN OUTLINE
+# The 1.0 GHz top is laid out again from synthesis in the die and pins of release 1.0's routed top, so its
+# ports, pin shapes and order, die and core are those of that layout.
 [frozen]
 start = "build/flow/hpt_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "gates and buffers of the release's cones into the 119 endpoints whose next state the patches change, which the ECO copies from the patched netlist and removes once the new cones drive those endpoints"
-# BEGIN REMOVED CELLS
-except = [
-  "_19990_", "_19991_", "_19992_", "_19993_", "_19994_", "_19995_", "_19996_", "_19998_", "_21262_", "_21266_",
-  "_21268_", "_21270_", "_21271_", "_21272_", "_21275_", "_21279_", "_21282_", "_21284_", "_21286_", "_21289_",
-  "_21290_", "_21291_", "_21293_", "_21294_", "_21295_", "_21297_", "_21300_", "_21301_", "_21302_", "_21303_",
-  "_21306_", "_21313_", "_21315_", "_21317_", "_21327_", "_21329_", "_21334_", "_21335_", "_21342_", "_21345_",
-  "_21352_", "_21353_", "_21354_", "_21355_", "_21356_", "_21361_", "_21362_", "_21370_", "_21399_", "_21402_",
-  "_21406_", "_21407_", "_21409_", "_21411_", "_21418_", "_21420_", "_21422_", "_21424_", "_21426_", "_21428_",
-  "_21429_", "_21430_", "_21432_", "_21434_", "_21436_", "_21438_", "_21440_", "_21442_", "_21444_", "_21446_",
-  "_21448_", "_21450_", "_21452_", "_21454_", "_21456_", "_21458_", "_21460_", "_21803_", "_21810_", "_21812_",
-  "_21813_", "_21822_", "_21823_", "_21830_", "_21833_", "_21839_", "_21841_", "_21842_", "_21843_", "_21844_",
-  "_21845_", "_21846_", "_21847_", "_21848_", "_21849_", "_21850_", "_21851_", "_21852_", "_21853_", "_21854_",
-  "_21855_", "_21856_", "_21857_", "_21858_", "_21859_", "_21860_", "_21861_", "_21862_", "_21863_", "_21865_",
-  "_21866_", "_21867_", "_21868_", "_21869_", "_21870_", "_21873_", "_21875_", "_21877_", "_21878_", "_21879_",
-  "_21880_", "_21881_", "_21882_", "_21883_", "_21884_", "_21885_", "_21886_", "_21887_", "_21888_", "_21889_",
-  "_21890_", "_21891_", "_21892_", "_21893_", "_21894_", "_21895_", "_21896_", "_21897_", "_21898_", "_21899_",
-  "_21900_", "_21901_", "_21902_", "_21903_", "_21904_", "_21905_", "_21906_", "_21907_", "_21908_", "_21909_",
-  "_21910_", "_21911_", "_21912_", "_21913_", "_21914_", "_21915_", "_21916_", "_21917_", "_21918_", "_21919_",
-  "_21920_", "_21921_", "_23592_", "_23593_", "_23594_", "_23595_", "_23596_", "_23597_", "_23598_", "_26033_",
-  "_26034_", "_26035_", "_26036_", "_26037_", "_26038_", "_26039_", "_26040_", "_26041_", "_26042_", "_26043_",
-  "_26044_", "_26045_", "_26046_", "_26048_", "_26049_", "_26050_", "_26051_", "_26052_", "_26053_", "_26055_",
-  "_26056_", "_26057_", "_26058_", "_26059_", "_26062_", "_26063_", "_26064_", "_26066_", "_26067_", "_29254_",
-  "_29255_", "_29256_", "_29257_", "_29258_", "_29261_", "_29262_", "_29263_", "_29264_", "_29267_", "_29268_",
-  "_29269_", "_29270_", "_29277_", "_29278_", "_29335_", "_29336_", "_29337_", "_29338_", "_29340_", "_29341_",
-  "_29342_", "_29343_", "_29344_", "_29345_", "_29346_", "_29347_", "_29348_", "_29349_", "_29350_", "_29351_",
-  "_29352_", "_29353_", "_29354_", "_29355_", "_29356_", "_29357_", "_29360_", "_29362_", "_29363_", "_29364_",
-  "_29365_", "_29366_", "_29367_", "_29368_", "_29369_", "_29370_", "_29371_", "_29373_", "_29374_", "_29375_",
-  "_29376_", "_29377_", "_29378_", "_29379_", "_29380_", "_29381_", "_29384_", "_29385_", "_29386_", "_29387_",
-  "_29388_", "_29389_", "_29390_", "_29391_", "_29392_", "_29393_", "_29394_", "_29395_", "_29397_", "_29398_",
-  "_29399_", "_29400_", "_29401_", "_29402_", "_29403_", "_29404_", "_29405_", "_29406_", "_29518_", "_29519_",
-  "_29520_", "_29521_", "_29523_", "_29524_", "_29525_", "_29526_", "_29528_", "_29529_", "_29531_", "_29532_",
-  "_29534_", "_29535_", "_29536_", "_29537_", "_29540_", "_29541_", "_29542_", "_29543_", "_29544_", "_29545_",
-  "_29546_", "_29547_", "_29548_", "_29550_", "_29551_", "_29552_", "_29553_", "_29556_", "_29557_", "_29558_",
-  "_29559_", "_29562_", "_29563_", "_29564_", "_29565_", "_29566_", "_29567_", "_29568_", "_29569_", "_29571_",
-  "_29572_", "_29573_", "_29574_", "_29575_", "_29576_", "_29577_", "_29578_", "_29579_", "_29581_", "_29582_",
-  "_29583_", "_29585_", "_29586_", "_29587_", "_29591_", "_29592_", "_29593_", "_29594_", "_29595_", "_29596_",
-  "_29597_", "_30270_", "_30271_", "_30272_", "_30274_", "_30276_", "_30277_", "_30279_", "_30280_", "_30281_",
-  "_30282_", "_30283_", "_30284_", "_30285_", "_30286_", "_30287_", "_30288_", "_30290_", "_30291_", "_30292_",
-  "_30293_", "_30302_", "_30305_", "_30306_", "_30774_", "_30775_", "_30776_", "_30777_", "_30791_", "_30796_",
-  "rebuffer716", "rebuffer1858", "rebuffer3552", "rebuffer3616", "rebuffer3751", "rebuffer3752", "rebuffer3753", "rebuffer3856", "rebuffer3864", "remap6222",
-  "remap6227", "remap6228", "remap6229", "remap6231", "remap6246", "remap6261", "remap6274", "remap6275", "remap6276", "remap6286",
-  "remap6287", "remap6290", "remap6294", "remap6315", "remap6317", "remap6318", "remap6319", "remap6489", "remap6490", "remap6537",
-  "remap6543", "remap6544", "remap6545", "remap6550", "remap6551", "remap6552", "remap6553", "remap6753", "remap6754", "remap6764",
-  "remap6765", "remap6766", "remap6767", "remap6768", "remap6790", "remap6791", "remap6792", "remap6793", "remap6794", "remap6795",
-  "remap6866", "remap6867", "remap6868", "remap6870", "remap6871", "remap6872", "remap6873", "remap6874", "remap6876", "remap6885",
-  "remap6886", "remap6887", "remap6888", "remap6889", "remap6890", "remap6913", "remap6915", "remap6917", "remap6919", "remap6920",
-  "remap6921", "remap6922", "remap6943", "remap6944", "remap6956", "remap6957", "remap6958", "remap6959", "remap6960", "remap6961",
-  "remap6984", "remap6985", "remap6986", "remap7020", "remap7021", "remap7022", "remap7023", "remap7024", "remap7025", "remap7026",
-  "remap7027", "remap7034", "remap7035", "remap7036", "remap7037", "remap7038", "remap7039", "remap7040", "remap7041", "remap7042",
-  "remap7043", "remap7046", "remap7047", "remap7048", "load_slew7828", "load_slew8252", "load_slew8253", "load_slew8254", "load_slew8379", "load_slew8412",
-  "load_slew8413", "load_slew8803", "load_slew8820", "load_slew8826", "load_slew9054", "load_slew9091", "load_slew9271", "load_slew9278", "load_slew9470", "load_slew9471",
-  "load_slew9492", "load_slew9787", "load_slew9826", "load_slew9827", "load_slew10022", "load_slew10023", "load_slew10043", "load_slew10044", "load_slew10045", "load_slew10274",
-  "load_slew10381", "load_slew10473", "load_slew10474", "load_slew10475", "load_slew10476", "load_slew10477", "load_slew10478", "load_slew10515", "load_slew10567", "load_slew10568",
-  "load_slew10673", "load_slew10674", "load_slew10682", "load_slew10743", "load_slew10749", "load_slew10750", "load_slew10755", "load_slew10821", "load_slew10822", "load_slew10881",
-  "load_slew10882", "load_slew10883", "load_slew10924", "rebuffer11025"
-]
-# END REMOVED CELLS
-
-# GOALS OF THE CHANGE
-# Every start cell is locked while the new cells are legalized, and held with dont_touch while the new logic
-# is repaired, so none moves or changes size.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The copied cones of the three RTL patches hold 634 cells, four of them registers, and the repair of the new
-# logic adds 261 slew buffers on the new nets that run into or over the slices, 49 buffers for setup and one
-# for hold: 945 cells, with 30 more allowed for a repair that ends differently.
-[[goal]]
-figure = "cells_added"
-max = 975
-
-# Exactly the 524 cells of the except list, the top's gates and buffers that feed only the changed endpoints.
-[[goal]]
-figure = "cells_removed"
-max = 524
-
-# The ECO takes out the wires of the 1,511 start nets whose pins the edit changed and of the new cells' nets,
-# and the router also moves neighbours: sign-off counts 2,111 nets whose wires differ from the start's, and
-# about 3% more are allowed.
-[[goal]]
-figure = "nets_rerouted"
-max = 2175
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.0 GHz top with the stray-response fix and the spine mends is implemented again from synthesis in the die and pins of release 1.0's top"
