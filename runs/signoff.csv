@@ -28,7 +28,7 @@ hpt_slice_8800,bench_harvest_refresh_cycles,356
 hpt_slice_8800,bench_harvest_stream_cycles,1149
 hpt_slice_8800,bench_outstanding_at_latency_200,103
 hpt_slice_8800,bench_outstanding_at_latency_64,35
-hpt_slice_8800,bench_tail_to_aw_ns,24
+hpt_slice_8800,bench_tail_to_aw_ns,12.3
 hpt_slice_8800,bench_tracked_lines_per_cycle,4
 hpt_slice_8800,cell_area_um2,1848.31
 hpt_slice_8800,core_area_um2,5571.31
@@ -73,19 +73,19 @@ hpt_top_8800,bench_harvest_stream_cycles,1149
 hpt_top_8800,bench_harvest_then_disable_refused,0
 hpt_top_8800,bench_outstanding_at_latency_200,103
 hpt_top_8800,bench_outstanding_at_latency_64,35
-hpt_top_8800,bench_tail_to_aw_ns,24
+hpt_top_8800,bench_tail_to_aw_ns,12.3
 hpt_top_8800,bench_tracked_lines_per_cycle,4
-hpt_top_8800,bench_w_beats_per_cycle_rate_2,1
-hpt_top_8800,bench_w_beats_per_cycle_rate_3,1
-hpt_top_8800,bench_w_beats_per_cycle_stall_100,0.999
+hpt_top_8800,bench_w_beats_per_cycle_rate_2,1.004
+hpt_top_8800,bench_w_beats_per_cycle_rate_3,1.002
+hpt_top_8800,bench_w_beats_per_cycle_stall_100,1
 hpt_top_8800,bench_w_beats_per_cycle_stall_130,1
-hpt_top_8800,bench_w_beats_per_cycle_stall_132,0.999
+hpt_top_8800,bench_w_beats_per_cycle_stall_132,1
 hpt_top_8800,bench_w_beats_per_cycle_stall_134,1
-hpt_top_8800,bench_w_drain_cycles_rate_2,255
-hpt_top_8800,bench_w_drain_cycles_rate_3,481
-hpt_top_8800,bench_w_drain_cycles_stall_100,103
+hpt_top_8800,bench_w_drain_cycles_rate_2,254
+hpt_top_8800,bench_w_drain_cycles_rate_3,480
+hpt_top_8800,bench_w_drain_cycles_stall_100,102
 hpt_top_8800,bench_w_drain_cycles_stall_130,132
-hpt_top_8800,bench_w_drain_cycles_stall_132,135
+hpt_top_8800,bench_w_drain_cycles_stall_132,134
 hpt_top_8800,bench_w_drain_cycles_stall_134,136
 hpt_top_8800,bench_w_dropped_rate_2,0
 hpt_top_8800,bench_w_dropped_rate_3,0
@@ -99,19 +99,24 @@ hpt_top_8800,bench_w_gaps_stall_100,0
 hpt_top_8800,bench_w_gaps_stall_130,0
 hpt_top_8800,bench_w_gaps_stall_132,0
 hpt_top_8800,bench_w_gaps_stall_134,0
-hpt_top_8800,cell_area_um2,3529.45
+hpt_top_8800,bench_w_repeat_drain_cycles,117
+hpt_top_8800,bench_w_repeat_dropped,0
+hpt_top_8800,bench_w_repeat_examined_cycles,1966
+hpt_top_8800,bench_w_repeat_gaps,0
+hpt_top_8800,bench_w_repeat_stalls,53
+hpt_top_8800,cell_area_um2,3471.75
 hpt_top_8800,core_area_um2,12021.8
 hpt_top_8800,die_area_um2,36756.9
 hpt_top_8800,excepted_endpoints,1639
 hpt_top_8800,exceptions,16
-hpt_top_8800,hold_slack_ns,0.009706
+hpt_top_8800,hold_slack_ns,0.009466
 hpt_top_8800,max_delays_ns,4.909
 hpt_top_8800,period_ns,0.909
-hpt_top_8800,power_mw,251.186
-hpt_top_8800,setup_slack_ns,0.074107
-hpt_top_8800,synth_cells,17453
-hpt_top_8800,timed_endpoints,28638
-hpt_top_8800,wire_length_um,227390
+hpt_top_8800,power_mw,251.116
+hpt_top_8800,setup_slack_ns,0.07445
+hpt_top_8800,synth_cells,17285
+hpt_top_8800,timed_endpoints,28608
+hpt_top_8800,wire_length_um,214700
 hpt_top_eco,bench_bist_cycles,7699
 hpt_top_eco,bench_cycles,6360
 hpt_top_eco,bench_harvest_random_cycles,1708
@@ -122,17 +127,17 @@ hpt_top_eco,bench_outstanding_at_latency_200,103
 hpt_top_eco,bench_outstanding_at_latency_64,35
 hpt_top_eco,bench_tail_to_aw_ns,20.1
 hpt_top_eco,bench_tracked_lines_per_cycle,4
-hpt_top_eco,bench_w_beats_per_cycle_rate_2,1
-hpt_top_eco,bench_w_beats_per_cycle_rate_3,1
-hpt_top_eco,bench_w_beats_per_cycle_stall_100,0.999
+hpt_top_eco,bench_w_beats_per_cycle_rate_2,1.004
+hpt_top_eco,bench_w_beats_per_cycle_rate_3,1.002
+hpt_top_eco,bench_w_beats_per_cycle_stall_100,1
 hpt_top_eco,bench_w_beats_per_cycle_stall_130,1
-hpt_top_eco,bench_w_beats_per_cycle_stall_132,0.999
+hpt_top_eco,bench_w_beats_per_cycle_stall_132,1
 hpt_top_eco,bench_w_beats_per_cycle_stall_134,1
-hpt_top_eco,bench_w_drain_cycles_rate_2,255
-hpt_top_eco,bench_w_drain_cycles_rate_3,481
-hpt_top_eco,bench_w_drain_cycles_stall_100,103
+hpt_top_eco,bench_w_drain_cycles_rate_2,254
+hpt_top_eco,bench_w_drain_cycles_rate_3,480
+hpt_top_eco,bench_w_drain_cycles_stall_100,102
 hpt_top_eco,bench_w_drain_cycles_stall_130,132
-hpt_top_eco,bench_w_drain_cycles_stall_132,135
+hpt_top_eco,bench_w_drain_cycles_stall_132,134
 hpt_top_eco,bench_w_drain_cycles_stall_134,136
 hpt_top_eco,bench_w_dropped_rate_2,0
 hpt_top_eco,bench_w_dropped_rate_3,0
@@ -146,19 +151,24 @@ hpt_top_eco,bench_w_gaps_stall_100,0
 hpt_top_eco,bench_w_gaps_stall_130,0
 hpt_top_eco,bench_w_gaps_stall_132,0
 hpt_top_eco,bench_w_gaps_stall_134,0
-hpt_top_eco,cell_area_um2,3512.56
+hpt_top_eco,bench_w_repeat_drain_cycles,117
+hpt_top_eco,bench_w_repeat_dropped,0
+hpt_top_eco,bench_w_repeat_examined_cycles,1966
+hpt_top_eco,bench_w_repeat_gaps,0
+hpt_top_eco,bench_w_repeat_stalls,53
+hpt_top_eco,cell_area_um2,3496.4
 hpt_top_eco,core_area_um2,12021.8
 hpt_top_eco,die_area_um2,36756.9
 hpt_top_eco,excepted_endpoints,1639
 hpt_top_eco,exceptions,16
-hpt_top_eco,hold_slack_ns,0.010006
+hpt_top_eco,hold_slack_ns,0.010499
 hpt_top_eco,max_delays_ns,5
 hpt_top_eco,period_ns,1
-hpt_top_eco,power_mw,228.509
-hpt_top_eco,setup_slack_ns,0.064893
-hpt_top_eco,synth_cells,17257
-hpt_top_eco,timed_endpoints,28638
-hpt_top_eco,wire_length_um,218393
+hpt_top_eco,power_mw,228.373
+hpt_top_eco,setup_slack_ns,0.106204
+hpt_top_eco,synth_cells,17276
+hpt_top_eco,timed_endpoints,28608
+hpt_top_eco,wire_length_um,218602
 hpt_top_s256,bench_bist_cycles,15379
 hpt_top_s256,bench_cycles,6360
 hpt_top_s256,bench_harvest_random_cycles,1708
@@ -170,17 +180,17 @@ hpt_top_s256,bench_outstanding_at_latency_64,35
 hpt_top_s256,bench_stall_before_drop_cycles,545
 hpt_top_s256,bench_tail_to_aw_ns,24.1
 hpt_top_s256,bench_tracked_lines_per_cycle,4
-hpt_top_s256,bench_w_beats_per_cycle_rate_2,1
+hpt_top_s256,bench_w_beats_per_cycle_rate_2,1.001
 hpt_top_s256,bench_w_beats_per_cycle_rate_3,1
-hpt_top_s256,bench_w_beats_per_cycle_stall_484,0.999
+hpt_top_s256,bench_w_beats_per_cycle_stall_484,1
 hpt_top_s256,bench_w_beats_per_cycle_stall_514,1
-hpt_top_s256,bench_w_beats_per_cycle_stall_516,0.999
+hpt_top_s256,bench_w_beats_per_cycle_stall_516,1
 hpt_top_s256,bench_w_beats_per_cycle_stall_518,1
-hpt_top_s256,bench_w_drain_cycles_rate_2,1023
-hpt_top_s256,bench_w_drain_cycles_rate_3,2017
-hpt_top_s256,bench_w_drain_cycles_stall_484,487
+hpt_top_s256,bench_w_drain_cycles_rate_2,1022
+hpt_top_s256,bench_w_drain_cycles_rate_3,2016
+hpt_top_s256,bench_w_drain_cycles_stall_484,486
 hpt_top_s256,bench_w_drain_cycles_stall_514,516
-hpt_top_s256,bench_w_drain_cycles_stall_516,519
+hpt_top_s256,bench_w_drain_cycles_stall_516,518
 hpt_top_s256,bench_w_drain_cycles_stall_518,520
 hpt_top_s256,bench_w_dropped_rate_2,0
 hpt_top_s256,bench_w_dropped_rate_3,0
@@ -194,16 +204,21 @@ hpt_top_s256,bench_w_gaps_stall_484,0
 hpt_top_s256,bench_w_gaps_stall_514,0
 hpt_top_s256,bench_w_gaps_stall_516,0
 hpt_top_s256,bench_w_gaps_stall_518,0
-hpt_top_s256,cell_area_um2,3523.05
+hpt_top_s256,bench_w_repeat_drain_cycles,373
+hpt_top_s256,bench_w_repeat_dropped,0
+hpt_top_s256,bench_w_repeat_examined_cycles,6062
+hpt_top_s256,bench_w_repeat_gaps,0
+hpt_top_s256,bench_w_repeat_stalls,181
+hpt_top_s256,cell_area_um2,3520.37
 hpt_top_s256,core_area_um2,14517.6
 hpt_top_s256,die_area_um2,39267.4
 hpt_top_s256,excepted_endpoints,1639
 hpt_top_s256,exceptions,16
-hpt_top_s256,hold_slack_ns,0.011429
+hpt_top_s256,hold_slack_ns,0.010751
 hpt_top_s256,max_delays_ns,5
 hpt_top_s256,period_ns,1
-hpt_top_s256,power_mw,251.213
-hpt_top_s256,setup_slack_ns,0.121972
-hpt_top_s256,synth_cells,17377
-hpt_top_s256,timed_endpoints,28764
-hpt_top_s256,wire_length_um,228541
+hpt_top_s256,power_mw,251.303
+hpt_top_s256,setup_slack_ns,0.123035
+hpt_top_s256,synth_cells,17434
+hpt_top_s256,timed_endpoints,28734
+hpt_top_s256,wire_length_um,227600
