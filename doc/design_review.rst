@@ -26,9 +26,9 @@ Rows 20 to 23 come from a review of the same kind before derivative S256, a
 top with a staging buffer of 256 lines around the released slice (plan,
 section S256). Its minor notes follow the table.
 
-Rows W1 and W2 are the faults at the ports of ``hpt_top`` that release 1.3.1
-mends in the 1.0 GHz top with the stray-response ECO, in speed grade 8800 and
-in S256. The slice is not involved.
+Rows W1 and W2 are the faults at the ports of ``hpt_top`` that releases
+1.3.1 and 1.3.2 mend in the 1.0 GHz top with the stray-response ECO, in speed
+grade 8800 and in S256. The slice is not involved.
 
 Bench runs are named by their test (``+test=`` of the testbench). Layout runs
 are named by their make target (slice_place, slice_cts, slice_route,
@@ -579,19 +579,27 @@ yet is listed as open.
        steady rate under a beat a cycle), every read meets a write and W runs
        at the packer's rate: two beats in three cycles after a 132-cycle stall
        at four records a cycle, with 960 writes dropped, and a backlog that
-       never drains at two or three records a cycle.
+       never drains at two or three records a cycle. With reads allowed one
+       beat ahead of W, a read that reaches a full collar register in a
+       stall is dropped and read again, and W leaves up to two ready cycles
+       empty after each stall: 53 two-cycle stalls every 32 cycles at four
+       records a cycle leave 104 and drop 252 writes.
      - serious
-     - Reads go in line order, but both RAMs can start one in the same cycle,
-       and a read can start one beat ahead of W where, with W ready, the beat
-       before it in its RAM leaves the collar register in time (plan, section
-       Staging buffer). ``eco/w_beats.rtl.patch``, no flop added.
+     - Reads go in line order, and both RAMs can start one in the same
+       cycle. A beat waits in its RAM's output until its collar register
+       takes it, and a read starts only if the output that it overwrites is
+       free by then whatever W does, so a W stall loses no beat and nothing
+       is read twice (plan, section Staging buffer).
+       ``eco/w_beats.rtl.patch`` and ``eco/w_stall.rtl.patch``; the spine
+       counts 4,193 flops, five fewer than before the second patch.
      - The stall run with ``+w_after_stall`` in the ECO's, the grade's and
-       S256's benches: one beat a cycle after stalls of 100 to 134 cycles
-       (484 to 518 in S256) but for the one re-read in the first three
-       cycles, no write dropped, and the backlog drained within the plan's
-       B / (4 - R) and 16 cycles at four, two and three records a cycle.
-       Sign-off's fault ``w_beats_unmended`` leaves the patch out and the
-       run fails.
+       S256's benches: a beat in every ready cycle while an issued line
+       waits, from the end of each stall, after stalls of 100 to 134 cycles
+       (484 to 518 in S256) and after 53 two-cycle stalls every 32 cycles
+       at four records a cycle (181 in S256), no write dropped, and the
+       backlog drained within the plan's B / (4 - R) and 16 cycles at four,
+       two and three records a cycle. Sign-off's faults ``w_beats_unmended``
+       and ``w_stall_unmended`` leave the patches out and the run fails.
    * - W2
      - ``HPT_CTRL`` = 0x3 and then 0x0 one to five ring cycles apart reach
        the clk side in one transfer. The copies take enable 0 at the update,

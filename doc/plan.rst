@@ -335,22 +335,24 @@ between the RAMs and so do the writer's reads. A write beats a read to the same
 RAM, since the line register moves on, and the read waits. A line is freed when
 its last beat is accepted on W.
 
-Reads go in line order, but both RAMs can start one in the same cycle, and a
-read can start one beat ahead of W. A read starts only when, with W ready from
-then on, the beat before it in its RAM leaves the collar register by the time
-its data arrives: with up to two beats unsent, with three if the oldest is held
-or arriving, and with four if the two oldest are. A RAM takes at most one write
-in two cycles (four records complete at most one beat), so a read that waited
-for a write catches up before its beat is due, and W carries a beat in every
+Reads go in line order, but both RAMs can start one in the same cycle. A beat
+stays in its RAM's output until its collar register takes it, since a write
+leaves a RAM's read data as it was. A read starts only if the output that it
+overwrites at the end of the next cycle is empty by then, or its collar
+register is free then, whatever W does in between. No beat is ever read twice
+or lost. At full rate a read starts two cycles before its collar register
+frees and may wait one cycle for a write. A RAM takes at most one write in two
+cycles (four records complete at most one beat), so W carries a beat in every
 ready cycle while issued lines wait, whatever the packer's rate. The exception
 is a harvest's pad, which writes both beats in one cycle and can leave one
 ready cycle empty.
 
 There is no W register or skid. W data comes from the two collar registers
-through a 2:1 mux. After a W stall, a read whose collar register still holds
-the unaccepted beat is dropped and issued again, which costs nothing at full
-rate, but under an irregular ``axi_wready`` some ready cycles carry no beat
-while a read is repeated. The AXI inputs
+through a 2:1 mux. A W stall leaves the two oldest beats in the collar
+registers and the next two in the RAM outputs, so W sends a beat in every
+ready cycle from the end of the stall, and the read of the fifth beat starts
+in the first cycle in which W is ready again. ``axi_wready`` reaches the
+collar enables and the read grants in the same cycle. The other AXI inputs
 enable output registers only, and B responses are registered on entry.
 
 AXI writer
@@ -397,14 +399,17 @@ seventh need only a zero test). A flop records that none is due, and the
 registered response that follows is dropped. Only the responses taken move the outstanding count,
 ``REC_HEAD``, ``axi_error``, the lost lines and the closing line's count. A
 second flop holds stray_response, which crosses as the top bit of the status
-bundle into one more bank copy. The ECO adds four flops in all, and the
-synthesis of the patched RTL by the release's rule counts 4,198 in the spine.
+bundle into one more bank copy. The patch adds four flops in all.
 
-Release 1.3.1 adds two patches to the same ECO: ``eco/w_beats.rtl.patch`` for
-the read order of section Staging buffer, and ``eco/transfer_harvest.rtl.patch``
-for the command pulses of section Register ring stop and crossings. Neither adds a flop, and the
-spine still counts 4,198. The speed grade and S256 take both with the ECO's
-sources.
+Releases 1.3.1 and 1.3.2 add three patches to the same sources:
+``eco/w_beats.rtl.patch`` and ``eco/w_stall.rtl.patch`` for the read order of
+section Staging buffer, and ``eco/transfer_harvest.rtl.patch`` for the command
+pulses of section Register ring stop and crossings. The synthesis of the
+patched RTL by the release's rule counts 4,193 flops in the spine. The second
+staging patch changes the load enable of all 512 collar flops, so from release
+1.3.2 the 1.0 GHz top with these sources is laid out again from synthesis in
+release 1.0's die and pins, not changed on the routed database. The speed
+grade and S256 take every patch with the ECO's sources.
 
 Control
 ~~~~~~~
