@@ -21,8 +21,10 @@ DOC_IMAGES       := doc/images/s256
 
 grade_settings_hpt_top := $(CURDIR)/flow/hpt_top/s256.tcl
 
-# The top's pins keep the 1.0 GHz top's edges, groups and order, spread over the wider spine.
+# The top's pins keep the 1.0 GHz top's edges, groups and order, spread over the wider spine, and the
+# buffer on each input pin is placed at its pin.
 script_2_2_pins = $(if $(filter hpt_top,$(1)),hpt_top/s256_pins.tcl,$(1)/pins.tcl)
+script_3_3_detail_place = $(if $(filter hpt_top,$(1)),hpt_top/s256_detail_place.tcl,scripts/detail_place.tcl)
 grade_env_hpt_top    := FROZEN_PINS_DEF=build/flow/hpt_top/6_final.def FROZEN_PLAN=build/flow/hpt_top/plan.json
 grade_inputs_hpt_top := build/flow/hpt_top/6_final.def build/flow/hpt_top/plan.json
 
