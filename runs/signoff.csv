@@ -209,16 +209,16 @@ hpt_top_s256,bench_w_repeat_dropped,0
 hpt_top_s256,bench_w_repeat_examined_cycles,6062
 hpt_top_s256,bench_w_repeat_gaps,0
 hpt_top_s256,bench_w_repeat_stalls,181
-hpt_top_s256,cell_area_um2,3520.37
+hpt_top_s256,cell_area_um2,3573.69
 hpt_top_s256,core_area_um2,14517.6
 hpt_top_s256,die_area_um2,39267.4
 hpt_top_s256,excepted_endpoints,1639
 hpt_top_s256,exceptions,16
-hpt_top_s256,hold_slack_ns,0.010751
+hpt_top_s256,hold_slack_ns,0.010207
 hpt_top_s256,max_delays_ns,5
 hpt_top_s256,period_ns,1
-hpt_top_s256,power_mw,251.303
-hpt_top_s256,setup_slack_ns,0.123035
+hpt_top_s256,power_mw,251.293
+hpt_top_s256,setup_slack_ns,0.124399
 hpt_top_s256,synth_cells,17434
 hpt_top_s256,timed_endpoints,28734
-hpt_top_s256,wire_length_um,227600
+hpt_top_s256,wire_length_um,229030
