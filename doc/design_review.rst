@@ -660,15 +660,15 @@ yet is listed as open.
        third of the area beside the RAMs.
      - serious
      - S256's spine is sized by the cells' density beside the RAM column,
-       about the base's (33.2%), which comes to about 58% of the spine with
+       about the base's (33%), which comes to about 58% of the spine with
        the RAMs counted at the base's cell area. The settings give the reason
        (plan, section S256).
      - S256's floorplan step under the settings of ``flow/hpt_top/s256.tcl``
-       (spine 80.784 um, 33.0% beside the RAMs with release 1.3.1's logic,
+       (spine 80.784 um, 32.9% beside the RAMs with release 1.3.2's logic,
        die 39,267 um2) and its placement and global route (S256 layout runs):
        after the pins moved off the RAM column, global route overflow of 1
-       track in release 1.3 and 4 tracks with release 1.3.1's logic, and 0
-       route markers in both.
+       track in release 1.3 and 6 tracks in release 1.3.2, and 0 route
+       markers in both.
    * - 23
      - The wider line pointers, RAM addresses and BIST counter bring the
        spine over the limit of 4,200 flops a level. The review estimated
@@ -678,8 +678,8 @@ yet is listed as open.
      - S256's spine may hold 4,240 flops, four chains of at most 1,060, 40
        under the 1,100 of the targets. Synthesis's flop check takes that
        limit for S256.
-     - Synthesis gives the spine 4,217 flops, and the stitch 4,213 in four
-       chains of 1,051 to 1,054 (S256 layout runs). The scan shift simulation
+     - Synthesis gives the spine 4,212 flops, and the stitch 4,208 in four
+       chains of 1,052 (S256 layout runs). The scan shift simulation
        of S256's routed netlist shifts all 20 chains (make VARIANT=s256
        scan_shift).
 

@@ -1058,10 +1058,11 @@ by ``make VARIANT=s256``, and its derivations are in the Fagersta-HPT plan,
 section S256. Sections Clocks and resets, Port budgets and Reserved M6 tracks
 hold for S256 as written, with the east slices' bands moved as below.
 
-We read the outline and pins from S256's routed DEF (SHA-256 714edaa7e313),
-built in the working build of commit b655e67 and unchanged since. The power,
-drop and timing figures come from S256's whole sign-off run with ``--record``
-on that layout (S256 layout runs), and the view figures from the hand-off
+We read the outline and pins from S256's routed DEF of release 1.3.2
+(SHA-256 ee70e05f1c01), built in the working build of commit 651cb2b, whose
+die, pins and slice places are those of release 1.3. The power, drop and
+timing figures come from S256's whole sign-off run with ``--record`` on that
+layout (run record Release 1.3.2), and the view figures from the hand-off
 views built on that run.
 
 Outline and pins

@@ -2046,10 +2046,9 @@ third of the area beside its RAMs. S256's spine is instead sized by the cells'
 density beside the RAM column. On release 1.2.1's netlist the 1.0 GHz top's
 floorplan step gives 49.80% of its spine (66.96 x 184.14 um, 12,330 um2) with
 scan flops and growth. Less its RAMs (3,112 um2), the cells take 3,028 um2 of
-the 9,218 um2 beside them, or 32.9%. S256 takes 33.2%, so its spine width in
-um is (cells / 0.332 + 5,586) / 184.14, rounded up to eight sites (0.432 um),
-and the die follows from it. At 33% the mended staging and command logic of
-release 1.3.1 would round the spine up by eight sites.
+the 9,218 um2 beside them, or 32.9%. S256 takes 33%, so its spine width in um
+is (cells / 0.33 + 5,586) / 184.14, rounded up to eight sites (0.432 um), and
+the die follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -2060,8 +2059,8 @@ release 1.3.1 would round the spine up by eight sites.
      - S256 at the die limit
    * - cells with scan flops and growth (um2)
      - 3,028
-     - 3,068
-     - 3,586
+     - 3,054
+     - 3,564
    * - staging RAMs (um2)
      - 3,112
      - 5,586
@@ -2072,11 +2071,11 @@ release 1.3.1 would round the spine up by eight sites.
      - 88.992
    * - cell density beside the RAMs
      - 32.9%
+     - 32.9%
      - 33.0%
-     - 33.2%
    * - spine utilization with the RAMs
      - 49.8%
-     - 58.2%
+     - 58.1%
      - 56.0%
    * - east slices' x origin (um)
      - 133.92
@@ -2092,9 +2091,9 @@ release 1.3.1 would round the spine up by eight sites.
      - 40,788
 
 S256's column is the floorplan step's figures from S256's synthesized netlist
-(cells 2,482 um2, 2,789 um2 with scan flops). The limit of 40,800 um2 allows a
+(cells 2,470 um2, 2,777 um2 with scan flops). The limit of 40,800 um2 allows a
 die of up to 220.3 um, and so a spine of up to 88.992 um, which holds cells of
-up to 3,586 um2 at 33.2%, 17% over S256's. S256's sign-off checks the die
+up to 3,564 um2 at 33%, 17% over S256's. S256's sign-off checks the die
 against the limit.
 
 Top pins keep their edges, groups and order. Each pin keeps the edge, layer
@@ -2106,7 +2105,10 @@ stretched the 1.0 GHz pin places over the whole spine and its global route
 ended with 77 tracks of overflow on 71 edges, nearly all in the south strip
 under the column. The pins are therefore laid along the two logic columns
 only (21.76 um each), at the 1.0 GHz top's spacing of two tracks on each
-layer, which left one track of overflow.
+layer, which left one track of overflow. A pin can then stand 50 um from the
+logic that it feeds, so the buffer on each input pin is placed at its pin
+after detailed placement, and the long wire runs behind it, where the top's
+timing view holds it, not on the pin's net, which the view lumps.
 
 RAM power and IR drop in S256
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

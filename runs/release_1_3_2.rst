@@ -93,8 +93,15 @@ register); their mends were not kept, since the edit no longer runs.
   +9.5 ps (+9.7 ps).
 * S256: laid out again. At release 1.3.1's 33.2% density the smaller logic
   gave an 80.352 um spine, so the density went back to 33%, which keeps the
-  80.784 um spine and the die of 212.004 x 185.22 um. Setup +123.0 ps (was
-  +122.0 ps), hold +10.8 ps (+11.4 ps).
+  80.784 um spine and the die of 212.004 x 185.22 um. The first layout passed
+  sign-off (setup +123.0 ps, hold +10.8 ps) but failed the view check of
+  ``make views`` at ``snoop2_addr[5]`` and ``snoop3_addr[22]`` at SS and TT
+  (up to 4.08 ps against 4.0 ps): their pins stand on the west logic column
+  and their first buffer 57 um away, and the view lumps the pin's net. The
+  buffer on each input pin is now placed at its pin after detailed placement
+  (``flow/hpt_top/s256_detail_place.tcl``, 209 buffers), and the longest input
+  pin net is 3.9 um. Setup +124.4 ps (release 1.3.1 +122.0 ps), hold +10.2 ps
+  (+11.4 ps), global route overflow 6 tracks, no route marker.
 
 These figures come from sign-off runs with ``--record`` in the working build
 (figures in ``runs/signoff.csv``), as sign-off refuses ``--release`` with
