@@ -1218,8 +1218,8 @@ constraints, on S256's netlist and extraction with the released slice's
 timing views. Every one of the 666 ports agreed to 0.00 ps, and each file's
 worst slacks were within 0.01 ps of the sign-off run's. Both bad cases failed
 at S256's top. The functional file at SS with ``snoop0_valid`` 5 ps later
-moved that port's setup slack by 5.47 ps, and the checkout's BIST file was
-refused. An SS file read at TT or FF moves port slacks by up to 0.38 ps.
+moved that port's setup slack by 4.44 ps, and the checkout's BIST file was
+refused. An SS file read at TT or FF moves port slacks by up to 1.34 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1228,30 +1228,31 @@ refused. An SS file read at TT or FF moves port slacks by up to 0.38 ps.
      - Setup at SS, TT, FF (ps)
      - Hold at SS, TT, FF (ps)
    * - func and bist
-     - 129.26, 226.88, 272.84
-     - 33.93, 17.58, 10.36
+     - 124.40, 228.65, 277.36
+     - 26.40, 17.29, 10.21
    * - shift
-     - 4860.33, 4897.48, 4917.73
-     - 33.93, 17.58, 10.36
+     - 4873.86, 4906.28, 4923.98
+     - 26.40, 17.29, 10.21
 
 The view check of section Timing views against the layout ran on S256 with
 the release's tolerance of 4.0 ps. It compared S256's top views with S256's
 flat timing at SS, TT and FF, and the released slice's views with flat timing
 of S256's top in func, bist and shift at SS and FF. All 13,573 figures were
-within the tolerance. The largest difference was 3.94 ps at S256's top
-(``ring_out_data`` at TT), and 2.00 ps at a slice pin. The bad case, the
+within the tolerance. The largest difference was 3.66 ps at S256's top
+(``ring_out_data`` at TT), and 2.02 ps at a slice pin. The bad case, the
 slice's ``link_credit`` and the top's ``axi_awready`` moved by 10 ps at SS,
 failed at those pins alone.
 
-Note that every ``ring_clk`` port reads 2.0 to 3.9 ps later in S256's views
+Note that every ``ring_clk`` port reads 2.4 to 3.7 ps later in S256's views
 than in its layout, where the 1.0 GHz tops' ring ports read within 1.0 ps.
 The offset is alike at inputs and outputs, as a later clock in the view would
 make it. We take it for the lumped pin, which was not traced further. S256's
 ``ring_clk`` pin stands at x = 86.8 um, and its net to the first clock buffer
-holds 13.6 fF behind 1.29 kohm, against 3.1 fF on the 1.0 GHz top. That is
+holds 12.5 fF behind 1.27 kohm, against 3.1 fF on the 1.0 GHz top. That is
 more than the 9 fF from which section Timing views against the layout derives
-the 3 ps allowance for a lumped pin, and the check passes with 0.06 ps to
-spare. A chip flow that times S256 by its Liberty should allow about 4 ps at
+the 3 ps allowance for a lumped pin, and the check passes with 0.34 ps to
+spare. The inputs' own pin nets are short, since the buffer on each input pin
+stands at its pin. A chip flow that times S256 by its Liberty should allow about 4 ps at
 the ring ports.
 
 .. include:: generated/port_map_s256.rst
