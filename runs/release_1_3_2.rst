@@ -106,3 +106,80 @@ register); their mends were not kept, since the edit no longer runs.
 These figures come from sign-off runs with ``--record`` in the working build
 (figures in ``runs/signoff.csv``), as sign-off refuses ``--release`` with
 ``--record``.
+
+Own checks and views in the working build
+-----------------------------------------
+
+``make eco_checks``, ``make GRADE=8800 grade_own_checks`` and ``make
+VARIANT=s256 variant_own_checks`` exited 0 on these layouts, every bad case
+failing, and ``make views`` at commit 36c7592 exited 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Flat timing setup, hold (ps)
+     - Least budget spare (ps)
+     - View check, largest difference (ps)
+   * - ``hpt_top_eco``
+     - +77.31, +9.28
+     - 22.77 (``u_slice0/snoop_addr[14]`` least input)
+     - 3.25 (``snoop2_addr`` at TT), 20,680 figures with the 1.0 GHz top
+   * - ``hpt_top_8800``
+     - +44.58, +10.00 (+2.20 in shift, ``rst_n`` removal)
+     - 21.42 (``u_slice1/bist_fail[0]`` least output)
+     - 2.77, 13,573 figures
+   * - ``hpt_top_s256``
+     - +77.31, +9.27
+     - 9.02 (``u_slice0/link_credit`` least input at FF)
+     - 3.66 (``ring_out_data`` at TT), 13,573 figures
+
+The handed-off constraints of all three agreed with the checkout's to
+0.00 ps at every port. Spine flops: 4,193 at the ECO and the grade, 4,212 at
+S256. SLVT shares of the tops: ECO 9.5%, grade 14.5%, S256 5.3%; longest
+chains 1,048, 1,048 and 1,052. Mutants 29 of 30 and 19 of 20 and coverage
+99.65% of lines and 99.22% of branches at all three. The scan and BIST port
+maps of the three tops were generated again (``doc/generated``).
+
+
+Release run
+-----------
+
+From a clean clone of 5953bb0 with the lock's folder beside it, ``build`` an
+empty link under ``/var/cache``, threads pinned::
+
+  make signoff NUM_CORES=8 PNR_CPUS=0-14 SYNTH_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--release
+
+``make signoff`` exited 0 after 7,699 s. SIGNOFF PASS with the release bars
+for all six configurations, ``signoff/pending`` empty, the record check
+passing against the recorded figures and the faults check catching every
+fault. Every own check passed and every bad case failed::
+
+  hpt_slice: SIGNOFF PASS (release bars)        29 passed
+  hpt_top: SIGNOFF PASS (release bars)          30 passed
+  hpt_top_eco: SIGNOFF PASS (release bars)      32 passed
+  hpt_slice_8800: SIGNOFF PASS (release bars)   30 passed
+  hpt_top_8800: SIGNOFF PASS (release bars)     32 passed
+  hpt_top_s256: SIGNOFF PASS (release bars)     31 passed
+
+The routed DEFs of the release run equal the working build's, from which the
+figures above were recorded: ECO 79a328dd94c2, grade 009571a22e9f, S256
+ee70e05f1c01, and release 1.0's top and the slice release 1.3.1's
+(b1603d4af7ce, a6e6bf952fee). Later commits (36c7592 and after) change only
+S256's port map and documents.
+
+What failed or went unchecked
+-----------------------------
+
+* The release run's ``make views`` and ``make layout_digest`` were stopped
+  unfinished when the session ended. The views, their checks and the layout
+  digest come from the working build (``make views`` exited 0 at 36c7592,
+  ``make layout_digest`` exited 0), whose layouts equal the release run's.
+* The ECO on the routed top was stopped (section Layouts); the two faults of
+  its edit scripts that it showed are not mended in ``eco/scripts``.
+* No bench run measures W under an irregular ``axi_wready``, and a harvest's
+  pad can still cost one ready cycle.
+* tail_to_aw_ns reads 20.1 ns at the ECO, 12.3 ns at the grade and 24.1 ns at
+  S256 in sign-off's simulator; not traced.
+* CI ran on a fresh clone of 2734010 with HOME unset on four CPUs: 16 steps
+  passed in 667 s.

@@ -665,3 +665,11 @@ and release 1.0's top keep release 1.2.1's layouts. From a clean checkout of
 six configurations with ``signoff/pending`` empty. The grade's flat timing
 bad case no longer failed at one slice; bfdb130 mends it, and the grade's own
 checks then passed in that build (run record Release 1.3.1).
+
+Release 1.3.2 mends the empty W cycles after a host stall in the ECO's top,
+the grade's top and S256's top (design review, row W1). The ECO's top is laid
+out again from synthesis in release 1.0's die and pins, the other two are
+laid out again, and the slices and release 1.0's top keep their layouts. From
+a clean checkout of 5953bb0, one ``make signoff`` with the release bars gave
+SIGNOFF PASS for all six configurations with ``signoff/pending`` empty, and
+every own check passed (run record Release 1.3.2).
