@@ -157,8 +157,9 @@ reason = "the lockup latch (DLLx1) where scan chain 19 passes from its ring_clk 
 # FAULTS
 # Each spine mend left out of the ECO's sources must fail the run that carries its test: without the
 # staging read order the 132-cycle stall locks W at two beats in three cycles and drops writes, without the
-# beats held in the RAM outputs W leaves ready cycles empty after a stall, and without the command pulses in
-# the update cycle some harvests written just before an enable of 0 are refused.
+# beats held in the RAM outputs W leaves ready cycles empty after a stall, without the command pulses in
+# the update cycle some harvests written just before an enable of 0 are refused, and without the start's
+# check of BIST mode a start that waits as bist_mode falls writes stale beats and loses records uncounted.
 [[fault]]
 name = "w_beats_unmended"
 patch = "tests/faults/w_beats_unmended.patch"
@@ -176,6 +177,12 @@ name = "transfer_harvest_unmended"
 patch = "tests/faults/transfer_harvest_unmended.patch"
 build = "make eco_src"
 fails = "bench:run/test=harvest_hot,harvest_then_disable"
+
+[[fault]]
+name = "wait_start_unmended"
+patch = "tests/faults/wait_start_unmended.patch"
+build = "make eco_src"
+fails = "bench:run/test=bist_traffic"
 
 # FROZEN OUTLINE
 # The grade drops into the 1.0 GHz floorplan, so its ports, pin shapes and order, die and core are those of the
