@@ -620,11 +620,10 @@ In BIST mode tracking stops, a running harvest ends with harvest_error, and
 the writer finishes the bursts that it has issued. The counts held in the way
 RAMs are lost, so the host harvests before it enters BIST mode. A rising edge
 of ``bist_start`` in BIST mode is kept, and the run starts once the writer has
-finished. A start that still waits when ``bist_mode`` falls starts no run. If
-the writer finishes in the cycle in which the fall reaches the clk side, the
-staging lines are still discarded and counted, and ``BIST_STATUS`` and
-``bist_done`` are cleared. The
-lines waiting in the staging RAMs, and an open line whose first half is
+finished. A start that still waits when the fall of ``bist_mode`` reaches the
+clk side starts no run and discards nothing. A run that begins in the last
+cycle before then stops at once, with its discarded lines counted,
+``BIST_STATUS`` and ``bist_done`` cleared and no result. The lines waiting in the staging RAMs, and an open line whose first half is
 stored, are discarded at the start and counted in ``REC_LOST_LINES``. Behind a
 full host ring the start discards every complete line, and the open line when
 its first half is stored, which the traffic decides (63 or 64 lines, 255 or

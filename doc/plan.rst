@@ -656,9 +656,13 @@ BIST mode
 When ``bist_mode`` rises, ready falls, snoops are ignored and the packer and
 the writer stop. A rising edge of ``bist_start`` in BIST mode is remembered,
 and the run starts once the slices are in BIST mode, the packer has stopped,
-every issued line has been read and sent, and the address slot is empty. The
-start pulses a flush, which discards the complete lines not yet issued and the
-open line if its first beat is stored, and counts them in ``REC_LOST_LINES``.
+every issued line has been read and sent, and the address slot is empty. It
+starts only in a cycle in which the spine is still in BIST mode, so the
+packer takes nothing in the next cycle, and a start that still waits when the
+mode falls is dropped. The start pulses a flush, which discards the complete
+lines not yet issued and the open line if its first beat is stored, and counts
+them in ``REC_LOST_LINES``. The writer issues no address in the flush cycle,
+even if the mode has fallen by then.
 An open line of fewer than four records is kept, as are the records in the
 victim queues and link FIFOs. Entries in the way RAMs are overwritten by the
 test, and when ``bist_mode`` falls the slices invalidate their RAMs before ready
