@@ -1,12 +1,12 @@
 # LAYOUT DIGESTS
-# Each layout's routed DEF and GDS at both grades and of S256 against the digests of release 1.3.1's run
-# (runs/layout_digests_1_3_1.txt, written by the same script). Release 1.3.2 lays out the ECO's top, the
+# Each layout's routed DEF and GDS at both grades and of S256 against the digests of release 1.3.2's run
+# (runs/layout_digests_1_3_2.txt, written by the same script). Release 1.3.3 lays out the ECO's top, the
 # grade's top and S256's top again, and every other layout must be equal. A release that changes one lists it
 # with its reason under LAYOUT_CHANGES. The stream-out dates every library and structure header, so the GDS
 # digest takes those dates as zero and covers every other byte. The bad case moves one point of the slice's
 # GDS, which must fail, and rewrites only its dates, which must pass.
 .PHONY: layout_digest layout_digest_bad
-LAYOUT_DIGESTS ?= runs/layout_digests_1_3_1.txt
+LAYOUT_DIGESTS ?= runs/layout_digests_1_3_2.txt
 LAYOUT_DIGEST_OUT := build/reports/layout_digest
 LAYOUT_GRADE_FLOW ?= build/grade_8800/flow
 LAYOUT_S256_FLOW ?= build/s256/flow
@@ -16,9 +16,9 @@ LAYOUT_DIGEST_FILES = slice_def=$(FLOW_BUILD)/hpt_slice/6_final.def slice_gds=$(
   grade_slice_def=$(LAYOUT_GRADE_FLOW)/hpt_slice/6_final.def grade_slice_gds=$(LAYOUT_GRADE_FLOW)/hpt_slice/6_final.gds \
   grade_top_def=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.def grade_top_gds=$(LAYOUT_GRADE_FLOW)/hpt_top/6_final.gds \
   s256_top_def=$(LAYOUT_S256_FLOW)/hpt_top/6_final.def s256_top_gds=$(LAYOUT_S256_FLOW)/hpt_top/6_final.gds
-eco_changed := laid out again from synthesis in release 1.3.2, in release 1.0's die and pins, with beats held in the staging RAM outputs
-grade_top_changed := laid out again in release 1.3.2 with beats held in the staging RAM outputs
-s256_top_changed := laid out again in release 1.3.2 with beats held in the staging RAM outputs
+eco_changed := laid out again from synthesis in release 1.3.3, in release 1.0's die and pins, with the BIST start checked against BIST mode
+grade_top_changed := laid out again in release 1.3.3 with the BIST start checked against BIST mode
+s256_top_changed := laid out again in release 1.3.3 with the BIST start checked against BIST mode
 LAYOUT_CHANGES = $(foreach view,def gds,--changed "eco_$(view)=$(eco_changed)" \
   --changed "grade_top_$(view)=$(grade_top_changed)" --changed "s256_top_$(view)=$(s256_top_changed)")
 
