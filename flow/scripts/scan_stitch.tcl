@@ -105,6 +105,19 @@ proc avoided_last {inst} {
   return 0
 }
 
+# A second clock's last flop drives the chain's lockup latch, so it must not
+# be a synchronizer's first stage either: the last flop that may end moves
+# to the end of that clock's run.
+proc lockup_ready {insts} {
+  for {set i [expr {[llength $insts] - 1}]} {$i >= 0} {incr i -1} {
+    if {![avoided_last [lindex $insts $i]]} {
+      set last [lindex $insts $i]
+      return [concat [lreplace $insts $i $i] [list $last]]
+    }
+  }
+  error "every flop of a second clock is a synchronizer's first stage"
+}
+
 # CHAIN ENDS
 # Each chain ends on the main-clock flop nearest its scan output, so the last
 # flop to the port stays a short path; the hop into it is a shift path only.
@@ -160,7 +173,7 @@ foreach chain $chains {
       if {![dict exists $flops $clock]} {
         error "no flops on $clock for the chain from $scan_in"
       }
-      lappend members {*}[serpentine [dict get $flops $clock]]
+      lappend members {*}[lockup_ready [serpentine [dict get $flops $clock]]]
     }
   }
   set other [llength $members]
