@@ -22,6 +22,13 @@ hpt_slice,synth_cells,8079
 hpt_slice,timed_endpoints,19751
 hpt_slice,wire_length_um,70415.4
 hpt_slice_8800,bench_bist_cycles,7699
+hpt_slice_8800,bench_bist_mode_fall_failed_trials_m1,0
+hpt_slice_8800,bench_bist_mode_fall_failed_trials_m2,0
+hpt_slice_8800,bench_bist_mode_fall_failed_trials_m3,0
+hpt_slice_8800,bench_bist_mode_fall_failed_trials_p0,0
+hpt_slice_8800,bench_bist_mode_fall_failed_trials_p1,0
+hpt_slice_8800,bench_bist_mode_fall_failed_trials_p2,0
+hpt_slice_8800,bench_bist_mode_fall_failed_trials_p3,0
 hpt_slice_8800,bench_cycles,6449
 hpt_slice_8800,bench_harvest_random_cycles,1982
 hpt_slice_8800,bench_harvest_refresh_cycles,356
@@ -66,6 +73,13 @@ hpt_top,synth_cells,17305
 hpt_top,timed_endpoints,28614
 hpt_top,wire_length_um,213309
 hpt_top_8800,bench_bist_cycles,7699
+hpt_top_8800,bench_bist_mode_fall_failed_trials_m1,0
+hpt_top_8800,bench_bist_mode_fall_failed_trials_m2,0
+hpt_top_8800,bench_bist_mode_fall_failed_trials_m3,0
+hpt_top_8800,bench_bist_mode_fall_failed_trials_p0,0
+hpt_top_8800,bench_bist_mode_fall_failed_trials_p1,0
+hpt_top_8800,bench_bist_mode_fall_failed_trials_p2,0
+hpt_top_8800,bench_bist_mode_fall_failed_trials_p3,0
 hpt_top_8800,bench_cycles,6449
 hpt_top_8800,bench_harvest_random_cycles,1982
 hpt_top_8800,bench_harvest_refresh_cycles,356
@@ -104,20 +118,27 @@ hpt_top_8800,bench_w_repeat_dropped,0
 hpt_top_8800,bench_w_repeat_examined_cycles,1966
 hpt_top_8800,bench_w_repeat_gaps,0
 hpt_top_8800,bench_w_repeat_stalls,53
-hpt_top_8800,cell_area_um2,3471.75
+hpt_top_8800,cell_area_um2,3501.55
 hpt_top_8800,core_area_um2,12021.8
 hpt_top_8800,die_area_um2,36756.9
 hpt_top_8800,excepted_endpoints,1639
 hpt_top_8800,exceptions,16
-hpt_top_8800,hold_slack_ns,0.009466
+hpt_top_8800,hold_slack_ns,0.010012
 hpt_top_8800,max_delays_ns,4.909
 hpt_top_8800,period_ns,0.909
-hpt_top_8800,power_mw,251.116
-hpt_top_8800,setup_slack_ns,0.07445
-hpt_top_8800,synth_cells,17285
+hpt_top_8800,power_mw,251.162
+hpt_top_8800,setup_slack_ns,0.092452
+hpt_top_8800,synth_cells,17241
 hpt_top_8800,timed_endpoints,28608
-hpt_top_8800,wire_length_um,214700
+hpt_top_8800,wire_length_um,217392
 hpt_top_eco,bench_bist_cycles,7699
+hpt_top_eco,bench_bist_mode_fall_failed_trials_m1,0
+hpt_top_eco,bench_bist_mode_fall_failed_trials_m2,0
+hpt_top_eco,bench_bist_mode_fall_failed_trials_m3,0
+hpt_top_eco,bench_bist_mode_fall_failed_trials_p0,0
+hpt_top_eco,bench_bist_mode_fall_failed_trials_p1,0
+hpt_top_eco,bench_bist_mode_fall_failed_trials_p2,0
+hpt_top_eco,bench_bist_mode_fall_failed_trials_p3,0
 hpt_top_eco,bench_cycles,6360
 hpt_top_eco,bench_harvest_random_cycles,1708
 hpt_top_eco,bench_harvest_refresh_cycles,324
@@ -156,20 +177,27 @@ hpt_top_eco,bench_w_repeat_dropped,0
 hpt_top_eco,bench_w_repeat_examined_cycles,1966
 hpt_top_eco,bench_w_repeat_gaps,0
 hpt_top_eco,bench_w_repeat_stalls,53
-hpt_top_eco,cell_area_um2,3496.4
+hpt_top_eco,cell_area_um2,3510.98
 hpt_top_eco,core_area_um2,12021.8
 hpt_top_eco,die_area_um2,36756.9
 hpt_top_eco,excepted_endpoints,1639
 hpt_top_eco,exceptions,16
-hpt_top_eco,hold_slack_ns,0.010499
+hpt_top_eco,hold_slack_ns,0.009487
 hpt_top_eco,max_delays_ns,5
 hpt_top_eco,period_ns,1
-hpt_top_eco,power_mw,228.373
-hpt_top_eco,setup_slack_ns,0.106204
-hpt_top_eco,synth_cells,17276
+hpt_top_eco,power_mw,228.64
+hpt_top_eco,setup_slack_ns,0.109814
+hpt_top_eco,synth_cells,17258
 hpt_top_eco,timed_endpoints,28608
-hpt_top_eco,wire_length_um,218602
+hpt_top_eco,wire_length_um,216013
 hpt_top_s256,bench_bist_cycles,15379
+hpt_top_s256,bench_bist_mode_fall_failed_trials_m1,0
+hpt_top_s256,bench_bist_mode_fall_failed_trials_m2,0
+hpt_top_s256,bench_bist_mode_fall_failed_trials_m3,0
+hpt_top_s256,bench_bist_mode_fall_failed_trials_p0,0
+hpt_top_s256,bench_bist_mode_fall_failed_trials_p1,0
+hpt_top_s256,bench_bist_mode_fall_failed_trials_p2,0
+hpt_top_s256,bench_bist_mode_fall_failed_trials_p3,0
 hpt_top_s256,bench_cycles,6360
 hpt_top_s256,bench_harvest_random_cycles,1708
 hpt_top_s256,bench_harvest_refresh_cycles,324
@@ -209,16 +237,16 @@ hpt_top_s256,bench_w_repeat_dropped,0
 hpt_top_s256,bench_w_repeat_examined_cycles,6062
 hpt_top_s256,bench_w_repeat_gaps,0
 hpt_top_s256,bench_w_repeat_stalls,181
-hpt_top_s256,cell_area_um2,3573.69
+hpt_top_s256,cell_area_um2,3552.26
 hpt_top_s256,core_area_um2,14517.6
 hpt_top_s256,die_area_um2,39267.4
 hpt_top_s256,excepted_endpoints,1639
 hpt_top_s256,exceptions,16
-hpt_top_s256,hold_slack_ns,0.010207
+hpt_top_s256,hold_slack_ns,0.010867
 hpt_top_s256,max_delays_ns,5
 hpt_top_s256,period_ns,1
-hpt_top_s256,power_mw,251.293
-hpt_top_s256,setup_slack_ns,0.124399
-hpt_top_s256,synth_cells,17434
+hpt_top_s256,power_mw,251.457
+hpt_top_s256,setup_slack_ns,0.118006
+hpt_top_s256,synth_cells,17417
 hpt_top_s256,timed_endpoints,28734
-hpt_top_s256,wire_length_um,229030
+hpt_top_s256,wire_length_um,228904
