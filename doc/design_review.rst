@@ -617,6 +617,22 @@ yet is listed as open.
        between, at four phases, starts its harvest and then stops tracking.
        Sign-off's fault ``transfer_harvest_unmended`` leaves the patch out
        and the run fails.
+   * - W3
+     - A BIST start waits for the writer, whose last beat goes at the first
+       edge that samples ``bist_mode`` low. The start still fires in the
+       next cycle, with the stop gone, and its flush meets a packer that
+       takes records again: a line goes to the host with a stale beat, and
+       records from the link buffers are lost uncounted (all six trials of
+       the bench's step 0).
+     - serious
+     - A run begins only in a cycle in BIST mode, and the writer issues no
+       address in a flush cycle (plan, section BIST mode).
+       ``eco/wait_start.rtl.patch``, no flop added.
+     - The bist_traffic run: ``bist_mode`` falls at steps -3 to +3 around the
+       last beat of the issued lines, six trials a step, and every record at
+       the host matches a model of the evictions apart from whole lines that
+       ``REC_LOST_LINES`` counts. Sign-off's fault ``wait_start_unmended``
+       leaves the patch out and the run fails.
    * - 20
      - The host ring is full with every issued line sent, and staging holds
        255 complete lines and beat 0 of the open line. BIST starts, and the

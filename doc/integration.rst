@@ -343,7 +343,7 @@ behind it.
      - release 1.0.1
    * - ``hpt_top_eco``
      - 1.0 GHz
-     - release 1.3.2, the ECO's sources laid out over the slice of ``hpt_slice``
+     - release 1.3.3, the ECO's sources laid out over the slice of ``hpt_slice``
    * - ``grade_8800``, with ``hpt_slice``, ``hpt_top``, ``tests`` and ``doc``
        under it
      - 8800
@@ -803,13 +803,13 @@ release 1.2. What changes for the chip:
   budgets, and the pin placer follows the new netlist. The slice's pins did
   not move. The chip takes the top's new abstract.
 
-Releases 1.3.1 and 1.3.2
-------------------------
+Releases 1.3.1 to 1.3.3
+-----------------------
 
-Releases 1.3.1 and 1.3.2 mend two faults of the spine in the 1.0 GHz top with
+Releases 1.3.1 to 1.3.3 mend three faults of the spine in the 1.0 GHz top with
 the stray-response ECO, in speed grade 8800 and in S256 (Fagersta-HPT design
-review, rows W1 and W2). The slices, release 1.0's top and the grade's slice
-are release 1.2.1's, byte for byte. What changes for the chip:
+review, rows W1, W2 and W3). The slices, release 1.0's top and the grade's
+slice are release 1.2.1's, byte for byte. What changes for the chip:
 
 * After a host stall W carries a beat in every ready cycle while issued lines
   wait, from the first ready cycle on, so a backlog drains at four records a
@@ -818,12 +818,15 @@ are release 1.2.1's, byte for byte. What changes for the chip:
 * Commands that reach the clk side in one transfer act on the state from
   before the transfer. A harvest written shortly before an enable of 0
   starts, and tracking then stops.
+* A BIST start that still waits when the fall of ``bist_mode`` reaches the
+  clk side is dropped, and nothing is discarded (Fagersta-HPT interface note,
+  section BIST).
 * The 1.0 GHz top is laid out again from synthesis, around the released slice
   and in the die, pins and pin order of release 1.0's top. Its cells,
   clock tree, scan order and wires are new, and so are its timing views and
   hand-off constraints. The grade's top and S256's top are laid out again with
-  their die, pins and pin order. Each of the three hands over new views, which
-  replace release 1.3.1's.
+  their die, pins and pin order. Each of the three hands over new views in
+  each of these releases, and release 1.3.3's replace all earlier ones.
 * The shift constraints drop the hold check from ``ring_clk`` into the
   command pulse registers (``u_regs.cmd_*``), as they do into the clk side's
   copies and command counts, since in shift every flop takes its scan input.

@@ -401,10 +401,11 @@ registered response that follows is dropped. Only the responses taken move the o
 second flop holds stray_response, which crosses as the top bit of the status
 bundle into one more bank copy. The patch adds four flops in all.
 
-Releases 1.3.1 and 1.3.2 add three patches to the same sources:
+Releases 1.3.1 to 1.3.3 add four patches to the same sources:
 ``eco/w_beats.rtl.patch`` and ``eco/w_stall.rtl.patch`` for the read order of
-section Staging buffer, and ``eco/transfer_harvest.rtl.patch`` for the command
-pulses of section Register ring stop and crossings. The synthesis of the
+section Staging buffer, ``eco/transfer_harvest.rtl.patch`` for the command
+pulses of section Register ring stop and crossings, and
+``eco/wait_start.rtl.patch`` for the BIST start of section BIST mode. The synthesis of the
 patched RTL by the release's rule counts 4,193 flops in the spine. The second
 staging patch changes the load enable of all 512 collar flops, so from release
 1.3.2 the 1.0 GHz top with these sources is laid out again from synthesis in
