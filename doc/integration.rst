@@ -1061,11 +1061,11 @@ by ``make VARIANT=s256``, and its derivations are in the Fagersta-HPT plan,
 section S256. Sections Clocks and resets, Port budgets and Reserved M6 tracks
 hold for S256 as written, with the east slices' bands moved as below.
 
-We read the outline and pins from S256's routed DEF of release 1.3.2
-(SHA-256 ee70e05f1c01), built in the working build of commit 651cb2b, whose
+We read the outline and pins from S256's routed DEF of release 1.3.3
+(SHA-256 b4e3e53241f6), built in the working build of commit 5080e1b, whose
 die, pins and slice places are those of release 1.3. The power, drop and
 timing figures come from S256's whole sign-off run with ``--record`` on that
-layout (run record Release 1.3.2), and the view figures from the hand-off
+layout (run record Release 1.3.3), and the view figures from the hand-off
 views built on that run.
 
 Outline and pins
@@ -1162,7 +1162,7 @@ and bumps), and S256's sign-off fed 900 VDD and 750 VSS points.
      - S256
      - Limit
    * - power in the sign-off workload at TT
-     - 251.3 mW
+     - 251.5 mW
      -
    * - macros among it
      - 242.2 mW, the four slices 195.9 mW and the two staging RAMs 46.3 mW
@@ -1221,8 +1221,8 @@ constraints, on S256's netlist and extraction with the released slice's
 timing views. Every one of the 666 ports agreed to 0.00 ps, and each file's
 worst slacks were within 0.01 ps of the sign-off run's. Both bad cases failed
 at S256's top. The functional file at SS with ``snoop0_valid`` 5 ps later
-moved that port's setup slack by 4.44 ps, and the checkout's BIST file was
-refused. An SS file read at TT or FF moves port slacks by up to 1.34 ps.
+moved that port's setup slack by 4.82 ps, and the checkout's BIST file was
+refused. An SS file read at TT or FF moves port slacks by up to 1.01 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1231,29 +1231,29 @@ refused. An SS file read at TT or FF moves port slacks by up to 1.34 ps.
      - Setup at SS, TT, FF (ps)
      - Hold at SS, TT, FF (ps)
    * - func and bist
-     - 124.40, 228.65, 277.36
-     - 26.40, 17.29, 10.21
+     - 118.01, 212.92, 261.60
+     - 36.38, 19.19, 10.87
    * - shift
-     - 4873.86, 4906.28, 4923.98
-     - 26.40, 17.29, 10.21
+     - 4804.69, 4869.20, 4902.02
+     - 36.38, 19.19, 10.87
 
 The view check of section Timing views against the layout ran on S256 with
 the release's tolerance of 4.0 ps. It compared S256's top views with S256's
 flat timing at SS, TT and FF, and the released slice's views with flat timing
 of S256's top in func, bist and shift at SS and FF. All 13,573 figures were
-within the tolerance. The largest difference was 3.66 ps at S256's top
-(``ring_out_data`` at TT), and 2.02 ps at a slice pin. The bad case, the
+within the tolerance. The largest difference was 3.95 ps at S256's top
+(``ring_out_valid`` at TT), and 1.89 ps at a slice pin. The bad case, the
 slice's ``link_credit`` and the top's ``axi_awready`` moved by 10 ps at SS,
 failed at those pins alone.
 
-Note that every ``ring_clk`` port reads 2.4 to 3.7 ps later in S256's views
+Note that every ``ring_clk`` port reads 2.6 to 4.0 ps later in S256's views
 than in its layout, where the 1.0 GHz tops' ring ports read within 1.0 ps.
 The offset is alike at inputs and outputs, as a later clock in the view would
 make it. We take it for the lumped pin, which was not traced further. S256's
 ``ring_clk`` pin stands at x = 86.8 um, and its net to the first clock buffer
 holds 12.5 fF behind 1.27 kohm, against 3.1 fF on the 1.0 GHz top. That is
 more than the 9 fF from which section Timing views against the layout derives
-the 3 ps allowance for a lumped pin, and the check passes with 0.34 ps to
+the 3 ps allowance for a lumped pin, and the check passes with 0.05 ps to
 spare. The inputs' own pin nets are short, since the buffer on each input pin
 stands at its pin. A chip flow that times S256 by its Liberty should allow about 4 ps at
 the ring ports.
