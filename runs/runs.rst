@@ -588,6 +588,12 @@ record of its own, named after that commit.
    * - 1.3.1
      - 28c0e69 run, tag v1.3.1 at bfdb130
      - SIGNOFF PASS, release bars
+   * - 1.3.2
+     - 5953bb0, v1.3.2
+     - SIGNOFF PASS, release bars
+   * - 1.3.3
+     - 49b9876, v1.3.3
+     - SIGNOFF PASS, release bars
 
 Release 1.0 is the commit of the closure run. Its locked outline goal named
 figures that no run measures, so both levels ended OPEN in that run and failed
@@ -673,3 +679,11 @@ laid out again, and the slices and release 1.0's top keep their layouts. From
 a clean checkout of 5953bb0, one ``make signoff`` with the release bars gave
 SIGNOFF PASS for all six configurations with ``signoff/pending`` empty, and
 every own check passed (run record Release 1.3.2).
+
+Release 1.3.3 mends a BIST start that waits while ``bist_mode`` falls in the
+ECO's top, the grade's top and S256's top (design review, row W3). The three
+tops are laid out again from synthesis, and the slices and release 1.0's top
+keep their layouts. From a clean checkout of 49b9876, one ``make signoff``
+with the release bars gave SIGNOFF PASS for all six configurations with
+``signoff/pending`` empty, and every own check passed (run record Release
+1.3.3).
