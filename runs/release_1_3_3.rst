@@ -206,9 +206,10 @@ figures above were recorded: ECO 367a3155a6c4, grade 59499e84939e, S256
 b4e3e53241f6, and the slice, release 1.0's top and the grade's slice release
 1.3.2's (a6e6bf952fee, b1603d4af7ce, 8c31428cafab). Later commits change
 only documents and the port maps.
-The release run's ``make views`` was still running when this record was
-written; the views, their checks and the layout digest above come from the
-working build, whose layouts equal the release run's.
+The release run's ``make views`` then exited 0 after 3,949 s, with the same
+view check figures as the working build (3.15, 3.91 and 3.95 ps), and its
+``make layout_digest`` exited 0. Its S256 port map equals the one committed
+at 89d3cc1.
 
 What failed or went unchecked
 -----------------------------
